@@ -1,0 +1,286 @@
+Diorite-MLD specification
+=========================
+
+Diorite-MLD detects the serving 64QAM layer of a two-antenna LTE receiver when
+one co-scheduled interfering layer of unknown modulation is present. Each
+resource element (RE) is whitened and reduced to triangular form. Eight metric
+lanes then enumerate every interferer point under the QPSK, 16QAM and 64QAM
+hypotheses, slice the serving symbol for each point and form per-bit metrics.
+A Jacobian log-sum tree marginalizes the interferer, an EM loop over each PRB
+pair estimates how likely each interferer class is, and a combiner weights the
+three classes' bit metrics by those posteriors to give six 8-bit LLRs per RE.
+
+The block is one flat level, ``diorite_mld``, in ASAP7 at 800 MHz (SS, 0.63 V,
+100 C). One instance is time-shared by up to four 20 MHz carriers. It sits
+between the channel estimator (west) and the LLR buffer (east). The ports,
+registers, framing rules, TAP and resets are specified in the interface
+specification, and the unit boundaries in the microarchitecture note. The
+reference model (``model/mld_model.py``) is the bit-exact form of the
+arithmetic below.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+     - rate
+   * - whitening
+     - ``mld_whiten``
+     - whitens y, h_s and h_i with the resource block's matrix, then QR on [h_s h_i]
+     - one RE every 4 cycles at most
+   * - tone buffer
+     - 2 x fakeram_256x128
+     - one PRB pair of reduced REs per bank, ping-pong
+     -
+   * - lane input
+     - ``mld_lane_input``
+     - scales R by the hypothesis's constellation and broadcasts it
+     - one lane cycle per clock
+   * - metric lanes
+     - ``mld_lane`` x 8
+     - one interferer point per lane per cycle, 12 bit metrics and the point's best metric
+     - one point per lane per clock
+   * - log-sum tree
+     - ``mld_logsum_tree``
+     - log-sum over lanes, accumulation over a hypothesis's cycles, class likelihood and bit-metric offsets
+     - one lane cycle per clock
+   * - metric buffer
+     - 6 x fakeram_256x128
+     - bit-metric offsets of one hypothesis for one pair per macro, 3 hypotheses x 2 banks
+     -
+   * - likelihood buffer
+     - 2 x fakeram_256x64
+     - three class log-likelihoods per RE, one bank per pair
+     -
+   * - posterior
+     - ``mld_posterior``
+     - four EM iterations per pair over the likelihood bank
+     - one RE per cycle
+   * - combiner
+     - ``mld_combiner``
+     - weighted log-sum over classes, scale and saturation to 8 bits
+     - one RE per cycle
+   * - sequencer
+     - ``mld_sequencer``
+     - framing, pair tags, bank swaps, lane schedule, clock-gate and SRAM enables
+     -
+
+Each RE gets 84 interferer points (4 + 16 + 64). A lane cycle serves one
+hypothesis only, so with L lanes an RE takes ceil(4/L) + ceil(16/L) +
+ceil(64/L) cycles: 15 at L = 6, 11 at L = 8 and 9 at L = 12. We build L = 8,
+which gives 72.7 M RE/s against the 67.2 M RE/s of four carriers. A carrier
+whose class is fixed by register runs only that hypothesis, in 1, 2 or 8
+cycles.
+
+A PRB pair holds at most 168 REs. Three pairs can be in flight: whitening
+fills one tone bank, the lanes read the other tone bank and write one metric
+and likelihood bank, and the posterior and combiner work on the other. Banks
+change hands by handshake. The lanes take a metric bank only after the
+combiner has released it (its last LLR word accepted), and stall otherwise,
+so ``re_ready`` falls under back-pressure and nothing is overwritten. The
+posterior keeps one prior per bank. Every bank is single-port and is either
+written or read at one time.
+
+Arithmetic
+----------
+
+All values are two's complement integers. Metrics are 14-bit unsigned in
+units of 1/8 nat of negative log-likelihood, smaller being more likely, and
+16383 (``INF``) stands for an empty sum. Shifts are arithmetic and round
+toward minus infinity.
+
+Log-sum. ``lse(a, b)`` returns the other operand when one is ``INF``.
+Otherwise it returns ``max(min(a, b) - c(|a - b|), 0)``, where ``c(d)`` is
+``floor(8 ln(1 + exp(-d/8)) + 0.5)`` for d below 22 and 0 from 22 on. The
+table starts 6, 5, 5, 4 and ends with 1 at d = 21. A log-sum of several
+values is reduced pairwise, (0,1), (2,3) and so on, with an odd last value
+passed to the next level. Three values are reduced as ``lse(lse(a, b), c)``.
+
+Whitening. The matrix W is applied to y, h_s and h_i in turn: the first
+antenna gives ``(w11 v1) >> 11`` and the second
+``(w21 v1 + w22 v2) >> 11``, complex, each part saturated to 16 bits. The
+source scales W so that whitened noise has a standard deviation of 64 (one
+complex LSB squared is 1/4096 of the noise power).
+
+QR. With inner products over both antennas, ``P = |h_s|^2``,
+``a = h_s^H h_i``, ``b = h_s^H y``, ``c = |h_i|^2`` and ``d = h_i^H y``:
+
+* ``r11 = min(isqrt(P), 32767)``
+* ``r12 = a / r11`` and ``z1 = b / r11``
+* ``r22 = min(isqrt(max(c - |r12|^2, 0)), 32767)``
+* ``z2 = (d - conj(r12) z1) / r22``
+
+A division truncates the magnitude, keeps the sign, saturates to 16 bits and
+gives 0 for a zero divisor. ``isqrt`` is the integer square root. The tone
+word packs z1, z2, r12 (I then Q), r11 and r22 as 16-bit fields from bit 0
+up.
+
+Hypothesis scaling. For hypothesis h the interferer terms are scaled by
+K = 23170, 10362 or 5056 (2^15 over the square root of 2, 10 or 42):
+``r22h = (r22 K) >> 15`` and ``r12h = (r12 K) >> 15`` per part. The serving
+symbol uses ``r11s = (r11 5056) >> 15``. Points sit on the odd grid, with
+``(2i - (n - 1), 2q - (n - 1))`` for point ``p = q n + i`` of a class with n
+levels per dimension.
+
+Lane metric. For interferer point (a, b):
+
+* residual of row 2: ``e = z2 - r22h (a + jb)``, with r22h real
+* serving estimate: ``u = z1 - r12h (a + jb)``
+* distance of a value v: ``m(v) = min(|v >> 2|, 2047)^2 >> 5``
+* ``m2 = min(m(Re e) + m(Im e), INF)``
+
+Each dimension of u is sliced to the nearest of the eight levels
+``r11s (2i - 7)``: i is the count of j in 1 to 7 with
+``u >= r11s (2j - 8)``. Its distance is the dimension's best. For each of the
+three label bits, the level with the other bit value nearest in index to i
+gives the second distance. That level is unique for the Gray labels used. Each
+of the 12 bit metrics is ``64 + m2`` plus the dimension's distance for that
+bit value plus the other dimension's best, and the best metric is
+``64 + m2`` plus both bests, each capped at ``INF``. The bias of 64 keeps
+log-sums of many small metrics above zero. A lane with no valid point gives
+13 times ``INF``.
+
+Tree and accumulation. The 13 values are reduced over the lanes. A
+hypothesis's cycles go alternately into an even and an odd accumulator, each
+starting at ``INF``, so that each log-sum recurrence has two cycles to close,
+and the two are merged after the last cycle. The class log-likelihood is the
+merged best plus 11, 22 or 33 (8 ln 4, 8 ln 16, 8 ln 64, rounded), so that
+each class's likelihood is a log-mean over its points and a weak interferer
+does not favour 64QAM. Each stored bit-metric offset is the merged bit metric
+minus the merged best, clamped to 0 to 1023, and 1023 where either is
+``INF``. Offset k = 2 bit + value occupies bits ``[10k+9:10k]`` of the metric
+word. The likelihood word holds QPSK, 16QAM and 64QAM at bits 0, 16 and 32,
+with ``INF`` for a class that the pair does not run.
+
+Posterior. In automatic mode the prior ``A`` (negative log prior, per class)
+starts at 0 and four iterations run over the pair. For each RE the weighted
+likelihood is ``T_c = A_c + L_c`` (``INF`` if either is ``INF``, else capped),
+the normalizer ``N = lse(lse(T_0, T_1), T_2)``, and the share
+``t_c = max(T_c - N, 0) + 64`` (``INF`` stays ``INF``). Even and odd REs
+accumulate into separate log-sums per class, merged at the end of the
+iteration into ``S_c``. The new prior is ``A_c = max(S_c - Z, 0)`` with
+``Z = lse(lse(S_0, S_1), S_2)``, and ``INF`` where ``S_c`` is ``INF``. A fixed
+class c gets ``A_c = 0`` and ``INF`` for the other two, without EM.
+
+Combiner. For each RE the class weights are ``W_c = A_c + L_c``. For each bit
+and value the sum ``lse(lse(W_0 + D_0, W_1 + D_1), W_2 + D_2)`` is formed with
+the stored offsets D, where a class whose weight is ``INF`` contributes
+``INF``. The LLR is the value-1 sum minus the value-0 sum, times the pair's
+scale, shifted right by 6 and saturated to -127 to 127.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - capture
+     - bist
+   * - core_clk
+     - 1.25 ns
+     - 10 ns
+     - 1.25 ns
+     - 1.25 ns
+   * - reg_clk
+     - 5 ns
+     - 10 ns
+     - 5 ns
+     - 5 ns
+   * - tck
+     - 20 ns
+     - 20 ns
+     - 20 ns
+     - 20 ns
+
+The three clocks are asynchronous to each other, except in shift mode, where
+the tester pulses core_clk and reg_clk in phase and they are timed together.
+Every crossing and asynchronous input is bounded by ``set_max_delay`` of one
+core period (1.25 ns), with hold cut. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps on every clock, with a 5% derate on cells and nets and 10%
+on the SRAMs, which have a typical view only. Port budgets are 0.5 ns in and
+0.6 ns out on the stream ports, 2.0 ns on the register port, 6 ns on the TAP
+pins and 4 ns on every port in shift mode, counted from the mean clock
+arrival at the registers. Every reg_ input is captured by a reg_clk flop and
+every reg_ output leaves one, so the 2.0 ns budgets fall in the 5 ns period.
+
+Clock gating
+------------
+
+Gating is hierarchical, with at most two gates on any clock path. Block-level
+gates sit next to the core_clk root, one each for whitening, the lanes with
+their tree, the posterior, the combiner and the BIST controller. Below them
+are the leaf gates: one per lane pipeline stage, enabled by the valid bit
+that travels with its point, so that an idle lane stops without freezing
+points already inside it, and one per hypothesis for its accumulators and
+metric staging. Each SRAM has its own gate in its channel, enabled by its
+``ce`` from any unit or the BIST. Every gate is an ``mld_clock_gate`` around
+an ICG cell, with its test enable on ``scan_en``. The synchronized core reset
+holds every block and leaf gate open, so that all registers see reset edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage at SS
+     - estimate
+   * - port buffer to block-level gates
+     - 30 ps
+   * - block-level gate
+     - 45 ps
+   * - trunk, about 150 um, two buffer stages
+     - 95 ps
+   * - branch buffer to leaf gates
+     - 50 ps
+   * - leaf gate into 16 to 32 flops
+     - 55 ps
+   * - total, with 5% late derate
+     - about 290 ps
+
+The limit is 350 ps of insertion to every flop and macro clock pin, and 80 ps
+of skew, at SS and FF.
+
+Test
+----
+
+* Full scan with SDFH flops in 16 chains balanced within 2%, stitched by
+  location after the first global placement. A chain stays in one clock
+  domain, or crosses from reg_clk to core_clk flops through a DLLx1 lockup
+  latch. The TAP and the first stages of synchronizers stay off the chains.
+* Memory BIST runs March C- at speed on every macro, with pattern generation
+  in ``mld_mbist`` and comparison in each SRAM wrapper. Following
+  "Testability Trade-offs for BIST Data Paths" (Section 2.3, test sessions
+  under a power constraint), the macros run in three sessions with all
+  untested logic gated off: tone 0 and 1 with likelihood 0 and 1, metric bank
+  0, metric bank 1. For the comparison with full load an SRAM access costs
+  5.0 pJ for a 256x128 and 3.1 pJ for a 256x64 macro. All ten macros at once
+  would exceed full-load power, which is why the sessions are needed.
+* The TAP offers ``IDCODE``, ``BYPASS``, ``MBIST_START`` and ``MBIST_STATUS``.
+
+Power workloads
+---------------
+
+Power is taken at the typical corner from the final netlist's activity with
+extracted parasitics, from standard cells alone for the ratios.
+
+* Full load: four carriers' pairs interleaved, class mode automatic. The
+  testbench's workload run measures throughput with input always valid and
+  output always ready, and then offers 168 REs per 2,000 cycles. That paced
+  window is the full-load power.
+* Partial load: one carrier at 16.8 M RE/s, class fixed to 64QAM.
+* Idle: clocks running, no REs.
+
+Idle must stay at or under 15% and partial load at or under 35% of full-load
+standard-cell power.
+
+Size
+----
+
+Planned at eight lanes: lanes 8 x 3,800 cells, tree 7,000, whitening 6,000,
+posterior 2,000, combiner 3,000, sequencer, registers, TAP, BIST and wrappers
+3,000, about 51,000 cells. The measured count per unit is kept with the runs.
