@@ -160,7 +160,7 @@ Posterior. In automatic mode the prior ``A`` (negative log prior, per class)
 starts at 0 and four iterations run over the pair. For each RE the weighted
 likelihood is ``T_c = A_c + L_c`` (``INF`` if either is ``INF``, else capped),
 the normalizer ``N = lse(lse(T_0, T_1), T_2)``, and the share
-``t_c = max(T_c - N, 0) + 64`` (``INF`` stays ``INF``). Even and odd REs
+``t_c = min(max(T_c - N, 0) + 64, INF)`` (``INF`` stays ``INF``). Even and odd REs
 accumulate into separate log-sums per class, merged at the end of the
 iteration into ``S_c``. The new prior is ``A_c = max(S_c - Z, 0)`` with
 ``Z = lse(lse(S_0, S_1), S_2)``, and ``INF`` where ``S_c`` is ``INF``. A fixed

@@ -287,7 +287,7 @@ def run_em(likelihoods, iterations=4):
             norm = lse(lse(weighted[0], weighted[1]), weighted[2])
             target = even if n % 2 == 0 else odd
             for c in range(3):
-                share = INF if weighted[c] == INF else max(weighted[c] - norm, 0) + SHARE_BIAS
+                share = INF if weighted[c] == INF else cap(max(weighted[c] - norm, 0) + SHARE_BIAS)
                 target[c] = lse(target[c], share)
         sums = [lse(even[c], odd[c]) for c in range(3)]
         total = lse(lse(sums[0], sums[1]), sums[2])
