@@ -210,7 +210,8 @@ Registers
 The register port follows a four-phase handshake. The host raises ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block raises
 ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and the block
-drops ``reg_ack``. The host may start the next access once ``reg_ack`` is low.
+drops ``reg_ack``. The host may start the next access once ``reg_ack`` is low. ``reg_rdata`` is 0
+on a write and while ``reg_ack`` is low.
 The round trip crosses two synchronizers each way and takes at most 12
 ``reg_clk`` cycles. Addresses are byte addresses of 32-bit registers, and
 ``reg_addr[1:0]`` is ignored. An unmapped address reads 0 and ignores writes,
@@ -300,7 +301,11 @@ the Shift-DR and Shift-IR states. Registers shift least significant bit first.
 ``MBIST_STATUS`` fields: [0] running, [1] done, [2] pass (done with no
 mismatch), [3] the last request was refused, [13:4] mismatch per macro (tone 0,
 tone 1, metric QPSK 0 and 1, 16QAM 0 and 1, 64QAM 0 and 1, likelihood 0 and 1),
-[15:14] the session field of the last accepted request.
+[15:14] the session field of the last accepted request. The mismatch bits are
+updated at the end of each session. A change of the status reaches the TAP
+five ``tck`` edges later, so the host clocks at least two cycles in
+Run-Test/Idle before it reads ``MBIST_STATUS``. A ``trst_n`` that clears a
+request on its way to core_clk shows as a refused request.
 
 Memory BIST
 -----------
@@ -347,7 +352,7 @@ reset ends is served normally.
      - Clears the data path, every pair open or in flight (their LLRs are lost), the BIST controller and its hold, ``ERRORS``, the counters and ``CARRIER_CFG``. ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the first core_clk edge of the reset until after it. A register access pending at the reset is completed after the reset ends.
    * - ``reg_rst_n``
      - 8 reg_clk cycles
-     - Clears the register handshake on both sides. ``reg_ack`` and ``reg_rdata`` are 0 during the reset. An access cut by the reset is carried out at most once, and no access is taken until ``reg_req`` has been seen low after the reset. Register contents are kept.
+     - Clears the register handshake on both sides. ``reg_ack`` and ``reg_rdata`` are 0 from the third reg_clk edge of the reset, since the synchronizer takes two edges to assert. An access cut by the reset is carried out at most once. After the reset an access is served only if ``reg_req`` was low at the first reg_clk edge after the release. Register contents are kept.
    * - ``trst_n``
      - 20 ns, ``tck`` running or not
      - Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and clears its BIST request, without a ``tck`` edge. While it is low, BIST requests are refused in core_clk. A BIST run already going completes.
