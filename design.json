@@ -53,7 +53,7 @@
   "model": "model/mld_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/diorite_mld.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/diorite_mld.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

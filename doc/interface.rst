@@ -349,7 +349,7 @@ reset ends is served normally.
      - effect alone
    * - ``core_rst_n``
      - 16 core_clk cycles
-     - Clears the data path, every pair open or in flight (their LLRs are lost), the BIST controller and its hold, ``ERRORS``, the counters and ``CARRIER_CFG``. ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the first core_clk edge of the reset until after it. A register access pending at the reset is completed after the reset ends.
+     - Clears the data path, every pair open or in flight (their LLRs are lost), the BIST controller and its hold, ``ERRORS``, the counters and ``CARRIER_CFG``. The synchronizer takes two core_clk edges to assert, so ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the third core_clk edge of the reset until after it, and a transfer in the first two cycles is lost with the rest of the pair. A register access pending at the reset is completed after the reset ends.
    * - ``reg_rst_n``
      - 8 reg_clk cycles
      - Clears the register handshake on both sides. ``reg_ack`` and ``reg_rdata`` are 0 from the third reg_clk edge of the reset, since the synchronizer takes two edges to assert. An access cut by the reset is carried out at most once. After the reset an access is served only if ``reg_req`` was low at the first reg_clk edge after the release. Register contents are kept.
@@ -357,8 +357,9 @@ reset ends is served normally.
      - 20 ns, ``tck`` running or not
      - Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and clears its BIST request, without a ``tck`` edge. While it is low, BIST requests are refused in core_clk. A BIST run already going completes.
 
-The synchronized core reset holds every clock gate open, so that every
-register sees reset edges. Resets may be asserted together and in any order.
+The synchronized core reset holds every block and leaf clock gate open, so
+that every register sees reset edges. The SRAM gates follow their ``ce`` and
+stay closed, since the macros hold no reset state. Resets may be asserted together and in any order.
 
 Test modes
 ----------

@@ -12,9 +12,10 @@ Conventions
 
 * All resets inside the core are synchronous and active high (``rst``), taken
   from a reset synchronizer. Only the TAP uses ``trst_n`` asynchronously.
-* Every unit clock arrives through a block-level ``mld_clock_gate``. Leaf gates
-  inside a unit are ``mld_clock_gate`` instances too, and every gate gets
-  ``scan_en`` on its test enable. A gate is forced open while its domain's
+* Every unit clock arrives through a block-level ``mld_clock_gate`` (ports
+  ``clk``, ``enable``, ``test_enable``, ``gated_clk``). Leaf gates inside a
+  unit are ``mld_clock_gate`` instances too, and every gate gets ``scan_en``
+  on its test enable. A gate is forced open while its domain's
   reset is asserted, so that every register sees reset edges.
 * ``LANES`` is a top-level parameter (default 8). Cycles per hypothesis are
   ``ceil(points / LANES)``. Cycle numbers are 4 bits wide so that 6 lanes fit.
@@ -66,8 +67,11 @@ Stream buffers
 --------------
 
 ``re_*``, ``wm_*`` and ``llr_*`` each pass through an ``mld_skid`` two-entry
-buffer, so every port meets a flop and every ready leaves a flop. The
-sequencer sees the head entry of each input buffer and pops it.
+buffer (ports ``clk``, ``rst``, ``scan_en``, ``hold``, ``in_valid``,
+``in_ready``, ``in_data``, ``out_valid``, ``out_ready``, ``out_data``), so every
+port meets a flop and every ready leaves a flop. The sequencer sees the head
+entry of each input buffer and pops it. ``hold`` is the BIST hold, which drops
+the ready flop from the next cycle.
 
 Memory requests
 ---------------
@@ -190,9 +194,9 @@ the cycle that has ``issue_new_re`` set.
      - in
      - 1, 1, 9, 2
      - run EM on ``count`` REs of a likelihood bank (mode 0), or set a fixed prior
-   * - ``llh_ce``, ``llh_addr``, ``llh_rdata``
-     - out, out, in
-     - 1, 8, 64
+   * - ``llh_ce``, ``llh_bank``, ``llh_addr``, ``llh_rdata``
+     - out, out, out, in
+     - 1, 1, 8, 64
      - likelihood reads of ``bank``
    * - ``done``
      - out
@@ -224,13 +228,13 @@ the cycle that has ``issue_new_re`` set.
      - in
      - 2, 8, 42
      - pair tag and the bank's prior
-   * - ``llh_ce``, ``llh_addr``, ``llh_rdata``
-     - out, out, in
-     - 1, 8, 64
+   * - ``llh_ce``, ``llh_bank``, ``llh_addr``, ``llh_rdata``
+     - out, out, out, in
+     - 1, 1, 8, 64
      - likelihood reads
-   * - ``metric_ce``, ``metric_addr``, ``metric_rdata``
-     - out, out, in
-     - 3, 8, 3x128
+   * - ``metric_ce``, ``metric_bank``, ``metric_addr``, ``metric_rdata``
+     - out, out, out, in
+     - 3, 1, 8, 3x128
      - bit-metric reads; a class whose prior is ``INF`` is not read
    * - ``out_valid``, ``out_ready``, ``out_data``
      - out, in, out
@@ -240,6 +244,10 @@ the cycle that has ``issue_new_re`` set.
      - out
      - 1, 1
      - last word accepted; running
+
+The posterior latches nothing from ``bank`` after its start, and the combiner
+latches its prior at start. A start while a unit is busy is ignored and fires
+an assertion.
 
 ``mld_sram_256x128`` and ``mld_sram_256x64`` (core_clk, ``rst``)
 

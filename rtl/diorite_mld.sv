@@ -340,11 +340,9 @@ module diorite_mld #(
         .out_data  (llr_data)
     );
 
-    // The handshakes drop with the reset pin itself, two edges before the synchronized reset reaches the buffers.
-    // Transfers in those two cycles are cleared by that reset, so the buffers need not see the pin.
-    assign re_ready = re_buffer_ready & core_rst_n;
-    assign wm_ready = wm_buffer_ready & core_rst_n;
-    assign llr_valid = llr_buffer_valid & core_rst_n;
+    assign re_ready = re_buffer_ready;
+    assign wm_ready = wm_buffer_ready;
+    assign llr_valid = llr_buffer_valid;
 
     // SEQUENCER
     mld_sequencer #(
