@@ -1,0 +1,247 @@
+Measurements
+============
+
+Diorite-MLD has four targets that the sign-off command does not judge: the clock insertion
+delay and skew, the standard-cell power of idle and partial load against full load, the
+power of each memory BIST session against full load, and the outline of the final layout.
+We measure each with a script of our own on the final layout in the build folder, so a
+rebuilt layout is measured by running the make target again. Every figure below comes from
+the final layout of run 4 (eight lanes) and the testbench as it stood with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Runtime
+   * - ``make clock-insertion``
+     - ``scripts/clock_insertion.tcl``, once at SS and once at FF
+     - 20 s
+   * - ``make power-ratios``
+     - ``scripts/power_ratios.py`` and ``scripts/power_ratios.tcl``
+     - 1.5 min (two runs at a time)
+   * - ``make bist-power``
+     - ``scripts/bist_power.py``, with the full-load run of ``power-ratios``
+     - 3.5 min
+   * - ``make outline-check``
+     - ``scripts/outline.py``
+     - 1 s
+   * - ``make measure-cases``
+     - every script above on the bad inputs in ``tests/cases/measure``
+     - 20 s
+
+Clock insertion and skew
+------------------------
+
+The final database is timed with the constraints of the functional mode, where ``scan_en``
+and ``test_mode`` are 0, with propagated clocks and the 5% early and late derates that the
+constraints set. Parasitics come from the kit's extraction rules, and each corner is timed
+in a session of its own.
+
+* Every register clock pin is a sink: flops, the lockup latch and the ten SRAM clock pins.
+  Their count must equal the number of sequential cells other than clock gates, plus the
+  macros, in the netlist.
+* A sink without exactly one clock arrival fails the check. This catches a clock gate whose
+  enable is held constant in a mode, which stock OpenSTA treats as passing no edge. Timed
+  in shift mode by OpenROAD, 12,748 of the 13,453 sinks had no arrival for that reason. The
+  router's timer propagates through them, and the functional mode holds no gate enable
+  constant.
+* The insertion delay of a sink is the late arrival of the source's rising edge. The
+  falling-edge flops of the TAP see that edge through an inverter, so the earlier of the rise
+  and fall arrivals is taken.
+* Skew is the spread of the late arrivals over a clock's sinks. The spread from the earliest
+  early arrival to the latest late arrival is reported beside it and is not judged.
+
+The limits are 350 ps of insertion and 80 ps of skew for every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Insertion (ps)
+     - Skew (ps)
+     - Spread with derates (ps)
+   * - SS
+     - core_clk
+     - 13,270 (10 SRAMs)
+     - 212.6 to 285.5
+     - 38.5
+     - 72.9
+   * - SS
+     - reg_clk
+     - 71
+     - 44.8 to 57.8
+     - 5.3
+     - 13.0
+   * - SS
+     - tck
+     - 112
+     - 74.0 to 92.8
+     - 6.9
+     - 18.8
+   * - FF
+     - core_clk
+     - 13,270 (10 SRAMs)
+     - 141.5 to 194.4
+     - 30.8
+     - 52.9
+   * - FF
+     - reg_clk
+     - 71
+     - 29.0 to 37.2
+     - 3.7
+     - 8.2
+   * - FF
+     - tck
+     - 112
+     - 47.3 to 59.8
+     - 5.2
+     - 12.5
+
+The latest core_clk sinks are combiner flops, and the earliest are lane-input flops. The
+SRAM clock pins arrive at 249 to 267 ps at SS, inside the flops' range. OpenROAD on the
+final DEF, with its own extraction, read 208.0 to 277.0 ps and 35.3 ps of skew for
+core_clk at SS, about 8 ps below the router's timer.
+
+Power of the three workloads
+----------------------------
+
+The testbench's ``workload``, ``partial`` and ``idle`` runs each print the window of their
+power measurement. We run each test on the RTL first to read its window, and then on the
+final netlist with the kit's cell models and no delays. The netlist run records the
+activity of every net from the start of the window and stops at its end. The windows are
+those of the full runs (12,500 ns, 30,000 ns and 5,000 ns), not shortened.
+
+The simulator records nets, while ``read_saif`` annotates instance pins only, so the record
+of each net is copied to the cell pins on it. The final database is then read with the
+typical Liberty and the extracted parasitics, and ``report_power`` gives the groups. The
+standard-cell power is the total less the macro and pad groups.
+
+The script fails a run when the netlist run's window differs from the RTL run's, when the
+recorded activity is not as long as the window, when the testbench reports a failure
+inside the window, or when fewer than 95% of the pins are annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Window (ns)
+     - Standard cells (mW)
+     - Share of full load
+     - Limit
+   * - Full load
+     - 18,851.9 to 31,351.9
+     - 28.08
+     - 100%
+     -
+   * - Partial load
+     - 10,440.6 to 40,440.6
+     - 7.08
+     - 25.2%
+     - 35%
+   * - Idle
+     - 686.9 to 5,686.9
+     - 1.46
+     - 5.2%
+     - 15%
+
+Every pin was annotated in all three runs. Some nets are unknown in the four-state netlist
+simulation, since registers without a reset start unknown and keep that value until they are
+first written. Unknown time is 0.2% of all net time in the full-load window, 5.0% in the
+partial-load window and 49% in the idle window. In idle these are data registers behind
+closed clock gates, which would hold a constant value in silicon too, so the switching
+power is not understated. The partial-load figure may be slightly low for the same reason.
+
+BIST sessions against full load
+-------------------------------
+
+Each access of an SRAM (``ce_in`` high at a clock edge) is counted at 5.0 pJ for a 256x128
+and 3.1 pJ for a 256x64 macro, in both runs. The SRAM model's own power follows only its
+clock, so these figures are estimates.
+
+* The full-load accesses are the time that each ``ce_in`` is high in the netlist run's
+  window, in core cycles.
+* The testbench's ``bist`` run starts session 0 through the TAP, which runs sessions 1, 2
+  and 3 in turn. An RTL run of it gives each session's window, the clock edges at which the
+  BIST engine is active on that session, and counts the accesses of every macro in it.
+* One netlist run for each session records the middle 80% of that window, leaving out 256
+  cycles at each end. Netlist runs of this test do not keep the RTL run's timing, nor each
+  other's: in one of them session 3 began 155 cycles late. Every macro of the session must be
+  accessed in every cycle of the recorded span, and no other macro at all.
+* A session's total is the standard-cell power of its span plus its access power, and it
+  must stay at or under the full-load total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Accesses
+     - Standard cells (mW)
+     - SRAM accesses (mW)
+     - Total (mW)
+   * - Full load
+     - 10,508 in 10,000 cycles
+     - 28.08
+     - 3.55
+     - 31.63
+   * - Session 1 (tone and likelihood)
+     - 4 x 2,560
+     - 3.56
+     - 12.96
+     - 16.52
+   * - Session 2 (metric bank 0)
+     - 3 x 2,560
+     - 3.54
+     - 12.00
+     - 15.54
+   * - Session 3 (metric bank 1)
+     - 3 x 2,560
+     - 3.54
+     - 12.00
+     - 15.54
+
+All ten macros at once would draw 37 mW of access power alone, above the full-load total.
+
+Outline
+-------
+
+``scripts/check_floorplan.tcl`` holds the placed database to the 4:3 core and 53%
+utilization. ``scripts/outline.py`` covers the final DEF, after the clock tree, repair
+and fill. It checks the die and the core (the extent of the rows) to 4:3 within 1%, and the
+utilization (cells and taps without fill or decap, plus macros, over the core) to within
+2 points of 53%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Final layout
+   * - Die
+     - 268.33 x 202.23 um, 1.327
+   * - Core
+     - 264.01 x 197.91 um, 1.334
+   * - Utilization
+     - 53.4% (27,921 um2)
+
+Bad inputs
+----------
+
+``make measure-cases`` runs each check on a spoiled input and fails if any of them passes.
+The clock cases spoil the final database as it is loaded: one flop loses its clock net, and
+one lane flop gets a 150 ps clock wire. The power and BIST cases are a consistent set of
+small reports, which must pass alone, with one file replaced in each: an idle power above
+15%, a short activity record, unannotated pins, a run without its window, a testbench failure
+inside the window, a session above full load, and a session whose macros are idle for part
+of its span. A DEF 1.5 times wider than high fails the outline check.
+
+Not covered
+-----------
+
+* The testbench currently reports three failures before reset has acted in the four-state
+  simulation (unknown handshakes at 3 ns, the register port during its reset). They lie
+  before every window and are listed as notes.
+* Power is the zero-delay activity of the netlist, so glitches are not counted.
+* Clock insertion is measured in the functional mode only. The BIST mode uses the same
+  tree and gate settings.
