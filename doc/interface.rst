@@ -197,10 +197,10 @@ pairs come out in the order they were opened. Errors set sticky bits in the
 Throughput
 ----------
 
-With ``LANES`` = 8 the metric lanes spend 11 cycles on an RE whose carrier is in
-automatic class mode, and 1, 2 or 8 cycles in fixed QPSK, 16QAM or 64QAM mode.
-With input always valid and output always ready, a stream of full pairs
-therefore runs at 11 cycles per RE. The block back-pressures the RE and matrix
+The block is built with six metric lanes, which spend 15 cycles on an RE whose
+carrier is in automatic class mode, and 1, 3 or 11 cycles in fixed QPSK,
+16QAM or 64QAM mode. With input always valid and output always ready, a
+stream of full pairs in automatic mode therefore runs at 15 cycles per RE. The block back-pressures the RE and matrix
 streams when the next bank is not free, and never loses a transfer.
 ``llr_ready`` can stay low for any time.
 

@@ -17,7 +17,7 @@ Conventions
   unit are ``mld_clock_gate`` instances too, and every gate gets ``scan_en``
   on its test enable. A gate is forced open while its domain's
   reset is asserted, so that every register sees reset edges.
-* ``LANES`` is a top-level parameter (default 8). Cycles per hypothesis are
+* ``LANES`` is a top-level parameter (6 as built). Cycles per hypothesis are
   ``ceil(points / LANES)``. Cycle numbers are 4 bits wide so that 6 lanes fit.
 * Metrics are 14-bit unsigned, 16383 (``INF``) meaning an empty sum.
 * SRAM reads return data on the clock edge after the request. Each macro's

@@ -3,7 +3,7 @@ Diorite-MLD specification
 
 Diorite-MLD detects the serving 64QAM layer of a two-antenna LTE receiver when
 one co-scheduled interfering layer of unknown modulation is present. Each
-resource element (RE) is whitened and reduced to triangular form. Eight metric
+resource element (RE) is whitened and reduced to triangular form. Six metric
 lanes then enumerate every interferer point under the QPSK, 16QAM and 64QAM
 hypotheses, slice the serving symbol for each point and form per-bit metrics.
 A Jacobian log-sum tree marginalizes the interferer, an EM loop over each PRB
@@ -41,7 +41,7 @@ Data path
      - scales R by the hypothesis's constellation and broadcasts it
      - one lane cycle per clock
    * - metric lanes
-     - ``mld_lane`` x 8
+     - ``mld_lane`` x 6
      - one interferer point per lane per cycle, 12 bit metrics and the point's best metric
      - one point per lane per clock
    * - log-sum tree
@@ -71,10 +71,12 @@ Data path
 
 Each RE gets 84 interferer points (4 + 16 + 64). A lane cycle serves one
 hypothesis only, so with L lanes an RE takes ceil(4/L) + ceil(16/L) +
-ceil(64/L) cycles: 15 at L = 6, 11 at L = 8 and 9 at L = 12. We build L = 8,
-which gives 72.7 M RE/s against the 67.2 M RE/s of four carriers. A carrier
-whose class is fixed by register runs only that hypothesis, in 1, 2 or 8
-cycles.
+ceil(64/L) cycles: 15 at L = 6, 11 at L = 8 and 9 at L = 12. The lane count
+was set from the first synthesis to come nearest the planned size, which gave
+L = 6 (the record of that run has the counts). At 15 cycles per RE the block
+carries 53.3 M RE/s, three carriers of 16.8 M RE/s each, against the 67.2 M RE/s
+of four. A carrier whose class is fixed by register runs only that
+hypothesis, in 1, 3 or 11 cycles.
 
 A PRB pair holds at most 168 REs. Three pairs can be in flight: whitening
 fills one tone bank, the lanes read the other tone bank and write one metric
@@ -270,8 +272,9 @@ extracted parasitics, from standard cells alone for the ratios.
 
 * Full load: four carriers' pairs interleaved, class mode automatic. The
   testbench's workload run measures throughput with input always valid and
-  output always ready, and then offers 168 REs per 2,000 cycles. That paced
-  window is the full-load power.
+  output always ready, and then offers 168 REs per 2,000 cycles. At six lanes
+  that offer is more than the block takes, so the paced window runs the
+  lanes without a gap and its power is the peak.
 * Partial load: one carrier at 16.8 M RE/s, class fixed to 64QAM.
 * Idle: clocks running, no REs.
 
@@ -283,4 +286,6 @@ Size
 
 Planned at eight lanes: lanes 8 x 3,800 cells, tree 7,000, whitening 6,000,
 posterior 2,000, combiner 3,000, sequencer, registers, TAP, BIST and wrappers
-3,000, about 51,000 cells. The measured count per unit is kept with the runs.
+3,000, about 51,000 cells. The first synthesis gave 100,084 cells at eight
+lanes and 86,848 at six, and the block is built with six. The count per unit
+is kept with the runs.

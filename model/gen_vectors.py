@@ -8,7 +8,7 @@ from mld_model import run_stream
 from scenario import Carrier, pair_traffic
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-LANES = 8
+LANES = 6
 
 
 def write_case(name, matrices, res, config_table, tail=None):

@@ -1,6 +1,6 @@
 // Interference-aware ML detector: streams, units, memories, clocks and resets.
 module diorite_mld #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,

@@ -1,0 +1,247 @@
+Floorplan
+=========
+
+Diorite-MLD is laid out as one flat block in a 4:3 core. The ten SRAMs stand in a row
+along the north edge in five face-to-face pairs, and the logic fills the band below them
+in the order of the data flow, from the RE inputs on the west edge to the LLR outputs on
+the east edge. Register, test and clock ports enter from the south.
+
+The figures below come from the synthesized netlist of the current RTL and from the
+layout that the flow builds from it. Timing of the SRAMs rests on their typical view
+alone, so every slack that includes a macro path is an estimate.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist. We add 15% to the cell area for the scan
+flops, which are larger than the plain flops they replace, and for port buffers, repair
+buffers and the clock tree, and we place the sum with the macros at 53% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cells
+     - 100,605 (13,442 flops), 13,099 um2 without macros
+   * - Allowance for scan, buffers and clock tree
+     - 15%, giving 15,064 um2
+   * - Macros
+     - 8 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 12,640 um2
+   * - Core area
+     - (15,064 + 12,640) / 0.53 = 52,272 um2
+   * - Core
+     - 264.006 x 197.910 um (width on the 0.054 um site, height on 733 rows of 0.27 um)
+   * - Die
+     - 268.326 x 202.230 um, with 2.16 um (eight rows) between core and die
+   * - Utilization after placement
+     - 52.2% (cells, taps and macros over the core)
+   * - Utilization after routing
+     - 53.4%
+
+The plan estimated 230 x 172 um from 51,000 cells. The netlist has about twice that many
+cells, so the core is 15% wider and taller than the estimate. The outline is derived
+again on every run until RTL freeze, when its width and height are written into the
+floorplan settings (``core_width_um`` and ``core_height_um``).
+
+Macro row
+---------
+
+Every fakeram pin lies on M4 on the west edge of the macro, with address, control and
+clock pins at the top in R0. Each pair therefore has its west macro turned R180 and its
+east macro mirrored MX, so that both pin edges face the shared channel and the
+address, control and clock pins sit at the bottom, next to the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair (west to east)
+     - West macro
+     - East macro
+     - x of west macro (um)
+   * - tone 0/1
+     - ``u_tone_bank0`` R180
+     - ``u_tone_bank1`` MX
+     - 22.356
+   * - metric QPSK 0/1
+     - ``u_metric_qpsk_bank0`` R180
+     - ``u_metric_qpsk_bank1`` MX
+     - 67.392
+   * - metric 16QAM 0/1
+     - ``u_metric_16qam_bank0`` R180
+     - ``u_metric_16qam_bank1`` MX
+     - 112.428
+   * - metric 64QAM 0/1
+     - ``u_metric_64qam_bank0`` R180
+     - ``u_metric_64qam_bank1`` MX
+     - 157.464
+   * - likelihood 0/1
+     - ``u_llh_bank0`` R180
+     - ``u_llh_bank1`` MX
+     - 202.500
+
+The row is 10 x 16.72 + 5 x 10.0 + 4 x 1.6 = 223.6 um long: five channels of 10 um and
+four gaps of 1.6 um between the backs of neighbouring pairs. It is centred on the core,
+which leaves 20.20 um at each end. The 256x128 macros span y = 116.04 to 200.04 um and
+the likelihood pair y = 158.04 to 200.04 um, so the region below the likelihood pair is
+open to the posterior and combiner. The macro tops sit one track pitch below the core
+edge, because the macros are placed with their pins on M4 tracks.
+
+The channel width is 10 um. Each channel carries the pins of two macros (2 x 267 pins on
+84 um of M4 at 0.048 um pitch) and holds the wrappers' read-data registers and BIST
+comparators. Global routing left 9 gcell edges over the adjusted capacity, all with free
+tracks, so we keep the width.
+
+Should the row ever be wider than the core, the floorplan script moves the likelihood
+pair below the east end of the row, under the 64QAM pair.
+
+Keep-outs
+---------
+
+* A halo of 1.0 um round each macro is kept free of rows and cells.
+* The 1.6 um gaps between pairs lie inside the halos, so nothing is placed there.
+* A sliver narrower than 14 um between a macro and the core edge joins the macro's
+  blockage, because rows that short beside a macro would get no tap.
+* Taps stand every 25 um along every row (the rule is 30 um).
+
+Pin plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span
+   * - West
+     - ``re_*``, ``wm_*`` (239 pins)
+     - M4, M6
+     - y = 2.16 to 115.04 um, below the macro row
+   * - East
+     - ``llr_*`` (66 pins)
+     - M4, M6
+     - y = 2.16 to 115.04 um
+   * - South
+     - ``core_clk`` at x = 134.2 um, the middle of the edge
+     - M5
+     - fixed
+   * - South
+     - ``scan_in[i]`` and ``scan_out[i]``, side by side in 16 slots of 16.5 um, chain 0 at the west
+     - M5
+     - fixed
+   * - South
+     - register port, TAP, ``test_mode``, ``scan_en``, resets
+     - M5, M7
+     - placed for wire length
+
+The scan pins are fixed in chain order so that chain i can take the i-th strip of flops
+from the west and return to the edge beside its own input.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (rows)
+     - rails along the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps, joined to M2 and to the macros' M4 stripes
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - narrow straps, so that M7 stays mostly free for signals
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.0
+     - power mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 8.0
+     - power mesh and the block's supply pins
+
+Signals and clocks route on M2 to M7 (M1 inside the cells), and M8 and M9 carry only
+power. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of
+0.114 um, which keeps the via arrays inside the deck's spacing rules. The kit gives M8
+and M9 no resistance, so the flow sets 8.4 and 8.9 mohm/um for them before any drop
+analysis.
+
+The package bumps form a 50 um array over the die, VDD and VSS alternating like a
+checkerboard from a VDD bump 25 um in from the lower-left corner. A bump feeds the M9
+straps of its net that cross the 16 um square under it. At an M9 pitch of 8 um, with VDD
+and VSS straps 4 um apart, every such square is crossed by two straps of each net. The
+flow writes the feed points (layer, x, y) to ``final/bump_sources.toml`` in the build
+folder, for the power sources of the sign-off configuration.
+
+Clock structure
+---------------
+
+``core_clk`` enters at the middle of the south edge. The RTL places the block-level gates
+(whitening, lanes with their tree, posterior, combiner and BIST) next to the root, and the
+per-lane, per-hypothesis and SRAM gates at the leaves. Synthesis adds leaf gates from
+register enables, never behind a gate of the same module, so no path has more than two
+gates.
+
+The tree is built from SLVT buffers (BUFx8 to BUFx24, BUFx24 at the root), and every
+clock gate, which the RTL instantiates as ICGx1, is resized to its fanout before the tree
+is built: ICGx2 up to 9 sinks, ICGx3 up to 17, ICGx4 up to 33 and ICGx5 above, all SLVT.
+A leaf gate then drives its 16 to 32 flops without a buffer. Clock wires are estimated on
+M5, whose resistance is about a third of the kit's default clock estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion at SS (ps)
+     - Skew (ps)
+   * - core_clk
+     - 13,270
+     - 252 to 283
+     - 31
+   * - reg_clk
+     - 71
+     - 56
+     - 1
+   * - tck
+     - 112
+     - 92 to 93
+     - 1
+
+These are the tree builder's figures on placement wires. With RVT buffers and ICGx1 gates
+the same tree reached 478 ps, over the 350 ps limit.
+
+Scan
+----
+
+After the floorplan every plain flop becomes an SDFH scan flop of the same size and
+threshold flavor, except the TAP flops (``tck``) and the first stage of each
+synchronizer, which stay plain. The 13,323 scan flops are stitched into 16 chains of 832
+or 833 flops after the first global placement. Chain i takes the i-th strip of
+``core_clk`` flops from the west, runs north through its west half and south through its
+east half, and so starts and ends at the south edge. The 68 ``reg_clk`` flops lead the
+chain whose strip contains them (chain 13 in the current layout), followed by a DLLx1
+lockup latch on ``reg_clk`` and then that chain's ``core_clk`` flops. ASAP7's scan flops
+have an inverted output, so each stage inverts the shifted data. ``scan_en`` reaches
+every scan flop and every clock gate's test enable through a buffer tree that placement
+repair builds.
