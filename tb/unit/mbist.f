@@ -1,0 +1,3 @@
+rtl/mld_sync.sv
+rtl/mld_mbist.sv
+tb/unit/mbist_tb.sv
