@@ -32,28 +32,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "reg_clk", "period_ns": 5, "target_ns": 5},
-    {"port": "tck", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5,
+      "target_ns": 5
+    },
+    {
+      "port": "tck",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "diorite_mld_tb",
-    "files": ["tb/diorite_mld_tb.sv"],
+    "files": [
+      "tb/diorite_mld_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=short_pairs",
+      "+test=stalls +seed=1",
+      "+test=regs",
+      "+test=framing",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_trst",
+      "+test=resets +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mld_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/diorite_mld.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/diorite_mld.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -352,7 +352,7 @@ reset ends is served normally.
      - Clears the data path, every pair open or in flight (their LLRs are lost), the BIST controller and its hold, ``ERRORS``, the counters and ``CARRIER_CFG``. The synchronizer takes two core_clk edges to assert, so ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the third core_clk edge of the reset until after it, and a transfer in the first two cycles is lost with the rest of the pair. A register access pending at the reset is completed after the reset ends.
    * - ``reg_rst_n``
      - 8 reg_clk cycles
-     - Clears the register handshake on both sides. ``reg_ack`` and ``reg_rdata`` are 0 from the third reg_clk edge of the reset, since the synchronizer takes two edges to assert. An access cut by the reset is carried out at most once. After the reset an access is served only if ``reg_req`` was low at the first reg_clk edge after the release. Register contents are kept.
+     - Clears the register handshake on both sides. ``reg_ack`` and ``reg_rdata`` are 0 from the third reg_clk edge of the reset, since the synchronizer takes two edges to assert. An access cut by the reset is carried out at most once. The reset ends at the first reg_clk edge after ``reg_rst_n`` rises, and an access is served only if ``reg_req`` was low at that edge. A request held or raised during the reset is therefore not served until ``reg_req`` has been low, and the first access may be raised in the cycle after that edge. Register contents are kept.
    * - ``trst_n``
      - 20 ns, ``tck`` running or not
      - Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and clears its BIST request, without a ``tck`` edge. While it is low, BIST requests are refused in core_clk. A BIST run already going completes.
