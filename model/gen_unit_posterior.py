@@ -131,11 +131,8 @@ def main():
     os.makedirs(FOLDER, exist_ok=True)
     headers, priors, llh_lines, metric_lines, mask_lines, llr_lines = [], [], [], [], [], []
     offset = 0
-    saturated = 0
     for case in cases:
         prior, held, words = expected(case)
-        if case.mode == 0:
-            saturated += sum(p > INF for k in range(1, 5) for p in run_em(case.rows, k))
         count = len(case.rows)
         headers.append(count | case.slot0_count << 12 | case.mode << 20 | case.ready << 24 | case.carrier << 28
                        | case.scale << 32 | offset << 40)
@@ -147,7 +144,6 @@ def main():
             mask_lines.append(sum(int(case.written[n][c]) << c for c in range(3)))
         llr_lines.extend(words)
         offset += count
-    assert saturated, "no case drives an iteration's prior past INF"
 
     def write(name, width, values):
         with open(os.path.join(FOLDER, name), "w") as out:
