@@ -23,24 +23,24 @@ buffers and the clock tree, and we place the sum with the macros at 53% of the c
    * - Quantity
      - Value
    * - Synthesized cells
-     - 100,605 (13,442 flops), 13,099 um2 without macros
+     - 88,136 at six lanes (12,298 flops), 11,537 um2 without macros
    * - Allowance for scan, buffers and clock tree
-     - 15%, giving 15,064 um2
+     - 15%, giving 13,268 um2
    * - Macros
      - 8 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 12,640 um2
    * - Core area
-     - (15,064 + 12,640) / 0.53 = 52,272 um2
+     - (13,268 + 12,640) / 0.53 = 48,883 um2
    * - Core
-     - 264.006 x 197.910 um (width on the 0.054 um site, height on 733 rows of 0.27 um)
+     - 255.312 x 191.430 um (width on the 0.054 um site, height on 709 rows of 0.27 um)
    * - Die
-     - 268.326 x 202.230 um, with 2.16 um (eight rows) between core and die
+     - 259.632 x 195.750 um, with 2.16 um (eight rows) between core and die
    * - Utilization after placement
-     - 52.2% (cells, taps and macros over the core)
+     - 52.3% (cells, taps and macros over the core)
    * - Utilization after routing
-     - 53.4%
+     - 53.6%
 
-The plan estimated 230 x 172 um from 51,000 cells. The netlist has about twice that many
-cells, so the core is 15% wider and taller than the estimate. The outline is derived
+The plan estimated 230 x 172 um from 51,000 cells. The netlist has about 88,000 cells,
+so the core is 11% wider and taller than the estimate. The outline is derived
 again on every run until RTL freeze, when its width and height are written into the
 floorplan settings (``core_width_um`` and ``core_height_um``).
 
@@ -62,34 +62,34 @@ address, control and clock pins sit at the bottom, next to the logic.
    * - tone 0/1
      - ``u_tone_bank0`` R180
      - ``u_tone_bank1`` MX
-     - 22.356
+     - 18.036
    * - metric QPSK 0/1
      - ``u_metric_qpsk_bank0`` R180
      - ``u_metric_qpsk_bank1`` MX
-     - 67.392
+     - 63.072
    * - metric 16QAM 0/1
      - ``u_metric_16qam_bank0`` R180
      - ``u_metric_16qam_bank1`` MX
-     - 112.428
+     - 108.108
    * - metric 64QAM 0/1
      - ``u_metric_64qam_bank0`` R180
      - ``u_metric_64qam_bank1`` MX
-     - 157.464
+     - 153.144
    * - likelihood 0/1
      - ``u_llh_bank0`` R180
      - ``u_llh_bank1`` MX
-     - 202.500
+     - 198.180
 
 The row is 10 x 16.72 + 5 x 10.0 + 4 x 1.6 = 223.6 um long: five channels of 10 um and
 four gaps of 1.6 um between the backs of neighbouring pairs. It is centred on the core,
-which leaves 20.20 um at each end. The 256x128 macros span y = 116.04 to 200.04 um and
-the likelihood pair y = 158.04 to 200.04 um, so the region below the likelihood pair is
+which leaves 15.86 um at each end. The 256x128 macros span y = 109.56 to 193.56 um and
+the likelihood pair y = 151.56 to 193.56 um, so the region below the likelihood pair is
 open to the posterior and combiner. The macro tops sit one track pitch below the core
 edge, because the macros are placed with their pins on M4 tracks.
 
 The channel width is 10 um. Each channel carries the pins of two macros (2 x 267 pins on
 84 um of M4 at 0.048 um pitch) and holds the wrappers' read-data registers and BIST
-comparators. Global routing left 9 gcell edges over the adjusted capacity, all with free
+comparators. Global routing left 2 gcell edges over the adjusted capacity, all with free
 tracks, so we keep the width.
 
 Should the row ever be wider than the core, the floorplan script moves the likelihood
@@ -117,13 +117,13 @@ Pin plan
    * - West
      - ``re_*``, ``wm_*`` (239 pins)
      - M4, M6
-     - y = 2.16 to 115.04 um, below the macro row
+     - y = 2.16 to 108.56 um, below the macro row
    * - East
      - ``llr_*`` (66 pins)
      - M4, M6
-     - y = 2.16 to 115.04 um
+     - y = 2.16 to 108.56 um
    * - South
-     - ``core_clk`` at x = 134.2 um, the middle of the edge
+     - ``core_clk`` at x = 129.9 um, the middle of the edge
      - M5
      - fixed
    * - South
@@ -216,31 +216,31 @@ M5, whose resistance is about a third of the kit's default clock estimate.
      - Insertion at SS (ps)
      - Skew (ps)
    * - core_clk
-     - 13,270
-     - 252 to 283
-     - 31
+     - 12,126
+     - 281 to 310
+     - 29
    * - reg_clk
      - 71
      - 56
      - 1
    * - tck
      - 112
-     - 92 to 93
-     - 1
+     - 95 to 97
+     - 2
 
 These are the tree builder's figures on placement wires. With RVT buffers and ICGx1 gates
-the same tree reached 478 ps, over the 350 ps limit.
+the tree of the eight-lane netlist reached 478 ps, over the 350 ps limit.
 
 Scan
 ----
 
 After the floorplan every plain flop becomes an SDFH scan flop of the same size and
 threshold flavor, except the TAP flops (``tck``) and the first stage of each
-synchronizer, which stay plain. The 13,323 scan flops are stitched into 16 chains of 832
-or 833 flops after the first global placement. Chain i takes the i-th strip of
+synchronizer, which stay plain. The 12,179 scan flops are stitched into 16 chains of 761
+or 762 flops after the first global placement. Chain i takes the i-th strip of
 ``core_clk`` flops from the west, runs north through its west half and south through its
 east half, and so starts and ends at the south edge. The 68 ``reg_clk`` flops lead the
-chain whose strip contains them (chain 13 in the current layout), followed by a DLLx1
+chain whose strip contains them (chain 6 in the current layout), followed by a DLLx1
 lockup latch on ``reg_clk`` and then that chain's ``core_clk`` flops. ASAP7's scan flops
 have an inverted output, so each stage inverts the shifted data. ``scan_en`` reaches
 every scan flop and every clock gate's test enable through a buffer tree that placement

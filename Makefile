@@ -1,0 +1,151 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := diorite_mld
+DESIGN_JSON ?= design.json
+BUILD ?= build/flow
+THREADS ?= 8
+SDC := constraints/$(DESIGN).sdc
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(KIT_DIR)/lib/NLDM
+VT_TAGS := L R SL
+cell_libs = $(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+MACROS := fakeram_256x128 fakeram_256x64
+
+export DESIGN BUILD THREADS SDC KIT_DIR
+export LIBS_SS := $(call cell_libs,SS)
+export LIBS_FF := $(call cell_libs,FF)
+export MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach m,$(MACROS),$(KIT_DIR)/lef/$(m).lef)
+export RTL_LIST := $(BUILD)/rtl.f
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+include tools/tools.mk
+
+LOGS := $(BUILD)/logs
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+FLOW_LIB := flow/setup.tcl flow/settings.tcl
+
+.PHONY: all synth floorplan place cts route final eco ci-flow check-floorplan check-floorplan-cases equiv early clean-flow
+
+all: final
+
+# SYNTHESIS
+$(RTL_LIST): $(DESIGN_JSON) | $(BUILD)
+	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' > $@
+
+synth: $(NETLIST)
+$(NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl | $(LOGS)
+	$(SYNTH_CMD) 2>&1 | tee $(LOGS)/synth.log
+	python3 scripts/unit_cells.py $(NETLIST) > $(BUILD)/synth/unit_cells.txt
+
+# LAYOUT
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl | $(LOGS)
+	$(PNR_CMD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+place: $(BUILD)/placed.odb
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(FLOW_LIB) flow/place.tcl flow/scan_stitch.tcl | $(LOGS)
+	$(PNR_CMD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(FLOW_LIB) flow/cts.tcl | $(LOGS)
+	$(PNR_CMD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+route: $(BUILD)/routed.odb
+$(BUILD)/routed.odb: $(BUILD)/cts.odb $(FLOW_LIB) flow/route.tcl | $(LOGS)
+	$(PNR_CMD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+final: $(BUILD)/final/$(DESIGN).gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/routed.odb $(FLOW_LIB) flow/final.tcl | $(LOGS)
+	$(PNR_CMD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(FLOW_LIB) flow/eco.tcl | $(LOGS)
+	$(PNR_CMD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+# CHECKS
+check-floorplan: $(BUILD)/placed.odb
+	$(PNR_CMD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Each case spoils the placed design in one way, and the check must run and fail on it.
+check-floorplan-cases: $(BUILD)/placed.odb
+	for case in tests/cases/floorplan/*.tcl; do \
+	  log=$(LOGS)/check_$$(basename $$case .tcl).log; \
+	  if CHECK_CASE=$$case $(PNR_CMD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "check_floorplan passed the bad case $$case"; exit 1; \
+	  fi; \
+	  grep -q '^CHECK FAIL' $$log || { echo "check_floorplan did not run on $$case"; exit 1; }; \
+	  grep -E '^(CASE|FAIL)' $$log; \
+	done
+
+equiv: $(BUILD)/placed.odb
+	$(EQUIV_CMD) 2>&1 | tee $(LOGS)/equiv.log
+
+early: $(BUILD)/placed.odb
+	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/placed.def 2>&1 | tee $(LOGS)/early.log
+
+ci-flow: place check-floorplan equiv early
+
+# MODEL
+# The vectors under tests/cases are committed; model-check regenerates them and fails on any difference.
+GENERATORS := gen_vectors.py gen_bench_cases.py gen_unit_lanes.py gen_unit_whiten.py gen_unit_posterior.py
+
+.PHONY: model model-check
+model:
+	cd model && for generator in $(GENERATORS); do python3 $$generator || exit 1; done
+
+model-check: model
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+
+# TEST
+include tools/sim.mk tools/netsim.mk tools/measure.mk
+
+.PHONY: netlist-targets
+netlist-targets: $(BUILD)/final/$(DESIGN).gds
+	python3 scripts/netlist_targets.py $(BUILD)/final/$(DESIGN).v
+	! python3 scripts/netlist_targets.py tests/cases/netlist_targets/ungated.v
+	python3 scripts/netlist_targets.py tests/cases/netlist_targets/gated.v
+
+# BENCH
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: bench mutants signoff
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/bench
+
+signoff: final scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+# CI
+# Each step runs even when an earlier one fails, and the summary line counts them.
+CI_STEPS := model-check unit bench ci-flow check-floorplan-cases
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(BUILD) $(LOGS):
+	mkdir -p $@
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow at 8 threads. Slacks are the flow's own, at SS and FF on
+estimated wires up to global routing and on extracted wires after detailed routing, in
+func mode with ``scan_en`` free. Area counts cells, taps and macros. Overflow is the
+number of global-routing gcell edges over the adjusted capacity, and DRC the router's
+count at its last iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - first full RTL, with a local fix of three clock-gate port names
+     - clock tree
+     - 0.025
+     - 0.00
+     - 0.010
+     - not run
+     - not run
+     - 27,828
+     - :doc:`clock_tree_flavor`
+   * - 2
+     - as run 1
+     - final (GDS)
+     - 0.057
+     - 0.00
+     - -0.020
+     - 25
+     - 0
+     - 27,874
+     - :doc:`clock_tree_flavor`
+   * - 3
+     - with the fixed port names
+     - final (GDS)
+     - 0.062
+     - 0.00
+     - -0.001
+     - 1
+     - 0
+     - 27,853
+     - :doc:`first_layout`
+   * - 4
+     - with the stream handshakes taken from flops
+     - final (GDS)
+     - 0.056
+     - 0.00
+     - -0.003
+     - 9
+     - 0
+     - 27,921
+     - :doc:`first_layout`
+   * - 5
+     - six lanes
+     - final (GDS)
+     - 0.055
+     - 0.00
+     - -0.010
+     - 2
+     - 0
+     - 26,181
+     - :doc:`six_lanes`
