@@ -1,0 +1,26 @@
+# UNIT BENCHES
+# Each bench exits non-zero on a failed check; the log keeps its last lines.
+UNIT_BUILD ?= build/unit
+UNIT_RUNS := \
+  lanes:lanes_tb:-G,LANES=6 lanes:lanes_tb:-G,LANES=8 lanes:lanes_tb:-G,LANES=12,+gaps=20 \
+  whiten:whiten_tb:+gaps=0 whiten:whiten_tb:+gaps=1,+seed=2 \
+  posterior:posterior_tb: \
+  sequencer:sequencer_tb:+case=framing sequencer:sequencer_tb:+case=short_pairs,+valid=80,+ready=60,+stall=4000 \
+  sequencer:sequencer_tb:+case=empty_pairs sequencer:sequencer_tb:+case=cut_slot0 sequencer:sequencer_tb:+case=cut_slot1 \
+  regs:regs_tb: tap:tap_tb: mbist:mbist_tb:
+
+.PHONY: unit
+unit:
+	@mkdir -p $(UNIT_BUILD)
+	@passed=0; failed=0; \
+	for run in $(UNIT_RUNS); do \
+	  list=$${run%%:*}; rest=$${run#*:}; top=$${rest%%:*}; args=$$(echo $${rest#*:} | tr ',' ' '); \
+	  log=$(UNIT_BUILD)/$$(echo $$run | tr ':+=/,' '_____').log; \
+	  if $(SIM_TOOL) sim -f tb/unit/$$list.f --top $$top --seed 1 $$args > $$log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass $$top $$args"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$top $$args ($$log)"; \
+	  fi; \
+	done; \
+	echo "unit: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
