@@ -6,6 +6,7 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
@@ -83,7 +84,7 @@ def main():
     args = parser.parse_args()
 
     cells, drivers = read_netlist(args.netlist)
-    standard = [c for c, _ in cells.values() if not c.startswith(args.macros)]
+    standard = [c for c, _ in cells.values() if not c.startswith(args.macros) and not c.startswith(PHYSICAL)]
     if not standard:
         raise SystemExit("netlist_targets: no standard cells in %s" % args.netlist)
     slvt = sum(1 for c in standard if c.endswith("_SL"))
