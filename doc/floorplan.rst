@@ -183,8 +183,8 @@ Power grid
 Signals and clocks route on M2 to M7 (M1 inside the cells), and M8 and M9 carry only
 power. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of
 0.114 um, which keeps the via arrays inside the deck's spacing rules. The kit gives M8
-and M9 no resistance, so the flow sets 8.4 and 8.9 mohm/um for them before any drop
-analysis.
+and M9 no resistance, so the flow sets the extraction rules' values for them (8.4e-3 and
+8.9e-3 per um, in the kit's units) before any drop analysis.
 
 The package bumps form a 50 um array over the die, VDD and VSS alternating like a
 checkerboard from a VDD bump 25 um in from the lower-left corner. A bump feeds the M9
