@@ -93,6 +93,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # STITCH
 set latch_master [[ord::get_db] findMaster $lockup_latch]
+set scan_out_master [[ord::get_db] findMaster $scan_out_gate]
 set chain 0
 set sizes {}
 foreach order $chains {
@@ -123,6 +124,17 @@ foreach order $chains {
         set previous $inst
         incr flops
     }
+    # The last flop of a chain holds data without a reset, so scan_out is gated with test_mode to stay
+    # low in functional mode.
+    set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+    lassign [location $previous] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $net
+
     set out_term [$block findBTerm "scan_out\[$chain\]"]
     set old [$out_term getNet]
     $out_term disconnect

@@ -18,8 +18,8 @@ set utilization 0.53
 set aspect 0.75                   ;# core height over width
 set cell_growth 1.15              ;# scan flops, port and repair buffers and the clock tree, over the synthesized cells
 set core_margin 2.16              ;# core to die, eight rows
-set core_width_um 0               ;# frozen outline; 0 derives it from the netlist
-set core_height_um 0
+set core_width_um 255.312         ;# frozen outline, from the first six-lane floorplan
+set core_height_um 191.430
 set channel_um 10.0               ;# pin channel inside each macro pair
 set pair_gap_um 1.6               ;# back-to-back gap between pairs
 set macro_halo_um 1.0             ;# rows kept off the macro edges
@@ -52,6 +52,7 @@ set bump_offset 25.0
 set scan_chains 16
 set scan_balance 0.02
 set lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_exclude_clocks {tck}
 set scan_exclude_names {*.stage1*}       ;# first stages of mld_sync and mld_reset_sync
 
@@ -66,7 +67,7 @@ set cts_root_buffer BUFx24_ASAP7_75t_SL
 set gate_sizes {9 2 17 3 33 4}     ;# largest fanout for each ICG size; larger fanouts get ICGx5
 set gate_flavor SL
 set cts_max_skew_ps 60
-set hold_margin_ps 10
+set hold_margin_ps 20
 set setup_margin_ps 0
 
 # ROUTING

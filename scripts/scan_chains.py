@@ -182,6 +182,11 @@ class Netlist:
                     found.append(("flop", name, inversion))
                 elif LOCKUP.match(cell) and pin == "D":
                     found.append(("latch", name, inversion))
+                elif pin == "A" and name.startswith("scan_out_gate") and cell.startswith("AND2"):
+                    # The test_mode gate at a chain's end passes the chain while test_mode is high
+                    output = self.pin(name, "Y")
+                    if output:
+                        frontier.append((output, inversion))
                 elif pin == "A":
                     rule = pass_rule(cell, PASS_CELLS)
                     if rule:
