@@ -42,38 +42,55 @@ FLOW_LIB := flow/setup.tcl flow/settings.tcl
 
 all: final
 
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Each stamp holds the
+# checksum of one stage's own inputs and is rewritten only when that checksum changes.
+STAMPS := $(BUILD)/stamps
+STAMP_synth := $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl
+STAMP_floorplan := $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+STAMP_place := $(FLOW_LIB) flow/place.tcl flow/scan_stitch.tcl
+STAMP_cts := $(FLOW_LIB) flow/cts.tcl
+STAMP_route := $(FLOW_LIB) flow/route.tcl
+STAMP_final := $(FLOW_LIB) flow/final.tcl
+STAMP_eco := $(FLOW_LIB) flow/eco.tcl
+
+.PHONY: FORCE
+$(STAMPS)/%.sha: FORCE | $(STAMPS)
+	@sha256sum $(STAMP_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # SYNTHESIS
-$(RTL_LIST): $(DESIGN_JSON) | $(BUILD)
+$(RTL_LIST): $(STAMPS)/synth.sha | $(BUILD)
 	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' > $@
 
 synth: $(NETLIST)
-$(NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl | $(LOGS)
+$(NETLIST): $(RTL_LIST) $(STAMPS)/synth.sha | $(LOGS)
 	$(SYNTH_CMD) 2>&1 | tee $(LOGS)/synth.log
 	python3 scripts/unit_cells.py $(NETLIST) > $(BUILD)/synth/unit_cells.txt
 
 # LAYOUT
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/floorplan.odb: $(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl | $(LOGS)
+$(BUILD)/floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sha | $(LOGS)
 	$(PNR_CMD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
 place: $(BUILD)/placed.odb
-$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(FLOW_LIB) flow/place.tcl flow/scan_stitch.tcl | $(LOGS)
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(STAMPS)/place.sha | $(LOGS)
 	$(PNR_CMD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
 cts: $(BUILD)/cts.odb
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(FLOW_LIB) flow/cts.tcl | $(LOGS)
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha | $(LOGS)
 	$(PNR_CMD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 route: $(BUILD)/routed.odb
-$(BUILD)/routed.odb: $(BUILD)/cts.odb $(FLOW_LIB) flow/route.tcl | $(LOGS)
+$(BUILD)/routed.odb: $(BUILD)/cts.odb $(STAMPS)/route.sha | $(LOGS)
 	$(PNR_CMD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 final: $(BUILD)/final/$(DESIGN).gds
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/routed.odb $(FLOW_LIB) flow/final.tcl | $(LOGS)
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/routed.odb $(STAMPS)/final.sha | $(LOGS)
 	$(PNR_CMD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.odb: $(BUILD)/routed.odb $(FLOW_LIB) flow/eco.tcl | $(LOGS)
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(STAMPS)/eco.sha | $(LOGS)
 	$(PNR_CMD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 # CHECKS
@@ -144,7 +161,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-$(BUILD) $(LOGS):
+$(BUILD) $(LOGS) $(STAMPS):
 	mkdir -p $@
 
 clean-flow:
