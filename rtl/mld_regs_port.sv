@@ -85,17 +85,18 @@ module mld_regs_port (
                     if (complete_sync) begin
                         state <= LOAD;
                         request <= 1'b0;
-                        reg_rdata <= complete_rdata;
                     end
                 end
                 LOAD: begin
                     state <= ACK;
                     reg_ack <= 1'b1;
+                    reg_rdata <= complete_rdata;
                 end
                 default: begin
                     if (!req_in) begin
                         state <= IDLE;
                         reg_ack <= 1'b0;
+                        reg_rdata <= '0;
                     end
                 end
             endcase
