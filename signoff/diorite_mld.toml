@@ -51,6 +51,64 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are word-addressed, and no register has a field in these write-data bits"
 
+# CROSSINGS
+# In capture mode the reset synchronizers pass their pins, so the tester drives every reset directly.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n", "reg_rst_n", "trst_n"]
+reason = "test_mode bypasses the reset synchronizers, so the tester holds each reset static through a capture cycle"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "the core reset pin is synchronized into core_clk with synchronous release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset_core.stage1"]
+reason = "the register reset pin is synchronized into reg_clk, and into core_clk for the access engine"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["trst_n"]
+to = ["u_trst_core.stage1"]
+reason = "trst_n is synchronized into core_clk to refuse BIST requests while the TAP is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.instruction", "u_tap.mbist_request_toggle", "u_tap.mbist_session", "u_tap.shift_ir", "u_tap.state", "u_tap.tdo"]
+reason = "IEEE 1149.1 resets the TAP asynchronously through TRST without TCK; the host releases trst_n with tck stopped or tms high, so the release meets no active edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.request", "u_regs.u_core.complete", "u_tap.mbist_request_toggle", "u_mbist.done", "u_mbist.mismatch", "u_mbist.pass", "u_mbist.refused", "u_mbist.running", "u_mbist.status_session"]
+reason = "register request and completion flags, the BIST request toggle, and the BIST status, which changes only at the start and the end of a session and is taken by the TAP when two samples agree"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.request_write", "u_regs.u_port.request_word", "u_regs.u_port.request_wdata"]
+to = ["u_regs.u_core.write", "u_regs.u_core.word", "u_regs.u_core.wdata"]
+reason = "held in reg_clk flops while the request flag is high, and taken in core_clk only when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.complete_rdata"]
+to = ["u_regs.u_port.reg_rdata"]
+reason = "held in core_clk flops while the completion flag is high, and loaded in reg_clk only after the synchronized completion is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_session"]
+to = ["u_mbist.session_taken"]
+reason = "held in tck flops from before the request toggle flips, and taken in core_clk after the synchronized toggle"
+
 # POWER
 # Feed points are the M9 straps under each 16 um bump landing of the 50 um checkerboard, written by the flow.
 [power]
