@@ -142,7 +142,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: bench mutants signoff
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 signoff: final scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
 	signoff run $(SIGNOFF_CONFIG) -j 4
