@@ -6,7 +6,7 @@ delay and skew, the standard-cell power of idle and partial load against full lo
 power of each memory BIST session against full load, and the outline of the final layout.
 We measure each with a script of our own on the final layout in the build folder, so a
 rebuilt layout is measured by running the make target again. Every figure below comes from
-the final layout of run 4 (eight lanes) and the testbench as it stood with it.
+the final layout of run 6 (six lanes, ``build/r6``) and the testbench as it stood with it.
 
 .. list-table::
    :header-rows: 1
@@ -65,45 +65,43 @@ The limits are 350 ps of insertion and 80 ps of skew for every clock.
      - Spread with derates (ps)
    * - SS
      - core_clk
-     - 13,270 (10 SRAMs)
-     - 212.6 to 285.5
-     - 38.5
-     - 72.9
+     - 12,126 (10 SRAMs)
+     - 210.3 to 280.5
+     - 40.8
+     - 70.2
    * - SS
      - reg_clk
      - 71
-     - 44.8 to 57.8
-     - 5.3
-     - 13.0
+     - 45.3 to 58.5
+     - 5.4
+     - 13.2
    * - SS
      - tck
      - 112
-     - 74.0 to 92.8
-     - 6.9
-     - 18.8
+     - 63.0 to 78.8
+     - 5.8
+     - 15.8
    * - FF
      - core_clk
-     - 13,270 (10 SRAMs)
-     - 141.5 to 194.4
-     - 30.8
-     - 52.9
+     - 12,126 (10 SRAMs)
+     - 137.4 to 192.0
+     - 36.3
+     - 54.6
    * - FF
      - reg_clk
      - 71
-     - 29.0 to 37.2
-     - 3.7
-     - 8.2
+     - 29.1 to 37.2
+     - 3.6
+     - 8.1
    * - FF
      - tck
      - 112
-     - 47.3 to 59.8
-     - 5.2
-     - 12.5
+     - 38.8 to 50.2
+     - 5.4
+     - 11.3
 
-The latest core_clk sinks are combiner flops, and the earliest are lane-input flops. The
-SRAM clock pins arrive at 249 to 267 ps at SS, inside the flops' range. OpenROAD on the
-final DEF, with its own extraction, read 208.0 to 277.0 ps and 35.3 ps of skew for
-core_clk at SS, about 8 ps below the router's timer.
+At eight lanes (run 4) the same check read 212.6 to 285.5 ps and 38.5 ps of skew for
+core_clk at SS, and OpenROAD on that DEF, with its own extraction, read about 8 ps less.
 
 Power of the three workloads
 ----------------------------
@@ -132,25 +130,25 @@ inside the window, or when fewer than 95% of the pins are annotated.
      - Share of full load
      - Limit
    * - Full load
-     - 18,851.9 to 31,351.9
-     - 28.08
+     - 23,891.9 to 36,391.9
+     - 25.22
      - 100%
      -
    * - Partial load
      - 10,440.6 to 40,440.6
-     - 7.08
-     - 25.2%
+     - 7.96
+     - 31.6%
      - 35%
    * - Idle
      - 686.9 to 5,686.9
-     - 1.46
-     - 5.2%
+     - 1.49
+     - 5.9%
      - 15%
 
 Every pin was annotated in all three runs. Some nets are unknown in the four-state netlist
 simulation, since registers without a reset start unknown and keep that value until they are
-first written. Unknown time is 0.2% of all net time in the full-load window, 5.0% in the
-partial-load window and 49% in the idle window. In idle these are data registers behind
+first written. Unknown time is 0.3% of all net time in the full-load window, 5.7% in the
+partial-load window and 46.5% in the idle window. In idle these are data registers behind
 closed clock gates, which would hold a constant value in silicon too, so the switching
 power is not understated. The partial-load figure may be slightly low for the same reason.
 
@@ -182,25 +180,25 @@ clock, so these figures are estimates.
      - SRAM accesses (mW)
      - Total (mW)
    * - Full load
-     - 10,508 in 10,000 cycles
-     - 28.08
-     - 3.55
-     - 31.63
+     - 8,022 in 10,000 cycles
+     - 25.22
+     - 2.73
+     - 27.94
    * - Session 1 (tone and likelihood)
      - 4 x 2,560
-     - 3.56
+     - 3.73
      - 12.96
-     - 16.52
+     - 16.69
    * - Session 2 (metric bank 0)
      - 3 x 2,560
-     - 3.54
+     - 3.71
      - 12.00
-     - 15.54
+     - 15.71
    * - Session 3 (metric bank 1)
      - 3 x 2,560
-     - 3.54
+     - 3.72
      - 12.00
-     - 15.54
+     - 15.72
 
 All ten macros at once would draw 37 mW of access power alone, above the full-load total.
 
@@ -219,11 +217,11 @@ utilization (cells and taps without fill or decap, plus macros, over the core) t
    * - Quantity
      - Final layout
    * - Die
-     - 268.33 x 202.23 um, 1.327
+     - 259.63 x 195.75 um, 1.326
    * - Core
-     - 264.01 x 197.91 um, 1.334
+     - 255.31 x 191.43 um, 1.334
    * - Utilization
-     - 53.4% (27,921 um2)
+     - 54.1% (26,419 um2)
 
 Bad inputs
 ----------
@@ -239,9 +237,6 @@ of its span. A DEF 1.5 times wider than high fails the outline check.
 Not covered
 -----------
 
-* The testbench currently reports three failures before reset has acted in the four-state
-  simulation (unknown handshakes at 3 ns, the register port during its reset). They lie
-  before every window and are listed as notes.
 * Power is the zero-delay activity of the netlist, so glitches are not counted.
 * Clock insertion is measured in the functional mode only. The BIST mode uses the same
   tree and gate settings.

@@ -70,3 +70,13 @@ count at its last iteration.
      - 0
      - 26,181
      - :doc:`six_lanes`
+   * - 6
+     - outline frozen at 255.312 x 191.430 um, 20 ps hold margin, scan_out gated by test_mode, read data loaded with reg_ack
+     - final (GDS)
+     - 0.074
+     - 0.00
+     - -0.007
+     - 4
+     - 0
+     - 26,419
+     - :doc:`signoff_six_lanes`
