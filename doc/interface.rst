@@ -304,15 +304,17 @@ tone 1, metric QPSK 0 and 1, 16QAM 0 and 1, 64QAM 0 and 1, likelihood 0 and 1),
 [15:14] the session field of the last accepted request. The mismatch bits are
 updated at the end of each session. A change of the status reaches the TAP
 five ``tck`` edges later, so the host clocks at least two cycles in
-Run-Test/Idle before it reads ``MBIST_STATUS``. A ``trst_n`` that clears a
-request on its way to core_clk shows as a refused request.
+Run-Test/Idle before it reads ``MBIST_STATUS``. A ``trst_n`` clears the
+request toggle, and that change is dropped in core_clk without setting the
+refused bit.
 
 Memory BIST
 -----------
 
-A request reaches core_clk through a synchronizer. It is refused, and sets
-the refused bit with nothing else changed, if a pair is open or in flight,
-if ``trst_n`` is low, or if a run is already going. Otherwise the run starts:
+A request reaches core_clk through a synchronizer. While ``trst_n`` is low it
+is dropped with nothing changed. It is refused, and sets the refused bit with
+nothing else changed, if a pair is open or in flight or if a run is already
+going. Otherwise the run starts:
 ``re_ready``, ``wm_ready`` and ``llr_valid`` go low and stay low until the next
 core reset (BIST hold), the mismatch bits clear, and each requested session
 runs March C- on its macros with solid backgrounds:
@@ -355,7 +357,7 @@ reset ends is served normally.
      - Clears the register handshake on both sides. ``reg_ack`` and ``reg_rdata`` are 0 from the third reg_clk edge of the reset, since the synchronizer takes two edges to assert. An access cut by the reset is carried out at most once. The reset ends at the first reg_clk edge after ``reg_rst_n`` rises, and an access is served only if ``reg_req`` was low at that edge. A request held or raised during the reset is therefore not served until ``reg_req`` has been low, and the first access may be raised in the cycle after that edge. Register contents are kept.
    * - ``trst_n``
      - 20 ns, ``tck`` running or not
-     - Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and clears its BIST request, without a ``tck`` edge. While it is low, BIST requests are refused in core_clk. A BIST run already going completes.
+     - Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and clears its BIST request, without a ``tck`` edge. While it is low, BIST requests are dropped in core_clk. A BIST run already going completes.
 
 The synchronized core reset holds every block and leaf clock gate open, so
 that every register sees reset edges. The SRAM gates follow their ``ce`` and

@@ -84,7 +84,8 @@ module mld_mbist (
     assign request_seen = toggle_sync ^ toggle_last;
 
     // The decision waits two cycles after the toggle is seen. trst_n clears the toggle as it resets the
-    // TAP, and the wait lets trst_core arrive first, so that this change is refused.
+    // TAP, and the wait lets trst_core arrive first, so that this change is dropped and is not taken
+    // for a request.
     always_ff @(posedge free_clk) begin
         if (rst) begin
             request_delay <= '0;
@@ -124,7 +125,7 @@ module mld_mbist (
                 refused <= 1'b0;
                 mismatch <= '0;
                 status_session <= session_taken;
-            end else if (request_delay[1]) begin
+            end else if (request_delay[1] && !trst_core) begin
                 refused <= 1'b1;
             end
 

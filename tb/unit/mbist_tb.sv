@@ -336,6 +336,17 @@ module mbist_tb;
         check(accesses_seen == seen && !clock_enable, {"refused request ran: ", why});
     endtask
 
+    task automatic expect_dropped(input string why);
+        logic [15:0] before_status;
+        int          seen;
+        before_status = status;
+        seen = accesses_seen;
+        request(2'd1);
+        repeat (20) @(posedge free_clk);
+        check(status == before_status, {"dropped request changed the status: ", why});
+        check(accesses_seen == seen && !clock_enable, {"dropped request ran: ", why});
+    endtask
+
     task automatic test_refusals();
         int cycles;
         $display("test: refusals");
@@ -347,9 +358,9 @@ module mbist_tb;
 
         core_reset();
         trst_core = 1'b1;
-        expect_refused("trst_n low");
+        expect_dropped("trst_n low");
         trst_core = 1'b0;
-        check(!hold, "hold set by a refused request");
+        check(!hold, "hold set by a dropped request");
 
         // A request during a run is refused, and the run goes on.
         scramble_memories();
@@ -399,7 +410,7 @@ module mbist_tb;
             join
             repeat (20) @(posedge free_clk);
             check(!status[0] && !hold && accesses_seen == 0, "toggle cleared by trst_n started a run");
-            check(status[3], "toggle cleared by trst_n was not refused");
+            check(!status[3], "toggle cleared by trst_n was taken for a refused request");
             trst_core = 1'b0;
         end
         core_reset();
