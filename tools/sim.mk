@@ -1,5 +1,5 @@
 # UNIT BENCHES
-# Each bench exits non-zero on a failed check; the log keeps its last lines.
+# A run passes when the simulator exits 0, the log holds no FAIL, and its last line says PASS.
 UNIT_BUILD ?= build/unit
 UNIT_RUNS := \
   lanes:lanes_tb:-G,LANES=6 lanes:lanes_tb:-G,LANES=8 lanes:lanes_tb:-G,LANES=12,+gaps=20 \
@@ -16,7 +16,8 @@ unit:
 	for run in $(UNIT_RUNS); do \
 	  list=$${run%%:*}; rest=$${run#*:}; top=$${rest%%:*}; args=$$(echo $${rest#*:} | tr ',' ' '); \
 	  log=$(UNIT_BUILD)/$$(echo $$run | tr ':+=/,' '_____').log; \
-	  if $(SIM_TOOL) sim -f tb/unit/$$list.f --top $$top --seed 1 $$args > $$log 2>&1; then \
+	  if $(SIM_TOOL) sim -f tb/unit/$$list.f --top $$top --seed 1 $$args > $$log 2>&1 \
+	    && ! grep -q FAIL $$log && grep -v '^ *$$' $$log | tail -1 | grep -q PASS; then \
 	    passed=$$((passed + 1)); echo "pass $$top $$args"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$top $$args ($$log)"; \
