@@ -1,0 +1,250 @@
+Top-level verification
+======================
+
+The top-level testbench ``tb/diorite_mld_tb.sv`` drives ``diorite_mld`` through
+its ports alone. It was written from the interface specification and the
+reference model, without the RTL. Every LLR word is compared bit for bit, and
+in order, with the model's output for the same transfers, and the ports,
+registers, TAP and resets are checked against the interface specification.
+The sign-off runs the bench in Verilator (``--binary --timing``), and we also
+run it in the simulator.
+
+Each run is chosen with ``+test=NAME``, and ``+seed=N`` seeds the random gaps
+and choices of the runs that use them. ``+period_ns`` sets the ``core_clk``
+period (1.25 ns in every run of the sign-off). The last line of a passing run
+is ``BENCH PASS``. A failing check prints ``BENCH FAIL`` with the time, and the
+run stops after eight failures.
+
+Stimulus
+--------
+
+* ``core_clk`` runs at ``+period_ns``. ``reg_clk`` runs at 5.015 ns, slightly
+  off 5 ns, so that its phase against ``core_clk`` sweeps every value within a
+  run. ``tck`` runs at 20.05 ns and is stopped low where a test needs it.
+* The RE and matrix sources present one transfer at a time and hold valid and
+  data until it is taken. Each can be limited to a number of transfers, which
+  the reset tests use to stop both streams at a known point. The RE source can
+  be paced to one RE every ``cycles / 168`` cycles.
+* ``llr_ready`` is either always high, random, or held low.
+* The register host follows the four-phase handshake and drives and samples at
+  the falling edge of ``reg_clk``. In Verilator a task that drives just after a
+  rising edge can be seen by the block at that same edge.
+* The TAP host drives ``tms`` and ``tdi`` at the falling edge of ``tck`` and
+  samples ``tdo`` at the rising edge. It clocks two cycles in Run-Test/Idle
+  before each read of ``MBIST_STATUS``.
+* All three resets start high and fall just after time 0. An asynchronous
+  reset flop that starts low would otherwise see no edge with ``tck`` stopped.
+  Each reset is held for exactly its minimum length unless a test says
+  otherwise: 16 ``core_clk`` edges, 8 ``reg_clk`` edges, 20 ns for ``trst_n``.
+
+Vector cases
+------------
+
+Each case in ``tests/cases`` holds the matrix and RE transfers, the expected
+LLR words and a ``meta.hex`` with the counts, the sticky error bits, the pair
+count and the ``CARRIER_CFG`` values that the bench writes before traffic. The
+bench fails on a missing file, a line that is not the right number of hex
+digits, or a line count that differs from ``meta.hex``.
+``model/gen_vectors.py`` writes the first five cases and
+``model/gen_bench_cases.py`` the others. The second reads two cases of the
+first, so they run in that order (``cd model && python3 gen_vectors.py &&
+python3 gen_bench_cases.py``). Both write six-lane results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - generator
+     - contents
+   * - ``workload``
+     - gen_vectors
+     - 12 full pairs over four carriers, interleaved, automatic class mode, per-carrier scales
+   * - ``partial``
+     - gen_vectors
+     - 4 full pairs of carrier 1, fixed 64QAM
+   * - ``short_pairs``
+     - gen_vectors
+     - pairs of 2, 40, 120 and 120 REs among full ones
+   * - ``idle_then_traffic``
+     - gen_vectors
+     - 5 full pairs, each carrier in another class mode
+   * - ``framing``
+     - gen_vectors
+     - a lost ``re_last``, an extra matrix and an overlong resource block, each followed by good pairs
+   * - ``empty_pairs``
+     - gen_bench_cases
+     - a pair with no RE, a pair closed by the next slot-0 matrix before its first RE, and a slot-1 matrix of the wrong carrier whose REs then go stale
+   * - ``cfg_change``
+     - gen_bench_cases
+     - 7 full pairs of carriers 0 and 1, with ``CARRIER_CFG`` 0 and 1 written during traffic
+   * - ``classes``
+     - gen_bench_cases
+     - a weak interferer on carrier 0 and a QPSK interferer at 10 dB on carrier 1, automatic mode, reset configuration
+   * - ``cut_slot0``
+     - gen_bench_cases
+     - what ``short_pairs`` leaves after 250 REs (40 into a slot-0 block) and 7 matrices, at the reset configuration
+   * - ``cut_slot1``
+     - gen_bench_cases
+     - what ``framing`` leaves after 225 REs (15 into a slot-1 block) and 9 matrices, at the reset configuration
+
+For ``classes`` the generator also checks the model's class decision. The
+weak interferer must leave the three priors within 2 (1/8 nat) of each other,
+and the QPSK interferer must give QPSK the smallest prior.
+
+For a cut case the generator finds how many matrices the block has taken when
+it holds the first K REs, with the model's own framing. It appends a probe RE
+one key behind the open resource block and looks for the smallest number of
+matrices at which the model flags the probe as stale. The bench derives K and
+that number from the two cases' sizes, offers exactly those transfers, and
+resets. The words before the reset must be a prefix of the full case, and the
+words after it must match the cut case, whose first matrix is a slot-1 matrix
+with no pair open or whose first REs are stale.
+
+Checks in every run
+-------------------
+
+* Every LLR word equals the next expected word. A word with none expected,
+  a missing word and a wrong pair-last count all fail.
+* ``llr_valid`` and ``llr_data`` are never withdrawn or changed before the
+  transfer, outside a core reset.
+* ``re_ready``, ``wm_ready`` and ``llr_valid`` are never unknown after the
+  first reset has acted, and ``llr_data`` is known while ``llr_valid`` is high.
+* ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the fourth
+  ``core_clk`` edge of a core reset on, which allows the two edges that the
+  synchronizer takes to assert, and all through a BIST hold.
+* ``reg_ack`` and ``reg_rdata`` are 0 from the fourth ``reg_clk`` edge of a
+  register reset. ``reg_rdata`` is 0 while ``reg_ack`` is low and on a write.
+  ``reg_ack`` never rises without a request. Each half of an access takes at
+  most 12 ``reg_clk`` cycles, except when a core reset falls inside it.
+* A reference TAP state machine follows ``tms``. ``tdo`` is 0 outside Shift-DR
+  and Shift-IR and never unknown.
+* After each case, ``ERRORS``, ``RE_COUNT`` and ``PAIR_COUNT`` equal the sums
+  since the last core reset, and ``STATUS`` shows no pair in flight.
+* A watchdog ends the run at 2 ms of simulated time, and every wait gives up
+  after 20,000 core cycles without a transfer.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - run
+     - what it does
+     - review finding
+   * - ``test=workload``
+     - Writes ``CARRIER_CFG``. Runs the first 6 pairs with input always valid and output always ready and prints ``FIGURE re_cycles``, the cycles per RE between the last words of pairs 0 and 5. Then offers the other 6 pairs at 168 REs per 2,000 cycles and prints the window of pairs 1 to 5 of that phase as ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``.
+     - per-lane gate froze points; saturated run flattered the power ratios
+   * - ``test=partial``
+     - Carrier 1 fixed to 64QAM at 168 REs per 8,000 cycles (16.8 M RE/s). The window covers pairs 1 to 3.
+     - SRAM clock behind one unit's gate
+   * - ``test=idle``
+     - Configures the registers and runs the clocks with no REs for 4,000 cycles, which is the window, and checks that nothing comes out. Then runs ``idle_then_traffic``.
+     - SRAM clock behind one unit's gate
+   * - ``test=short_pairs``
+     - ``short_pairs``, then ``classes``, both saturated.
+     - bank swaps by timing; log-sum likelihoods
+   * - ``test=stalls +seed=1``
+     - ``short_pairs`` with random gaps on all three streams and ``llr_ready`` held low for 5,000 cycles in the middle of the fourth pair, then ``idle_then_traffic`` with other gaps.
+     - bank swaps under back-pressure
+   * - ``test=regs``
+     - Reset values, unmapped addresses (read 0, writes ignored), writes to read-only registers, ``CARRIER_CFG`` fields and ``reg_addr[1:0]``. Then ``cfg_change``: ``CARRIER_CFG`` 0 is written while pair 2 is open and the slot-0 matrix of pair 4 is held back until ``reg_ack``, and ``CARRIER_CFG`` 1 likewise between pairs 3 and 5, with ``RE_COUNT`` and ``PAIR_COUNT`` read during traffic and checked against the transfers seen. Then ``empty_pairs`` and each ``ERRORS`` bit cleared alone.
+     - per-carrier registers not tied to a pair
+   * - ``test=framing``
+     - ``framing`` and ``empty_pairs``, each bit-exact with its ``ERRORS`` value, then ``framing`` again cut by a core reset 15 REs into a slot-1 block and continued with its old stream.
+     - lost ``re_last``; one-bit slot after a reset; empty pair kept its bank
+   * - ``test=bist``
+     - ``IDCODE``, ``BYPASS`` and an unused code. A request during traffic must be refused with the traffic unaffected. Session 1, with ``trst_n`` pulsed (``tck`` stopped) while it runs, polled through ``BIST_STATUS``, with transfers offered during the hold. Session 0 through the TAP. The hold must last until a core reset, after which ``short_pairs`` runs bit-exact.
+     - BIST during traffic
+   * - ``test=reset_core``
+     - ``short_pairs`` cut by a core reset 40 REs into a slot-0 block, with traffic and a ``CARRIER_CFG`` read (which must show the reset value) in the first cycle after it. Then 20 core resets, each at another point of a register read of ``ID`` or write of ``CARRIER_CFG`` 1. The read must return ``ID`` and the write must leave the old or the new value. Then ``classes``.
+     - register handshake reset from the wrong side
+   * - ``test=reset_reg``
+     - ``partial`` with random gaps while 20 register resets cut a write of ``CARRIER_CFG`` 3 at each point of its handshake. In even steps the request is held, or raised, through the reset with another address and data, and must not be acknowledged until ``reg_req`` falls. In odd steps ``reg_req`` is low in the reset and an ``ID`` read starts in the cycle after the first edge after release. ``CARRIER_CFG`` 2 must never change and ``CARRIER_CFG`` 3 must hold the old or the new value. The traffic must come out bit-exact.
+     - register handshake reset from the wrong side; a write repeated with a changing address
+   * - ``test=reset_trst``
+     - ``IDCODE`` right after a power-on reset with ``tck`` stopped and no BIST hold. During ``idle_then_traffic``, ``trst_n`` with ``tck`` stopped in Shift-DR and in Shift-IR of ``MBIST_START``, and with ``tck`` running after a refused request. After a core reset, ``trst_n`` 0.5 ns after Update-DR of a request must leave no run (refused or no request at all). Then ``classes``.
+     - TAP powering up in ``MBIST_START``
+   * - ``test=resets +seed=1``
+     - All three resets in a random order, at random offsets and with ``tck`` stopped or running, first in the middle of ``short_pairs`` with random gaps and then in the middle of a BIST session. After each the registers must hold their reset values, ``ID`` and ``IDCODE`` are read at once, and a case runs bit-exact.
+     - gates closed in reset
+
+The runs cover the review findings on the data path, framing, registers,
+BIST and resets. Scan, clock insertion, port budgets and power are covered by
+the netlist benches and the sign-off.
+
+Results
+-------
+
+Against the RTL of the current tree, with the SRAM and clock-gate models of
+``tb/cells``, all twelve runs pass. The sign-off supplies its own models and
+``tb/cells`` is not in the bench's file list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - Verilator (s)
+     - figures
+   * - ``test=workload``
+     - 0.69
+     - ``re_cycles`` 15.000, ``power_from_ns`` 23891.9, ``power_to_ns`` 36391.9
+   * - ``test=partial``
+     - 0.44
+     - ``power_from_ns`` 10440.6, ``power_to_ns`` 40440.6
+   * - ``test=idle``
+     - 0.19
+     - ``power_from_ns`` 686.9, ``power_to_ns`` 5686.9
+   * - ``test=short_pairs``
+     - 0.45
+     -
+   * - ``test=stalls +seed=1``
+     - 0.43
+     -
+   * - ``test=regs``
+     - 0.36
+     -
+   * - ``test=framing``
+     - 0.21
+     -
+   * - ``test=bist``
+     - 0.45
+     -
+   * - ``test=reset_core``
+     - 0.33
+     -
+   * - ``test=reset_reg``
+     - 0.19
+     -
+   * - ``test=reset_trst``
+     - 0.42
+     -
+   * - ``test=resets +seed=1``
+     - 0.54
+     -
+
+We saw every kind of check fail once on a bad input. We corrupted one expected
+word of ``workload``, of ``framing`` before its cut and of ``cut_slot0``, and
+removed a line, spoiled a line, removed a ``meta.hex`` and changed the expected
+errors and pair count. Each run failed at the first wrong item. We also ran
+the bench against a behavioural model of the block with one fault at a time:
+ready high in reset, a wrong ``CARRIER_CFG`` reset value, a wrong error bit, a
+BIST request accepted during traffic, ``tdo`` high in Capture-DR, a pair
+counted when it closes instead of when its last word is taken, a slow
+``reg_ack``, a withdrawn ``llr_valid``, a request served after one held
+through a register reset, and a hold that ends with the BIST run. Each fault
+failed at least one run.
+
+Not checked
+-----------
+
+* An error raised in the same cycle as a write of 1 to its ``ERRORS`` bit. The
+  bench cannot place the two in one ``core_clk`` cycle from the ports.
+* That an access cut by a register reset is carried out at most once, since
+  a repeated write of one value leaves no trace.
+* A lower bound on ``RE_COUNT`` during traffic. The specification does not
+  bound how many REs wait in the input buffers.
+* The bits of ``CARRIER_CFG`` outside its fields, which the specification
+  leaves open.
+* Test mode and scan shift, which the netlist benches cover.
