@@ -164,7 +164,7 @@ Runs
      - ``partial`` with random gaps while 20 register resets cut a write of ``CARRIER_CFG`` 3 at each point of its handshake. In even steps the request is held, or raised, through the reset with another address and data, and must not be acknowledged until ``reg_req`` falls. In odd steps ``reg_req`` is low in the reset and an ``ID`` read starts in the cycle after the first edge after release. ``CARRIER_CFG`` 2 must never change and ``CARRIER_CFG`` 3 must hold the old or the new value. The traffic must come out bit-exact.
      - register handshake reset from the wrong side; a write repeated with a changing address
    * - ``test=reset_trst``
-     - ``IDCODE`` right after a power-on reset with ``tck`` stopped and no BIST hold. During ``idle_then_traffic``, ``trst_n`` with ``tck`` stopped in Shift-DR and in Shift-IR of ``MBIST_START``, and with ``tck`` running after a refused request. After a core reset, ``trst_n`` 0.5 ns after Update-DR of a request must leave no run (refused or no request at all). Then ``classes``.
+     - ``IDCODE`` right after a power-on reset with ``tck`` stopped and no BIST hold. During ``idle_then_traffic``, ``trst_n`` with ``tck`` stopped in Shift-DR and in Shift-IR of ``MBIST_START``, and with ``tck`` running after a refused request. After a core reset, ``trst_n`` 0.5 ns after Update-DR of a request must be dropped, leaving ``BIST_STATUS`` at 0 and no hold. Then ``classes``.
      - TAP powering up in ``MBIST_START``
    * - ``test=resets +seed=1``
      - All three resets in a random order, at random offsets and with ``tck`` stopped or running, first in the middle of ``short_pairs`` with random gaps and then in the middle of a BIST session. After each the registers must hold their reset values, ``ID`` and ``IDCODE`` are read at once, and a case runs bit-exact.
