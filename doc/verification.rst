@@ -155,19 +155,19 @@ Runs
      - ``framing`` and ``empty_pairs``, each bit-exact with its ``ERRORS`` value, then ``framing`` again cut by a core reset 15 REs into a slot-1 block and continued with its old stream.
      - lost ``re_last``; one-bit slot after a reset; empty pair kept its bank
    * - ``test=bist``
-     - ``IDCODE``, ``BYPASS`` and an unused code. A request during traffic must be refused with the traffic unaffected. Session 1, with ``trst_n`` pulsed (``tck`` stopped) while it runs, polled through ``BIST_STATUS``, with transfers offered during the hold. Session 0 through the TAP. The hold must last until a core reset, after which ``short_pairs`` runs bit-exact.
+     - ``IDCODE``, ``BYPASS``, an unused code, and ``IDCODE`` again through Pause-IR, Pause-DR and Exit2-DR. A request must be refused with the traffic unaffected, once while REs arrive and once with every transfer in and the last pair held back by ``llr_ready``. Session 1, with ``trst_n`` pulsed (``tck`` stopped) while it runs, polled through ``BIST_STATUS``, with transfers offered during the hold. Session 0 through the TAP. The hold must last until a core reset, after which ``short_pairs`` runs bit-exact.
      - BIST during traffic
    * - ``test=reset_core``
-     - ``short_pairs`` cut by a core reset 40 REs into a slot-0 block, with traffic and a ``CARRIER_CFG`` read (which must show the reset value) in the first cycle after it. Then 20 core resets, each at another point of a register read of ``ID`` or write of ``CARRIER_CFG`` 1. The read must return ``ID`` and the write must leave the old or the new value. Then ``classes``.
+     - ``short_pairs`` cut by a core reset 40 REs into a slot-0 block, with traffic and a ``CARRIER_CFG`` read (which must show the reset value) in the first cycle after it. Then 20 core resets, each at another point of a register read of ``ID`` or write of ``CARRIER_CFG`` 1. The read must return ``ID`` and the write must leave the old or the new value. Then a core reset in test mode, whose handshakes must fall after one edge, and ``classes``.
      - register handshake reset from the wrong side
    * - ``test=reset_reg``
-     - ``partial`` with random gaps while 20 register resets cut a write of ``CARRIER_CFG`` 3 at each point of its handshake. In even steps the request is held, or raised, through the reset with another address and data, and must not be acknowledged until ``reg_req`` falls. In odd steps ``reg_req`` is low in the reset and an ``ID`` read starts in the cycle after the first edge after release. ``CARRIER_CFG`` 2 must never change and ``CARRIER_CFG`` 3 must hold the old or the new value. The traffic must come out bit-exact.
+     - ``partial`` with random gaps while 20 register resets cut a write of ``CARRIER_CFG`` 3 at each point of its handshake. In even steps the request is held, or raised, through the reset with another address and data, and must not be acknowledged until ``reg_req`` falls. In odd steps ``reg_req`` is low in the reset and an ``ID`` read starts in the cycle after the first edge after release. ``CARRIER_CFG`` 2 must never change and ``CARRIER_CFG`` 3 must hold the old or the new value. Last, a register reset in test mode cuts an acknowledged read, and ``reg_ack`` must fall after one edge. The traffic must come out bit-exact.
      - register handshake reset from the wrong side; a write repeated with a changing address
    * - ``test=reset_trst``
      - ``IDCODE`` right after a power-on reset with ``tck`` stopped and no BIST hold. During ``idle_then_traffic``, ``trst_n`` with ``tck`` stopped in Shift-DR and in Shift-IR of ``MBIST_START``, and with ``tck`` running after a refused request. After a core reset, ``trst_n`` 0.5 ns after Update-DR of a request must be dropped, leaving ``BIST_STATUS`` at 0 and no hold. Then ``classes``.
      - TAP powering up in ``MBIST_START``
    * - ``test=resets +seed=1``
-     - All three resets in a random order, at random offsets and with ``tck`` stopped or running, first in the middle of ``short_pairs`` with random gaps and then in the middle of a BIST session. After each the registers must hold their reset values, ``ID`` and ``IDCODE`` are read at once, and a case runs bit-exact.
+     - All three resets in a random order, at random offsets and with ``tck`` stopped or running, four times: in the middle of ``short_pairs`` with random gaps, of a BIST session, of a register write and of a TAP data shift. After each the registers and ``MBIST_STATUS`` must hold their reset values, ``ID`` and ``IDCODE`` are read at once, and ``cut_slot1`` runs bit-exact.
      - gates closed in reset
 
 The runs cover the review findings on the data path, framing, registers,
@@ -178,51 +178,69 @@ Results
 -------
 
 Against the RTL of the current tree, with the SRAM and clock-gate models of
-``tb/cells``, all twelve runs pass. The sign-off supplies its own models and
-``tb/cells`` is not in the bench's file list.
+``tb/cells``, all twelve runs pass in Verilator and in the simulator. The
+sign-off supplies its own models and ``tb/cells`` is not in the bench's file
+list. The times below are wall-clock times of the runs alone, 4.7 s together
+in Verilator. ``stalls`` and ``resets`` also passed with seeds 2 to 4.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - Verilator (s)
+     - simulator (s)
      - figures
    * - ``test=workload``
-     - 0.69
+     - 0.75
+     - 0.6
      - ``re_cycles`` 15.000, ``power_from_ns`` 23891.9, ``power_to_ns`` 36391.9
    * - ``test=partial``
-     - 0.44
+     - 0.38
+     - 0.8
      - ``power_from_ns`` 10440.6, ``power_to_ns`` 40440.6
    * - ``test=idle``
-     - 0.19
+     - 0.18
+     - 0.5
      - ``power_from_ns`` 686.9, ``power_to_ns`` 5686.9
    * - ``test=short_pairs``
-     - 0.45
+     - 0.50
+     - 1.0
      -
    * - ``test=stalls +seed=1``
-     - 0.43
+     - 0.27
+     - 0.8
      -
    * - ``test=regs``
-     - 0.36
+     - 0.41
+     - 0.5
      -
    * - ``test=framing``
-     - 0.21
+     - 0.35
+     - 0.7
      -
    * - ``test=bist``
-     - 0.45
+     - 0.57
+     - 0.7
      -
    * - ``test=reset_core``
-     - 0.33
+     - 0.37
+     - 0.4
      -
    * - ``test=reset_reg``
-     - 0.19
+     - 0.20
+     - 0.5
      -
    * - ``test=reset_trst``
-     - 0.42
+     - 0.37
+     - 0.5
      -
    * - ``test=resets +seed=1``
-     - 0.54
+     - 0.39
+     - 0.6
      -
+
+The simulator reports twice in every run that the ``unique case`` at line 120
+of ``mld_posterior`` matched no item. No check of the bench fails with it.
 
 We saw every kind of check fail once on a bad input. We corrupted one expected
 word of ``workload``, of ``framing`` before its cut and of ``cut_slot0``, and
@@ -232,9 +250,11 @@ the bench against a behavioural model of the block with one fault at a time:
 ready high in reset, a wrong ``CARRIER_CFG`` reset value, a wrong error bit, a
 BIST request accepted during traffic, ``tdo`` high in Capture-DR, a pair
 counted when it closes instead of when its last word is taken, a slow
-``reg_ack``, a withdrawn ``llr_valid``, a request served after one held
-through a register reset, and a hold that ends with the BIST run. Each fault
-failed at least one run.
+``reg_ack``, a withdrawn ``llr_valid`` and a request served after one held
+through a register reset. Each fault failed at least one run. The BIST request
+accepted during traffic first passed, because the only request came while REs
+were still arriving, so ``test=bist`` now also asks with every transfer in and
+the last pair held back by ``llr_ready``.
 
 Not checked
 -----------
@@ -247,4 +267,6 @@ Not checked
   bound how many REs wait in the input buffers.
 * The bits of ``CARRIER_CFG`` outside its fields, which the specification
   leaves open.
-* Test mode and scan shift, which the netlist benches cover.
+* Scan shift, which the netlist benches cover. Test mode is used only for one
+  core reset and one register reset, whose outputs must fall after one edge
+  because the pins bypass the synchronizers.

@@ -183,7 +183,7 @@ foreach cell [all_registers -clock [get_clocks tck] -cells] {
     dict set tck_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 # The next element of a chain behind a net: a scan input, a lockup latch or the chain's output port, reached
-# directly or through buffers and inverters that repair may have put in.
+# directly, through buffers and inverters that repair may have put in, or through the test_mode gate at its end.
 proc chain_step {net out_net} {
     set nets [list $net]
     set seen {}
@@ -204,7 +204,8 @@ proc chain_step {net out_net} {
             if {[string match DLL* $master] && $pin eq "D"} {
                 return [list latch $inst]
             }
-            if {[regexp {^(BUF|INV|HB|CKINV)} $master] && [$term isInputSignal]} {
+            set end_gate [expr {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"}]
+            if {([regexp {^(BUF|INV|HB|CKINV)} $master] || $end_gate) && [$term isInputSignal]} {
                 foreach other [$inst getITerms] {
                     if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
                         lappend nets [$other getNet]
