@@ -38,9 +38,9 @@ LOGS := $(BUILD)/logs
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOW_LIB := flow/setup.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan place cts route final eco ci-flow check-floorplan check-floorplan-cases equiv early clean-flow
+.PHONY: all synth floorplan place cts route eco final views check-views ci-flow check-floorplan check-floorplan-cases equiv early clean-flow
 
-all: final
+all: views
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds the
@@ -51,8 +51,9 @@ STAMP_floorplan := $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tc
 STAMP_place := $(FLOW_LIB) flow/place.tcl flow/scan_stitch.tcl
 STAMP_cts := $(FLOW_LIB) flow/cts.tcl
 STAMP_route := $(FLOW_LIB) flow/route.tcl
-STAMP_final := $(FLOW_LIB) flow/final.tcl
 STAMP_eco := $(FLOW_LIB) flow/eco.tcl
+STAMP_final := $(FLOW_LIB) flow/final.tcl
+STAMP_views := flow/views.tcl $(SDC)
 
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE | $(STAMPS)
@@ -85,13 +86,33 @@ route: $(BUILD)/routed.odb
 $(BUILD)/routed.odb: $(BUILD)/cts.odb $(STAMPS)/route.sha | $(LOGS)
 	$(PNR_CMD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-final: $(BUILD)/final/$(DESIGN).gds
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/routed.odb $(STAMPS)/final.sha | $(LOGS)
-	$(PNR_CMD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
-
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(STAMPS)/eco.sha | $(LOGS)
 	$(PNR_CMD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+final: $(BUILD)/final/$(DESIGN).gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/eco.odb $(STAMPS)/final.sha | $(LOGS)
+	$(PNR_CMD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+# HAND-OFF VIEWS
+# The layout session writes parasitics, abstract, netlist and the constraints of each mode; each Liberty view then
+# comes from a session of its own corner.
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc _capture.sdc _bist.sdc)
+
+views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/views.sha | $(LOGS)
+	VIEW_CORNER=layout $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS)/views_layout.log
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
+	VIEW_CORNER=$* $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+# The check must also fail on a fast view that holds the slow delays and on an abstract that lost a pin.
+check-views: views
+	ls $(VIEW_FILES) > /dev/null
+	python3 scripts/check_views.py $(DESIGN) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+	! python3 scripts/check_views.py $(DESIGN) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.lib
+	grep -v 'PIN reg_ack$$' $(VIEWS)/$(DESIGN).lef > $(BUILD)/lost_pin.lef
+	! python3 scripts/check_views.py $(DESIGN) $(BUILD)/lost_pin.lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
@@ -144,8 +165,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-signoff: final scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
-	signoff run $(SIGNOFF_CONFIG) -j 4
+signoff: check-views scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
+	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD)
 
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts them.

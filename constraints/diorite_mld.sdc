@@ -29,7 +29,10 @@ if {!([info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE))} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views leave the drivers out, because the parent times its own driver into every arc.
+if {!([info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW))} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # DERATES

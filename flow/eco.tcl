@@ -73,7 +73,6 @@ dict for {name net} $nets {
 }
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_drc.rpt
-filler_placement $fill_cells
 global_connect
 puts "ECO [llength $changed] cells new or changed, [dict size $nets] nets routed again"
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage routed
+load_stage eco
 
 # FILL
 filler_placement $fill_cells
