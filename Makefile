@@ -167,6 +167,16 @@ bench:
 
 signoff: check-views scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD)
+	$(MAKE) --no-print-directory pictures
+
+# PICTURES
+# The layout shows the signal metals of the final GDS; the IR map comes from the last full sign-off run.
+PYTHON_EXE ?= python3
+
+.PHONY: pictures
+pictures: $(BUILD)/final/$(DESIGN).gds
+	LAYOUT_GDS=$(BUILD)/final/$(DESIGN).gds LAYOUT_IMAGE=doc/layout.png $(PYTHON_EXE) scripts/layout_image.py
+	$(PYTHON_EXE) scripts/ir_map.py build/signoff/$(DESIGN)/ir doc/ir_drop.png
 
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts them.
