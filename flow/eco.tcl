@@ -17,7 +17,7 @@ foreach corner {ss ff} {
     }
 }
 if {!$spef_read} {
-    extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 }
 report_stage eco_before
 
@@ -77,4 +77,5 @@ global_connect
 puts "ECO [llength $changed] cells new or changed, [dict size $nets] nets routed again"
 
 save_stage eco
+extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 report_stage eco

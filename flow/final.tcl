@@ -48,5 +48,5 @@ foreach net {VDD VSS} {
 close $out
 
 # SIGN-OFF PREVIEW
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 report_stage final
