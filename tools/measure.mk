@@ -1,5 +1,5 @@
 # MEASUREMENTS
-MEASURE ?= build/measure
+MEASURE ?= $(BUILD)/measure
 MEASURE_DB ?= $(BUILD)/final/$(DESIGN).odb
 MEASURE_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 MEASURE_THREADS ?= 2

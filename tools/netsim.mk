@@ -5,8 +5,8 @@ endif
 # GATE-LEVEL SIMULATION
 FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
-NETSIM_NETLIST ?= build/flow/final/diorite_mld.v
-NETSIM ?= build/netsim
+NETSIM_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+NETSIM ?= $(BUILD)/netsim
 NETSIM_THREADS ?= 4
 NETSIM_CMD = $(SIM_TOOL) sim -nospecify --threads $(NETSIM_THREADS)
 NETSIM_CELLS := $(NETSIM)/cells.v
