@@ -12,7 +12,7 @@ Simulation models
 -----------------
 
 The netlist runs on the kit's Verilog cell models, which
-``scripts/netsim_cells.py`` rewrites into ``build/netsim/cells.v``:
+``scripts/netsim_cells.py`` rewrites into ``netsim/cells.v`` in the build folder:
 
 * The timing sections are removed and the delayed pin copies become the pins.
   The netlist therefore runs at zero delay without specify blocks.
@@ -35,8 +35,8 @@ to ``scan_out[i]``. It fails when a net reaches no next element or more than
 one, when a chain ends at another chain's output, when a scan flop is on no
 chain, and when a chain changes clock without a lockup latch. Each clock is
 traced back through the tree and its gates to its port. The script writes the
-length and inversion of each chain (``build/netsim/scan_chains.svh``) and the
-order (``build/netsim/scan_order.txt``).
+length and inversion of each chain (``netsim/scan_chains.svh``) and the
+order (``netsim/scan_order.txt``).
 
 Each SDFH flop inverts, and some links pass through inverters that the router
 added. A chain inverts when the total is odd. The bench
@@ -186,7 +186,7 @@ Running
      - 80 s
 
 The targets are defined in ``tools/netsim.mk``, and logs go to
-``build/netsim/logs``. A missing netlist, an unparsed netlist statement or a
+``netsim/logs`` in the build folder. A missing netlist, an unparsed netlist statement or a
 simulator error fails the target.
 
 Not covered
