@@ -1,11 +1,13 @@
 """Writes the testbench's own vector cases under tests/cases from the reference model."""
 
+import math
 import os
 import random
 import sys
 
-from mld_model import ERR_STALE_RE, detect_pair, frame, reduce_re, run_stream
-from scenario import Carrier, pair_traffic
+from mld_model import (ERR_STALE_RE, INF, detect_pair, divide, frame, hypothesis_result, inner, pack_re, pack_wm,
+                       reduce_re, run_stream, unpack_re, unpack_wm, whiten_vector)
+from scenario import NOISE_STD, Carrier, constellation, gaussian, pair_traffic, quantize, whitening_matrix
 from gen_vectors import traffic
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -145,10 +147,91 @@ def class_pairs():
     return matrices, res
 
 
+# VALUES AT THE CLAMPS
+UNIT_MATRIX = pack_wm(2048, 2048, (0, 0))
+QAM64 = 2
+CLAMP_CONFIG = {0: (0, 64), 1: (0, 64), 2: (3, 64), 3: (0, 64)}
+
+
+def residual_negative(word, wm):
+    """Whether |h_i|^2 - |r12|^2 of the second QR row comes out below zero."""
+    matrix = unpack_wm(wm)
+    _, hs, hi = unpack_re(word)
+    hs = whiten_vector(matrix, *hs)
+    hi = whiten_vector(matrix, *hi)
+    r11 = min(math.isqrt(inner(hs, hs)[0]), 32767)
+    cross = inner(hs, hi)
+    r12 = (divide(cross[0], r11), divide(cross[1], r11))
+    return inner(hi, hi)[0] < r12[0] ** 2 + r12[1] ** 2
+
+
+def parallel_block(rng, wm, count):
+    """REs whose interferer channel is the serving one turned by a multiple of 90 degrees."""
+    words = []
+    while len(words) < count:
+        hs = [complex(rng.randint(-1500, 1500), rng.randint(-1500, 1500)) for _ in range(2)]
+        hi = [h * rng.choice((1, 1j, -1, -1j)) for h in hs]
+        xs, xi = constellation(rng, 64), constellation(rng, 4)
+        y = [hs[k] * xs + hi[k] * xi + gaussian(rng, NOISE_STD) for k in range(2)]
+        word = pack_re([quantize(v, 16) for v in y], [quantize(h, 12) for h in hs], [quantize(h, 12) for h in hi])
+        if residual_negative(word, wm):
+            words.append(word)
+    return words
+
+
+def saturated_block(rng, count):
+    """REs whose 64QAM likelihood lies within 1023 of INF, so that a weighted bit-3 term passes INF.
+
+    Serving and interferer channels sit on antennas 1 and 2 alone, so that z1 = y1 and z2 = y2. The
+    interferer is near one point, and one serving dimension lies about 2,800 beyond the outer level.
+    """
+    words = []
+    while len(words) < count:
+        wanted = 6 + len(words) % 2
+        serving = rng.randint(900, 2000)
+        interferer = rng.randint(900, 2000)
+        r11s = (serving * 5056) >> 15
+        r22h = (interferer * 5056) >> 15
+        y2 = tuple(r22h * rng.choice(range(-7, 8, 2)) + rng.randint(-20, 20) for _ in range(2))
+        near = r11s * rng.choice(range(-7, 8, 2)) + rng.randint(-30, 30)
+        far = rng.choice((1, -1)) * (7 * r11s + rng.randint(2600, 2900))
+        y1 = (near, far) if rng.random() < 0.5 else (far, near)
+        word = pack_re([y1, y2], [(serving, 0), (0, 0)], [(0, 0), (interferer, 0)])
+        likelihood, offsets = hypothesis_result(reduce_re(word, UNIT_MATRIX), QAM64, LANES)
+        if INF - 1023 <= likelihood < INF and likelihood + offsets[wanted] > INF:
+            words.append(word)
+    return words
+
+
+def clamps():
+    """A pair whose REs clamp the negative residual of the second QR row, then a 64QAM pair whose terms saturate."""
+    rng = random.Random(34)
+    noise = NOISE_STD ** 2
+    wm = pack_wm(*whitening_matrix((1.3 * noise, 0.3 * noise * complex(0.5, 0.3), 1.3 * noise)))
+    matrices, res = [], []
+    for slot in range(2):
+        matrices.append((wm, 0, slot, 0))
+        words = parallel_block(rng, wm, 24)
+        res += [(word, n == len(words) - 1, slot, 0) for n, word in enumerate(words)]
+    for slot in range(2):
+        matrices.append((UNIT_MATRIX, 2, slot, 1))
+        words = saturated_block(rng, 16)
+        res += [(word, n == len(words) - 1, slot, 1) for n, word in enumerate(words)]
+    return matrices, res
+
+
+# SMALLEST PAIR
+def pair_of_two():
+    """One RE in each slot of a carrier-0 pair."""
+    return traffic(random.Random(35), [(0, 1, 1)])
+
+
 def main():
     write_case("empty_pairs", *empty_pairs(), fixed(AUTO), AUTO)
     write_case("cfg_change", *cfg_change())
     write_case("classes", *class_pairs(), fixed(RESET_CONFIG), RESET_CONFIG)
+    write_case("clamps", *clamps(), fixed(CLAMP_CONFIG), CLAMP_CONFIG)
+    write_case("pair_of_two", *pair_of_two(), fixed(RESET_CONFIG), RESET_CONFIG)
     write_cut("cut_slot0", read_case("short_pairs"), 3, 0, 40)
     write_cut("cut_slot1", read_case("framing"), 3, 1, 15)
 
