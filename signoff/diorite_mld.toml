@@ -15,6 +15,13 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# BENCHES
+# The faulty-macro bench binds a stuck read bit into one SRAM model, so it cannot run on the flat netlist.
+[[extra_bench]]
+top = "diorite_mld_bist_fault_tb"
+files = ["tb/diorite_mld_bist_fault_tb.sv"]
+plusargs = ["+macro=metric_qpsk_bank0 +session=2", "+macro=tone_bank1 +session=1", "+macro=metric_64qam_bank1 +session=0"]
+
 # MODES
 # One SDC serves every mode. It reads SIGNOFF_MODE for the periods and the case analysis of test_mode and scan_en.
 [[mode]]
