@@ -86,10 +86,24 @@ python3 gen_bench_cases.py``). Both write six-lane results.
    * - ``cut_slot1``
      - gen_bench_cases
      - what ``framing`` leaves after 225 REs (15 into a slot-1 block) and 9 matrices, at the reset configuration
+   * - ``clamps``
+     - gen_bench_cases
+     - a pair of 24 + 24 REs whose interferer channel is the serving one turned by a multiple of 90 degrees, then a fixed-64QAM pair of 16 + 16 REs whose likelihood lies within 1023 of ``INF``
+   * - ``pair_of_two``
+     - gen_bench_cases
+     - one pair of one RE in each slot, at the reset configuration
 
 For ``classes`` the generator also checks the model's class decision. The
 weak interferer must leave the three priors within 2 (1/8 nat) of each other,
 and the QPSK interferer must give QPSK the smallest prior.
+
+The generator keeps a ``clamps`` RE of the first pair only if the model's
+residual ``|h_i|^2 - |r12|^2`` comes out negative, which the truncated ``r11``
+allows when the two channels are parallel. An RE of the second pair is kept
+only if its 64QAM likelihood plus the bit-3 offset of one value exceeds
+``INF``, with the two values taking turns. The channels of that pair sit on
+one antenna each and the matrix is the identity, so that one serving
+dimension can be placed about 2,800 beyond the outer level.
 
 For a cut case the generator finds how many matrices the block has taken when
 it holds the first K REs, with the model's own framing. It appends a probe RE
@@ -143,7 +157,7 @@ Runs
      - Configures the registers and runs the clocks with no REs for 4,000 cycles, which is the window, and checks that nothing comes out. Then runs ``idle_then_traffic``.
      - SRAM clock behind one unit's gate
    * - ``test=short_pairs``
-     - ``short_pairs``, then ``classes``, both saturated.
+     - ``short_pairs``, ``classes`` and ``clamps``, all saturated.
      - bank swaps by timing; log-sum likelihoods
    * - ``test=stalls +seed=1``
      - ``short_pairs`` with random gaps on all three streams and ``llr_ready`` held low for 5,000 cycles in the middle of the fourth pair, then ``idle_then_traffic`` with other gaps.
@@ -155,10 +169,10 @@ Runs
      - ``framing`` and ``empty_pairs``, each bit-exact with its ``ERRORS`` value, then ``framing`` again cut by a core reset 15 REs into a slot-1 block and continued with its old stream.
      - lost ``re_last``; one-bit slot after a reset; empty pair kept its bank
    * - ``test=bist``
-     - ``IDCODE``, ``BYPASS``, an unused code, and ``IDCODE`` again through Pause-IR, Pause-DR and Exit2-DR. A request must be refused with the traffic unaffected, once while REs arrive and once with every transfer in and the last pair held back by ``llr_ready``. Session 1, with ``trst_n`` pulsed (``tck`` stopped) while it runs, polled through ``BIST_STATUS``, with transfers offered during the hold. Session 0 through the TAP. The hold must last until a core reset, after which ``short_pairs`` runs bit-exact.
+     - ``IDCODE``, ``BYPASS``, an unused code, and ``IDCODE`` again through Pause-IR, Pause-DR and Exit2-DR. A request must be refused with the traffic unaffected, once while REs arrive and once with every transfer in and the last pair held back by ``llr_ready``. Session 1, with ``trst_n`` pulsed (``tck`` stopped) while it runs, polled through ``BIST_STATUS``, with transfers offered during the hold. Session 0 through the TAP. The hold must last until a core reset, after which ``short_pairs`` runs bit-exact. Then sessions 2 and 3, each with no traffic and its own core reset, with ``MBIST_STATUS`` sampled half a cycle before and half a cycle after the cycle in which done must rise, 2,565 cycles after ``re_ready`` falls.
      - BIST during traffic
    * - ``test=reset_core``
-     - ``short_pairs`` cut by a core reset 40 REs into a slot-0 block, with traffic and a ``CARRIER_CFG`` read (which must show the reset value) in the first cycle after it. Then 20 core resets, each at another point of a register read of ``ID`` or write of ``CARRIER_CFG`` 1. The read must return ``ID`` and the write must leave the old or the new value. Then a core reset in test mode, whose handshakes must fall after one edge, and ``classes``.
+     - ``short_pairs`` cut by a core reset 40 REs into a slot-0 block, with traffic and a ``CARRIER_CFG`` read (which must show the reset value) in the first cycle after it. Then 20 core resets, each at another point of a register read of ``ID`` or write of ``CARRIER_CFG`` 1. The read must return ``ID`` and the write must leave the old or the new value. Then a core reset in test mode, whose handshakes must fall after one edge, and ``classes``. Last, ``pair_of_two`` cut by a one-cycle ``core_rst_n`` pulse at each of the 80 cycles before its first word, each time followed by the whole pair bit-exact.
      - register handshake reset from the wrong side
    * - ``test=reset_reg``
      - ``partial`` with random gaps while 20 register resets cut a write of ``CARRIER_CFG`` 3 at each point of its handshake. In even steps the request is held, or raised, through the reset with another address and data, and must not be acknowledged until ``reg_req`` falls. In odd steps ``reg_req`` is low in the reset and an ``ID`` read starts in the cycle after the first edge after release. ``CARRIER_CFG`` 2 must never change and ``CARRIER_CFG`` 3 must hold the old or the new value. Last, a register reset in test mode cuts an acknowledged read, and ``reg_ack`` must fall after one edge. The traffic must come out bit-exact.
@@ -174,14 +188,53 @@ The runs cover the review findings on the data path, framing, registers,
 BIST and resets. Scan, clock insertion, port budgets and power are covered by
 the netlist benches and the sign-off.
 
+BIST bench with a faulty macro
+------------------------------
+
+``tb/diorite_mld_bist_fault_tb.sv`` holds bit 77 of the read data of one
+256x128 SRAM model at 0 and runs one BIST session through the TAP. The macro
+is named with ``+macro=NAME`` as in the ``MBIST_STATUS`` field list (for
+example ``metric_qpsk_bank0``) and the session with ``+session=N``. The bench
+binds a small module into every ``fakeram_256x128``, and only the one whose
+instance path holds ``u_NAME.u_macro`` forces its bit, so the same bench finds
+the macro in the RTL and in a flat netlist that keeps the macro names. A run
+passes when ``MBIST_STATUS`` shows done, no pass, the session and that macro's
+mismatch bit alone, with the stream handshakes low. Since it reaches inside the
+design, the sign-off lists it as an extra bench, which counts for coverage and
+mutants but not at a release, and the gate-level runs leave it out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - faulty macro
+     - session
+     - ``MBIST_STATUS``
+   * - ``macro=metric_qpsk_bank0 session=2``
+     - metric QPSK, bank 0
+     - 2
+     - 0x8042
+   * - ``macro=tone_bank1 session=1``
+     - tone, bank 1
+     - 1
+     - 0x4022
+   * - ``macro=metric_64qam_bank1 session=0``
+     - metric 64QAM, bank 1
+     - 0 (all three)
+     - 0x0802
+
+All three pass in the sign-off's Verilator build and in the simulator. With no
+bit held, each would end with pass and no mismatch, which the bench fails.
+
 Results
 -------
 
-Against the RTL of the current tree, with the SRAM and clock-gate models of
-``tb/cells``, all twelve runs pass in Verilator and in the simulator. The
-sign-off supplies its own models and ``tb/cells`` is not in the bench's file
-list. The times below are wall-clock times of the runs alone, 4.7 s together
-in Verilator. ``stalls`` and ``resets`` also passed with seeds 2 to 4.
+All twelve runs pass in the sign-off's Verilator build, which supplies its own
+SRAM and clock-gate models, and in the simulator with the models of
+``tb/cells``, which is not in the bench's file list. The Verilator times below
+come from the sign-off, 11.7 s together, taken while another sign-off run
+shared the machine. The simulator times are wall-clock times at two threads.
+``stalls`` and ``resets`` also passed with seeds 2 to 4 in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -191,52 +244,52 @@ in Verilator. ``stalls`` and ``resets`` also passed with seeds 2 to 4.
      - simulator (s)
      - figures
    * - ``test=workload``
-     - 0.75
-     - 0.6
+     - 1.42
+     - 0.66
      - ``re_cycles`` 15.000, ``power_from_ns`` 23891.9, ``power_to_ns`` 36391.9
    * - ``test=partial``
-     - 0.38
-     - 0.8
+     - 0.60
+     - 0.50
      - ``power_from_ns`` 10440.6, ``power_to_ns`` 40440.6
    * - ``test=idle``
-     - 0.18
-     - 0.5
+     - 0.50
+     - 0.37
      - ``power_from_ns`` 686.9, ``power_to_ns`` 5686.9
    * - ``test=short_pairs``
-     - 0.50
-     - 1.0
+     - 1.04
+     - 0.57
      -
    * - ``test=stalls +seed=1``
-     - 0.27
-     - 0.8
+     - 0.87
+     - 0.47
      -
    * - ``test=regs``
-     - 0.41
-     - 0.5
+     - 0.72
+     - 0.50
      -
    * - ``test=framing``
-     - 0.35
-     - 0.7
+     - 0.72
+     - 0.43
      -
    * - ``test=bist``
-     - 0.57
-     - 0.7
+     - 1.47
+     - 0.47
      -
    * - ``test=reset_core``
-     - 0.37
-     - 0.4
+     - 2.12
+     - 0.51
      -
    * - ``test=reset_reg``
-     - 0.20
-     - 0.5
+     - 0.38
+     - 0.37
      -
    * - ``test=reset_trst``
-     - 0.37
-     - 0.5
+     - 0.90
+     - 0.33
      -
    * - ``test=resets +seed=1``
-     - 0.39
-     - 0.6
+     - 0.93
+     - 0.41
      -
 
 The simulator reports twice in every run that the ``unique case`` at line 120
@@ -255,6 +308,109 @@ through a register reset. Each fault failed at least one run. The BIST request
 accepted during traffic first passed, because the only request came while REs
 were still arriving, so ``test=bist`` now also asks with every transfer in and
 the last pair held back by ``llr_ready``.
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 more in control logic,
+and its full run on the frozen RTL left seven survivors. We answered each by
+reading the RTL and the specification. Five now fail a run, and we hold the
+other two to be equivalent. The verdicts are those of
+``signoff run signoff/diorite_mld.toml -j 4 --only lock,design,bench,coverage,mutants``
+after the changes, with the same draw, which caught 29 of 30 and 19 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 34 16
+
+   * - mutant
+     - change
+     - answer
+     - verdict
+   * - 12
+     - ``mld_sequencer_issue.sv:143``, ``valid & new_re`` stuck at 1 in ``tone_release``
+     - equivalent, see below
+     - survived
+   * - 16
+     - ``mld_sram_256x128.sv:60``, the BIST fail flag of metric QPSK bank 0 is never set
+     - faulty-macro bench, run ``macro=metric_qpsk_bank0 session=2``
+     - caught
+   * - 17
+     - ``mld_whiten_matrix.sv:91``, a negative residual of the second QR row becomes 2^28 instead of 0
+     - ``clamps`` in ``test=short_pairs``
+     - caught
+   * - 92
+     - ``mld_mbist.sv:166``, bit 0 of the drain counter stuck at 1
+     - timed sessions in ``test=bist``
+     - caught
+   * - 94
+     - ``mld_posterior.sv:267``, the reset of ``norm_valid`` is lost
+     - one-cycle reset sweep in ``test=reset_core``
+     - caught
+   * - 104
+     - ``mld_combiner.sv:248``, no saturation of the bit-3 terms of the 64QAM class
+     - ``clamps`` in ``test=short_pairs``
+     - caught
+   * - 108
+     - ``mld_whiten.sv:383``, ``y_valid`` of the second-row divider stuck at 1
+     - equivalent, see below
+     - survived
+
+Each new test was first run on the sign-off's mutated netlist with its mutant
+switched on and seen to fail, and with no mutant on every run passed:
+
+* 17 and 104. The ``clamps`` case is the first to reach either clamp. In the
+  model, a residual clamped to 2^28 changes all 48 words of the first pair,
+  and an unsaturated bit-3 term changes 16 words of the second pair for each
+  of the two bit values.
+* 16. The session ends with pass and no mismatch bit.
+* 92. The drain after each session's last read lasts two cycles instead of
+  four. That is still long enough for the last compare to reach the mismatch
+  flags, so the only change is that done rises two cycles early. The
+  specification gives the session length only as 2,560 cycles plus a few, so
+  the bench pins the 2,565 cycles that the RTL takes from the fall of
+  ``re_ready`` to done. The TAP samples the status at the fourth rising
+  ``tck`` edge before Capture-DR, and the bench stops ``tck`` in Run-Test/Idle
+  and restarts it to place that edge half a cycle from done.
+* 94. ``norm_valid`` takes ``pair_valid`` on the reset edge and is cleared
+  only by a second one. A core reset of the specified length gives 16 edges,
+  so only a ``core_rst_n`` pulse below the minimum length shows it. With a
+  single edge the stale item stays in the stage while the posterior clock is
+  gated, and joins the first iteration of the next pair. It changes the prior
+  only when it was the last RE or the sum pass of an iteration, which is why
+  the bench sweeps every cycle of the EM of a two-RE pair. This goes beyond the
+  interface specification, which sets no behaviour for a short reset, and it
+  records that one reset edge clears the RTL as a full reset does.
+
+Mutant 12 changes no output. ``tone_release`` is read only by the tone-bank
+state machine, and only in ``TONE_READ``. A bank enters ``TONE_READ`` only by
+``load``, which in the same edge points ``release_bank`` at it, sets ``index``
+to 0, ``last_index`` to the pair's count less one (a pair with no RE is
+discarded, so the count is at least 1) and raises ``valid`` and ``new_re``.
+While the bank is read, ``index`` only steps by one and every step raises
+``new_re``, so the first cycle with ``index == last_index`` also has
+``valid & new_re``, and the design releases the bank in that cycle. The
+mutant's extra releases come after it, and from reset, while the bank is free,
+filling, closed or full, where ``tone_release`` is not read. We also proved
+this by k-induction (SymbiYosys, depth 12) on a working copy of the three
+sequencer files with two internal signals brought out to ports: from reset,
+with free inputs, ``index == last_index`` without ``valid & new_re`` never
+finds ``release_bank`` in ``TONE_READ``. The helper invariants were that only
+the fill bank of an open pair is in ``TONE_FILL``, that a closed or full bank
+has a count above 0, and that a bank in ``TONE_READ`` is the issue unit's, with
+``valid`` high and ``index`` at most ``last_index``. The copy is not kept in
+the tree.
+
+Mutant 108 changes no output. ``y_valid`` drives only ``in_valid`` of
+``u_second_row_divider``, an eight-stage pipeline whose valid bit opens each
+stage's gates as the operands pass. Its ``out_valid`` is read only by an
+assertion, which the mutant runs leave out. Its result is loaded only at ages
+13, 38, 47 and 48, exactly when the operands taken at ages 4, 29, 38 and 39
+leave the pipeline. With ``y_valid`` high in every cycle, the stages also take
+the zero operands of idle cycles, but each item still moves one stage per
+clock with its own operands, so the result at those four ages is unchanged.
+The whitening block clock, ``busy`` and ``ready`` do not depend on the divider.
+No proof was run for this mutant.
 
 Not checked
 -----------
