@@ -331,8 +331,9 @@ runs March C- on its macros with solid backgrounds:
    * - 3
      - metric QPSK, 16QAM and 64QAM of bank 1
 
-A session takes 10 accesses per address, 2,560 cycles plus a few for the read
-pipeline. Done and pass are set at the end. The banks are left cleared, so
+A session takes 10 accesses per address, 2,560 cycles plus five for the read
+pipeline. A single session requested with no traffic sets done and pass in the
+2,565th core_clk cycle after ``re_ready`` falls. The banks are left cleared, so
 traffic needs a core reset after a run, which the BIST hold enforces.
 
 Resets
@@ -351,7 +352,7 @@ reset ends is served normally.
      - effect alone
    * - ``core_rst_n``
      - 16 core_clk cycles
-     - Clears the data path, every pair open or in flight (their LLRs are lost), the BIST controller and its hold, ``ERRORS``, the counters and ``CARRIER_CFG``. The synchronizer takes two core_clk edges to assert, so ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the third core_clk edge of the reset until after it, and a transfer in the first two cycles is lost with the rest of the pair. A register access pending at the reset is completed after the reset ends.
+     - Clears the data path, every pair open or in flight (their LLRs are lost), the BIST controller and its hold, ``ERRORS``, the counters and ``CARRIER_CFG``. The synchronizer takes two core_clk edges to assert, so ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the third core_clk edge of the reset until after it, and a transfer in the first two cycles is lost with the rest of the pair. A pulse of a single core_clk cycle already clears the data path and every pair. A register access pending at the reset is completed after the reset ends.
    * - ``reg_rst_n``
      - 8 reg_clk cycles
      - Clears the register handshake on both sides. ``reg_ack`` and ``reg_rdata`` are 0 from the third reg_clk edge of the reset, since the synchronizer takes two edges to assert. An access cut by the reset is carried out at most once. The reset ends at the first reg_clk edge after ``reg_rst_n`` rises, and an access is served only if ``reg_req`` was low at that edge. A request held or raised during the reset is therefore not served until ``reg_req`` has been low, and the first access may be raised in the cycle after that edge. Register contents are kept.
