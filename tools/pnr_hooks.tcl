@@ -11,6 +11,13 @@ proc repair_after_route {} {
         -extract_args [list -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules]
 }
 
+# ECO
+# Hold repair in an ECO mends only the ends under the margin. Without the option the tool also pads ends that meet
+# it narrowly, which put 2,053 buffers into run 8 for 0.6 ps at sign-off.
+proc repair_eco_hold {} {
+    repair_timing -hold -hold_margin $::hold_margin_ps -hold_missed_only
+}
+
 # GDS
 # The SRAM views have no layout, so the macros stay empty cells in the stream.
 proc write_layout_gds {file} {
