@@ -33,7 +33,7 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     source $::env(ECO_EDITS)
 } else {
     repair_timing -setup -setup_margin $setup_margin_ps
-    repair_timing -hold -hold_margin $hold_margin_ps
+    repair_eco_hold
 }
 
 # Cells that stayed are locked, so that legalizing moves only new and resized ones.

@@ -3,8 +3,8 @@ set build $::env(BUILD)
 set design $::env(DESIGN)
 source $flow_dir/settings.tcl
 
-# The tool's own options and steps beyond OpenROAD's commands: clock_tree_options, repair_after_route and
-# write_layout_gds.
+# The tool's own options and steps beyond OpenROAD's commands: clock_tree_options, repair_after_route,
+# repair_eco_hold and write_layout_gds.
 source $::env(PNR_HOOKS)
 
 proc read_kit {} {
