@@ -36,7 +36,7 @@ include tools/tools.mk
 
 LOGS := $(BUILD)/logs
 NETLIST := $(BUILD)/synth/$(DESIGN).v
-FLOW_LIB := flow/setup.tcl flow/settings.tcl
+FLOW_LIB := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS)
 
 .PHONY: all synth floorplan place cts route eco final views check-views ci-flow check-floorplan check-floorplan-cases equiv early clean-flow
 
