@@ -367,9 +367,9 @@ switched on and seen to fail, and with no mutant on every run passed:
 * 92. The drain after each session's last read lasts two cycles instead of
   four. That is still long enough for the last compare to reach the mismatch
   flags, so the only change is that done rises two cycles early. The
-  specification gives the session length only as 2,560 cycles plus a few, so
-  the bench pins the 2,565 cycles that the RTL takes from the fall of
-  ``re_ready`` to done. The TAP samples the status at the fourth rising
+  interface specification gives the session as 2,565 cycles from the fall of
+  ``re_ready`` to done, and the bench samples the status on both sides of
+  that cycle. The TAP samples the status at the fourth rising
   ``tck`` edge before Capture-DR, and the bench stops ``tck`` in Run-Test/Idle
   and restarts it to place that edge half a cycle from done.
 * 94. ``norm_valid`` takes ``pair_valid`` on the reset edge and is cleared
@@ -378,9 +378,11 @@ switched on and seen to fail, and with no mutant on every run passed:
   single edge the stale item stays in the stage while the posterior clock is
   gated, and joins the first iteration of the next pair. It changes the prior
   only when it was the last RE or the sum pass of an iteration, which is why
-  the bench sweeps every cycle of the EM of a two-RE pair. This goes beyond the
-  interface specification, which sets no behaviour for a short reset, and it
-  records that one reset edge clears the RTL as a full reset does.
+  the bench sweeps every cycle of the EM of a two-RE pair. The interface
+  specification states that a one-cycle pulse clears the data path and every
+  pair. That statement was added for this test, from the behaviour of the
+  frozen RTL, and is stronger than the 16-cycle minimum that a source must
+  give.
 
 Mutant 12 changes no output. ``tone_release`` is read only by the tone-bank
 state machine, and only in ``TONE_READ``. A bank enters ``TONE_READ`` only by
