@@ -3,95 +3,117 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that went
-into the plan, and the test or run that shows the fix. Runs named
+into the plan, the test or run that shows the fix, and its result on the
+rebuild of run 9. Runs named
 ``test=...`` are testbench runs. A second reading of the plan gave the last
 five rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 32 30
+   :widths: 24 7 24 22 23
 
    * - failing case
      - severity
      - fix
      - test or run
+     - result
    * - A per-lane gate closed by the next RE's QPSK cycle froze 64QAM points inside lanes 4 to 7, so a point reached the tree twice and another landed in the next RE's sum.
      - serious
      - Each lane stage is gated by the valid bit of its own point. A lane with no point enters the tree as ``INF``.
      - ``test=workload`` bit-exact at full load; the tree's assertion that each RE's hypothesis takes 4, 16 or 64 points.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
    * - Bank swaps by timing failed for a short pair after a full one and at 12 lanes, because EM and the combiner needed more cycles than the lanes took.
      - serious
      - Two interleaved accumulators per class take EM to one RE per cycle, and banks change hands by handshake.
      - ``test=short_pairs`` bit-exact.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
    * - Each SRAM's clock sat behind one unit's gate, but writer and reader differ, so the combiner read stale data at partial load.
      - serious
      - One gate per macro in its channel, enabled by its ``ce`` from any unit or the BIST.
      - ``test=partial`` and ``test=idle`` (idle, then traffic) bit-exact.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim). Idle power 5.6% and partial load 31.2% of full load (run 9).
    * - Class likelihoods were log-sums, so a weak interferer made every RE favour 64QAM by 2.77 nats.
      - serious
      - Likelihoods are log-means: 8 ln M is added to each class's log-sum, in the RTL and the model.
      - Model class decisions on a weak interferer and on a QPSK interferer at 10 dB; the RTL runs bit-exact on the same arithmetic.
+     - The class check of the vector generator passes in ``make model-check`` (CI), and the RTL is bit-exact on ``classes``. Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
    * - Per-carrier registers were read while a pair was in flight, so one pair could get two scales.
      - minor
      - Class mode, scale and carrier are copied into the pair's tag at its slot-0 matrix.
      - ``test=regs``, a ``CARRIER_CFG`` write during traffic.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
    * - BIST started during traffic kept the handshakes alive and wiped live banks.
      - serious
      - BIST is refused unless the sequencer is empty, an ungated flag holds the handshakes low, and a core reset is needed before traffic.
      - ``test=bist``: refused request during traffic, then run, hold and reset.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim). BIST passes on the final netlist and fails with a stuck bit (run 9).
    * - A core reset during a read could give a one-cycle ``reg_ack`` with cleared data, and a request raised during ``reg_rst_n`` was carried out after it.
      - serious
      - The handshake belongs to ``reg_rst_n``. The core reset only holds the access engine.
      - ``test=reset_core`` and ``test=reset_reg``, each reset at its minimum length with an access right after it.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
    * - Bank swaps failed under back-pressure, and the posterior overwrote the prior of a bank still being read.
      - serious
      - Handshake swaps and one prior per bank.
      - ``test=stalls``: ``llr_ready`` low for 5,000 cycles mid-pair.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
    * - One lost ``re_last`` misframed all later traffic.
      - serious
      - ``re_slot`` and pair checks with a sticky error and resynchronization.
      - ``test=framing`` bit-exact after each fault.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
    * - Shift clocks were asynchronous while one chain must cross from reg_clk to core_clk.
      - serious
      - In shift mode core_clk and reg_clk are one tester clock, timed together.
      - Shift-mode timing at both corners and the chain flush on the final netlist.
+     - Shift mode: setup +0.176 ns at SS, hold +0.021 ns at FF. All 16 chains of 761 and 762 flops flushed on the final netlist (run 9).
    * - The register port could not meet 2.0 ns under the 1.25 ns crossing bound.
      - serious
      - Every reg_ port ends in a reg_clk flop, and data crosses flop to flop.
      - Sign-off timing in every mode.
+     - Setup +0.032 ns at SS and hold +0.021 ns at FF in every mode; register-port skew 0.5 ps (sign-off of run 9).
    * - Three gate levels did not fit in 350 ps of insertion.
      - serious
      - At most two gates on any path.
      - The insertion and skew script at SS and FF.
+     - core_clk insertion 217 to 284 ps at SS and 146 to 196 ps at FF, skew 33 and 29 ps (run 9).
    * - Macro power for IR was overcounted with ungated macro clocks.
      - minor
      - The locked macro power stays at the specification's figures, since each macro clock is gated to its accesses.
      - Sign-off power report, per instance.
+     - 65.1 mW in the workload window, 40.0 mW of it counted macro power, an estimate (sign-off of run 9).
    * - A saturated full-load run made the power ratios look 7% better.
      - minor
      - The workload run has a saturated phase for throughput and a paced phase for power.
      - ``test=workload`` window figures.
+     - Window of 23,892 to 36,392 ns (sign-off of run 9).
    * - The BIST power check could not see SRAM access power.
      - minor
      - SRAM accesses are counted at 5.0 and 3.1 pJ in both runs.
      - The BIST session power script.
+     - Sessions of 16.5, 15.6 and 15.6 mW against 28.0 mW of full load, estimates (run 9).
    * - With ``tck`` stopped and ``trst_n`` low, the TAP could power up in ``MBIST_START`` and take the detector into BIST.
      - serious
      - TAP state, instruction and request flops are reset asynchronously by ``trst_n``, and BIST requests are refused in core_clk while ``trst_n`` is low.
      - ``test=reset_trst`` with ``tck`` stopped.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
    * - A one-bit slot could not realign REs and matrices after a core reset, so every later pair used the wrong matrix.
      - serious
      - A 3-bit pair number on both streams. Stale REs are dropped and a stale resource block is closed until the keys agree.
      - ``test=framing``, a core reset mid-pair with the source continuing its old stream.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
    * - A ``reg_rst_n`` during a write could repeat the write with a changing address.
      - serious
      - The access engine is also held by the core-synchronized ``reg_rst_n`` and takes no access until the request has been seen low.
      - ``test=reset_reg`` with address and data changing during the reset.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
    * - Synchronous resets did not reach flops whose gates were closed during reset.
      - serious
      - Every block and leaf gate is held open while its domain's synchronized reset is asserted.
      - ``test=resets`` from a random start state.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim). The four-state check passes on the RTL and the final netlist (run 9).
    * - A pair closed by a framing error before its first RE never released its bank.
      - serious
      - A pair that closes with no RE is discarded at once.
      - ``test=framing``, an empty pair followed by traffic.
+     - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).

@@ -193,6 +193,20 @@ and VSS straps 4 um apart, every such square is crossed by two straps of each ne
 flow writes the feed points (layer, x, y) to ``final/bump_sources.toml`` in the build
 folder, for the power sources of the sign-off configuration.
 
+.. image:: ir_drop.png
+   :width: 600
+
+The map shows the static drop of sign-off run 9 at the workload's full-load power
+(65.1 mW at the typical corner), by 2 um tiles, each tile showing its worst cell pin.
+The supply's drop is on the left and the ground's rise on the right, on one scale from
+no drop (blue) to 16.1 mV (red). Grey tiles hold no cell pin, which marks the ten SRAMs
+along the north edge. The worst pins read 11.7 mV (1.67%) on VDD, at an SRAM supply pin,
+and 16.1 mV (2.30%) on VSS, at a clock buffer in the middle of the lane area, against
+the limit of 2.4%. The drop is highest where the lanes and the tree are densest,
+between the bump feeds. The SRAM power in it is the specification's estimate.
+``make pictures`` draws the map with ``scripts/ir_map.py`` from the voltages of the last
+full sign-off.
+
 Clock structure
 ---------------
 

@@ -60,7 +60,7 @@ Clocks and port timing
 Every port of a clock is budgeted against the mean insertion delay of that clock's
 registers inside the block, so the parent should clock the registers that face the
 block with about the same latency. The figures below are read from the views of
-layout run 8 at the smallest input slew and output load of each table.
+layout run 9 at the smallest input slew and output load of each table.
 
 .. list-table::
    :header-rows: 1
@@ -75,22 +75,22 @@ layout run 8 at the smallest input slew and output load of each table.
      - 222 to 251 ps
    * - ``reg_ack``, ``reg_rdata``, clock to output
      - ``reg_clk``
-     - 177 to 216 ps
-     - 93 to 110 ps
+     - 179 to 215 ps
+     - 94 to 110 ps
    * - ``tdo``, clock to output
      - ``tck`` (falling)
-     - 181 to 196 ps
+     - 180 to 196 ps
      - 96 to 100 ps
    * - ``re_*``, ``wm_*``, ``llr_ready``, hold
      - ``core_clk``
-     - 121 ps at most
-     - 112 ps at most
+     - 129 ps at most
+     - 113 ps at most
    * - ``re_*``, ``wm_*``, ``llr_ready``, setup
      - ``core_clk``
      - 232 ps at most
      - 82 ps at most
 
-The stream inputs need about 120 ps of hold after ``core_clk`` reaches the block's
+The stream inputs need up to 130 ps of hold after ``core_clk`` reaches the block's
 pin, since their registers sit some 250 ps down the block's clock tree. A parent
 whose own registers are clocked at a similar latency meets this without buffers.
 

@@ -6,7 +6,8 @@ delay and skew, the standard-cell power of idle and partial load against full lo
 power of each memory BIST session against full load, and the outline of the final layout.
 We measure each with a script of our own on the final layout in the build folder, so a
 rebuilt layout is measured by running the make target again. Every figure below comes from
-the final layout of run 6 (six lanes, ``build/r6``) and the testbench as it stood with it.
+the final layout of run 9 (``make signoff`` from a clean checkout of commit f37641e), which
+equals the layout of run 7.
 
 .. list-table::
    :header-rows: 1
@@ -66,39 +67,39 @@ The limits are 350 ps of insertion and 80 ps of skew for every clock.
    * - SS
      - core_clk
      - 12,126 (10 SRAMs)
-     - 210.3 to 280.5
-     - 40.8
-     - 70.2
+     - 217.1 to 283.8
+     - 33.1
+     - 66.7
    * - SS
      - reg_clk
      - 71
-     - 45.3 to 58.5
-     - 5.4
-     - 13.2
+     - 45.5 to 58.9
+     - 5.6
+     - 13.4
    * - SS
      - tck
      - 112
-     - 63.0 to 78.8
-     - 5.8
-     - 15.8
+     - 66.1 to 82.2
+     - 5.7
+     - 16.2
    * - FF
      - core_clk
      - 12,126 (10 SRAMs)
-     - 137.4 to 192.0
-     - 36.3
-     - 54.6
+     - 145.6 to 196.2
+     - 28.8
+     - 50.6
    * - FF
      - reg_clk
      - 71
-     - 29.1 to 37.2
-     - 3.6
-     - 8.1
+     - 29.3 to 37.9
+     - 4.0
+     - 8.6
    * - FF
      - tck
      - 112
-     - 38.8 to 50.2
-     - 5.4
-     - 11.3
+     - 41.1 to 51.2
+     - 3.9
+     - 10.1
 
 At eight lanes (run 4) the same check read 212.6 to 285.5 ps and 38.5 ps of skew for
 core_clk at SS, and OpenROAD on that DEF, with its own extraction, read about 8 ps less.
@@ -131,24 +132,24 @@ inside the window, or when fewer than 95% of the pins are annotated.
      - Limit
    * - Full load
      - 23,891.9 to 36,391.9
-     - 25.22
+     - 25.31
      - 100%
      -
    * - Partial load
      - 10,440.6 to 40,440.6
-     - 7.96
-     - 31.6%
+     - 7.90
+     - 31.2%
      - 35%
    * - Idle
      - 686.9 to 5,686.9
-     - 1.49
-     - 5.9%
+     - 1.41
+     - 5.6%
      - 15%
 
 Every pin was annotated in all three runs. Some nets are unknown in the four-state netlist
 simulation, since registers without a reset start unknown and keep that value until they are
-first written. Unknown time is 0.3% of all net time in the full-load window, 5.7% in the
-partial-load window and 46.5% in the idle window. In idle these are data registers behind
+first written. Unknown time is 0.3% of all net time in the full-load window, 5.6% in the
+partial-load window and 46.4% in the idle window. In idle these are data registers behind
 closed clock gates, which would hold a constant value in silicon too, so the switching
 power is not understated. The partial-load figure may be slightly low for the same reason.
 
@@ -166,8 +167,9 @@ clock, so these figures are estimates.
   BIST engine is active on that session, and counts the accesses of every macro in it.
 * One netlist run for each session records the middle 80% of that window, leaving out 256
   cycles at each end. Netlist runs of this test do not keep the RTL run's timing, nor each
-  other's: in one of them session 3 began 155 cycles late. Every macro of the session must be
-  accessed in every cycle of the recorded span, and no other macro at all.
+  other's: in one of them on the layout of run 6, session 3 began 155 cycles late. Every
+  macro of the session must be accessed in every cycle of the recorded span, and no other
+  macro at all.
 * A session's total is the standard-cell power of its span plus its access power, and it
   must stay at or under the full-load total.
 
@@ -181,24 +183,24 @@ clock, so these figures are estimates.
      - Total (mW)
    * - Full load
      - 8,022 in 10,000 cycles
-     - 25.22
+     - 25.31
      - 2.73
-     - 27.94
+     - 28.03
    * - Session 1 (tone and likelihood)
      - 4 x 2,560
-     - 3.73
+     - 3.59
      - 12.96
-     - 16.69
+     - 16.55
    * - Session 2 (metric bank 0)
      - 3 x 2,560
-     - 3.71
+     - 3.56
      - 12.00
-     - 15.71
+     - 15.56
    * - Session 3 (metric bank 1)
      - 3 x 2,560
-     - 3.72
+     - 3.56
      - 12.00
-     - 15.72
+     - 15.56
 
 All ten macros at once would draw 37 mW of access power alone, above the full-load total.
 
@@ -221,7 +223,7 @@ utilization (cells and taps without fill or decap, plus macros, over the core) t
    * - Core
      - 255.31 x 191.43 um, 1.334
    * - Utilization
-     - 54.1% (26,419 um2)
+     - 54.2% (26,499 um2)
 
 Bad inputs
 ----------

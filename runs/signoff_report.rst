@@ -1,49 +1,51 @@
-Sign-off report of run 7
+Sign-off report of run 9
 ========================
 
-The sign-off command ran in full on the final layout of run 7 (``build/r7``,
-RTL and flow of commit 427baf4) and recorded its figures in
-``runs/signoff.csv``. Every check passed except the throughput goal, which
-stands in ``signoff/pending``.
+``make signoff`` rebuilt the design from a clean checkout of commit f37641e
+into a new build folder (run 9), ran the project's own scripts, and then ran
+the sign-off command in full on the final layout. Every check passed except
+the throughput goal, which stands in ``signoff/pending``. The layout of run 9
+equals that of run 7, because its ECO stage found nothing to mend, and the
+figures match those recorded in ``runs/signoff.csv``.
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 45 s
-   PASS  placement    4 of 4 items passed, 47 s
-   PASS  structure    7 of 7 items passed, 55 s
-   PASS  design       14 of 14 items passed, 66 s
-   PASS  grid         7 of 7 items passed, 84 s
-   PASS  equiv        6 of 6 items passed, 296 s
-   PASS  lvs          7 of 7 items passed, 386 s
-   PASS  electrical   25 of 25 items passed, 1049 s
-   PASS  parasitics   3 of 3 items passed, 1051 s
-   PASS  slack        84 of 84 items passed, 1054 s
-   PASS  corners      17 of 17 items passed, 1055 s
-   PASS  macros       11 of 11 items passed, 1056 s
-   PASS  bench        17 of 17 items passed, 1106 s
-   PASS  coverage     3 of 3 items passed, 1206 s
-   PASS  rtl          7 of 7 items passed, 1331 s
-   PASS  crossings    15 of 15 items passed, 1394 s
-   PASS  power        5 of 5 items passed, 1402 s
-   PASS  gatesim      24 of 24 items passed, 1510 s
-   PASS  routing      6 of 6 items passed, 1642 s
-   PASS  exceptions   3 of 3 items passed, 1769 s
-   PASS  constrained  33 of 33 items passed, 1770 s
-   PASS  clocks       44 of 44 items passed, 1770 s
-   PASS  sdc          44 of 44 items passed, 1771 s
-   PASS  ir           2 of 2 items passed, 1795 s
-   PASS  drc          3 of 3 items passed, 1822 s
-   PASS  mutants      2 of 2 items passed, 1933 s
+   PASS  placement    4 of 4 items passed, 32 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  grid         7 of 7 items passed, 59 s
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  lvs          7 of 7 items passed, 192 s
+   PASS  crossings    15 of 15 items passed, 618 s
+   PASS  equiv        6 of 6 items passed, 824 s
+   PASS  parasitics   3 of 3 items passed, 2181 s
+   PASS  electrical   25 of 25 items passed, 2181 s
+   PASS  slack        84 of 84 items passed, 2184 s
+   PASS  corners      17 of 17 items passed, 2184 s
+   PASS  macros       11 of 11 items passed, 2321 s
+   PASS  coverage     3 of 3 items passed, 2454 s
+   PASS  bench        17 of 17 items passed, 2463 s
+   PASS  power        5 of 5 items passed, 2641 s
+   PASS  rtl          7 of 7 items passed, 2785 s
+   PASS  ir           2 of 2 items passed, 2843 s
+   PASS  routing      6 of 6 items passed, 3004 s
+   PASS  gatesim      24 of 24 items passed, 3207 s
+   PASS  exceptions   3 of 3 items passed, 3789 s
+   PASS  constrained  33 of 33 items passed, 3790 s
+   PASS  clocks       44 of 44 items passed, 3790 s
+   PASS  sdc          44 of 44 items passed, 3791 s
+   PASS  drc          3 of 3 items passed, 3932 s
+   PASS  mutants      2 of 2 items passed, 4181 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    OPEN  goals        0 of 1 items passed, 0 s
-           fail bench_re_cycles: 15 (at most 11) [open: 15.0 cycles per RE at six lanes, the count nearest the planned size after the first synthesis (ru
+           fail bench_re_cycles: 15 (at most 11) [open: 15.0 cycles per RE at six lanes, the count nearest the planned size after the first synthesis ...
    N/A   faults       no [[fault]] is listed for this run
-   N/A   record       16 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN diorite_mld (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN diorite_mld (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Main figures
 ------------
@@ -53,38 +55,43 @@ Main figures
 
    * - figure
      - value
-   * - setup slack, worst mode, SS
-     - +0.032 ns (func, capture and bist); shift +0.176 ns
-   * - hold slack, worst mode, FF
-     - +0.021 ns
-   * - clock latency and skew (sign-off)
-     - 0.250 ns, 0.027 ns
-   * - port skew
-     - 0.009 ns
+   * - setup slack at SS
+     - +0.032 ns in func, capture and bist; +0.176 ns in shift
+   * - hold slack at FF
+     - +0.021 ns in every mode (+0.049 ns at SS)
+   * - core_clk latency, clock skew, port skew (SS)
+     - 0.250 ns, 0.027 ns, 0.009 ns
+   * - worst slew, worst capacitance (SS)
+     - 0.215 ns of 0.32, 9.8 fF of 23.0
    * - static IR drop at full-load power
-     - 2.30% (16.1 mV), limit 2.4%
+     - VDD 1.67% (11.7 mV), VSS 2.30% (16.1 mV), limit 2.4%
    * - total power of the workload window, typical corner
-     - 65.1 mW, of which 40.0 mW are the counted macro power
-   * - logic cells, placed cells
-     - 88,050 and 100,363
-   * - utilization
-     - 54.2%
+     - 65.1 mW, of which 40.0 mW is the counted macro power (estimate)
+   * - logic cells, placed cells, utilization
+     - 88,050, 100,363, 54.2%
    * - router violations, DRC, LVS
-     - 0, clean, clean
-   * - mutants
-     - 7 survivors within the bars, listed below
+     - 0, clean, clean (75,143 markers in the 14 rules that stock blocks also break)
+   * - coverage by the design's own bench
+     - 99.3% of lines, 98.0% of branches
+   * - mutants caught
+     - 29 of 30 over all modules, 19 of 20 in control logic
+
+The IR map of this run is ``doc/ir_drop.png``. The timing of paths through the
+SRAMs, the macro power and the IR drop rest on the SRAMs' typical-only models
+and are estimates.
 
 Surviving mutants
 -----------------
 
-The bench catches enough mutants for the bars, and these survive. Each still
-needs a better test:
+Two mutants survive, and both are shown in ``doc/verification.rst`` to change
+no output:
 
-* ``mld_sequencer_issue.sv``: the tone-bank release condition stuck at one.
-* ``mld_sram_256x128.sv``: a constant of the BIST fail flag. The bench has no
-  faulty SRAM, so no run sets the flag.
-* ``mld_whiten_matrix.sv``: one bit of the residual clamp constant.
-* ``mld_mbist.sv``: a drain counter bit stuck at one.
-* ``mld_posterior.sv``: the reset of a normalizer valid bit.
-* ``mld_combiner.sv``: the saturation test of one weighted term.
-* ``mld_whiten.sv``: a term of a valid bit of the whitening pipeline.
+* ``mld_sequencer_issue.sv:143``: ``valid & new_re`` stuck at 1 in the
+  tone-bank release. The first cycle with ``index == last_index`` always has
+  ``valid & new_re``, and later releases reach only banks that ignore them.
+* ``mld_whiten.sv:383``: ``y_valid`` of the second-row divider stuck at 1.
+  The divider's result is loaded only at fixed ages, where each item has kept
+  its own operands.
+
+The other five survivors of run 7 are caught by the ``clamps`` case, the timed
+BIST sessions, the one-cycle core reset sweep and the faulty-macro bench.

@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow at 8 threads. Slacks are the flow's own, at SS and FF on
 estimated wires up to global routing and on extracted wires after detailed routing, in
-func mode with ``scan_en`` free. Area counts cells, taps and macros. Overflow is the
+func mode with ``scan_en`` free. Up to run 6 the row gives the final stage's report,
+which did not see the extraction; from run 7 on it gives the routed stage (run 7) or
+the ECO stage (runs 8 and 9), both on extracted wires. Area counts cells, taps and macros. Overflow is the
 number of global-routing gcell edges over the adjusted capacity, and DRC the router's
 count at its last iteration.
 
@@ -80,3 +82,33 @@ count at its last iteration.
      - 0
      - 26,419
      - :doc:`signoff_six_lanes`
+   * - 7
+     - after the fixes of reg_rdata and of a BIST request cut by trst_n (RTL freeze)
+     - final (GDS)
+     - 0.027
+     - 0.00
+     - 0.021
+     - 5
+     - 0
+     - 26,499
+     - :doc:`signoff_six_lanes`
+   * - 8
+     - as run 7, clean checkout; ECO stage before the final stage, hand-off views
+     - final, views, sign-off
+     - 0.026
+     - 0.00
+     - 0.022
+     - 5
+     - 0
+     - 26,657
+     - :doc:`handoff`
+   * - 9
+     - as run 8, ECO hold repair only below the margin
+     - final, views, sign-off
+     - 0.026
+     - 0.00
+     - 0.021
+     - 5
+     - 0
+     - 26,499
+     - :doc:`handoff`
