@@ -4,9 +4,10 @@ Scan, memory BIST and reset simulations
 The block is tested through 16 scan chains of SDFH flops, a March C- memory
 BIST started from the TAP, and its resets. We check all three in simulation on
 the final netlist, and the resets also on the RTL. The netlist is read from
-``build/flow/final/diorite_mld.v`` unless ``NETSIM_NETLIST`` names another, and
-nothing about the chains is taken from the flow's settings. Every figure below
-is read off the netlist or the simulation each time.
+``final/diorite_mld.v`` in the build folder unless ``NETSIM_NETLIST`` names
+another, and nothing about the chains is taken from the flow's settings. Every
+figure below is read off the netlist or the simulation each time, and those
+quoted here come from the final netlist of layout run 9.
 
 Simulation models
 -----------------
@@ -56,21 +57,21 @@ where the chain inverts.
      - length
      - inverting
      - clocks
-   * - 0 to 10
-     - 833
+   * - 0 to 2
+     - 762
+     - no
+     - core_clk
+   * - 3 to 11, 13 to 15
+     - 761
      - yes
      - core_clk
-   * - 11, 12, 14, 15
-     - 832
-     - no
-     - core_clk
-   * - 13
-     - 832
-     - no
-     - 68 reg_clk flops, lockup latch ``scan_lockup_13``, 764 core_clk flops
+   * - 12
+     - 761
+     - yes
+     - 68 reg_clk flops, lockup latch ``scan_lockup_12``, 693 core_clk flops
 
 All 16 chains shifted without a mismatch, with 65 or 66 bits checked on each
-(13,323 flops and one latch, 897 tester cycles).
+(12,179 flops and one latch, 826 tester cycles at 10 ns).
 
 Memory BIST
 -----------
@@ -122,11 +123,12 @@ for X and Z, through 4,000 idle core_clk cycles, reads of ``ID`` and
 the TAP and 1,000 more cycles. During each reset the stream handshakes and the
 register port must be low from the third edge of their clock.
 
-The RTL passes. The netlist fails on ``scan_out`` alone, where the RTL drives
-0. In functional mode each ``scan_out[i]`` is the last flop of its chain, and
-on chains 5 to 9, 12 and 15 that flop holds data without a reset. Those outputs
-stay unknown while the block is idle. The other outputs were known
-throughout.
+The RTL and the netlist pass, with every control output known for the
+7,348 ns after the resets. On an earlier layout the netlist failed on
+``scan_out`` alone: in functional mode each ``scan_out[i]`` was the last flop
+of its chain, which holds data without a reset. The stitch script now ends
+every chain in an AND gate with ``test_mode``, so ``scan_out`` is 0 outside
+test mode, and the flush follows the gate.
 
 Bad inputs
 ----------
