@@ -231,18 +231,19 @@ M5, whose resistance is about a third of the kit's default clock estimate.
      - Skew (ps)
    * - core_clk
      - 12,126
-     - 281 to 310
-     - 29
+     - 256 to 284
+     - 27
    * - reg_clk
      - 71
-     - 56
+     - 56 to 57
      - 1
    * - tck
      - 112
-     - 95 to 97
+     - 81 to 83
      - 2
 
-These are the tree builder's figures on placement wires. With RVT buffers and ICGx1 gates
+These are the tree builder's figures on placement wires in run 9. The measurement on
+the final layout is in ``doc/measurements.rst``. With RVT buffers and ICGx1 gates
 the tree of the eight-lane netlist reached 478 ps, over the 350 ps limit.
 
 Scan
