@@ -38,7 +38,7 @@ LOGS := $(BUILD)/logs
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOW_LIB := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts route eco final views check-views ci-flow check-floorplan check-floorplan-cases equiv early clean-flow
+.PHONY: all synth floorplan place cts route eco final views check-views parent-timing ci-flow check-floorplan check-floorplan-cases equiv early clean-flow
 
 all: views
 
@@ -114,6 +114,29 @@ check-views: views
 	grep -v 'PIN reg_ack$$' $(VIEWS)/$(DESIGN).lef > $(BUILD)/lost_pin.lef
 	! python3 scripts/check_views.py $(DESIGN) $(BUILD)/lost_pin.lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
 
+# PARENT TIMING
+# The views are read into a parent netlist around one instance of the block, and each port's slack there is held
+# against the block's own timing from the same netlist and parasitics, at SS and at FF. The check must also fail when
+# the slow Liberty view stands in for the fast one.
+PARENT := $(BUILD)/parent
+PARENT_RUN = PARENT_SIDE=$(1) CORNER=$(2) VIEWS=$(VIEWS) PARENT=$(PARENT)/parent.v REPORT=$(PARENT)/$(3).txt \
+  $(PNR_CMD) scripts/parent_timing.tcl > $(PARENT)/$(3).log 2>&1 || { tail -5 $(PARENT)/$(3).log; exit 1; }
+
+parent-timing: views scripts/parent_wrapper.py scripts/parent_timing.tcl scripts/parent_timing.py
+	mkdir -p $(PARENT)
+	python3 scripts/parent_wrapper.py $(DESIGN) $(VIEWS)/$(DESIGN).v $(PARENT)/parent.v
+	$(call PARENT_RUN,model,ss,model_ss)
+	$(call PARENT_RUN,flat,ss,flat_ss)
+	$(call PARENT_RUN,model,ff,model_ff)
+	$(call PARENT_RUN,flat,ff,flat_ff)
+	PARENT_LIB=$(VIEWS)/$(DESIGN)_ss.lib $(call PARENT_RUN,model,ff,slow_as_fast)
+	status=0; \
+	python3 scripts/parent_timing.py $(PARENT)/model_ss.txt $(PARENT)/flat_ss.txt || status=1; \
+	python3 scripts/parent_timing.py $(PARENT)/model_ff.txt $(PARENT)/flat_ff.txt || status=1; \
+	echo "bad input: the slow view read at FF"; \
+	! python3 scripts/parent_timing.py $(PARENT)/slow_as_fast.txt $(PARENT)/flat_ff.txt || status=1; \
+	exit $$status
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
 	$(PNR_CMD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -165,7 +188,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-signoff: check-views scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
+signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD)
 	$(MAKE) --no-print-directory pictures
 

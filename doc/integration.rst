@@ -50,6 +50,35 @@ clock-to-output arc of the fast view to be at least 20% shorter than the slow on
 It also runs on a fast view replaced by the slow one and on an abstract with a pin
 removed, and must fail on both.
 
+Reading the views into a parent
+-------------------------------
+
+``make parent-timing`` reads the abstract and one Liberty view into a parent
+netlist that holds one instance of the block, its ports wired straight to the
+parent's (``scripts/parent_wrapper.py`` writes it from the view netlist). It times
+the parent with the functional constraints and takes each port's worst setup and
+hold slack. It then times the block itself from the view netlist and parasitics
+with the kit's cells of the same corner, and ``scripts/parent_timing.py`` requires
+each port's slack through the views to be no higher than the block's own by more
+than 5 ps. Both sessions budget the ports against the clock port, since the parent
+has no registers inside the block to take a mean arrival from. The check also runs
+with the slow view read at FF, and must fail there.
+
+On the views of layout run 10, at SS and at FF alike, 770 port slacks were
+compared and the views read 0.0 to 0.6 ps below the block's own figures. With the
+slow view read at FF, the outputs' hold read up to 161 ps too high, and the check
+failed as it should.
+
+Four ports are listed and not compared: ``core_rst_n``, ``reg_rst_n``, ``trst_n``
+and ``scan_in[12]``, whose chain starts on a ``reg_clk`` flop. In the block each is
+bound only by a ``set_max_delay -ignore_clock_latency`` of one core period, which a
+Liberty view cannot carry: the views give them setup arcs against the clock, the
+clock's latency inside the block included, and read 27 to 220 ps more slack than
+the block's own bound. The block's slack under that bound is 1,163 ps or more on
+the resets and 693 ps on ``scan_in[12]`` (SS). A parent should bound these ports
+by constraints of its own, as the block's constraints do, and not take the views'
+arcs on them as the bound.
+
 The SRAM macros have only a typical timing view, which the constraints derate by
 10% both ways. Arcs that pass through an SRAM are therefore estimates. No port
 reaches an SRAM without a flop between them.
