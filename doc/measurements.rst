@@ -7,7 +7,8 @@ power of each memory BIST session against full load, and the outline of the fina
 We measure each with a script of our own on the final layout in the build folder, so a
 rebuilt layout is measured by running the make target again. Every figure below comes from
 the final layout of run 9 (``make signoff`` from a clean checkout of commit f37641e), which
-equals the layout of run 7.
+equals the layout of run 7. Run 10 (commit d4362a2, on a machine set up anew) gave every
+figure again.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ the final netlist, and the resets also on the RTL. The netlist is read from
 ``final/diorite_mld.v`` in the build folder unless ``NETSIM_NETLIST`` names
 another, and nothing about the chains is taken from the flow's settings. Every
 figure below is read off the netlist or the simulation each time, and those
-quoted here come from the final netlist of layout run 9.
+quoted here come from the final netlist of layout run 9; run 10 gave the same.
 
 Simulation models
 -----------------

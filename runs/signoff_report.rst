@@ -1,45 +1,48 @@
-Sign-off report of run 9
-========================
+Sign-off report of run 10
+=========================
 
-``make signoff`` rebuilt the design from a clean checkout of commit f37641e
-into a new build folder (run 9), ran the project's own scripts, and then ran
-the sign-off command in full on the final layout. Every check passed except
-the throughput goal, which stands in ``signoff/pending``. The layout of run 9
-equals that of run 7, because its ECO stage found nothing to mend, and the
-figures match those recorded in ``runs/signoff.csv``.
+``make signoff`` rebuilt the design from a clean checkout of commit d4362a2
+into a new build folder (run 10), on a machine set up anew, ran the project's
+own scripts, and then ran the sign-off command in full on the final layout.
+Every check passed except the throughput goal, which stands in
+``signoff/pending``. Run 10 repeated run 9 (commit f37641e) figure for figure:
+the same layout (the ECO stage again changed no cell), the sign-off figures
+recorded in ``runs/signoff.csv`` (the record check passed), the main figures
+below and the own scripts' results, and the layout and IR pictures came out
+byte for byte the same. The times below are run 10's.
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 32 s
-   PASS  size         2 of 2 items passed, 33 s
-   PASS  structure    7 of 7 items passed, 45 s
-   PASS  grid         7 of 7 items passed, 59 s
-   PASS  design       14 of 14 items passed, 81 s
-   PASS  lvs          7 of 7 items passed, 192 s
-   PASS  crossings    15 of 15 items passed, 618 s
-   PASS  equiv        6 of 6 items passed, 824 s
-   PASS  parasitics   3 of 3 items passed, 2181 s
-   PASS  electrical   25 of 25 items passed, 2181 s
-   PASS  slack        84 of 84 items passed, 2184 s
-   PASS  corners      17 of 17 items passed, 2184 s
-   PASS  macros       11 of 11 items passed, 2321 s
-   PASS  coverage     3 of 3 items passed, 2454 s
-   PASS  bench        17 of 17 items passed, 2463 s
-   PASS  power        5 of 5 items passed, 2641 s
-   PASS  rtl          7 of 7 items passed, 2785 s
-   PASS  ir           2 of 2 items passed, 2843 s
-   PASS  routing      6 of 6 items passed, 3004 s
-   PASS  gatesim      24 of 24 items passed, 3207 s
-   PASS  exceptions   3 of 3 items passed, 3789 s
-   PASS  constrained  33 of 33 items passed, 3790 s
-   PASS  clocks       44 of 44 items passed, 3790 s
-   PASS  sdc          44 of 44 items passed, 3791 s
-   PASS  drc          3 of 3 items passed, 3932 s
-   PASS  mutants      2 of 2 items passed, 4181 s
+   PASS  placement    4 of 4 items passed, 61 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  design       14 of 14 items passed, 122 s
+   PASS  equiv        6 of 6 items passed, 248 s
+   PASS  lvs          7 of 7 items passed, 355 s
+   PASS  crossings    15 of 15 items passed, 656 s
+   PASS  macros       11 of 11 items passed, 1532 s
+   PASS  power        5 of 5 items passed, 1943 s
+   PASS  rtl          7 of 7 items passed, 2008 s
+   PASS  ir           2 of 2 items passed, 2206 s
+   PASS  parasitics   3 of 3 items passed, 2419 s
+   PASS  electrical   25 of 25 items passed, 2420 s
+   PASS  slack        84 of 84 items passed, 2424 s
+   PASS  corners      17 of 17 items passed, 2424 s
+   PASS  bench        17 of 17 items passed, 2500 s
+   PASS  coverage     3 of 3 items passed, 2507 s
+   PASS  routing      6 of 6 items passed, 2961 s
+   PASS  gatesim      24 of 24 items passed, 3795 s
+   PASS  exceptions   3 of 3 items passed, 3802 s
+   PASS  constrained  33 of 33 items passed, 3803 s
+   PASS  clocks       44 of 44 items passed, 3803 s
+   PASS  sdc          44 of 44 items passed, 3804 s
+   PASS  drc          3 of 3 items passed, 4132 s
+   PASS  mutants      2 of 2 items passed, 4263 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    OPEN  goals        0 of 1 items passed, 0 s
            fail bench_re_cycles: 15 (at most 11) [open: 15.0 cycles per RE at six lanes, the count nearest the planned size after the first synthesis ...

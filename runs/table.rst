@@ -5,7 +5,7 @@ Each row is one run of the flow at 8 threads. Slacks are the flow's own, at SS a
 estimated wires up to global routing and on extracted wires after detailed routing, in
 func mode with ``scan_en`` free. Up to run 6 the row gives the final stage's report,
 which did not see the extraction; from run 7 on it gives the routed stage (run 7) or
-the ECO stage (runs 8 and 9), both on extracted wires. Area counts cells, taps and macros. Overflow is the
+the ECO stage (runs 8 to 10), both on extracted wires. Area counts cells, taps and macros. Overflow is the
 number of global-routing gcell edges over the adjusted capacity, and DRC the router's
 count at its last iteration.
 
@@ -104,6 +104,16 @@ count at its last iteration.
      - :doc:`handoff`
    * - 9
      - as run 8, ECO hold repair only below the margin
+     - final, views, sign-off
+     - 0.026
+     - 0.00
+     - 0.021
+     - 5
+     - 0
+     - 26,499
+     - :doc:`handoff`
+   * - 10
+     - as run 9, clean checkout of the next commit on a machine set up anew
      - final, views, sign-off
      - 0.026
      - 0.00
