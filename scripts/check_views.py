@@ -2,6 +2,8 @@
 import re
 import sys
 
+from parent_wrapper import port_declarations
+
 
 def lef_pins(path):
     pins = set()
@@ -14,16 +16,12 @@ def lef_pins(path):
 
 def netlist_ports(path, design):
     ports = set()
-    text = open(path).read()
-    body = text[text.index(f"module {design} "):]
-    body = body[:body.find("endmodule")]
-    for kind, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", body, re.M):
-        for name in names.replace(" ", "").split(","):
-            if msb:
-                for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
-                    ports.add(f"{name}[{bit}]")
-            else:
-                ports.add(name)
+    for _, width, name in port_declarations(path, design):
+        if width:
+            msb, lsb = (int(bit) for bit in width.strip("[] ").split(":"))
+            ports.update(f"{name}[{bit}]" for bit in range(min(msb, lsb), max(msb, lsb) + 1))
+        else:
+            ports.add(name)
     return ports
 
 
