@@ -193,13 +193,39 @@ signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty x
 	$(MAKE) --no-print-directory pictures
 
 # PICTURES
-# The layout shows the signal metals of the final GDS; the IR map comes from the last full sign-off run.
+# The layout picture is drawn from the final DEF, the IR map from a sign-off run's ir folder. Both captions name the
+# run through PICTURES_RUN. The cases must pass on the small inputs and fail on the cut-off ones.
 PYTHON_EXE ?= python3
+PICTURES_DIR ?= doc
+PICTURES_RUN ?= $(BUILD)
+IR_DIR ?= build/signoff/$(DESIGN)/ir
+PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+PICTURE_CASES := tests/cases/pictures
 
-.PHONY: pictures
-pictures: $(BUILD)/final/$(DESIGN).gds
-	LAYOUT_GDS=$(BUILD)/final/$(DESIGN).gds LAYOUT_IMAGE=doc/layout.png $(PYTHON_EXE) scripts/layout_image.py
-	$(PYTHON_EXE) scripts/ir_map.py build/signoff/$(DESIGN)/ir doc/ir_drop.png
+.PHONY: pictures pictures-cases
+pictures: $(BUILD)/final/$(DESIGN).def
+	$(PYTHON_EXE) scripts/layout_image.py $< $(PICTURES_DIR)/layout.png "$(PICTURES_RUN)" $(PICTURE_LEFS)
+	$(PYTHON_EXE) scripts/ir_map.py $(IR_DIR) $< $(PICTURES_DIR)/ir_drop.png "sign-off of $(PICTURES_RUN)" $(MACRO_LEFS)
+
+pictures-cases:
+	mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) scripts/layout_image.py $(PICTURE_CASES)/small.def $(BUILD)/pictures/small_layout.png "small case" \
+	  $(PICTURE_LEFS)
+	$(PYTHON_EXE) scripts/ir_map.py $(PICTURE_CASES)/ir_small $(PICTURE_CASES)/small.def $(BUILD)/pictures/small_ir.png \
+	  "small case" $(MACRO_LEFS)
+	status=0; \
+	for run in "layout_image.py $(PICTURE_CASES)/cut.def $(BUILD)/pictures/cut_layout.png cut $(PICTURE_LEFS)" \
+	    "ir_map.py $(PICTURE_CASES)/ir_cut $(PICTURE_CASES)/small.def $(BUILD)/pictures/cut_ir.png cut $(MACRO_LEFS)"; do \
+	  script=$${run%%.py *}; \
+	  if $(PYTHON_EXE) scripts/$$run > $(BUILD)/pictures/$$script.log 2>&1; then \
+	    echo "$$script passed a cut-off input"; status=1; \
+	  elif tail -1 $(BUILD)/pictures/$$script.log | grep "^$$script: "; then \
+	    :; \
+	  else \
+	    echo "$$script crashed on a cut-off input"; tail -3 $(BUILD)/pictures/$$script.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts them.
