@@ -7,6 +7,7 @@ from pathlib import Path
 IDLE_LIMIT = 0.15
 PARTIAL_LIMIT = 0.35
 ANNOTATED_LIMIT = 0.95
+UNKNOWN_LIMIT = 0.01
 RUNS = ("workload", "partial", "idle")
 
 
@@ -42,7 +43,9 @@ def unknown_share(saif_path, duration):
             if match:
                 nets += 1
                 unknown += int(match.group(1))
-    return unknown / (nets * duration) if nets and duration else 0.0
+    if not nets or not duration:
+        raise MeasureError(f"{saif_path}: no net records")
+    return unknown / (nets * duration)
 
 
 def bench_failures(log_path, after_ps):
@@ -117,6 +120,8 @@ def measured_run(folder, name, start, end):
     if bench_failures(gate_log, 0):
         notes.append(f"{name}: the bench reported failures before the window")
     unknown = unknown_share(saif, duration)
+    if unknown > UNKNOWN_LIMIT:
+        raise MeasureError(f"{saif}: {100 * unknown:.1f} % of net time in the window is unknown")
     if unknown > 0.001:
         notes.append(f"{name}: {100 * unknown:.1f} % of net time in the window is unknown")
     power = read_power(report)
