@@ -11,8 +11,13 @@ SRAM_MODELS := tb/cells/fakeram_256x128.sv tb/cells/fakeram_256x64.sv
 CELL_MODELS := $(KIT_DIR)/verilog/stdcell
 RTL_SIM = $(SIM_TOOL) sim -f $(RTL_LIST) $(SRAM_MODELS) tb/cells/icg_model.sv $(BENCH_FILE) \
   --top $(BENCH_TOP) --threads $(MEASURE_THREADS)
+# Flops without a reset would start unknown in the netlist run and hide their cones from the activity. The cell
+# models' flops and latches start from one seed's random values, and the registers of always_ff blocks (the SRAM
+# models' read data) at zero. Memory words stay unknown until written, so a read of an unwritten word still shows.
+MEASURE_SEED ?= 1
+GATE_START = -initreg random:$(MEASURE_SEED) --x-initial 0
 GATE_SIM = $(SIM_TOOL) sim $(MEASURE)/cells/*.v $(SRAM_MODELS) $(MEASURE_NETLIST) $(BENCH_FILE) \
-  --top $(BENCH_TOP) -nospecify --threads $(MEASURE_THREADS)
+  --top $(BENCH_TOP) -nospecify $(GATE_START) --threads $(MEASURE_THREADS)
 ACTIVITY_FLAGS = --activity-scope $(BENCH_TOP).dut --activity-from $$from -timeout $$to --status-ended
 
 .PHONY: clock-insertion power-ratios bist-power outline-check measure-cases
@@ -49,7 +54,8 @@ $(MEASURE)/rtl/%.log: $(RTL_LIST) $(RTL_FILES) $(BENCH_FILE) $(SRAM_MODELS)
 	mkdir -p $(@D)
 	$(RTL_SIM) +test=$* > $@ 2>&1
 
-$(MEASURE)/gate/%.saif: $(MEASURE)/rtl/%.log $(MEASURE)/cells/physical.v $(MEASURE_NETLIST) $(BENCH_FILE)
+$(MEASURE)/gate/%.saif: $(MEASURE)/rtl/%.log $(MEASURE)/cells/physical.v $(MEASURE_NETLIST) $(BENCH_FILE) \
+  tools/measure.mk
 	mkdir -p $(@D)
 	python3 scripts/power_ratios.py window $< > $(MEASURE)/gate/$*.window
 	read -r from to < $(MEASURE)/gate/$*.window && \
@@ -75,7 +81,8 @@ $(MEASURE)/bist/sessions.txt: $(MEASURE)/rtl/bist.vcd scripts/bist_power.py
 	mkdir -p $(@D)
 	python3 scripts/bist_power.py sessions $< > $@
 
-$(MEASURE)/gate/bist%.saif: $(MEASURE)/bist/sessions.txt $(MEASURE)/cells/physical.v $(MEASURE_NETLIST) $(BENCH_FILE)
+$(MEASURE)/gate/bist%.saif: $(MEASURE)/bist/sessions.txt $(MEASURE)/cells/physical.v $(MEASURE_NETLIST) $(BENCH_FILE) \
+  tools/measure.mk
 	mkdir -p $(@D)
 	python3 scripts/bist_power.py window $< $* > $(MEASURE)/gate/bist$*.window
 	read -r from to < $(MEASURE)/gate/bist$*.window && \
