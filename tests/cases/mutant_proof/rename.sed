@@ -1,0 +1,1 @@
+s/\<\(mld_sequencer\(_framer\|_issue\)\?\)\>/\1_mutant/g

@@ -1,0 +1,1 @@
+/^    \/\/ BANK HANDSHAKE CHECKS$/,/^endmodule$/{/^endmodule$/!d}
