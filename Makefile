@@ -190,7 +190,63 @@ bench:
 
 signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD)
-	$(MAKE) --no-print-directory pictures
+	$(MAKE) --no-print-directory worst-paths pictures
+
+# WORST PATHS
+# One session a section, since a mode's constraints can't be unloaded. The parasitics are the sign-off extraction's,
+# so that the slacks agree with its timing report. Each entry is corner, mode, check, path count and scope.
+WORST_SPEF ?= build/signoff/$(DESIGN)/parasitics
+WORST_RUNS := ss,func,setup,5,all ss,bist,setup,1,all ss,capture,setup,1,all \
+  ff,func,hold,1,all ff,shift,hold,1,all ff,capture,hold,1,all ff,bist,hold,1,all \
+  ss,func,setup,1,from_macros ss,func,setup,1,to_macros ss,func,setup,1,unit:u_tree
+
+.PHONY: worst-paths
+worst-paths: $(BUILD)/final/$(DESIGN).gds scripts/worst_paths.tcl scripts/worst_paths.py
+	mkdir -p $(BUILD)/measure/paths
+	rm -f $(BUILD)/measure/paths/*.txt
+	status=0; \
+	for run in $(WORST_RUNS); do \
+	  IFS=, read -r corner mode check count scope <<< "$$run"; \
+	  name=$(BUILD)/measure/paths/$${corner}_$${mode}_$${check}_$${scope/:/_}; \
+	  CORNER=$$corner MEASURE_MODE=$$mode PATH_CHECK=$$check PATH_COUNT=$$count PATH_SCOPE=$$scope \
+	    MEASURE_DB=$(BUILD)/final/$(DESIGN).odb SPEF_DIR=$(WORST_SPEF) REPORT=$$name.txt \
+	    $(PNR_CMD) scripts/worst_paths.tcl > $$name.log 2>&1 || { tail -3 $$name.log; status=1; }; \
+	done; \
+	python3 scripts/worst_paths.py $(BUILD)/measure/paths/*.txt | tee $(BUILD)/measure/worst_paths.txt || status=1; \
+	echo "bad input: a report cut off inside its last section"; \
+	! python3 scripts/worst_paths.py tests/cases/worst_paths/truncated.txt || status=1; \
+	exit $$status
+
+# MUTANT PROOF
+# Surviving mutant 12 is proven equal to the RTL at the sequencer's ports. The same proof must fail, with a
+# counterexample, when the tone bank is released on the first RE of a pair, and a search over the ports alone
+# must then find the outputs apart.
+MUTANT_PROOF := $(BUILD)/mutant_proof
+MUTANT_CASE := tests/cases/mutant_proof
+SEQUENCER_FILES := mld_sequencer_framer mld_sequencer_issue mld_sequencer
+
+define mutant_proof_copy
+	rm -rf $(MUTANT_PROOF)/$(1)
+	mkdir -p $(MUTANT_PROOF)/$(1)/gold $(MUTANT_PROOF)/$(1)/mutant $(MUTANT_PROOF)/$(1)/patched/rtl
+	for file in $(SEQUENCER_FILES); do sed -f $(MUTANT_CASE)/strip_checks.sed rtl/$$file.sv > $(MUTANT_PROOF)/$(1)/gold/$$file.sv; done
+	cp $(MUTANT_PROOF)/$(1)/gold/*.sv $(MUTANT_PROOF)/$(1)/patched/rtl/
+	patch --fuzz=0 -s -d $(MUTANT_PROOF)/$(1)/patched -p1 < $(MUTANT_CASE)/$(1).patch
+	for file in $(SEQUENCER_FILES); do sed -f $(MUTANT_CASE)/rename.sed $(MUTANT_PROOF)/$(1)/patched/rtl/$$file.sv > $(MUTANT_PROOF)/$(1)/mutant/$$file.sv; done
+	cp $(MUTANT_CASE)/mutant_proof.sby $(MUTANT_CASE)/sequencer_miter.sv $(MUTANT_PROOF)/$(1)/
+endef
+
+.PHONY: mutant-proof
+mutant-proof:
+	$(call mutant_proof_copy,mutant_12)
+	$(call mutant_proof_copy,early_release)
+	cd $(MUTANT_PROOF)/mutant_12 && timeout 900 sby -f mutant_proof.sby sequencer > sby.log 2>&1 || { tail -5 sby.log; exit 1; }
+	grep 'DONE (PASS, rc=0)' $(MUTANT_PROOF)/mutant_12/sby.log
+	echo "bad input: early_release"
+	cd $(MUTANT_PROOF)/early_release && timeout 900 sby -f mutant_proof.sby sequencer > sby.log 2>&1; test $$? -eq 2 || { tail -5 sby.log; exit 1; }
+	grep -E 'failed assertion|DONE \(FAIL, rc=2\)' $(MUTANT_PROOF)/early_release/sby.log
+	ls $(MUTANT_PROOF)/early_release/mutant_proof_sequencer/engine_*/trace.vcd
+	cd $(MUTANT_PROOF)/early_release && timeout 900 sby -f mutant_proof.sby ports > sby_ports.log 2>&1; test $$? -eq 2 || { tail -5 sby_ports.log; exit 1; }
+	grep -E 'failed assertion|DONE \(FAIL, rc=2\)' $(MUTANT_PROOF)/early_release/sby_ports.log
 
 # PICTURES
 # The layout picture is drawn from the final DEF, the IR map from a sign-off run's ir folder. Both captions name the
@@ -229,7 +285,7 @@ pictures-cases:
 
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := model-check unit bench ci-flow check-floorplan-cases
+CI_STEPS := model-check unit bench mutant-proof pictures-cases ci-flow check-floorplan-cases
 
 .PHONY: ci
 ci:
