@@ -43,7 +43,7 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 4.856 pitch 10.8 offset 1.0}
-set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 1.0}
+set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 5.34}
 set m9_strap {width 1.6 spacing 2.4 pitch 8.0 offset 1.0}
 set bump_pitch 50.0
 set bump_offset 25.0

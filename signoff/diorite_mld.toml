@@ -117,10 +117,11 @@ to = ["u_mbist.session_taken"]
 reason = "held in tck flops from before the request toggle flips, and taken in core_clk after the synchronized toggle"
 
 # POWER
-# Feed points are the M9 straps under each 16 um bump landing of the 50 um checkerboard, written by the flow.
+# Feed points are the M9 straps under each 16 um bump landing of the 50 um checkerboard, each at its via stack to
+# the nearest M8 strap of its net, 2.5 um from the bump centre; the flow writes them.
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["M9", 231.160, 25.000], ["M9", 231.160, 125.000], ["M9", 223.160, 25.000], ["M9", 223.160, 125.000], ["M9", 175.160, 75.000], ["M9", 175.160, 175.000], ["M9", 167.160, 75.000], ["M9", 167.160, 175.000], ["M9", 127.160, 25.000], ["M9", 127.160, 125.000], ["M9", 119.160, 25.000], ["M9", 119.160, 125.000], ["M9", 79.160, 75.000], ["M9", 79.160, 175.000], ["M9", 71.160, 75.000], ["M9", 71.160, 175.000], ["M9", 31.160, 25.000], ["M9", 31.160, 125.000], ["M9", 23.160, 25.000], ["M9", 23.160, 125.000]]
-sources.VSS = [["M9", 227.160, 75.000], ["M9", 227.160, 175.000], ["M9", 219.160, 75.000], ["M9", 219.160, 175.000], ["M9", 179.160, 25.000], ["M9", 179.160, 125.000], ["M9", 171.160, 25.000], ["M9", 171.160, 125.000], ["M9", 131.160, 75.000], ["M9", 131.160, 175.000], ["M9", 123.160, 75.000], ["M9", 123.160, 175.000], ["M9", 75.160, 25.000], ["M9", 75.160, 125.000], ["M9", 67.160, 25.000], ["M9", 67.160, 125.000], ["M9", 27.160, 75.000], ["M9", 27.160, 175.000], ["M9", 19.160, 75.000], ["M9", 19.160, 175.000]]
+sources.VDD = [["M9", 31.160, 22.500], ["M9", 23.160, 22.500], ["M9", 31.160, 122.500], ["M9", 23.160, 122.500], ["M9", 79.160, 72.500], ["M9", 71.160, 72.500], ["M9", 79.160, 172.500], ["M9", 71.160, 172.500], ["M9", 127.160, 22.500], ["M9", 119.160, 22.500], ["M9", 127.160, 122.500], ["M9", 119.160, 122.500], ["M9", 175.160, 72.500], ["M9", 167.160, 72.500], ["M9", 175.160, 172.500], ["M9", 167.160, 172.500], ["M9", 231.160, 22.500], ["M9", 223.160, 22.500], ["M9", 231.160, 122.500], ["M9", 223.160, 122.500]]
+sources.VSS = [["M9", 27.160, 77.500], ["M9", 19.160, 77.500], ["M9", 27.160, 177.500], ["M9", 19.160, 177.500], ["M9", 75.160, 27.500], ["M9", 67.160, 27.500], ["M9", 75.160, 127.500], ["M9", 67.160, 127.500], ["M9", 131.160, 77.500], ["M9", 123.160, 77.500], ["M9", 131.160, 177.500], ["M9", 123.160, 177.500], ["M9", 179.160, 27.500], ["M9", 171.160, 27.500], ["M9", 179.160, 127.500], ["M9", 171.160, 127.500], ["M9", 227.160, 77.500], ["M9", 219.160, 77.500], ["M9", 227.160, 177.500], ["M9", 219.160, 177.500]]
