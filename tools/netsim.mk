@@ -95,3 +95,26 @@ netsim-cases: $(NETSIM_CELLS) $(NETSIM)/rtl.f $(NETSIM_NETLIST) | $(NETSIM)/case
 	grep -qx '$(NETSIM)/cases/mld_skid.sv' $(NETSIM)/cases/unreset.f
 	$(call netsim_fail,$(NETSIM)/logs/case_unreset_head_valid.log,XCHECK FAIL: [1-9],--top xcheck_tb tb/netlist/xcheck_tb.sv \
 	  tb/cells/icg_model.sv $(NETSIM_SRAMS) -f $(NETSIM)/cases/unreset.f)
+
+# SCAN TEST PATTERNS
+# The ATPG's first patterns run through load, capture and unload. A chain description with two flops traded and a
+# netlist with a planted stuck-at fault must both fail on a mismatch.
+ATPG_DIR ?= $(BUILD)/atpg
+SCAN_TEST := $(NETSIM)/scan_test
+SCAN_TEST_COUNT ?= 20
+SCAN_TEST_BENCH = --top scan_test_tb +incdir+$(1) tb/netlist/scan_test_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS)
+
+.PHONY: scan-test
+scan-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(ATPG_DIR)/diorite_mld.pat | $(NETSIM)/logs $(NETSIM)/cases
+	python3 scripts/atpg/scan_data.py $(ATPG_DIR)/diorite_mld.pat $(ATPG_DIR)/diorite_mld.scan --out $(SCAN_TEST) \
+	  --count $(SCAN_TEST_COUNT) --faults $(ATPG_DIR)/faults.txt --plant $(SCAN_TEST)/planted.txt
+	$(call netsim_run,$(NETSIM)/logs/scan_test.log,SCAN TEST PASS,$(call SCAN_TEST_BENCH,$(SCAN_TEST)) \
+	  $(NETSIM_NETLIST))
+	python3 tests/cases/scan_test/swap_flops.py $(ATPG_DIR)/diorite_mld.scan -o $(NETSIM)/cases/swapped.scan
+	python3 scripts/atpg/scan_data.py $(ATPG_DIR)/diorite_mld.pat $(NETSIM)/cases/swapped.scan \
+	  --out $(NETSIM)/cases/scan_swapped --count $(SCAN_TEST_COUNT)
+	$(call netsim_fail,$(NETSIM)/logs/scan_test_swapped.log,SCAN TEST FAIL: [1-9][0-9]* mismatches,\
+	  $(call SCAN_TEST_BENCH,$(NETSIM)/cases/scan_swapped) $(NETSIM_NETLIST))
+	python3 tests/cases/scan_test/plant_fault.py $(NETSIM_NETLIST) $(SCAN_TEST)/planted.txt -o $(NETSIM)/cases/planted.v
+	$(call netsim_fail,$(NETSIM)/logs/scan_test_planted.log,SCAN TEST FAIL: [1-9][0-9]* mismatches,\
+	  $(call SCAN_TEST_BENCH,$(SCAN_TEST)) $(NETSIM)/cases/planted.v)
