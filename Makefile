@@ -98,13 +98,19 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/eco.odb $(STAMPS)/final.sha | $(LOGS)
 # The layout session writes parasitics, abstract, netlist and the constraints of each mode; each Liberty view then
 # comes from a session of its own corner.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc _capture.sdc _bist.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc _capture.sdc _bist.sdc .scan)
 
-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN).scan
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/views.sha | $(LOGS)
 	VIEW_CORNER=layout $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS)/views_layout.log
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
 	VIEW_CORNER=$* $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+# The tester's chain description is traced from the final netlist.
+$(VIEWS)/$(DESIGN).scan: $(BUILD)/final/$(DESIGN).gds scripts/scan_chains.py | $(LOGS)
+	mkdir -p $(VIEWS)
+	python3 scripts/scan_chains.py $(BUILD)/final/$(DESIGN).v --scan $@ > $(LOGS)/views_scan.log || \
+	  { cat $(LOGS)/views_scan.log; exit 1; }
 
 # The check must also fail on a fast view that holds the slow delays and on an abstract that lost a pin.
 check-views: views
@@ -302,3 +308,29 @@ $(BUILD) $(LOGS) $(STAMPS):
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# SCAN TEST PATTERNS
+# The ATPG reads the final netlist, the kit's Liberty functions and the traced chains. Its fault simulator is
+# compiled into the build folder, and the SAT top-off needs python-sat.
+ATPG_DIR ?= $(BUILD)/atpg
+ATPG_THREADS ?= 4
+ATPG_SAT_SECONDS ?= 540
+
+.PHONY: atpg
+atpg: $(ATPG_DIR)/diorite_mld.pat
+
+$(ATPG_DIR)/faultsim: scripts/atpg/faultsim.cpp
+	mkdir -p $(ATPG_DIR)
+	g++ -O2 -std=c++17 -pthread -Wall -o $@ $<
+
+$(ATPG_DIR)/diorite_mld.scan: $(NETSIM_NETLIST) scripts/scan_chains.py
+	mkdir -p $(ATPG_DIR)
+	python3 scripts/scan_chains.py $(NETSIM_NETLIST) --scan $@ > $(ATPG_DIR)/scan_chains.log || \
+	  { cat $(ATPG_DIR)/scan_chains.log; exit 1; }
+
+$(ATPG_DIR)/diorite_mld.pat: $(ATPG_DIR)/faultsim $(ATPG_DIR)/diorite_mld.scan $(wildcard scripts/atpg/*.py)
+	python3 -c 'import pysat' 2> /dev/null || python3 -m pip install python-sat
+	python3 scripts/atpg/atpg.py $(NETSIM_NETLIST) --scan $(ATPG_DIR)/diorite_mld.scan --liberty $(LIBS_SS) $(MACRO_LIBS) \
+	  --faultsim $(ATPG_DIR)/faultsim --out $(ATPG_DIR) --threads $(ATPG_THREADS) --sat-seconds $(ATPG_SAT_SECONDS) \
+	  2>&1 | tee $(ATPG_DIR)/atpg.log
+	grep -q '^atpg: test coverage' $(ATPG_DIR)/atpg.log

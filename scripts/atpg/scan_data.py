@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netmodel import read_scan  # noqa: E402
+
+CHAINS = 16
+
+
+def read_patterns(path):
+    sections = {}
+    patterns = []
+    lines = iter(Path(path).read_text().splitlines())
+    for line in lines:
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if fields[0] in ("inputs", "outputs", "flops") and len(fields) == 2 and not patterns:
+            sections[fields[0]] = [next(lines).strip() for _ in range(int(fields[1]))]
+        elif fields[0] == "pattern":
+            patterns.append({"number": int(fields[1]), "capture": fields[3]})
+        elif patterns and fields[0] in ("inputs", "load", "outputs", "unload"):
+            patterns[-1][fields[0]] = fields[1] if len(fields) > 1 else ""
+    return sections, patterns
+
+
+def select(patterns, count, reg_count):
+    # The first patterns of each capture clock, in file order
+    reg = [p for p in patterns if p["capture"] == "reg_clk"][:reg_count]
+    core = [p for p in patterns if p["capture"] == "core_clk"][:count - len(reg)]
+    chosen = {p["number"] for p in reg + core}
+    return [p for p in patterns if p["number"] in chosen]
+
+
+def hex_word(bits):
+    # bits[i] is bit i of the word
+    value = 0
+    for i, bit in enumerate(bits):
+        value |= int(bit) << i
+    return f"{value:0{(len(bits) + 3) // 4}x}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("patterns", type=Path)
+    parser.add_argument("scan", type=Path, help="chain description")
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--reg-count", type=int, default=4)
+    parser.add_argument("--faults", type=Path, help="fault list, to name a detected fault for the planted case")
+    parser.add_argument("--plant", type=Path, help="file for the fault to plant")
+    args = parser.parse_args()
+
+    sections, patterns = read_patterns(args.patterns)
+    chains = read_scan(args.scan)
+    if len(chains) != CHAINS:
+        sys.exit(f"scan_data: FAIL {len(chains)} chains in {args.scan}")
+    flop_index = {name: k for k, name in enumerate(sections["flops"])}
+    described = [e[2] for c in chains for e in c["elements"] if e[1] == "flop"]
+    if sorted(described) != sorted(flop_index):
+        sys.exit("scan_data: FAIL the chain description and the patterns name different flops")
+    chosen = select(patterns, args.count, args.reg_count)
+    if len(chosen) < min(args.count, len(patterns)):
+        sys.exit("scan_data: FAIL too few patterns")
+    shift = max(c["length"] for c in chains)
+    out = args.out
+    out.mkdir(parents=True, exist_ok=True)
+
+    # SHIFT DATA
+    # Word t of a load enters on shift edge t + 1, and word j of an unload is on scan_out after j edges.
+    load_words, unload_words, unload_masks = [], [], []
+    for pattern in chosen:
+        load = [[0] * CHAINS for _ in range(shift)]
+        unload = [[0] * CHAINS for _ in range(shift)]
+        mask = [[0] * CHAINS for _ in range(shift)]
+        for chain in chains:
+            c = chain["index"]
+            length = chain["length"]
+            for position, kind, name, clock, load_parity, unload_parity in chain["elements"]:
+                if kind != "flop":
+                    continue
+                k = flop_index[name]
+                load[shift - 1 - position][c] = int(pattern["load"][k]) ^ load_parity
+                value = pattern["unload"][k]
+                j = length - 1 - position
+                if value != "X":
+                    unload[j][c] = int(value) ^ unload_parity
+                    mask[j][c] = 1
+        load_words += [hex_word(w) for w in load]
+        unload_words += [hex_word(w) for w in unload]
+        unload_masks += [hex_word(w) for w in mask]
+    (out / "load.memh").write_text("\n".join(load_words) + "\n")
+    (out / "unload.memh").write_text("\n".join(unload_words) + "\n")
+    (out / "unload_mask.memh").write_text("\n".join(unload_masks) + "\n")
+
+    # PORT DATA
+    # Bit i of each word is entry i of the inputs or outputs section.
+    inputs = sections["inputs"]
+    outputs = sections["outputs"]
+    (out / "inputs.memh").write_text("\n".join(hex_word(p["inputs"]) for p in chosen) + "\n")
+    (out / "outputs.memh").write_text(
+        "\n".join(hex_word(["0" if b == "X" else b for b in p["outputs"]]) for p in chosen) + "\n")
+    (out / "outputs_mask.memh").write_text(
+        "\n".join(hex_word(["0" if b == "X" else "1" for b in p["outputs"]]) for p in chosen) + "\n")
+    (out / "capture.memh").write_text("\n".join("1" if p["capture"] == "core_clk" else "0" for p in chosen) + "\n")
+    numbers = " ".join(str(p["number"]) for p in chosen)
+
+    def concatenation(names):
+        # Entry 0 goes to the low bit
+        return ", ".join(reversed(names))
+
+    (out / "scan_test.svh").write_text(
+        f"// Generated by scripts/atpg/scan_data.py from {args.patterns} and {args.scan}. Do not edit.\n"
+        f"// Patterns {numbers}\n"
+        f"localparam int PATTERNS = {len(chosen)};\n"
+        f"localparam int SHIFT = {shift};\n"
+        f"localparam int INPUT_BITS = {len(inputs)};\n"
+        f"localparam int OUTPUT_BITS = {len(outputs)};\n"
+        f"localparam string DATA = \"{out.resolve()}\";\n")
+    (out / "scan_test_ports.svh").write_text(
+        f"// Generated by scripts/atpg/scan_data.py from {args.patterns}. Do not edit.\n"
+        f"assign {{{concatenation(inputs)}}} = pattern_inputs;\n"
+        f"assign pattern_outputs = {{{concatenation(outputs)}}};\n")
+    print(f"scan_data: {len(chosen)} patterns ({numbers}), {shift} shift cycles, "
+          f"{sum(p['capture'] == 'reg_clk' for p in chosen)} reg_clk captures")
+
+    # PLANTED FAULT
+    # An input pin of a logic cell whose fault the first chosen patterns detect
+    if args.plant:
+        numbers = {p["number"] for p in chosen}
+        for line in args.faults.read_text().splitlines():
+            fields = line.split()
+            if line.startswith("#") or len(fields) != 6:
+                continue
+            name, pin, value, kind, first, representative = fields
+            if kind == "detected" and first != "-" and int(first) in numbers and pin in ("A", "B", "A1", "A2", "B1", "B2") \
+                    and not name.startswith(".") and "$" not in name and representative == "=":
+                args.plant.write_text(f"{name} {pin} {value} {first}\n")
+                print(f"scan_data: planted fault {name}/{pin} stuck at {value}, first detected by pattern {first}")
+                break
+        else:
+            sys.exit("scan_data: FAIL no detected fault to plant")
+
+
+if __name__ == "__main__":
+    main()
