@@ -173,7 +173,7 @@ Power grid
      - horizontal
      - 1.6
      - 10.0
-     - power mesh
+     - power mesh, placed against the bump rows
    * - M9
      - vertical
      - 1.6
@@ -189,23 +189,31 @@ and M9 no resistance, so the flow sets the extraction rules' values for them (8.
 The package bumps form a 50 um array over the die, VDD and VSS alternating like a
 checkerboard from a VDD bump 25 um in from the lower-left corner. A bump feeds the M9
 straps of its net that cross the 16 um square under it. At an M9 pitch of 8 um, with VDD
-and VSS straps 4 um apart, every such square is crossed by two straps of each net. The
-flow writes the feed points (layer, x, y) to ``final/bump_sources.toml`` in the build
-folder, for the power sources of the sign-off configuration.
+and VSS straps 4 um apart, every such square is crossed by two straps of each net. The M8
+straps are placed against the bump rows, VDD centred 2.5 um below each row and VSS 2.5 um
+above it (y of 2.5 and 7.5 um, modulo 10, from the die's lower edge), so that each net's
+via stacks from M9 to M8 lie 2.5 um from the centres of its bumps. Each strap is fed at that
+via stack under its landing, 20 points for each net. The flow writes the points (layer, x,
+y) to ``final/bump_sources.toml`` in the build folder, for the power sources of the sign-off
+configuration.
+
+Up to run 10 each strap was fed at the bump's centre, and the M8 straps lay 1.84 um under
+the VSS centres and 3.16 um over the VDD ones. The drop solver joins a feed point to its
+strap on one side only where a via group lies that close, so every VSS point sent its
+current 7.5 um up its strap to the next via group, which put about 6 mV on every VSS pin.
+``runs/closure.rst`` gives the steps and their figures.
 
 .. image:: ir_drop.png
    :width: 600
 
-The map shows the static drop of sign-off run 9 at the workload's full-load power
-(65.1 mW at the typical corner), by 2 um tiles, each tile showing its worst cell pin.
-The supply's drop is on the left and the ground's rise on the right, on one scale from
-no drop (blue) to 16.1 mV (red). Grey tiles hold no cell pin, which marks the ten SRAMs
-along the north edge. The worst pins read 11.7 mV (1.67%) on VDD, at an SRAM supply pin,
-and 16.1 mV (2.30%) on VSS, at a clock buffer in the middle of the lane area, against
-the limit of 2.4%. The drop is highest where the lanes and the tree are densest,
-between the bump feeds. The SRAM power in it is the specification's estimate.
-``make pictures`` draws the map with ``scripts/ir_map.py`` from the voltages of the last
-full sign-off.
+The map shows the static drop of the sign-off of run 11 at the workload's full-load power
+(65.1 mW at the typical corner), by 2 um tiles, each tile showing its worst cell pin. The
+supply's drop is on the left and the ground's rise on the right, on one scale in mV, with
+the SRAMs outlined. The worst pins read 9.97 mV (1.43%) on VDD, at an SRAM supply pin in
+the north-east corner, and 8.55 mV (1.22%) on VSS, at a clock buffer in the lane-input area,
+against the limit of 2.4%. The mean drop is 4.0 mV on VDD and 4.1 mV on VSS. The SRAM power
+in it is the specification's estimate. ``make pictures`` draws the map with
+``scripts/ir_map.py`` from the voltages of the last full sign-off.
 
 Clock structure
 ---------------

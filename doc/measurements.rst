@@ -6,9 +6,9 @@ delay and skew, the standard-cell power of idle and partial load against full lo
 power of each memory BIST session against full load, and the outline of the final layout.
 We measure each with a script of our own on the final layout in the build folder, so a
 rebuilt layout is measured by running the make target again. Every figure below comes from
-the final layout of run 9 (``make signoff`` from a clean checkout of commit f37641e), which
-equals the layout of run 7. Run 10 (commit d4362a2, on a machine set up anew) gave every
-figure again.
+the final layout of run 11, whose power grid has the M8 straps moved for the static drop
+(``runs/closure.rst``). The figures were first taken on that layout in the working build and
+then again by ``make signoff`` from a clean checkout, which gave each of them exactly.
 
 .. list-table::
    :header-rows: 1
@@ -68,39 +68,39 @@ The limits are 350 ps of insertion and 80 ps of skew for every clock.
    * - SS
      - core_clk
      - 12,126 (10 SRAMs)
-     - 217.1 to 283.8
-     - 33.1
-     - 66.7
+     - 211.2 to 280.2
+     - 33.9
+     - 69.0
    * - SS
      - reg_clk
      - 71
-     - 45.5 to 58.9
+     - 44.9 to 57.9
      - 5.6
-     - 13.4
+     - 13.0
    * - SS
      - tck
      - 112
-     - 66.1 to 82.2
-     - 5.7
-     - 16.2
+     - 62.9 to 76.7
+     - 3.6
+     - 13.9
    * - FF
      - core_clk
      - 12,126 (10 SRAMs)
-     - 145.6 to 196.2
-     - 28.8
-     - 50.6
+     - 137.9 to 186.4
+     - 25.9
+     - 48.6
    * - FF
      - reg_clk
      - 71
-     - 29.3 to 37.9
-     - 4.0
-     - 8.6
+     - 28.7 to 36.8
+     - 3.9
+     - 8.1
    * - FF
      - tck
      - 112
-     - 41.1 to 51.2
-     - 3.9
-     - 10.1
+     - 39.3 to 49.0
+     - 3.6
+     - 9.7
 
 At eight lanes (run 4) the same check read 212.6 to 285.5 ps and 38.5 ps of skew for
 core_clk at SS, and OpenROAD on that DEF, with its own extraction, read about 8 ps less.
@@ -119,9 +119,16 @@ of each net is copied to the cell pins on it. The final database is then read wi
 typical Liberty and the extracted parasitics, and ``report_power`` gives the groups. The
 standard-cell power is the total less the macro and pad groups.
 
+The netlist run starts from defined register values. The cell models' flops and latches
+start from random values of one seed (seed 1 for every run), and the read registers of the
+SRAM models start at zero. The SRAM words themselves stay unknown until they are written, so
+a read of an unwritten word still shows as unknown time. Every other net keeps four-state
+values.
+
 The script fails a run when the netlist run's window differs from the RTL run's, when the
-recorded activity is not as long as the window, when the testbench reports a failure
-inside the window, or when fewer than 95% of the pins are annotated.
+recorded activity is not as long as the window, when the testbench reports a failure inside
+the window, when more than 1% of the net time in the window is unknown, or when fewer than
+95% of the pins are annotated.
 
 .. list-table::
    :header-rows: 1
@@ -138,21 +145,67 @@ inside the window, or when fewer than 95% of the pins are annotated.
      -
    * - Partial load
      - 10,440.6 to 40,440.6
-     - 7.90
-     - 31.2%
+     - 7.95
+     - 31.4%
      - 35%
    * - Idle
      - 686.9 to 5,686.9
-     - 1.41
-     - 5.6%
+     - 1.51
+     - 6.0%
      - 15%
 
-Every pin was annotated in all three runs. Some nets are unknown in the four-state netlist
-simulation, since registers without a reset start unknown and keep that value until they are
-first written. Unknown time is 0.3% of all net time in the full-load window, 5.6% in the
-partial-load window and 46.4% in the idle window. In idle these are data registers behind
-closed clock gates, which would hold a constant value in silicon too, so the switching
-power is not understated. The partial-load figure may be slightly low for the same reason.
+These figures are from the final netlist and database of layout run 11. Every pin was
+annotated, and no net time was unknown in any of the three windows.
+
+Up to run 10 the netlist runs started every register unknown. Unknown time was then 0.3% of
+all net time in the full-load window, 5.6% in the partial-load window and 46.4% in the idle
+window. It had two sources:
+
+* Flops without a reset. In idle these were 1,380 scan flops, mainly in ``u_posterior``,
+  ``u_whiten``, ``u_sequencer`` and the top level, and 32 TAP flops, with their logic cones.
+* The SRAM models' read registers, which stay unknown until the first read, and the datapath
+  flops in ``u_combiner``, the lanes and ``u_lane_input`` that took in that value after reset.
+
+No clock-gate output and no undriven net was unknown in any window. On run 10's netlist the
+defined start changed the figures as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 10 netlist
+     - Unknown before
+     - Unknown after
+     - Cells before (mW)
+     - Cells after (mW)
+     - Ratio before
+     - Ratio after
+   * - Full load
+     - 0.3%
+     - 0
+     - 25.307
+     - 25.308
+     - 100%
+     - 100%
+   * - Partial load
+     - 5.6%
+     - 0
+     - 7.902
+     - 7.910
+     - 31.2%
+     - 31.3%
+   * - Idle
+     - 46.4%
+     - 0
+     - 1.412
+     - 1.479
+     - 5.6%
+     - 5.8%
+
+The unknown time hid almost no switching. In idle the switching power is the same in both
+runs, and the increase of 0.067 mW is leakage and internal power of cells whose input states
+are now known. Seed 2 gave the same figures within 0.0001 mW, and a run with the whole block
+simulated in two states from random values gave 25.308, 7.913 and 1.476 mW. Run 11's layout
+(the moved M8 straps) then gave the figures of the first table.
 
 BIST sessions against full load
 -------------------------------
@@ -189,19 +242,19 @@ clock, so these figures are estimates.
      - 28.03
    * - Session 1 (tone and likelihood)
      - 4 x 2,560
-     - 3.59
+     - 3.66
      - 12.96
-     - 16.55
+     - 16.62
    * - Session 2 (metric bank 0)
      - 3 x 2,560
-     - 3.56
+     - 3.62
      - 12.00
-     - 15.56
+     - 15.62
    * - Session 3 (metric bank 1)
      - 3 x 2,560
-     - 3.56
+     - 3.62
      - 12.00
-     - 15.56
+     - 15.62
 
 All ten macros at once would draw 37 mW of access power alone, above the full-load total.
 
@@ -234,7 +287,8 @@ The clock cases spoil the final database as it is loaded: one flop loses its clo
 one lane flop gets a 150 ps clock wire. The power and BIST cases are a consistent set of
 small reports, which must pass alone, with one file replaced in each: an idle power above
 15%, a short activity record, unannotated pins, a run without its window, a testbench failure
-inside the window, a session above full load, and a session whose macros are idle for part
+inside the window, a partial-load window and a BIST session window each with 8.3% of its
+net time unknown, a session above full load, and a session whose macros are idle for part
 of its span. A DEF 1.5 times wider than high fails the outline check.
 
 Not covered

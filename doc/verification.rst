@@ -387,32 +387,86 @@ switched on and seen to fail, and with no mutant on every run passed:
 Mutant 12 changes no output. ``tone_release`` is read only by the tone-bank
 state machine, and only in ``TONE_READ``. A bank enters ``TONE_READ`` only by
 ``load``, which in the same edge points ``release_bank`` at it, sets ``index``
-to 0, ``last_index`` to the pair's count less one (a pair with no RE is
-discarded, so the count is at least 1) and raises ``valid`` and ``new_re``.
-While the bank is read, ``index`` only steps by one and every step raises
-``new_re``, so the first cycle with ``index == last_index`` also has
-``valid & new_re``, and the design releases the bank in that cycle. The
-mutant's extra releases come after it, and from reset, while the bank is free,
-filling, closed or full, where ``tone_release`` is not read. We also proved
-this by k-induction (SymbiYosys, depth 12) on a working copy of the three
-sequencer files with two internal signals brought out to ports: from reset,
-with free inputs, ``index == last_index`` without ``valid & new_re`` never
-finds ``release_bank`` in ``TONE_READ``. The helper invariants were that only
-the fill bank of an open pair is in ``TONE_FILL``, that a closed or full bank
-has a count above 0, and that a bank in ``TONE_READ`` is the issue unit's, with
-``valid`` high and ``index`` at most ``last_index``. The copy is not kept in
-the tree.
+to 0 and raises ``valid`` and ``new_re``. While the bank is read, ``index``
+only steps by one and every step raises ``new_re``, so the first cycle with
+``index == last_index`` also has ``valid & new_re``, and the design releases
+the bank in that cycle. The mutant's extra releases come after it, and from
+reset, while the bank is free, filling, closed or full, where
+``tone_release`` is not read.
 
-Mutant 108 changes no output. ``y_valid`` drives only ``in_valid`` of
+``make mutant-proof`` proves this. It builds a miter of two copies of the
+sequencer (``mld_sequencer`` with its framer and issue unit, ``LANES`` = 6 as
+in the block), one of them patched with the mutation at build time, and
+asserts that every output of the two copies is equal in every cycle after
+the first. The setup is in ``tests/cases/mutant_proof``. Two engines run side
+by side in SymbiYosys, and the first answer counts:
+
+* k-induction with Yices at depth 4 (``smtbmc``). The base case checks every
+  assertion for the first four cycles from reset, and the step shows that
+  four cycles in which all assertions hold are always followed by one in
+  which they hold too. The two together cover every depth, so a pass is an
+  unbounded proof.
+* PDR (``abc pdr``), which either finds an inductive invariant, a proof for
+  every depth, or a counterexample from reset.
+
+The outputs alone are not inductive, so the miter also asserts these helper
+invariants, which are proven together with the outputs:
+
+* Every register holds the same value in both copies. The pair tags of the
+  tone and metric banks have no reset, and are compared only while their bank
+  holds a pair (any state but free, and closed or later for the tone counts).
+* A tone bank is never in one of the unused states 5 to 7.
+* A tone bank in ``TONE_FILL`` is the framer's fill bank.
+* A tone bank in ``TONE_READ`` is the issue unit's (``tone_bank``), ``valid``
+  is high, and ``index`` is below ``last_index`` unless ``new_re`` is high.
+
+The proof makes two assumptions:
+
+* ``rst`` is high in the first cycle, and free after it. Outputs are compared
+  from the second cycle on. Before the first reset edge the two copies hold
+  unrelated values, as two devices would.
+* The sequencer's own bank handshake assertions are removed from both copies,
+  because the front end cannot read them. They drive no logic.
+
+All inputs are otherwise free, with no protocol assumed on the buffers, the
+units or the output buffer, so the result holds for any environment.
+
+The same target then runs the proof on a bad input, ``early_release.patch``,
+which releases the tone bank on the first RE of a pair
+(``valid & new_re``, without ``index == last_index``). The run must end in a
+counterexample from reset, and the target fails unless it does. PDR finds one
+in which the two copies' tone-bank states part after 16 cycles. Because that
+breaks a helper invariant rather than an output, the target also runs a
+bounded search (``abc bmc3``, 30 cycles) on the outputs alone, with the helper
+invariants left out, and requires a failure there too. It finds ``wm_pop``,
+``wm_load`` and ``whiten_clock_en`` apart after 8 cycles, when the framer opens
+a pair into the bank that the mutant released early. The bad input has no
+number in the sign-off's draw, so whether the bench catches it is not known.
+
+On this machine the target took 25 to 29 s: 5 s for the proof of mutant 12 (by
+k-induction), 13 s for the counterexample and 4 s for the search on the
+outputs. PDR alone, without the k-induction engine, proved mutant 12 in about
+3 minutes.
+
+Mutant 108 changes no output either. ``y_valid`` drives only ``in_valid`` of
 ``u_second_row_divider``, an eight-stage pipeline whose valid bit opens each
 stage's gates as the operands pass. Its ``out_valid`` is read only by an
 assertion, which the mutant runs leave out. Its result is loaded only at ages
-13, 38, 47 and 48, exactly when the operands taken at ages 4, 29, 38 and 39
-leave the pipeline. With ``y_valid`` high in every cycle, the stages also take
-the zero operands of idle cycles, but each item still moves one stage per
-clock with its own operands, so the result at those four ages is unchanged.
-The whitening block clock, ``busy`` and ``ready`` do not depend on the divider.
-No proof was run for this mutant.
+13, 38, 47 and 48, when the operands taken at ages 4, 29, 38 and 39 leave the
+pipeline. With ``y_valid`` high in every cycle, the stages also take the zero
+operands of idle cycles, but each item still moves one stage per clock with
+its own operands, so the result at those four ages is unchanged. The
+whitening block clock, ``busy`` and ``ready`` do not depend on the divider.
+This argument was not proven. No miter of the whitening block was run, and
+its divider and matrix datapaths would need helper invariants like those of
+the sequencer, stated over the pipeline's stage registers.
+
+At a release the sign-off counts the main bench alone, without the faulty-macro
+bench. The same draw then caught 28 of 30 and 19 of 20 (``--only
+bench,coverage,mutants`` with the extra bench left out of a copy of the
+configuration), with mutant 16 surviving as well, and coverage stayed at
+99.3% of lines and 98.0% of branches. Both stay above the bars of 85% and
+70%.
 
 Not checked
 -----------
