@@ -314,7 +314,7 @@ clean-flow:
 # compiled into the build folder, and the SAT top-off needs python-sat.
 ATPG_DIR ?= $(BUILD)/atpg
 ATPG_THREADS ?= 4
-ATPG_SAT_SECONDS ?= 540
+ATPG_SAT_SECONDS ?= 720
 
 .PHONY: atpg
 atpg: $(ATPG_DIR)/diorite_mld.pat

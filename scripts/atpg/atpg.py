@@ -405,6 +405,20 @@ def sat_target(task):
     if not detect:
         return ("unsat" if not capped else "aborted", None)
     clauses.append(detect)
+
+    # Sensitized path from the site to an observed point. A detecting assignment always has one, so these
+    # clauses only prune, and they let the solver refute blocked cones early.
+    if not capped:
+        ends = set(points)
+        path = {n: new() for n in cone}
+        clauses.append([path[node]])
+        for current in cone:
+            gh, gl = rail(current)
+            fh, fl = faulty[current]
+            differ = disjoin([conjoin([gh, fl]), conjoin([gl, fh])])
+            clauses.append([-path[current], differ])
+            if current not in ends:
+                clauses.append([-path[current]] + [path[f] for f in fanouts[current] if f in path])
     select = MODEL["capture_select"]
     if all(s in free for s in select):
         a, b = (free[s] for s in select)
@@ -423,6 +437,31 @@ def sat_target(task):
         assignment = set(l for l in solver.get_model() if l > 0)
     cube = {n: int(v in assignment) for n, v in free.items()}
     return ("sat", cube)
+
+
+def sat_worker(task):
+    k, relax, budget, deadline = task
+    dropped = MODEL["dropped"]
+    if relax is None and dropped[k]:
+        return (k, "dropped", None)
+    gate, lock, busy = MODEL["gate"], MODEL["lock"], MODEL["busy"]
+    while True:
+        gate.wait()
+        with lock:
+            if gate.is_set():
+                busy.value += 1
+                break
+    try:
+        if relax is None and dropped[k]:
+            return (k, "dropped", None)
+        if time.time() >= deadline:
+            return (k, "late", None)
+        node, value = MODEL["sites"][k]
+        result, cube = sat_target((node, value, relax, budget))
+    finally:
+        with lock:
+            busy.value -= 1
+    return (k, result, cube)
 
 
 # PATTERNS
@@ -461,9 +500,13 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--random-limit", type=int, default=16384)
+    parser.add_argument("--random-limit", type=int, default=32768)
     parser.add_argument("--sat-seconds", type=float, default=420)
-    parser.add_argument("--conflicts", type=int, default=20000)
+    parser.add_argument("--conflicts", type=int, nargs="+", default=[300, 3000, 20000],
+                        help="conflict limit of each SAT pass")
+    parser.add_argument("--reason-seconds", type=float, default=60)
+    parser.add_argument("--grade-seconds", type=float, default=5)
+    parser.add_argument("--fills", type=int, default=2, help="random fills of each merged cube")
     args = parser.parse_args()
     started = time.time()
     out = args.out
@@ -525,63 +568,108 @@ def main():
     print(f"atpg: random patterns kept {len(patterns)}, detected {sum(v >= 0 for v in first)} of {len(targets)}")
 
     # SAT TOP-OFF
-    # Faults left by the random patterns are targeted in batches. The cubes of a batch are merged where they agree,
-    # filled at random and fault-simulated, so that each batch also drops faults that were not targeted.
+    # Faults left by the random patterns are targeted by worker processes in passes of rising conflict limit. The
+    # cubes found so far are merged, filled at random and fault-simulated every few seconds, and workers skip the
+    # faults this drops. The time limit is checked before every fault.
     sat_started = time.time()
+    sat_deadline = sat_started + args.sat_seconds
+    reason_deadline = sat_deadline
+    sat_deadline -= min(args.reason_seconds, args.sat_seconds / 4)
     verdict = {}
-    MODEL.update(model=builder.model, fanouts=analysis["fanouts"], observe=set(builder.observe),
-                 sinks=builder.sinks, sources=analysis["sources"],
-                 capture_select=[builder.capture_select[c] for c in netmodel.CLOCKS])
     rng = random.Random(args.seed)
     weight_of = {}
     for line in weights.read_text().splitlines():
         fields = line.split()
         if fields[0] != "onehot":
             weight_of[int(fields[0])] = float(fields[1])
-    pool = multiprocessing.get_context("fork").Pool(args.threads)
-    batch_size = 1024
+    context = multiprocessing.get_context("fork")
+    dropped = context.RawArray("b", len(targets))
+    for k, v in enumerate(first):
+        dropped[k] = v >= 0
+    gate, lock, busy = context.Event(), context.Lock(), context.RawValue("i", 0)
+    gate.set()
+    MODEL.update(model=builder.model, fanouts=analysis["fanouts"], observe=set(builder.observe),
+                 sinks=builder.sinks, sources=analysis["sources"], sites=target_sites, dropped=dropped,
+                 gate=gate, lock=lock, busy=busy,
+                 capture_select=[builder.capture_select[c] for c in netmodel.CLOCKS])
+    pool = context.Pool(args.threads)
     sat_counts = Counter()
-    while time.time() - sat_started < args.sat_seconds:
-        left = [k for k, v in enumerate(first) if v < 0 and k not in verdict]
-        if not left:
-            break
-        batch = left[:batch_size]
-        tasks = [(target_sites[k][0], target_sites[k][1], None, args.conflicts) for k in batch]
+    cubes = []
+    block_count = 0
+
+    def grade_cubes():
+        # Workers are held at the gate so that the fault simulator gets every thread
+        nonlocal first, patterns, cubes, block_count
+        with lock:
+            gate.clear()
+        while busy.value:
+            time.sleep(0.002)
+        merged = merge_cubes(cubes)
+        block = [fill(cube, builder, index, weight_of, rng) for cube in merged for _ in range(args.fills)]
         cubes = []
-        for k, (result, cube) in zip(batch, pool.map(sat_target, tasks, chunksize=4)):
+        block_path = out / "sat_block.txt"
+        block_path.write_text("\n".join(block) + "\n")
+        status_in = out / "status_in.txt"
+        status_in.write_text("\n".join(map(str, first)) + "\n")
+        run([args.faultsim, "grade", str(model_path), str(block_path), str(status_in), str(status),
+             str(out / "counts.txt"), str(len(patterns))], log)
+        first = read_numbers(status)
+        for k, v in enumerate(first):
+            if v >= 0:
+                dropped[k] = 1
+        patterns += block
+        block_count += len(block)
+        gate.set()
+
+    for budget in args.conflicts:
+        keys = [k for k, v in enumerate(first) if v < 0 and verdict.get(k, "aborted") == "aborted"]
+        if not keys or time.time() >= sat_deadline:
+            break
+        pass_started = time.time()
+        pass_counts = Counter()
+        last_grade = time.time()
+        tasks = [(k, None, budget, sat_deadline) for k in keys]
+        for k, result, cube in pool.imap_unordered(sat_worker, tasks, chunksize=2):
+            pass_counts[result] += 1
+            if result in ("dropped", "late"):
+                continue
             sat_counts[result] += 1
+            verdict[k] = result
             if result == "sat":
                 cubes.append(cube)
-            else:
-                verdict[k] = result
-        merged = merge_cubes(cubes)
-        block = [fill(cube, builder, index, weight_of, rng) for cube in merged]
-        if block:
-            block_path = out / "sat_block.txt"
-            block_path.write_text("\n".join(block) + "\n")
-            status_in = out / "status_in.txt"
-            status_in.write_text("\n".join(map(str, first)) + "\n")
-            run([args.faultsim, "grade", str(model_path), str(block_path), str(status_in), str(status),
-                 str(out / "counts.txt"), str(len(patterns))], log)
-            first = read_numbers(status)
-            patterns += block
-        for k in batch:
-            if first[k] < 0 and k not in verdict:
-                verdict[k] = "undetected"
-        print(f"atpg: SAT batch {len(batch)} faults, {len(cubes)} cubes in {len(block)} patterns, "
-              f"{sum(v < 0 for v in first)} faults left, {time.time() - sat_started:.0f} s")
+            if cubes and (len(cubes) >= 512 or time.time() - last_grade > args.grade_seconds):
+                grade_cubes()
+                last_grade = time.time()
+        if cubes:
+            grade_cubes()
+        print(f"atpg: SAT pass of {budget} conflicts, {len(keys)} faults, {pass_counts['sat']} found, "
+              f"{pass_counts['unsat']} untestable, {pass_counts['aborted']} aborted, {pass_counts['dropped']} dropped, "
+              f"{pass_counts['late']} not reached, {sum(v < 0 for v in first)} faults left, "
+              f"{time.time() - pass_started:.0f} s")
+    for k, result in verdict.items():
+        if result == "sat" and first[k] < 0:
+            verdict[k] = "undetected"
+    print(f"atpg: SAT top-off {block_count} patterns, {time.time() - sat_started:.0f} s")
 
-    # Untestable faults are told apart by giving the SRAMs, then the flops off the chains, back to the ATPG.
+    # Untestable faults are told apart by giving the SRAMs, then the flops off the chains, back to the ATPG. Faults
+    # this pass does not reach in its time stay in the redundant class, which their proof already supports.
     untestable = [k for k, v in verdict.items() if v == "unsat"]
     reasons = {}
+    unsorted = set()
+    reason_started = time.time()
     for relax, label in (({"sram"}, "sram"), ({"sram", "nonscan", "tap", "sync"}, "nonscan")):
-        tasks = [(target_sites[k][0], target_sites[k][1], relax, args.conflicts) for k in untestable
-                 if k not in reasons]
-        keys = [k for k in untestable if k not in reasons]
-        for k, (result, _) in zip(keys, pool.map(sat_target, tasks, chunksize=4)):
+        tasks = [(k, relax, args.conflicts[0], reason_deadline) for k in untestable if k not in reasons]
+        for k, result, _ in pool.imap_unordered(sat_worker, tasks, chunksize=2):
             if result == "sat":
                 reasons[k] = label
+            elif result == "late":
+                unsorted.add(k)
     pool.close()
+    pool.join()
+    if unsorted:
+        sat_counts["reason not sorted"] = len(unsorted)
+    print(f"atpg: untestable faults {len(untestable)}, {len(reasons)} blocked by SRAMs or flops off the chains, "
+          f"{len(unsorted)} not sorted, {time.time() - reason_started:.0f} s")
     times["sat"] = time.time() - sat_started
 
     # COMPACTION
