@@ -7,7 +7,8 @@ the final netlist, and the resets also on the RTL. The netlist is read from
 ``final/diorite_mld.v`` in the build folder unless ``NETSIM_NETLIST`` names
 another, and nothing about the chains is taken from the flow's settings. Every
 figure below is read off the netlist or the simulation each time, and those
-quoted here come from the final netlist of layout run 9; run 10 gave the same.
+quoted here come from the final netlist of layout run 9; runs 10 and 11 gave the same, and
+the stuck-at figures are run 11's.
 
 Simulation models
 -----------------
@@ -72,6 +73,111 @@ where the chain inverts.
 
 All 16 chains shifted without a mismatch, with 65 or 66 bits checked on each
 (12,179 flops and one latch, 826 tester cycles at 10 ns).
+
+Stuck-at patterns
+-----------------
+
+``scripts/atpg`` holds an ATPG of our own.
+``atpg.py`` reads the final netlist, the cell functions from the kit's SS
+Liberty files and the chain description that ``scripts/scan_chains.py --scan``
+traces from the netlist. It builds a model of the capture cycle in which each
+scan flop is an input (its loaded value) and an output (its value after the
+capture pulse). A bit-parallel three-valued fault simulator in C++
+(``faultsim.cpp``, compiled into ``atpg/`` in the build folder) grades 64
+patterns at a time. Faults left by the random patterns are targeted by four SAT workers
+(python-sat) on a dual-rail CNF of the fault's fan-out cone and the fan-in of
+that cone, with good and faulty copies and clauses that require a path of
+differing values from the fault to an observed point. The cubes found are
+merged every few seconds, filled at random and fault-simulated, and the faults
+they detect are dropped from the workers' lists. The pattern set is then
+compacted by reverse-order fault simulation.
+
+Test setup in capture: ``test_mode`` 1, ``scan_en`` 0, ``trst_n`` 0, ``tck``
+0, ``tms`` 1 and ``tdi`` 0. All other data ports, the two core resets
+included, are primary inputs, and every output port is compared before the
+capture pulse. Each pattern pulses exactly one clock, ``core_clk`` or
+``reg_clk``; no chain flop is on ``tck``. The clock gates take ``scan_en`` on
+their test enable, so in capture a flop takes its D input only when every
+gate on its clock path is enabled, and holds its loaded value otherwise. The
+model includes that condition. The SRAM outputs and the flops off the chains
+are unknown (X), and X in a response is not compared.
+
+Faults are stuck-at 0 and 1 on every pin of every logic cell and input port.
+A pin on a net with one load shares the net's faults. An input fault that
+leaves a cell's output constant is merged with that output fault (for
+example input stuck-at 0 and output stuck-at 0 of an AND).
+
+.. list-table:: Final netlist of layout run 11, ``make atpg`` of commit aa3de29, 4 threads
+   :header-rows: 1
+
+   * - class
+     - faults
+   * - detected by the capture patterns
+     - 426,598
+   * - detected by the scan shift (chain links, clock pins and tree, scan-enable tree stuck at 0)
+     - 66,310
+   * - SRAM shadow, seen or set only through the macros (memory BIST)
+     - 20,327
+   * - TAP off the chains
+     - 1,830
+   * - synchronizer first stages
+     - 42
+   * - tie cells
+     - 8
+   * - held by ``test_mode`` and the TAP pins
+     - 41
+   * - held by ``scan_en`` low in capture
+     - 226
+   * - no load
+     - 304
+   * - proven untestable by SAT, reason not sorted
+     - 29,430
+   * - aborted (SAT conflict limit or time budget)
+     - 2,479
+   * - total, collapsed (778,912 pin faults before collapsing)
+     - 547,595
+
+Test coverage is 99.50% (detected over total less untestable) and fault
+coverage 90.01%, with 7,462 patterns. The run took 818 s, of which 722 s went
+to SAT. The shift class is counted from the chain structure, not simulated.
+The SRAM class rests on the macros as black boxes, so its size is an
+estimate. The SAT step proved 33,536 faults untestable, and the sorting by
+reason stops after 60 s, so 29,430 of them keep no reason. Most of these lie
+behind the SRAMs or flops off the chains, which are unknown in capture; a run
+that sorted them all (on run 10's netlist, without the time limit) put 25,285
+of 31,000 such faults there. The run is not exactly repeatable, because the
+workers return faults in an order that follows the machine's load.
+
+On run 10's netlist, commit ea3dc78's version of the ATPG, with one SAT
+worker and no path clauses, reached 92.48% test coverage in 1,060 s, with
+39,240 faults aborted when its SAT budget ran out.
+
+Pattern simulation
+------------------
+
+``tb/netlist/scan_test_tb.sv`` runs the first 16 ``core_clk`` patterns and
+the first 4 ``reg_clk`` patterns on the netlist (``SCAN_TEST_COUNT``).
+``scripts/atpg/scan_data.py`` turns them into ``$readmemh`` files through the
+chain description. Each pattern is loaded into all chains at once with both
+clocks pulsed, the inputs are applied with ``scan_en`` low, the outputs are
+compared, one capture clock is pulsed, and the unload is compared bit by bit
+while the next pattern loads. Bits that the ATPG gives as unknown are not
+compared.
+
+.. list-table:: ``make scan-test``, final netlist of layout run 11
+   :header-rows: 1
+
+   * - run
+     - result
+   * - 20 patterns
+     - pass, 241,797 bits compared
+   * - chain description with two core_clk flops of chain 5 traded
+     - fail, 14 mismatches
+   * - netlist with one detected fault planted (``_07524_/A`` tied to 0)
+     - fail, 2 mismatches
+
+Only 20 of the 7,462 patterns run in simulation, and the primary inputs stay
+applied during the next load, which the ATPG's model assumes does no harm.
 
 Memory BIST
 -----------

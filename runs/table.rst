@@ -122,3 +122,13 @@ count at its last iteration.
      - 0
      - 26,499
      - :doc:`handoff`
+   * - 11
+     - as run 10, M8 straps moved against the bump rows and feeds at the via stacks
+     - final, views, sign-off
+     - 0.020
+     - 0.00
+     - 0.021
+     - 15
+     - 0
+     - 26,431
+     - :doc:`closure`
