@@ -1,144 +1,305 @@
 Integration notes
 =================
 
-Diorite-MLD is handed to chip integration as one hard block, ``diorite_mld``, with
-its supplies on M9 and its signal pins on M4 to M7 at the die edge. The ports, the
-register map and the reset rules are in ``doc/interface.rst``; the pin sides and the
-power grid are in ``doc/floorplan.rst``. This note covers the views and what the
-parent must do with them.
+Diorite-MLD is handed to the modem top as one hard block, ``diorite_mld``, of
+259.632 x 195.750 um. It takes REs and whitening matrices from the modem's front
+end on its west edge and gives LLRs to the decoder on its east edge. Register, test
+and clock pins enter from the south, and the supplies are M9 straps. The ports, the
+register map and the reset rules are in ``doc/interface.rst``, and the floorplan and
+power grid in ``doc/floorplan.rst``. Every figure here comes from layout run 11
+(commit ea3dc78) unless another run is named.
 
 Views
 -----
 
-``make views`` writes every view from the final database of the build folder into
+``make views`` writes the views from the final database of the build folder into
 ``views/``. Each Liberty view comes from a session that loads only its own corner,
 because with both corners loaded the fast view would take the slow corner's
 clock-to-output delays and hide hold misses at the parent.
 
-.. list-table::
-   :header-rows: 1
+=========================================  =============================================
+File                                       Use
+=========================================  =============================================
+``diorite_mld.gds``                        layout for the GDS merge, SRAMs as empty cells
+``diorite_mld.lef``                        abstract for the parent's floorplan and
+                                           routing, with an obstruction up to M9
+``diorite_mld.v``                          final netlist, for LVS, simulation and flat
+                                           timing
+``diorite_mld.spef``                       extraction of the final layout
+``diorite_mld_{func,shift,capture,bist}``  constraints of each mode (``.sdc``) as timed
+                                           at sign-off, port budgets included
+``diorite_mld_ss.lib``, ``_ff.lib``         functional mode at SS (0.63 V, 100 C) and FF
+``diorite_mld.scan``                       the tester's chain description: every element
+                                           in shift order with its clock and its load
+                                           and unload polarity
+=========================================  =============================================
 
-   * - View
-     - File
-     - Contents
-   * - layout
-     - ``diorite_mld.gds``
-     - the final layout, cells merged, SRAMs as empty cells
-   * - abstract
-     - ``diorite_mld.lef``
-     - pins, M9 supply pins and an obstruction over every layer up to M9
-   * - netlist
-     - ``diorite_mld.v``
-     - the final netlist with scan, clock tree, repair and ECO cells
-   * - parasitics
-     - ``diorite_mld.spef``
-     - extraction of the final layout with the kit's rules
-   * - constraints
-     - ``diorite_mld_func.sdc``, ``_shift``, ``_capture``, ``_bist``
-     - the constraints of each mode as timed at sign-off, port budgets included
-   * - timing, slow
-     - ``diorite_mld_ss.lib``
-     - SS, 0.63 V, 100 C, functional mode, with the extracted parasitics
-   * - timing, fast
-     - ``diorite_mld_ff.lib``
-     - FF, functional mode, with the extracted parasitics
+The Liberty views are written from the functional constraints without input
+drivers, because the parent times its own driver into each arc. ``make check-views``
+holds the abstract, both Liberty views and the netlist to one set of ports, and
+requires every clock-to-output arc of the fast view to be at least 20% shorter than
+the slow one. It also runs on a fast view replaced by the slow one and on an
+abstract with a pin removed, and must fail on both.
 
-The timing views are written from the functional constraints without input drivers,
-because the parent times its own driver into each arc. ``make check-views`` holds the
-abstract, both Liberty views and the netlist to one set of ports, and requires every
-clock-to-output arc of the fast view to be at least 20% shorter than the slow one.
-It also runs on a fast view replaced by the slow one and on an abstract with a pin
-removed, and must fail on both.
+Pins
+----
 
-Reading the views into a parent
--------------------------------
+The pin groups below are read off the abstract. A span runs along its edge, in y on
+the west and east edges and in x on the south edge, from the lower-left die corner.
 
-``make parent-timing`` reads the abstract and one Liberty view into a parent
-netlist that holds one instance of the block, its ports wired straight to the
-parent's (``scripts/parent_wrapper.py`` writes it from the view netlist). It times
-the parent with the functional constraints and takes each port's worst setup and
-hold slack. It then times the block itself from the view netlist and parasitics
-with the kit's cells of the same corner, and ``scripts/parent_timing.py`` requires
-each port's slack through the views to be no higher than the block's own by more
-than 5 ps. Both sessions budget the ports against the clock port, since the parent
-has no registers inside the block to take a mean arrival from. The check also runs
-with the slow view read at FF, and must fail there.
+=========================================  =====  ======  =======  =================================
+Ports                                      Edge   Layers  Pins     Span (um)
+=========================================  =====  ======  =======  =================================
+``re_*``                                   west   M4, M6  167      86.94 to 108.54
+``wm_*``                                   west   M4, M6  72       59.60 to 82.14
+``llr_*``                                  east   M4, M6  66       102.78 to 108.54
+``core_clk``                               south  M5      1        129.85
+``scan_en``                                south  M5      1        116.70
+``scan_in``, ``scan_out``                  south  M5      32       9.66 to 250.00
+``core_rst_n``, ``reg_rst_n``, ``trst_n``  south  M5, M7  3        190.24 to 190.81
+``test_mode``                              south  M5      1        191.29
+``reg_clk``                                south  M7      1        193.36
+``tck``, ``tms``, ``tdi``, ``tdo``         south  M5, M7  4        191.96 to 193.40
+``reg_req``, ``reg_write``, ``reg_ack``    south  M5      3        191.10 to 192.54
+``reg_addr[15:2]``, ``reg_wdata`` in use   south  M5, M7  27       188.12 to 194.90
+``reg_rdata``                              south  M5, M7  32       192.44 to 201.37
+``reg_addr[1:0]``, ``reg_wdata`` unused    south  M5, M7  21       5.05 to 5.57 and 254.06 to 254.56
+``VDD``, ``VSS``                           top    M9      32 + 32  3.16 to 255.16 (x)
+=========================================  =====  ======  =======  =================================
 
-On the views of layout run 10, at SS and at FF alike, 770 port slacks were
-compared and the views read 0.0 to 0.6 ps below the block's own figures. With the
-slow view read at FF, the outputs' hold read up to 161 ps too high, and the check
-failed as it should.
+The scan pins stand in chain order from the west at a pitch of about 16 um, each
+``scan_out[i]`` 0.96 um east of its ``scan_in[i]``. The 21 unused register-port inputs
+(``reg_addr[1:0]``, ``reg_wdata[31:16]`` and ``reg_wdata[7:5]``) have no load inside
+the block and were placed at the ends of the south edge, so the parent may tie them.
+The supply pins are straps of 1.6 um on M9 from y = 2.15 to 193.60 um, VDD centred
+at x = 7.16 + 8 k um and VSS 4 um to the west of each.
 
-Four ports are listed and not compared: ``core_rst_n``, ``reg_rst_n``, ``trst_n``
-and ``scan_in[12]``, whose chain starts on a ``reg_clk`` flop. In the block each is
-bound only by a ``set_max_delay -ignore_clock_latency`` of one core period, which a
-Liberty view cannot carry: the views give them setup arcs against the clock, the
-clock's latency inside the block included, and read 27 to 220 ps more slack than
-the block's own bound. The block's slack under that bound is 1,163 ps or more on
-the resets and 693 ps on ``scan_in[12]`` (SS). A parent should bound these ports
-by constraints of its own, as the block's constraints do, and not take the views'
-arcs on them as the bound.
+Bumps and power feed
+--------------------
 
-The SRAM macros have only a typical timing view, which the constraints derate by
-10% both ways. Arcs that pass through an SRAM are therefore estimates. No port
-reaches an SRAM without a flop between them.
+We plan the package bumps as a 50 um checkerboard of 16 um landings over the die,
+with VDD at (25, 25) um from the lower-left die corner and VDD and VSS alternating
+in both directions. That gives ten bumps of each rail over the block. Below the M9
+straps (1.6 um wide, 8 um pitch, VDD and VSS 4 um apart) the M8 straps are 1.6 um
+wide at a pitch of 10 um per rail, VDD at y = 2.5 mod 10 um and VSS at y = 7.5 mod
+10 um. Each rail's via stacks from M9 to M8 therefore lie 2.5 um from its bump
+centres, and every landing covers two M9 straps of its net. Sign-off feeds each of
+these straps at its via stack under the landing, 20 points per rail, which the flow
+writes to ``final/bump_sources.toml`` in the build folder. A parent with another bump
+plan must feed the straps at an M8 via stack as well, or redo the drop analysis.
+
+Power
+-----
+
+The figures are our own runs of the testbench's workloads on run 11's final netlist,
+from a defined start state (one seed's random register values, SRAM read data at
+zero), with the typical Liberty and the extracted parasitics.
+
+=============================  ===================  =============  ===============
+Workload                       Standard cells (mW)  Share          Macros (mW)
+=============================  ===================  =============  ===============
+full load (four carriers)      25.31                100%           3.05
+partial load (one carrier)     7.95                 31.4%          1.57
+idle, clocks running           1.51                 6.0%           1.29
+=============================  ===================  =============  ===============
+
+The macro column is the typical Liberty's SRAM power, which follows the clock only,
+so it is an estimate. Sign-off takes the full-load activity with the specification's
+SRAM access estimate and gives 65.10 mW at TT for the block.
+
+At that power the block's own static drop is 1.43% on VDD (9.97 mV, at the supply
+pin of ``u_llh_bank1.u_macro``) and 1.22% on VSS (8.55 mV, at a clock buffer in the
+lane-input area), against the limit of 2.4%. Both rest on the SRAM estimate. ``make
+pictures`` draws the map (``doc/ir_drop.png``) from the sign-off voltages. The
+parent's drop from the supply to the bumps comes on top and must fit in what remains
+of the chip's budget.
 
 Clocks and port timing
 ----------------------
 
 Every port of a clock is budgeted against the mean insertion delay of that clock's
 registers inside the block, so the parent should clock the registers that face the
-block with about the same latency. The figures below are read from the views of
-layout run 9 at the smallest input slew and output load of each table.
+block with about the same latency. For balancing against the front end (``re_*``,
+``wm_*``) and the decoder (``llr_*``), ``make clock-insertion`` measures the final
+layout in functional mode:
 
-.. list-table::
-   :header-rows: 1
+==========  =====  =================  =========  =================  =========
+Clock       Sinks  SS (ps)            SS skew    FF (ps)            FF skew
+==========  =====  =================  =========  =================  =========
+core_clk    12126  211.2 to 280.2     33.9       137.9 to 186.4     25.9
+reg_clk     71     44.9 to 57.9       5.6        28.7 to 36.8       3.9
+tck         112    62.9 to 76.7       3.6        39.3 to 49.0       3.6
+==========  =====  =================  =========  =================  =========
 
-   * - Ports
-     - Clock
-     - SS
-     - FF
-   * - ``llr_*``, ``re_ready``, ``wm_ready``, clock to output
-     - ``core_clk``
-     - 367 to 427 ps
-     - 222 to 251 ps
-   * - ``reg_ack``, ``reg_rdata``, clock to output
-     - ``reg_clk``
-     - 179 to 215 ps
-     - 94 to 110 ps
-   * - ``tdo``, clock to output
-     - ``tck`` (falling)
-     - 180 to 196 ps
-     - 96 to 100 ps
-   * - ``re_*``, ``wm_*``, ``llr_ready``, hold
-     - ``core_clk``
-     - 129 ps at most
-     - 113 ps at most
-   * - ``re_*``, ``wm_*``, ``llr_ready``, setup
-     - ``core_clk``
-     - 232 ps at most
-     - 82 ps at most
+The earliest ``core_clk`` sinks are lane flops and the latest are in the combiner.
+The port arcs below are read from the Liberty views at the smallest input slew and
+output load of each table.
 
-The stream inputs need up to 130 ps of hold after ``core_clk`` reaches the block's
-pin, since their registers sit some 250 ps down the block's clock tree. A parent
-whose own registers are clocked at a similar latency meets this without buffers.
+=============================================  ========  ==============  ==============
+Ports                                          Clock     SS (ps)         FF (ps)
+=============================================  ========  ==============  ==============
+``llr_*``, ``re_ready``, ``wm_ready``, output  core_clk  370 to 419      218 to 244
+``reg_ack``, ``reg_rdata``, output             reg_clk   177 to 215      93 to 109
+``tdo``, output                                tck fall  174 to 190      93 to 97
+``re_*``, ``wm_*``, ``llr_ready``, hold        core_clk  140 at most     118 at most
+``re_*``, ``wm_*``, ``llr_ready``, setup       core_clk  245 at most     91 at most
+=============================================  ========  ==============  ==============
 
-Power
------
+The stream inputs need up to 140 ps of hold after ``core_clk`` reaches the block's
+pin, since their registers sit some 250 ps down the block's clock tree. A front end
+whose registers are clocked at a similar latency meets this without buffers.
 
-The block draws its supply through the M9 straps (1.6 um wide at an 8 um pitch,
-VDD and VSS alternating). Sign-off feeds them from a 50 um bump array with 16 um
-landings, VDD and VSS alternating from a VDD bump 25 um in from the lower-left corner.
-At the workload's full-load power the block's own static drop is within 2.4% of the
-supply; the parent's drop up to the bumps comes on top and must fit in what remains
-of the chip's budget.
+Streams and throughput
+----------------------
 
-Test
-----
+The six metric lanes spend 15 cycles on an RE in automatic class mode, so at 800 MHz
+the block carries 53.3 M RE/s, three carriers of 16.8 M RE/s. A carrier whose class
+is fixed by register takes 1, 3 or 11 cycles. When the front end offers the REs of a
+fourth carrier in automatic mode, the block takes them at its own rate and holds the
+rest back. ``re_ready`` (and ``wm_ready``) falls whenever the next bank is not free,
+and the front end must hold ``re_valid`` and its data until the transfer. No transfer
+is lost and the framing does not depend on the timing of the two streams, so the top
+sees only the lower rate: a backlog at the front end, and LLR words at no more than
+53.3 M RE/s on the decoder side. The front end must hold or buffer the excess.
+``llr_ready`` may stay low for any time, which stalls the block in turn.
 
-``test_mode`` and ``scan_en`` are tied by the tester: both low in functional and BIST
-use, ``test_mode`` high in shift and capture, and ``scan_en`` high in shift only. The
-16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz in shift, with
-``core_clk`` and ``reg_clk`` pulsed as one clock. Each ``scan_out`` is gated by
-``test_mode``, so it stays low in functional use. Memory BIST is started and read
-through the TAP (``doc/interface.rst``).
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and released through a two-stage
+synchronizer of its own domain, which also takes two edges to assert. The resets may
+be asserted together and in any order.
+
+==============  ======================  ==========================================
+Reset           Minimum length          Notes for the top
+==============  ======================  ==========================================
+``core_rst_n``  16 core_clk cycles      ``re_ready``, ``wm_ready`` and
+                                        ``llr_valid`` are low from the third
+                                        core_clk edge. Pairs in flight and their
+                                        LLRs are lost. Needed after every BIST run.
+``reg_rst_n``   8 reg_clk cycles        An access is served only if ``reg_req``
+                                        was low at the first reg_clk edge after
+                                        release. Register contents are kept.
+``trst_n``      20 ns, tck not needed   TAP to Test-Logic-Reset. BIST requests
+                                        are dropped while it is low.
+==============  ======================  ==========================================
+
+``core_clk`` must run during ``core_rst_n`` and ``reg_clk`` during ``reg_rst_n``,
+since the synchronizers take the reset in on clock edges. Test mode bypasses them.
+
+Asynchronous inputs
+-------------------
+
+``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[12]`` (whose chain starts on
+a reg_clk flop) are bound inside the block only by a ``set_max_delay
+-ignore_clock_latency`` of 1.25 ns to their first register (constraints of the
+block, ``constraints/diorite_mld.sdc``). A Liberty view cannot carry that bound.
+The views give these pins setup arcs against a clock, with the block's clock latency
+in them, and those arcs read 26 to 212 ps more slack than the block's own bound.
+
+The parent must bound the delay from its source to each of these pins so that,
+added to the block's internal delay, the total stays within 1.25 ns. The block's
+slack under its own bound at SS is the parent's share:
+
+===============  ==========================
+Pin              Parent's share at SS (ps)
+===============  ==========================
+``core_rst_n``   1,182.7
+``reg_rst_n``    1,175.1
+``trst_n``       1,200.3
+``scan_in[12]``  693.7
+===============  ==========================
+
+The block's bound on ``scan_in[12]`` already counts the 500 ps input budget of the
+test pins, so its figure leaves that much margin. For an instance ``u_mld``::
+
+   set_max_delay 1182.7 -ignore_clock_latency -from [get_cells u_reset_ctrl/core_rst_n_reg] \
+       -to [get_pins u_mld/core_rst_n]
+   set_false_path -hold -to [get_pins u_mld/core_rst_n]
+
+There is no hold requirement, since each pin's first register is a synchronizer's
+first stage (or, for ``scan_in[12]``, a reg_clk flop behind a crossing). With the
+Liberty views the block pin ends the views' setup arc, whose setup value the timer
+takes off the bound, so a parent should either read the arrival at the pin against
+the share or time these pins flat as in the scan section below.
+
+Reading the views into a parent
+-------------------------------
+
+``make parent-timing`` reads the abstract and one Liberty view into a parent netlist
+that holds one instance of the block, its ports wired straight to the parent's
+(``scripts/parent_wrapper.py``), and takes each port's worst setup and hold slack
+under the functional constraints. It then times the block itself from the view
+netlist and parasitics with the kit's cells of the same corner, and
+``scripts/parent_timing.py`` requires each port's slack through the views to be no
+higher than the block's own by more than 5 ps. Both sessions budget the ports against
+the clock port. The check also runs with the slow view read at FF, and must fail.
+
+On the views of run 11, 770 port slacks were compared at SS and at FF, and the views
+read 0.0 to 0.6 ps below the block's own figures. With the slow view read at FF the
+outputs' hold read too high (``llr_data[27]`` 372.1 ps against 216.4 ps), and the
+check failed as it should. The four asynchronous inputs are listed and not compared.
+
+The SRAM macros have only a typical timing view, which the constraints derate by 10%
+both ways, so arcs through an SRAM are estimates. No port reaches an SRAM without a
+flop between them.
+
+Test pins, scan and BIST
+------------------------
+
+``test_mode`` and ``scan_en`` are static and set by the tester: both low in
+functional and BIST use, ``test_mode`` high in shift and capture, and ``scan_en``
+high in shift only. The parent must hold both low in the modem's own use. Each
+``scan_out`` is gated by ``test_mode``, so it stays low in functional use. ``tck``,
+``tms``, ``tdi``, ``tdo`` and ``trst_n`` form the TAP (50 MHz at most), which starts
+memory BIST and reads its status (``doc/interface.rst``).
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, three of 762 flops and
+thirteen of 761, 12,179 flops in all. Each SDFH flop inverts, so chains 3 to 15
+invert and 0 to 2 do not. Chain 12 starts with the 68 reg_clk flops and crosses to
+core_clk through the lockup latch ``scan_lockup_12``. In shift, ``core_clk`` and
+``reg_clk`` are pulsed in phase as one 100 MHz tester clock (10 ns), and a load of
+the longest chain takes 762 cycles. The chain flush on the netlist shifted all chains
+for 826 cycles without a mismatch. ``diorite_mld.scan`` gives the tester every
+element's position and polarity.
+
+The stuck-at patterns of ``make atpg`` (commit aa3de29, on run 11's netlist) reach 99.50%
+test coverage and
+90.01% fault coverage with 7,462 patterns. ``make scan-test``
+loads, captures and unloads the first patterns (``SCAN_TEST_COUNT``, 20 by default,
+four of them captured on reg_clk) on the netlist through all 16 chains, and compares
+every unloaded bit and output to which the patterns give a value (bits marked X are
+not compared). It must also fail with two flops swapped in the chain description and
+with a planted stuck-at fault.
+
+Memory BIST runs three sessions of March C- (tone and likelihood macros, metric
+bank 0, metric bank 1), each of 2,565 core_clk cycles. Session power against full
+load, with SRAM accesses at the specification's 5.0 pJ (256x128) and 3.1 pJ
+(256x64), is an estimate:
+
+========================  ==========  =================
+Run                       Total (mW)  Of which SRAM (mW)
+========================  ==========  =================
+full load                 28.0        2.7
+session 1                 16.6        13.0
+session 2                 15.6        12.0
+session 3                 15.6        12.0
+========================  ==========  =================
+
+After a BIST run the streams stay held until the next ``core_rst_n``.
+
+Scan timing at the parent
+-------------------------
+
+The Liberty views cover the functional mode only, in which ``scan_out`` is constant.
+The parent times shift flat, from the view netlist and parasitics. It reads the
+kit's cells of the corner and the SRAMs' typical view, its own netlist with
+``diorite_mld.v`` linked in below the instance, its own parasitics and
+``read_spef -path u_mld diorite_mld.spef``. Its shift constraints
+define the tester clock at 10 ns on the pins that drive ``core_clk`` and ``reg_clk``,
+set ``test_mode`` and ``scan_en`` to 1, and carry over the exceptions of
+``diorite_mld_shift.sdc`` with the instance path in front of each block object. The
+paths from the parent's scan sources to ``scan_in``, through ``scan_en`` to every
+scan flop, and from ``scan_out`` are then timed to the block's own registers, so the
+4 ns port budgets of the shift constraints are not needed. The same session with the
+capture or BIST constraints times those modes.
