@@ -264,8 +264,7 @@ for 826 cycles without a mismatch. ``diorite_mld.scan`` gives the tester every
 element's position and polarity.
 
 The stuck-at patterns of ``make atpg`` (commit aa3de29, on run 11's netlist) reach 99.50%
-test coverage and
-90.01% fault coverage with 7,462 patterns. ``make scan-test``
+test coverage and 90.01% fault coverage with 7,462 patterns. ``make scan-test``
 loads, captures and unloads the first patterns (``SCAN_TEST_COUNT``, 20 by default,
 four of them captured on reg_clk) on the netlist through all 16 chains, and compares
 every unloaded bit and output to which the patterns give a value (bits marked X are
