@@ -202,7 +202,7 @@ Clocks and modes
      - 20 ns
 
 The three clocks are asynchronous to each other, except in shift mode, where
-the tester pulses core_clk and reg_clk in phase and they are timed together.
+the tester pulses ``core_clk`` and ``reg_clk`` in phase and they are timed together.
 Every crossing and asynchronous input is bounded by ``set_max_delay`` of one
 core period (1.25 ns), with hold cut. Setup uncertainty is 35 ps and hold
 uncertainty 8 ps on every clock, with a 5% derate on cells and nets and 10%
