@@ -210,7 +210,7 @@ on the SRAMs, which have a typical view only. Port budgets are 0.5 ns in and
 0.6 ns out on the stream ports, 2.0 ns on the register port, 6 ns on the TAP
 pins and 4 ns on every port in shift mode, counted from the mean clock
 arrival at the registers. Every ``reg_*`` input is captured by a reg_clk flop and
-every reg_ output leaves one, so the 2.0 ns budgets fall in the 5 ns period.
+every ``reg_*`` output leaves one, so the 2.0 ns budgets fall in the 5 ns period.
 
 Clock gating
 ------------
