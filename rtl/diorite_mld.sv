@@ -539,7 +539,9 @@ module diorite_mld #(
     );
 
     // COMBINER
-    mld_combiner u_combiner (
+    mld_combiner #(
+        .LANES (LANES)
+    ) u_combiner (
         .clk          (combiner_clk),
         .rst          (core_rst),
         .scan_en      (scan_en),

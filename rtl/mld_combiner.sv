@@ -1,5 +1,7 @@
-// Prior-weighted bit LLRs of one PRB pair, one RE per cycle.
-module mld_combiner (
+// Prior-weighted bit LLRs of one PRB pair, a few LLR bits per cycle.
+module mld_combiner #(
+    parameter int LANES = 6
+) (
     input  logic         clk,
     input  logic         rst,
     input  logic         scan_en,
@@ -31,6 +33,17 @@ module mld_combiner (
     localparam logic [13:0] INF = 14'd16383;
     localparam logic [14:0] WIDE_INF = 15'd16383;
 
+    // BITS PER CYCLE
+    // The posterior (4 x (168 + 15) cycles) and 168 REs at 6 / BITS cycles must fit in the lanes' time for the
+    // next full pair, 168 x (ceil(64 / LANES) - 2) cycles, so the fewest bits that fit are taken, and 6 if none do.
+    localparam int FILL = (64 + LANES - 1) / LANES - 2;
+    localparam int BUDGET = 168 * FILL - 4 * (168 + 15);
+    localparam int BITS = BUDGET >= 1008 ? 1 : BUDGET >= 504 ? 2 : BUDGET >= 336 ? 3 : 6;
+    localparam int PHASES = 6 / BITS;
+    localparam int SUMS = 2 * BITS;
+    localparam int PHASE_WIDTH = PHASES > 1 ? $clog2(PHASES) : 1;
+    localparam int RAW_GATES = (BITS + 1) / 2;
+
     logic              start_accept;
     logic              tag_bank;
     logic [8:0]        tag_count;
@@ -43,50 +56,56 @@ module mld_combiner (
 
     logic              running;
     logic              move;
-    logic              advance;
-    logic              capture;
-    logic              llh_lost;
-    logic              issue_llh;
-    logic              issue_metric;
+    logic              sure_next;
+    logic              issue;
+    int                left_next;
     logic [8:0]        next_index;
-    logic              llh_fresh;
-    logic [7:0]        llh_index;
-    logic              metric_fresh;
+    logic [8:0]        next_count;
+    logic              fresh;
+    logic              fetch_rb_last;
+    logic              fetch_pair_last;
 
-    logic              weight_valid;
+    logic              slot_valid;
+    logic [PHASE_WIDTH-1:0] phase;
+    logic              slot_last;
+    logic              form;
+    logic              slot_rb_last;
+    logic              slot_pair_last;
     logic [13:0]       weight [3];
-    logic [7:0]        weight_index;
+    logic [9:0]        offset [3][12];
     logic [1:0]        weight_clock;
 
-    logic              term_load;
     logic              term_valid;
     logic              term_rb_last;
     logic              term_pair_last;
-    logic [13:0]       term [3][12];
-    logic [8:0]        next_count;
+    logic [13:0]       term [3][SUMS];
 
     logic              pair_valid;
     logic              pair_rb_last;
     logic              pair_pair_last;
-    logic [13:0]       pair_sum [12];
-    logic [13:0]       pair_third [12];
-    logic [11:0]       pair_clock;
+    logic [13:0]       pair_sum [SUMS];
+    logic [13:0]       pair_third [SUMS];
+    logic [SUMS-1:0]   pair_clock;
 
     logic              total_valid;
+    logic              total_last;
     logic              total_rb_last;
     logic              total_pair_last;
-    logic [13:0]       total [12];
-    logic [5:0]        total_clock;
+    logic [13:0]       total [SUMS];
+    logic [BITS-1:0]   total_clock;
 
     logic              raw_valid;
+    logic              raw_last;
     logic              raw_rb_last;
     logic              raw_pair_last;
-    logic signed [14:0] raw [6];
-    logic [2:0]        raw_clock;
+    logic signed [14:0] raw [BITS];
+    logic [RAW_GATES-1:0] raw_clock;
 
+    logic [7:0]        llr [BITS];
+    logic              out_load;
+    logic [47:0]       out_llr;
     logic              out_rb_last;
     logic              out_pair_last;
-    logic [7:0]        llr [6];
     logic [1:0]        out_clock;
 
     // PAIR TAG
@@ -126,22 +145,31 @@ module mld_combiner (
     end
 
     // READ CONTROL
-    // The likelihood word is read one cycle ahead of the metric words, so that each stage captures read data in
-    // the cycle after its request. Nothing is read while the output stalls. The likelihood read in flight when a
-    // stall begins is lost and issued again, and the metric words of a held RE are read again when the stall ends.
-    assign move = !out_valid || out_ready;
-    assign advance = move && (!weight_valid || metric_fresh);
-    assign capture = advance && llh_fresh;
-    assign llh_lost = llh_fresh && !advance;
-    assign issue_llh = move && running && next_index < tag_count;
-    assign issue_metric = move && (capture || (weight_valid && !advance));
+    // The likelihood and metric words of an RE are read together, once, and always taken into the slot in the
+    // next cycle. A read is issued only if the slot will then be free, or will form its last phase in a cycle that
+    // cannot stall, so read data is never dropped and nothing is read again.
+    assign form = move && slot_valid;
+    assign slot_last = phase == PHASE_WIDTH'(PHASES - 1);
+    assign next_count = next_index + 9'd1;
+
+    always_comb begin
+        if (fresh) begin
+            left_next = PHASES;
+        end else if (slot_valid) begin
+            left_next = PHASES - int'(phase) - int'(form);
+        end else begin
+            left_next = 0;
+        end
+    end
+
+    assign issue = move && running && next_index < tag_count && (left_next == 0 || (left_next == 1 && sure_next));
 
     always_ff @(posedge clk) begin
         if (rst) begin
             running <= 1'b0;
             next_index <= 9'd0;
-            llh_fresh <= 1'b0;
-            metric_fresh <= 1'b0;
+            fresh <= 1'b0;
+            slot_valid <= 1'b0;
             done <= 1'b0;
         end else begin
             if (start_accept) begin
@@ -151,47 +179,74 @@ module mld_combiner (
             end
             if (start_accept) begin
                 next_index <= 9'd0;
-            end else if (issue_llh) begin
-                next_index <= next_index + 9'd1;
-            end else if (llh_lost) begin
-                next_index <= {1'b0, llh_index};
+            end else if (issue) begin
+                next_index <= next_count;
             end
-            llh_fresh <= issue_llh;
-            metric_fresh <= issue_metric;
+            fresh <= issue;
+            if (fresh) begin
+                slot_valid <= 1'b1;
+            end else if (form && slot_last) begin
+                slot_valid <= 1'b0;
+            end
             done <= out_valid && out_ready && out_pair_last;
         end
     end
 
+    // PHASES AND LAST FLAGS
+    if (PHASES > 1) begin : g_phase
+        logic term_last;
+        logic pair_last;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                phase <= '0;
+                term_last <= 1'b0;
+                pair_last <= 1'b0;
+                total_last <= 1'b0;
+                raw_last <= 1'b0;
+            end else begin
+                if (fresh) begin
+                    phase <= '0;
+                end else if (form) begin
+                    phase <= slot_last ? '0 : phase + 1'b1;
+                end
+                if (move) begin
+                    term_last <= slot_last;
+                    pair_last <= term_last;
+                    total_last <= pair_last;
+                    raw_last <= total_last;
+                end
+            end
+        end
+    end else begin : g_single
+        assign phase = '0;
+        assign total_last = 1'b1;
+        assign raw_last = 1'b1;
+    end
+
     always_ff @(posedge clk) begin
-        if (issue_llh) begin
-            llh_index <= next_index[7:0];
+        if (issue) begin
+            fetch_rb_last <= next_count == tag_count || next_count == {1'b0, tag_slot0};
+            fetch_pair_last <= next_count == tag_count;
         end
     end
 
     assign busy = running;
-    assign llh_ce = issue_llh;
+    assign llh_ce = issue;
     assign llh_bank = tag_bank;
     assign llh_addr = next_index[7:0];
     assign metric_bank = tag_bank;
-    assign metric_addr = capture ? llh_index : weight_index;
+    assign metric_addr = next_index[7:0];
 
     for (genvar c = 0; c < 3; c++) begin : g_metric_ce
-        assign metric_ce[c] = issue_metric && !empty[c];
+        assign metric_ce[c] = issue && !empty[c];
     end
 
-    // WEIGHTS
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            weight_valid <= 1'b0;
-        end else if (advance) begin
-            weight_valid <= llh_fresh;
-        end
-    end
-
+    // SLOT
     for (genvar g = 0; g < 2; g++) begin : g_weight_gate
         mld_clock_gate u_gate (
             .clk         (clk),
-            .enable      (capture || rst),
+            .enable      (fresh || rst),
             .test_enable (scan_en),
             .gated_clk   (weight_clock[g])
         );
@@ -211,38 +266,62 @@ module mld_combiner (
     end
 
     always_ff @(posedge weight_clock[1]) begin
-        weight_index <= llh_index;
+        slot_rb_last <= fetch_rb_last;
+        slot_pair_last <= fetch_pair_last;
+    end
+
+    // The offsets of a class with an empty prior are not read and not taken.
+    for (genvar c = 0; c < 3; c++) begin : g_offset_class
+        for (genvar g = 0; g < 4; g++) begin : g_offset_group
+            logic offset_clock;
+
+            mld_clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((fresh && !empty[c]) || rst),
+                .test_enable (scan_en),
+                .gated_clk   (offset_clock)
+            );
+
+            for (genvar k = 3 * g; k < 3 * g + 3; k++) begin : g_value
+                logic [9:0] value;
+
+                always_ff @(posedge offset_clock) begin
+                    value <= metric_rdata[128*c + 10*k +: 10];
+                end
+
+                assign offset[c][k] = value;
+            end
+        end
     end
 
     // TERMS
-    // A class with an empty weight takes INF by select, because its metric word may never have been written.
-    assign term_load = move && weight_valid && metric_fresh;
-    assign next_count = {1'b0, weight_index} + 9'd1;
-
+    // A class with an empty weight takes INF by select, because its offsets may never have been written.
     always_ff @(posedge clk) begin
         if (rst) begin
             term_valid <= 1'b0;
         end else if (move) begin
-            term_valid <= weight_valid && metric_fresh;
+            term_valid <= slot_valid;
         end
     end
 
     for (genvar c = 0; c < 3; c++) begin : g_term_class
-        for (genvar b = 0; b < 6; b++) begin : g_term_bit
+        for (genvar b = 0; b < BITS; b++) begin : g_term_bit
             logic        term_clock;
             logic [13:0] value [2];
 
             mld_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (term_load || rst),
+                .enable      (form || rst),
                 .test_enable (scan_en),
                 .gated_clk   (term_clock)
             );
 
             for (genvar v = 0; v < 2; v++) begin : g_value
+                logic [9:0]  chosen;
                 logic [14:0] raw_term;
 
-                assign raw_term = {1'b0, weight[c]} + {5'd0, metric_rdata[128*c + 10*(2*b + v) +: 10]};
+                assign chosen = offset[c][SUMS * int'(phase) + 2*b + v];
+                assign raw_term = {1'b0, weight[c]} + {5'd0, chosen};
 
                 always_ff @(posedge term_clock) begin
                     if (weight[c] == INF || raw_term > WIDE_INF) begin
@@ -257,8 +336,8 @@ module mld_combiner (
 
             if (c == 0 && b == 0) begin : g_flags
                 always_ff @(posedge term_clock) begin
-                    term_rb_last <= next_count == tag_count || next_count == {1'b0, tag_slot0};
-                    term_pair_last <= next_count == tag_count;
+                    term_rb_last <= slot_rb_last;
+                    term_pair_last <= slot_pair_last;
                 end
             end
         end
@@ -273,7 +352,7 @@ module mld_combiner (
         end
     end
 
-    for (genvar k = 0; k < 12; k++) begin : g_pair
+    for (genvar k = 0; k < SUMS; k++) begin : g_pair
         logic [13:0] sum;
         logic [13:0] value;
         logic [13:0] third;
@@ -314,7 +393,7 @@ module mld_combiner (
         end
     end
 
-    for (genvar b = 0; b < 6; b++) begin : g_total_gate
+    for (genvar b = 0; b < BITS; b++) begin : g_total_gate
         mld_clock_gate u_gate (
             .clk         (clk),
             .enable      ((move && pair_valid) || rst),
@@ -323,7 +402,7 @@ module mld_combiner (
         );
     end
 
-    for (genvar k = 0; k < 12; k++) begin : g_total
+    for (genvar k = 0; k < SUMS; k++) begin : g_total
         logic [13:0] sum;
         logic [13:0] value;
 
@@ -354,7 +433,7 @@ module mld_combiner (
         end
     end
 
-    for (genvar g = 0; g < 3; g++) begin : g_raw_gate
+    for (genvar g = 0; g < RAW_GATES; g++) begin : g_raw_gate
         mld_clock_gate u_gate (
             .clk         (clk),
             .enable      ((move && total_valid) || rst),
@@ -363,7 +442,7 @@ module mld_combiner (
         );
     end
 
-    for (genvar b = 0; b < 6; b++) begin : g_raw
+    for (genvar b = 0; b < BITS; b++) begin : g_raw
         logic signed [14:0] value;
 
         always_ff @(posedge raw_clock[b / 2]) begin
@@ -373,63 +452,199 @@ module mld_combiner (
         assign raw[b] = value;
     end
 
-    always_ff @(posedge raw_clock[0]) begin
+    always_ff @(posedge raw_clock[RAW_GATES - 1]) begin
         raw_rb_last <= total_rb_last;
         raw_pair_last <= total_pair_last;
     end
 
     // SCALE AND SATURATE
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            out_valid <= 1'b0;
-        end else if (move) begin
-            out_valid <= raw_valid;
-        end
-    end
-
-    for (genvar g = 0; g < 2; g++) begin : g_out_gate
-        mld_clock_gate u_gate (
-            .clk         (clk),
-            .enable      ((move && raw_valid) || rst),
-            .test_enable (scan_en),
-            .gated_clk   (out_clock[g])
-        );
-    end
-
-    for (genvar b = 0; b < 6; b++) begin : g_llr
+    for (genvar b = 0; b < BITS; b++) begin : g_llr
         logic signed [23:0] product;
         logic signed [17:0] scaled;
-        logic [7:0]         value;
 
         assign product = raw[b] * $signed({1'b0, tag_scale});
         assign scaled = 18'(product >>> 6);
 
-        always_ff @(posedge out_clock[b / 3]) begin
+        always_comb begin
             if (scaled > 18'sd127) begin
-                value <= 8'sd127;
+                llr[b] = 8'sd127;
             end else if (scaled < -18'sd127) begin
-                value <= -8'sd127;
+                llr[b] = -8'sd127;
             end else begin
-                value <= scaled[7:0];
+                llr[b] = scaled[7:0];
+            end
+        end
+    end
+
+    // COLLECTION
+    if (PHASES > 1) begin : g_collect
+        localparam int HELD = 6 - BITS;
+        localparam int GATES = (HELD + 3) / 4;
+
+        logic [7:0]       held [HELD];
+        logic [GATES-1:0] held_clock;
+        logic             shift;
+
+        // Only a last phase waits for the output register, and the phase behind it is never a last one.
+        assign move = !(raw_valid && raw_last && out_valid && !out_ready);
+        assign sure_next = !(total_valid && total_last && out_valid && !out_ready);
+        assign shift = move && raw_valid && !raw_last;
+        assign out_load = move && raw_valid && raw_last;
+
+        // Earlier phases shift down, so the first phase's LLRs end at the bottom.
+        for (genvar g = 0; g < GATES; g++) begin : g_held_gate
+            mld_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (shift || rst),
+                .test_enable (scan_en),
+                .gated_clk   (held_clock[g])
+            );
+        end
+
+        for (genvar n = 0; n < HELD; n++) begin : g_held
+            logic [7:0] value;
+
+            if (n + BITS < HELD) begin : g_shift
+                always_ff @(posedge held_clock[n / 4]) begin
+                    value <= held[n + BITS];
+                end
+            end else begin : g_enter
+                always_ff @(posedge held_clock[n / 4]) begin
+                    value <= llr[n + BITS - HELD];
+                end
+            end
+
+            assign held[n] = value;
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                out_valid <= 1'b0;
+            end else if (out_load) begin
+                out_valid <= 1'b1;
+            end else if (out_ready) begin
+                out_valid <= 1'b0;
             end
         end
 
-        assign llr[b] = value;
+        for (genvar g = 0; g < 2; g++) begin : g_out_gate
+            mld_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (out_load || rst),
+                .test_enable (scan_en),
+                .gated_clk   (out_clock[g])
+            );
+        end
+
+        for (genvar n = 0; n < 6; n++) begin : g_out
+            logic [7:0] value;
+
+            if (n < HELD) begin : g_held_llr
+                always_ff @(posedge out_clock[n / 3]) begin
+                    value <= held[n];
+                end
+            end else begin : g_last_llr
+                always_ff @(posedge out_clock[n / 3]) begin
+                    value <= llr[n - HELD];
+                end
+            end
+
+            assign out_llr[8*n +: 8] = value;
+        end
+
+        always_ff @(posedge out_clock[0]) begin
+            out_rb_last <= raw_rb_last;
+            out_pair_last <= raw_pair_last;
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst) begin
+                assert (!(raw_valid && raw_last && total_valid && total_last));
+            end
+        end
+    end else begin : g_spare
+        // With one phase per RE every cycle holds a last phase, so a spare word behind the output register takes
+        // the RE that meets a stall, and reads go on while the spare is empty.
+        logic        spare_valid;
+        logic        spare_next;
+        logic        out_free;
+        logic        spare_load;
+        logic        spare_rb_last;
+        logic        spare_pair_last;
+        logic [47:0] word;
+        logic [1:0]  spare_clock;
+
+        assign out_free = !out_valid || out_ready;
+        assign move = !(raw_valid && raw_last && spare_valid && !out_free);
+        assign out_load = out_free && (spare_valid || raw_valid);
+        assign spare_load = move && raw_valid && (spare_valid == out_free);
+        assign spare_next = spare_valid ? (!out_free || raw_valid) : (!out_free && raw_valid);
+        assign sure_next = !(total_valid && total_last && spare_next);
+
+        for (genvar n = 0; n < 6; n++) begin : g_word
+            assign word[8*n +: 8] = llr[n];
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                out_valid <= 1'b0;
+                spare_valid <= 1'b0;
+            end else begin
+                out_valid <= out_load || !out_free;
+                spare_valid <= spare_next;
+            end
+        end
+
+        for (genvar g = 0; g < 2; g++) begin : g_gate
+            mld_clock_gate u_out_gate (
+                .clk         (clk),
+                .enable      (out_load || rst),
+                .test_enable (scan_en),
+                .gated_clk   (out_clock[g])
+            );
+
+            mld_clock_gate u_spare_gate (
+                .clk         (clk),
+                .enable      (spare_load || rst),
+                .test_enable (scan_en),
+                .gated_clk   (spare_clock[g])
+            );
+        end
+
+        for (genvar g = 0; g < 2; g++) begin : g_halves
+            logic [23:0] out_half;
+            logic [23:0] spare_half;
+
+            always_ff @(posedge out_clock[g]) begin
+                out_half <= spare_valid ? spare_half : word[24*g +: 24];
+            end
+
+            always_ff @(posedge spare_clock[g]) begin
+                spare_half <= word[24*g +: 24];
+            end
+
+            assign out_llr[24*g +: 24] = out_half;
+        end
+
+        always_ff @(posedge out_clock[0]) begin
+            out_rb_last <= spare_valid ? spare_rb_last : raw_rb_last;
+            out_pair_last <= spare_valid ? spare_pair_last : raw_pair_last;
+        end
+
+        always_ff @(posedge spare_clock[0]) begin
+            spare_rb_last <= raw_rb_last;
+            spare_pair_last <= raw_pair_last;
+        end
     end
 
-    always_ff @(posedge out_clock[0]) begin
-        out_rb_last <= raw_rb_last;
-        out_pair_last <= raw_pair_last;
-    end
-
-    assign out_data = {12'd0, out_pair_last, out_rb_last, tag_carrier, llr[5], llr[4], llr[3], llr[2], llr[1], llr[0]};
+    assign out_data = {12'd0, out_pair_last, out_rb_last, tag_carrier, out_llr};
 
     // CHECKS
     always_ff @(posedge clk) begin
         if (!rst) begin
             assert (!(start && running));
             assert (!(start && (count == 9'd0 || count > 9'd256)));
-            assert (!(llh_lost && move));
+            assert (!(fresh && slot_valid && !(form && slot_last)));
         end
     end
 
