@@ -10,6 +10,7 @@
     "rtl/mld_sequencer_framer.sv",
     "rtl/mld_sequencer_issue.sv",
     "rtl/mld_sequencer.sv",
+    "rtl/mld_whiten_schedule.sv",
     "rtl/mld_whiten_delay.sv",
     "rtl/mld_whiten_divider.sv",
     "rtl/mld_whiten_inner.sv",

@@ -417,7 +417,9 @@ module diorite_mld #(
     );
 
     // WHITENING
-    mld_whiten u_whiten (
+    mld_whiten #(
+        .LANES (LANES)
+    ) u_whiten (
         .clk        (whiten_clk),
         .rst        (core_rst),
         .scan_en    (scan_en),

@@ -1,34 +1,24 @@
-// Real or imaginary part of the inner product conj(u) v over both antennas.
+// Four shared multipliers for the inner products over both antennas and the z2 numerator.
 module mld_whiten_inner (
-    input  logic [1:0]  u_select,       // one-hot: hs, hi
-    input  logic [2:0]  v_select,       // one-hot: hs, y, hi
-    input  logic        imaginary,
-    input  logic [63:0] y,
-    input  logic [63:0] hs,
-    input  logic [63:0] hi,
-    output logic [33:0] sum
+    input  logic [129:0] operands,      // pairs a, b from product 0 up, then the signs of p1 and p3
+    output logic [33:0]  sum,           // p0 +- p1 + p2 +- p3
+    output logic [33:0]  front,         // p0 +- p1
+    output logic [33:0]  back           // p2 +- p3
 );
 
-    logic [63:0]        u;
-    logic [63:0]        v;
     logic signed [15:0] a [4];
     logic signed [15:0] b [4];
     logic signed [31:0] product [4];
-    logic signed [33:0] direct;
-    logic signed [33:0] crossed;
 
-    assign u = ({64{u_select[0]}} & hs) | ({64{u_select[1]}} & hi);
-    assign v = ({64{v_select[0]}} & hs) | ({64{v_select[1]}} & y) | ({64{v_select[2]}} & hi);
-
-    // The imaginary part pairs each real component with the other one's imaginary.
     for (genvar k = 0; k < 4; k++) begin : g_product
-        assign a[k] = u[16*k +: 16];
-        assign b[k] = imaginary ? v[16*(k^1) +: 16] : v[16*k +: 16];
+        assign a[k] = operands[32*k +: 16];
+        assign b[k] = operands[32*k+16 +: 16];
         assign product[k] = a[k] * b[k];
     end
 
-    assign direct = 34'(product[0]) + 34'(product[2]);
-    assign crossed = 34'(product[1]) + 34'(product[3]);
-    assign sum = imaginary ? direct - crossed : direct + crossed;
+    // One sum with registered signs, rather than a sum per sign pattern, to keep a single adder tree.
+    assign front = 34'(product[0]) + (operands[128] ? -34'(product[1]) : 34'(product[1]));
+    assign back = 34'(product[2]) + (operands[129] ? -34'(product[3]) : 34'(product[3]));
+    assign sum = front + back;
 
 endmodule

@@ -1,7 +1,10 @@
 // Unit testbench of the whitening unit against the reference model's tone words.
 `timescale 1ns/1ps
-module whiten_tb;
+module whiten_tb #(
+    parameter int LANES = 6
+);
 
+    localparam int FRAME = (64 + LANES - 1) / LANES - 2;
     localparam int MAX_RES = 4096;
     localparam int TIMEOUT = 200000;
 
@@ -36,7 +39,7 @@ module whiten_tb;
 
     always #0.625 clk = ~clk;
 
-    mld_whiten dut (
+    mld_whiten #(.LANES (LANES)) dut (
         .clk        (clk),
         .rst        (rst),
         .scan_en    (1'b0),
@@ -66,7 +69,7 @@ module whiten_tb;
                 $error("control output unknown at cycle %0d", cycle);
                 errors++;
             end
-            if (ready && cycle - last_take < 4) begin
+            if (ready && cycle - last_take < FRAME) begin
                 $error("ready %0d cycles after a take", cycle - last_take);
                 errors++;
             end
@@ -165,6 +168,7 @@ module whiten_tb;
             $error("busy after the last tone write");
             errors++;
         end
+        $display("whiten: %0d lanes, frame %0d cycles, %0d divider pipelines", LANES, FRAME, dut.DIVIDERS);
         $display("whiten: %0d REs, %0d cycles, latency %0d cycles, %0d errors", written, cycle, latency, errors);
         if (errors == 0) begin
             $display("PASS");
