@@ -320,7 +320,15 @@ module mld_combiner #(
                 logic [9:0]  chosen;
                 logic [14:0] raw_term;
 
-                assign chosen = offset[c][SUMS * int'(phase) + 2*b + v];
+                // Each phase picks its own offsets, so no index can pass the end of the held word.
+                always_comb begin
+                    chosen = offset[c][2*b + v];
+                    for (int p = 1; p < PHASES; p++) begin
+                        if (int'(phase) == p) begin
+                            chosen = offset[c][SUMS*p + 2*b + v];
+                        end
+                    end
+                end
                 assign raw_term = {1'b0, weight[c]} + {5'd0, chosen};
 
                 always_ff @(posedge term_clock) begin
