@@ -168,7 +168,7 @@ ci-flow: place check-floorplan equiv early
 
 # MODEL
 # The vectors under tests/cases are committed; model-check regenerates them and fails on any difference.
-GENERATORS := gen_vectors.py gen_bench_cases.py gen_unit_lanes.py gen_unit_whiten.py gen_unit_posterior.py
+GENERATORS := gen_vectors.py gen_bench_cases.py gen_unit_lanes.py gen_unit_whiten.py gen_unit_posterior.py gen_rate_cases.py
 
 .PHONY: model model-check
 model:

@@ -22,6 +22,12 @@ top = "diorite_mld_bist_fault_tb"
 files = ["tb/diorite_mld_bist_fault_tb.sv"]
 plusargs = ["+macro=metric_qpsk_bank0 +session=2", "+macro=tone_bank1 +session=1", "+macro=metric_64qam_bank1 +session=0"]
 
+# The main bench already has the twelve runs that a bench may have, so the rate runs stand in a bench of their own.
+[[extra_bench]]
+top = "diorite_mld_rates_tb"
+files = ["tb/diorite_mld_rates_tb.sv"]
+plusargs = ["+test=fixed_qpsk", "+test=fixed_16qam", "+test=fixed_64qam", "+test=couple_fixed144", "+test=couple_fixed100", "+test=couple_auto144", "+test=couple_auto100", "+test=llr_hold"]
+
 # MODES
 # One SDC serves every mode. It reads SIGNOFF_MODE for the periods and the case analysis of test_mode and scan_en.
 [[mode]]
