@@ -3,8 +3,9 @@
 UNIT_BUILD ?= build/unit
 UNIT_RUNS := \
   lanes:lanes_tb:-G,LANES=6 lanes:lanes_tb:-G,LANES=8 lanes:lanes_tb:-G,LANES=12,+gaps=20 \
-  whiten:whiten_tb:+gaps=0 whiten:whiten_tb:+gaps=1,+seed=2 \
-  posterior:posterior_tb: \
+  whiten:whiten_tb:-G,LANES=6,+gaps=0 whiten:whiten_tb:-G,LANES=6,+gaps=1,+seed=2 \
+  whiten:whiten_tb:-G,LANES=8,+gaps=0 whiten:whiten_tb:-G,LANES=12,+gaps=1,+seed=3 \
+  posterior:posterior_tb: combiner:combiner_tb: combiner:combiner_tb:-G,LANES=8 combiner:combiner_tb:-G,LANES=4 \
   sequencer:sequencer_tb:+case=framing sequencer:sequencer_tb:+case=short_pairs,+valid=80,+ready=60,+stall=4000 \
   sequencer:sequencer_tb:+case=empty_pairs sequencer:sequencer_tb:+case=cut_slot0 sequencer:sequencer_tb:+case=cut_slot1 \
   regs:regs_tb: tap:tap_tb: mbist:mbist_tb:
