@@ -117,8 +117,9 @@ foreach macro $placed_macros {
 }
 
 # KEEP-OUTS
-# A halo round each macro. Slivers between a macro and the core edge are too narrow for tapped rows, so they join it.
-set sliver_um 14.0
+# A halo round each macro. A sliver under 8 um between a macro and the core edge joins it, because its rows would
+# hold little beside their two end taps. The 10 um at each end of the macro row keeps its rows.
+set sliver_um 8.0
 foreach macro $placed_macros {
     set box [$macro getBBox]
     set llx [expr {[$box xMin] / $dbu - $macro_halo_um}]
