@@ -167,16 +167,18 @@ early: $(BUILD)/placed.odb
 ci-flow: place check-floorplan equiv early
 
 # MODEL
-# The vectors under tests/cases are committed; model-check regenerates them and fails on any difference.
-GENERATORS := gen_vectors.py gen_bench_cases.py gen_unit_lanes.py gen_unit_whiten.py gen_unit_posterior.py gen_rate_cases.py
+# The vectors under tests/cases and the whitening schedule are committed; model-check regenerates them and fails on
+# any difference.
+GENERATORS := gen_vectors.py gen_bench_cases.py gen_unit_lanes.py gen_unit_whiten.py gen_unit_posterior.py gen_rate_cases.py \
+  gen_whiten_schedule.py
 
 .PHONY: model model-check
 model:
 	cd model && for generator in $(GENERATORS); do python3 $$generator || exit 1; done
 
 model-check: model
-	git diff --exit-code --stat -- tests/cases
-	test -z "$$(git status --porcelain -- tests/cases)"
+	git diff --exit-code --stat -- tests/cases rtl/mld_whiten_schedule.sv
+	test -z "$$(git status --porcelain -- tests/cases rtl/mld_whiten_schedule.sv)"
 
 # TEST
 include tools/sim.mk tools/netsim.mk tools/measure.mk
@@ -194,8 +196,15 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# The stuck-at patterns are generated and simulated beside the sign-off run, since neither reads the other's output
+# and the ATPG's work limits make its result independent of the machine's load.
 signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
-	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD)
+	$(MAKE) --no-print-directory atpg scan-test > $(LOGS)/atpg_scan_test.log 2>&1 & patterns=$$!; \
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD) || status=1; \
+	wait $$patterns || { echo "atpg or scan-test failed, see $(LOGS)/atpg_scan_test.log"; status=1; }; \
+	grep -E '^atpg: (test|fault) coverage|^SCAN TEST' $(LOGS)/atpg_scan_test.log; \
+	exit $$status
 	$(MAKE) --no-print-directory worst-paths pictures
 
 # WORST PATHS
@@ -311,12 +320,26 @@ clean-flow:
 
 # SCAN TEST PATTERNS
 # The ATPG reads the final netlist, the kit's Liberty functions and the traced chains. Its fault simulator is
-# compiled into the build folder, and the SAT top-off needs python-sat.
+# compiled into the build folder, and the SAT top-off needs python-sat. Every limit is a count of conflicts or
+# faults, so a run gives the same patterns at any thread count.
 ATPG_DIR ?= $(BUILD)/atpg
 ATPG_THREADS ?= 4
-ATPG_SAT_SECONDS ?= 720
+ATPG_SEED ?= 1
+ATPG_CONFLICTS ?= 300 1000
+ATPG_REPEAT_DIR ?= $(ATPG_DIR)/repeat
+ATPG_REPEAT_SEED ?= $(ATPG_SEED)
+ATPG_REPEAT_THREADS ?= $(ATPG_THREADS)
 
-.PHONY: atpg
+# Arguments: output folder, seed, threads
+define atpg_run
+mkdir -p $(1)
+python3 scripts/atpg/atpg.py $(NETSIM_NETLIST) --scan $(ATPG_DIR)/diorite_mld.scan --liberty $(LIBS_SS) $(MACRO_LIBS) \
+  --faultsim $(ATPG_DIR)/faultsim --out $(1) --threads $(3) --seed $(2) --conflicts $(ATPG_CONFLICTS) \
+  2>&1 | tee $(1)/atpg.log
+grep -q '^atpg: test coverage' $(1)/atpg.log
+endef
+
+.PHONY: atpg atpg-repeat
 atpg: $(ATPG_DIR)/diorite_mld.pat
 
 $(ATPG_DIR)/faultsim: scripts/atpg/faultsim.cpp
@@ -330,7 +353,18 @@ $(ATPG_DIR)/diorite_mld.scan: $(NETSIM_NETLIST) scripts/scan_chains.py
 
 $(ATPG_DIR)/diorite_mld.pat: $(ATPG_DIR)/faultsim $(ATPG_DIR)/diorite_mld.scan $(wildcard scripts/atpg/*.py)
 	python3 -c 'import pysat' 2> /dev/null || python3 -m pip install python-sat
-	python3 scripts/atpg/atpg.py $(NETSIM_NETLIST) --scan $(ATPG_DIR)/diorite_mld.scan --liberty $(LIBS_SS) $(MACRO_LIBS) \
-	  --faultsim $(ATPG_DIR)/faultsim --out $(ATPG_DIR) --threads $(ATPG_THREADS) --sat-seconds $(ATPG_SAT_SECONDS) \
-	  2>&1 | tee $(ATPG_DIR)/atpg.log
-	grep -q '^atpg: test coverage' $(ATPG_DIR)/atpg.log
+	$(call atpg_run,$(ATPG_DIR),$(ATPG_SEED),$(ATPG_THREADS))
+
+# A second run into its own folder must give the same patterns, fault classes and coverage. The times line of
+# the coverage report is left out of the comparison.
+atpg-repeat: $(ATPG_DIR)/diorite_mld.pat
+	$(call atpg_run,$(ATPG_REPEAT_DIR),$(ATPG_REPEAT_SEED),$(ATPG_REPEAT_THREADS))
+	status=0; \
+	for file in diorite_mld.pat faults.txt untestable.csv redundant.txt; do \
+	  cmp -s $(ATPG_DIR)/$$file $(ATPG_REPEAT_DIR)/$$file || { echo "atpg-repeat: $$file differs"; status=1; }; \
+	done; \
+	grep -v '^times' $(ATPG_DIR)/coverage.txt > $(ATPG_REPEAT_DIR)/coverage_first.txt; \
+	grep -v '^times' $(ATPG_REPEAT_DIR)/coverage.txt > $(ATPG_REPEAT_DIR)/coverage_second.txt; \
+	diff $(ATPG_REPEAT_DIR)/coverage_first.txt $(ATPG_REPEAT_DIR)/coverage_second.txt || status=1; \
+	if [ $$status -ne 0 ]; then echo "atpg-repeat: FAIL the two runs differ"; exit 1; fi; \
+	echo "atpg-repeat: PASS the two runs are identical"

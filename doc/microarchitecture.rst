@@ -109,7 +109,7 @@ Unit ports
    * - ``ready``
      - out
      - 1
-     - an RE can be taken this cycle; at most one every 4 cycles
+     - an RE can be taken this cycle; at most one every F cycles
    * - ``busy``
      - out
      - 1
@@ -118,6 +118,41 @@ Unit ports
      - out
      - 1, 1, 8, 128
      - tone write, in the order REs were taken
+
+The whitening moves each RE on a fixed schedule of ages counted from its
+take, with a frame of F = ceil(64 / LANES) - 2 cycles. A take is allowed only
+when every RE inside is at a whole number of frames, so takes are whole frames
+apart. Each shared unit does its jobs at ages with distinct residues modulo F,
+so no two REs meet in a unit. An RE needs 62 real 16 x 16 multiplies, which
+run on ceil(9 / F) 3-product units (first-antenna products, the
+second-antenna sums and the QR residual) and ceil(9 / F) 4-product units (the
+eight Gram sums and the z2 numerator), and 8 roots and divisions, which run on
+ceil(8 / F) divider and root pipelines of 9 cycles. Operands are selected and
+registered a cycle before each job, so no selection sits in front of a
+multiplier. ``model/gen_whiten_schedule.py`` searches the ages for each frame
+and writes them into ``rtl/mld_whiten_schedule.sv``. At six lanes (F = 9) one
+unit of each kind and one pipeline do every job:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - jobs at their ages
+   * - 3-product
+     - h_s second antenna imaginary 2, h_i second antenna imaginary 3, h_s
+       second antenna real 5, w11 times h_s and h_i first antenna real 6, h_i
+       second antenna real 7, w11 times h_i first antenna imaginary and y 8,
+       y second antenna real 9 and imaginary 10, residual 31
+   * - 4-product
+     - P 8, a real 10, a imaginary 11, b imaginary 12, c 13, b real 14, d real
+       15, d imaginary 16, z2 numerator 36
+   * - divider and root
+     - isqrt r11 9, r12 real 19 and imaginary 20, z1 imaginary 21 and real 22,
+       isqrt r22 33, z2 real 43 and imaginary 44
+
+The tone word is written at age 54. The latency is 52, 49, 50 and 48 cycles
+at F = 8, 6, 5 and 4, always within the 336 cycles that the tone-bank
+ping-pong hides.
 
 ``mld_lane_input``, ``mld_lane``, ``mld_logsum_tree`` (lane clock, ``rst``)
 
@@ -244,6 +279,16 @@ the cycle that has ``issue_new_re`` set.
      - out
      - 1, 1
      - last word accepted; running
+
+The combiner reads the likelihood word and the metric words of an RE once,
+in one cycle, and holds the three weights and the twelve offsets of each class
+for the RE's 6 / B cycles. Each cycle forms B bits, both values of each,
+through the term, two log-sum, difference and scale stages. The LLRs of the
+earlier phases wait in a holding register, and the last phase loads the whole
+word with its flags into the output register. Only that load waits for
+``out_ready``, so a read is issued only when its RE cannot meet a full output
+register before its slot is free. At B = 6 a spare output word takes the RE
+that meets a stall.
 
 The posterior latches nothing from ``bank`` after its start, and the combiner
 latches its prior at start. A start while a unit is busy is ignored and fires
