@@ -26,7 +26,7 @@ plusargs = ["+macro=metric_qpsk_bank0 +session=2", "+macro=tone_bank1 +session=1
 [[extra_bench]]
 top = "diorite_mld_rates_tb"
 files = ["tb/diorite_mld_rates_tb.sv"]
-plusargs = ["+test=fixed_qpsk", "+test=fixed_16qam", "+test=fixed_64qam", "+test=couple_fixed144", "+test=couple_fixed100", "+test=couple_auto144", "+test=couple_auto100", "+test=llr_hold"]
+plusargs = ["+test=fixed_qpsk", "+test=fixed_16qam", "+test=fixed_64qam", "+test=couple_fixed144", "+test=couple_fixed100", "+test=couple_auto144", "+test=couple_auto100", "+test=llr_hold", "+test=strong"]
 
 # MODES
 # One SDC serves every mode. It reads SIGNOFF_MODE for the periods and the case analysis of test_mode and scan_en.

@@ -554,6 +554,12 @@ module diorite_mld_rates_tb;
     finish_case();
   endtask
 
+  // Short pairs of strong channels, checked for their words alone, with no rate figure.
+  task automatic test_strong();
+    start_case("rate_strong");
+    finish_case();
+  endtask
+
   // WATCHDOG
   initial begin
     #1ms;
@@ -576,6 +582,7 @@ module diorite_mld_rates_tb;
       "couple_auto144":  test_couples("couple_auto144", EXPECT_COUPLE_AUTO144);
       "couple_auto100":  test_couples("couple_auto100", EXPECT_COUPLE_AUTO100);
       "llr_hold":        test_llr_hold();
+      "strong":          test_strong();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d LLR words checked, %0d core cycles", llr_seen, core_cycle);
