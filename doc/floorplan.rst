@@ -15,7 +15,8 @@ Outline
 
 The core is sized from the synthesized netlist. We add 15% to the cell area for the scan
 flops, which are larger than the plain flops they replace, and for port buffers, repair
-buffers and the clock tree, and we place the sum with the macros at 53% of the core.
+buffers and the clock tree, and we place the sum with the macros at 53% of the core. The
+outline below was derived from release 1.1's netlist and frozen with its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -23,26 +24,26 @@ buffers and the clock tree, and we place the sum with the macros at 53% of the c
    * - Quantity
      - Value
    * - Synthesized cells
-     - 88,136 at six lanes (12,298 flops), 11,537 um2 without macros
+     - 73,019 at six lanes (10,603 flops), 9,677 um2 without macros
    * - Allowance for scan, buffers and clock tree
-     - 15%, giving 13,268 um2
+     - 15%, giving 11,129 um2
    * - Macros
      - 8 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 12,640 um2
    * - Core area
-     - (13,268 + 12,640) / 0.53 = 48,883 um2
+     - (11,129 + 12,640) / 0.53 = 44,847 um2
    * - Core
-     - 255.312 x 191.430 um (width on the 0.054 um site, height on 709 rows of 0.27 um)
+     - 244.512 x 183.330 um (44,826 um2; width on the 0.054 um site, height on 679 rows of 0.27 um)
    * - Die
-     - 259.632 x 195.750 um, with 2.16 um (eight rows) between core and die
+     - 248.832 x 187.650 um (46,693 um2), with 2.16 um (eight rows) between core and die
    * - Utilization after placement
-     - 52.3% (cells, taps and macros over the core)
+     - 52.5% (cells, taps and macros over the core)
    * - Utilization after routing
-     - 53.6%
+     - 54.1%
 
-The plan estimated 230 x 172 um from 51,000 cells. The netlist has about 88,000 cells,
-so the core is 11% wider and taller than the estimate. The outline is derived
-again on every run until RTL freeze, when its width and height are written into the
-floorplan settings (``core_width_um`` and ``core_height_um``).
+Release 1.0's netlist of 88,195 cells had a core of 255.312 x 191.430 um and a die of
+50,823 um2, which the locked limits keep as the upper bound. The plan estimated
+230 x 172 um from 51,000 cells. The outline is written into the floorplan settings
+(``core_width_um`` and ``core_height_um``) and is derived again only when both are zero.
 
 Macro row
 ---------
@@ -62,28 +63,28 @@ address, control and clock pins sit at the bottom, next to the logic.
    * - tone 0/1
      - ``u_tone_bank0`` R180
      - ``u_tone_bank1`` MX
-     - 18.036
+     - 12.636
    * - metric QPSK 0/1
      - ``u_metric_qpsk_bank0`` R180
      - ``u_metric_qpsk_bank1`` MX
-     - 63.072
+     - 57.672
    * - metric 16QAM 0/1
      - ``u_metric_16qam_bank0`` R180
      - ``u_metric_16qam_bank1`` MX
-     - 108.108
+     - 102.708
    * - metric 64QAM 0/1
      - ``u_metric_64qam_bank0`` R180
      - ``u_metric_64qam_bank1`` MX
-     - 153.144
+     - 147.744
    * - likelihood 0/1
      - ``u_llh_bank0`` R180
      - ``u_llh_bank1`` MX
-     - 198.180
+     - 192.780
 
 The row is 10 x 16.72 + 5 x 10.0 + 4 x 1.6 = 223.6 um long: five channels of 10 um and
 four gaps of 1.6 um between the backs of neighbouring pairs. It is centred on the core,
-which leaves 15.86 um at each end. The 256x128 macros span y = 109.56 to 193.56 um and
-the likelihood pair y = 151.56 to 193.56 um, so the region below the likelihood pair is
+which leaves 10.46 um at each end. The 256x128 macros span y = 101.45 to 185.45 um and
+the likelihood pair y = 143.45 to 185.45 um, so the region below the likelihood pair is
 open to the posterior and combiner. The macro tops sit one track pitch below the core
 edge, because the macros are placed with their pins on M4 tracks.
 
@@ -100,8 +101,11 @@ Keep-outs
 
 * A halo of 1.0 um round each macro is kept free of rows and cells.
 * The 1.6 um gaps between pairs lie inside the halos, so nothing is placed there.
-* A sliver narrower than 14 um between a macro and the core edge joins the macro's
-  blockage, because rows that short beside a macro would get no tap.
+* A sliver narrower than 8 um between a macro and the core edge joins the macro's
+  blockage, since its rows would hold little beside their two end taps. The 10.46 um
+  at each end of the row keeps its rows (9.46 um wide inside the halo), each ending in a
+  tap at both ends. Release 1.0 joined slivers under 14 um, which at this width put 950
+  end taps under the blockage and failed detailed placement.
 * Taps stand every 25 um along every row (the rule is 30 um).
 
 Pin plan
@@ -117,17 +121,17 @@ Pin plan
    * - West
      - ``re_*``, ``wm_*`` (239 pins)
      - M4, M6
-     - y = 2.16 to 108.56 um, below the macro row
+     - y = 2.16 to 100.45 um, below the macro row
    * - East
      - ``llr_*`` (66 pins)
      - M4, M6
-     - y = 2.16 to 108.56 um
+     - y = 2.16 to 100.45 um
    * - South
-     - ``core_clk`` at x = 129.9 um, the middle of the edge
+     - ``core_clk`` at x = 124.4 um, the middle of the edge
      - M5
      - fixed
    * - South
-     - ``scan_in[i]`` and ``scan_out[i]``, side by side in 16 slots of 16.5 um, chain 0 at the west
+     - ``scan_in[i]`` and ``scan_out[i]``, side by side in 16 slots of 15.3 um, chain 0 at the west
      - M5
      - fixed
    * - South

@@ -31,7 +31,7 @@ Data path
    * - whitening
      - ``mld_whiten``
      - whitens y, h_s and h_i with the resource block's matrix, then QR on [h_s h_i]
-     - one RE every 4 cycles at most
+     - one RE every F cycles (9 at six lanes)
    * - tone buffer
      - 2 x fakeram_256x128
      - one PRB pair of reduced REs per bank, ping-pong
@@ -63,7 +63,7 @@ Data path
    * - combiner
      - ``mld_combiner``
      - weighted log-sum over classes, scale and saturation to 8 bits
-     - one RE per cycle
+     - two LLR bits per cycle, one RE every 3 cycles (at six lanes)
    * - sequencer
      - ``mld_sequencer``
      - framing, pair tags, bank swaps, lane schedule, clock-gate and SRAM enables
@@ -76,7 +76,7 @@ was set from the first synthesis to come nearest the planned size, which gave
 L = 6 (the record of that run has the counts). At 15 cycles per RE the block
 carries 53.3 M RE/s, three carriers of 16.8 M RE/s each, against the 67.2 M RE/s
 of four. A carrier whose class is fixed by register runs only that
-hypothesis, in 1, 3 or 11 cycles.
+hypothesis, in 1, 3 or 11 lane cycles.
 
 A PRB pair holds at most 168 REs. Three pairs can be in flight: whitening
 fills one tone bank, the lanes read the other tone bank and write one metric
@@ -86,6 +86,103 @@ combiner has released it (its last LLR word accepted), and stall otherwise,
 so ``re_ready`` falls under back-pressure and nothing is overwritten. The
 posterior keeps one prior per bank. Every bank is single-port and is either
 written or read at one time.
+
+Rates
+-----
+
+The whitening takes one RE every F cycles, with F = ceil(64 / L) - 2 (9 at
+L = 6, 6 at L = 8, 4 at L = 12). A tone bank is written or read, never both,
+so the lanes start a pair only when its bank is full, and the whitening starts
+a pair only when the lanes have released its bank. The ping-pong then hides
+the whitening's latency L_w only while 168 F + L_w stays within the lanes'
+time for a full pair of the largest hypothesis, 168 ceil(64 / L). With F two
+cycles short of that time, any L_w up to 336 cycles is hidden. A frame equal
+to the lanes' time would lose rate for any L_w above about 20 cycles.
+
+With input always valid and output always ready, a stream of full pairs runs
+at max(F, c) cycles per RE, where c is the lanes' cycles for the pair's class
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class mode
+     - lane cycles c
+     - cycles per RE at L = 6
+   * - automatic (all hypotheses)
+     - 15
+     - 15
+   * - QPSK fixed
+     - 1
+     - 9
+   * - 16QAM fixed
+     - 3
+     - 9
+   * - 64QAM fixed
+     - 11
+     - 11
+
+Four carriers need 11.9 cycles per RE, so four carriers whose classes are all
+fixed still fit, and three carriers fit in automatic mode.
+
+The posterior and combiner of pair k work while the lanes fill the other
+metric and likelihood bank with pair k+1, and the lanes can start pair k+2
+only when the combiner has released pair k's bank. The posterior takes four
+passes of n + 15 cycles over a pair of n REs in automatic mode, and the
+combiner forms B LLR bits a cycle, so an RE takes 6 / B cycles. B is the
+smallest of 1, 2, 3 and 6 for which a full automatic pair fits in the lanes'
+time of a following full pair at the whitening's rate,
+4 (168 + 15) + 168 x 6 / B <= 168 F, and 6 where none fits. That gives B = 2
+at six and seven lanes and B = 6 from eight lanes on. At six lanes the
+posterior and combiner take these cycles, from the posterior's start to the
+combiner's done, with output always ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - REs in the pair
+     - automatic
+     - fixed class
+   * - 168
+     - 1,234
+     - 514
+   * - 144
+     - 1,066
+     - 442
+   * - 100
+     - 758
+     - 310
+
+Two bounds set the time that a pair following a full automatic pair can take
+before the lanes wait. The combiner must release the full pair's bank, which
+takes 1,234 cycles. The whitening must also fill a tone bank with the next
+pair, and it can start only when the lanes release the full pair's tone bank.
+That takes 168 F + L_w cycles (1,566 at six lanes, L_w = 54) less the lane
+cycles that remain after the last tone read, and the rate bench measures it
+as 1,547 cycles. The rates of the table above therefore hold for a pair that
+follows a full automatic pair if n max(F, c) >= 1,547, which takes at least
+141 REs with 64QAM fixed and 104 in automatic mode. A QPSK or 16QAM pair
+(9 cycles per RE) after a full automatic pair always waits for the
+whitening, and a full one loses 35 cycles. Behind a shorter pair the lanes
+wait, so ``re_ready`` falls.
+
+A stream of couples, each a full automatic pair followed by a pair of n REs,
+takes 2,520 + max(n max(F, c), 1,234, 1,547) cycles a couple, with input
+always valid and output always ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - second pair of the couple
+     - cycles per RE of the couple
+   * - 144 REs, 64QAM fixed
+     - 13.15
+   * - 100 REs, 64QAM fixed
+     - 15.18 (the lanes wait 447 cycles a couple)
+   * - 144 REs, automatic
+     - 15.0
+   * - 100 REs, automatic
+     - 15.18 (the lanes wait 47 cycles a couple)
 
 Arithmetic
 ----------
@@ -303,28 +400,39 @@ Size
 
 The plan was set at eight lanes, about 51,000 cells. The first synthesis gave
 100,084 cells at eight lanes and 86,848 at six, and the block is built with
-six lanes. The planned size is now the measured count per unit at six lanes,
-about 88,000 synthesized cells, as the synthesis of layout runs 9 to 11 counts them:
+six lanes. At six lanes the whitening (one RE every 4 cycles) and the combiner
+(one RE a cycle) of release 1.0 were built for far more than the lanes take,
+so release 1.1 runs both at the lane rate. The planned size is now the
+measured count per unit of release 1.1's synthesis:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells at six lanes
+     - release 1.0
+     - release 1.1
    * - lanes (6) and lane input
      - 31,627
+     - 31,764
    * - log-sum tree
      - 15,620
+     - 15,809
    * - whitening
      - 22,418
+     - 12,080
    * - posterior
      - 2,180
+     - 2,184
    * - combiner
      - 9,118
+     - 3,944
    * - sequencer, registers, TAP, BIST, wrappers and top level
      - 7,232
+     - 7,238
    * - total
      - 88,195
+     - 73,019
 
 The throughput target at this size is 15 cycles per RE (53.3 M RE/s, three
-carriers). The sign-off ceiling stays 153,000 synthesized cells.
+carriers). The sign-off ceiling stays 153,000 synthesized cells, and the
+project's own goal holds release 1.1 at 73,019.
