@@ -351,7 +351,7 @@ $(ATPG_DIR)/diorite_mld.scan: $(NETSIM_NETLIST) scripts/scan_chains.py
 	python3 scripts/scan_chains.py $(NETSIM_NETLIST) --scan $@ > $(ATPG_DIR)/scan_chains.log || \
 	  { cat $(ATPG_DIR)/scan_chains.log; exit 1; }
 
-$(ATPG_DIR)/diorite_mld.pat: $(ATPG_DIR)/faultsim $(ATPG_DIR)/diorite_mld.scan $(wildcard scripts/atpg/*.py)
+$(ATPG_DIR)/diorite_mld.pat: $(ATPG_DIR)/faultsim $(ATPG_DIR)/diorite_mld.scan scripts/atpg/atpg.py scripts/atpg/netmodel.py
 	python3 -c 'import pysat' 2> /dev/null || python3 -m pip install python-sat
 	$(call atpg_run,$(ATPG_DIR),$(ATPG_SEED),$(ATPG_THREADS))
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import multiprocessing
+import os
 import random
+import re
 import subprocess
 import sys
 import time
@@ -16,17 +18,18 @@ from netmodel import AND, BUF, CONST0, CONST1, FREE, MUX, NOT, OR, XSOURCE  # no
 CLASSES = [
     ("detected", True, False, "detected by the capture patterns"),
     ("shift", True, False, "detected by the scan shift (chain links, clocks, scan-enable tree stuck at 0)"),
-    ("sram", False, True, "SRAM shadow, seen or set only through the macros (memory BIST)"),
-    ("tap", False, True, "TAP flops and logic off the chains"),
-    ("sync", False, True, "synchronizer first stages off the chains"),
-    ("tie", False, True, "tie cells"),
-    ("held", False, True, "lines held by test_mode and the TAP pins in capture"),
-    ("scan_en", False, True, "lines held by scan_en low in capture"),
-    ("unused", False, True, "no load"),
-    ("redundant", False, True, "proven untestable by SAT"),
-    ("aborted", False, False, "aborted (SAT conflict limit or time)"),
-    ("undetected", False, False, "not detected"),
+    ("sram", False, True, "behind an SRAM, testable only with macro outputs set or inputs observed"),
+    ("offchain", False, True, "off the chains, testable only with the TAP or synchronizer flops free"),
+    ("held", False, True, "held by test_mode, scan_en or the TAP pins in capture"),
+    ("constant", False, True, "constant in capture, tied or never excited"),
+    ("redundant", False, True, "redundant, no test even with every source free"),
+    ("aborted", False, False, "aborted at the conflict limit, in targeting or in sorting"),
+    ("undetected", False, False, "test found but not detected after fill"),
 ]
+REASONS = [key for key, _, untestable, _ in CLASSES if untestable]
+
+# Structural classes and the reason each one stands for
+STRUCTURAL = {"tap": "offchain", "sync": "offchain", "tie": "constant", "scan_en": "held", "unused": "redundant"}
 
 
 class Union:
@@ -272,15 +275,22 @@ def tck_clocked(builder, name):
 # SAT
 MODEL = {}
 
+# Relaxations of the capture model, tried in this order to find why a fault is untestable
+LADDER = ("sram", "offchain", "held")
+
 
 def sat_target(task):
-    node, value, relax, budget = task
+    # Returns (result, cube, reason). The CNF holds three switches that free the SRAM outputs and observe their
+    # inputs, do the same for the flops off the chains, and free the ports held in capture. The target itself is
+    # solved with every switch off, and an untestable fault is then sorted by solving again under assumptions.
+    node, value, budget, reason_budget = task
     model = MODEL["model"]
     fanouts = MODEL["fanouts"]
     types, fanins = model.types, model.fanins
     observe = MODEL["observe"]
     sinks = MODEL["sinks"]
     sources = MODEL["sources"]
+    held_ports = MODEL["held_ports"]
     from pysat.solvers import Solver
 
     # Fan-out cone of the site
@@ -297,9 +307,10 @@ def sat_target(task):
             capped = True
             break
         stack.extend(fanouts[current])
-    points = [n for n in cone if n in observe or (relax and sinks.get(n) in relax)]
+    cone = sorted(cone)
+    points = [n for n in cone if n in observe or n in sinks]
     if not points:
-        return ("unsat" if not capped else "aborted", None)
+        return ("aborted" if capped else "unsat", None, "redundant")
 
     counter = [1]
     true = 1
@@ -308,6 +319,8 @@ def sat_target(task):
         counter[0] += 1
         return counter[0]
 
+    switch = {label: new() for label in LADDER}
+    detect_on = new()
     clauses = [[true]]
     good = {}
     free = {}
@@ -316,7 +329,6 @@ def sat_target(task):
         # Good dual rail of node n, built on demand through its fan-in
         if n in good:
             return good[n]
-        order = []
         stack2 = [n]
         while stack2:
             current = stack2[-1]
@@ -338,10 +350,18 @@ def sat_target(task):
             free[current] = variable
             return (variable, -variable)
         if kind == XSOURCE:
-            if relax and sources.get(current) in relax:
-                variable = new()
-                return (variable, -variable)
-            return (-true, -true)
+            source = sources.get(current)
+            label = "sram" if source == "sram" else "offchain" if source == "nonscan" else None
+            if label is None:
+                return (-true, -true)
+            variable = new()
+            return (conjoin([variable, switch[label]]), conjoin([-variable, switch[label]]))
+        if kind in (CONST0, CONST1) and current in held_ports:
+            variable = new()
+            on = switch["held"]
+            if kind == CONST1:
+                return (disjoin([-on, variable]), conjoin([on, -variable]))
+            return (conjoin([on, variable]), disjoin([-on, -variable]))
         if kind == CONST0:
             return (-true, true)
         if kind == CONST1:
@@ -387,81 +407,90 @@ def sat_target(task):
         clauses.append([-out] + literals)
         return out
 
+    def sink_switch(n):
+        return None if n in observe else switch["sram" if sinks[n] == "sram" else "offchain"]
+
     faulty = {node: (true, -true) if value else (-true, true)}
-    for current in sorted(cone):
+    for current in cone:
         if current == node:
             continue
         inputs = [faulty[f] if f in faulty else rail(f) for f in fanins[current]]
         faulty[current] = encode(current, inputs) if types[current] not in (FREE, XSOURCE) else rail(current)
     site_high, site_low = rail(node)
-    clauses.append([site_low if value else site_high])
+    excite = site_low if value else site_high
     detect = []
     for point in points:
         gh, gl = rail(point)
         fh, fl = faulty[point]
-        detect.append(conjoin([gh, fl]))
-        detect.append(conjoin([gl, fh]))
+        guard = sink_switch(point)
+        extra = [guard] if guard else []
+        detect.append(conjoin([gh, fl] + extra))
+        detect.append(conjoin([gl, fh] + extra))
     detect = [d for d in detect if d != -true]
-    if not detect:
-        return ("unsat" if not capped else "aborted", None)
-    clauses.append(detect)
+    clauses.append([-detect_on] + detect)
 
     # Sensitized path from the site to an observed point. A detecting assignment always has one, so these
-    # clauses only prune, and they let the solver refute blocked cones early.
+    # clauses only prune, and they let the solver refute blocked cones early. An SRAM or off-chain input ends a
+    # path only while its switch is on.
     if not capped:
-        ends = set(points)
         path = {n: new() for n in cone}
-        clauses.append([path[node]])
+        clauses.append([-detect_on, path[node]])
         for current in cone:
             gh, gl = rail(current)
             fh, fl = faulty[current]
             differ = disjoin([conjoin([gh, fl]), conjoin([gl, fh])])
             clauses.append([-path[current], differ])
-            if current not in ends:
-                clauses.append([-path[current]] + [path[f] for f in fanouts[current] if f in path])
+            if current in observe:
+                continue
+            onward = [path[f] for f in fanouts[current] if f in path]
+            if current in sinks:
+                onward.append(sink_switch(current))
+            clauses.append([-path[current]] + onward)
     select = MODEL["capture_select"]
     if all(s in free for s in select):
         a, b = (free[s] for s in select)
         clauses.append([a, b])
         clauses.append([-a, -b])
+
     with Solver(name="cadical153", bootstrap_with=clauses) as solver:
-        if budget:
-            solver.conf_budget(budget)
-            result = solver.solve_limited()
-        else:
-            result = solver.solve()
+        def solve(on, detecting, limit):
+            assumptions = [excite] + ([detect_on] if detecting else [])
+            assumptions += [switch[label] if label in on else -switch[label] for label in LADDER]
+            solver.conf_budget(limit)
+            return solver.solve_limited(assumptions=assumptions)
+
+        result = solve((), True, budget)
         if result is None:
-            return ("aborted", None)
+            return ("aborted", None, None)
+        if result:
+            model_literals = set(l for l in solver.get_model() if l > 0)
+            return ("sat", {n: int(v in model_literals) for n, v in free.items()}, None)
+        if capped:
+            return ("aborted", None, None)
+
+        # Sorting: the first relaxation that admits a test names the reason
+        result = solve(LADDER, True, reason_budget)
+        if result is None:
+            return ("unsat", None, None)
         if not result:
-            return ("aborted" if capped else "unsat", None)
-        assignment = set(l for l in solver.get_model() if l > 0)
-    cube = {n: int(v in assignment) for n, v in free.items()}
-    return ("sat", cube)
+            excitable = solve(LADDER, False, reason_budget)
+            if excitable is None:
+                return ("unsat", None, None)
+            return ("unsat", None, "redundant" if excitable else "constant")
+        for depth in range(1, len(LADDER)):
+            result = solve(LADDER[:depth], True, reason_budget)
+            if result is None:
+                return ("unsat", None, None)
+            if result:
+                return ("unsat", None, LADDER[depth - 1])
+        return ("unsat", None, LADDER[-1])
 
 
 def sat_worker(task):
-    k, relax, budget, deadline = task
-    dropped = MODEL["dropped"]
-    if relax is None and dropped[k]:
-        return (k, "dropped", None)
-    gate, lock, busy = MODEL["gate"], MODEL["lock"], MODEL["busy"]
-    while True:
-        gate.wait()
-        with lock:
-            if gate.is_set():
-                busy.value += 1
-                break
-    try:
-        if relax is None and dropped[k]:
-            return (k, "dropped", None)
-        if time.time() >= deadline:
-            return (k, "late", None)
-        node, value = MODEL["sites"][k]
-        result, cube = sat_target((node, value, relax, budget))
-    finally:
-        with lock:
-            busy.value -= 1
-    return (k, result, cube)
+    k, budget, reason_budget = task
+    node, value = MODEL["sites"][k]
+    result, cube, reason = sat_target((node, value, budget, reason_budget))
+    return (k, result, cube, reason)
 
 
 # PATTERNS
@@ -492,6 +521,10 @@ def read_numbers(path):
 
 
 def main():
+    # String hashing must not vary between runs, because the model's build order follows some sets of names
+    if os.environ.get("PYTHONHASHSEED") != "0":
+        os.environ["PYTHONHASHSEED"] = "0"
+        os.execv(sys.executable, [sys.executable] + sys.argv)
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--scan", required=True, help="chain description from scan_chains.py --scan")
@@ -501,11 +534,11 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random-limit", type=int, default=32768)
-    parser.add_argument("--sat-seconds", type=float, default=420)
-    parser.add_argument("--conflicts", type=int, nargs="+", default=[300, 3000, 20000],
+    parser.add_argument("--conflicts", type=int, nargs="+", default=[300, 1000],
                         help="conflict limit of each SAT pass")
-    parser.add_argument("--reason-seconds", type=float, default=60)
-    parser.add_argument("--grade-seconds", type=float, default=5)
+    parser.add_argument("--reason-conflicts", type=int, default=3000,
+                        help="conflict limit of each call that sorts an untestable fault")
+    parser.add_argument("--batch", type=int, default=512, help="faults solved between two gradings")
     parser.add_argument("--fills", type=int, default=2, help="random fills of each merged cube")
     args = parser.parse_args()
     started = time.time()
@@ -558,9 +591,7 @@ def main():
         handle.write(f"onehot {core} {reg} 0.875\n")
     status = out / "status_random.txt"
     random_patterns = out / "random_patterns.txt"
-    env_threads = str(args.threads)
-    import os
-    os.environ["ATPG_THREADS"] = env_threads
+    os.environ["ATPG_THREADS"] = str(args.threads)
     times["random"] = run([args.faultsim, "random", str(model_path), str(weights), "-", str(status),
                            str(random_patterns), str(args.seed), str(args.random_limit), "20"], log)
     first = read_numbers(status)
@@ -568,45 +599,33 @@ def main():
     print(f"atpg: random patterns kept {len(patterns)}, detected {sum(v >= 0 for v in first)} of {len(targets)}")
 
     # SAT TOP-OFF
-    # Faults left by the random patterns are targeted by worker processes in passes of rising conflict limit. The
-    # cubes found so far are merged, filled at random and fault-simulated every few seconds, and workers skip the
-    # faults this drops. The time limit is checked before every fault.
+    # Faults left by the random patterns are targeted in passes of rising conflict limit. Each pass takes its
+    # faults in the fixed fault order, in batches of a fixed number still undetected. A batch is solved by the
+    # workers, its cubes are merged in fault order, filled from the seeded generator and fault-simulated, and
+    # the next batch skips what they detect. Results therefore depend on neither the worker count nor the load.
     sat_started = time.time()
-    sat_deadline = sat_started + args.sat_seconds
-    reason_deadline = sat_deadline
-    sat_deadline -= min(args.reason_seconds, args.sat_seconds / 4)
     verdict = {}
+    reasons = {}
     rng = random.Random(args.seed)
     weight_of = {}
     for line in weights.read_text().splitlines():
         fields = line.split()
         if fields[0] != "onehot":
             weight_of[int(fields[0])] = float(fields[1])
-    context = multiprocessing.get_context("fork")
-    dropped = context.RawArray("b", len(targets))
-    for k, v in enumerate(first):
-        dropped[k] = v >= 0
-    gate, lock, busy = context.Event(), context.Lock(), context.RawValue("i", 0)
-    gate.set()
+    held_ports = {builder.driver[p] for p in netmodel.HELD if p in builder.driver}
     MODEL.update(model=builder.model, fanouts=analysis["fanouts"], observe=set(builder.observe),
-                 sinks=builder.sinks, sources=analysis["sources"], sites=target_sites, dropped=dropped,
-                 gate=gate, lock=lock, busy=busy,
+                 sinks=builder.sinks, sources=analysis["sources"], sites=target_sites, held_ports=held_ports,
                  capture_select=[builder.capture_select[c] for c in netmodel.CLOCKS])
+    context = multiprocessing.get_context("fork")
     pool = context.Pool(args.threads)
     sat_counts = Counter()
-    cubes = []
     block_count = 0
+    grade_count = 0
 
-    def grade_cubes():
-        # Workers are held at the gate so that the fault simulator gets every thread
-        nonlocal first, patterns, cubes, block_count
-        with lock:
-            gate.clear()
-        while busy.value:
-            time.sleep(0.002)
+    def grade_cubes(cubes):
+        nonlocal first, patterns, block_count, grade_count
         merged = merge_cubes(cubes)
         block = [fill(cube, builder, index, weight_of, rng) for cube in merged for _ in range(args.fills)]
-        cubes = []
         block_path = out / "sat_block.txt"
         block_path.write_text("\n".join(block) + "\n")
         status_in = out / "status_in.txt"
@@ -614,62 +633,55 @@ def main():
         run([args.faultsim, "grade", str(model_path), str(block_path), str(status_in), str(status),
              str(out / "counts.txt"), str(len(patterns))], log)
         first = read_numbers(status)
-        for k, v in enumerate(first):
-            if v >= 0:
-                dropped[k] = 1
         patterns += block
         block_count += len(block)
-        gate.set()
+        grade_count += 1
 
     for budget in args.conflicts:
         keys = [k for k, v in enumerate(first) if v < 0 and verdict.get(k, "aborted") == "aborted"]
-        if not keys or time.time() >= sat_deadline:
+        if not keys:
             break
         pass_started = time.time()
         pass_counts = Counter()
-        last_grade = time.time()
-        tasks = [(k, None, budget, sat_deadline) for k in keys]
-        for k, result, cube in pool.imap_unordered(sat_worker, tasks, chunksize=2):
-            pass_counts[result] += 1
-            if result in ("dropped", "late"):
-                continue
-            sat_counts[result] += 1
-            verdict[k] = result
-            if result == "sat":
-                cubes.append(cube)
-            if cubes and (len(cubes) >= 512 or time.time() - last_grade > args.grade_seconds):
-                grade_cubes()
-                last_grade = time.time()
-        if cubes:
-            grade_cubes()
+        position = 0
+        shown = grade_count
+        while position < len(keys):
+            batch = []
+            while position < len(keys) and len(batch) < args.batch:
+                if first[keys[position]] < 0:
+                    batch.append(keys[position])
+                else:
+                    pass_counts["dropped"] += 1
+                position += 1
+            tasks = [(k, budget, args.reason_conflicts) for k in batch]
+            cubes = []
+            for k, result, cube, reason in pool.map(sat_worker, tasks, chunksize=1):
+                pass_counts[result] += 1
+                sat_counts[result] += 1
+                verdict[k] = result
+                if result == "sat":
+                    cubes.append(cube)
+                elif result == "unsat":
+                    reasons[k] = reason
+            if cubes:
+                grade_cubes(cubes)
+            if position < len(keys) and grade_count >= shown + 20:
+                shown = grade_count
+                print(f"atpg: SAT pass of {budget} conflicts at fault {position} of {len(keys)}, "
+                      f"{time.time() - pass_started:.0f} s", flush=True)
         print(f"atpg: SAT pass of {budget} conflicts, {len(keys)} faults, {pass_counts['sat']} found, "
               f"{pass_counts['unsat']} untestable, {pass_counts['aborted']} aborted, {pass_counts['dropped']} dropped, "
-              f"{pass_counts['late']} not reached, {sum(v < 0 for v in first)} faults left, "
-              f"{time.time() - pass_started:.0f} s")
+              f"{sum(v < 0 for v in first)} faults left, {time.time() - pass_started:.0f} s")
+    pool.close()
+    pool.join()
     for k, result in verdict.items():
         if result == "sat" and first[k] < 0:
             verdict[k] = "undetected"
-    print(f"atpg: SAT top-off {block_count} patterns, {time.time() - sat_started:.0f} s")
-
-    # Untestable faults are told apart by giving the SRAMs, then the flops off the chains, back to the ATPG. Faults
-    # this pass does not reach in its time stay in the redundant class, which their proof already supports.
-    untestable = [k for k, v in verdict.items() if v == "unsat"]
-    reasons = {}
-    unsorted = set()
-    reason_started = time.time()
-    for relax, label in (({"sram"}, "sram"), ({"sram", "nonscan", "tap", "sync"}, "nonscan")):
-        tasks = [(k, relax, args.conflicts[0], reason_deadline) for k in untestable if k not in reasons]
-        for k, result, _ in pool.imap_unordered(sat_worker, tasks, chunksize=2):
-            if result == "sat":
-                reasons[k] = label
-            elif result == "late":
-                unsorted.add(k)
-    pool.close()
-    pool.join()
-    if unsorted:
-        sat_counts["reason not sorted"] = len(unsorted)
-    print(f"atpg: untestable faults {len(untestable)}, {len(reasons)} blocked by SRAMs or flops off the chains, "
-          f"{len(unsorted)} not sorted, {time.time() - reason_started:.0f} s")
+    unsorted = sum(1 for k, v in verdict.items() if v == "unsat" and reasons.get(k) is None)
+    sat_counts["sorting aborted"] = unsorted
+    print(f"atpg: SAT top-off {block_count} patterns in {grade_count} batches, "
+          f"{sum(v == 'unsat' for v in verdict.values())} untestable, {unsorted} of them not sorted, "
+          f"{time.time() - sat_started:.0f} s")
     times["sat"] = time.time() - sat_started
 
     # COMPACTION
@@ -681,7 +693,6 @@ def main():
     counts = read_numbers(out / "counts.txt")
     keep = [p for p, c in zip(reversed(patterns), counts) if c > 0]
     keep.reverse()
-    # Core captures first, so that the simulation's subset starts with the patterns that detect most
     final = out / "final_patterns.txt"
     final.write_text("\n".join(keep) + "\n")
     run([args.faultsim, "grade", str(model_path), str(final), "-", str(status), str(out / "counts.txt"), "0"], log)
@@ -693,19 +704,12 @@ def main():
     # CLASSES
     final_class = {}
     for representative in representatives:
-        final_class[representative] = classes[representative]
+        final_class[representative] = STRUCTURAL.get(classes[representative], classes[representative])
     for k, representative in enumerate(targets):
         if first[k] >= 0:
             final_class[representative] = "detected"
         elif verdict.get(k) == "unsat":
-            label = reasons.get(k)
-            if label == "sram":
-                final_class[representative] = "sram"
-            elif label == "nonscan":
-                cone = analysis["cone"][representative[1]]
-                final_class[representative] = "tap" if cone & 4 else "sync"
-            else:
-                final_class[representative] = "redundant"
+            final_class[representative] = reasons.get(k) or "aborted"
         elif verdict.get(k) == "undetected":
             final_class[representative] = "undetected"
         else:
@@ -716,6 +720,7 @@ def main():
     total_time = time.time() - started
     summary = write_report(out / "coverage.txt", args, builder, faults, final_class, len(keep), times, total_time,
                            sat_counts)
+    untestable_report(out, builder, analysis, faults, union, final_class)
     print(summary)
 
 
@@ -824,6 +829,110 @@ def write_report(path, args, builder, faults, final_class, pattern_count, times,
     Path(path).write_text("\n".join(lines) + "\n")
     return (f"atpg: test coverage {test_coverage:.2f} %, fault coverage {fault_coverage:.2f} %, "
             f"{pattern_count} patterns, {counts['aborted']} aborted, {total_time:.0f} s")
+
+
+
+# UNTESTABLE FAULTS BY UNIT
+def unit_of(name):
+    if not name or "." not in name:
+        return "(top)"
+    return name.split(".")[0]
+
+
+def register_of(name):
+    # RTL register of a flop instance: the name less its bit index and cell suffix, with the lane folded
+    if "$" not in name:
+        return None
+    return fold_lane(re.sub(r"\[\d+\]$", "", name.split("$")[0]))
+
+
+def fold_lane(name):
+    return re.sub(r"^u_lane\[\d+\]", "u_lane[*]", name)
+
+
+def nearest_register(builder, fanouts, node, cache):
+    # First scan flop or output port reached from the node, breadth first
+    if node in cache:
+        return cache[node]
+    observed = builder.observe_index
+    seen = {node}
+    level = [node]
+    found = None
+    while level and found is None:
+        hits = sorted(observed[n] for n in level if n in observed)
+        if hits:
+            found = hits[0]
+            break
+        following = set()
+        for n in level:
+            following.update(f for f in fanouts[n] if f not in seen)
+        seen |= following
+        level = sorted(following)
+    if found is None:
+        label = None
+    else:
+        name = builder.observe_names[found]
+        label = register_of(name) or re.sub(r"\[\d+\]$", "", name) + " (port)"
+    cache[node] = label
+    return label
+
+
+def shares_net(builder, name, label):
+    # Synthesis sometimes ties two inputs of a cell together (A2 and A3 of an AO32 as an AO22), which leaves
+    # the non-controlling fault of each of them redundant.
+    if name not in builder.instances:
+        return False
+    cell, pins = builder.instances[name]
+    if len(pins.get(label) or []) != 1:
+        return False
+    net = builder.net(pins[label][0])
+    return any(other != label and len(bits) == 1 and builder.net(bits[0]) == net
+               and builder.pin_direction(cell, other) == "input" for other, bits in pins.items())
+
+
+def untestable_report(out, builder, analysis, faults, union, final_class):
+    owner = {}
+    for name, label, value, site in faults:
+        representative = union.find(site)
+        if representative == site or representative not in owner:
+            owner[representative] = (name, label, site)
+    table = defaultdict(Counter)
+    for representative, kind in final_class.items():
+        if kind in REASONS or kind == "aborted":
+            table[unit_of(owner[representative][0])][kind] += 1
+    columns = REASONS + ["aborted"]
+    units = sorted(table, key=lambda u: (u == "(top)", u))
+    with open(out / "untestable.csv", "w") as handle:
+        handle.write("unit," + ",".join(columns) + ",total\n")
+        for unit in units:
+            row = [table[unit][c] for c in columns]
+            handle.write(f"{unit}," + ",".join(map(str, row)) + f",{sum(row)}\n")
+        row = [sum(table[u][c] for u in units) for c in columns]
+        handle.write("total," + ",".join(map(str, row)) + f",{sum(row)}\n")
+
+    # Redundant faults by the register their cell belongs to or feeds
+    builder.observe_index = {}
+    for k, node in enumerate(builder.observe):
+        builder.observe_index.setdefault(node, k)
+    groups = defaultdict(lambda: [0, set()])
+    cache = {}
+    for representative, kind in final_class.items():
+        if kind != "redundant":
+            continue
+        name, label, site = owner[representative]
+        group = register_of(name) if name else None
+        if group is None and shares_net(builder, name, label):
+            group = fold_lane(unit_of(name)) + " (two input pins of a cell on one net)"
+        if group is None and site[0] == "node":
+            group = nearest_register(builder, analysis["fanouts"], site[1], cache)
+        if group is None:
+            group = fold_lane(unit_of(name)) + " (no scan flop or port in the fan-out)"
+        groups[group][0] += 1
+        groups[group][1].add(name or label)
+    with open(out / "redundant.txt", "w") as handle:
+        handle.write("# register faults cells\n")
+        for group, (count, cells) in sorted(groups.items(), key=lambda item: (-item[1][0], item[0])):
+            handle.write(f"{group} {count} {len(cells)}\n")
 
 
 if __name__ == "__main__":

@@ -377,9 +377,9 @@ class Builder:
         missing = {}
         ready = []
         for name, nets in pending.items():
-            count = sum(1 for n in set(nets) if n not in driver)
+            count = sum(1 for n in dict.fromkeys(nets) if n not in driver)
             missing[name] = count
-            for n in set(nets):
+            for n in dict.fromkeys(nets):
                 if n not in driver:
                     waiting[n].append(name)
             if count == 0:

@@ -3,6 +3,8 @@ import argparse
 import sys
 from pathlib import Path
 
+import numpy
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netmodel import read_scan  # noqa: E402
 
@@ -26,12 +28,13 @@ def read_patterns(path):
     return sections, patterns
 
 
-def select(patterns, count, reg_count):
-    # The first patterns of each capture clock, in file order
-    reg = [p for p in patterns if p["capture"] == "reg_clk"][:reg_count]
-    core = [p for p in patterns if p["capture"] == "core_clk"][:count - len(reg)]
-    chosen = {p["number"] for p in reg + core}
-    return [p for p in patterns if p["number"] in chosen]
+def select(patterns, every):
+    # Every n-th pattern from the first, so that the subset spans the whole set. A capture clock that the stride
+    # misses adds its first pattern.
+    chosen = patterns[::every]
+    for clock in sorted({p["capture"] for p in patterns} - {p["capture"] for p in chosen}):
+        chosen.append(next(p for p in patterns if p["capture"] == clock))
+    return sorted(chosen, key=lambda p: p["number"])
 
 
 def hex_word(bits):
@@ -42,13 +45,17 @@ def hex_word(bits):
     return f"{value:0{(len(bits) + 3) // 4}x}"
 
 
+def write_words(path, words):
+    # One four-digit hex word of the 16 chains per line
+    path.write_text("".join(f"{w:04x}\n" for w in words.ravel().tolist()))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("patterns", type=Path)
     parser.add_argument("scan", type=Path, help="chain description")
     parser.add_argument("--out", required=True, type=Path)
-    parser.add_argument("--count", type=int, default=20)
-    parser.add_argument("--reg-count", type=int, default=4)
+    parser.add_argument("--every", type=int, default=20, help="run every n-th pattern, from the first")
     parser.add_argument("--faults", type=Path, help="fault list, to name a detected fault for the planted case")
     parser.add_argument("--plant", type=Path, help="file for the fault to plant")
     args = parser.parse_args()
@@ -61,39 +68,44 @@ def main():
     described = [e[2] for c in chains for e in c["elements"] if e[1] == "flop"]
     if sorted(described) != sorted(flop_index):
         sys.exit("scan_data: FAIL the chain description and the patterns name different flops")
-    chosen = select(patterns, args.count, args.reg_count)
-    if len(chosen) < min(args.count, len(patterns)):
-        sys.exit("scan_data: FAIL too few patterns")
+    chosen = select(patterns, args.every)
+    if not chosen:
+        sys.exit("scan_data: FAIL no patterns")
     shift = max(c["length"] for c in chains)
     out = args.out
     out.mkdir(parents=True, exist_ok=True)
 
     # SHIFT DATA
     # Word t of a load enters on shift edge t + 1, and word j of an unload is on scan_out after j edges.
-    load_words, unload_words, unload_masks = [], [], []
-    for pattern in chosen:
-        load = [[0] * CHAINS for _ in range(shift)]
-        unload = [[0] * CHAINS for _ in range(shift)]
-        mask = [[0] * CHAINS for _ in range(shift)]
-        for chain in chains:
-            c = chain["index"]
-            length = chain["length"]
-            for position, kind, name, clock, load_parity, unload_parity in chain["elements"]:
-                if kind != "flop":
-                    continue
-                k = flop_index[name]
-                load[shift - 1 - position][c] = int(pattern["load"][k]) ^ load_parity
-                value = pattern["unload"][k]
-                j = length - 1 - position
-                if value != "X":
-                    unload[j][c] = int(value) ^ unload_parity
-                    mask[j][c] = 1
-        load_words += [hex_word(w) for w in load]
-        unload_words += [hex_word(w) for w in unload]
-        unload_masks += [hex_word(w) for w in mask]
-    (out / "load.memh").write_text("\n".join(load_words) + "\n")
-    (out / "unload.memh").write_text("\n".join(unload_words) + "\n")
-    (out / "unload_mask.memh").write_text("\n".join(unload_masks) + "\n")
+    columns, load_word, unload_word, bit, load_parity, unload_parity = [], [], [], [], [], []
+    for chain in chains:
+        for position, kind, name, clock, load_flip, unload_flip in chain["elements"]:
+            if kind == "flop":
+                columns.append(flop_index[name])
+                load_word.append(shift - 1 - position)
+                unload_word.append(chain["length"] - 1 - position)
+                bit.append(chain["index"])
+                load_parity.append(load_flip)
+                unload_parity.append(unload_flip)
+    columns = numpy.array(columns)
+    weight = numpy.left_shift(1, numpy.array(bit, dtype=numpy.int64))
+    load_parity = numpy.array(load_parity, dtype=numpy.int64)
+    unload_parity = numpy.array(unload_parity, dtype=numpy.int64)
+    load_word = numpy.array(load_word)
+    unload_word = numpy.array(unload_word)
+    load = numpy.zeros((len(chosen), shift), dtype=numpy.int64)
+    unload = numpy.zeros((len(chosen), shift), dtype=numpy.int64)
+    mask = numpy.zeros((len(chosen), shift), dtype=numpy.int64)
+    for row, pattern in enumerate(chosen):
+        loaded = numpy.frombuffer(pattern["load"].encode(), dtype=numpy.uint8)[columns]
+        unloaded = numpy.frombuffer(pattern["unload"].encode(), dtype=numpy.uint8)[columns]
+        known = unloaded != ord("X")
+        numpy.add.at(load[row], load_word, ((loaded - ord("0")) ^ load_parity) * weight)
+        numpy.add.at(unload[row], unload_word, known * (((unloaded == ord("1")) ^ unload_parity) * weight))
+        numpy.add.at(mask[row], unload_word, known * weight)
+    write_words(out / "load.memh", load)
+    write_words(out / "unload.memh", unload)
+    write_words(out / "unload_mask.memh", mask)
 
     # PORT DATA
     # Bit i of each word is entry i of the inputs or outputs section.
@@ -105,7 +117,7 @@ def main():
     (out / "outputs_mask.memh").write_text(
         "\n".join(hex_word(["0" if b == "X" else "1" for b in p["outputs"]]) for p in chosen) + "\n")
     (out / "capture.memh").write_text("\n".join("1" if p["capture"] == "core_clk" else "0" for p in chosen) + "\n")
-    numbers = " ".join(str(p["number"]) for p in chosen)
+    numbers = f"every {args.every}th from {chosen[0]['number']} to {chosen[-1]['number']}"
 
     def concatenation(names):
         # Entry 0 goes to the low bit
@@ -123,7 +135,7 @@ def main():
         f"// Generated by scripts/atpg/scan_data.py from {args.patterns}. Do not edit.\n"
         f"assign {{{concatenation(inputs)}}} = pattern_inputs;\n"
         f"assign pattern_outputs = {{{concatenation(outputs)}}};\n")
-    print(f"scan_data: {len(chosen)} patterns ({numbers}), {shift} shift cycles, "
+    print(f"scan_data: {len(chosen)} of {len(patterns)} patterns ({numbers}), {shift} shift cycles, "
           f"{sum(p['capture'] == 'reg_clk' for p in chosen)} reg_clk captures")
 
     # PLANTED FAULT
