@@ -97,24 +97,30 @@ netsim-cases: $(NETSIM_CELLS) $(NETSIM)/rtl.f $(NETSIM_NETLIST) | $(NETSIM)/case
 	  tb/cells/icg_model.sv $(NETSIM_SRAMS) -f $(NETSIM)/cases/unreset.f)
 
 # SCAN TEST PATTERNS
-# The ATPG's first patterns run through load, capture and unload. A chain description with two flops traded and a
-# netlist with a planted stuck-at fault must both fail on a mismatch.
+# Every SCAN_TEST_EVERY-th pattern of the ATPG, from the first, runs through load, capture and unload. All 8,147
+# of release 1.0 took 16 minutes on a quiet machine and 24 beside other runs, so the default takes every second
+# one. A chain description with two flops traded and a netlist with a planted stuck-at fault must both fail on a
+# mismatch. They run every SCAN_TEST_CASE_EVERY-th pattern, and the planted fault is one that those detect.
 ATPG_DIR ?= $(BUILD)/atpg
 SCAN_TEST := $(NETSIM)/scan_test
-SCAN_TEST_COUNT ?= 20
+SCAN_TEST_EVERY ?= 2
+SCAN_TEST_CASE_EVERY ?= 20
 SCAN_TEST_BENCH = --top scan_test_tb +incdir+$(1) tb/netlist/scan_test_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS)
 
 .PHONY: scan-test
 scan-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(ATPG_DIR)/diorite_mld.pat | $(NETSIM)/logs $(NETSIM)/cases
 	python3 scripts/atpg/scan_data.py $(ATPG_DIR)/diorite_mld.pat $(ATPG_DIR)/diorite_mld.scan --out $(SCAN_TEST) \
-	  --count $(SCAN_TEST_COUNT) --faults $(ATPG_DIR)/faults.txt --plant $(SCAN_TEST)/planted.txt
+	  --every $(SCAN_TEST_EVERY)
 	$(call netsim_run,$(NETSIM)/logs/scan_test.log,SCAN TEST PASS,$(call SCAN_TEST_BENCH,$(SCAN_TEST)) \
 	  $(NETSIM_NETLIST))
+	python3 scripts/atpg/scan_data.py $(ATPG_DIR)/diorite_mld.pat $(ATPG_DIR)/diorite_mld.scan \
+	  --out $(NETSIM)/cases/scan_sparse --every $(SCAN_TEST_CASE_EVERY) \
+	  --faults $(ATPG_DIR)/faults.txt --plant $(NETSIM)/cases/planted.txt
 	python3 tests/cases/scan_test/swap_flops.py $(ATPG_DIR)/diorite_mld.scan -o $(NETSIM)/cases/swapped.scan
 	python3 scripts/atpg/scan_data.py $(ATPG_DIR)/diorite_mld.pat $(NETSIM)/cases/swapped.scan \
-	  --out $(NETSIM)/cases/scan_swapped --count $(SCAN_TEST_COUNT)
+	  --out $(NETSIM)/cases/scan_swapped --every $(SCAN_TEST_CASE_EVERY)
 	$(call netsim_fail,$(NETSIM)/logs/scan_test_swapped.log,SCAN TEST FAIL: [1-9][0-9]* mismatches,\
 	  $(call SCAN_TEST_BENCH,$(NETSIM)/cases/scan_swapped) $(NETSIM_NETLIST))
-	python3 tests/cases/scan_test/plant_fault.py $(NETSIM_NETLIST) $(SCAN_TEST)/planted.txt -o $(NETSIM)/cases/planted.v
+	python3 tests/cases/scan_test/plant_fault.py $(NETSIM_NETLIST) $(NETSIM)/cases/planted.txt -o $(NETSIM)/cases/planted.v
 	$(call netsim_fail,$(NETSIM)/logs/scan_test_planted.log,SCAN TEST FAIL: [1-9][0-9]* mismatches,\
-	  $(call SCAN_TEST_BENCH,$(SCAN_TEST)) $(NETSIM)/cases/planted.v)
+	  $(call SCAN_TEST_BENCH,$(NETSIM)/cases/scan_sparse) $(NETSIM)/cases/planted.v)
