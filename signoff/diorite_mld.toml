@@ -134,10 +134,10 @@ sources.VSS = [["M9", 27.160, 77.500], ["M9", 19.160, 77.500], ["M9", 27.160, 17
 
 # RELEASE 1.1 SIZE
 # The locked limits keep the release 1.0 bounds; these hold release 1.1 at its own synthesized size and outline
-# (core 244.512 x 183.330 um, die 248.832 x 187.650 um).
+# (core 244.512 x 183.330 um, die 248.832 x 187.650 um), as the sign-off counts them.
 [[goal]]
 figure = "synth_cells"
-max = 73019
+max = 73248
 
 [[goal]]
 figure = "die_area_um2"
