@@ -7,8 +7,8 @@ the final netlist, and the resets also on the RTL. The netlist is read from
 ``final/diorite_mld.v`` in the build folder unless ``NETSIM_NETLIST`` names
 another, and nothing about the chains is taken from the flow's settings. Every
 figure below is read off the netlist or the simulation each time, and those
-quoted here come from the final netlist of layout run 9; runs 10 and 11 gave the same, and
-the stuck-at figures are run 11's.
+quoted here come from the final netlist of release 1.1 (layout run 12, the
+working build, which layout run 13 rebuilt from a clean checkout).
 
 Simulation models
 -----------------
@@ -58,21 +58,22 @@ where the chain inverts.
      - length
      - inverting
      - clocks
-   * - 0 to 2
-     - 762
+   * - 0 to 3
+     - 656
      - no
      - core_clk
-   * - 3 to 11, 13 to 15
-     - 761
+   * - 4 to 11, 13 to 15
+     - 655
      - yes
      - core_clk
    * - 12
-     - 761
+     - 655
      - yes
-     - 68 reg_clk flops, lockup latch ``scan_lockup_12``, 693 core_clk flops
+     - reg_clk flops, lockup latch ``scan_lockup_12``, then core_clk flops
 
-All 16 chains shifted without a mismatch, with 65 or 66 bits checked on each
-(12,179 flops and one latch, 826 tester cycles at 10 ns).
+All 16 chains shifted without a mismatch (10,484 flops and one latch, 720
+tester cycles at 10 ns). Release 1.0 had 12,179 flops in chains of 761 and
+762.
 
 Stuck-at patterns
 -----------------
@@ -84,13 +85,7 @@ traces from the netlist. It builds a model of the capture cycle in which each
 scan flop is an input (its loaded value) and an output (its value after the
 capture pulse). A bit-parallel three-valued fault simulator in C++
 (``faultsim.cpp``, compiled into ``atpg/`` in the build folder) grades 64
-patterns at a time. Faults left by the random patterns are targeted by four SAT workers
-(python-sat) on a dual-rail CNF of the fault's fan-out cone and the fan-in of
-that cone, with good and faulty copies and clauses that require a path of
-differing values from the fault to an observed point. The cubes found are
-merged every few seconds, filled at random and fault-simulated, and the faults
-they detect are dropped from the workers' lists. The pattern set is then
-compacted by reverse-order fault simulation.
+patterns at a time.
 
 Test setup in capture: ``test_mode`` 1, ``scan_en`` 0, ``trst_n`` 0, ``tck``
 0, ``tms`` 1 and ``tdi`` 0. All other data ports, the two core resets
@@ -107,77 +102,279 @@ A pin on a net with one load shares the net's faults. An input fault that
 leaves a cell's output constant is merged with that output fault (for
 example input stuck-at 0 and output stuck-at 0 of an AND).
 
-.. list-table:: Final netlist of layout run 11, ``make atpg`` of commit aa3de29, 4 threads
+Generation
+~~~~~~~~~~
+
+We first sort out the faults that need no search: chain links, clock pins and
+the scan-enable tree (detected by the shift), and the structural cases of the
+untestable classes below. Random patterns come next, from a generator seeded
+with ``ATPG_SEED``, with the resets asserted in one pattern in ten and
+``reg_clk`` captures in one in eight. Blocks of 64 are drawn until three
+blocks in a row detect fewer than 20 new faults.
+
+The faults left are targeted with SAT (CaDiCaL through python-sat) on a
+dual-rail CNF of the fault's fan-out cone and the fan-in of that cone, with
+good and faulty copies and clauses that require a path of differing values
+from the fault to an observed point. The first pass allows 300 conflicts a
+fault and the second 1,000 (``ATPG_CONFLICTS``) for the faults aborted in the
+first. Each pass takes its faults in a fixed order, in batches of 512 that are
+still undetected. The workers solve a batch, the cubes they return are merged
+in fault order, each merged cube is filled twice at random from the seeded
+generator, and the block is fault-simulated before the next batch starts, so
+the next batch skips what it detects. The pattern set is then compacted by
+reverse-order fault simulation.
+
+Every limit is a count of conflicts or faults and no step reads the clock, so
+a run depends only on the netlist, the chain description and the seed. Two
+runs give byte-identical pattern files and fault lists at any thread count.
+``make atpg-repeat`` runs the ATPG again into ``atpg/repeat`` and fails unless
+the pattern file, the fault list, the two untestable reports and the coverage
+report (less its line of times) are identical.
+
+Untestable faults
+~~~~~~~~~~~~~~~~~
+
+When SAT proves a fault untestable, the same CNF is solved again under
+assumptions that switch on three relaxations of the capture model. The
+first relaxation that admits a test names the class, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - SAT definition
+     - structural cases
+   * - behind an SRAM
+     - a test exists once the macro outputs are free inputs and the macro
+       inputs are observed
+     - the fault's fan-out reaches macro inputs and no observed point, or
+       its site is unknown in capture with macro outputs and no free input
+       in its fan-in
+   * - off the chains
+     - a test exists once, in addition, the flops off the chains (TAP and
+       synchronizer first stages) are free inputs and their inputs observed
+     - the same with those flops, and the clock cells of ``tck``
+   * - held by test mode
+     - a test exists once, in addition, ``test_mode``, ``scan_en``,
+       ``trst_n``, ``tck``, ``tms`` and ``tdi`` are free
+     - the site takes its stuck value in every capture with those ports
+       held (three-valued propagation)
+   * - constant
+     - with all three relaxations the site still cannot take the opposite
+       value of its stuck value
+     - tie cells and nets that the ties alone hold constant
+   * - redundant
+     - the site can be excited, but no assignment of the relaxed model
+       propagates the fault
+     - the fault's fan-out reaches no observed point and no macro or
+       off-chain flop input
+
+The structural checks run first and in the order of the table. Each sorting
+call is limited to 3,000 conflicts. A fault whose targeting or sorting
+reaches its limit is aborted, and aborted faults count against the test
+coverage.
+
+The run writes ``untestable.csv``, the untestable faults by unit (the first
+part of the instance name, with ``(top)`` for cells without a unit prefix
+and for the ports) and class, and ``redundant.txt``, the redundant faults grouped by the
+register that the cell's name gives or, for logic, by the nearest scan flop in
+its fan-out (breadth first, then in name order). Faults on a cell input that
+shares its net with another input of the same cell, and faults on cells that
+reach no flop or port, are listed by unit instead. The lane index is folded,
+so the six lanes share their groups.
+
+Results
+~~~~~~~
+
+.. list-table:: Final netlist of release 1.1 (layout run 12), ``make atpg``, seed 1, 4 threads
    :header-rows: 1
 
    * - class
      - faults
    * - detected by the capture patterns
-     - 426,598
+     - 356,952
    * - detected by the scan shift (chain links, clock pins and tree, scan-enable tree stuck at 0)
-     - 66,310
-   * - SRAM shadow, seen or set only through the macros (memory BIST)
-     - 20,327
-   * - TAP off the chains
-     - 1,830
-   * - synchronizer first stages
-     - 42
-   * - tie cells
+     - 56,944
+   * - behind an SRAM
+     - 21,850
+   * - off the chains
+     - 1,949
+   * - held by test mode
+     - 310
+   * - constant
      - 8
-   * - held by ``test_mode`` and the TAP pins
-     - 41
-   * - held by ``scan_en`` low in capture
-     - 226
-   * - no load
-     - 304
-   * - proven untestable by SAT, reason not sorted
-     - 29,430
-   * - aborted (SAT conflict limit or time budget)
-     - 2,479
-   * - total, collapsed (778,912 pin faults before collapsing)
-     - 547,595
+   * - redundant
+     - 21,793
+   * - aborted (666 in targeting, 13 in sorting)
+     - 679
+   * - total, collapsed (654,556 pin faults before collapsing)
+     - 460,485
 
-Test coverage is 99.50% (detected over total less untestable) and fault
-coverage 90.01%, with 7,462 patterns. The run took 818 s, of which 722 s went
-to SAT. The shift class is counted from the chain structure, not simulated.
-The SRAM class rests on the macros as black boxes, so its size is an
-estimate. The SAT step proved 33,536 faults untestable, and the sorting by
-reason stops after 60 s, so 29,430 of them keep no reason. Most of these lie
-behind the SRAMs or flops off the chains, which are unknown in capture; a run
-that sorted them all (on run 10's netlist, without the time limit) put 25,285
-of 31,000 such faults there. The run is not exactly repeatable, because the
-workers return faults in an order that follows the machine's load.
+Test coverage is 99.84% (detected over total less untestable) and fault
+coverage 89.88%, with 7,809 patterns. The run took 630 s, of which 556 s went
+to SAT, beside the sign-off of the same build. The shift class is counted
+from the chain structure, not simulated, and the SRAM class rests on the
+macros as black boxes, so its size is an estimate. On release 1.0's final
+netlist the same script gave 99.75% and 90.04% with 8,147 patterns and every
+untestable fault sorted, where release 1.0's own run gave 99.50% and 90.01%
+with 29,430 faults unsorted.
 
-On run 10's netlist, commit ea3dc78's version of the ATPG, with one SAT
-worker and no path clauses, reached 92.48% test coverage in 1,060 s, with
-39,240 faults aborted when its SAT budget ran out.
+.. list-table:: Untestable and aborted faults by unit, release 1.1 (``untestable.csv``)
+   :header-rows: 1
+
+   * - unit
+     - SRAM
+     - off chains
+     - held
+     - constant
+     - redundant
+     - aborted
+   * - ``u_whiten``
+     - 507
+     - 0
+     - 0
+     - 0
+     - 2,785
+     - 343
+   * - ``u_lane[0]`` to ``u_lane[5]``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 10,171 (1,578 to 1,798 each)
+     - 140
+   * - ``u_lane_input``
+     - 391
+     - 0
+     - 0
+     - 0
+     - 275
+     - 10
+   * - ``u_tree``
+     - 618
+     - 0
+     - 0
+     - 6
+     - 3,778
+     - 147
+   * - ``u_posterior``
+     - 883
+     - 0
+     - 0
+     - 1
+     - 414
+     - 0
+   * - ``u_combiner``
+     - 1,759
+     - 0
+     - 0
+     - 1
+     - 1,144
+     - 28
+   * - ``u_sequencer``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 617
+     - 3
+   * - ``u_regs``
+     - 0
+     - 14
+     - 0
+     - 0
+     - 382
+     - 0
+   * - ``u_tap``
+     - 0
+     - 1,854
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_mbist``
+     - 50
+     - 31
+     - 38
+     - 0
+     - 51
+     - 0
+   * - SRAM wrappers (10)
+     - 4,504
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - reset synchronizers (4)
+     - 0
+     - 28
+     - 6
+     - 0
+     - 0
+     - 2
+   * - top level
+     - 13,136
+     - 22
+     - 266
+     - 0
+     - 2,176
+     - 6
+   * - total
+     - 21,850
+     - 1,949
+     - 310
+     - 8
+     - 21,793
+     - 679
+
+Most top-level cells are buffers that the layout added, so their faults
+belong to the unit they buffer. Of the 21,793 redundant faults, 20,787 lie on
+a cell input that shares its net with another input of the same cell
+(synthesis uses an AO32 with A2 and A3 on one net as an AO22, for example),
+which leaves the non-controlling fault of each such pin redundant, and 198 on
+cells whose output reaches no flop or port. The remaining 808 are logic, in
+groups of at most 41 faults by register in ``redundant.txt``: the candidate
+and distance stages of the lanes (``u_lane[*].u_unit.g_stage[2]`` and
+``[3]``), the stored slices of ``u_tree`` and one slice of ``u_lane_input``.
+These are bits whose value range the arithmetic narrows, such as low bits of
+sums of squares and bits next to an ``INF`` cap. We have not traced each group
+to an RTL range argument, so no logic was removed for it. Release 1.0's
+largest groups, the sign logic of the Gram sums in the whitening (up to 83
+faults), left with the rewritten whitening.
 
 Pattern simulation
 ------------------
 
-``tb/netlist/scan_test_tb.sv`` runs the first 16 ``core_clk`` patterns and
-the first 4 ``reg_clk`` patterns on the netlist (``SCAN_TEST_COUNT``).
-``scripts/atpg/scan_data.py`` turns them into ``$readmemh`` files through the
-chain description. Each pattern is loaded into all chains at once with both
-clocks pulsed, the inputs are applied with ``scan_en`` low, the outputs are
-compared, one capture clock is pulsed, and the unload is compared bit by bit
-while the next pattern loads. Bits that the ATPG gives as unknown are not
-compared.
+``tb/netlist/scan_test_tb.sv`` runs every ``SCAN_TEST_EVERY``-th pattern of
+the set, from the first, on the netlist. The default of 2 takes every second
+one, and the first pattern of a capture clock that the stride misses is
+added. ``scripts/atpg/scan_data.py`` turns them into ``$readmemh`` files
+through the chain description. Each pattern is loaded into all chains at once
+with both clocks pulsed, the inputs are applied with ``scan_en`` low, the
+outputs are compared, one capture clock is pulsed, and the unload is compared
+bit by bit while the next pattern loads. Bits that the ATPG gives as unknown
+are not compared. The two bad inputs run every 20th pattern
+(``SCAN_TEST_CASE_EVERY``), and the planted fault is a detected input-pin
+fault whose first detecting pattern is among them.
 
-.. list-table:: ``make scan-test``, final netlist of layout run 11
+.. list-table:: ``make scan-test``, release 1.1 netlist, patterns of the run above
    :header-rows: 1
 
    * - run
      - result
-   * - 20 patterns
-     - pass, 241,797 bits compared
-   * - chain description with two core_clk flops of chain 5 traded
-     - fail, 14 mismatches
-   * - netlist with one detected fault planted (``_07524_/A`` tied to 0)
-     - fail, 2 mismatches
+   * - every second pattern (3,905 of 7,809)
+     - pass, 40,204,222 bits compared
+   * - every 20th pattern, chain description with two core_clk flops of chain 5 traded
+     - fail, 332 mismatches
+   * - every 20th pattern, netlist with one detected fault planted
+     - fail, 276 mismatches
 
-Only 20 of the 7,462 patterns run in simulation, and the primary inputs stay
-applied during the next load, which the ATPG's model assumes does no harm.
+A pattern costs about 0.12 s of simulation on 4 threads, so the half set
+takes about 8 minutes and runs beside the sign-off in ``make signoff``. On
+release 1.0's netlist all 8,147 patterns of the same script passed
+(97,728,533 bits). The primary inputs stay applied during the next load,
+which the ATPG's model assumes does no harm.
 
 Memory BIST
 -----------
@@ -300,11 +497,11 @@ simulator error fails the target.
 Not covered
 -----------
 
-* Capture mode is not simulated, and no ATPG patterns are run.
+* Half of the stuck-at patterns run on the netlist, and the faults detected
+  by the shift are counted from the chain structure, not simulated.
 * The shift checks the chains against the netlist they were traced from. Two
-  flops of one clock that trade places inside a chain still shift correctly
-  and are not seen. A chain order written by the flow with the netlist would
-  let the trace compare against it.
+  flops of one clock that trade places inside a chain still shift correctly,
+  and only the pattern simulation sees them.
 * Only BIST session 0 is run. Sessions 1 to 3 alone, refusal and a ``trst_n``
   during a request are left to the unit bench.
 * The four-state check applies the three resets together. Each reset alone,

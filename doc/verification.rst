@@ -468,6 +468,109 @@ configuration), with mutant 16 surviving as well, and coverage stayed at
 99.3% of lines and 98.0% of branches. Both stay above the bars of 85% and
 70%.
 
+Rate bench
+----------
+
+``tb/diorite_mld_rates_tb.sv`` measures the rates of the specification's rate
+section, with the same DUT and models as the main bench and vectors written by
+``model/gen_rate_cases.py`` into ``tests/cases/rate_*``. Every LLR word is
+compared with the model's, and the word, pair and register counts are checked
+at the end. The expected figures stand together at the top of the bench, and a
+figure within 1% of its expectation passes. The sign-off runs it as an extra
+bench, which counts for coverage and mutants but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+     - expected
+     - measured
+   * - ``test=fixed_qpsk``, ``fixed_16qam``, ``fixed_64qam``
+     - 8 full pairs over four carriers, class fixed
+     - 9, 9 and 11 cycles per RE
+     - 9.000, 9.000, 11.000
+   * - ``test=couple_fixed144``, ``couple_fixed100``
+     - 6 couples of a full automatic pair and a pair of 144 or 100 REs with 64QAM fixed
+     - 13.154, 15.175
+     - 13.154, 15.175
+   * - ``test=couple_auto144``, ``couple_auto100``
+     - as above, the second pair automatic
+     - 15.000, 15.175
+     - 15.000, 15.175
+   * - ``test=llr_hold``
+     - four carriers fixed to 64QAM, ``llr_ready`` low for 8,000 cycles from 3 words before a pair's last
+     - bit-exact, input stalled 2,000 cycles or more
+     - bit-exact, input stalled 5,182 cycles
+   * - ``test=strong``
+     - two short 16QAM pairs whose roots r11 and r22 reach 21,990 and 18,984
+     - bit-exact
+     - bit-exact
+
+Each run takes 0.2 to 1.3 s in the simulator. On release 1.0's RTL
+``fixed_qpsk`` and ``fixed_16qam`` fail at 4.000 cycles per RE and
+``couple_fixed100`` at 13.507, and a changed LLR word in a copy of a case
+fails at that word.
+
+Mutants of release 1.1
+----------------------
+
+The whitening and the combiner were rewritten for release 1.1, so the
+sign-off draws a new set. ``signoff run signoff/diorite_mld.toml -j 4 --only
+lock,design,bench,coverage,mutants`` on the release 1.1 RTL, before the strong
+case was added, caught 27 of 30 and 19 of 20, with coverage at 99.3% of lines
+and 98.0% of branches. Mutant 15 (the BIST fail flag of metric QPSK bank 0
+never set) is caught by the faulty-macro bench alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 34 16
+
+   * - mutant
+     - change
+     - answer
+     - verdict
+   * - 12
+     - ``mld_sequencer_issue.sv:143``, ``valid & new_re`` stuck at 1 in ``tone_release``
+     - equivalent, proved by ``make mutant-proof`` as above
+     - survived
+   * - 14
+     - ``mld_whiten_divider.sv:147``, the root bit of the divider's stage 2 stuck at 0
+     - new run ``test=strong`` of the rate bench
+     - caught by the new run
+   * - 21
+     - ``mld_whiten_delay.sv:41``, ``rst`` left out of the gate enable of stage 2 of ``u_place``
+     - equivalent, argued below, not proved
+     - survived
+   * - 94
+     - ``mld_combiner.sv:201``, ``term_last`` reset to 1
+     - equivalent, argued below, not proved
+     - survived
+
+Mutant 14 survived because no case gave a square root of 4,096 or more, and
+stage 2 decides root bits 13 and 12. The ``strong`` case holds two short
+16QAM pairs with a whitening gain of 15.6 on both antennas, each RE with its
+own channel, so that 13 values of r11 and 10 of r22 lie between 4,096 and
+32,766 in the model without any whitened value or quotient saturating. The
+run passes on the RTL and fails on a copy with the mutation at LLR word 14.
+
+Mutant 21 changes no output. ``u_place`` holds the bank and index of each RE,
+and its last stage drives only ``tone_bank`` and ``tone_addr``, which the tone
+SRAM uses only while ``tone_ce`` is high, at age 54. Stage 2 loads at age 18
+and stage 3 reads it at age 27, so an RE taken after reset always finds its
+own value there. Only the gate's opening during reset is lost, and the stage
+has no reset value to take.
+
+Mutant 94 changes no output. ``term_last`` moves down ``pair_last``,
+``total_last`` and ``raw_last`` with the valid bits of the same stages and is
+read only together with its stage's valid bit, so a 1 left by reset leaves the
+pipeline in three moves while every valid bit is still low. A SymbiYosys miter
+of the combiner against the mutant copy (k-induction at depth 6 and PDR) had
+not finished after ten minutes, so the claim is unproven.
+
+At a release the extra benches do not count, so mutants 14 and 15 survive as
+well (26 of 30 and 19 of 20, against the bars of 85% and 70%).
+
 Not checked
 -----------
 
