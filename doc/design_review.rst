@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that went
 into the plan, the test or run that shows the fix, and its result on the
 rebuild of run 9. Runs named
-``test=...`` are testbench runs. A second reading of the plan gave the last
-five rows.
+``test=...`` are testbench runs. A second reading of the plan gave the next
+five rows. The review of release 1.1 (area and power recovery at six lanes)
+gave the last three, whose results come from release 1.1's runs.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +118,18 @@ five rows.
      - A pair that closes with no RE is discarded at once.
      - ``test=framing``, an empty pair followed by traffic.
      - Passes on the RTL and on the synthesized and final netlists (sign-off of run 9, bench and gatesim).
+   * - A whitening frame equal to the lanes' 64QAM time lost rate behind the tone-bank ping-pong. With F = 11 and four carriers fixed to 64QAM a pair took 1,838 + L_w/2 cycles (11.12 cycles per RE at L_w = 60), and taking a tone bank early overwrote one that the lanes still read under ``llr_ready`` back-pressure.
+     - serious
+     - The frame is F = ceil(64 / LANES) - 2 (9 at six lanes), so that 168 F + L_w stays within the lanes' full-pair time for any whitening latency up to 336 cycles. A tone bank is still released before it is written.
+     - Rate bench: ``test=fixed_qpsk``, ``fixed_16qam`` and ``fixed_64qam`` at full rate, and ``test=llr_hold``, ``llr_ready`` low across a pair boundary with four carriers fixed to 64QAM, bit-exact.
+     - ``fixed_qpsk``, ``fixed_16qam`` and ``fixed_64qam`` give 9.000, 9.000 and 11.000 cycles per RE, and ``llr_hold`` is bit-exact with the input stalled for 5,182 cycles, on the RTL (rate bench runs and the sign-off's coverage of release 1.1). The whitening's latency is 54 cycles.
+   * - The posterior and combiner budget was checked against the same pair, not the next one. At one bit a cycle a full automatic pair needs about 1,740 cycles, so a following fixed pair of 144 REs (1,584 lane cycles) waited 156 cycles.
+     - serious
+     - Two LLR bits a cycle at six lanes (1,236 cycles for a full automatic pair), bits per cycle set from ``LANES`` against the following pair, and the specification gives the pair size down to which the rates hold.
+     - Rate bench: a full automatic pair followed by fixed and automatic pairs of 144 and 100 REs (``test=couple_*``), with its cycles per RE.
+     - Couples give 13.154 (144 REs, 64QAM fixed), 15.175 (100, 64QAM fixed), 15.000 (144, automatic) and 15.175 (100, automatic) cycles per RE, as the specification states. Posterior and combiner take 1,234 cycles for a full automatic pair. Pairs of 100 REs are bound by the whitening's refill of the next full pair (1,547 cycles), which the finding did not name, more than by the combiner.
+   * - One divider and root pipeline was too few at twelve lanes. Eight operations per RE in a 6-cycle frame limit the whitening to one RE every 8 cycles.
+     - minor
+     - ceil(8 / F) divider and root pipelines, derived in the specification.
+     - The whitening unit bench at ``LANES`` = 12, which elaborates two pipelines and runs bit-exact.
+     - ``make unit``: the whitening bench at ``LANES`` = 12 elaborates ``u_divider[0]`` and ``u_divider[1]`` and runs bit-exact, as do the runs at 6 and 8.

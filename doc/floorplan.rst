@@ -24,7 +24,7 @@ outline below was derived from release 1.1's netlist and frozen with its RTL.
    * - Quantity
      - Value
    * - Synthesized cells
-     - 73,019 at six lanes (10,603 flops), 9,677 um2 without macros
+     - 73,248 at six lanes (10,603 flops), 9,677 um2 without macros
    * - Allowance for scan, buffers and clock tree
      - 15%, giving 11,129 um2
    * - Macros

@@ -413,26 +413,26 @@ measured count per unit of release 1.1's synthesis:
      - release 1.1
    * - lanes (6) and lane input
      - 31,627
-     - 31,764
+     - 31,953
    * - log-sum tree
      - 15,620
-     - 15,809
+     - 15,914
    * - whitening
      - 22,418
-     - 12,080
+     - 11,995
    * - posterior
      - 2,180
-     - 2,184
+     - 2,208
    * - combiner
      - 9,118
-     - 3,944
+     - 3,953
    * - sequencer, registers, TAP, BIST, wrappers and top level
      - 7,232
-     - 7,238
+     - 7,225
    * - total
      - 88,195
-     - 73,019
+     - 73,248
 
 The throughput target at this size is 15 cycles per RE (53.3 M RE/s, three
 carriers). The sign-off ceiling stays 153,000 synthesized cells, and the
-project's own goal holds release 1.1 at 73,019.
+project's own goal holds release 1.1 at 73,248.

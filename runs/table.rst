@@ -132,3 +132,23 @@ count at its last iteration.
      - 0
      - 26,431
      - :doc:`closure`
+   * - 12
+     - release 1.1: whitening at the lane rate, combiner at two bits a cycle, new outline (working build)
+     - final, views, sign-off
+     - 0.021
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 24,235
+     - :doc:`release_1_1`
+   * - 13
+     - as run 12, ``make signoff`` from a clean checkout of commit 656d0a4
+     - final, views, sign-off
+     - 0.021
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 24,235
+     - :doc:`release_1_1`
