@@ -207,17 +207,25 @@ strap on one side only where a via group lies that close, so every VSS point sen
 current 7.5 um up its strap to the next via group, which put about 6 mV on every VSS pin.
 ``runs/closure.rst`` gives the steps and their figures.
 
-.. image:: ir_drop.png
+.. figure:: ir_drop.png
    :width: 600
 
-The map shows the static drop of the sign-off of run 11 at the workload's full-load power
-(65.1 mW at the typical corner), by 2 um tiles, each tile showing its worst cell pin. The
-supply's drop is on the left and the ground's rise on the right, on one scale in mV, with
-the SRAMs outlined. The worst pins read 9.97 mV (1.43%) on VDD, at an SRAM supply pin in
-the north-east corner, and 8.55 mV (1.22%) on VSS, at a clock buffer in the lane-input area,
-against the limit of 2.4%. The mean drop is 4.0 mV on VDD and 4.1 mV on VSS. The SRAM power
-in it is the specification's estimate. ``make pictures`` draws the map with
-``scripts/ir_map.py`` from the voltages of the last full sign-off.
+   Static drop of the sign-off of layout run 13 at full-load power, worst cell pin per
+   2 um tile, VDD drop on the left and VSS rise on the right, in mV. Percentages are
+   taken against the typical corner's 0.70 V.
+
+The map shows the static drop at the workload's full-load power by 2 um tiles, each tile
+showing its worst cell pin. The supply's drop is on the left and the ground's rise on the
+right, on one scale in mV, with the SRAMs outlined. The figures below are from the sign-off
+of run 12 (65.3 mW at the typical corner), whose final DEF run 13 rebuilt exactly. The worst
+pins read 8.94 mV on VDD, at the supply pin of ``u_llh_bank1`` in the north-east corner, and
+8.42 mV on VSS, at a clock leaf buffer in the channel of the QPSK metric pair near the top of
+the macro row. The sign-off takes its percentage against the typical corner's 0.70 V, which
+gives 1.28% on VDD and 1.20% on VSS against the limit of 2.4%. Against the slow corner's
+0.63 V the worst drop is 1.42% on VDD and 1.34% on VSS. The mean drop is 4.1 mV on VDD and
+4.5 mV on VSS. Release 1.0 (run 11) read 9.97 mV and 8.55 mV. The SRAM power in it is the
+specification's estimate, so these figures are estimates. ``make pictures`` draws the map
+with ``scripts/ir_map.py`` from the voltages of the last full sign-off.
 
 Clock structure
 ---------------
@@ -242,19 +250,20 @@ M5, whose resistance is about a third of the kit's default clock estimate.
      - Insertion at SS (ps)
      - Skew (ps)
    * - core_clk
-     - 12,126
-     - 256 to 284
-     - 27
+     - 10,431
+     - 243 to 268
+     - 24
    * - reg_clk
      - 71
      - 56 to 57
-     - 1
+     - 0.5
    * - tck
      - 112
-     - 81 to 83
-     - 2
+     - 80 to 84
+     - 4
 
-These are the tree builder's figures on placement wires in run 9. The measurement on
+These are the tree builder's figures on placement wires in run 13, the same as in run 12.
+The tree has 592 buffers on core_clk, and 395 clock gates were resized. The measurement on
 the final layout is in ``doc/measurements.rst``. With RVT buffers and ICGx1 gates
 the tree of the eight-lane netlist reached 478 ps, over the 350 ps limit.
 
@@ -263,11 +272,11 @@ Scan
 
 After the floorplan every plain flop becomes an SDFH scan flop of the same size and
 threshold flavor, except the TAP flops (``tck``) and the first stage of each
-synchronizer, which stay plain. The 12,179 scan flops are stitched into 16 chains of 761
-or 762 flops after the first global placement. Chain i takes the i-th strip of
+synchronizer, which stay plain. The 10,484 scan flops are stitched into 16 chains of 655
+or 656 flops after the first global placement. Chain i takes the i-th strip of
 ``core_clk`` flops from the west, runs north through its west half and south through its
 east half, and so starts and ends at the south edge. The 68 ``reg_clk`` flops lead the
-chain whose strip contains them (chain 6 in the current layout), followed by a DLLx1
+chain whose strip contains them (chain 12 in run 13), followed by a DLLx1
 lockup latch on ``reg_clk`` and then that chain's ``core_clk`` flops. ASAP7's scan flops
 have an inverted output, so each stage inverts the shifted data. ``scan_en`` reaches
 every scan flop and every clock gate's test enable through a buffer tree that placement

@@ -2,12 +2,15 @@ Integration notes
 =================
 
 Diorite-MLD is handed to the modem top as one hard block, ``diorite_mld``, of
-259.632 x 195.750 um. It takes REs and whitening matrices from the modem's front
+248.832 x 187.650 um. It takes REs and whitening matrices from the modem's front
 end on its west edge and gives LLRs to the decoder on its east edge. Register, test
 and clock pins enter from the south, and the supplies are M9 straps. The ports, the
 register map and the reset rules are in ``doc/interface.rst``, and the floorplan and
-power grid in ``doc/floorplan.rst``. Every figure here comes from layout run 11
-(commit ea3dc78) unless another run is named.
+power grid in ``doc/floorplan.rst``. Every figure here is release 1.1's and comes
+from layout run 13, the clean rebuild of commit 656d0a4 by ``make signoff``, whose
+final DEF, views and own measurements are identical to those of the working run 12.
+Power and static drop are taken from run 12's sign-off report, because run 13's
+sign-off had not finished when this was written.
 
 Views
 -----
@@ -44,35 +47,37 @@ abstract with a pin removed, and must fail on both.
 Pins
 ----
 
-The pin groups below are read off the abstract. A span runs along its edge, in y on
+The pin groups below are read off the abstract of run 13 (pin centres). A span runs along its edge, in y on
 the west and east edges and in x on the south edge, from the lower-left die corner.
 
 =========================================  =====  ======  =======  =================================
 Ports                                      Edge   Layers  Pins     Span (um)
 =========================================  =====  ======  =======  =================================
-``re_*``                                   west   M4, M6  167      86.94 to 108.54
-``wm_*``                                   west   M4, M6  72       59.60 to 82.14
-``llr_*``                                  east   M4, M6  66       102.78 to 108.54
-``core_clk``                               south  M5      1        129.85
-``scan_en``                                south  M5      1        116.70
-``scan_in``, ``scan_out``                  south  M5      32       9.66 to 250.00
-``core_rst_n``, ``reg_rst_n``, ``trst_n``  south  M5, M7  3        190.24 to 190.81
-``test_mode``                              south  M5      1        191.29
-``reg_clk``                                south  M7      1        193.36
-``tck``, ``tms``, ``tdi``, ``tdo``         south  M5, M7  4        191.96 to 193.40
-``reg_req``, ``reg_write``, ``reg_ack``    south  M5      3        191.10 to 192.54
-``reg_addr[15:2]``, ``reg_wdata`` in use   south  M5, M7  27       188.12 to 194.90
-``reg_rdata``                              south  M5, M7  32       192.44 to 201.37
-``reg_addr[1:0]``, ``reg_wdata`` unused    south  M5, M7  21       5.05 to 5.57 and 254.06 to 254.56
-``VDD``, ``VSS``                           top    M9      32 + 32  3.16 to 255.16 (x)
+``re_*``                                   west   M4, M6  167      23.38 to 54.97
+``wm_*``                                   west   M4, M6  72       56.70 to 74.08
+``llr_*``                                  east   M4, M6  66       92.32 to 100.43
+``core_clk``                               south  M5      1        124.43
+``scan_en``                                south  M5      1        111.52
+``scan_in``, ``scan_out``                  south  M5      32       9.32 to 239.53
+``core_rst_n``, ``reg_rst_n``, ``trst_n``  south  M5, M7  3        176.59 to 177.76
+``test_mode``                              south  M7      1        178.00
+``reg_clk``                                south  M5      1        181.31
+``tck``, ``tms``, ``tdi``, ``tdo``         south  M5, M7  4        177.74 to 179.41
+``reg_req``, ``reg_write``, ``reg_ack``    south  M5, M7  3        178.77 to 180.43
+``reg_addr[15:2]``, ``reg_wdata`` in use   south  M5, M7  27       175.95 to 182.22
+``reg_rdata``                              south  M5, M7  32       179.96 to 190.42
+``reg_addr[1:0]``, ``reg_wdata`` unused    south  M5, M7  21       5.05 to 5.84 and 242.00 to 242.26
+``VDD``, ``VSS``                           top    M9      30 + 31  3.16 to 243.16 (x)
 =========================================  =====  ======  =======  =================================
 
-The scan pins stand in chain order from the west at a pitch of about 16 um, each
+The scan pins stand in chain order from the west at a pitch of about 15.3 um, each
 ``scan_out[i]`` 0.96 um east of its ``scan_in[i]``. The 21 unused register-port inputs
 (``reg_addr[1:0]``, ``reg_wdata[31:16]`` and ``reg_wdata[7:5]``) have no load inside
 the block and were placed at the ends of the south edge, so the parent may tie them.
-The supply pins are straps of 1.6 um on M9 from y = 2.15 to 193.60 um, VDD centred
-at x = 7.16 + 8 k um and VSS 4 um to the west of each.
+The 16 unused pins at the west end are ``reg_addr[1:0]`` and ``reg_wdata[29:16]``, and
+the five at the east end ``reg_wdata[31:30]`` and ``reg_wdata[7:5]``. The supply pins
+are straps of 1.6 um on M9 from y = 2.15 to 185.50 um, VDD centred at x = 7.16 + 8 k um
+(k = 0 to 29) and VSS 4 um to the west of each, with one more VSS strap at x = 243.16 um.
 
 Bumps and power feed
 --------------------
@@ -91,25 +96,27 @@ plan must feed the straps at an M8 via stack as well, or redo the drop analysis.
 Power
 -----
 
-The figures are our own runs of the testbench's workloads on run 11's final netlist,
+The figures are our own runs of the testbench's workloads on run 13's final netlist,
 from a defined start state (one seed's random register values, SRAM read data at
 zero), with the typical Liberty and the extracted parasitics.
 
 =============================  ===================  =============  ===============
 Workload                       Standard cells (mW)  Share          Macros (mW)
 =============================  ===================  =============  ===============
-full load (four carriers)      25.31                100%           3.05
-partial load (one carrier)     7.95                 31.4%          1.57
-idle, clocks running           1.51                 6.0%           1.29
+full load (four carriers)      25.53                100%           3.05
+partial load (one carrier)     7.76                 30.4%          1.57
+idle, clocks running           1.40                 5.5%           1.29
 =============================  ===================  =============  ===============
 
 The macro column is the typical Liberty's SRAM power, which follows the clock only,
-so it is an estimate. Sign-off takes the full-load activity with the specification's
-SRAM access estimate and gives 65.10 mW at TT for the block.
+so it is an estimate. Run 12's sign-off takes the full-load activity with the
+specification's SRAM access estimate and gives 65.32 mW at TT for the block.
 
-At that power the block's own static drop is 1.43% on VDD (9.97 mV, at the supply
-pin of ``u_llh_bank1.u_macro``) and 1.22% on VSS (8.55 mV, at a clock buffer in the
-lane-input area), against the limit of 2.4%. Both rest on the SRAM estimate. ``make
+At that power run 12's sign-off puts the block's own static drop at 8.94 mV on VDD (at
+the supply pin of ``u_llh_bank1.u_macro``) and 8.42 mV on VSS (at a clock leaf buffer
+in the channel of the QPSK metric pair). Against the typical corner's 0.70 V, which
+the sign-off takes as the supply, that is 1.28% and 1.20%, within the limit of 2.4%.
+Against the slow corner's 0.63 V it is 1.42% and 1.34%. Both rest on the SRAM estimate. ``make
 pictures`` draws the map (``doc/ir_drop.png``) from the sign-off voltages. The
 parent's drop from the supply to the bumps comes on top and must fit in what remains
 of the chip's budget.
@@ -126,27 +133,28 @@ layout in functional mode:
 ==========  =====  =================  =========  =================  =========
 Clock       Sinks  SS (ps)            SS skew    FF (ps)            FF skew
 ==========  =====  =================  =========  =================  =========
-core_clk    12126  211.2 to 280.2     33.9       137.9 to 186.4     25.9
-reg_clk     71     44.9 to 57.9       5.6        28.7 to 36.8       3.9
-tck         112    62.9 to 76.7       3.6        39.3 to 49.0       3.6
+core_clk    10431  201.0 to 268.5     34.5       134.7 to 180.5     25.7
+reg_clk     71     45.6 to 58.6       5.2        29.5 to 37.6       3.4
+tck         112    66.3 to 81.1       3.8        42.0 to 51.8       3.2
 ==========  =====  =================  =========  =================  =========
 
-The earliest ``core_clk`` sinks are lane flops and the latest are in the combiner.
+The earliest ``core_clk`` sinks are the RE buffer's flops (``u_re_buffer``) and the
+latest are in the whitening's divider.
 The port arcs below are read from the Liberty views at the smallest input slew and
 output load of each table.
 
 =============================================  ========  ==============  ==============
 Ports                                          Clock     SS (ps)         FF (ps)
 =============================================  ========  ==============  ==============
-``llr_*``, ``re_ready``, ``wm_ready``, output  core_clk  370 to 419      218 to 244
-``reg_ack``, ``reg_rdata``, output             reg_clk   177 to 215      93 to 109
-``tdo``, output                                tck fall  174 to 190      93 to 97
-``re_*``, ``wm_*``, ``llr_ready``, hold        core_clk  140 at most     118 at most
-``re_*``, ``wm_*``, ``llr_ready``, setup       core_clk  245 at most     91 at most
+``llr_*``, ``re_ready``, ``wm_ready``, output  core_clk  355 to 465      210 to 258
+``reg_ack``, ``reg_rdata``, output             reg_clk   176 to 209      93 to 107
+``tdo``, output                                tck fall  179 to 195      97 to 102
+``re_*``, ``wm_*``, ``llr_ready``, hold        core_clk  109 at most     97 at most
+``re_*``, ``wm_*``, ``llr_ready``, setup       core_clk  277 at most     122 at most
 =============================================  ========  ==============  ==============
 
-The stream inputs need up to 140 ps of hold after ``core_clk`` reaches the block's
-pin, since their registers sit some 250 ps down the block's clock tree. A front end
+The stream inputs need up to 109 ps of hold after ``core_clk`` reaches the block's
+pin, since their registers sit some 200 ps down the block's clock tree. A front end
 whose registers are clocked at a similar latency meets this without buffers.
 
 Streams and throughput
@@ -154,7 +162,8 @@ Streams and throughput
 
 The six metric lanes spend 15 cycles on an RE in automatic class mode, so at 800 MHz
 the block carries 53.3 M RE/s, three carriers of 16.8 M RE/s. A carrier whose class
-is fixed by register takes 1, 3 or 11 cycles. When the front end offers the REs of a
+is fixed by register takes 9, 9 or 11 cycles per RE (QPSK, 16QAM, 64QAM), because the
+whitening takes an RE every 9 cycles. When the front end offers the REs of a
 fourth carrier in automatic mode, the block takes them at its own rate and holds the
 rest back. ``re_ready`` (and ``wm_ready``) falls whenever the next bank is not free,
 and the front end must hold ``re_valid`` and its data until the transfer. No transfer
@@ -195,7 +204,7 @@ a reg_clk flop) are bound inside the block only by a ``set_max_delay
 -ignore_clock_latency`` of 1.25 ns to their first register (constraints of the
 block, ``constraints/diorite_mld.sdc``). A Liberty view cannot carry that bound.
 The views give these pins setup arcs against a clock, with the block's clock latency
-in them, and those arcs read 26 to 212 ps more slack than the block's own bound.
+in them, and those arcs read 27 to 204 ps more slack than the block's own bound.
 
 The parent must bound the delay from its source to each of these pins so that,
 added to the block's internal delay, the total stays within 1.25 ns. The block's
@@ -204,16 +213,16 @@ slack under its own bound at SS is the parent's share:
 ===============  ==========================
 Pin              Parent's share at SS (ps)
 ===============  ==========================
-``core_rst_n``   1,182.7
-``reg_rst_n``    1,175.1
-``trst_n``       1,200.3
-``scan_in[12]``  693.7
+``core_rst_n``   1,211.5
+``reg_rst_n``    1,198.1
+``trst_n``       1,169.9
+``scan_in[12]``  691.6
 ===============  ==========================
 
 The block's bound on ``scan_in[12]`` already counts the 500 ps input budget of the
 test pins, so its figure leaves that much margin. For an instance ``u_mld``::
 
-   set_max_delay 1182.7 -ignore_clock_latency -from [get_cells u_reset_ctrl/core_rst_n_reg] \
+   set_max_delay 1211.5 -ignore_clock_latency -from [get_cells u_reset_ctrl/core_rst_n_reg] \
        -to [get_pins u_mld/core_rst_n]
    set_false_path -hold -to [get_pins u_mld/core_rst_n]
 
@@ -235,9 +244,9 @@ netlist and parasitics with the kit's cells of the same corner, and
 higher than the block's own by more than 5 ps. Both sessions budget the ports against
 the clock port. The check also runs with the slow view read at FF, and must fail.
 
-On the views of run 11, 770 port slacks were compared at SS and at FF, and the views
+On the views of run 13, 770 port slacks were compared at SS and at FF, and the views
 read 0.0 to 0.6 ps below the block's own figures. With the slow view read at FF the
-outputs' hold read too high (``llr_data[27]`` 372.1 ps against 216.4 ps), and the
+outputs' hold read too high (``llr_data[27]`` 354.3 ps against 204.3 ps), and the
 check failed as it should. The four asynchronous inputs are listed and not compared.
 
 The SRAM macros have only a typical timing view, which the constraints derate by 10%
@@ -254,22 +263,24 @@ high in shift only. The parent must hold both low in the modem's own use. Each
 ``tms``, ``tdi``, ``tdo`` and ``trst_n`` form the TAP (50 MHz at most), which starts
 memory BIST and reads its status (``doc/interface.rst``).
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, three of 762 flops and
-thirteen of 761, 12,179 flops in all. Each SDFH flop inverts, so chains 3 to 15
-invert and 0 to 2 do not. Chain 12 starts with the 68 reg_clk flops and crosses to
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, four of 656 flops and
+twelve of 655, 10,484 flops in all. Each SDFH flop inverts, so chains 4 to 15
+invert and 0 to 3 do not. Chain 12 starts with the 68 reg_clk flops and crosses to
 core_clk through the lockup latch ``scan_lockup_12``. In shift, ``core_clk`` and
 ``reg_clk`` are pulsed in phase as one 100 MHz tester clock (10 ns), and a load of
-the longest chain takes 762 cycles. The chain flush on the netlist shifted all chains
-for 826 cycles without a mismatch. ``diorite_mld.scan`` gives the tester every
+the longest chain takes 656 cycles. The chain flush on run 13's netlist shifted all
+chains for 720 cycles without a mismatch. ``diorite_mld.scan`` gives the tester every
 element's position and polarity.
 
-The stuck-at patterns of ``make atpg`` (commit aa3de29, on run 11's netlist) reach 99.50%
-test coverage and 90.01% fault coverage with 7,462 patterns. ``make scan-test``
-loads, captures and unloads the first patterns (``SCAN_TEST_COUNT``, 20 by default,
-four of them captured on reg_clk) on the netlist through all 16 chains, and compares
-every unloaded bit and output to which the patterns give a value (bits marked X are
-not compared). It must also fail with two flops swapped in the chain description and
-with a planted stuck-at fault.
+The stuck-at patterns of ``make atpg`` on run 12's netlist reach 99.84% test coverage
+and 89.88% fault coverage with 7,809 patterns, and 679 faults were aborted at the
+conflict limit. ``make signoff`` in run 13 made the same patterns. ``make scan-test``
+loads, captures and unloads every second pattern (``SCAN_TEST_EVERY``, 2 by default)
+on the netlist through all 16 chains, and compares every unloaded bit and output to
+which the patterns give a value (bits marked X are not compared). In run 13 its 3,905
+patterns, 11 of them captured on reg_clk, passed. It must also fail with two flops
+swapped in the chain description and with a planted stuck-at fault, both run on
+every twentieth pattern.
 
 Memory BIST runs three sessions of March C- (tone and likelihood macros, metric
 bank 0, metric bank 1), each of 2,565 core_clk cycles. Session power against full
@@ -279,10 +290,10 @@ load, with SRAM accesses at the specification's 5.0 pJ (256x128) and 3.1 pJ
 ========================  ==========  =================
 Run                       Total (mW)  Of which SRAM (mW)
 ========================  ==========  =================
-full load                 28.0        2.7
-session 1                 16.6        13.0
-session 2                 15.6        12.0
-session 3                 15.6        12.0
+full load                 28.3        2.7
+session 1                 16.4        13.0
+session 2                 15.4        12.0
+session 3                 15.4        12.0
 ========================  ==========  =================
 
 After a BIST run the streams stay held until the next ``core_rst_n``.

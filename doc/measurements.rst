@@ -5,10 +5,10 @@ Diorite-MLD has four targets that the sign-off command does not judge: the clock
 delay and skew, the standard-cell power of idle and partial load against full load, the
 power of each memory BIST session against full load, and the outline of the final layout.
 We measure each with a script of our own on the final layout in the build folder, so a
-rebuilt layout is measured by running the make target again. Every figure below comes from
-the final layout of run 11, whose power grid has the M8 straps moved for the static drop
-(``runs/closure.rst``). The figures were first taken on that layout in the working build and
-then again by ``make signoff`` from a clean checkout, which gave each of them exactly.
+rebuilt layout is measured by running the make target again. Every figure below is release
+1.1's and comes from the final layout of layout run 13, the clean rebuild by ``make signoff``
+of commit 656d0a4. Its final DEF is identical to that of the working run 12, where the figures
+were first taken, and every output of these scripts was the same in both runs.
 
 .. list-table::
    :header-rows: 1
@@ -18,13 +18,13 @@ then again by ``make signoff`` from a clean checkout, which gave each of them ex
      - Runtime
    * - ``make clock-insertion``
      - ``scripts/clock_insertion.tcl``, once at SS and once at FF
-     - 20 s
+     - 12 s (run 13)
    * - ``make power-ratios``
      - ``scripts/power_ratios.py`` and ``scripts/power_ratios.tcl``
-     - 1.5 min (two runs at a time)
+     - 2 min (run 13, one run at a time)
    * - ``make bist-power``
      - ``scripts/bist_power.py``, with the full-load run of ``power-ratios``
-     - 3.5 min
+     - 3.5 min (run 13)
    * - ``make outline-check``
      - ``scripts/outline.py``
      - 1 s
@@ -67,40 +67,44 @@ The limits are 350 ps of insertion and 80 ps of skew for every clock.
      - Spread with derates (ps)
    * - SS
      - core_clk
-     - 12,126 (10 SRAMs)
-     - 211.2 to 280.2
-     - 33.9
-     - 69.0
+     - 10,431 (10 SRAMs)
+     - 201.0 to 268.5
+     - 34.5
+     - 67.5
    * - SS
      - reg_clk
      - 71
-     - 44.9 to 57.9
-     - 5.6
+     - 45.6 to 58.6
+     - 5.2
      - 13.0
    * - SS
      - tck
      - 112
-     - 62.9 to 76.7
-     - 3.6
-     - 13.9
+     - 66.3 to 81.1
+     - 3.8
+     - 14.9
    * - FF
      - core_clk
-     - 12,126 (10 SRAMs)
-     - 137.9 to 186.4
-     - 25.9
-     - 48.6
+     - 10,431 (10 SRAMs)
+     - 134.7 to 180.5
+     - 25.7
+     - 45.8
    * - FF
      - reg_clk
      - 71
-     - 28.7 to 36.8
-     - 3.9
+     - 29.5 to 37.6
+     - 3.4
      - 8.1
    * - FF
      - tck
      - 112
-     - 39.3 to 49.0
-     - 3.6
-     - 9.7
+     - 42.0 to 51.8
+     - 3.2
+     - 9.9
+
+All 10,614 sinks had exactly one arrival. The earliest core_clk sinks are flops of the RE
+buffer and the latest are in the whitening's divider. In release 1.0 (run 11) core_clk had
+12,126 sinks and read 211.2 to 280.2 ps with 33.9 ps of skew at SS.
 
 At eight lanes (run 4) the same check read 212.6 to 285.5 ps and 38.5 ps of skew for
 core_clk at SS, and OpenROAD on that DEF, with its own extraction, read about 8 ps less.
@@ -112,7 +116,8 @@ The testbench's ``workload``, ``partial`` and ``idle`` runs each print the windo
 power measurement. We run each test on the RTL first to read its window, and then on the
 final netlist with the kit's cell models and no delays. The netlist run records the
 activity of every net from the start of the window and stops at its end. The windows are
-those of the full runs (12,500 ns, 30,000 ns and 5,000 ns), not shortened.
+those of the full runs (12,500 ns, 30,000 ns and 5,000 ns), not shortened. The full-load
+window opens 1,470 ns later than in release 1.0 (23,891.9 ns), with the same length.
 
 The simulator records nets, while ``read_saif`` annotates instance pins only, so the record
 of each net is copied to the cell pins on it. The final database is then read with the
@@ -139,22 +144,22 @@ the window, when more than 1% of the net time in the window is unknown, or when 
      - Share of full load
      - Limit
    * - Full load
-     - 23,891.9 to 36,391.9
-     - 25.31
+     - 25,361.9 to 37,861.9
+     - 25.53
      - 100%
      -
    * - Partial load
      - 10,440.6 to 40,440.6
-     - 7.95
-     - 31.4%
+     - 7.76
+     - 30.4%
      - 35%
    * - Idle
      - 686.9 to 5,686.9
-     - 1.51
-     - 6.0%
+     - 1.40
+     - 5.5%
      - 15%
 
-These figures are from the final netlist and database of layout run 11. Every pin was
+These figures are from the final netlist and database of layout run 13. Every pin was
 annotated, and no net time was unknown in any of the three windows.
 
 Up to run 10 the netlist runs started every register unknown. Unknown time was then 0.3% of
@@ -205,7 +210,9 @@ The unknown time hid almost no switching. In idle the switching power is the sam
 runs, and the increase of 0.067 mW is leakage and internal power of cells whose input states
 are now known. Seed 2 gave the same figures within 0.0001 mW, and a run with the whole block
 simulated in two states from random values gave 25.308, 7.913 and 1.476 mW. Run 11's layout
-(the moved M8 straps) then gave the figures of the first table.
+(the moved M8 straps) then gave 25.31, 7.95 and 1.51 mW, release 1.0's figures. Release 1.1's
+smaller netlist lowered partial and idle power with its leakage and clock load, while full
+load rose by 0.22 mW because the whitening now works 9 of every 15 cycles.
 
 BIST sessions against full load
 -------------------------------
@@ -236,25 +243,25 @@ clock, so these figures are estimates.
      - SRAM accesses (mW)
      - Total (mW)
    * - Full load
-     - 8,022 in 10,000 cycles
-     - 25.31
+     - 8,023 in 10,000 cycles
+     - 25.53
      - 2.73
-     - 28.03
+     - 28.25
    * - Session 1 (tone and likelihood)
      - 4 x 2,560
-     - 3.66
+     - 3.44
      - 12.96
-     - 16.62
+     - 16.40
    * - Session 2 (metric bank 0)
      - 3 x 2,560
-     - 3.62
+     - 3.42
      - 12.00
-     - 15.62
+     - 15.42
    * - Session 3 (metric bank 1)
      - 3 x 2,560
-     - 3.62
+     - 3.42
      - 12.00
-     - 15.62
+     - 15.42
 
 All ten macros at once would draw 37 mW of access power alone, above the full-load total.
 
@@ -271,13 +278,13 @@ utilization (cells and taps without fill or decap, plus macros, over the core) t
    :header-rows: 1
 
    * - Quantity
-     - Final layout
+     - Final layout of run 13
    * - Die
-     - 259.63 x 195.75 um, 1.326
+     - 248.83 x 187.65 um, 1.326
    * - Core
-     - 255.31 x 191.43 um, 1.334
+     - 244.51 x 183.33 um, 1.334
    * - Utilization
-     - 54.2% (26,499 um2)
+     - 54.1% (24,235 um2)
 
 Bad inputs
 ----------
