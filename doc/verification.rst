@@ -568,8 +568,12 @@ pipeline in three moves while every valid bit is still low. A SymbiYosys miter
 of the combiner against the mutant copy (k-induction at depth 6 and PDR) had
 not finished after ten minutes, so the claim is unproven.
 
-At a release the extra benches do not count, so mutants 14 and 15 survive as
-well (26 of 30 and 19 of 20, against the bars of 85% and 70%).
+In the full sign-off of run 13, with the strong case in, the same draw
+caught 30 of 30 and 19 of 20. That run proved mutant 12 equivalent by its own
+means and set mutant 21 aside by its rule for changes of a RAM's idle pins,
+drawing another in its place, and mutant 94 survived. At a release the extra
+benches do not count, and the main bench alone caught 28 of 30 (93.3%) and 19
+of 20 (95%) in that run, against the bars of 85% and 70%.
 
 Not checked
 -----------
