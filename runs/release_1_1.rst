@@ -203,3 +203,11 @@ Not done or open
   traced to RTL ranges, so no unreachable logic was removed.
 * The whitening is 11,995 cells against the plan's 9,000.
 * Mutants 21 and 94 of the new draw are argued equivalent, not proved.
+
+Sign-off
+--------
+
+Run 13 gave SIGNOFF PASS with 28 checks passed (lock N/A, since the checkout
+had no copy of the locked files beside it), and every own script passed. The
+release run on the same build gave SIGNOFF PASS with 29 passed, lock included.
+The lines are in ``runs/signoff_report.rst``.

@@ -49,9 +49,22 @@ beside it.
    SIGNOFF PASS diorite_mld: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The checkout lay in a folder with no copy of the locked files beside it, so
-the lock check had nothing to compare and read N/A. The release run on the
-same checkout and build, with the locked files beside it, passed the lock
-check at its start and was still running when this report was written.
+the lock check had nothing to compare and read N/A. ``signoff run
+signoff/diorite_mld.toml --release`` then ran on the same checkout and build,
+with the locked files beside it (66 minutes), under the release bars, where
+the extra benches do not count for coverage and mutants:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  coverage     3 of 3 items passed, 2578 s
+   PASS  mutants      2 of 2 items passed, 3980 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS diorite_mld: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``release: true``. Coverage stayed at 99.3% of lines and
+98.0% of branches, and the mutants caught were 28 of 30 (mutants 14 and 15
+surviving) and 19 of 20 in control logic (mutant 94 surviving).
 
 Main figures
 ------------
