@@ -377,6 +377,13 @@ Test
   5.0 pJ for a 256x128 and 3.1 pJ for a 256x64 macro. All ten macros at once
   would exceed full-load power, which is why the sessions are needed.
 * The TAP offers ``IDCODE``, ``BYPASS``, ``MBIST_START`` and ``MBIST_STATUS``.
+* Stuck-at coverage is stated by the usual ATPG convention. Test coverage is
+  the detected faults over all faults less those that no test can detect in
+  the netlist (constant, redundant and unused). Fault coverage is the
+  detected faults over all faults. Faults that the test setup blocks (behind
+  an SRAM, on flops off the chains, or held by the test pins) and aborted
+  faults stay in the denominator of both. The usual bar for a block of this
+  kind is 95% test coverage.
 
 Power workloads
 ---------------

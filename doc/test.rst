@@ -131,6 +131,51 @@ runs give byte-identical pattern files and fault lists at any thread count.
 the pattern file, the fault list, the two untestable reports and the coverage
 report (less its line of times) are identical.
 
+Coverage convention
+~~~~~~~~~~~~~~~~~~~
+
+We state coverage by the usual ATPG convention:
+
+* test coverage = detected / (all faults - constant - redundant - unused)
+* fault coverage = detected / all faults
+
+Only faults that no test can detect in the netlist leave the denominator.
+Faults behind an SRAM, on flops off the chains, held by the test pins, and
+aborted faults all count against test coverage. Faults detected by the
+shift count as detected.
+
+.. list-table:: Release 1.1 by the usual convention (final netlist of layout run 12)
+   :header-rows: 1
+
+   * - figure
+     - faults
+     - share
+   * - all faults, collapsed
+     - 460,485
+     -
+   * - less constant (8) and redundant (21,793)
+     - 438,684
+     -
+   * - detected (356,952 by capture, 56,944 by shift)
+     - 413,896
+     - 94.35% test coverage, 89.88% fault coverage
+   * - behind an SRAM
+     - 21,850
+     - 4.98%
+   * - off the chains
+     - 1,949
+     - 0.44%
+   * - held by test mode
+     - 310
+     - 0.07%
+   * - aborted
+     - 679
+     - 0.15%
+
+Release 1.1 stands under the usual 95%. The faults behind an SRAM are most
+of the gap: 4,504 lie in the wrappers, 13,136 in the top-level bank logic
+and 4,210 in the units.
+
 Untestable faults
 ~~~~~~~~~~~~~~~~~
 
@@ -210,8 +255,12 @@ Results
    * - total, collapsed (654,556 pin faults before collapsing)
      - 460,485
 
-Test coverage is 99.84% (detected over total less untestable) and fault
-coverage 89.88%, with 7,809 patterns. The run took 630 s, of which 556 s went
+By the usual convention (see below) test coverage is 94.35% (413,896
+detected of 438,684 faults, all less the constant and redundant ones) and
+fault coverage 89.88%, with 7,809 patterns. The 99.84% that this run printed
+divided by the faults testable under the test setup, leaving the SRAM,
+off-chain and held classes out of the denominator, and no longer stands as
+a test coverage figure. The run took 630 s, of which 556 s went
 to SAT, beside the sign-off of the same build. The shift class is counted
 from the chain structure, not simulated, and the SRAM class rests on the
 macros as black boxes, so its size is an estimate. On release 1.0's final
