@@ -7,7 +7,9 @@ into the plan, the test or run that shows the fix, and its result on the
 rebuild of run 9. Runs named
 ``test=...`` are testbench runs. A second reading of the plan gave the next
 five rows. The review of release 1.1 (area and power recovery at six lanes)
-gave the last three, whose results come from release 1.1's runs.
+gave the next three, whose results come from release 1.1's runs. The review
+of release 1.2 (test registers at the SRAMs and test-mode views) gave the
+last six, whose results come from release 1.2's runs.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +135,33 @@ gave the last three, whose results come from release 1.1's runs.
      - ceil(8 / F) divider and root pipelines, derived in the specification.
      - The whitening unit bench at ``LANES`` = 12, which elaborates two pipelines and runs bit-exact.
      - ``make unit``: the whitening bench at ``LANES`` = 12 elaborates ``u_divider[0]`` and ``u_divider[1]`` and runs bit-exact, as do the runs at 6 and 8.
+   * - Selecting the SRAM test registers on ``test_mode`` alone broke the top-level testbench. It raises ``test_mode`` with ``scan_en`` low and ``trst_n`` high for a register read under a test-mode register reset while the partial-load case runs, and with the macros disabled and the read data taken from the unclocked registers, whitening and tree writes were lost and later LLR words mismatched.
+     - serious
+     - The memory test select is ``test_mode`` high with ``trst_n`` low, the scan test setup. Its path from ``trst_n`` is held by case analysis in shift and capture, where the tester holds ``trst_n`` low.
+     - The top-level testbench, bit-exact on the RTL and the final netlist, and the test-register benches in shift and capture.
+     - Open until run.
+   * - A test-register clock gate enabled by ``test_mode`` had no clock in functional timing. Case analysis holds ``test_mode`` and ``scan_en`` at 0 in func and bist, so 1,152 flops had no clock arrival and the insertion-delay script failed on them, and in capture both gate inputs were constant again.
+     - serious
+     - The gate takes its enable from a core_clk flop that registers the select, like every other gate.
+     - ``make clock-insertion`` at SS and FF with the test registers among the sinks, and capture-mode timing that lists paths through them (``make worst-paths``).
+     - Open until run.
+   * - Test-mode Liberty views would have failed the parent-timing check, which applied functional constraints on both sides. Views carried no mode in their names, so a shift view (``scan_en`` high) with no arcs from the stream and register ports read as unconstrained.
+     - serious
+     - Views named by mode and corner, files and libraries alike, and the parent-timing check run once per mode with that mode's constraints on both sides. The ``scan_en`` paths are in a view or listed as timed flat by the parent.
+     - ``make check-views`` and ``make parent-timing`` for func, shift and capture at SS and FF.
+     - Open until run.
+   * - The coverage target did not count the read multiplexers' held inputs. With the select held high in capture, each bit's multiplexer keeps a few untestable faults, about 5,800 in all, besides the macros' own pins.
+     - minor
+     - The target is at least 97% test coverage by the usual convention, with the remaining classes listed by count and reason.
+     - ``make atpg`` and its class table.
+     - Open until run.
+   * - The project's own size goal would have failed. Its goal of 73,248 synthesized cells stayed from release 1.1 while the test registers add about 2,400.
+     - minor
+     - The own goals on synthesized cells and die area move to release 1.2's figures. The locked bounds stay.
+     - The sign-off's goals check.
+     - Open until run.
+   * - No bench exercised the new logic. The top-level testbench never raises the select, so the XOR fold, the read select and the disabled macro went uncovered and their mutants would survive.
+     - minor
+     - A new top-level bench file as an extra bench, and a wrapper unit bench.
+     - The sign-off's coverage and mutants with the extra bench, ``make unit``, and ``make test-register-cases``.
+     - Open until run.
