@@ -23,6 +23,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODES
 # test_mode is tied by the tester: high in shift and capture, low in func and bist.
 set_case_analysis [expr {$mode in {shift capture}}] [get_ports test_mode]
+# trst_n is held low by the tester in shift and capture, with the TAP in reset. With test_mode high this is the memory
+# test select, so the SRAM read data comes from the test registers and the select's paths from trst_n are constant.
+if {$mode in {shift capture}} {
+    set_case_analysis 0 [get_ports trst_n]
+}
 if {!([info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE))} {
     # scan_en is tied by the tester: high in shift only. The flow leaves it free so that shift paths get hold repair.
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]

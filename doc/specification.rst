@@ -368,6 +368,19 @@ Test
   location after the first global placement. A chain stays in one clock
   domain, or crosses from reg_clk to core_clk flops through a DLLx1 lockup
   latch. The TAP and the first stages of synchronizers stay off the chains.
+* Each SRAM wrapper holds a test register as wide as its macro's word (eight
+  of 128 bits and two of 64, 1,152 flops), on the chains like any other
+  flop. The memory test select is ``test_mode`` high with ``trst_n`` low,
+  the scan test setup, in which the tester holds the TAP in reset. Under the
+  select the macro's chip enable is held low, the read data comes from the
+  register, and the register captures the macro's write data with address
+  bit k folded by XOR into bit k, write enable into bit 8 and the requested
+  chip enable into bit 9. The logic that ends at a macro input and the logic
+  that starts at a macro output are then testable by scan. The register's
+  gate takes its enable from a core_clk flop that registers the select, so
+  the register is static in functional operation and BIST. With ``trst_n``
+  high the select is low whatever ``test_mode`` does, so a test-mode register
+  reset while traffic runs reads the macros as before.
 * Memory BIST runs March C- at speed on every macro, with pattern generation
   in ``mld_mbist`` and comparison in each SRAM wrapper. Following
   "Testability Trade-offs for BIST Data Paths" (Section 2.3, test sessions

@@ -228,6 +228,12 @@ module diorite_mld #(
 
     assign scan_out = 16'd0;
 
+    // MEMORY TEST SELECT
+    // The scan test setup holds test_mode high and the TAP in reset. test_mode alone does not select the SRAM test
+    // registers, since a test-mode register reset may come while traffic runs with the TAP out of reset.
+    logic mem_test_select;
+    assign mem_test_select = test_mode & ~trst_n;
+
     // RESET SYNCHRONIZERS
     mld_reset_sync u_core_reset (
         .clk       (core_clk),
@@ -627,6 +633,7 @@ module diorite_mld #(
         .clk              (core_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
+        .test_select      (mem_test_select),
         .ce               (tone_ce[0]),
         .we               (tone_we[0]),
         .addr             (tone_addr[0]),
@@ -647,6 +654,7 @@ module diorite_mld #(
         .clk              (core_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
+        .test_select      (mem_test_select),
         .ce               (tone_ce[1]),
         .we               (tone_we[1]),
         .addr             (tone_addr[1]),
@@ -668,6 +676,7 @@ module diorite_mld #(
         .clk              (core_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
+        .test_select      (mem_test_select),
         .ce               (metric_ce[0][0]),
         .we               (metric_we[0][0]),
         .addr             (metric_addr[0][0]),
@@ -688,6 +697,7 @@ module diorite_mld #(
         .clk              (core_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
+        .test_select      (mem_test_select),
         .ce               (metric_ce[0][1]),
         .we               (metric_we[0][1]),
         .addr             (metric_addr[0][1]),
@@ -708,6 +718,7 @@ module diorite_mld #(
         .clk              (core_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
+        .test_select      (mem_test_select),
         .ce               (metric_ce[1][0]),
         .we               (metric_we[1][0]),
         .addr             (metric_addr[1][0]),
@@ -728,6 +739,7 @@ module diorite_mld #(
         .clk              (core_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
+        .test_select      (mem_test_select),
         .ce               (metric_ce[1][1]),
         .we               (metric_we[1][1]),
         .addr             (metric_addr[1][1]),
@@ -748,6 +760,7 @@ module diorite_mld #(
         .clk              (core_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
+        .test_select      (mem_test_select),
         .ce               (metric_ce[2][0]),
         .we               (metric_we[2][0]),
         .addr             (metric_addr[2][0]),
@@ -768,6 +781,7 @@ module diorite_mld #(
         .clk              (core_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
+        .test_select      (mem_test_select),
         .ce               (metric_ce[2][1]),
         .we               (metric_we[2][1]),
         .addr             (metric_addr[2][1]),
@@ -789,6 +803,7 @@ module diorite_mld #(
         .clk              (core_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
+        .test_select      (mem_test_select),
         .ce               (llh_ce[0]),
         .we               (llh_we[0]),
         .addr             (llh_addr[0]),
@@ -809,6 +824,7 @@ module diorite_mld #(
         .clk              (core_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
+        .test_select      (mem_test_select),
         .ce               (llh_ce[1]),
         .we               (llh_we[1]),
         .addr             (llh_addr[1]),

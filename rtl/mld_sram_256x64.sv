@@ -1,8 +1,14 @@
-// 256 x 64 SRAM with its own clock gate, BIST access and comparator.
+// 256 x 64 SRAM with its own clock gate, BIST access, comparator and scan test register.
+//
+// The test register makes the logic around the macro testable by scan. While the memory test select is high
+// (test_mode high with trst_n low, the scan test setup), the macro is disabled, the read data comes from the
+// register, and the register captures the macro's write data with the address, write enable and requested chip
+// enable each folded by XOR into a bit of its own. With the select low the read data is the macro's.
 module mld_sram_256x64 (
     input  logic         clk,
     input  logic         rst,
     input  logic         scan_en,
+    input  logic         test_select,       // memory test select: test_mode high with trst_n low
 
     // FUNCTIONAL ACCESS
     input  logic         ce,
@@ -24,14 +30,21 @@ module mld_sram_256x64 (
 );
 
     logic         macro_clk;
+    logic         macro_ce_request;
     logic         macro_ce;
     logic         macro_we;
     logic [7:0]   macro_addr;
     logic [63:0]  macro_wdata;
+    logic [63:0]  macro_rdata;
     logic         mismatch;
+    logic         test_select_q;
+    logic         test_clk;
+    logic [63:0]  test_word;
 
     // REQUEST SELECT
-    assign macro_ce = bist_active ? bist_ce : ce;
+    assign macro_ce_request = bist_active ? bist_ce : ce;
+    // The select holds the macro disabled, so shift and capture neither write nor read it.
+    assign macro_ce = macro_ce_request & ~test_select;
     assign macro_we = bist_active ? bist_we : we;
     assign macro_addr = bist_active ? bist_addr : addr;
     assign macro_wdata = bist_active ? {64{bist_ones}} : wdata;
@@ -49,8 +62,33 @@ module mld_sram_256x64 (
         .we_in   (macro_we),
         .addr_in (macro_addr),
         .wd_in   (macro_wdata),
-        .rd_out  (rdata)
+        .rd_out  (macro_rdata)
     );
+
+    // TEST REGISTER
+    // Its clock gate takes the select through a core_clk flop, like every other gate, so the register is static
+    // in functional operation and still has a clock arrival in every mode.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            test_select_q <= 1'b0;
+        end else begin
+            test_select_q <= test_select;
+        end
+    end
+
+    mld_clock_gate u_test_clock_gate (
+        .clk         (clk),
+        .enable      (test_select_q),
+        .test_enable (scan_en),
+        .gated_clk   (test_clk)
+    );
+
+    always_ff @(posedge test_clk) begin
+        test_word <= macro_wdata ^ {{54{1'b0}}, macro_ce_request, macro_we, macro_addr};
+    end
+
+    // READ SELECT
+    assign rdata = test_select ? test_word : macro_rdata;
 
     // COMPARATOR
     assign mismatch = bist_expect_ones ? ~&rdata : |rdata;
