@@ -213,7 +213,8 @@ signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty x
 WORST_SPEF ?= build/signoff/$(DESIGN)/parasitics
 WORST_RUNS := ss,func,setup,5,all ss,bist,setup,1,all ss,capture,setup,1,all \
   ff,func,hold,1,all ff,shift,hold,1,all ff,capture,hold,1,all ff,bist,hold,1,all \
-  ss,func,setup,1,from_macros ss,func,setup,1,to_macros ss,func,setup,1,unit:u_tree
+  ss,func,setup,1,from_macros ss,func,setup,1,to_macros ss,func,setup,1,unit:u_tree \
+  ss,capture,setup,1,to_test_registers ss,capture,setup,1,from_test_registers
 
 .PHONY: worst-paths
 worst-paths: $(BUILD)/final/$(DESIGN).gds scripts/worst_paths.tcl scripts/worst_paths.py

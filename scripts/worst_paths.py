@@ -15,6 +15,9 @@ REQUIRED = [
     ("ff", "shift", "hold", "all", 1),
     ("ff", "capture", "hold", "all", 1),
     ("ff", "bist", "hold", "all", 1),
+    ("ss", "func", "setup", "from_macros", 1),
+    ("ss", "capture", "setup", "to_test_registers", 1),
+    ("ss", "capture", "setup", "from_test_registers", 1),
 ]
 SECTION_KEYS = ["corner", "mode", "check", "scope", "count", "design_worst", "database", "spef"]
 END_KEYS = ["corner", "mode", "check", "scope"]

@@ -149,13 +149,17 @@ proc path_line {end check rank} {
 }
 
 # PATH SEARCH
-# A scope narrows the search to the paths that leave the SRAMs, enter them, or end in one unit.
+# A scope narrows the search to the paths that leave the SRAMs, enter them, leave or enter their test registers,
+# or end in one unit.
 set path_delay [expr {$check eq "setup" ? "max" : "min"}]
 set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+set test_registers [get_cells -quiet {u_*_bank*.test_word*}]
 switch -glob -- $scope {
     all { set narrow {} }
     from_macros { set narrow [list -from $macros] }
     to_macros { set narrow [list -to $macros] }
+    from_test_registers { set narrow [list -from $test_registers] }
+    to_test_registers { set narrow [list -to $test_registers] }
     unit:* { set narrow [list -to [get_cells [string range $scope 5 end].*]] }
     default { error "unknown PATH_SCOPE $scope" }
 }
