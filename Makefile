@@ -95,16 +95,21 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/eco.odb $(STAMPS)/final.sha | $(LOGS)
 	$(PNR_CMD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 # HAND-OFF VIEWS
-# The layout session writes parasitics, abstract, netlist and the constraints of each mode; each Liberty view then
-# comes from a session of its own corner.
+# The layout session writes parasitics, abstract, netlist and the constraints of each mode. Each Liberty view then
+# comes from a session that holds one mode and one corner.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc _capture.sdc _bist.sdc .scan)
+VIEW_MODES := func shift capture
+VIEW_CORNERS := ss ff
+VIEW_NAMES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_LIBS := $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(DESIGN)_$(name).lib)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _capture.sdc _bist.sdc .scan) $(VIEW_LIBS)
 
-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN).scan
+views: $(VIEW_LIBS) $(VIEWS)/$(DESIGN).scan
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/views.sha | $(LOGS)
 	VIEW_CORNER=layout $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS)/views_layout.log
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
-	VIEW_CORNER=$* $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(PNR_CMD) flow/views.tcl 2>&1 | \
+	  tee $(LOGS)/views_$*.log
 
 # The tester's chain description is traced from the final netlist.
 $(VIEWS)/$(DESIGN).scan: $(BUILD)/final/$(DESIGN).gds scripts/scan_chains.py | $(LOGS)
@@ -112,36 +117,58 @@ $(VIEWS)/$(DESIGN).scan: $(BUILD)/final/$(DESIGN).gds scripts/scan_chains.py | $
 	python3 scripts/scan_chains.py $(BUILD)/final/$(DESIGN).v --scan $@ > $(LOGS)/views_scan.log || \
 	  { cat $(LOGS)/views_scan.log; exit 1; }
 
-# The check must also fail on a fast view that holds the slow delays and on an abstract that lost a pin.
-check-views: views
+# The check must also fail, each time for its own reason, on a fast view that holds the slow delays, on an abstract
+# that lost a pin and on a shift view named as a functional one.
+BAD_VIEWS := $(BUILD)/bad_views
+VIEW_ARGS := $(foreach name,$(VIEW_NAMES),$(name)=$(VIEWS)/$(DESIGN)_$(name).lib)
+SLOW_AS_FAST := $(patsubst func_ff=%,func_ff=$(BAD_VIEWS)/slow_as_fast.lib,$(VIEW_ARGS))
+SHIFT_AS_FUNC := $(patsubst func_ss=%,func_ss=$(BAD_VIEWS)/shift_as_func.lib,$(VIEW_ARGS))
+CHECK_VIEWS = python3 scripts/check_views.py $(DESIGN) $(1) $(VIEWS)/$(DESIGN).v $(2)
+BAD_VIEW = if $(call CHECK_VIEWS,$(1),$(2)) > $(BAD_VIEWS)/$(3).log; then echo "check_views passed $(3)"; exit 1; fi; \
+  grep '^FAIL' $(BAD_VIEWS)/$(3).log; \
+  grep -q '$(4)' $(BAD_VIEWS)/$(3).log || { echo "check_views failed $(3) for another reason"; exit 1; }
+
+check-views: views scripts/check_views.py
 	ls $(VIEW_FILES) > /dev/null
-	python3 scripts/check_views.py $(DESIGN) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
-	! python3 scripts/check_views.py $(DESIGN) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.lib
-	grep -v 'PIN reg_ack$$' $(VIEWS)/$(DESIGN).lef > $(BUILD)/lost_pin.lef
-	! python3 scripts/check_views.py $(DESIGN) $(BUILD)/lost_pin.lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+	$(call CHECK_VIEWS,$(VIEWS)/$(DESIGN).lef,$(VIEW_ARGS))
+	mkdir -p $(BAD_VIEWS)
+	sed 's/$(DESIGN)_func_ss/$(DESIGN)_func_ff/' $(VIEWS)/$(DESIGN)_func_ss.lib > $(BAD_VIEWS)/slow_as_fast.lib
+	$(call BAD_VIEW,$(VIEWS)/$(DESIGN).lef,$(SLOW_AS_FAST),slow_as_fast,faster in the fast view)
+	grep -v 'PIN reg_ack$$' $(VIEWS)/$(DESIGN).lef > $(BAD_VIEWS)/lost_pin.lef
+	$(call BAD_VIEW,$(BAD_VIEWS)/lost_pin.lef,$(VIEW_ARGS),lost_pin,^FAIL LEF: 1 ports missing)
+	sed 's/$(DESIGN)_shift_ss/$(DESIGN)_func_ss/' $(VIEWS)/$(DESIGN)_shift_ss.lib > $(BAD_VIEWS)/shift_as_func.lib
+	$(call BAD_VIEW,$(VIEWS)/$(DESIGN).lef,$(SHIFT_AS_FUNC),shift_as_func,in a functional view)
 
 # PARENT TIMING
-# The views are read into a parent netlist around one instance of the block, and each port's slack there is held
-# against the block's own timing from the same netlist and parasitics, at SS and at FF. The check must also fail when
-# the slow Liberty view stands in for the fast one.
+# The views of each mode are read into a parent netlist around one instance of the block, and each port's slack there
+# is held against the block's own timing from the same netlist and parasitics, under that mode's constraints, at SS
+# and at FF. The check must also fail when the slow view stands in for the fast one, and when the shift view is read
+# under the functional constraints.
 PARENT := $(BUILD)/parent
-PARENT_RUN = PARENT_SIDE=$(1) CORNER=$(2) VIEWS=$(VIEWS) PARENT=$(PARENT)/parent.v REPORT=$(PARENT)/$(3).txt \
-  $(PNR_CMD) scripts/parent_timing.tcl > $(PARENT)/$(3).log 2>&1 || { tail -5 $(PARENT)/$(3).log; exit 1; }
+PARENT_RUN = PARENT_SIDE=$(1) MODE=$(2) CORNER=$(3) VIEWS=$(VIEWS) PARENT=$(PARENT)/parent.v REPORT=$(PARENT)/$(4).txt \
+  $(PNR_CMD) scripts/parent_timing.tcl > $(PARENT)/$(4).log 2>&1 || { tail -5 $(PARENT)/$(4).log; exit 1; }
+PARENT_CHECK = python3 scripts/parent_timing.py $(PARENT)/$(1).txt $(PARENT)/flat_$(2).txt
+BAD_PARENT = echo "bad input: $(1)"; \
+  if $(call PARENT_CHECK,$(1),$(2)) > $(PARENT)/$(1).check; then echo "parent_timing passed $(1)"; exit 1; fi; \
+  grep -m 3 '^FAIL' $(PARENT)/$(1).check; \
+  grep -q '$(3)' $(PARENT)/$(1).check || { echo "parent_timing failed $(1) for another reason"; exit 1; }
 
 parent-timing: views scripts/parent_wrapper.py scripts/parent_timing.tcl scripts/parent_timing.py
 	mkdir -p $(PARENT)
 	python3 scripts/parent_wrapper.py $(DESIGN) $(VIEWS)/$(DESIGN).v $(PARENT)/parent.v
-	$(call PARENT_RUN,model,ss,model_ss)
-	$(call PARENT_RUN,flat,ss,flat_ss)
-	$(call PARENT_RUN,model,ff,model_ff)
-	$(call PARENT_RUN,flat,ff,flat_ff)
-	PARENT_LIB=$(VIEWS)/$(DESIGN)_ss.lib $(call PARENT_RUN,model,ff,slow_as_fast)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(call PARENT_RUN,model,$$mode,$$corner,model_$${mode}_$$corner); \
+	  $(call PARENT_RUN,flat,$$mode,$$corner,flat_$${mode}_$$corner); \
+	done; done
 	status=0; \
-	python3 scripts/parent_timing.py $(PARENT)/model_ss.txt $(PARENT)/flat_ss.txt || status=1; \
-	python3 scripts/parent_timing.py $(PARENT)/model_ff.txt $(PARENT)/flat_ff.txt || status=1; \
-	echo "bad input: the slow view read at FF"; \
-	! python3 scripts/parent_timing.py $(PARENT)/slow_as_fast.txt $(PARENT)/flat_ff.txt || status=1; \
+	for name in $(VIEW_NAMES); do \
+	  $(call PARENT_CHECK,model_$$name,$$name) || status=1; \
+	done; \
 	exit $$status
+	PARENT_LIB=$(VIEWS)/$(DESIGN)_func_ss.lib $(call PARENT_RUN,model,func,ff,slow_as_fast)
+	$(call BAD_PARENT,slow_as_fast,func_ff,^FAIL .* hold: .* ps in the block$$)
+	PARENT_LIB=$(VIEWS)/$(DESIGN)_shift_ss.lib $(call PARENT_RUN,model,func,ss,shift_as_func)
+	$(call BAD_PARENT,shift_as_func,func_ss,unconstrained in the block$$)
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb

@@ -10,39 +10,81 @@ power grid in ``doc/floorplan.rst``. Every figure here is release 1.1's and come
 from layout run 13, the clean rebuild of commit 656d0a4 by ``make signoff``, whose
 final DEF, views and own measurements are identical to those of the working run 12.
 Power and static drop are taken from run 12's sign-off report, because run 13's
-sign-off had not finished when this was written.
+sign-off had not finished when this was written. The views by mode and their parent
+timing were taken on a rebuild of release 1.1's layout with release 1.2's constraints.
 
 Views
 -----
 
 ``make views`` writes the views from the final database of the build folder into
-``views/``. Each Liberty view comes from a session that loads only its own corner,
-because with both corners loaded the fast view would take the slow corner's
-clock-to-output delays and hide hold misses at the parent.
+``views/``. Each Liberty view comes from a session that loads one mode's
+constraints and one corner. With both corners loaded the fast view would take the
+slow corner's clock-to-output delays and hide hold misses at the parent.
 
-=========================================  =============================================
-File                                       Use
-=========================================  =============================================
-``diorite_mld.gds``                        layout for the GDS merge, SRAMs as empty cells
-``diorite_mld.lef``                        abstract for the parent's floorplan and
-                                           routing, with an obstruction up to M9
-``diorite_mld.v``                          final netlist, for LVS, simulation and flat
-                                           timing
-``diorite_mld.spef``                       extraction of the final layout
-``diorite_mld_{func,shift,capture,bist}``  constraints of each mode (``.sdc``) as timed
-                                           at sign-off, port budgets included
-``diorite_mld_ss.lib``, ``_ff.lib``         functional mode at SS (0.63 V, 100 C) and FF
-``diorite_mld.scan``                       the tester's chain description: every element
-                                           in shift order with its clock and its load
-                                           and unload polarity
-=========================================  =============================================
+==================================================  =============================================
+File                                                Use
+==================================================  =============================================
+``diorite_mld.gds``                                 layout for the GDS merge, SRAMs as empty cells
+``diorite_mld.lef``                                 abstract for the parent's floorplan and
+                                                    routing, with an obstruction up to M9
+``diorite_mld.v``                                   final netlist, for LVS, simulation and flat
+                                                    timing
+``diorite_mld.spef``                                extraction of the final layout
+``diorite_mld_{func,shift,capture,bist}.sdc``       constraints of each mode as timed at
+                                                    sign-off, port budgets included
+``diorite_mld_{func,shift,capture}_{ss,ff}.lib``    timing of each mode at SS (0.63 V, 100 C)
+                                                    and FF
+``diorite_mld.scan``                                the tester's chain description: every element
+                                                    in shift order with its clock and its load
+                                                    and unload polarity
+==================================================  =============================================
 
-The Liberty views are written from the functional constraints without input
-drivers, because the parent times its own driver into each arc. ``make check-views``
-holds the abstract, both Liberty views and the netlist to one set of ports, and
-requires every clock-to-output arc of the fast view to be at least 20% shorter than
-the slow one. It also runs on a fast view replaced by the slow one and on an
-abstract with a pin removed, and must fail on both.
+Each Liberty view is written from its own mode's constraints without input drivers,
+because the parent times its own driver into each arc. Its library has the name of
+the file (``diorite_mld_shift_ss``, for example) and holds one cell, ``diorite_mld``.
+The parent reads the views of the mode that it times, with that mode's constraints.
+BIST has no view of its own, since its clocks and case analysis are those of the
+functional mode, so the ``func`` views serve it.
+
+The three modes give the stream, register and TAP ports the same arcs. The shift and
+capture views add a clock-to-output arc on each ``scan_out``, which ``test_mode``
+holds low in functional use. The functional view has setup arcs on ``trst_n``, and
+the test-mode views have none, because the tester holds ``trst_n`` low in shift and
+capture and the constraints of both modes set it to 0 by case analysis. With
+``test_mode`` high, that low ``trst_n`` is the memory test select, so the SRAM read
+data comes from the test registers and the select's paths are constant.
+
+``scan_en`` is set by case analysis in all three modes (high in shift, low in func
+and capture), so no view has an arc from it. Its paths to the scan flops and to the
+clock gates' test enables are timed flat by the parent, as described under "Scan
+timing at the parent". It is a static test pin, which the tester sets before a shift
+or a capture and holds through every clock pulse of that step. The parent must:
+
+* drive ``scan_en`` from a tester pin or a static test register, never from logic
+  that switches during shift or capture
+* hold it low in the modem's own use
+* leave it time to settle at the 10,484 scan flops and 395 clock gates before the
+  first clock pulse after a change. Timed flat on release 1.1's views with
+  ``scan_en`` free, it reaches them 106 to 409 ps after the pin at SS and 65 to
+  235 ps at FF.
+
+The block's own sign-off reads the same case analysis in all four modes, so it times
+no path from ``scan_en``. Of ``scan_en`` it checks the slew, capacitance and fanout
+of the buffer tree against the limits of the Liberty and the constraints. The layout
+flow reads the functional constraints with ``scan_en`` free (``SCAN_ENABLE_FREE``),
+so placement and repair built and timed that tree against ``core_clk`` with the
+500 ps input budget of the test pins.
+
+``make check-views`` holds the abstract, the six Liberty views and the netlist to
+one set of ports, and each library to its name and its one cell. A functional view
+must have no arc to ``scan_out``, and a shift or capture view must have one to every
+``scan_out``. Every clock-to-output arc of a fast view must be at least 20% shorter
+than in the slow view of the same mode. The check must also fail, each time for its
+own reason, on three bad inputs:
+
+* the slow functional view renamed as the fast one
+* the abstract with the ``reg_ack`` pin removed
+* the slow shift view renamed as the slow functional one
 
 Pins
 ----
@@ -238,16 +280,39 @@ Reading the views into a parent
 ``make parent-timing`` reads the abstract and one Liberty view into a parent netlist
 that holds one instance of the block, its ports wired straight to the parent's
 (``scripts/parent_wrapper.py``), and takes each port's worst setup and hold slack
-under the functional constraints. It then times the block itself from the view
-netlist and parasitics with the kit's cells of the same corner, and
-``scripts/parent_timing.py`` requires each port's slack through the views to be no
-higher than the block's own by more than 5 ps. Both sessions budget the ports against
-the clock port. The check also runs with the slow view read at FF, and must fail.
+under the constraints of the view's mode. It then times the block itself from the
+view netlist and parasitics with the kit's cells of the same corner, under the same
+constraints. ``scripts/parent_timing.py`` requires each port's slack through the
+views to be no higher than the block's own by more than 5 ps, and each port to be
+constrained on both sides or on neither. Both sessions budget the ports against the
+clock port. This runs for func, shift and capture at SS and FF. The check must also
+fail with the slow functional view read at FF and with the slow shift view read under
+the functional constraints.
 
-On the views of run 13, 770 port slacks were compared at SS and at FF, and the views
-read 0.0 to 0.6 ps below the block's own figures. With the slow view read at FF the
-outputs' hold read too high (``llr_data[27]`` 354.3 ps against 204.3 ps), and the
-check failed as it should. The four asynchronous inputs are listed and not compared.
+We ran it on the views of release 1.1's layout, rebuilt and given release 1.2's
+constraints, whose functional figures equal those of run 13. No slack through the
+views was more than 0.03 ps above the block's own. The table gives how far they read
+below it at most:
+
+=======  ======  ========  ==================  =================
+Mode     Corner  Compared  Setup, below (ps)   Hold, below (ps)
+=======  ======  ========  ==================  =================
+func     SS      770       0.6                 0.2
+func     FF      770       0.2                 0.0
+shift    SS      804       0.6                 0.3
+shift    FF      804       0.3                 0.0
+capture  SS      802       0.6                 0.3
+capture  FF      802       0.3                 0.0
+=======  ======  ========  ==================  =================
+
+The asynchronous inputs under a ``set_max_delay`` are listed and not compared. These
+are ``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[12]`` in func,
+``core_rst_n`` and ``reg_rst_n`` in shift, and the same two with ``scan_in[12]`` in
+capture. In shift ``scan_in[12]`` is a clocked path, since ``core_clk`` and ``reg_clk``
+are one clock there. With the slow view read at FF the outputs' hold read too high
+(``llr_data[0]`` 349.0 ps against 201.2 ps). With the shift view under the
+functional constraints every ``scan_out`` had setup and hold slack through the views
+and none in the block. Both runs failed as they should.
 
 The SRAM macros have only a typical timing view, which the constraints derate by 10%
 both ways, so arcs through an SRAM are estimates. No port reaches an SRAM without a
@@ -301,15 +366,15 @@ After a BIST run the streams stay held until the next ``core_rst_n``.
 Scan timing at the parent
 -------------------------
 
-The Liberty views cover the functional mode only, in which ``scan_out`` is constant.
-The parent times shift flat, from the view netlist and parasitics. It reads the
-kit's cells of the corner and the SRAMs' typical view, its own netlist with
-``diorite_mld.v`` linked in below the instance, its own parasitics and
-``read_spef -path u_mld diorite_mld.spef``. Its shift constraints
-define the tester clock at 10 ns on the pins that drive ``core_clk`` and ``reg_clk``,
-set ``test_mode`` and ``scan_en`` to 1, and carry over the exceptions of
-``diorite_mld_shift.sdc`` with the instance path in front of each block object. The
-paths from the parent's scan sources to ``scan_in``, through ``scan_en`` to every
-scan flop, and from ``scan_out`` are then timed to the block's own registers, so the
-4 ns port budgets of the shift constraints are not needed. The same session with the
-capture or BIST constraints times those modes.
+The shift and capture views carry the arcs of the scan ports, but none from
+``scan_en``, which their case analysis holds. The parent times ``scan_en`` flat, from
+the view netlist and parasitics. It reads the kit's cells of the corner and the
+SRAMs' typical view, its own netlist with ``diorite_mld.v`` linked in below the
+instance, its own parasitics and ``read_spef -path u_mld diorite_mld.spef``. Its
+shift constraints define the tester clock at 10 ns on the pins that drive
+``core_clk`` and ``reg_clk``, set ``test_mode`` to 1 and ``trst_n`` to 0, leave
+``scan_en`` free, and carry over the exceptions of ``diorite_mld_shift.sdc`` with the
+instance path in front of each block object. The paths from the parent's source of
+``scan_en`` to every scan flop and clock gate in the block are then timed to the
+block's own registers, and so are the scan ports, whose 4 ns budgets are then not
+needed. The same session with the capture or BIST constraints times those modes.

@@ -33,11 +33,16 @@ if {$corner eq "layout"} {
         write_sdc -mode $mode -no_timestamp $views/${design}_$mode.sdc
     }
 } else {
-    # TIMING VIEW
+    # TIMING VIEW OF ONE MODE
+    # BIST has no view of its own, because its clocks and case analysis are those of the functional mode.
+    set mode $::env(VIEW_MODE)
+    if {$mode ni {func shift capture}} {
+        error "no timing view for mode $mode"
+    }
     read_spef $views/$design.spef
-    set ::env(SIGNOFF_MODE) func
+    set ::env(SIGNOFF_MODE) $mode
     set ::env(TIMING_VIEW) 1
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+    write_timing_model -library_name ${design}_${mode}_$corner $views/${design}_${mode}_$corner.lib
 }

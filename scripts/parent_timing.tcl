@@ -1,12 +1,14 @@
-# Port slacks of the block at one corner, either through its hand-off views in a parent design (model) or through its
-# own netlist and parasitics (flat). scripts/parent_timing.py compares the two reports.
+# Port slacks of the block in one mode at one corner, either through its hand-off views in a parent design (model) or
+# through its own netlist and parasitics (flat). scripts/parent_timing.py compares the two reports.
 #   PARENT_SIDE  model | flat
+#   MODE         func | shift | capture
 #   CORNER       ss | ff
 #   VIEWS        folder of the hand-off views
 #   PARENT       parent netlist from scripts/parent_wrapper.py (model side)
 #   REPORT       output file: one line a port, "port NAME DIRECTION SETUP_PS HOLD_PS KIND"
-#   PARENT_LIB   optional: another Liberty view in place of the corner's own (model side; the check's bad input)
+#   PARENT_LIB   optional: another Liberty view in place of the mode and corner's own (model side; the check's bad inputs)
 set side $::env(PARENT_SIDE)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 set design $::env(DESIGN)
@@ -15,12 +17,13 @@ file mkdir [file dirname $report]
 
 read_lef $::env(TECH_LEF)
 if {$side eq "model"} {
-    # THE BLOCK AS A PARENT SEES IT: abstract LEF, the corner's Liberty view and a parent netlist around one instance.
+    # THE BLOCK AS A PARENT SEES IT: abstract LEF, the Liberty view of the mode and corner and a parent netlist
+    # around one instance.
     read_lef $views/$design.lef
-    set view $views/${design}_$corner.lib
+    set view $views/${design}_${mode}_$corner.lib
     if {[info exists ::env(PARENT_LIB)] && $::env(PARENT_LIB) ne ""} {
         set view $::env(PARENT_LIB)
-        puts "CASE Liberty view $view at corner $corner"
+        puts "CASE Liberty view $view in mode $mode at corner $corner"
     }
     read_liberty $view
     read_verilog $::env(PARENT)
@@ -42,8 +45,8 @@ if {$side eq "model"} {
 }
 
 # CONSTRAINTS
-# The functional mode's constraints without input drivers, as the Liberty views were written from them.
-set ::env(SIGNOFF_MODE) func
+# The mode's constraints without input drivers, as its Liberty views were written from them.
+set ::env(SIGNOFF_MODE) $mode
 set ::env(TIMING_VIEW) 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -56,7 +59,7 @@ foreach clock [all_clocks] {
     }
 }
 set out [open $report w]
-puts $out "side $side corner $corner"
+puts $out "side $side mode $mode corner $corner"
 set count 0
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
@@ -78,4 +81,4 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 puts $out "ports $count"
 close $out
-puts "parent timing: $side $corner, $count ports written to $report"
+puts "parent timing: $side $mode $corner, $count ports written to $report"
