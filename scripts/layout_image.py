@@ -24,6 +24,7 @@ UNITS = [
     ("registers, TAP, BIST", "u_regs u_tap u_mbist resets", r"u_regs|u_tap|u_mbist|u_\w*reset\w*|u_trst_core",
      (227, 80, 180)),
     ("stream buffers", "u_re/wm/llr_buffer", r"u_(re|wm|llr)_buffer", (170, 170, 20)),
+    ("SRAM test registers", "u_*_bank*.test_word", r"(?!)", (255, 200, 0)),
     ("top-level glue", "SRAM wrappers, gates", r"_\d+_|u_\w+_bank\d|u_cg_\w+|tone_select\S*", (23, 190, 207)),
     ("tool-inserted", "clock, repair, hold, tie, scan",
      r"(hold|rebuffer|remap|input|output|load_slew|split|wire|max_length|repeater|ANTENNA)\d+|clkbuf_\w+|clkload\d+"
@@ -33,6 +34,8 @@ UNKNOWN = len(UNITS)
 PHYSICAL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 TIE = re.compile(r"TIE(HI|LO)")
 TOOL = len(UNITS) - 1
+TEST_REGISTER = next(index for index, unit in enumerate(UNITS) if unit[0] == "SRAM test registers")
+TEST_WORD = re.compile(r"u_\w+_bank\d\.test_word\[")
 
 PINS = [
     ("re_*", "input samples", r"re_", (0, 90, 200)),
@@ -271,6 +274,8 @@ def main():
         top = re.sub(r"\[\d+\]$", "", top)
         if TIE.match(master):
             unit = TOOL
+        elif TEST_WORD.match(name.replace("\\", "")):
+            unit = TEST_REGISTER
         else:
             unit = next((index for index, pattern in enumerate(unit_patterns) if pattern.match(top)), UNKNOWN)
         if unit == UNKNOWN:
