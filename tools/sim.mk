@@ -8,7 +8,7 @@ UNIT_RUNS := \
   posterior:posterior_tb: combiner:combiner_tb: combiner:combiner_tb:-G,LANES=8 combiner:combiner_tb:-G,LANES=4 \
   sequencer:sequencer_tb:+case=framing sequencer:sequencer_tb:+case=short_pairs,+valid=80,+ready=60,+stall=4000 \
   sequencer:sequencer_tb:+case=empty_pairs sequencer:sequencer_tb:+case=cut_slot0 sequencer:sequencer_tb:+case=cut_slot1 \
-  regs:regs_tb: tap:tap_tb: mbist:mbist_tb:
+  regs:regs_tb: tap:tap_tb: mbist:mbist_tb: sram:sram_tb:-G,WIDTH=128 sram:sram_tb:-G,WIDTH=64
 
 .PHONY: unit
 unit:
@@ -25,4 +25,52 @@ unit:
 	  fi; \
 	done; \
 	echo "unit: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# TEST REGISTER BAD INPUTS
+# Each case patches both SRAM wrappers in a copy of the RTL. The wrapper bench must end in BENCH FAIL at both widths,
+# with every line of the case's .expect file in one of its FAIL lines, and must pass on an unpatched copy.
+TEST_REGISTER_BUILD ?= build/test_register
+TEST_REGISTER_CASES := $(basename $(notdir $(wildcard tests/cases/test_register/*.patch)))
+
+.PHONY: test-register-cases
+test-register-cases:
+	@test -n "$(TEST_REGISTER_CASES)" || { echo "test-register-cases: no patch in tests/cases/test_register"; exit 1; }
+	@rm -rf $(TEST_REGISTER_BUILD)
+	@passed=0; failed=0; \
+	for case in clean $(TEST_REGISTER_CASES); do \
+	  copy=$(TEST_REGISTER_BUILD)/$$case; \
+	  mkdir -p $$copy/rtl; \
+	  cp rtl/*.sv $$copy/rtl/; \
+	  if [ $$case != clean ] && ! patch --fuzz=0 -s -d $$copy -p1 < tests/cases/test_register/$$case.patch; then \
+	    failed=$$((failed + 1)); echo "FAIL $$case: the patch does not apply"; continue; \
+	  fi; \
+	  sed "s#^rtl/#$$copy/rtl/#" tb/unit/sram.f > $$copy/sram.f; \
+	  for width in 128 64; do \
+	    log=$$copy/sram_$$width.log; \
+	    $(SIM_TOOL) sim -f $$copy/sram.f --top sram_tb --seed 1 -G WIDTH=$$width > $$log 2>&1; code=$$?; \
+	    last=$$(grep -v '^ *$$' $$log | tail -1); \
+	    if [ $$case = clean ]; then \
+	      if [ $$code -eq 0 ] && ! grep -q FAIL $$log && [ "$$last" = "BENCH PASS" ]; then \
+	        passed=$$((passed + 1)); echo "pass clean copy, WIDTH $$width"; \
+	      else \
+	        failed=$$((failed + 1)); echo "FAIL clean copy, WIDTH $$width ($$log)"; \
+	      fi; \
+	      continue; \
+	    fi; \
+	    grep '^FAIL' $$log > $$copy/failures_$$width.txt; \
+	    missing=""; \
+	    while IFS= read -r line; do \
+	      grep -qF -- "$$line" $$copy/failures_$$width.txt || missing="$$missing '$$line'"; \
+	    done < tests/cases/test_register/$$case.expect; \
+	    if [ "$$last" != "BENCH FAIL" ]; then \
+	      failed=$$((failed + 1)); echo "FAIL $$case, WIDTH $$width: the bench did not fail ($$log)"; \
+	    elif [ -n "$$missing" ]; then \
+	      failed=$$((failed + 1)); echo "FAIL $$case, WIDTH $$width: no failure$$missing ($$log)"; \
+	    else \
+	      passed=$$((passed + 1)); echo "pass $$case, WIDTH $$width: $$(grep 'checks, ' $$log)"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "test-register-cases: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
