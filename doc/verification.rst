@@ -512,6 +512,206 @@ Each run takes 0.2 to 1.3 s in the simulator. On release 1.0's RTL
 ``couple_fixed100`` at 13.507, and a changed LLR word in a copy of a case
 fails at that word.
 
+Test register benches
+---------------------
+
+Release 1.2 places a scan test register beside each SRAM macro, as wide as
+the macro word. While the memory test select (``test_mode`` high with
+``trst_n`` low) is high, the macro's ``ce_in`` is held low, the wrapper's read
+data comes from the register, and each clocking loads the macro's write data
+with address bit k folded by XOR into bit k, the write enable into bit 8 and
+the requested chip enable (``bist_active ? bist_ce : ce``) into bit 9. The
+register's clock gate takes ``scan_en`` on its test enable and its enable from
+a core_clk flop that registers the select and is cleared by the wrapper's
+``rst``. In capture the register is therefore clocked from the second edge
+after the select rises up to the first edge after it falls, and in shift at
+every edge. We check this in two benches, one around a wrapper and one at the
+top.
+
+Wrapper bench
+~~~~~~~~~~~~~
+
+``tb/unit/sram_tb.sv`` (file list ``tb/unit/sram.f``) drives one wrapper with
+the SRAM and clock-gate models of ``tb/cells``. The parameter ``WIDTH`` picks
+the 256x128 or the 256x64 wrapper, and ``make unit`` runs both. Inputs change
+at the falling edge only. The bench keeps its own model of the register,
+clocked by the rule above, and of the words written to the macro with the
+select low. Two monitors compare the wrapper with that model at every edge:
+
+* ``u_macro.ce_in`` is low while the select is high and equals the request
+  while it is low.
+* ``rdata`` is the modelled register while the select is high and the word of
+  the last modelled read while it is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - test
+     - what it does
+   * - read select
+     - Writes four words and reads them back with the select low. With the select high ``rdata`` is the register, loaded beforehand by one shift cycle, and not the word last read. When the select falls that word returns, since the macro was not read in between.
+   * - fold
+     - With the select high, captures random inputs, flips one input alone and captures again. Exactly the expected register bits must differ. This covers every bit of ``wdata`` and ``addr``, ``we`` and ``ce`` with ``bist_active`` low, then every bit of ``bist_addr``, ``bist_we``, ``bist_ce`` and ``bist_ones`` (all bits) with it high. The inputs of the path not selected must change nothing. Five flips are repeated in shift.
+   * - macro disabled
+     - Writes two words, drives 32 cycles of functional and BIST writes and reads to the same addresses under the select, in capture and in shift, and reads both words back unchanged.
+   * - clocking
+     - 300 cycles of traffic with the select and ``scan_en`` low leave the register unchanged. After the select rises, the first edge does not clock the register and the second does, and it then captures at every edge. The edge after the select falls still captures and the later ones do not. A shift cycle with the select low clocks it. ``rst`` stops capture under the select, which resumes at the second edge after ``rst`` falls.
+   * - BIST comparator
+     - With the select low and a random word in the register, the comparator passes both backgrounds read back and flags the opposite one, and flags a single wrong bit at bit 0, in the middle and at the top of the word. The flag holds until ``bist_clear`` or ``rst``.
+   * - random
+     - 6,000 cycles of random inputs, with the select toggled every 40 cycles on average, ``scan_en`` high in one cycle of eight, ``rst`` in one of 300 and ``bist_active`` in long runs, checked by the monitors alone.
+
+Both runs pass, with 12,450 checks at 128 bits and 11,559 at 64 bits, in
+0.03 s each in the simulator. They also passed with seeds 2 to 6.
+
+Top-level bench
+~~~~~~~~~~~~~~~
+
+``tb/diorite_mld_test_register_tb.sv`` has the DUT, clocks, register host and
+TAP tasks of the main bench and drives only the top's ports. Since the RTL has
+no scan chains, it reads the register (``test_word``), ``rdata``, ``rst``, the
+request ports and the ``u_macro`` pins of the ten wrappers by name. It takes
+the select from ``test_mode`` and ``trst_n`` and checks every wrapper at every
+core_clk edge:
+
+* The register equals the fold of the macro pins and the request at the last
+  edge that clocked it, by the rule above.
+* With the select high, ``ce_in`` is low and ``rdata`` equals the register.
+* With the select low, ``rdata`` equals the macro's ``rd_out``.
+
+A run streams one vector case (``+case=NAME``) through these phases. In test
+mode the core reset acts from its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - phase
+     - ``test_mode``, ``trst_n``, ``scan_en``
+     - what it does
+   * - preload
+     - 0, 1, one cycle 1
+     - One shift-like cycle while idle gives every register a known value, and a core reset follows. The case's transfers then start.
+   * - capture
+     - 1, 0, 0
+     - The select rises during traffic and stays high for 4,000 cycles, with four ``CARRIER_CFG`` writes. Every register must change 20 times or more. The LLR words now come from register data and are only counted.
+   * - select fall
+     - 1, 1, 0
+     - 200 cycles more of traffic, then the sources stop.
+   * - shift
+     - 1, 0, bursts
+     - 1,000 shift-like cycles in bursts of 1 to 40, separated by 2 to 61 capture cycles, with no traffic.
+   * - select low
+     - 1, 1, 0
+     - A core reset, the case's ``CARRIER_CFG`` values and the whole case, whose LLR words must be bit-exact. No register may be clocked.
+   * - BIST
+     - 0, 1, 0
+     - A core reset, ``IDCODE``, and sessions 1 to 3 requested with ``MBIST_START`` and polled with ``MBIST_STATUS``, which must end at 0x0006. No register may be clocked.
+
+The select rises and falls while REs stream in, so that the edges on either
+side of each change show whether the register was clocked. The shift-like
+bursts run without traffic. Open clock gates scramble the control state, and
+with the sources on, the sequencer's assertion ``tone_write_owned`` failed in
+4 of 12 seeds once REs arrived. Without traffic none failed in 16 seeds, and
+the scrambled pipelines still move the macro inputs.
+
+The sign-off runs the bench as an extra bench, which counts for coverage and
+mutants but not at a release. The gate-level runs leave it out, because the
+flat netlist does not keep the names it reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - REs taken under the select
+     - fewest register changes in capture
+     - LLR words bit-exact
+     - BIST
+     - Verilator (s)
+     - simulator (s)
+   * - ``case=classes seed=1``
+     - 353
+     - 268 (``llh_bank1``)
+     - 672
+     - 0x0006 in 8,469 cycles
+     - 0.50
+     - 0.37
+   * - ``case=short_pairs seed=2``
+     - 187
+     - 129 (``llh_bank1``)
+     - 620
+     - 0x0006 in 8,469 cycles
+     - 0.48
+     - 0.35
+
+``signoff run signoff/diorite_mld.toml -j 4 --only lock,design,bench`` passed,
+but its bench check runs the main bench alone, and extra benches are built
+only for coverage and mutants, which we did not run. We therefore built this
+bench with the bench check's own Verilator command line and SRAM models and
+ran both runs, which gave the Verilator times above (2.7 s to Verilate and
+7 s to compile). In the simulator the bench also passed with ``classes``,
+``short_pairs``, ``workload`` and ``clamps`` at other seeds.
+
+Bad inputs
+~~~~~~~~~~
+
+Each patch in ``tests/cases/test_register`` changes both wrappers in one way.
+``make test-register-cases`` copies the RTL into a build folder, applies each
+patch, and runs the wrapper bench at both widths. A patched run must end in
+``BENCH FAIL`` with every line of the patch's ``.expect`` file among its
+failures, and an unpatched copy must pass. All 16 runs behaved so, in 0.7 s
+together. We ran the top-level bench on every patched copy by hand, in the
+simulator and in Verilator, with the same result in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - patch
+     - change
+     - wrapper bench
+     - top-level bench (both runs)
+   * - ``fold_addr3``
+     - address bit 3 left out of the fold
+     - fails at the flips of ``addr[3]`` and ``bist_addr[3]``
+     - fails, ``tone_bank0`` register off its fold in capture
+   * - ``fold_functional_ce``
+     - bit 9 takes ``ce`` instead of the request
+     - fails at the flip of ``bist_ce``
+     - passes
+   * - ``read_select_inverted``
+     - ``rdata`` from the macro under the select and from the register without it
+     - fails at the read-back of the words
+     - fails in preload
+   * - ``ce_not_held``
+     - ``ce_in`` not held low under the select
+     - fails with ``ce_in`` high and the two words overwritten
+     - fails, ``ce_in`` high in capture
+   * - ``select_unregistered``
+     - gate enable from the select itself
+     - fails at the first edge after the select rises
+     - fails as the select rises in capture
+   * - ``register_always_clocked``
+     - gate enable tied high
+     - fails after traffic with the select low
+     - fails in preload
+   * - ``comparator_register``
+     - comparator reads the register
+     - fails with ones read back as ones
+     - fails, ``MBIST_STATUS`` 0x3FF2
+
+``fold_functional_ce`` passes at the top because BIST runs only with the
+select low, so the top's ports cannot put a BIST request into a capture. The
+wrapper bench covers that path.
+
+Not checked by these benches:
+
+* Shifting through the register. The RTL has no chains, so a shift-like cycle
+  only clocks the register with its capture data. The chains are covered by
+  the netlist benches and the stuck-at patterns.
+* The comparator with the select high, which the specification leaves open.
+
 Mutants of release 1.1
 ----------------------
 

@@ -28,6 +28,13 @@ top = "diorite_mld_rates_tb"
 files = ["tb/diorite_mld_rates_tb.sv"]
 plusargs = ["+test=fixed_qpsk", "+test=fixed_16qam", "+test=fixed_64qam", "+test=couple_fixed144", "+test=couple_fixed100", "+test=couple_auto144", "+test=couple_auto100", "+test=llr_hold", "+test=strong"]
 
+# The RTL has no scan chains, so the test-register bench reads each SRAM wrapper's test register and macro pins by
+# name, which the flat netlist does not keep.
+[[extra_bench]]
+top = "diorite_mld_test_register_tb"
+files = ["tb/diorite_mld_test_register_tb.sv"]
+plusargs = ["+case=classes +seed=1", "+case=short_pairs +seed=2"]
+
 # MODES
 # One SDC serves every mode. It reads SIGNOFF_MODE for the periods and the case analysis of test_mode and scan_en.
 [[mode]]
