@@ -25,7 +25,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis [expr {$mode in {shift capture}}] [get_ports test_mode]
 # trst_n is held low by the tester in shift and capture, with the TAP in reset. With test_mode high this is the memory
 # test select, so the SRAM read data comes from the test registers and the select's paths from trst_n are constant.
-if {$mode in {shift capture}} {
+# The flow leaves it free in capture, so that the select gets a buffer tree and both sides of each read select are
+# repaired.
+set test_select_free [expr {[info exists ::env(TEST_SELECT_FREE)] && $::env(TEST_SELECT_FREE)}]
+if {$mode in {shift capture} && !$test_select_free} {
     set_case_analysis 0 [get_ports trst_n]
 }
 if {!([info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE))} {

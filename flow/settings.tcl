@@ -10,16 +10,17 @@ foreach vt {L R SL} {
 }
 
 # TIMING
-# Shift mode is timed beside func because core_clk and reg_clk are one clock there, so crossings need hold.
-set timing_modes {func shift}
+# Shift mode is timed beside func because core_clk and reg_clk are one clock there, so crossings need hold. Capture
+# is timed for the paths into and out of the SRAM test registers, which func holds constant.
+set timing_modes {func shift capture}
 
 # FLOORPLAN
 set utilization 0.53
 set aspect 0.75                   ;# core height over width
 set cell_growth 1.15              ;# scan flops, port and repair buffers and the clock tree, over the synthesized cells
 set core_margin 2.16              ;# core to die, eight rows
-set core_width_um 244.512         ;# frozen outline of release 1.1, derived from its synthesized cells
-set core_height_um 183.330
+set core_width_um 247.914         ;# frozen outline of release 1.2, derived from its synthesized cells
+set core_height_um 186.030
 set channel_um 10.0               ;# pin channel inside each macro pair
 set pair_gap_um 1.6               ;# back-to-back gap between pairs
 set macro_halo_um 1.0             ;# rows kept off the macro edges

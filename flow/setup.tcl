@@ -49,6 +49,9 @@ proc read_constraints {} {
         set ::env(SIGNOFF_MODE) $mode
         # The flow leaves scan_en free in the functional mode, so that the paths to the scan inputs are repaired too.
         set ::env(SCAN_ENABLE_FREE) [expr {$mode eq "func"}]
+        # It leaves trst_n free in capture, where it selects the SRAM test registers, so that the select net is no
+        # constant that repair passes by.
+        set ::env(TEST_SELECT_FREE) [expr {$mode eq "capture"}]
         if {[catch {read_sdc -mode $mode $::env(SDC)} message]} {
             set failed 1
             break

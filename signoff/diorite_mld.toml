@@ -139,13 +139,13 @@ to_ns = "power_to_ns"
 sources.VDD = [["M9", 31.160, 22.500], ["M9", 23.160, 22.500], ["M9", 31.160, 122.500], ["M9", 23.160, 122.500], ["M9", 79.160, 72.500], ["M9", 71.160, 72.500], ["M9", 79.160, 172.500], ["M9", 71.160, 172.500], ["M9", 127.160, 22.500], ["M9", 119.160, 22.500], ["M9", 127.160, 122.500], ["M9", 119.160, 122.500], ["M9", 175.160, 72.500], ["M9", 167.160, 72.500], ["M9", 175.160, 172.500], ["M9", 167.160, 172.500], ["M9", 231.160, 22.500], ["M9", 223.160, 22.500], ["M9", 231.160, 122.500], ["M9", 223.160, 122.500]]
 sources.VSS = [["M9", 27.160, 77.500], ["M9", 19.160, 77.500], ["M9", 27.160, 177.500], ["M9", 19.160, 177.500], ["M9", 75.160, 27.500], ["M9", 67.160, 27.500], ["M9", 75.160, 127.500], ["M9", 67.160, 127.500], ["M9", 131.160, 77.500], ["M9", 123.160, 77.500], ["M9", 131.160, 177.500], ["M9", 123.160, 177.500], ["M9", 179.160, 27.500], ["M9", 171.160, 27.500], ["M9", 179.160, 127.500], ["M9", 171.160, 127.500], ["M9", 227.160, 77.500], ["M9", 219.160, 77.500], ["M9", 227.160, 177.500], ["M9", 219.160, 177.500]]
 
-# RELEASE 1.1 SIZE
-# The locked limits keep the release 1.0 bounds; these hold release 1.1 at its own synthesized size and outline
-# (core 244.512 x 183.330 um, die 248.832 x 187.650 um), as the sign-off counts them.
+# RELEASE 1.2 SIZE
+# The locked limits keep the release 1.0 bounds; these hold release 1.2 at its own synthesized size and outline
+# (core 247.914 x 186.030 um, die 252.234 x 190.350 um), as the sign-off counts them.
 [[goal]]
 figure = "synth_cells"
-max = 73248
+max = 76948
 
 [[goal]]
 figure = "die_area_um2"
-max = 46693.4
+max = 48012.8
