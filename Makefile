@@ -224,11 +224,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The stuck-at patterns are generated and simulated beside the sign-off run, since neither reads the other's output
-# and the ATPG's work limits make its result independent of the machine's load.
+# and the ATPG's work limits make its result independent of the machine's load. SIGNOFF_FLAGS=--release makes the
+# sign-off a release run.
 signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
 	$(MAKE) --no-print-directory atpg scan-test > $(LOGS)/atpg_scan_test.log 2>&1 & patterns=$$!; \
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$patterns || { echo "atpg or scan-test failed, see $(LOGS)/atpg_scan_test.log"; status=1; }; \
 	grep -E '^atpg: (test|fault) coverage|^SCAN TEST' $(LOGS)/atpg_scan_test.log; \
 	exit $$status
@@ -328,7 +329,7 @@ pictures-cases:
 
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := model-check unit bench mutant-proof pictures-cases ci-flow check-floorplan-cases
+CI_STEPS := model-check unit test-register-cases bench mutant-proof pictures-cases ci-flow check-floorplan-cases
 
 .PHONY: ci
 ci:
