@@ -63,17 +63,18 @@ or a capture and holds through every clock pulse of that step. The parent must:
 * drive ``scan_en`` from a tester pin or a static test register, never from logic
   that switches during shift or capture
 * hold it low in the modem's own use
-* leave it time to settle at the 10,484 scan flops and 395 clock gates before the
-  first clock pulse after a change. Timed flat on release 1.1's views with
-  ``scan_en`` free, it reaches them 106 to 409 ps after the pin at SS and 65 to
-  235 ps at FF.
+* leave it time to settle at every scan flop and clock gate before the first
+  clock pulse after a change (a tester cycle of 10 ns covers it many times over)
 
 The block's own sign-off reads the same case analysis in all four modes, so it times
 no path from ``scan_en``. Of ``scan_en`` it checks the slew, capacitance and fanout
 of the buffer tree against the limits of the Liberty and the constraints. The layout
 flow reads the functional constraints with ``scan_en`` free (``SCAN_ENABLE_FREE``),
 so placement and repair built and timed that tree against ``core_clk`` with the
-500 ps input budget of the test pins.
+500 ps input budget of the test pins. It reads the capture constraints with
+``trst_n`` free (``TEST_SELECT_FREE``) in the same way, so that the memory test
+select gets its own buffer tree and both sides of every read select are
+repaired.
 
 ``make check-views`` holds the abstract, the six Liberty views and the netlist to
 one set of ports, and each library to its name and its one cell. A functional view

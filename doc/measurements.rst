@@ -44,10 +44,11 @@ in a session of its own.
   Their count must equal the number of sequential cells other than clock gates, plus the
   macros, in the netlist.
 * A sink without exactly one clock arrival fails the check. This catches a clock gate whose
-  enable is held constant in a mode, which stock OpenSTA treats as passing no edge. Timed
-  in shift mode by OpenROAD, 12,748 of the 13,453 sinks had no arrival for that reason. The
-  router's timer propagates through them, and the functional mode holds no gate enable
-  constant.
+  enable is held constant in a mode, which stock OpenSTA treats as passing no edge (in shift
+  mode, where ``scan_en`` holds every gate's test enable at 1, that is nearly every sink).
+  The router's timer propagates through them, and the functional mode holds no gate enable
+  constant. The SRAM test registers are among the sinks, since their gates take the select
+  through a flop.
 * The insertion delay of a sink is the late arrival of the source's rising edge. The
   falling-edge flops of the TAP see that edge through an inverter, so the earlier of the rise
   and fall arrivals is taken.
