@@ -264,7 +264,8 @@ worst-paths: $(BUILD)/final/$(DESIGN).gds scripts/worst_paths.tcl scripts/worst_
 # MUTANT PROOF
 # Surviving mutant 12 is proven equal to the RTL at the sequencer's ports. The same proof must fail, with a
 # counterexample, when the tone bank is released on the first RE of a pair, and a search over the ports alone
-# must then find the outputs apart.
+# must then find the outputs apart. Mutant 94 is proven equal at the combiner's ports in the same way, and its
+# proof must fail on a mutant copy that also loads the output register on raw_last without raw_valid.
 MUTANT_PROOF := $(BUILD)/mutant_proof
 MUTANT_CASE := tests/cases/mutant_proof
 SEQUENCER_FILES := mld_sequencer_framer mld_sequencer_issue mld_sequencer
@@ -279,6 +280,18 @@ define mutant_proof_copy
 	cp $(MUTANT_CASE)/mutant_proof.sby $(MUTANT_CASE)/sequencer_miter.sv $(MUTANT_PROOF)/$(1)/
 endef
 
+COMBINER_FILES := tb/cells/icg_model.sv rtl/mld_clock_gate.sv rtl/mld_combiner_lse.sv rtl/mld_combiner.sv
+
+define combiner_proof_copy
+	rm -rf $(MUTANT_PROOF)/$(1)
+	mkdir -p $(MUTANT_PROOF)/$(1)/gold $(MUTANT_PROOF)/$(1)/mutant $(MUTANT_PROOF)/$(1)/patched/rtl
+	cp $(COMBINER_FILES) $(MUTANT_PROOF)/$(1)/gold/
+	cp rtl/mld_combiner.sv $(MUTANT_PROOF)/$(1)/patched/rtl/
+	patch --fuzz=0 -s -d $(MUTANT_PROOF)/$(1)/patched -p1 < $(MUTANT_CASE)/$(1).patch
+	sed -f $(MUTANT_CASE)/rename.sed $(MUTANT_PROOF)/$(1)/patched/rtl/mld_combiner.sv > $(MUTANT_PROOF)/$(1)/mutant/mld_combiner.sv
+	cp $(MUTANT_CASE)/combiner.sby $(MUTANT_CASE)/combiner_miter.sv $(MUTANT_PROOF)/$(1)/
+endef
+
 .PHONY: mutant-proof
 mutant-proof:
 	$(call mutant_proof_copy,mutant_12)
@@ -291,6 +304,16 @@ mutant-proof:
 	ls $(MUTANT_PROOF)/early_release/mutant_proof_sequencer/engine_*/trace.vcd
 	cd $(MUTANT_PROOF)/early_release && timeout 900 sby -f mutant_proof.sby ports > sby_ports.log 2>&1; test $$? -eq 2 || { tail -5 sby_ports.log; exit 1; }
 	grep -E 'failed assertion|DONE \(FAIL, rc=2\)' $(MUTANT_PROOF)/early_release/sby_ports.log
+	$(call combiner_proof_copy,mutant_94)
+	$(call combiner_proof_copy,unguarded_load)
+	cd $(MUTANT_PROOF)/mutant_94 && timeout 900 sby -f combiner.sby proof > sby.log 2>&1 || { tail -5 sby.log; exit 1; }
+	grep 'DONE (PASS, rc=0)' $(MUTANT_PROOF)/mutant_94/sby.log
+	echo "bad input: unguarded_load"
+	cd $(MUTANT_PROOF)/unguarded_load && timeout 900 sby -f combiner.sby proof > sby.log 2>&1; test $$? -eq 2 || { tail -5 sby.log; exit 1; }
+	grep -E 'failed assertion|DONE \(FAIL, rc=2\)' $(MUTANT_PROOF)/unguarded_load/sby.log
+	ls $(MUTANT_PROOF)/unguarded_load/combiner_proof/engine_*/trace.vcd
+	cd $(MUTANT_PROOF)/unguarded_load && timeout 900 sby -f combiner.sby ports > sby_ports.log 2>&1; test $$? -eq 2 || { tail -5 sby_ports.log; exit 1; }
+	grep -E 'failed assertion|DONE \(FAIL, rc=2\)' $(MUTANT_PROOF)/unguarded_load/sby_ports.log
 
 # PICTURES
 # The layout picture is drawn from the final DEF, the IR map from a sign-off run's ir folder. Both captions name the

@@ -443,10 +443,10 @@ invariants left out, and requires a failure there too. It finds ``wm_pop``,
 a pair into the bank that the mutant released early. The bad input has no
 number in the sign-off's draw, so whether the bench catches it is not known.
 
-On this machine the target took 25 to 29 s: 5 s for the proof of mutant 12 (by
-k-induction), 13 s for the counterexample and 4 s for the search on the
-outputs. PDR alone, without the k-induction engine, proved mutant 12 in about
-3 minutes.
+On this machine the sequencer's part of the target took 25 to 29 s: 5 s for
+the proof of mutant 12 (by k-induction), 13 s for the counterexample and 4 s
+for the search on the outputs. PDR alone, without the k-induction engine,
+proved mutant 12 in about 3 minutes.
 
 Mutant 108 changes no output either. ``y_valid`` drives only ``in_valid`` of
 ``u_second_row_divider``, an eight-stage pipeline whose valid bit opens each
@@ -744,7 +744,7 @@ never set) is caught by the faulty-macro bench alone:
      - survived
    * - 94
      - ``mld_combiner.sv:201``, ``term_last`` reset to 1
-     - equivalent, argued below, not proved
+     - equivalent, proved by ``make mutant-proof`` below
      - survived
 
 Mutant 14 survived because no case gave a square root of 4,096 or more, and
@@ -762,11 +762,83 @@ own value there. Only the gate's opening during reset is lost, and the stage
 has no reset value to take.
 
 Mutant 94 changes no output. ``term_last`` moves down ``pair_last``,
-``total_last`` and ``raw_last`` with the valid bits of the same stages and is
-read only together with its stage's valid bit, so a 1 left by reset leaves the
-pipeline in three moves while every valid bit is still low. A SymbiYosys miter
-of the combiner against the mutant copy (k-induction at depth 6 and PDR) had
-not finished after ten minutes, so the claim is unproven.
+``total_last`` and ``raw_last`` on the same ``move`` as the valid bits of
+those stages. Only ``total_last`` and ``raw_last`` are read, each together
+with its own stage's valid bit (in ``sure_next``, ``move``, ``shift`` and
+``out_load``). A 1 left by reset therefore passes through the four flags while
+every valid bit is still low, and is gone after the fourth move. Counting the
+reset cycle as 0, it sits in ``raw_last`` in cycle 4, and the earliest RE
+reaches ``term_valid`` in cycle 5.
+
+``make mutant-proof`` proves this too. A second miter holds two copies of the
+combiner (``LANES`` = 6 as in the block, so three phases of two bits per RE),
+one of them patched with ``mutant_94.patch``, and asserts that every output of
+the two copies is equal in every cycle after the first. The engines are those
+of the sequencer's proof, and k-induction closes at depth 2. The helper
+invariants are:
+
+* Every register other than the four last flags holds the same value in both
+  copies, the data registers without reset included.
+* Each last flag holds the same value in both copies, or its stage's valid
+  bit is low.
+
+The setup differs from the sequencer's in these points:
+
+* Both copies start in the same state, any state, with ``rst`` high on the
+  first edge and free after it, so a reset in the middle of a pair is covered.
+  The data registers have no reset, and two copies from unrelated starts would
+  put out different ``out_data`` words. The sign-off's start of zeros is one
+  of these states.
+* The clock gates are the behavioural model of the kit's cell
+  (``tb/cells/icg_model.sv``). Yosys's ``formalff -declockgate`` turns each
+  gated register into one on ``clk`` whose enable is the gate's ``enable`` or
+  ``test_enable``, and the script stops if a latch or a register on another
+  clock is left. ``scan_en`` is a free input like the others.
+* The combiner's own assertions are removed from both copies
+  (``chformal -remove``), because two of them check the environment (no
+  ``start`` while running, a count from 1 to 256) and none drives logic. No
+  protocol is assumed on any input.
+* The script replaces the outputs of the eight log-sums and the two scaling
+  products of each copy by free values, and the miter assumes the two copies'
+  values equal whenever their operands are. Every real datapath meets that
+  assumption, so a pass holds for the RTL. Without the cut the proof also
+  passed, in 16 s, but PDR then took 272 s to find the bad input's
+  counterexample. k-induction at depth 6 found it in 112 s, but then needed
+  172 s for the proof.
+
+The bad input, ``unguarded_load.patch``, is the mutant with ``out_load`` taken
+from ``raw_last`` without ``raw_valid``. The proof must end in a
+counterexample from reset, and the bounded search over the outputs alone
+(``abc bmc3``, 30 cycles) must fail too. In the search's trace the mutant's 1
+is in ``raw_last`` in cycle 4, counting the reset cycle as 0, and in cycle 5
+the mutant raises ``out_valid`` with a word that the RTL does not put out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - proof of mutant 94
+     - pass, k-induction at depth 2
+     - 18 to 25 s
+   * - proof on ``unguarded_load``
+     - fail by PDR, outputs apart in cycle 5, 6 or 7
+     - 33 to 52 s
+   * - outputs alone on ``unguarded_load``
+     - fail in cycle 5
+     - 4 to 6 s
+
+The whole target took 1 min 25 s and 1 min 43 s in two runs. Our first form
+of this miter simulated the gate latches on both clock edges (``multiclock
+on``) and kept the datapath whole. It had not finished after 15 minutes, with
+the base case at step 4. The flow's equivalence checker reads netlists and
+refused the combiner's RTL, so this proof runs in SymbiYosys like that of
+mutant 12.
+
+The proof covers ``LANES`` = 6 alone, and the unit bench's builds at 4 and 8
+lanes were not proven. At 8 lanes the combiner has one phase per RE and no
+``term_last``.
 
 In the full sign-off of run 13, with the strong case in, the same draw
 caught 30 of 30 and 19 of 20. That run proved mutant 12 equivalent by its own
