@@ -266,6 +266,16 @@ clock, so these figures are estimates.
 
 All ten macros at once would draw 37 mW of access power alone, above the full-load total.
 
+A session's window in ``measure/bist/sessions.txt`` spans 2,564 core_clk edges (3,205 ns),
+while the interface specification gives a session as 2,565 cycles from the fall of
+``re_ready`` to done. Both count the same session. The window holds the edges at which the
+engine is active: 2,560 accesses and the four-cycle drain. ``re_ready`` leaves a flop that
+takes the hold, so it falls at the edge at which the engine turns active, one edge before
+the window opens. The engine's last active edge sets ``finished``, and done is registered
+from it at the next edge, one edge after the window closes. That gives 1 + 2,564 = 2,565
+edges from the fall of ``re_ready`` to done, which the testbench's ``bist`` run checks to
+the cycle.
+
 Outline
 -------
 
