@@ -261,6 +261,19 @@ worst-paths: $(BUILD)/final/$(DESIGN).gds scripts/worst_paths.tcl scripts/worst_
 	! python3 scripts/worst_paths.py tests/cases/worst_paths/truncated.txt || status=1; \
 	exit $$status
 
+# CHANNEL CONGESTION
+# A RUDY map of the final DEF, summed over each macro pair's pin channel. The summary must refuse a map without its
+# value column.
+.PHONY: channel-congestion
+channel-congestion: $(BUILD)/final/$(DESIGN).gds scripts/congestion_map.tcl scripts/channel_congestion.py
+	mkdir -p $(BUILD)/measure
+	CONGESTION_DEF=$(BUILD)/final/$(DESIGN).def CONGESTION_CSV=$(BUILD)/measure/rudy.csv QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui scripts/congestion_map.tcl > $(BUILD)/measure/rudy.log 2>&1
+	python3 scripts/channel_congestion.py $(BUILD)/final/$(DESIGN).def $(BUILD)/measure/rudy.csv | \
+	  tee $(BUILD)/measure/channel_congestion.txt
+	echo "bad input: a map without its value column"
+	! python3 scripts/channel_congestion.py $(BUILD)/final/$(DESIGN).def tests/cases/congestion/no_value.csv
+
 # MUTANT PROOF
 # Surviving mutant 12 is proven equal to the RTL at the sequencer's ports. The same proof must fail, with a
 # counterexample, when the tone bank is released on the first RE of a pair, and a search over the ports alone
