@@ -16,7 +16,7 @@ Outline
 The core is sized from the synthesized netlist. We add 15% to the cell area for the scan
 flops, which are larger than the plain flops they replace, and for port buffers, repair
 buffers and the clock tree, and we place the sum with the macros at 53% of the core. The
-outline below was derived from release 1.1's netlist and frozen with its RTL.
+outline below was derived from release 1.2's netlist and frozen with its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -24,23 +24,24 @@ outline below was derived from release 1.1's netlist and frozen with its RTL.
    * - Quantity
      - Value
    * - Synthesized cells
-     - 73,248 at six lanes (10,603 flops), 9,677 um2 without macros
+     - 77,261 at six lanes (11,765 flops, 1,152 of them in the SRAM test registers), 10,266 um2 without macros
    * - Allowance for scan, buffers and clock tree
-     - 15%, giving 11,129 um2
+     - 15%, giving 11,806 um2
    * - Macros
      - 8 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 12,640 um2
    * - Core area
-     - (11,129 + 12,640) / 0.53 = 44,847 um2
+     - (11,806 + 12,640) / 0.53 = 46,124 um2
    * - Core
-     - 244.512 x 183.330 um (44,826 um2; width on the 0.054 um site, height on 679 rows of 0.27 um)
+     - 247.968 x 186.030 um (46,129 um2; width on 4,592 sites of 0.054 um, height on 689 rows of 0.27 um)
    * - Die
-     - 248.832 x 187.650 um (46,693 um2), with 2.16 um (eight rows) between core and die
+     - 252.288 x 190.350 um (48,023 um2), with 2.16 um (eight rows) between core and die
    * - Utilization after placement
-     - 52.5% (cells, taps and macros over the core)
+     - 52.6% (cells, taps and macros over the core)
    * - Utilization after routing
-     - 54.1%
+     - 54.3%
 
-Release 1.0's netlist of 88,195 cells had a core of 255.312 x 191.430 um and a die of
+Release 1.1's netlist of 73,248 cells had a core of 244.512 x 183.330 um and a die of
+46,693 um2. Release 1.0's netlist of 88,195 cells had a core of 255.312 x 191.430 um and a die of
 50,823 um2, which the locked limits keep as the upper bound. The plan estimated
 230 x 172 um from 51,000 cells. The outline is written into the floorplan settings
 (``core_width_um`` and ``core_height_um``) and is derived again only when both are zero.
@@ -63,35 +64,68 @@ address, control and clock pins sit at the bottom, next to the logic.
    * - tone 0/1
      - ``u_tone_bank0`` R180
      - ``u_tone_bank1`` MX
-     - 12.636
+     - 14.364
    * - metric QPSK 0/1
      - ``u_metric_qpsk_bank0`` R180
      - ``u_metric_qpsk_bank1`` MX
-     - 57.672
+     - 59.400
    * - metric 16QAM 0/1
      - ``u_metric_16qam_bank0`` R180
      - ``u_metric_16qam_bank1`` MX
-     - 102.708
+     - 104.436
    * - metric 64QAM 0/1
      - ``u_metric_64qam_bank0`` R180
      - ``u_metric_64qam_bank1`` MX
-     - 147.744
+     - 149.472
    * - likelihood 0/1
      - ``u_llh_bank0`` R180
      - ``u_llh_bank1`` MX
-     - 192.780
+     - 194.508
 
 The row is 10 x 16.72 + 5 x 10.0 + 4 x 1.6 = 223.6 um long: five channels of 10 um and
 four gaps of 1.6 um between the backs of neighbouring pairs. It is centred on the core,
-which leaves 10.46 um at each end. The 256x128 macros span y = 101.45 to 185.45 um and
-the likelihood pair y = 143.45 to 185.45 um, so the region below the likelihood pair is
+which leaves 12.18 um at each end. The 256x128 macros span y = 104.18 to 188.18 um and
+the likelihood pair y = 146.18 to 188.18 um, so the region below the likelihood pair is
 open to the posterior and combiner. The macro tops sit one track pitch below the core
 edge, because the macros are placed with their pins on M4 tracks.
 
-The channel width is 10 um. Each channel carries the pins of two macros (2 x 267 pins on
-84 um of M4 at 0.048 um pitch) and holds the wrappers' read-data registers and BIST
-comparators. Global routing left 2 gcell edges over the adjusted capacity, all with free
-tracks, so we keep the width.
+Each channel carries the pins of two macros (2 x 267 pins on 84 um of M4 at 0.048 um
+pitch) and holds both wrappers' test registers, read selects, read-data registers and
+BIST comparators, which the placer puts against the pin edges. We took the width from
+the congestion map of the final layout (``make channel-congestion``, a RUDY map at
+0.57 um over each channel):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Release 1.1, run 12: mean / 95th percentile
+     - Release 1.2, run 17: mean / 95th percentile / peak
+   * - tone
+     - 42% / 74%
+     - 57% / 91% / 113%
+   * - metric QPSK
+     - 32% / 67%
+     - 62% / 101% / 123%
+   * - metric 16QAM
+     - 42% / 81%
+     - 70% / 98% / 116%
+   * - metric 64QAM
+     - 49% / 78%
+     - 62% / 97% / 116%
+   * - likelihood
+     - 46% / 74%
+     - 58% / 86% / 100%
+   * - whole die
+     - 40% / 72%
+     - 42% / 76% / 123%
+
+The test registers make the channels the most crowded part of the die. The map counts
+net bounding boxes, though, and the router had room for them: global routing left no
+gcell edge over the adjusted capacity (release 1.1 left two), and detailed routing went
+from 6,186 violations at its first pass to none in the same number of passes as release
+1.1 (5,479 at its first). So we keep the width of 10 um, which holds the macro row
+inside the 4:3 core with 12 um at each end.
 
 Should the row ever be wider than the core, the floorplan script moves the likelihood
 pair below the east end of the row, under the 64QAM pair.
@@ -102,10 +136,10 @@ Keep-outs
 * A halo of 1.0 um round each macro is kept free of rows and cells.
 * The 1.6 um gaps between pairs lie inside the halos, so nothing is placed there.
 * A sliver narrower than 8 um between a macro and the core edge joins the macro's
-  blockage, since its rows would hold little beside their two end taps. The 10.46 um
-  at each end of the row keeps its rows (9.46 um wide inside the halo), each ending in a
-  tap at both ends. Release 1.0 joined slivers under 14 um, which at this width put 950
-  end taps under the blockage and failed detailed placement.
+  blockage, since its rows would hold little beside their two end taps. The 12.18 um
+  at each end of the row keeps its rows (11.18 um wide inside the halo), each ending in a
+  tap at both ends. Release 1.0 joined slivers under 14 um, which at release 1.1's width
+  of 10.46 um put 950 end taps under the blockage and failed detailed placement.
 * Taps stand every 25 um along every row (the rule is 30 um).
 
 Pin plan
@@ -121,17 +155,17 @@ Pin plan
    * - West
      - ``re_*``, ``wm_*`` (239 pins)
      - M4, M6
-     - y = 2.16 to 100.45 um, below the macro row
+     - y = 2.16 to 103.18 um, below the macro row
    * - East
      - ``llr_*`` (66 pins)
      - M4, M6
-     - y = 2.16 to 100.45 um
+     - y = 2.16 to 103.18 um
    * - South
-     - ``core_clk`` at x = 124.4 um, the middle of the edge
+     - ``core_clk`` at x = 126.1 um, the middle of the edge
      - M5
      - fixed
    * - South
-     - ``scan_in[i]`` and ``scan_out[i]``, side by side in 16 slots of 15.3 um, chain 0 at the west
+     - ``scan_in[i]`` and ``scan_out[i]``, side by side in 16 slots of 15.5 um, chain 0 at the west
      - M5
      - fixed
    * - South
@@ -250,33 +284,34 @@ M5, whose resistance is about a third of the kit's default clock estimate.
      - Insertion at SS (ps)
      - Skew (ps)
    * - core_clk
-     - 10,431
-     - 243 to 268
-     - 24
+     - 11,593
+     - 238 to 261
+     - 23
    * - reg_clk
      - 71
      - 56 to 57
-     - 0.5
+     - 0.9
    * - tck
      - 112
-     - 80 to 84
-     - 4
+     - 103 to 111
+     - 9
 
-These are the tree builder's figures on placement wires in run 13, the same as in run 12.
-The tree has 592 buffers on core_clk, and 395 clock gates were resized. The measurement on
-the final layout is in ``doc/measurements.rst``. With RVT buffers and ICGx1 gates
-the tree of the eight-lane netlist reached 478 ps, over the 350 ps limit.
+These are the tree builder's figures on placement wires in run 17. The tree has 622
+buffers on core_clk, and 405 clock gates were resized, the ten test-register gates
+among them. The measurement on the final layout is in ``doc/measurements.rst``. With RVT
+buffers and ICGx1 gates the tree of the eight-lane netlist reached 478 ps, over the 350 ps limit.
 
 Scan
 ----
 
 After the floorplan every plain flop becomes an SDFH scan flop of the same size and
 threshold flavor, except the TAP flops (``tck``) and the first stage of each
-synchronizer, which stay plain. The 10,484 scan flops are stitched into 16 chains of 655
-or 656 flops after the first global placement. Chain i takes the i-th strip of
+synchronizer, which stay plain. The 11,646 scan flops, the 1,152 of the SRAM test
+registers among them, are stitched into 16 chains of 727 or 728 flops after the first
+global placement. Chain i takes the i-th strip of
 ``core_clk`` flops from the west, runs north through its west half and south through its
 east half, and so starts and ends at the south edge. The 68 ``reg_clk`` flops lead the
-chain whose strip contains them (chain 12 in run 13), followed by a DLLx1
+chain whose strip contains them (chain 12 in run 17), followed by a DLLx1
 lockup latch on ``reg_clk`` and then that chain's ``core_clk`` flops. ASAP7's scan flops
 have an inverted output, so each stage inverts the shifted data. ``scan_en`` reaches
 every scan flop and every clock gate's test enable through a buffer tree that placement
