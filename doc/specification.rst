@@ -422,8 +422,9 @@ The plan was set at eight lanes, about 51,000 cells. The first synthesis gave
 100,084 cells at eight lanes and 86,848 at six, and the block is built with
 six lanes. At six lanes the whitening (one RE every 4 cycles) and the combiner
 (one RE a cycle) of release 1.0 were built for far more than the lanes take,
-so release 1.1 runs both at the lane rate. The planned size is now the
-measured count per unit of release 1.1's synthesis:
+so release 1.1 runs both at the lane rate. Release 1.2 adds the SRAM test
+registers. The planned size is now the measured count per unit of each
+release's synthesis:
 
 .. list-table::
    :header-rows: 1
@@ -431,28 +432,41 @@ measured count per unit of release 1.1's synthesis:
    * - unit
      - release 1.0
      - release 1.1
+     - release 1.2
    * - lanes (6) and lane input
      - 31,627
      - 31,953
+     - 31,703
    * - log-sum tree
      - 15,620
      - 15,914
+     - 15,558
    * - whitening
      - 22,418
      - 11,995
+     - 12,327
    * - posterior
      - 2,180
      - 2,208
+     - 2,178
    * - combiner
      - 9,118
      - 3,953
-   * - sequencer, registers, TAP, BIST, wrappers and top level
+     - 3,951
+   * - SRAM wrappers with their test registers
+     -
+     -
+     - 5,605
+   * - sequencer, registers, TAP, BIST and top level
      - 7,232
      - 7,225
+     - 5,939
    * - total
      - 88,195
      - 73,248
+     - 77,261
 
-The throughput target at this size is 15 cycles per RE (53.3 M RE/s, three
+Up to release 1.1 the wrappers' logic was flattened into the top level. The
+throughput target at this size is 15 cycles per RE (53.3 M RE/s, three
 carriers). The sign-off ceiling stays 153,000 synthesized cells, and the
-project's own goal holds release 1.1 at 73,248.
+project's own goal holds release 1.2 at 77,261.
