@@ -15,7 +15,13 @@ module mld_reset_sync (
         stage2 <= stage1;
     end
 
-    // The tester drives the reset directly in test mode.
-    assign rst_out = test_mode ? ~rst_n_in : ~stage2;
+    // The tester drives the reset directly in test mode. Both terms of the bypass are kept as nets, so that
+    // synthesis adds no consensus term, which would keep the pin on a path that case analysis cannot close.
+    (* keep *) logic pin_term;
+    (* keep *) logic sync_term;
+
+    assign pin_term = test_mode & ~rst_n_in;
+    assign sync_term = ~test_mode & ~stage2;
+    assign rst_out = pin_term | sync_term;
 
 endmodule
