@@ -26,9 +26,11 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -not_behind_gates
 # UNITS
 # The units keep their borders, so that cells carry the unit's name for counts and placement. The SRAM wrappers keep
 # theirs so that each read select stays a cell of its own ahead of the bank multiplexers: merged into them, the held
-# select left twice as many untestable stuck-at faults.
+# select left twice as many untestable stuck-at faults. The reset synchronizers keep theirs so that the test-mode
+# bypass stays a multiplexer that case analysis closes: merged into the logic behind it, the reset pin reached
+# 1,346 core_clk registers through a redundant arc in functional mode.
 set_keep_hierarchy mld_sequencer mld_whiten mld_lane_input mld_lane mld_logsum_tree mld_posterior mld_combiner \
-    mld_mbist mld_regs mld_tap mld_sram_256x128 mld_sram_256x64
+    mld_mbist mld_regs mld_tap mld_sram_256x128 mld_sram_256x64 mld_reset_sync
 
 # SOURCES
 set includes {}
