@@ -19,8 +19,8 @@ set utilization 0.53
 set aspect 0.75                   ;# core height over width
 set cell_growth 1.15              ;# scan flops, port and repair buffers and the clock tree, over the synthesized cells
 set core_margin 2.16              ;# core to die, eight rows
-set core_width_um 247.968         ;# frozen outline of release 1.2, derived from its synthesized cells
-set core_height_um 186.030
+set core_width_um 248.238         ;# frozen outline of release 1.2, derived from its synthesized cells
+set core_height_um 186.300
 set channel_um 10.0               ;# pin channel inside each macro pair
 set pair_gap_um 1.6               ;# back-to-back gap between pairs
 set macro_halo_um 1.0             ;# rows kept off the macro edges

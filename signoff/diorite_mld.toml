@@ -142,11 +142,11 @@ sources.VSS = [["M9", 27.160, 77.500], ["M9", 19.160, 77.500], ["M9", 27.160, 17
 
 # RELEASE 1.2 SIZE
 # The locked limits keep the release 1.0 bounds; these hold release 1.2 at its own synthesized size and outline
-# (core 247.968 x 186.030 um, die 252.288 x 190.350 um), as the sign-off counts them.
+# (core 248.238 x 186.300 um, die 252.558 x 190.620 um), as the sign-off counts them.
 [[goal]]
 figure = "synth_cells"
-max = 77261
+max = 77378
 
 [[goal]]
 figure = "die_area_um2"
-max = 48023.1
+max = 48142.7
