@@ -24,17 +24,17 @@ outline below was derived from release 1.2's netlist and frozen with its RTL.
    * - Quantity
      - Value
    * - Synthesized cells
-     - 77,261 at six lanes (11,765 flops, 1,152 of them in the SRAM test registers), 10,266 um2 without macros
+     - 77,378 at six lanes (11,765 flops, 1,152 of them in the SRAM test registers), 10,312 um2 without macros
    * - Allowance for scan, buffers and clock tree
-     - 15%, giving 11,806 um2
+     - 15%, giving 11,859 um2
    * - Macros
      - 8 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 12,640 um2
    * - Core area
-     - (11,806 + 12,640) / 0.53 = 46,124 um2
+     - (11,859 + 12,640) / 0.53 = 46,224 um2
    * - Core
-     - 247.968 x 186.030 um (46,129 um2; width on 4,592 sites of 0.054 um, height on 689 rows of 0.27 um)
+     - 248.238 x 186.300 um (46,247 um2; width on 4,597 sites of 0.054 um, height on 690 rows of 0.27 um)
    * - Die
-     - 252.288 x 190.350 um (48,023 um2), with 2.16 um (eight rows) between core and die
+     - 252.558 x 190.620 um (48,143 um2), with 2.16 um (eight rows) between core and die
    * - Utilization after placement
      - 52.6% (cells, taps and macros over the core)
    * - Utilization after routing
@@ -64,28 +64,28 @@ address, control and clock pins sit at the bottom, next to the logic.
    * - tone 0/1
      - ``u_tone_bank0`` R180
      - ``u_tone_bank1`` MX
-     - 14.364
+     - 14.472
    * - metric QPSK 0/1
      - ``u_metric_qpsk_bank0`` R180
      - ``u_metric_qpsk_bank1`` MX
-     - 59.400
+     - 59.508
    * - metric 16QAM 0/1
      - ``u_metric_16qam_bank0`` R180
      - ``u_metric_16qam_bank1`` MX
-     - 104.436
+     - 104.544
    * - metric 64QAM 0/1
      - ``u_metric_64qam_bank0`` R180
      - ``u_metric_64qam_bank1`` MX
-     - 149.472
+     - 149.580
    * - likelihood 0/1
      - ``u_llh_bank0`` R180
      - ``u_llh_bank1`` MX
-     - 194.508
+     - 194.616
 
 The row is 10 x 16.72 + 5 x 10.0 + 4 x 1.6 = 223.6 um long: five channels of 10 um and
 four gaps of 1.6 um between the backs of neighbouring pairs. It is centred on the core,
-which leaves 12.18 um at each end. The 256x128 macros span y = 104.18 to 188.18 um and
-the likelihood pair y = 146.18 to 188.18 um, so the region below the likelihood pair is
+which leaves 12.32 um at each end. The 256x128 macros span y = 104.42 to 188.42 um and
+the likelihood pair y = 146.42 to 188.42 um, so the region below the likelihood pair is
 open to the posterior and combiner. The macro tops sit one track pitch below the core
 edge, because the macros are placed with their pins on M4 tracks.
 
@@ -100,32 +100,32 @@ the congestion map of the final layout (``make channel-congestion``, a RUDY map 
 
    * - Channel
      - Release 1.1, run 12: mean / 95th percentile
-     - Release 1.2, run 17: mean / 95th percentile / peak
+     - Release 1.2, run 19: mean / 95th percentile / peak
    * - tone
      - 42% / 74%
-     - 57% / 91% / 113%
+     - 54% / 89% / 116%
    * - metric QPSK
      - 32% / 67%
-     - 62% / 101% / 123%
+     - 54% / 96% / 118%
    * - metric 16QAM
      - 42% / 81%
-     - 70% / 98% / 116%
+     - 69% / 97% / 121%
    * - metric 64QAM
      - 49% / 78%
-     - 62% / 97% / 116%
+     - 62% / 100% / 126%
    * - likelihood
      - 46% / 74%
-     - 58% / 86% / 100%
+     - 52% / 78% / 105%
    * - whole die
      - 40% / 72%
-     - 42% / 76% / 123%
+     - 41% / 75% / 126%
 
 The test registers make the channels the most crowded part of the die. The map counts
 net bounding boxes, though, and the router had room for them: global routing left no
 gcell edge over the adjusted capacity (release 1.1 left two), and detailed routing went
-from 6,186 violations at its first pass to none in the same number of passes as release
+from 5,863 violations at its first pass to none in the same number of passes as release
 1.1 (5,479 at its first). So we keep the width of 10 um, which holds the macro row
-inside the 4:3 core with 12 um at each end.
+inside the 4:3 core with 12.3 um at each end.
 
 Should the row ever be wider than the core, the floorplan script moves the likelihood
 pair below the east end of the row, under the 64QAM pair.
@@ -136,8 +136,8 @@ Keep-outs
 * A halo of 1.0 um round each macro is kept free of rows and cells.
 * The 1.6 um gaps between pairs lie inside the halos, so nothing is placed there.
 * A sliver narrower than 8 um between a macro and the core edge joins the macro's
-  blockage, since its rows would hold little beside their two end taps. The 12.18 um
-  at each end of the row keeps its rows (11.18 um wide inside the halo), each ending in a
+  blockage, since its rows would hold little beside their two end taps. The 12.32 um
+  at each end of the row keeps its rows (11.32 um wide inside the halo), each ending in a
   tap at both ends. Release 1.0 joined slivers under 14 um, which at release 1.1's width
   of 10.46 um put 950 end taps under the blockage and failed detailed placement.
 * Taps stand every 25 um along every row (the rule is 30 um).
@@ -155,13 +155,13 @@ Pin plan
    * - West
      - ``re_*``, ``wm_*`` (239 pins)
      - M4, M6
-     - y = 2.16 to 103.18 um, below the macro row
+     - y = 2.16 to 103.42 um, below the macro row
    * - East
      - ``llr_*`` (66 pins)
      - M4, M6
-     - y = 2.16 to 103.18 um
+     - y = 2.16 to 103.42 um
    * - South
-     - ``core_clk`` at x = 126.1 um, the middle of the edge
+     - ``core_clk`` at x = 126.3 um, the middle of the edge
      - M5
      - fixed
    * - South
@@ -285,18 +285,18 @@ M5, whose resistance is about a third of the kit's default clock estimate.
      - Skew (ps)
    * - core_clk
      - 11,593
-     - 238 to 261
-     - 23
+     - 236 to 262
+     - 27
    * - reg_clk
      - 71
      - 56 to 57
-     - 0.9
+     - 1.0
    * - tck
      - 112
-     - 103 to 111
-     - 9
+     - 74 to 75
+     - 1.6
 
-These are the tree builder's figures on placement wires in run 17. The tree has 622
+These are the tree builder's figures on placement wires in run 19. The tree has 619
 buffers on core_clk, and 405 clock gates were resized, the ten test-register gates
 among them. The measurement on the final layout is in ``doc/measurements.rst``. With RVT
 buffers and ICGx1 gates the tree of the eight-lane netlist reached 478 ps, over the 350 ps limit.
@@ -311,7 +311,7 @@ registers among them, are stitched into 16 chains of 727 or 728 flops after the 
 global placement. Chain i takes the i-th strip of
 ``core_clk`` flops from the west, runs north through its west half and south through its
 east half, and so starts and ends at the south edge. The 68 ``reg_clk`` flops lead the
-chain whose strip contains them (chain 12 in run 17), followed by a DLLx1
+chain whose strip contains them (chain 12 in run 19), followed by a DLLx1
 lockup latch on ``reg_clk`` and then that chain's ``core_clk`` flops. ASAP7's scan flops
 have an inverted output, so each stage inverts the shifted data. ``scan_en`` reaches
 every scan flop and every clock gate's test enable through a buffer tree that placement
