@@ -97,13 +97,13 @@ netsim-cases: $(NETSIM_CELLS) $(NETSIM)/rtl.f $(NETSIM_NETLIST) | $(NETSIM)/case
 	  tb/cells/icg_model.sv $(NETSIM_SRAMS) -f $(NETSIM)/cases/unreset.f)
 
 # SCAN TEST PATTERNS
-# Every SCAN_TEST_EVERY-th pattern of the ATPG, from the first, runs through load, capture and unload. All 8,147
-# of release 1.0 took 16 minutes on a quiet machine and 24 beside other runs, so the default takes every second
-# one. A chain description with two flops traded and a netlist with a planted stuck-at fault must both fail on a
-# mismatch. They run every SCAN_TEST_CASE_EVERY-th pattern, and the planted fault is one that those detect.
+# Every SCAN_TEST_EVERY-th pattern of the ATPG, from the first, runs through load, capture and unload. The default
+# runs them all: the 9,017 of release 1.2 took 9 minutes on 4 threads beside other runs. A chain description with
+# two flops traded and a netlist with a planted stuck-at fault must both fail on a mismatch. They run every
+# SCAN_TEST_CASE_EVERY-th pattern, and the planted fault is one that those detect.
 ATPG_DIR ?= $(BUILD)/atpg
 SCAN_TEST := $(NETSIM)/scan_test
-SCAN_TEST_EVERY ?= 2
+SCAN_TEST_EVERY ?= 1
 SCAN_TEST_CASE_EVERY ?= 20
 SCAN_TEST_BENCH = --top scan_test_tb +incdir+$(1) tb/netlist/scan_test_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS)
 
