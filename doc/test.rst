@@ -97,6 +97,13 @@ gate on its clock path is enabled, and holds its loaded value otherwise. The
 model includes that condition. The SRAM outputs and the flops off the chains
 are unknown (X), and X in a response is not compared.
 
+From release 1.2 on, ``test_mode`` 1 with ``trst_n`` 0 raises the memory
+test select of every SRAM wrapper. In capture the macros are then disabled,
+each wrapper's read data comes from its test register, and the register
+captures the macro's write data with the address, write enable and chip
+enable request folded in. The macros themselves stay black boxes in the
+model.
+
 Faults are stuck-at 0 and 1 on every pin of every logic cell and input port.
 A pin on a net with one load shares the net's faults. An input fault that
 leaves a cell's output constant is merged with that output fault (for
@@ -115,21 +122,24 @@ blocks in a row detect fewer than 20 new faults.
 The faults left are targeted with SAT (CaDiCaL through python-sat) on a
 dual-rail CNF of the fault's fan-out cone and the fan-in of that cone, with
 good and faulty copies and clauses that require a path of differing values
-from the fault to an observed point. The first pass allows 300 conflicts a
-fault and the second 1,000 (``ATPG_CONFLICTS``) for the faults aborted in the
-first. Each pass takes its faults in a fixed order, in batches of 512 that are
-still undetected. The workers solve a batch, the cubes they return are merged
-in fault order, each merged cube is filled twice at random from the seeded
-generator, and the block is fault-simulated before the next batch starts, so
-the next batch skips what it detects. The pattern set is then compacted by
-reverse-order fault simulation.
+from the fault to an observed point. The passes allow 300, 1,000 and 20,000
+conflicts a fault (``ATPG_CONFLICTS``), and each pass after the first takes
+the faults that the pass before aborted. A later pass also takes the
+untestable faults whose sorting (below) reached its limit and sorts them
+again at its own limit where that is higher. Each pass takes its faults in a
+fixed order, in batches of 512 that are still undetected. The workers solve a
+batch, the cubes they return are merged in fault order, each merged cube is
+filled twice at random from the seeded generator, and the block is
+fault-simulated before the next batch starts, so the next batch skips what it
+detects. The pattern set is then compacted by reverse-order fault simulation.
 
 Every limit is a count of conflicts or faults and no step reads the clock, so
 a run depends only on the netlist, the chain description and the seed. Two
 runs give byte-identical pattern files and fault lists at any thread count.
 ``make atpg-repeat`` runs the ATPG again into ``atpg/repeat`` and fails unless
 the pattern file, the fault list, the two untestable reports and the coverage
-report (less its line of times) are identical.
+report (less its line of times) are identical. With ``ATPG_REPEAT_SEED=2`` it
+must fail.
 
 Coverage convention
 ~~~~~~~~~~~~~~~~~~~
@@ -140,48 +150,19 @@ We state coverage by the usual ATPG convention:
 * fault coverage = detected / all faults
 
 Only faults that no test can detect in the netlist leave the denominator.
-Faults behind an SRAM, on flops off the chains, held by the test pins, and
-aborted faults all count against test coverage. Faults detected by the
-shift count as detected.
-
-.. list-table:: Release 1.1 by the usual convention (final netlist of layout run 12)
-   :header-rows: 1
-
-   * - figure
-     - faults
-     - share
-   * - all faults, collapsed
-     - 460,485
-     -
-   * - less constant (8) and redundant (21,793)
-     - 438,684
-     -
-   * - detected (356,952 by capture, 56,944 by shift)
-     - 413,896
-     - 94.35% test coverage, 89.88% fault coverage
-   * - behind an SRAM
-     - 21,850
-     - 4.98%
-   * - off the chains
-     - 1,949
-     - 0.44%
-   * - held by test mode
-     - 310
-     - 0.07%
-   * - aborted
-     - 679
-     - 0.15%
-
-Release 1.1 stands under the usual 95%. The faults behind an SRAM are most
-of the gap: 4,504 lie in the wrappers, 13,136 in the top-level bank logic
-and 4,210 in the units.
+Faults behind an SRAM on either side, on flops off the chains, held by the
+test pins, and aborted faults all count against test coverage. Faults
+detected by the shift count as detected. Both figures are given in
+``coverage.txt`` and in the log line that starts with ``atpg: test coverage``.
+``coverage.txt`` also gives the capture share, which is the faults detected
+by the capture patterns over the same denominator less the shift class.
 
 Untestable faults
 ~~~~~~~~~~~~~~~~~
 
 When SAT proves a fault untestable, the same CNF is solved again under
-assumptions that switch on three relaxations of the capture model. The
-first relaxation that admits a test names the class, in this order:
+assumptions that switch on four relaxations of the capture model, one after
+another. The first step that admits a test names the class:
 
 .. list-table::
    :header-rows: 1
@@ -189,167 +170,341 @@ first relaxation that admits a test names the class, in this order:
    * - class
      - SAT definition
      - structural cases
-   * - behind an SRAM
-     - a test exists once the macro outputs are free inputs and the macro
-       inputs are observed
-     - the fault's fan-out reaches macro inputs and no observed point, or
-       its site is unknown in capture with macro outputs and no free input
-       in its fan-in
-   * - off the chains
+   * - starts at a macro output (``sram_out``)
+     - a test exists once the macro outputs are free inputs
+     - none
+   * - ends at a macro input (``sram_in``)
+     - a test exists once, in addition, the macro inputs are observed
+     - the macros' clock pins
+   * - off the chains (``offchain``)
      - a test exists once, in addition, the flops off the chains (TAP and
        synchronizer first stages) are free inputs and their inputs observed
-     - the same with those flops, and the clock cells of ``tck``
-   * - held by test mode
+     - the fault's fan-out reaches those flops and no observed point or
+       macro input, or its site is unknown in capture with those flops and
+       no free input in its fan-in, and the clock cells of ``tck``
+   * - held by test mode (``held``)
      - a test exists once, in addition, ``test_mode``, ``scan_en``,
        ``trst_n``, ``tck``, ``tms`` and ``tdi`` are free
      - the site takes its stuck value in every capture with those ports
        held (three-valued propagation)
    * - constant
-     - with all three relaxations the site still cannot take the opposite
+     - with all four relaxations the site still cannot take the opposite
        value of its stuck value
      - tie cells and nets that the ties alone hold constant
    * - redundant
      - the site can be excited, but no assignment of the relaxed model
        propagates the fault
-     - the fault's fan-out reaches no observed point and no macro or
-       off-chain flop input
+     - none
+   * - unused
+     - the fan-out reaches no observed point, macro input or off-chain flop
+       input
+     - the same
 
-The structural checks run first and in the order of the table. Each sorting
-call is limited to 3,000 conflicts. A fault whose targeting or sorting
-reaches its limit is aborted, and aborted faults count against the test
-coverage.
+A fault that needs the macro inputs observed is counted on the input side
+even when it also needs read data. The structural checks run first, in the
+order unused, constant, held, off the chains, which is the order in which
+the relaxations would sort such a fault. A fault that only macro inputs can
+observe, or whose site only macro outputs can set, always goes to SAT.
+Synthesis can write a read multiplexer as a sum of products (an OA22 with
+the select on one input), in which the propagation of constants finds an
+open path that the held select in fact blocks. Each sorting call is limited
+to 3,000 conflicts, or to the pass's limit where that is higher. A fault
+whose targeting or sorting reaches its limit is aborted.
 
-The run writes ``untestable.csv``, the untestable faults by unit (the first
-part of the instance name, with ``(top)`` for cells without a unit prefix
-and for the ports) and class, and ``redundant.txt``, the redundant faults grouped by the
-register that the cell's name gives or, for logic, by the nearest scan flop in
-its fan-out (breadth first, then in name order). Faults on a cell input that
-shares its net with another input of the same cell, and faults on cells that
-reach no flop or port, are listed by unit instead. The lane index is folded,
-so the six lanes share their groups.
+Two labels mark faults inside a class, in ``coverage.txt`` and as the last
+columns of ``untestable.csv``:
+
+* ``macro_pin_in`` and ``macro_pin_out`` are the SRAM-class faults on the
+  macros' own pins.
+* ``held_read`` is a held fault whose site is fed by macro outputs alone.
+  These are the macro side of the read multiplexers, which the memory test
+  select keeps from every observed point in capture.
+
+The run writes ``untestable.csv``, the untestable and aborted faults by unit
+(the first part of the instance name, with ``(top)`` for cells without a
+unit prefix and for the ports) and class, and ``redundant.txt``, the
+redundant faults grouped by the register that the cell's name gives or, for
+logic, by the nearest scan flop in its fan-out (breadth first, then in name
+order). Faults on a cell input that shares its net with another input of the
+same cell are listed by unit instead. The lane index is folded, so the six
+lanes share their groups.
 
 Results
 ~~~~~~~
 
-.. list-table:: Final netlist of release 1.1 (layout run 12), ``make atpg``, seed 1, 4 threads
+All three runs used ``make atpg`` with seed 1 and 4 threads, each in a build
+folder of its own with ``NETSIM_NETLIST`` set to one of these final
+netlists:
+
+* release 1.1, its layout rebuilt from the release 1.1 sources (the same
+  654,556 pin faults as layout run 12)
+* release 1.2 with the wrappers merged, the first layout with the test
+  registers, where synthesis had merged each read select into the bank
+  multiplexers of the top level
+* release 1.2 with the wrappers kept, the layout after synthesis was set to
+  keep the SRAM wrappers' borders
+
+Both release 1.2 netlists have 11,646 scan flops in chains of 728.
+``make atpg-repeat`` passed on release 1.2 with the wrappers merged. With
+``ATPG_REPEAT_SEED=2`` it failed on release 1.1, where the pattern files and
+fault lists differ (7,739 against 7,738 patterns).
+
+.. list-table:: Stuck-at faults by class
    :header-rows: 1
 
    * - class
-     - faults
+     - 1.1
+     - 1.2, wrappers merged
+     - 1.2, wrappers kept
    * - detected by the capture patterns
-     - 356,952
+     - 357,047
+     - 389,686
+     - 393,114
    * - detected by the scan shift (chain links, clock pins and tree, scan-enable tree stuck at 0)
      - 56,944
-   * - behind an SRAM
-     - 21,850
+     - 63,145
+     - 63,236
+   * - starts at a macro output
+     - 13,095
+     - 1,495
+     - 143
+   * - ends at a macro input
+     - 8,711
+     - 2,662
+     - 2,545
    * - off the chains
-     - 1,949
+     - 1,881
+     - 1,887
+     - 1,923
    * - held by test mode
-     - 310
+     - 359
+     - 9,562
+     - 6,328
    * - constant
-     - 8
+     - 25
+     - 25
+     - 25
    * - redundant
-     - 21,793
-   * - aborted (666 in targeting, 13 in sorting)
-     - 679
-   * - total, collapsed (654,556 pin faults before collapsing)
+     - 22,098
+     - 23,561
+     - 24,286
+   * - unused
+     - 200
+     - 330
+     - 936
+   * - aborted
+     - 125
+     - 114
+     - 102
+   * - total, collapsed
      - 460,485
+     - 492,467
+     - 492,638
+   * - pin faults before collapsing
+     - 654,556
+     - 692,584
+     - 692,196
 
-By the usual convention (see below) test coverage is 94.35% (413,896
-detected of 438,684 faults, all less the constant and redundant ones) and
-fault coverage 89.88%, with 7,809 patterns. The 99.84% that this run printed
-divided by the faults testable under the test setup, leaving the SRAM,
-off-chain and held classes out of the denominator, and no longer stands as
-a test coverage figure. The run took 630 s, of which 556 s went
-to SAT, beside the sign-off of the same build. The shift class is counted
-from the chain structure, not simulated, and the SRAM class rests on the
-macros as black boxes, so its size is an estimate. On release 1.0's final
-netlist the same script gave 99.75% and 90.04% with 8,147 patterns and every
-untestable fault sorted, where release 1.0's own run gave 99.50% and 90.01%
-with 29,430 faults unsorted.
+.. list-table:: Coverage by the usual convention
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2, wrappers merged
+     - 1.2, wrappers kept
+   * - detected (capture and shift)
+     - 413,991
+     - 452,831
+     - 456,350
+   * - all faults less constant, redundant and unused
+     - 438,162
+     - 468,551
+     - 467,391
+   * - test coverage
+     - 94.48%
+     - 96.64%
+     - 97.64%
+   * - fault coverage
+     - 89.90%
+     - 91.95%
+     - 92.63%
+   * - capture share
+     - 93.66%
+     - 96.12%
+     - 97.27%
+   * - patterns
+     - 7,739
+     - 9,017
+     - 9,330
+   * - run time on 4 threads (SAT)
+     - 640 s (588 s)
+     - 662 s (601 s)
+     - 695 s (641 s)
+
+.. list-table:: Labels inside the classes
+   :header-rows: 1
+
+   * - label
+     - class
+     - 1.1
+     - 1.2, wrappers merged
+     - 1.2, wrappers kept
+   * - on the macros' own input pins
+     - ends at a macro input
+     - 2,524
+     - 2,514
+     - 2,514
+   * - on the macros' own output pins
+     - starts at a macro output
+     - 2,304
+     - 0
+     - 0
+   * - macro read data behind the held select
+     - held by test mode
+     - 0
+     - 5,119
+     - 2,462
+
+With the wrappers kept, release 1.2 reaches 97.64% test coverage. The test
+registers took the SRAM classes from 21,806 faults in release 1.1 to 2,688,
+of which 2,514 are the macros' own input and clock pins. Synthesis writes
+most bits of a read multiplexer as one AO32, with the macro data and two
+``~select`` inputs in one term and the test register bit and the select in
+the other (the ``u_llh`` banks also use AO22 cells). The held select leaves
+about five faults of each such bit untested:
+
+* the macro data input stuck at 0 and at 1, which shares its net with the
+  macro's output pin (``held_read``, 2,462 in all)
+* the two ``~select`` inputs stuck at 0 and the select input stuck at 1,
+  each already at the value that the select holds (most of the other 3,866
+  held faults, with the 359 that release 1.1 had)
+
+The two ``~select`` inputs of a cell share one net, so each of them stuck
+at 1 is redundant, and most of the wrappers' 2,481 redundant faults are
+these. The 936 unused faults include eight multiplexer bits in each metric
+bank whose output has no load.
+
+With the wrappers merged, synthesis folded the multiplexers into the logic
+that reads the banks (an AND2 in front of each macro bit, AO32 and AO332
+terms, and an inverter into an OA22 for most bits of the two ``u_llh``
+banks). The held select then blocked 9,562 faults, and test coverage was
+96.64%.
+
+After the second pass, 679 faults of release 1.1 were aborted (666 in
+targeting, 13 in sorting), and 678 of release 1.2 with the wrappers kept.
+The third pass took them to 125 and 102 in 149 s and 145 s, and left one
+fault of release 1.1 unsorted. The faults detected by the shift are counted
+from the chain structure, not simulated, and the SRAM classes rest on the
+macros as black boxes. The macro side of each multiplexer is exercised by
+the memory BIST, which reads through it with the select low, but that run
+is not graded as a stuck-at test.
 
 .. list-table:: Untestable and aborted faults by unit, release 1.1 (``untestable.csv``)
    :header-rows: 1
 
    * - unit
-     - SRAM
+     - SRAM out
+     - SRAM in
      - off chains
      - held
      - constant
      - redundant
+     - unused
      - aborted
    * - ``u_whiten``
-     - 507
+     - 0
+     - 522
      - 0
      - 0
      - 0
-     - 2,785
-     - 343
+     - 2,944
+     - 0
+     - 104
    * - ``u_lane[0]`` to ``u_lane[5]``
      - 0
      - 0
      - 0
      - 0
-     - 10,171 (1,578 to 1,798 each)
+     - 0
+     - 10,156 (1,585 to 1,782 each)
      - 140
+     - 15
    * - ``u_lane_input``
      - 391
      - 0
      - 0
      - 0
-     - 275
-     - 10
+     - 0
+     - 278
+     - 0
+     - 0
    * - ``u_tree``
-     - 618
+     - 0
+     - 649
      - 0
      - 0
      - 6
-     - 3,778
-     - 147
+     - 3,873
+     - 16
+     - 0
    * - ``u_posterior``
      - 883
      - 0
      - 0
+     - 0
      - 1
-     - 414
+     - 412
+     - 2
      - 0
    * - ``u_combiner``
-     - 1,759
+     - 1,747
+     - 12
      - 0
      - 0
      - 1
-     - 1,144
-     - 28
+     - 1,156
+     - 0
+     - 2
    * - ``u_sequencer``
+     - 0
      - 2
      - 0
      - 0
      - 0
      - 617
-     - 3
+     - 0
+     - 0
    * - ``u_regs``
+     - 0
      - 0
      - 14
      - 0
      - 0
      - 382
      - 0
+     - 0
    * - ``u_tap``
      - 0
-     - 1,854
      - 0
-     - 0
+     - 1,789
+     - 44
+     - 17
+     - 4
      - 0
      - 0
    * - ``u_mbist``
-     - 50
+     - 6
+     - 44
      - 31
      - 38
      - 0
      - 51
      - 0
+     - 0
    * - SRAM wrappers (10)
-     - 4,504
+     - 2,304
+     - 2,200
+     - 0
      - 0
      - 0
      - 0
@@ -357,73 +512,228 @@ with 29,430 faults unsorted.
      - 0
    * - reset synchronizers (4)
      - 0
-     - 28
-     - 6
+     - 0
+     - 27
+     - 9
      - 0
      - 0
-     - 2
+     - 0
+     - 0
    * - top level
-     - 13,136
-     - 22
-     - 266
+     - 7,764
+     - 5,282
+     - 20
+     - 268
      - 0
-     - 2,176
-     - 6
+     - 2,225
+     - 42
+     - 4
    * - total
-     - 21,850
-     - 1,949
-     - 310
-     - 8
-     - 21,793
-     - 679
+     - 13,095
+     - 8,711
+     - 1,881
+     - 359
+     - 25
+     - 22,098
+     - 200
+     - 125
+
+.. list-table:: Untestable and aborted faults by unit, release 1.2 with the wrappers kept (``untestable.csv``)
+   :header-rows: 1
+
+   * - unit
+     - SRAM out
+     - SRAM in
+     - off chains
+     - held (read data)
+     - constant
+     - redundant
+     - unused
+     - aborted
+   * - ``u_whiten``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2,888
+     - 16
+     - 70
+   * - ``u_lane[0]`` to ``u_lane[5]``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 9,525 (1,465 to 1,714 each)
+     - 268
+     - 18
+   * - ``u_lane_input``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 292
+     - 0
+     - 0
+   * - ``u_tree``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 6
+     - 3,796
+     - 16
+     - 0
+   * - ``u_posterior``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 404
+     - 4
+     - 0
+   * - ``u_combiner``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1,150
+     - 14
+     - 10
+   * - ``u_sequencer``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 649
+     - 0
+     - 0
+   * - ``u_regs``
+     - 0
+     - 0
+     - 14
+     - 0
+     - 0
+     - 364
+     - 0
+     - 0
+   * - ``u_tap``
+     - 0
+     - 0
+     - 1,819
+     - 60
+     - 17
+     - 4
+     - 0
+     - 0
+   * - ``u_mbist``
+     - 0
+     - 0
+     - 29
+     - 31
+     - 0
+     - 42
+     - 0
+     - 0
+   * - SRAM wrappers (10)
+     - 52
+     - 2,462
+     - 0
+     - 5,865 (2,462)
+     - 0
+     - 2,481
+     - 576
+     - 0
+   * - reset synchronizers (4)
+     - 0
+     - 0
+     - 27
+     - 9
+     - 0
+     - 0
+     - 0
+     - 0
+   * - top level
+     - 91
+     - 83
+     - 34
+     - 363
+     - 0
+     - 2,691
+     - 42
+     - 4
+   * - total
+     - 143
+     - 2,545
+     - 1,923
+     - 6,328 (2,462)
+     - 25
+     - 24,286
+     - 936
+     - 102
 
 Most top-level cells are buffers that the layout added, so their faults
-belong to the unit they buffer. Of the 21,793 redundant faults, 20,787 lie on
-a cell input that shares its net with another input of the same cell
-(synthesis uses an AO32 with A2 and A3 on one net as an AO22, for example),
-which leaves the non-controlling fault of each such pin redundant, and 198 on
-cells whose output reaches no flop or port. The remaining 808 are logic, in
-groups of at most 41 faults by register in ``redundant.txt``: the candidate
-and distance stages of the lanes (``u_lane[*].u_unit.g_stage[2]`` and
-``[3]``), the stored slices of ``u_tree`` and one slice of ``u_lane_input``.
-These are bits whose value range the arithmetic narrows, such as low bits of
-sums of squares and bits next to an ``INF`` cap. We have not traced each group
-to an RTL range argument, so no logic was removed for it. Release 1.0's
-largest groups, the sign logic of the Gram sums in the whitening (up to 83
-faults), left with the rewritten whitening.
+belong to the unit they buffer. The macros' chip enable pins stuck at 0 are
+held, since the select holds each chip enable low, and stuck at 1 they stay
+on the input side.
+
+Of the 24,286 redundant faults of release 1.2, 22,910 lie on a cell input
+that shares its net with another input of the same cell (synthesis uses an
+AO32 with A2 and A3 on one net as an AO22, for example), which leaves the
+non-controlling fault of each such pin redundant. The remaining 1,376 are
+logic, in groups of at most 94 faults by register in ``redundant.txt``: the
+candidate and distance stages of the lanes (``u_lane[*].u_unit.g_stage[2]``
+and ``[3]``), slices of ``u_lane_input``, the stored slices of ``u_tree``
+and offset values of ``u_combiner``. These are bits whose value range the
+arithmetic narrows, such as low bits of sums of squares and bits next to an
+``INF`` cap. We have not traced each group to an RTL range argument, so no
+logic was removed for it. Release 1.1 gives 21,207 and 891 (groups of at
+most 105).
 
 Pattern simulation
 ------------------
 
 ``tb/netlist/scan_test_tb.sv`` runs every ``SCAN_TEST_EVERY``-th pattern of
-the set, from the first, on the netlist. The default of 2 takes every second
-one, and the first pattern of a capture clock that the stride misses is
-added. ``scripts/atpg/scan_data.py`` turns them into ``$readmemh`` files
-through the chain description. Each pattern is loaded into all chains at once
-with both clocks pulsed, the inputs are applied with ``scan_en`` low, the
-outputs are compared, one capture clock is pulsed, and the unload is compared
-bit by bit while the next pattern loads. Bits that the ATPG gives as unknown
-are not compared. The two bad inputs run every 20th pattern
-(``SCAN_TEST_CASE_EVERY``), and the planted fault is a detected input-pin
-fault whose first detecting pattern is among them.
+the set, from the first, on the netlist. The default of 1 runs them all.
+With a larger stride the first pattern of a capture clock that the stride
+misses is added. ``scripts/atpg/scan_data.py`` turns them into
+``$readmemh`` files through the chain description. Each pattern is loaded
+into all chains at once with both clocks pulsed, the inputs are applied with
+``scan_en`` low, the outputs are compared, one capture clock is pulsed, and
+the unload is compared bit by bit while the next pattern loads. Bits that
+the ATPG gives as unknown are not compared. The two bad inputs run every
+20th pattern (``SCAN_TEST_CASE_EVERY``), and the planted fault is a detected
+input-pin fault whose first detecting pattern is among them.
 
-.. list-table:: ``make scan-test``, release 1.1 netlist, patterns of the run above
+.. list-table:: ``make scan-test``, patterns of the runs above
    :header-rows: 1
 
    * - run
-     - result
-   * - every second pattern (3,905 of 7,809)
-     - pass, 40,204,222 bits compared
+     - release 1.1
+     - release 1.2, wrappers kept
+   * - every pattern
+     - pass, 7,739 patterns, 79,659,179 bits compared
+     - pass, 9,330 patterns, 109,683,683 bits compared
    * - every 20th pattern, chain description with two core_clk flops of chain 5 traded
-     - fail, 332 mismatches
+     - fail, 310 mismatches
+     - fail, 539 mismatches
    * - every 20th pattern, netlist with one detected fault planted
-     - fail, 276 mismatches
+     - fail, 51 mismatches
+     - fail, 336 mismatches
+   * - simulation time of every pattern on 4 threads
+     - 7.7 minutes
+     - 8.4 minutes
 
-A pattern costs about 0.12 s of simulation on 4 threads, so the half set
-takes about 8 minutes and runs beside the sign-off in ``make signoff``. On
-release 1.0's netlist all 8,147 patterns of the same script passed
-(97,728,533 bits). The primary inputs stay applied during the next load,
-which the ATPG's model assumes does no harm.
+The target took under 10 minutes on each netlist, beside other runs on the
+machine, and the 9,017 patterns of release 1.2 with the wrappers merged
+passed as well. In ``make signoff`` it runs after the ATPG and beside the
+sign-off. The primary inputs stay applied during the next load, which the
+ATPG's model assumes does no harm.
 
 Memory BIST
 -----------
@@ -546,8 +856,9 @@ simulator error fails the target.
 Not covered
 -----------
 
-* Half of the stuck-at patterns run on the netlist, and the faults detected
-  by the shift are counted from the chain structure, not simulated.
+* The faults detected by the shift are counted from the chain structure,
+  not simulated. The macro side of the read multiplexers is exercised only
+  by the memory BIST, which is not graded as a stuck-at test.
 * The shift checks the chains against the netlist they were traced from. Two
   flops of one clock that trade places inside a chain still shift correctly,
   and only the pattern simulation sees them.

@@ -14,22 +14,25 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netmodel  # noqa: E402
 from netmodel import AND, BUF, CONST0, CONST1, FREE, MUX, NOT, OR, XSOURCE  # noqa: E402
 
-# Fault classes, in report order: (key, detected, untestable, description)
+# Fault classes, in report order: (key, detected, untestable, excluded from test coverage, description)
 CLASSES = [
-    ("detected", True, False, "detected by the capture patterns"),
-    ("shift", True, False, "detected by the scan shift (chain links, clocks, scan-enable tree stuck at 0)"),
-    ("sram", False, True, "behind an SRAM, testable only with macro outputs set or inputs observed"),
-    ("offchain", False, True, "off the chains, testable only with the TAP or synchronizer flops free"),
-    ("held", False, True, "held by test_mode, scan_en or the TAP pins in capture"),
-    ("constant", False, True, "constant in capture, tied or never excited"),
-    ("redundant", False, True, "redundant, no test even with every source free"),
-    ("aborted", False, False, "aborted at the conflict limit, in targeting or in sorting"),
-    ("undetected", False, False, "test found but not detected after fill"),
+    ("detected", True, False, False, "detected by the capture patterns"),
+    ("shift", True, False, False, "detected by the scan shift (chain links, clocks, scan-enable tree stuck at 0)"),
+    ("sram_in", False, True, False, "ends at a macro input, observable only at macro input pins"),
+    ("sram_out", False, True, False, "starts at a macro output, testable only with the macro's read data set"),
+    ("offchain", False, True, False, "off the chains, testable only with the TAP or synchronizer flops free"),
+    ("held", False, True, False, "held by test_mode, scan_en or the TAP pins in capture"),
+    ("constant", False, True, True, "constant in capture, tied or never excited"),
+    ("redundant", False, True, True, "redundant, no test even with every source free"),
+    ("unused", False, True, True, "unused, the fan-out reaches no flop, port or macro"),
+    ("aborted", False, False, False, "aborted at the conflict limit, in targeting or in sorting"),
+    ("undetected", False, False, False, "test found but not detected after fill"),
 ]
-REASONS = [key for key, _, untestable, _ in CLASSES if untestable]
+REASONS = [key for key, _, untestable, _, _ in CLASSES if untestable]
+EXCLUDED = [key for key, _, _, excluded, _ in CLASSES if excluded]
 
 # Structural classes and the reason each one stands for
-STRUCTURAL = {"tap": "offchain", "sync": "offchain", "tie": "constant", "scan_en": "held", "unused": "redundant"}
+STRUCTURAL = {"tap": "offchain", "sync": "offchain", "tie": "constant", "scan_en": "held"}
 
 
 class Union:
@@ -179,6 +182,21 @@ def analyse(builder):
             bits |= reach[f]
         reach[node] = bits
 
+    # The same through the paths that the capture constants leave open. A gate input is blocked when another
+    # input holds the gate's controlling value, and a mux input when the select holds the other side.
+    held = all_values
+    open_reach = [0] * size
+    for node in builder.observe:
+        open_reach[node] |= 1
+    for node, label in builder.sinks.items():
+        open_reach[node] |= {"sram": 2, "tap": 4, "sync": 8}[label]
+    for node in range(size - 1, -1, -1):
+        bits = open_reach[node]
+        for f in fanouts[node]:
+            if not blocked(types[f], fanins[f], node, held):
+                bits |= open_reach[f]
+        open_reach[node] = bits
+
     # Chain links: nodes whose every load is a scan input of a flop or lockup latch
     chain = [False] * size
     for name in builder.flop_names:
@@ -208,7 +226,22 @@ def analyse(builder):
         if types[node] in (BUF, NOT) and tree[fanins[node][0]]:
             tree[node] = True
     return {"fanouts": fanouts, "tie": tie_values, "held": held_values, "all": all_values, "cone": cone,
-            "reach": reach, "chain": chain, "tree": tree, "sources": sources}
+            "reach": reach, "open": open_reach, "chain": chain, "tree": tree, "sources": sources}
+
+
+def blocked(kind, inputs, source, held):
+    if inputs.count(source) > 1:
+        return False
+    if kind == AND:
+        return any(held[i] == 0 for i in inputs if i != source)
+    if kind == OR:
+        return any(held[i] == 1 for i in inputs if i != source)
+    if kind == MUX:
+        select, low, high = inputs
+        if source == select:
+            return held[low] is not None and held[low] == held[high]
+        return held[select] == (1 if source == low else 0)
+    return False
 
 
 def classify(builder, analysis, faults, union):
@@ -224,10 +257,12 @@ def classify(builder, analysis, faults, union):
 
 
 def structural_class(builder, analysis, name, label, site, clock_cells):
+    # The order follows the relaxations of the SAT sorting, so that both give a fault the same class. A case
+    # that the structure cannot settle is left to SAT.
     if site[0] == "pin":
         kind = builder.kinds.get(name)
         if kind == "macro":
-            return "sram"
+            return "sram_in"
         if kind == "ff" and name not in builder.scan_flops:
             return builder.nonscan_domain.get(name, "sync")
         if name in clock_cells or label in ("CLK", "GCLK", "clk"):
@@ -242,13 +277,7 @@ def structural_class(builder, analysis, name, label, site, clock_cells):
     if analysis["chain"][node] or sources.get(node) == "scan":
         return "shift"
     reach = analysis["reach"][node]
-    if not reach & 1:
-        if reach & 2:
-            return "sram"
-        if reach & 4:
-            return "tap"
-        if reach & 8:
-            return "sync"
+    if not reach:
         return "unused"
     if analysis["tie"][node] == value:
         return "tie"
@@ -256,10 +285,21 @@ def structural_class(builder, analysis, name, label, site, clock_cells):
         return "held"
     if analysis["all"][node] == value:
         return "shift" if value == 0 and analysis["tree"][node] else "scan_en"
+    # Faults next to an SRAM always go to SAT, because a read mux that synthesis wrote as a sum of products can
+    # look open to the propagation of constants while the held select blocks it.
+    open_reach = analysis["open"][node]
     cone = analysis["cone"][node]
+    if not reach & 1:
+        if reach & 2:
+            return None
+        if open_reach & 4:
+            return "tap"
+        if open_reach & 8:
+            return "sync"
+        return None
     if analysis["all"][node] is None and not cone & 1:
-        if cone & 2:
-            return "sram"
+        if cone & 2 or not open_reach & 1:
+            return None
         if cone & 4:
             return "tap"
         return "sync"
@@ -275,13 +315,14 @@ def tck_clocked(builder, name):
 # SAT
 MODEL = {}
 
-# Relaxations of the capture model, tried in this order to find why a fault is untestable
-LADDER = ("sram", "offchain", "held")
+# Relaxations of the capture model, switched on in this order to find why a fault is untestable: macro read
+# data free, macro inputs observed, flops off the chains free and observed, held ports free
+LADDER = ("sram_out", "sram_in", "offchain", "held")
 
 
 def sat_target(task):
-    # Returns (result, cube, reason). The CNF holds three switches that free the SRAM outputs and observe their
-    # inputs, do the same for the flops off the chains, and free the ports held in capture. The target itself is
+    # Returns (result, cube, reason). The CNF holds four switches that free the SRAM outputs, observe the SRAM
+    # inputs, free and observe the flops off the chains, and free the ports held in capture. The target itself is
     # solved with every switch off, and an untestable fault is then sorted by solving again under assumptions.
     node, value, budget, reason_budget = task
     model = MODEL["model"]
@@ -310,7 +351,7 @@ def sat_target(task):
     cone = sorted(cone)
     points = [n for n in cone if n in observe or n in sinks]
     if not points:
-        return ("aborted" if capped else "unsat", None, "redundant")
+        return ("aborted" if capped else "unsat", None, "unused")
 
     counter = [1]
     true = 1
@@ -351,7 +392,7 @@ def sat_target(task):
             return (variable, -variable)
         if kind == XSOURCE:
             source = sources.get(current)
-            label = "sram" if source == "sram" else "offchain" if source == "nonscan" else None
+            label = "sram_out" if source == "sram" else "offchain" if source == "nonscan" else None
             if label is None:
                 return (-true, -true)
             variable = new()
@@ -408,7 +449,7 @@ def sat_target(task):
         return out
 
     def sink_switch(n):
-        return None if n in observe else switch["sram" if sinks[n] == "sram" else "offchain"]
+        return None if n in observe else switch["sram_in" if sinks[n] == "sram" else "offchain"]
 
     faulty = {node: (true, -true) if value else (-true, true)}
     for current in cone:
@@ -534,7 +575,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random-limit", type=int, default=32768)
-    parser.add_argument("--conflicts", type=int, nargs="+", default=[300, 1000],
+    parser.add_argument("--conflicts", type=int, nargs="+", default=[300, 1000, 20000],
                         help="conflict limit of each SAT pass")
     parser.add_argument("--reason-conflicts", type=int, default=3000,
                         help="conflict limit of each call that sorts an untestable fault")
@@ -603,6 +644,8 @@ def main():
     # faults in the fixed fault order, in batches of a fixed number still undetected. A batch is solved by the
     # workers, its cubes are merged in fault order, filled from the seeded generator and fault-simulated, and
     # the next batch skips what they detect. Results therefore depend on neither the worker count nor the load.
+    # A later pass also takes the untestable faults that the earlier sorting left unsorted, and sorts them at
+    # its own limit where that is above the sorting limit.
     sat_started = time.time()
     verdict = {}
     reasons = {}
@@ -638,9 +681,11 @@ def main():
         grade_count += 1
 
     for budget in args.conflicts:
-        keys = [k for k, v in enumerate(first) if v < 0 and verdict.get(k, "aborted") == "aborted"]
+        keys = [k for k, v in enumerate(first)
+                if v < 0 and (verdict.get(k, "aborted") == "aborted" or verdict[k] == "unsat" and reasons[k] is None)]
         if not keys:
             break
+        reason_budget = max(budget, args.reason_conflicts)
         pass_started = time.time()
         pass_counts = Counter()
         position = 0
@@ -653,7 +698,7 @@ def main():
                 else:
                     pass_counts["dropped"] += 1
                 position += 1
-            tasks = [(k, budget, args.reason_conflicts) for k in batch]
+            tasks = [(k, budget, reason_budget) for k in batch]
             cubes = []
             for k, result, cube, reason in pool.map(sat_worker, tasks, chunksize=1):
                 pass_counts[result] += 1
@@ -663,6 +708,7 @@ def main():
                     cubes.append(cube)
                 elif result == "unsat":
                     reasons[k] = reason
+                    pass_counts["unsorted"] += reason is None
             if cubes:
                 grade_cubes(cubes)
             if position < len(keys) and grade_count >= shown + 20:
@@ -670,8 +716,9 @@ def main():
                 print(f"atpg: SAT pass of {budget} conflicts at fault {position} of {len(keys)}, "
                       f"{time.time() - pass_started:.0f} s", flush=True)
         print(f"atpg: SAT pass of {budget} conflicts, {len(keys)} faults, {pass_counts['sat']} found, "
-              f"{pass_counts['unsat']} untestable, {pass_counts['aborted']} aborted, {pass_counts['dropped']} dropped, "
-              f"{sum(v < 0 for v in first)} faults left, {time.time() - pass_started:.0f} s")
+              f"{pass_counts['unsat']} untestable ({pass_counts['unsorted']} not sorted), "
+              f"{pass_counts['aborted']} aborted, {pass_counts['dropped']} dropped, "
+              f"{sum(v < 0 for v in first)} faults left, {time.time() - pass_started:.0f} s", flush=True)
     pool.close()
     pool.join()
     for k, result in verdict.items():
@@ -715,12 +762,13 @@ def main():
         else:
             final_class[representative] = "aborted"
 
+    labels = fault_labels(builder, analysis, faults, union, final_class)
     write_patterns(out / "diorite_mld.pat", args.netlist, builder, keep, responses)
     write_faults(out / "faults.txt", faults, union, final_class, targets, first)
     total_time = time.time() - started
-    summary = write_report(out / "coverage.txt", args, builder, faults, final_class, len(keep), times, total_time,
+    summary = write_report(out / "coverage.txt", args, faults, final_class, labels, len(keep), times, total_time,
                            sat_counts)
-    untestable_report(out, builder, analysis, faults, union, final_class)
+    untestable_report(out, builder, analysis, faults, union, final_class, labels)
     print(summary)
 
 
@@ -804,25 +852,54 @@ def write_faults(path, faults, union, final_class, targets, first):
                       f"{'=' if representative == site else '~'}\n")
 
 
-def write_report(path, args, builder, faults, final_class, pattern_count, times, total_time, sat_counts):
+# Labels within a class: faults on the macros' own pins, and macro read data that a held port keeps from
+# every observed point (the read mux behind the memory test select)
+LABELS = [
+    ("macro_pin_in", "sram_in", "on the macros' own input pins"),
+    ("macro_pin_out", "sram_out", "on the macros' own output pins"),
+    ("held_read", "held", "macro read data blocked by a held port"),
+]
+
+
+def fault_labels(builder, analysis, faults, union, final_class):
+    labels = defaultdict(set)
+    for name, label, value, site in faults:
+        representative = union.find(site)
+        kind = final_class[representative]
+        if builder.kinds.get(name) == "macro" and kind in ("sram_in", "sram_out"):
+            labels[representative].add("macro_pin_in" if kind == "sram_in" else "macro_pin_out")
+        if kind == "held" and representative[0] == "node":
+            cone = analysis["cone"][representative[1]]
+            if cone & 2 and not cone & 1:
+                labels[representative].add("held_read")
+    return labels
+
+
+def write_report(path, args, faults, final_class, labels, pattern_count, times, total_time, sat_counts):
     counts = Counter(final_class.values())
+    label_counts = Counter(label for found in labels.values() for label in found)
     total = len(final_class)
-    detected = sum(counts[key] for key, is_detected, _, _ in CLASSES if is_detected)
-    untestable = sum(counts[key] for key, _, is_untestable, _ in CLASSES if is_untestable)
-    test_coverage = 100.0 * detected / (total - untestable) if total > untestable else 0.0
+    detected = sum(counts[key] for key, is_detected, _, _, _ in CLASSES if is_detected)
+    excluded = sum(counts[key] for key in EXCLUDED)
+    testable = total - excluded
+    test_coverage = 100.0 * detected / testable if testable else 0.0
     fault_coverage = 100.0 * detected / total if total else 0.0
-    capture_only = 100.0 * counts["detected"] / (total - untestable - counts["shift"]) if total else 0.0
+    capture_only = 100.0 * counts["detected"] / (testable - counts["shift"]) if testable > counts["shift"] else 0.0
     lines = [f"Stuck-at coverage of diorite_mld, generated by scripts/atpg/atpg.py from {args.netlist}",
              f"chains {args.scan}", "",
              f"{'class':<12} {'faults':>8}  description"]
-    for key, _, _, description in CLASSES:
+    for key, _, _, _, description in CLASSES:
         lines.append(f"{key:<12} {counts[key]:>8}  {description}")
-    lines += [f"{'total':<12} {total:>8}  collapsed faults ({len(faults)} pin faults before collapsing)", "",
-              f"detected     {detected}",
-              f"untestable   {untestable}",
-              f"test coverage   {test_coverage:.2f} %  detected / (total - untestable)",
+    lines.append(f"{'total':<12} {total:>8}  collapsed faults ({len(faults)} pin faults before collapsing)")
+    lines += ["", f"{'label':<14} {'class':<10} {'faults':>8}  description"]
+    for key, kind, description in LABELS:
+        lines.append(f"{key:<14} {kind:<10} {label_counts[key]:>8}  {description}")
+    lines += ["",
+              f"detected        {detected}  capture and shift",
+              f"excluded        {excluded}  {', '.join(EXCLUDED)}",
+              f"test coverage   {test_coverage:.2f} %  detected / (total - {' - '.join(EXCLUDED)})",
               f"fault coverage  {fault_coverage:.2f} %  detected / total",
-              f"capture only    {capture_only:.2f} %  capture detections over testable faults off the shift path",
+              f"capture only    {capture_only:.2f} %  capture detections / (total - excluded - shift)",
               f"patterns        {pattern_count}",
               f"SAT calls       {dict(sat_counts)}",
               "times           " + ", ".join(f"{k} {v:.0f} s" for k, v in times.items()) + f", total {total_time:.0f} s"]
@@ -890,7 +967,7 @@ def shares_net(builder, name, label):
                and builder.pin_direction(cell, other) == "input" for other, bits in pins.items())
 
 
-def untestable_report(out, builder, analysis, faults, union, final_class):
+def untestable_report(out, builder, analysis, faults, union, final_class, labels):
     owner = {}
     for name, label, value, site in faults:
         representative = union.find(site)
@@ -899,16 +976,19 @@ def untestable_report(out, builder, analysis, faults, union, final_class):
     table = defaultdict(Counter)
     for representative, kind in final_class.items():
         if kind in REASONS or kind == "aborted":
-            table[unit_of(owner[representative][0])][kind] += 1
+            unit = unit_of(owner[representative][0])
+            table[unit][kind] += 1
+            for label in labels.get(representative, ()):
+                table[unit][label] += 1
     columns = REASONS + ["aborted"]
+    label_columns = [key for key, _, _ in LABELS]
     units = sorted(table, key=lambda u: (u == "(top)", u))
     with open(out / "untestable.csv", "w") as handle:
-        handle.write("unit," + ",".join(columns) + ",total\n")
-        for unit in units:
-            row = [table[unit][c] for c in columns]
-            handle.write(f"{unit}," + ",".join(map(str, row)) + f",{sum(row)}\n")
-        row = [sum(table[u][c] for u in units) for c in columns]
-        handle.write("total," + ",".join(map(str, row)) + f",{sum(row)}\n")
+        handle.write("unit," + ",".join(columns + ["total"] + label_columns) + "\n")
+        for unit in units + ["total"]:
+            counts = table[unit] if unit != "total" else sum((table[u] for u in units), Counter())
+            row = [counts[c] for c in columns]
+            handle.write(f"{unit}," + ",".join(map(str, row + [sum(row)] + [counts[c] for c in label_columns])) + "\n")
 
     # Redundant faults by the register their cell belongs to or feeds
     builder.observe_index = {}

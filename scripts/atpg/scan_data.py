@@ -117,7 +117,8 @@ def main():
     (out / "outputs_mask.memh").write_text(
         "\n".join(hex_word(["0" if b == "X" else "1" for b in p["outputs"]]) for p in chosen) + "\n")
     (out / "capture.memh").write_text("\n".join("1" if p["capture"] == "core_clk" else "0" for p in chosen) + "\n")
-    numbers = f"every {args.every}th from {chosen[0]['number']} to {chosen[-1]['number']}"
+    stride = "every pattern" if args.every == 1 else f"every {args.every}th"
+    numbers = f"{stride} from {chosen[0]['number']} to {chosen[-1]['number']}"
 
     def concatenation(names):
         # Entry 0 goes to the low bit
