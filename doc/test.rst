@@ -241,10 +241,11 @@ netlists:
 * release 1.2 with the wrappers merged, the first layout with the test
   registers, where synthesis had merged each read select into the bank
   multiplexers of the top level
-* release 1.2 with the wrappers kept, the layout after synthesis was set to
-  keep the SRAM wrappers' borders
+* release 1.2, layout run 19, the released netlist, for which synthesis keeps
+  the SRAM wrappers' and reset synchronizers' borders (an earlier layout with
+  the wrappers kept, run 17, gave 97.64%)
 
-Both release 1.2 netlists have 11,646 scan flops in chains of 728.
+Both release 1.2 netlists have 11,646 scan flops in chains of 727 and 728.
 ``make atpg-repeat`` passed on release 1.2 with the wrappers merged. With
 ``ATPG_REPEAT_SEED=2`` it failed on release 1.1, where the pattern files and
 fault lists differ (7,739 against 7,738 patterns).
@@ -254,32 +255,32 @@ fault lists differ (7,739 against 7,738 patterns).
 
    * - class
      - 1.1
-     - 1.2, wrappers merged
-     - 1.2, wrappers kept
+     - 1.2, wrappers merged (run 15)
+     - 1.2 (run 19)
    * - detected by the capture patterns
      - 357,047
      - 389,686
-     - 393,114
+     - 394,881
    * - detected by the scan shift (chain links, clock pins and tree, scan-enable tree stuck at 0)
      - 56,944
      - 63,145
-     - 63,236
+     - 63,257
    * - starts at a macro output
      - 13,095
      - 1,495
-     - 143
+     - 152
    * - ends at a macro input
      - 8,711
      - 2,662
-     - 2,545
+     - 2,544
    * - off the chains
      - 1,881
      - 1,887
-     - 1,923
+     - 1,818
    * - held by test mode
      - 359
      - 9,562
-     - 6,328
+     - 6,286
    * - constant
      - 25
      - 25
@@ -287,59 +288,59 @@ fault lists differ (7,739 against 7,738 patterns).
    * - redundant
      - 22,098
      - 23,561
-     - 24,286
+     - 23,584
    * - unused
      - 200
      - 330
-     - 936
+     - 808
    * - aborted
      - 125
      - 114
-     - 102
+     - 105
    * - total, collapsed
      - 460,485
      - 492,467
-     - 492,638
+     - 493,460
    * - pin faults before collapsing
      - 654,556
      - 692,584
-     - 692,196
+     - 697,140
 
 .. list-table:: Coverage by the usual convention
    :header-rows: 1
 
    * - figure
      - 1.1
-     - 1.2, wrappers merged
-     - 1.2, wrappers kept
+     - 1.2, wrappers merged (run 15)
+     - 1.2 (run 19)
    * - detected (capture and shift)
      - 413,991
      - 452,831
-     - 456,350
+     - 458,138
    * - all faults less constant, redundant and unused
      - 438,162
      - 468,551
-     - 467,391
+     - 469,043
    * - test coverage
      - 94.48%
      - 96.64%
-     - 97.64%
+     - 97.68%
    * - fault coverage
      - 89.90%
      - 91.95%
-     - 92.63%
+     - 92.84%
    * - capture share
      - 93.66%
      - 96.12%
-     - 97.27%
+     - 97.31%
    * - patterns
      - 7,739
      - 9,017
-     - 9,330
+     - 9,123
    * - run time on 4 threads (SAT)
      - 640 s (588 s)
      - 662 s (601 s)
-     - 695 s (641 s)
+     - 713 s (655 s)
 
 .. list-table:: Labels inside the classes
    :header-rows: 1
@@ -347,8 +348,8 @@ fault lists differ (7,739 against 7,738 patterns).
    * - label
      - class
      - 1.1
-     - 1.2, wrappers merged
-     - 1.2, wrappers kept
+     - 1.2, wrappers merged (run 15)
+     - 1.2 (run 19)
    * - on the macros' own input pins
      - ends at a macro input
      - 2,524
@@ -363,26 +364,26 @@ fault lists differ (7,739 against 7,738 patterns).
      - held by test mode
      - 0
      - 5,119
-     - 2,462
+     - 2,430
 
-With the wrappers kept, release 1.2 reaches 97.64% test coverage. The test
-registers took the SRAM classes from 21,806 faults in release 1.1 to 2,688,
-of which 2,514 are the macros' own input and clock pins. Synthesis writes
+Release 1.2 reaches 97.68% test coverage. The test registers took the SRAM
+classes from 21,806 faults in release 1.1 to 2,696, of which 2,514 are the
+macros' own input and clock pins. Synthesis writes
 most bits of a read multiplexer as one AO32, with the macro data and two
 ``~select`` inputs in one term and the test register bit and the select in
 the other (the ``u_llh`` banks also use AO22 cells). The held select leaves
 about five faults of each such bit untested:
 
 * the macro data input stuck at 0 and at 1, which shares its net with the
-  macro's output pin (``held_read``, 2,462 in all)
+  macro's output pin (``held_read``, 2,430 in all)
 * the two ``~select`` inputs stuck at 0 and the select input stuck at 1,
-  each already at the value that the select holds (most of the other 3,866
+  each already at the value that the select holds (most of the other 3,856
   held faults, with the 359 that release 1.1 had)
 
 The two ``~select`` inputs of a cell share one net, so each of them stuck
-at 1 is redundant, and most of the wrappers' 2,481 redundant faults are
-these. The 936 unused faults include eight multiplexer bits in each metric
-bank whose output has no load.
+at 1 is redundant, and most of the wrappers' 2,476 redundant faults are
+these. The 808 unused faults include eight multiplexer bits in each metric
+bank whose output has no load (576 faults).
 
 With the wrappers merged, synthesis folded the multiplexers into the logic
 that reads the banks (an AND2 in front of each macro bit, AO32 and AO332
@@ -391,9 +392,9 @@ banks). The held select then blocked 9,562 faults, and test coverage was
 96.64%.
 
 After the second pass, 679 faults of release 1.1 were aborted (666 in
-targeting, 13 in sorting), and 678 of release 1.2 with the wrappers kept.
-The third pass took them to 125 and 102 in 149 s and 145 s, and left one
-fault of release 1.1 unsorted. The faults detected by the shift are counted
+targeting, 13 in sorting), and 768 of release 1.2 (run 19). The third pass
+of 20,000 conflicts took them to 125 and 105 in 149 s and 151 s, and left
+one fault of release 1.1 unsorted and none of release 1.2. The faults detected by the shift are counted
 from the chain structure, not simulated, and the SRAM classes rest on the
 macros as black boxes. The macro side of each multiplexer is exercised by
 the memory BIST, which reads through it with the select low, but that run
@@ -538,7 +539,7 @@ is not graded as a stuck-at test.
      - 200
      - 125
 
-.. list-table:: Untestable and aborted faults by unit, release 1.2 with the wrappers kept (``untestable.csv``)
+.. list-table:: Untestable and aborted faults by unit, release 1.2, layout run 19 (``untestable.csv``)
    :header-rows: 1
 
    * - unit
@@ -556,35 +557,35 @@ is not graded as a stuck-at test.
      - 0
      - 0
      - 0
-     - 2,888
-     - 16
-     - 70
+     - 2,991
+     - 2
+     - 76
    * - ``u_lane[0]`` to ``u_lane[5]``
      - 0
      - 0
      - 0
      - 0
      - 0
-     - 9,525 (1,465 to 1,714 each)
-     - 268
-     - 18
+     - 9,523 (1,406 to 1,808 each)
+     - 150
+     - 16
    * - ``u_lane_input``
      - 0
      - 0
      - 0
      - 0
      - 0
-     - 292
-     - 0
-     - 0
+     - 288
+     - 6
+     - 2
    * - ``u_tree``
      - 0
      - 0
      - 0
      - 0
      - 6
-     - 3,796
-     - 16
+     - 3,615
+     - 22
      - 0
    * - ``u_posterior``
      - 0
@@ -592,8 +593,8 @@ is not graded as a stuck-at test.
      - 0
      - 0
      - 1
-     - 404
-     - 4
+     - 362
+     - 0
      - 0
    * - ``u_combiner``
      - 0
@@ -601,8 +602,8 @@ is not graded as a stuck-at test.
      - 0
      - 0
      - 1
-     - 1,150
-     - 14
+     - 1,166
+     - 8
      - 10
    * - ``u_sequencer``
      - 0
@@ -610,7 +611,7 @@ is not graded as a stuck-at test.
      - 0
      - 0
      - 0
-     - 649
+     - 681
      - 0
      - 0
    * - ``u_regs``
@@ -619,14 +620,14 @@ is not graded as a stuck-at test.
      - 14
      - 0
      - 0
-     - 364
+     - 339
      - 0
      - 0
    * - ``u_tap``
      - 0
      - 0
-     - 1,819
-     - 60
+     - 1,714
+     - 54
      - 17
      - 4
      - 0
@@ -635,47 +636,47 @@ is not graded as a stuck-at test.
      - 0
      - 0
      - 29
-     - 31
+     - 26
      - 0
-     - 42
+     - 47
      - 0
      - 0
    * - SRAM wrappers (10)
-     - 52
-     - 2,462
+     - 64
+     - 2,395
      - 0
-     - 5,865 (2,462)
+     - 5,825 (2,430)
      - 0
-     - 2,481
+     - 2,476
      - 576
      - 0
    * - reset synchronizers (4)
      - 0
      - 0
      - 27
-     - 9
+     - 22
      - 0
      - 0
      - 0
      - 0
    * - top level
-     - 91
-     - 83
+     - 88
+     - 149
      - 34
-     - 363
+     - 359
      - 0
-     - 2,691
-     - 42
-     - 4
+     - 2,092
+     - 44
+     - 1
    * - total
-     - 143
-     - 2,545
-     - 1,923
-     - 6,328 (2,462)
+     - 152
+     - 2,544
+     - 1,818
+     - 6,286 (2,430)
      - 25
-     - 24,286
-     - 936
-     - 102
+     - 23,584
+     - 808
+     - 105
 
 Most top-level cells are buffers that the layout added, so their faults
 belong to the unit they buffer. The macros' chip enable pins stuck at 0 are
@@ -715,25 +716,22 @@ input-pin fault whose first detecting pattern is among them.
 
    * - run
      - release 1.1
-     - release 1.2, wrappers kept
+     - release 1.2 (run 19)
    * - every pattern
      - pass, 7,739 patterns, 79,659,179 bits compared
-     - pass, 9,330 patterns, 109,683,683 bits compared
+     - pass, 9,123 patterns, 107,250,075 bits compared
    * - every 20th pattern, chain description with two core_clk flops of chain 5 traded
      - fail, 310 mismatches
-     - fail, 539 mismatches
+     - fail, 214 mismatches
    * - every 20th pattern, netlist with one detected fault planted
      - fail, 51 mismatches
-     - fail, 336 mismatches
-   * - simulation time of every pattern on 4 threads
-     - 7.7 minutes
-     - 8.4 minutes
+     - fail, 1,254 mismatches
 
-The target took under 10 minutes on each netlist, beside other runs on the
-machine, and the 9,017 patterns of release 1.2 with the wrappers merged
-passed as well. In ``make signoff`` it runs after the ATPG and beside the
-sign-off. The primary inputs stay applied during the next load, which the
-ATPG's model assumes does no harm.
+Every pattern of the set takes 8 to 9 minutes of simulation on 4 threads,
+so ``make signoff`` runs them all after the ATPG and beside the sign-off.
+The 9,017 patterns of release 1.2 with the wrappers merged (run 15) and the
+9,330 of run 17 passed as well. The primary inputs stay applied during the
+next load, which the ATPG's model assumes does no harm.
 
 Memory BIST
 -----------
