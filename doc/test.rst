@@ -6,9 +6,9 @@ BIST started from the TAP, and its resets. We check all three in simulation on
 the final netlist, and the resets also on the RTL. The netlist is read from
 ``final/diorite_mld.v`` in the build folder unless ``NETSIM_NETLIST`` names
 another, and nothing about the chains is taken from the flow's settings. Every
-figure below is read off the netlist or the simulation each time, and those
-quoted here come from the final netlist of release 1.1 (layout run 12, the
-working build, which layout run 13 rebuilt from a clean checkout).
+figure below is read off the netlist or the simulation each time. Those
+quoted here come from the final netlist of release 1.2 (layout run 19, the
+working build), unless a release or run is named.
 
 Simulation models
 -----------------
@@ -58,22 +58,25 @@ where the chain inverts.
      - length
      - inverting
      - clocks
-   * - 0 to 3
-     - 656
+   * - 0 to 11, 13
+     - 728
      - no
      - core_clk
-   * - 4 to 11, 13 to 15
-     - 655
+   * - 14, 15
+     - 727
      - yes
      - core_clk
    * - 12
-     - 655
-     - yes
+     - 728
+     - no
      - reg_clk flops, lockup latch ``scan_lockup_12``, then core_clk flops
 
-All 16 chains shifted without a mismatch (10,484 flops and one latch, 720
-tester cycles at 10 ns). Release 1.0 had 12,179 flops in chains of 761 and
-762.
+All 16 chains shifted without a mismatch (11,646 flops and one latch, 792
+tester cycles at 10 ns). The 1,152 flops of the SRAM test registers are on
+the chains like any other, and the bench's TAP reset with ``test_mode`` high
+selects them, so the macros stay disabled through the shift. Release 1.1
+had 10,484 flops in chains of 655 and 656 (720 tester cycles), and release
+1.0 12,179 in chains of 761 and 762.
 
 Stuck-at patterns
 -----------------
