@@ -814,10 +814,10 @@ follow a rebuild.
      - trace, core_clk feeds reg_clk without a lockup latch
    * - ``scan_enable_low``
      - SE of a flop in the middle of chain 7 tied low
-     - shift, 65 mismatches on chain 7
+     - shift, chain 7 fails
    * - ``gate_test_low``
      - test enable of the clock gate ahead of a chain 9 flop tied low
-     - shift, mismatches on 5 chains
+     - shift, 4 chains fail (run 19)
    * - ``unreset_head_valid.sed``
      - stream buffer head valid bit without reset (RTL)
      - four-state check, ``llr_valid`` unknown
