@@ -686,11 +686,12 @@ belong to the unit they buffer. The macros' chip enable pins stuck at 0 are
 held, since the select holds each chip enable low, and stuck at 1 they stay
 on the input side.
 
-Of the 24,286 redundant faults of release 1.2, 22,910 lie on a cell input
-that shares its net with another input of the same cell (synthesis uses an
-AO32 with A2 and A3 on one net as an AO22, for example), which leaves the
-non-controlling fault of each such pin redundant. The remaining 1,376 are
-logic, in groups of at most 94 faults by register in ``redundant.txt``: the
+Of the 23,584 redundant faults of release 1.2 (run 19), 22,217 lie on a
+cell input that shares its net with another input of the same cell
+(synthesis uses an AO32 with A2 and A3 on one net as an AO22, for example),
+which leaves the non-controlling fault of each such pin redundant. The
+remaining 1,367 are logic, in groups of at most 100 faults by register in
+``redundant.txt``: the
 candidate and distance stages of the lanes (``u_lane[*].u_unit.g_stage[2]``
 and ``[3]``), slices of ``u_lane_input``, the stored slices of ``u_tree``
 and offset values of ``u_combiner``. These are bits whose value range the
