@@ -35,6 +35,18 @@ top = "diorite_mld_test_register_tb"
 files = ["tb/diorite_mld_test_register_tb.sv"]
 plusargs = ["+case=classes +seed=1", "+case=short_pairs +seed=2"]
 
+# MUTANTS
+# The test-register bench reads each wrapper's register and macro pins by name, which the flattened mutant build
+# does not have. The wrappers are therefore simulated as written; their test logic is held by the wrapper bench
+# against seven spoiled copies (make test-register-cases).
+[[mutants.keep]]
+module = "mld_sram_256x128"
+reason = "the test-register bench reads its test register and macro pins by name; its logic is checked by the wrapper bench and make test-register-cases"
+
+[[mutants.keep]]
+module = "mld_sram_256x64"
+reason = "the test-register bench reads its test register and macro pins by name; its logic is checked by the wrapper bench and make test-register-cases"
+
 # MODES
 # One SDC serves every mode. It reads SIGNOFF_MODE for the periods and the case analysis of test_mode and scan_en.
 [[mode]]
@@ -145,7 +157,7 @@ sources.VSS = [["M9", 27.160, 77.500], ["M9", 19.160, 77.500], ["M9", 27.160, 17
 # (core 248.238 x 186.300 um, die 252.558 x 190.620 um), as the sign-off counts them.
 [[goal]]
 figure = "synth_cells"
-max = 77378
+max = 77368
 
 [[goal]]
 figure = "die_area_um2"
