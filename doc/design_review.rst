@@ -139,29 +139,29 @@ last six, whose results come from release 1.2's runs.
      - serious
      - The memory test select is ``test_mode`` high with ``trst_n`` low, the scan test setup. Its path from ``trst_n`` is held by case analysis in shift and capture, where the tester holds ``trst_n`` low.
      - The top-level testbench, bit-exact on the RTL and the final netlist, and the test-register benches in shift and capture.
-     - Open until run.
+     - The locked top-level testbench passes unchanged on the RTL (the sign-off's bench, 12 runs) and on the synthesized and final netlists (gatesim) of run 19. The test-register bench passes ``+case=classes`` and ``+case=short_pairs`` on the RTL, with every LLR word bit-exact in test mode with the select low.
    * - A test-register clock gate enabled by ``test_mode`` had no clock in functional timing. Case analysis holds ``test_mode`` and ``scan_en`` at 0 in func and bist, so 1,152 flops had no clock arrival and the insertion-delay script failed on them, and in capture both gate inputs were constant again.
      - serious
      - The gate takes its enable from a core_clk flop that registers the select, like every other gate.
      - ``make clock-insertion`` at SS and FF with the test registers among the sinks, and capture-mode timing that lists paths through them (``make worst-paths``).
-     - Open until run.
+     - ``make clock-insertion`` on run 19: all 11,593 core_clk sinks, the 1,152 test-register flops among them, have one arrival; insertion 198 to 263 ps at SS and 129 to 176 ps at FF, skew 31.2 and 24.8 ps. Capture timing lists the paths into and out of the test registers (``make worst-paths``), and the sign-off's capture setup passes.
    * - Test-mode Liberty views would have failed the parent-timing check, which applied functional constraints on both sides. Views carried no mode in their names, so a shift view (``scan_en`` high) with no arcs from the stream and register ports read as unconstrained.
      - serious
      - Views named by mode and corner, files and libraries alike, and the parent-timing check run once per mode with that mode's constraints on both sides. The ``scan_en`` paths are in a view or listed as timed flat by the parent.
      - ``make check-views`` and ``make parent-timing`` for func, shift and capture at SS and FF.
-     - Open until run.
+     - On run 19, ``make check-views`` passes on the six views and ``make parent-timing`` compares 770, 804 and 802 slacks in func, shift and capture at SS and FF, the views at most 0.7 ps below the block. The slow view read at FF, a shift view read under functional constraints and a shift view named as a functional one all fail. ``scan_en`` is timed flat by the parent (``doc/integration.rst``).
    * - The coverage target did not count the read multiplexers' held inputs. With the select held high in capture, each bit's multiplexer keeps a few untestable faults, about 5,800 in all, besides the macros' own pins.
      - minor
      - The target is at least 97% test coverage by the usual convention, with the remaining classes listed by count and reason.
      - ``make atpg`` and its class table.
-     - Open until run.
+     - Run 19: 97.68% test coverage and 92.84% fault coverage by the usual convention, 9,123 patterns, all simulated on the netlist and passing. Remaining: 6,286 held (2,430 of them the macro side of the read selects), 2,544 at macro inputs (2,514 on the macros' own pins), 152 from macro outputs, 1,818 off the chains, 105 aborted (``doc/test.rst``).
    * - The project's own size goal would have failed. Its goal of 73,248 synthesized cells stayed from release 1.1 while the test registers add about 2,400.
      - minor
      - The own goals on synthesized cells and die area move to release 1.2's figures. The locked bounds stay.
      - The sign-off's goals check.
-     - Open until run.
+     - The goals check passes on run 19 with 77,368 cells (the sign-off's count) and a die of 48,142.6 um2, against own goals of 77,368 and 48,142.7 and the locked bounds.
    * - No bench exercised the new logic. The top-level testbench never raises the select, so the XOR fold, the read select and the disabled macro went uncovered and their mutants would survive.
      - minor
      - A new top-level bench file as an extra bench, and a wrapper unit bench.
      - The sign-off's coverage and mutants with the extra bench, ``make unit``, and ``make test-register-cases``.
-     - Open until run.
+     - ``make unit`` runs the wrapper bench at 128 and 64 bits (12,450 and 11,559 checks), and ``make test-register-cases`` sees all seven spoiled copies fail at both widths. The sign-off's coverage with the extra bench passes on run 19's RTL. Its mutant build is flat, which the test-register bench cannot read by name, so the wrappers are simulated as written there and none of their mutants is drawn.
