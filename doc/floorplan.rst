@@ -244,20 +244,19 @@ current 7.5 um up its strap to the next via group, which put about 6 mV on every
 .. figure:: ir_drop.png
    :width: 600
 
-   Static drop of the sign-off of layout run 13 at full-load power, worst cell pin per
+   Static drop of the sign-off of layout run 19 at full-load power, worst cell pin per
    2 um tile, VDD drop on the left and VSS rise on the right, in mV. Percentages are
    taken against the typical corner's 0.70 V.
 
 The map shows the static drop at the workload's full-load power by 2 um tiles, each tile
 showing its worst cell pin. The supply's drop is on the left and the ground's rise on the
 right, on one scale in mV, with the SRAMs outlined. The figures below are from the sign-off
-of run 12 (65.3 mW at the typical corner), whose final DEF run 13 rebuilt exactly. The worst
-pins read 8.94 mV on VDD, at the supply pin of ``u_llh_bank1`` in the north-east corner, and
-8.42 mV on VSS, at a clock leaf buffer in the channel of the QPSK metric pair near the top of
-the macro row. The sign-off takes its percentage against the typical corner's 0.70 V, which
-gives 1.28% on VDD and 1.20% on VSS against the limit of 2.4%. Against the slow corner's
-0.63 V the worst drop is 1.42% on VDD and 1.34% on VSS. The mean drop is 4.1 mV on VDD and
-4.5 mV on VSS. Release 1.0 (run 11) read 9.97 mV and 8.55 mV. The SRAM power in it is the
+of run 19 (65.7 mW at the typical corner). The worst pins read 9.20 mV on VDD, at the
+supply pin of ``u_llh_bank1`` in the north-east corner, and 9.39 mV on VSS, at a clock
+buffer in the channel of the 16QAM metric pair. The sign-off takes its percentage against
+the typical corner's 0.70 V, which gives 1.31% on VDD and 1.34% on VSS against the limit
+of 2.4%. Against the slow corner's 0.63 V the worst drop is 1.46% on VDD and 1.49% on
+VSS. Release 1.1 (run 12) read 8.94 mV and 8.42 mV. The SRAM power in it is the
 specification's estimate, so these figures are estimates. ``make pictures`` draws the map
 with ``scripts/ir_map.py`` from the voltages of the last full sign-off.
 

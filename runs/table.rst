@@ -152,3 +152,63 @@ count at its last iteration.
      - 0
      - 24,235
      - :doc:`release_1_1`
+   * - 14
+     - release 1.2 RTL: test registers at the SRAMs; flow timing func and shift
+     - final
+     - 0.026
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,015
+     - :doc:`release_1_2`
+   * - 15
+     - as run 14, capture timed in the flow with ``trst_n`` free
+     - final, sign-off in part
+     - 0.023
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,061
+     - :doc:`release_1_2`
+   * - 16
+     - as run 15, SRAM wrappers kept as units in synthesis (core 247.914 um wide)
+     - final, stuck-at
+     - 0.028
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,004
+     - :doc:`release_1_2`
+   * - 17
+     - as run 16, outline derived for its netlist (core 247.968 um)
+     - final, views, own scripts, sign-off in part
+     - 0.047
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,029
+     - :doc:`release_1_2`
+   * - 18
+     - as run 17, reset synchronizers kept as units (core 248.076 um)
+     - final, sign-off in part
+     - 0.026
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,062
+     - :doc:`release_1_2`
+   * - 19
+     - release 1.2: reset bypass terms kept as nets, frozen outline 248.238 x 186.300 um (working build)
+     - final, views, sign-off
+     - 0.026
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,132
+     - :doc:`release_1_2`
