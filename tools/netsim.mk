@@ -98,7 +98,7 @@ netsim-cases: $(NETSIM_CELLS) $(NETSIM)/rtl.f $(NETSIM_NETLIST) | $(NETSIM)/case
 
 # SCAN TEST PATTERNS
 # Every SCAN_TEST_EVERY-th pattern of the ATPG, from the first, runs through load, capture and unload. The default
-# runs them all: the 9,017 of release 1.2 took 9 minutes on 4 threads beside other runs. A chain description with
+# runs them all: the 9,123 of release 1.2 (layout run 19) took about 9 minutes on 4 threads beside other runs. A chain description with
 # two flops traded and a netlist with a planted stuck-at fault must both fail on a mismatch. They run every
 # SCAN_TEST_CASE_EVERY-th pattern, and the planted fault is one that those detect.
 ATPG_DIR ?= $(BUILD)/atpg
