@@ -2,16 +2,15 @@ Integration notes
 =================
 
 Diorite-MLD is handed to the modem top as one hard block, ``diorite_mld``, of
-248.832 x 187.650 um. It takes REs and whitening matrices from the modem's front
+252.558 x 190.620 um. It takes REs and whitening matrices from the modem's front
 end on its west edge and gives LLRs to the decoder on its east edge. Register, test
 and clock pins enter from the south, and the supplies are M9 straps. The ports, the
 register map and the reset rules are in ``doc/interface.rst``, and the floorplan and
-power grid in ``doc/floorplan.rst``. Every figure here is release 1.1's and comes
-from layout run 13, the clean rebuild of commit 656d0a4 by ``make signoff``, whose
-final DEF, views and own measurements are identical to those of the working run 12.
-Power and static drop are taken from run 12's sign-off report, because run 13's
-sign-off had not finished when this was written. The views by mode and their parent
-timing were taken on a rebuild of release 1.1's layout with release 1.2's constraints.
+power grid in ``doc/floorplan.rst``. Every figure here is release 1.2's and comes
+from layout run 19, the working build of ``make signoff``: its final DEF, its views,
+our own measurements on it and its sign-off report. That sign-off passed 27 checks
+and failed one, the mutation check, whose testbench did not build, so run 19 is not
+signed off.
 
 Views
 -----
@@ -90,37 +89,38 @@ own reason, on three bad inputs:
 Pins
 ----
 
-The pin groups below are read off the abstract of run 13 (pin centres). A span runs along its edge, in y on
-the west and east edges and in x on the south edge, from the lower-left die corner.
+The pin groups below are read off the abstract of run 19 (pin centres). A span runs
+along its edge, in y on the west and east edges and in x on the south edge, from the
+lower-left die corner.
 
 =========================================  =====  ======  =======  =================================
 Ports                                      Edge   Layers  Pins     Span (um)
 =========================================  =====  ======  =======  =================================
-``re_*``                                   west   M4, M6  167      23.38 to 54.97
-``wm_*``                                   west   M4, M6  72       56.70 to 74.08
-``llr_*``                                  east   M4, M6  66       92.32 to 100.43
-``core_clk``                               south  M5      1        124.43
-``scan_en``                                south  M5      1        111.52
-``scan_in``, ``scan_out``                  south  M5      32       9.32 to 239.53
-``core_rst_n``, ``reg_rst_n``, ``trst_n``  south  M5, M7  3        176.59 to 177.76
-``test_mode``                              south  M7      1        178.00
-``reg_clk``                                south  M5      1        181.31
-``tck``, ``tms``, ``tdi``, ``tdo``         south  M5, M7  4        177.74 to 179.41
-``reg_req``, ``reg_write``, ``reg_ack``    south  M5, M7  3        178.77 to 180.43
-``reg_addr[15:2]``, ``reg_wdata`` in use   south  M5, M7  27       175.95 to 182.22
-``reg_rdata``                              south  M5, M7  32       179.96 to 190.42
-``reg_addr[1:0]``, ``reg_wdata`` unused    south  M5, M7  21       5.05 to 5.84 and 242.00 to 242.26
-``VDD``, ``VSS``                           top    M9      30 + 31  3.16 to 243.16 (x)
+``re_*``                                   west   M4, M6  167      40.57 to 79.84
+``wm_*``                                   west   M4, M6  72       82.26 to 103.38
+``llr_*``                                  east   M4, M6  66       95.00 to 103.38
+``core_clk``                               south  M5      1        126.30
+``scan_en``                                south  M5      1        66.78
+``scan_in``, ``scan_out``                  south  M5      32       9.47 to 243.13
+``core_rst_n``, ``reg_rst_n``, ``trst_n``  south  M5, M7  3        196.00 to 200.66
+``test_mode``                              south  M7      1        198.35
+``reg_clk``                                south  M5      1        192.92
+``tck``, ``tms``, ``tdi``, ``tdo``         south  M5      4        194.17 to 199.07
+``reg_req``, ``reg_write``, ``reg_ack``    south  M5, M7  3        191.18 to 194.00
+``reg_addr[15:2]``, ``reg_wdata`` in use   south  M5, M7  27       187.16 to 192.08
+``reg_rdata``                              south  M5, M7  32       193.02 to 200.32
+``reg_addr[1:0]``, ``reg_wdata`` unused    south  M5, M7  21       5.05 to 5.71 and 245.44 to 247.45
+``VDD``, ``VSS``                           top    M9      31 + 31  3.16 to 247.16 (x)
 =========================================  =====  ======  =======  =================================
 
-The scan pins stand in chain order from the west at a pitch of about 15.3 um, each
+The scan pins stand in chain order from the west at a pitch of about 15.5 um, each
 ``scan_out[i]`` 0.96 um east of its ``scan_in[i]``. The 21 unused register-port inputs
 (``reg_addr[1:0]``, ``reg_wdata[31:16]`` and ``reg_wdata[7:5]``) have no load inside
 the block and were placed at the ends of the south edge, so the parent may tie them.
-The 16 unused pins at the west end are ``reg_addr[1:0]`` and ``reg_wdata[29:16]``, and
-the five at the east end ``reg_wdata[31:30]`` and ``reg_wdata[7:5]``. The supply pins
-are straps of 1.6 um on M9 from y = 2.15 to 185.50 um, VDD centred at x = 7.16 + 8 k um
-(k = 0 to 29) and VSS 4 um to the west of each, with one more VSS strap at x = 243.16 um.
+The 13 unused pins at the west end are ``reg_addr[1:0]`` and ``reg_wdata[26:16]``, and
+the eight at the east end ``reg_wdata[31:27]`` and ``reg_wdata[7:5]``. The supply pins
+are straps of 1.6 um on M9 from y = 2.15 to 188.47 um, VDD centred at x = 7.16 + 8 k um
+(k = 0 to 30) and VSS 4 um to the west of each.
 
 Bumps and power feed
 --------------------
@@ -139,30 +139,31 @@ plan must feed the straps at an M8 via stack as well, or redo the drop analysis.
 Power
 -----
 
-The figures are our own runs of the testbench's workloads on run 13's final netlist,
+The figures are our own runs of the testbench's workloads on run 19's final netlist,
 from a defined start state (one seed's random register values, SRAM read data at
 zero), with the typical Liberty and the extracted parasitics.
 
 =============================  ===================  =============  ===============
 Workload                       Standard cells (mW)  Share          Macros (mW)
 =============================  ===================  =============  ===============
-full load (four carriers)      25.53                100%           3.05
-partial load (one carrier)     7.76                 30.4%          1.57
-idle, clocks running           1.40                 5.5%           1.29
+full load (four carriers)      25.91                100%           3.05
+partial load (one carrier)     7.82                 30.2%          1.57
+idle, clocks running           1.38                 5.3%           1.29
 =============================  ===================  =============  ===============
 
 The macro column is the typical Liberty's SRAM power, which follows the clock only,
-so it is an estimate. Run 12's sign-off takes the full-load activity with the
-specification's SRAM access estimate and gives 65.32 mW at TT for the block.
+so it is an estimate. Run 19's sign-off takes the full-load activity with the
+specification's SRAM estimate and gives 65.70 mW at TT for the block, 40.05 mW of it
+in the macros, so this total is an estimate as well.
 
-At that power run 12's sign-off puts the block's own static drop at 8.94 mV on VDD (at
-the supply pin of ``u_llh_bank1.u_macro``) and 8.42 mV on VSS (at a clock leaf buffer
-in the channel of the QPSK metric pair). Against the typical corner's 0.70 V, which
-the sign-off takes as the supply, that is 1.28% and 1.20%, within the limit of 2.4%.
-Against the slow corner's 0.63 V it is 1.42% and 1.34%. Both rest on the SRAM estimate. ``make
-pictures`` draws the map (``doc/ir_drop.png``) from the sign-off voltages. The
-parent's drop from the supply to the bumps comes on top and must fit in what remains
-of the chip's budget.
+At that power run 19's sign-off puts the block's own static drop at 9.20 mV on VDD (at
+the supply pin of ``u_llh_bank1.u_macro``) and 9.39 mV on VSS (at the core_clk tree
+buffer ``clkbuf_3_4__f_core_clk`` in the channel of the 16QAM metric pair). Against
+the typical corner's 0.70 V, which the sign-off takes as the supply, that is 1.31% and
+1.34%, within the limit of 2.4%. Against the slow corner's 0.63 V it is 1.46% and
+1.49%. Both rest on the SRAM estimate. ``make pictures`` drew the map
+(``doc/ir_drop.png``) from these voltages. The parent's drop from the supply to the
+bumps comes on top and must fit in what remains of the chip's budget.
 
 Clocks and port timing
 ----------------------
@@ -176,27 +177,27 @@ layout in functional mode:
 ==========  =====  =================  =========  =================  =========
 Clock       Sinks  SS (ps)            SS skew    FF (ps)            FF skew
 ==========  =====  =================  =========  =================  =========
-core_clk    10431  201.0 to 268.5     34.5       134.7 to 180.5     25.7
-reg_clk     71     45.6 to 58.6       5.2        29.5 to 37.6       3.4
-tck         112    66.3 to 81.1       3.8        42.0 to 51.8       3.2
+core_clk    11593  198.0 to 263.4     31.2       129.4 to 175.5     24.8
+reg_clk     71     45.3 to 59.0       6.1        29.2 to 37.4       3.8
+tck         112    59.9 to 74.1       4.5        36.5 to 46.0       4.0
 ==========  =====  =================  =========  =================  =========
 
-The earliest ``core_clk`` sinks are the RE buffer's flops (``u_re_buffer``) and the
-latest are in the whitening's divider.
-The port arcs below are read from the Liberty views at the smallest input slew and
-output load of each table.
+The ``core_clk`` sinks include the ten SRAM clock pins and the 1,152 flops of the SRAM
+test registers. At SS the earliest are flops of the whitening's divider and the latest
+are in the whitening's ``u_z1_im`` stages. The port arcs below are read from the
+Liberty views at the smallest input slew and output load of each table.
 
 =============================================  ========  ==============  ==============
 Ports                                          Clock     SS (ps)         FF (ps)
 =============================================  ========  ==============  ==============
-``llr_*``, ``re_ready``, ``wm_ready``, output  core_clk  355 to 465      210 to 258
-``reg_ack``, ``reg_rdata``, output             reg_clk   176 to 209      93 to 107
-``tdo``, output                                tck fall  179 to 195      97 to 102
-``re_*``, ``wm_*``, ``llr_ready``, hold        core_clk  109 at most     97 at most
-``re_*``, ``wm_*``, ``llr_ready``, setup       core_clk  277 at most     122 at most
+``llr_*``, ``re_ready``, ``wm_ready``, output  core_clk  342 to 415      206 to 239
+``reg_ack``, ``reg_rdata``, output             reg_clk   180 to 227      95 to 114
+``tdo``, output                                tck fall  190 to 210      99 to 103
+``re_*``, ``wm_*``, ``llr_ready``, hold        core_clk  104 at most     98 at most
+``re_*``, ``wm_*``, ``llr_ready``, setup       core_clk  272 at most     104 at most
 =============================================  ========  ==============  ==============
 
-The stream inputs need up to 109 ps of hold after ``core_clk`` reaches the block's
+The stream inputs need up to 104 ps of hold after ``core_clk`` reaches the block's
 pin, since their registers sit some 200 ps down the block's clock tree. A front end
 whose registers are clocked at a similar latency meets this without buffers.
 
@@ -244,28 +245,31 @@ Asynchronous inputs
 
 ``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[12]`` (whose chain starts on
 a reg_clk flop) are bound inside the block only by a ``set_max_delay
--ignore_clock_latency`` of 1.25 ns to their first register (constraints of the
+-ignore_clock_latency`` of 1.25 ns to the registers they reach (constraints of the
 block, ``constraints/diorite_mld.sdc``). A Liberty view cannot carry that bound.
 The views give these pins setup arcs against a clock, with the block's clock latency
-in them, and those arcs read 27 to 204 ps more slack than the block's own bound.
+in them, and those arcs read 27 to 203 ps more slack than the block's own bound.
 
 The parent must bound the delay from its source to each of these pins so that,
 added to the block's internal delay, the total stays within 1.25 ns. The block's
 slack under its own bound at SS is the parent's share:
 
-===============  ==========================
-Pin              Parent's share at SS (ps)
-===============  ==========================
-``core_rst_n``   1,211.5
-``reg_rst_n``    1,198.1
-``trst_n``       1,169.9
-``scan_in[12]``  691.6
-===============  ==========================
+===============  ====================  ============================
+Pin              Functional mode (ps)  Shift and capture (ps)
+===============  ====================  ============================
+``core_rst_n``   1,173.3               334.8
+``reg_rst_n``    1,195.3               404.5
+``trst_n``       1,155.3               held at 0
+``scan_in[12]``  692.6                 692.6 (capture only)
+===============  ====================  ============================
+
+In shift and capture the resets pass the synchronizers' bypass and reach every
+register of their domain directly, which leaves the parent a smaller share.
 
 The block's bound on ``scan_in[12]`` already counts the 500 ps input budget of the
 test pins, so its figure leaves that much margin. For an instance ``u_mld``::
 
-   set_max_delay 1211.5 -ignore_clock_latency -from [get_cells u_reset_ctrl/core_rst_n_reg] \
+   set_max_delay 1173.3 -ignore_clock_latency -from [get_cells u_reset_ctrl/core_rst_n_reg] \
        -to [get_pins u_mld/core_rst_n]
    set_false_path -hold -to [get_pins u_mld/core_rst_n]
 
@@ -290,20 +294,18 @@ clock port. This runs for func, shift and capture at SS and FF. The check must a
 fail with the slow functional view read at FF and with the slow shift view read under
 the functional constraints.
 
-We ran it on the views of release 1.1's layout, rebuilt and given release 1.2's
-constraints, whose functional figures equal those of run 13. No slack through the
-views was more than 0.03 ps above the block's own. The table gives how far they read
-below it at most:
+We ran it on the views of run 19. No slack through the views was more than 0.03 ps
+above the block's own. The table gives how far they read below it at most:
 
 =======  ======  ========  ==================  =================
 Mode     Corner  Compared  Setup, below (ps)   Hold, below (ps)
 =======  ======  ========  ==================  =================
-func     SS      770       0.6                 0.2
+func     SS      770       0.6                 0.1
 func     FF      770       0.2                 0.0
-shift    SS      804       0.6                 0.3
-shift    FF      804       0.3                 0.0
-capture  SS      802       0.6                 0.3
-capture  FF      802       0.3                 0.0
+shift    SS      804       0.6                 0.4
+shift    FF      804       0.3                 0.2
+capture  SS      802       0.6                 0.4
+capture  FF      802       0.3                 0.2
 =======  ======  ========  ==================  =================
 
 The asynchronous inputs under a ``set_max_delay`` are listed and not compared. These
@@ -311,7 +313,7 @@ are ``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[12]`` in func,
 ``core_rst_n`` and ``reg_rst_n`` in shift, and the same two with ``scan_in[12]`` in
 capture. In shift ``scan_in[12]`` is a clocked path, since ``core_clk`` and ``reg_clk``
 are one clock there. With the slow view read at FF the outputs' hold read too high
-(``llr_data[0]`` 349.0 ps against 201.2 ps). With the shift view under the
+(``llr_data[0]`` 340.5 ps against 199.2 ps). With the shift view under the
 functional constraints every ``scan_out`` had setup and hold slack through the views
 and none in the block. Both runs failed as they should.
 
@@ -329,24 +331,31 @@ high in shift only. The parent must hold both low in the modem's own use. Each
 ``tms``, ``tdi``, ``tdo`` and ``trst_n`` form the TAP (50 MHz at most), which starts
 memory BIST and reads its status (``doc/interface.rst``).
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, four of 656 flops and
-twelve of 655, 10,484 flops in all. Each SDFH flop inverts, so chains 4 to 15
-invert and 0 to 3 do not. Chain 12 starts with the 68 reg_clk flops and crosses to
-core_clk through the lockup latch ``scan_lockup_12``. In shift, ``core_clk`` and
-``reg_clk`` are pulsed in phase as one 100 MHz tester clock (10 ns), and a load of
-the longest chain takes 656 cycles. The chain flush on run 13's netlist shifted all
-chains for 720 cycles without a mismatch. ``diorite_mld.scan`` gives the tester every
-element's position and polarity.
+The tester must also hold ``trst_n`` low through shift and capture. With ``test_mode``
+high, a low ``trst_n`` is the memory test select: it holds the ten macros disabled, so
+that shift and capture neither write nor read them, and it takes the SRAM read data
+from the test registers.
 
-The stuck-at patterns of ``make atpg`` on run 12's netlist reach 99.84% test coverage
-and 89.88% fault coverage with 7,809 patterns, and 679 faults were aborted at the
-conflict limit. ``make signoff`` in run 13 made the same patterns. ``make scan-test``
-loads, captures and unloads every second pattern (``SCAN_TEST_EVERY``, 2 by default)
-on the netlist through all 16 chains, and compares every unloaded bit and output to
-which the patterns give a value (bits marked X are not compared). In run 13 its 3,905
-patterns, 11 of them captured on reg_clk, passed. It must also fail with two flops
-swapped in the chain description and with a planted stuck-at fault, both run on
-every twentieth pattern.
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, fourteen of 728 flops and
+two of 727, 11,646 flops in all, of which 1,152 form the SRAM test registers. Each
+SDFH flop inverts, so chains 14 and 15, with an odd number of flops, invert and the
+others do not. Chain 12 starts with the 68 reg_clk flops and crosses to core_clk
+through the lockup latch ``scan_lockup_12``. In shift, ``core_clk`` and ``reg_clk``
+are pulsed in phase as one 100 MHz tester clock (10 ns), and a load of the longest
+chain takes 728 cycles. The chain flush on run 19's netlist shifted all chains for
+792 cycles without a mismatch. ``diorite_mld.scan`` gives the tester every element's
+position and polarity.
+
+``make signoff`` runs ``make atpg`` and ``make scan-test`` beside the sign-off. On run
+19's final netlist the stuck-at patterns reach 97.68% test coverage by the usual
+convention (``doc/test.rst``) and 92.84% fault coverage with 9,123 patterns, and 105
+faults were aborted at the conflict limit. ``make scan-test`` loads, captures and
+unloads every pattern (``SCAN_TEST_EVERY``, 1 by default) on the netlist through all 16
+chains, and compares every unloaded bit and output to which the patterns give a value
+(bits marked X are not compared). In run 19 all 9,123 patterns, 22 of them captured on
+reg_clk, passed with 107,250,075 bits compared. It must also fail with two flops
+swapped in the chain description and with a planted stuck-at fault, both run on every
+twentieth pattern. In run 19 these read 214 and 1,254 mismatches.
 
 Memory BIST runs three sessions of March C- (tone and likelihood macros, metric
 bank 0, metric bank 1), each of 2,565 core_clk cycles. Session power against full
@@ -356,10 +365,10 @@ load, with SRAM accesses at the specification's 5.0 pJ (256x128) and 3.1 pJ
 ========================  ==========  =================
 Run                       Total (mW)  Of which SRAM (mW)
 ========================  ==========  =================
-full load                 28.3        2.7
-session 1                 16.4        13.0
-session 2                 15.4        12.0
-session 3                 15.4        12.0
+full load                 28.6        2.7
+session 1                 17.6        13.0
+session 2                 16.7        12.0
+session 3                 16.7        12.0
 ========================  ==========  =================
 
 After a BIST run the streams stay held until the next ``core_rst_n``.

@@ -1,36 +1,35 @@
 Measurements
 ============
 
-Diorite-MLD has four targets that the sign-off command does not judge: the clock insertion
+Diorite-MLD has five targets that the sign-off command does not judge: the clock insertion
 delay and skew, the standard-cell power of idle and partial load against full load, the
-power of each memory BIST session against full load, and the outline of the final layout.
-We measure each with a script of our own on the final layout in the build folder, so a
-rebuilt layout is measured by running the make target again. Every figure below is release
-1.1's and comes from the final layout of layout run 13, the clean rebuild by ``make signoff``
-of commit 656d0a4. Its final DEF is identical to that of the working run 12, where the figures
-were first taken, and every output of these scripts was the same in both runs.
+power of each memory BIST session against full load, the outline of the final layout, and
+the shares of SLVT cells and of gated flops in the final netlist. We measure each with a
+script of our own on the final layout in the build folder, so a rebuilt layout is measured
+by running the make target again. Every figure below is release 1.2's and comes from the
+final layout of layout run 19, the working build of ``make signoff``, which runs every target
+in the table but ``make measure-cases``.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Script
-     - Runtime
    * - ``make clock-insertion``
      - ``scripts/clock_insertion.tcl``, once at SS and once at FF
-     - 12 s (run 13)
    * - ``make power-ratios``
      - ``scripts/power_ratios.py`` and ``scripts/power_ratios.tcl``
-     - 2 min (run 13, one run at a time)
    * - ``make bist-power``
      - ``scripts/bist_power.py``, with the full-load run of ``power-ratios``
-     - 3.5 min (run 13)
    * - ``make outline-check``
      - ``scripts/outline.py``
-     - 1 s
    * - ``make measure-cases``
      - every script above on the bad inputs in ``tests/cases/measure``
-     - 20 s
+   * - ``make netlist-targets``
+     - ``scripts/netlist_targets.py``, with its own bad input
+
+``make measure-cases`` was not run for run 19. The log of run 19 gives no runtimes, so the
+targets were not timed in this release.
 
 Clock insertion and skew
 ------------------------
@@ -47,8 +46,9 @@ in a session of its own.
   enable is held constant in a mode, which stock OpenSTA treats as passing no edge (in shift
   mode, where ``scan_en`` holds every gate's test enable at 1, that is nearly every sink).
   The router's timer propagates through them, and the functional mode holds no gate enable
-  constant. The SRAM test registers are among the sinks, since their gates take the select
-  through a flop.
+  constant. The 1,152 flops of the SRAM test registers are among the sinks. Their gates are
+  enabled through a core_clk flop that registers the memory test select, so the select,
+  which is constant in the functional mode, holds no gate enable constant.
 * The insertion delay of a sink is the late arrival of the source's rising edge. The
   falling-edge flops of the TAP see that edge through an inverter, so the earlier of the rise
   and fall arrivals is taken.
@@ -68,44 +68,45 @@ The limits are 350 ps of insertion and 80 ps of skew for every clock.
      - Spread with derates (ps)
    * - SS
      - core_clk
-     - 10,431 (10 SRAMs)
-     - 201.0 to 268.5
-     - 34.5
-     - 67.5
+     - 11,593 (10 SRAMs)
+     - 198.0 to 263.4
+     - 31.2
+     - 65.3
    * - SS
      - reg_clk
      - 71
-     - 45.6 to 58.6
-     - 5.2
-     - 13.0
+     - 45.3 to 59.0
+     - 6.1
+     - 13.7
    * - SS
      - tck
      - 112
-     - 66.3 to 81.1
-     - 3.8
-     - 14.9
+     - 59.9 to 74.1
+     - 4.5
+     - 14.2
    * - FF
      - core_clk
-     - 10,431 (10 SRAMs)
-     - 134.7 to 180.5
-     - 25.7
-     - 45.8
+     - 11,593 (10 SRAMs)
+     - 129.4 to 175.5
+     - 24.8
+     - 46.2
    * - FF
      - reg_clk
      - 71
-     - 29.5 to 37.6
-     - 3.4
-     - 8.1
+     - 29.2 to 37.4
+     - 3.8
+     - 8.2
    * - FF
      - tck
      - 112
-     - 42.0 to 51.8
-     - 3.2
-     - 9.9
+     - 36.5 to 46.0
+     - 4.0
+     - 9.5
 
-All 10,614 sinks had exactly one arrival. The earliest core_clk sinks are flops of the RE
-buffer and the latest are in the whitening's divider. In release 1.0 (run 11) core_clk had
-12,126 sinks and read 211.2 to 280.2 ps with 33.9 ps of skew at SS.
+All 11,776 sinks had exactly one arrival. At SS the earliest core_clk sinks are flops of the
+whitening's divider and the latest are in the whitening's ``u_z1_im`` stages. At FF the
+latest are the combiner's weight registers. Release 1.1 (run 13) read 201.0 to 268.5 ps
+with 34.5 ps of skew for core_clk at SS, on 10,431 sinks.
 
 At eight lanes (run 4) the same check read 212.6 to 285.5 ps and 38.5 ps of skew for
 core_clk at SS, and OpenROAD on that DEF, with its own extraction, read about 8 ps less.
@@ -146,22 +147,28 @@ the window, when more than 1% of the net time in the window is unknown, or when 
      - Limit
    * - Full load
      - 25,361.9 to 37,861.9
-     - 25.53
+     - 25.91
      - 100%
      -
    * - Partial load
      - 10,440.6 to 40,440.6
-     - 7.76
-     - 30.4%
+     - 7.82
+     - 30.2%
      - 35%
    * - Idle
      - 686.9 to 5,686.9
-     - 1.40
-     - 5.5%
+     - 1.38
+     - 5.3%
      - 15%
 
-These figures are from the final netlist and database of layout run 13. Every pin was
+These figures are from the final netlist and database of layout run 19. Every pin was
 annotated, and no net time was unknown in any of the three windows.
+
+Release 1.1 (run 13) read 25.53, 7.76 and 1.40 mW, or 30.4% and 5.5% of full load. The SRAM
+test registers are static in functional operation, because their clock gates stay closed
+while the memory test select is low. Full load rose by 0.38 mW and partial load by 0.06 mW,
+and idle fell by 0.02 mW, so both shares fell slightly. We did not break these changes down
+by unit.
 
 Up to run 10 the netlist runs started every register unknown. Unknown time was then 0.3% of
 all net time in the full-load window, 5.6% in the partial-load window and 46.4% in the idle
@@ -245,24 +252,31 @@ clock, so these figures are estimates.
      - Total (mW)
    * - Full load
      - 8,023 in 10,000 cycles
-     - 25.53
+     - 25.91
      - 2.73
-     - 28.25
+     - 28.63
    * - Session 1 (tone and likelihood)
      - 4 x 2,560
-     - 3.44
+     - 4.68
      - 12.96
-     - 16.40
+     - 17.64
    * - Session 2 (metric bank 0)
      - 3 x 2,560
-     - 3.42
+     - 4.66
      - 12.00
-     - 15.42
+     - 16.66
    * - Session 3 (metric bank 1)
      - 3 x 2,560
-     - 3.42
+     - 4.66
      - 12.00
-     - 15.42
+     - 16.66
+
+These figures are from the final netlist and database of layout run 19, and no net time was
+unknown in any session's span. Session 1's standard-cell power rose from 3.44 mW in release
+1.1 (run 13) to 4.68 mW, and the other two sessions rose by about as much. We did not trace
+the cause. A likely contributor is that the macros' read data now passes through each
+wrapper's read select into outputs that synthesis keeps at the wrapper's border, but this
+was not measured.
 
 All ten macros at once would draw 37 mW of access power alone, above the full-load total.
 
@@ -289,13 +303,35 @@ utilization (cells and taps without fill or decap, plus macros, over the core) t
    :header-rows: 1
 
    * - Quantity
-     - Final layout of run 13
+     - Final layout of run 19
    * - Die
-     - 248.83 x 187.65 um, 1.326
+     - 252.56 x 190.62 um, 1.325
    * - Core
-     - 244.51 x 183.33 um, 1.334
+     - 248.24 x 186.30 um, 1.332
    * - Utilization
-     - 54.1% (24,235 um2)
+     - 54.3% (25,132 um2)
+
+Netlist targets
+---------------
+
+``scripts/netlist_targets.py`` reads the final netlist. It counts the SLVT cells among the
+standard cells (fill, decap and taps left out) and the flops and latches whose clock comes
+from a clock gate through buffers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Final netlist of run 19
+     - Limit
+   * - SLVT cells
+     - 10,856 of 88,999 (12.2%)
+     - 25% at most
+   * - Flops and latches behind a clock gate
+     - 11,051 of 11,766 (93.9%)
+     - 90% at least
+
+The other 715 take their clock straight from a clock port.
 
 Bad inputs
 ----------
@@ -307,7 +343,9 @@ small reports, which must pass alone, with one file replaced in each: an idle po
 15%, a short activity record, unannotated pins, a run without its window, a testbench failure
 inside the window, a partial-load window and a BIST session window each with 8.3% of its
 net time unknown, a session above full load, and a session whose macros are idle for part
-of its span. A DEF 1.5 times wider than high fails the outline check.
+of its span. A DEF 1.5 times wider than high fails the outline check. ``make netlist-targets``
+must fail on ``tests/cases/netlist_targets/ungated.v`` and pass on ``gated.v``, and in run 19
+it did both.
 
 Not covered
 -----------
