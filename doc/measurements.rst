@@ -28,8 +28,9 @@ in the table but ``make measure-cases``.
    * - ``make netlist-targets``
      - ``scripts/netlist_targets.py``, with its own bad input
 
-``make measure-cases`` was not run for run 19. The log of run 19 gives no runtimes, so the
-targets were not timed in this release.
+``make measure-cases`` was run separately in run 19's build folder and every spoiled input
+failed as it must. The log of run 19 gives no runtimes, so the targets were not timed in
+this release.
 
 Clock insertion and skew
 ------------------------
