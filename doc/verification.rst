@@ -847,6 +847,54 @@ drawing another in its place, and mutant 94 survived. At a release the extra
 benches do not count, and the main bench alone caught 28 of 30 (93.3%) and 19
 of 20 (95%) in that run, against the bars of 85% and 70%.
 
+Mutants of release 1.2
+----------------------
+
+Release 1.2 changes the wrappers, the top level's select and the reset
+synchronizer, so the sign-off draws again. Its mutant build is one flat
+module, in which the test-register bench cannot find the wrappers it reads by
+name, and in run 19 that bench failed to build there. The configuration
+therefore has the sign-off simulate the two wrappers as written, with no
+mutant inside them (``[[mutants.keep]]``). Their test logic is instead held by
+the wrapper bench against the seven spoiled copies of ``make
+test-register-cases``, each of which fails at both widths. The macro and
+select changes that the functional benches see, such as a read select
+inverted or a chip enable not held, fail the locked bench as well.
+
+``signoff run signoff/diorite_mld.toml -j 2 --only mutants`` on the frozen
+RTL (commit 6f2eace) caught 28 of 30 and 19 of 20 with every bench, and 27
+of 30 (90%) and 19 of 20 (95%) with the main bench alone, which binds at a
+release. The draw is release 1.1's apart from its numbering:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 34 16
+
+   * - mutant
+     - change
+     - answer
+     - verdict
+   * - 13
+     - ``mld_sequencer_issue.sv:143``, ``valid & new_re`` stuck at 1 in ``tone_release`` (release 1.1's 12)
+     - equivalent, proved by ``make mutant-proof``
+     - survived
+   * - 15
+     - ``mld_whiten_divider.sv:147``, the root bit of the divider's stage 2 stuck at 0 (release 1.1's 14)
+     - ``test=strong`` of the rate bench
+     - caught by the rate bench alone
+   * - 20
+     - ``mld_whiten_delay.sv:41``, ``rst`` left out of the gate enable of stage 2 of ``u_place`` (release 1.1's 21)
+     - equivalent, argued above, not proved
+     - survived
+   * - 94
+     - ``mld_combiner.sv:201``, ``term_last`` reset to 1
+     - equivalent, proved by ``make mutant-proof``
+     - survived
+
+The sign-off's own proofs did not settle mutants 13 and 94 within their
+minute, so it counts them as survivors although our proofs show them
+equivalent.
+
 Not checked
 -----------
 
