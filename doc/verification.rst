@@ -857,9 +857,10 @@ name, and in run 19 that bench failed to build there. The configuration
 therefore has the sign-off simulate the two wrappers as written, with no
 mutant inside them (``[[mutants.keep]]``). Their test logic is instead held by
 the wrapper bench against the seven spoiled copies of ``make
-test-register-cases``, each of which fails at both widths. The macro and
-select changes that the functional benches see, such as a read select
-inverted or a chip enable not held, fail the locked bench as well.
+test-register-cases``, each of which fails at both widths. Run by hand, the
+top-level test-register bench failed on six of the seven copies as well, all
+but the one that folds the functional ``ce`` in place of the BIST request,
+which its ports cannot reach.
 
 ``signoff run signoff/diorite_mld.toml -j 2 --only mutants`` on the frozen
 RTL (commit 6f2eace) caught 28 of 30 and 19 of 20 with every bench, and 27
