@@ -372,3 +372,12 @@ clock gates are opened by ``scan_en``. In shift mode (``scan_en`` high)
 ``core_clk`` and ``reg_clk`` are one 100 MHz tester clock. Chains are stitched
 after placement, and their order, length and the inversion of each chain are
 given with the netlist.
+
+``test_mode`` high with ``trst_n`` low is the memory test select, the setup in
+which the tester holds the TAP in reset through shift and capture. Under it
+every SRAM is disabled, each wrapper's read data comes from its test register
+(one flop a macro data bit, on the chains), and a capture loads that register
+with the write data, with address bit k, write enable and chip enable folded in
+by XOR into bits k, 8 and 9. With ``trst_n`` high the macros work as in
+functional operation whatever ``test_mode`` does, so a test-mode register reset
+during traffic reads them unchanged.
