@@ -8,9 +8,10 @@ and clock pins enter from the south, and the supplies are M9 straps. The ports, 
 register map and the reset rules are in ``doc/interface.rst``, and the floorplan and
 power grid in ``doc/floorplan.rst``. Every figure here is release 1.2's and comes
 from layout run 19, the working build of ``make signoff``: its final DEF, its views,
-our own measurements on it and its sign-off report. That sign-off passed 27 checks
-and failed one, the mutation check, whose testbench did not build, so run 19 is not
-signed off.
+our own measurements on it and its sign-off report. Run 20, ``make signoff`` from a
+clean checkout of the release commit into an empty build folder, gave SIGNOFF PASS
+under the release bars with the same recorded figures, measurements and views'
+checks (``runs/signoff_report.rst``).
 
 Views
 -----

@@ -210,4 +210,4 @@ Sign-off
 Run 13 gave SIGNOFF PASS with 28 checks passed (lock N/A, since the checkout
 had no copy of the locked files beside it), and every own script passed. The
 release run on the same build gave SIGNOFF PASS with 29 passed, lock included.
-The lines are in ``runs/signoff_report.rst``.
+The lines are in ``runs/signoff_report_1_1.rst``.

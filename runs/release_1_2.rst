@@ -53,7 +53,11 @@ a sign-off), on the RTL of its row in ``runs/table.rst``.
 * Run 19 keeps both terms of the bypass as nets in the RTL, which gives a
   NOR, an AND and an OR, and the crossings check passes. It is the working
   build, signed off with ``--record``.
-* Run 20 is ``make signoff`` from a clean checkout, as the release run.
+* Run 20 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+  commit f896348 into an empty build folder, with the locked files beside
+  it: SIGNOFF PASS with 29 checks passed and ``release: true``, every own
+  script passing, in 78 minutes. Its recorded figures, measurements and
+  stuck-at figures equal run 19's (``runs/signoff_report.rst``).
 
 .. code-block:: text
 
@@ -63,6 +67,7 @@ a sign-off), on the RTL of its row in ``runs/table.rst``.
    run 16  atpg: test coverage 97.63 %, fault coverage 92.57 %, 8719 patterns, 97 aborted
    run 17  fail unlisted/func: 1346 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_wm_buffer.spare_valid (core_clk)
    run 19  PASS  crossings    15 of 15 items passed
+   run 20  SIGNOFF PASS diorite_mld: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Synthesis by unit
 -----------------

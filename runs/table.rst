@@ -212,3 +212,13 @@ count at its last iteration.
      - 0
      - 25,132
      - :doc:`release_1_2`
+   * - 20
+     - release 1.2 (commit f896348), ``make signoff`` from a clean checkout into an empty build folder
+     - final, views, sign-off
+     - 0.026
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,132
+     - :doc:`release_1_2`, :doc:`signoff_report`
