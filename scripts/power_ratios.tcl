@@ -47,3 +47,12 @@ puts $out [string trim $power]
 puts $out "POWER_JSON_END"
 
 close $out
+
+# POWER BY INSTANCE
+# Written only where INSTANCE_REPORT names a file, for scripts/power_cells.py.
+if {[info exists ::env(INSTANCE_REPORT)]} {
+    with_output_to_variable instances { report_power -instances [get_cells *] -digits 6 }
+    set out [open $::env(INSTANCE_REPORT) w]
+    puts $out [string trim $instances]
+    close $out
+}
