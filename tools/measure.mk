@@ -20,7 +20,7 @@ GATE_SIM = $(SIM_TOOL) sim $(MEASURE)/cells/*.v $(SRAM_MODELS) $(MEASURE_NETLIST
   --top $(BENCH_TOP) -nospecify $(GATE_START) --threads $(MEASURE_THREADS)
 ACTIVITY_FLAGS = --activity-scope $(BENCH_TOP).dut --activity-from $$from -timeout $$to --status-ended
 
-.PHONY: clock-insertion power-ratios bist-power outline-check measure-cases
+.PHONY: clock-insertion power-ratios bist-power bist-power-cells outline-check measure-cases
 
 # CLOCK INSERTION
 clock-insertion: $(MEASURE_DB)
@@ -96,6 +96,19 @@ bist-power: $(foreach run,workload bist1 bist2 bist3,$(MEASURE)/power/$(run).txt
   $(foreach run,workload partial idle,$(MEASURE)/rtl/$(run).log)
 .INTERMEDIATE: $(MEASURE)/rtl/bist.vcd
 
+# POWER BY PART
+# The full load and the BIST sessions by part of the design: each run's activity is read again, as for its own
+# report, and written per instance; the parts must add up to the run's own standard-cell power.
+CELL_RUNS := workload bist1 bist2 bist3
+$(MEASURE)/power/%.cells.txt: $(MEASURE)/power/%.txt scripts/power_ratios.tcl
+	MEASURE_DB=$(MEASURE_DB) ACTIVITY=$(MEASURE)/gate/$*.pins.saif ACTIVITY_SCOPE=$(BENCH_TOP)/dut \
+	  REPORT=$(MEASURE)/power/$*.cells.power INSTANCE_REPORT=$@ \
+	  $(PNR_CMD) scripts/power_ratios.tcl > $(MEASURE)/power/$*.cells.log 2>&1
+
+bist-power-cells: $(foreach run,$(CELL_RUNS),$(MEASURE)/power/$(run).cells.txt) scripts/power_cells.py
+	python3 scripts/power_cells.py $(MEASURE) $(BUILD)/final/$(DESIGN).def $(CELL_RUNS) > $(MEASURE)/power_cells.txt; \
+	  status=$$?; cat $(MEASURE)/power_cells.txt; exit $$status
+
 # OUTLINE
 outline-check: $(BUILD)/final/$(DESIGN).def
 	python3 scripts/outline.py $< $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -129,5 +142,17 @@ measure-cases: $(MEASURE_DB)
 	    echo "$$script passed the bad case $$case"; status=1; \
 	  fi; \
 	  tail -1 $$folder.txt; \
+	done; \
+	for case in cells_base cells_cut cells_lost_row; do \
+	  folder=$(MEASURE)/cases/$$case; \
+	  rm -rf $$folder && cp -r tests/cases/measure/base $$folder && cp -r tests/cases/measure/$$case/. $$folder/; \
+	  echo "CASE $$case"; \
+	  python3 scripts/power_cells.py $$folder tests/cases/measure/cells_base/final.def bist1 > $$folder.txt; result=$$?; \
+	  tail -1 $$folder.txt; \
+	  if [ $$case = cells_base ]; then \
+	    [ $$result -eq 0 ] || { echo "the power-by-part base case fails"; status=1; }; \
+	  elif [ $$result -eq 0 ]; then \
+	    echo "power_cells.py passed the bad case $$case"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
