@@ -226,7 +226,7 @@ bench:
 # The stuck-at patterns are generated and simulated beside the sign-off run, since neither reads the other's output
 # and the ATPG's work limits make its result independent of the machine's load. SIGNOFF_FLAGS=--release makes the
 # sign-off a release run.
-signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power outline-check netlist-targets
+signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power bist-power-cells outline-check netlist-targets
 	$(MAKE) --no-print-directory atpg scan-test > $(LOGS)/atpg_scan_test.log 2>&1 & patterns=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
