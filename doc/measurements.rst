@@ -21,6 +21,8 @@ in the table but ``make measure-cases``.
      - ``scripts/power_ratios.py`` and ``scripts/power_ratios.tcl``
    * - ``make bist-power``
      - ``scripts/bist_power.py``, with the full-load run of ``power-ratios``
+   * - ``make bist-power-cells``
+     - ``scripts/power_cells.py``, with the runs of ``power-ratios`` and ``bist-power``
    * - ``make outline-check``
      - ``scripts/outline.py``
    * - ``make measure-cases``
@@ -28,8 +30,8 @@ in the table but ``make measure-cases``.
    * - ``make netlist-targets``
      - ``scripts/netlist_targets.py``, with its own bad input
 
-``make measure-cases`` was run separately in run 19's build folder and every spoiled input
-failed as it must. The log of run 19 gives no runtimes, so the targets were not timed in
+``make measure-cases`` was run separately in run 19's build folder, and again in run 20's
+with the power-by-part cases added, and every spoiled input failed as it must. The log of run 19 gives no runtimes, so the targets were not timed in
 this release.
 
 Clock insertion and skew
@@ -273,11 +275,54 @@ clock, so these figures are estimates.
      - 16.66
 
 These figures are from the final netlist and database of layout run 19, and no net time was
-unknown in any session's span. Session 1's standard-cell power rose from 3.44 mW in release
-1.1 (run 13) to 4.68 mW, and the other two sessions rose by about as much. We did not trace
-the cause. A likely contributor is that the macros' read data now passes through each
-wrapper's read select into outputs that synthesis keeps at the wrapper's border, but this
-was not measured.
+unknown in any session's span. Run 20 printed the same. Session 1's standard-cell power rose
+from 3.44 mW in release 1.1 (run 13) to 4.68 mW, and the other two sessions rose by about as
+much.
+
+``make bist-power-cells`` (``scripts/power_cells.py``) reads each run's activity again,
+writes the power of every instance, and sums it by part; the parts must add up to the run's
+own standard-cell power within 0.1%. We ran it on the build of run 20, and on a rebuild of
+release 1.1 (commit 656d0a4, taken through the final layout and ``make bist-power``, with the
+power-by-part scripts of release 1.2 laid over it), whose sessions gave run 13's 3.445,
+3.421 and 3.419 mW again. Session 1, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - Release 1.2
+   * - AO21 cells of the top level and the SRAM wrappers (626 in 1.1, 1,176 in 1.2)
+     - 1.39
+     - 1.99
+   * - SDFH flops of the top level and the wrappers (11 in 1.1; 1,173 in 1.2, the 1,152 test-register flops among them)
+     - 0.01
+     - 0.47
+   * - other top-level and wrapper cells, fill and taps included
+     - 0.47
+     - 0.68
+   * - clock buffers
+     - 0.80
+     - 0.79
+   * - units
+     - 0.78
+     - 0.76
+   * - standard cells
+     - 3.445
+     - 4.681
+
+The rise lies wholly at the SRAMs. In BIST every wrapper selects ``{128{bist_ones}}`` as its
+macro's write data, whichever session runs (``bist_active`` and ``bist_ones`` reach all ten
+wrappers), so every write-data select follows the engine's ``bist_ones`` in all three
+sessions; that is why the three sessions read alike. Release 1.1 had 626 AO21 cells there,
+about half as many, which we read as synthesis sharing one select between macros that take
+the same write data; we did not trace each cell. With the wrappers' borders kept, as the
+stuck-at test needs, each wrapper has its own (1,176), and they draw 0.60 mW more. The test-register
+flops' data inputs follow the same selects although their clock is gated off in BIST,
+which adds 0.46 mW. The remaining 0.2 mW is in the other top-level and wrapper cells; we
+did not split it by net. Holding a wrapper's write data while its macro is
+out of the session would remove most of it, but that changes the RTL after its freeze, and
+was not done.
 
 All ten macros at once would draw 37 mW of access power alone, above the full-load total.
 

@@ -227,7 +227,10 @@ an estimate.
 
 The test registers are static in functional operation, so the power ratios
 hardly moved. Full-load power rose by 0.38 mW, and the BIST sessions' cell
-power by 1.2 mW, which we did not trace to cells. Wire length rose by 18%,
+power by 1.2 mW, all of it at the SRAMs: the wrappers' write-data selects,
+now one per wrapper, follow the BIST engine in every session, and the
+test-register flops' data inputs follow them (``make bist-power-cells`` on
+run 20 and on a rebuild of release 1.1, in ``doc/measurements.rst``). Wire length rose by 18%,
 more than the cells (7%): the channels now hold 256 register bits each, and
 the select and the folds run to every bit. The worst VSS drop is at a clock
 buffer in the channel of the 16QAM metric pair, and the worst VDD drop at the
@@ -244,4 +247,6 @@ Not done or open
   by scan (about 5,000 faults). The memory BIST exercises them, but is not
   graded as a stuck-at test.
 * The test registers cost 4,282 cells against the plan's 2,400.
-* The cause of the higher BIST session cell power was not traced.
+* The higher BIST session cell power (1.2 mW) was traced to the write-data
+  selects and the test registers' data inputs, but not reduced: that needs
+  an RTL change after the freeze.
