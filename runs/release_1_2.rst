@@ -58,6 +58,11 @@ a sign-off), on the RTL of its row in ``runs/table.rst``.
   it: SIGNOFF PASS with 29 checks passed and ``release: true``, every own
   script passing, in 78 minutes. Its recorded figures, measurements and
   stuck-at figures equal run 19's (``runs/signoff_report.rst``).
+* Run 21 is the same ``make signoff SIGNOFF_FLAGS=--release`` on commit
+  1449cca, whose ``make signoff`` also runs ``make bist-power-cells``:
+  SIGNOFF PASS with 29 checks passed, in 87 minutes beside a CI run. Its
+  final DEF, netlist, views and measurement reports are byte-identical to
+  run 20's.
 
 .. code-block:: text
 

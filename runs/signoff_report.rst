@@ -56,6 +56,11 @@ working build, run 19 (``runs/signoff.csv``), and found each equal. The own
 measurements, the views' checks and the stuck-at run printed run 19's values.
 Release 1.1's report (run 13) is ``runs/signoff_report_1_1.rst``.
 
+Run 21, the same command on commit 1449cca (which adds ``make
+bist-power-cells`` to ``make signoff``), again gave ``SIGNOFF PASS
+diorite_mld: 29 passed`` and the same stuck-at lines, and its final DEF,
+netlist, views and measurement reports are byte-identical to run 20's.
+
 Notes of the run
 ----------------
 

@@ -222,3 +222,13 @@ count at its last iteration.
      - 0
      - 25,132
      - :doc:`release_1_2`, :doc:`signoff_report`
+   * - 21
+     - as run 20, on commit 1449cca (adds the power-by-part measurement to ``make signoff``), clean checkout, empty build folder
+     - final, views, sign-off
+     - 0.026
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,132
+     - :doc:`release_1_2`, :doc:`signoff_report`
