@@ -397,6 +397,57 @@ Test
   an SRAM, on flops off the chains, or held by the test pins) and aborted
   faults stay in the denominator of both. The usual bar for a block of this
   kind is 95% test coverage.
+* At-speed test is launch on capture. The chains load at 100 MHz with
+  ``scan_en`` high, ``core_clk`` and ``reg_clk`` pulsed together. ``scan_en``
+  then falls, and at least one shift period later one domain's clock gives
+  two pulses at its functional period, ``core_clk`` 1.25 ns apart or
+  ``reg_clk`` 5 ns apart, while the other clocks stay low. The first pulse
+  launches a transition from the loaded state and the second captures it.
+  ``scan_en`` rises at least one shift period after the capture pulse, and
+  the chains unload while the next pattern loads. ``test_mode`` stays high,
+  ``trst_n`` low and ``tck`` low, so the memory test select holds and the
+  macros stay disabled.
+* In a transition pattern the primary inputs hold their values from the end
+  of the load through the capture pulse, and outputs are not compared, since
+  a modem top cannot strobe the block's ports within 1.25 ns.
+  ``core_rst_n`` and ``reg_rst_n`` stay deasserted in every transition
+  pattern. In test mode each reset reaches its registers past the
+  synchronizer, and the core reset holds every block and leaf gate open, so
+  a pattern that asserted it would clock every core_clk flop whatever was
+  loaded into the gate-enable flops. The stuck-at set covers the reset logic.
+  Paths between ``core_clk`` and ``reg_clk`` are synchronizers bounded by
+  ``set_max_delay`` and are not tested at speed.
+* Transition faults are a slow-to-rise and a slow-to-fall fault at every site
+  of the stuck-at fault list. A slow-to-rise fault is detected when the site
+  is 0 after the load and 1 after the launch pulse, and a stuck-at-0 at the
+  site in the launched state reaches a scan flop at the capture pulse. A
+  slow-to-fall fault is detected in the same way through a stuck-at-1. A
+  slow-to-rise fault is redundant only where the stuck-at-0 fault at its
+  site is, and a slow-to-fall fault only where the stuck-at-1 fault is.
+* No launch-on-capture pulse exercises the shift class (scan-in pins and the
+  buffers that feed only them, the lockup latches, clock pins and the clock
+  tree, the scan-enable tree), and the 100 MHz shift finds only gross delays
+  in it. It is therefore never counted as detected at speed. At-speed
+  coverage is the faults detected by the launch and capture pulses over all
+  faults less the constant, redundant, unused and shift classes, and must be
+  at least 85%. Test coverage by the usual convention is given beside it,
+  with the shift class counted as detected by the chain test on a line of
+  its own.
+* The production test set is the transition set and a top-up stuck-at set
+  for the stuck-at faults that the transition set leaves. Its stuck-at test
+  coverage must be at least that of the stuck-at set alone.
+* Test power must stay at or under full-load power in the two phases that
+  matter: the shift, averaged over one load and unload at 100 MHz, and the
+  launch-to-capture cycle at 1.25 ns. Both are compared on the basis of the
+  BIST sessions, standard cells from netlist activity plus the counted SRAM
+  access energy. The static drop of the worst launch-to-capture cycle, with
+  its per-instance power taken 1.25 times, must stay within 3% on each rail.
+* The patterns are timed by the capture-mode sign-off at SS and FF, which
+  times every launch-to-capture path at 1.25 ns or 5 ns with no multicycle or
+  false path inside a clock, so no capture flop needs masking. In shift mode
+  ``scan_en`` is timed against the 10 ns tester clock with the 4 ns budget of
+  the test pins, which covers its fall before the launch pulse and its rise
+  after the capture pulse.
 
 Power workloads
 ---------------
