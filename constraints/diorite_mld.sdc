@@ -31,9 +31,11 @@ set test_select_free [expr {[info exists ::env(TEST_SELECT_FREE)] && $::env(TEST
 if {$mode in {shift capture} && !$test_select_free} {
     set_case_analysis 0 [get_ports trst_n]
 }
-if {!([info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE))} {
-    # scan_en is tied by the tester: high in shift only. The flow leaves it free so that shift paths get hold repair.
-    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
+if {$mode ne "shift" && !$scan_enable_free} {
+    # scan_en is held low by the tester outside shift. Shift leaves it free, so that its fall before a capture and its
+    # rise after one are timed to every scan flop and clock gate. The flow frees it in func to build its tree.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
