@@ -31,10 +31,15 @@ set test_select_free [expr {[info exists ::env(TEST_SELECT_FREE)] && $::env(TEST
 if {$mode in {shift capture} && !$test_select_free} {
     set_case_analysis 0 [get_ports trst_n]
 }
-set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
-if {$mode ne "shift" && !$scan_enable_free} {
-    # scan_en is held low by the tester outside shift. Shift leaves it free, so that its fall before a capture and its
-    # rise after one are timed to every scan flop and clock gate. The flow frees it in func to build its tree.
+# scan_en is held low by the tester outside shift. Shift leaves it free, so that its fall before a capture and its
+# rise after one are timed to every scan flop and clock gate.
+if {[info exists ::env(SCAN_ENABLE_CASE)] && $::env(SCAN_ENABLE_CASE) ne ""} {
+    # The layout flow frees it in func to build its tree, and holds it high in shift as the release 1.2 layout was
+    # repaired, so that a miss of the free shift mode goes to the ECO stage.
+    if {$::env(SCAN_ENABLE_CASE) ne "free"} {
+        set_case_analysis $::env(SCAN_ENABLE_CASE) [get_ports scan_en]
+    }
+} elseif {$mode ne "shift"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 

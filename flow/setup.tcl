@@ -48,7 +48,7 @@ proc read_constraints {} {
     foreach mode $::timing_modes {
         set ::env(SIGNOFF_MODE) $mode
         # The flow leaves scan_en free in the functional mode, so that the paths to the scan inputs are repaired too.
-        set ::env(SCAN_ENABLE_FREE) [expr {$mode eq "func"}]
+        set ::env(SCAN_ENABLE_CASE) [dict get {func free shift 1 capture 0} $mode]
         # It leaves trst_n free in capture, where it selects the SRAM test registers, so that the select net is no
         # constant that repair passes by.
         set ::env(TEST_SELECT_FREE) [expr {$mode eq "capture"}]
@@ -63,6 +63,7 @@ proc read_constraints {} {
         }
     }
     set_mode [lindex $::timing_modes 0]
+    unset ::env(SCAN_ENABLE_CASE)
     foreach query $queries {
         rename ::$query {}
         rename ::unchecked_$query ::$query
