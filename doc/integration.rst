@@ -54,27 +54,29 @@ capture and the constraints of both modes set it to 0 by case analysis. With
 ``test_mode`` high, that low ``trst_n`` is the memory test select, so the SRAM read
 data comes from the test registers and the select's paths are constant.
 
-``scan_en`` is set by case analysis in all three modes (high in shift, low in func
-and capture), so no view has an arc from it. Its paths to the scan flops and to the
-clock gates' test enables are timed flat by the parent, as described under "Scan
-timing at the parent". It is a static test pin, which the tester sets before a shift
-or a capture and holds through every clock pulse of that step. The parent must:
+``scan_en`` is held low by case analysis in func and capture, so those views have
+no arc from it. In shift it is free, and the shift views give it setup and hold arcs
+to ``core_clk`` and ``reg_clk`` from its paths to every scan multiplexer and to the
+clock gates' test enables, with the 4 ns budget of the test pins against the 10 ns
+tester clock. Those arcs cover its fall before the launch pulse of a transition
+pattern (or the capture pulse of a stuck-at pattern) and its rise after the capture
+pulse. The parent must:
 
 * drive ``scan_en`` from a tester pin or a static test register, never from logic
-  that switches during shift or capture
+  that switches during a shift or between the two pulses of a pattern
 * hold it low in the modem's own use
-* leave it time to settle at every scan flop and clock gate before the first
-  clock pulse after a change (a tester cycle of 10 ns covers it many times over)
+* change it at least one shift period before the next pulse of either clock
 
-The block's own sign-off reads the same case analysis in all four modes, so it times
-no path from ``scan_en``. Of ``scan_en`` it checks the slew, capacitance and fanout
-of the buffer tree against the limits of the Liberty and the constraints. The layout
-flow reads the functional constraints with ``scan_en`` free (``SCAN_ENABLE_FREE``),
-so placement and repair built and timed that tree against ``core_clk`` with the
-500 ps input budget of the test pins. It reads the capture constraints with
-``trst_n`` free (``TEST_SELECT_FREE``) in the same way, so that the memory test
-select gets its own buffer tree and both sides of every read select are
-repaired.
+The block's own sign-off times ``scan_en`` in shift mode at SS and FF, setup and
+hold, and holds it at 0 in the other modes. It also checks the slew, capacitance
+and fanout of its buffer tree against the limits of the Liberty and the
+constraints. The layout flow reads the functional constraints with ``scan_en``
+free, so placement and repair built and timed that tree against ``core_clk`` with
+the 500 ps input budget of the test pins. It reads the shift constraints with
+``scan_en`` high, as the release 1.2 layout was repaired (``SCAN_ENABLE_CASE``),
+and the capture constraints with ``trst_n`` free (``TEST_SELECT_FREE``), so that
+the memory test select gets its own buffer tree and both sides of every read
+select are repaired.
 
 ``make check-views`` holds the abstract, the six Liberty views and the netlist to
 one set of ports, and each library to its name and its one cell. A functional view
@@ -295,16 +297,17 @@ clock port. This runs for func, shift and capture at SS and FF. The check must a
 fail with the slow functional view read at FF and with the slow shift view read under
 the functional constraints.
 
-We ran it on the views of run 19. No slack through the views was more than 0.03 ps
-above the block's own. The table gives how far they read below it at most:
+We ran it on the views of run 23, whose shift views time ``scan_en`` (its setup and
+hold are two of the 806 shift slacks). No slack through the views was more than
+0.03 ps above the block's own. The table gives how far they read below it at most:
 
 =======  ======  ========  ==================  =================
 Mode     Corner  Compared  Setup, below (ps)   Hold, below (ps)
 =======  ======  ========  ==================  =================
 func     SS      770       0.6                 0.1
 func     FF      770       0.2                 0.0
-shift    SS      804       0.6                 0.4
-shift    FF      804       0.3                 0.2
+shift    SS      806       0.6                 0.4
+shift    FF      806       0.3                 0.2
 capture  SS      802       0.6                 0.4
 capture  FF      802       0.3                 0.2
 =======  ======  ========  ==================  =================
@@ -325,9 +328,10 @@ flop between them.
 Test pins, scan and BIST
 ------------------------
 
-``test_mode`` and ``scan_en`` are static and set by the tester: both low in
-functional and BIST use, ``test_mode`` high in shift and capture, and ``scan_en``
-high in shift only. The parent must hold both low in the modem's own use. Each
+``test_mode`` and ``scan_en`` are set by the tester: both low in functional and
+BIST use, ``test_mode`` high in shift and capture, and ``scan_en`` high in shift
+only. ``scan_en`` changes once before and once after each capture, and is timed
+for it in shift mode. The parent must hold both low in the modem's own use. Each
 ``scan_out`` is gated by ``test_mode``, so it stays low in functional use. ``tck``,
 ``tms``, ``tdi``, ``tdo`` and ``trst_n`` form the TAP (50 MHz at most), which starts
 memory BIST and reads its status (``doc/interface.rst``).
@@ -377,15 +381,11 @@ After a BIST run the streams stay held until the next ``core_rst_n``.
 Scan timing at the parent
 -------------------------
 
-The shift and capture views carry the arcs of the scan ports, but none from
-``scan_en``, which their case analysis holds. The parent times ``scan_en`` flat, from
-the view netlist and parasitics. It reads the kit's cells of the corner and the
-SRAMs' typical view, its own netlist with ``diorite_mld.v`` linked in below the
-instance, its own parasitics and ``read_spef -path u_mld diorite_mld.spef``. Its
-shift constraints define the tester clock at 10 ns on the pins that drive
-``core_clk`` and ``reg_clk``, set ``test_mode`` to 1 and ``trst_n`` to 0, leave
-``scan_en`` free, and carry over the exceptions of ``diorite_mld_shift.sdc`` with the
-instance path in front of each block object. The paths from the parent's source of
-``scan_en`` to every scan flop and clock gate in the block are then timed to the
-block's own registers, and so are the scan ports, whose 4 ns budgets are then not
-needed. The same session with the capture or BIST constraints times those modes.
+The shift views carry the arcs of the scan ports and of ``scan_en``, so the parent
+times the shift mode from the views, as it does the other modes. The capture views
+have no arc from ``scan_en``, which is low through every capture. A parent that
+times the block flat instead reads the kit's cells of the corner and the SRAMs'
+typical view, its own netlist with ``diorite_mld.v`` linked in below the instance,
+its own parasitics and ``read_spef -path u_mld diorite_mld.spef``, and the
+exceptions of the mode's constraints with the instance path in front of each block
+object.
