@@ -232,3 +232,23 @@ count at its last iteration.
      - 0
      - 25,132
      - :doc:`release_1_2`, :doc:`signoff_report`
+   * - 22
+     - release 1.2's RTL, with ``scan_en`` left free in the flow's shift mode as well (commit 2ae28e0), clean build folder
+     - final, views
+     - 0.026
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,104
+     - :doc:`release_1_3`
+   * - 23
+     - as run 22, with the flow's shift mode holding ``scan_en`` high as for release 1.2 (commit 18d1074); the working build of release 1.3
+     - final, views, sign-off timing, ATPG
+     - 0.026
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,132
+     - :doc:`release_1_3`
