@@ -279,6 +279,9 @@ channel-congestion: $(BUILD)/final/$(DESIGN).gds scripts/congestion_map.tcl scri
 # counterexample, when the tone bank is released on the first RE of a pair, and a search over the ports alone
 # must then find the outputs apart. Mutant 94 is proven equal at the combiner's ports in the same way, and its
 # proof must fail on a mutant copy that also loads the output register on raw_last without raw_valid.
+# Mutant 20 is proven equal at the whitening's ports, with the tone address compared while tone_ce is high.
+# Its proof must fail when stage 2 of the place chain loads one cycle late, and a search over the ports
+# from a reset must then find the tone bank or address apart.
 MUTANT_PROOF := $(BUILD)/mutant_proof
 MUTANT_CASE := tests/cases/mutant_proof
 SEQUENCER_FILES := mld_sequencer_framer mld_sequencer_issue mld_sequencer
@@ -305,6 +308,19 @@ define combiner_proof_copy
 	cp $(MUTANT_CASE)/combiner.sby $(MUTANT_CASE)/combiner_miter.sv $(MUTANT_PROOF)/$(1)/
 endef
 
+WHITEN_FILES := tb/cells/icg_model.sv rtl/mld_clock_gate.sv rtl/mld_whiten_schedule.sv rtl/mld_whiten_matrix.sv \
+  rtl/mld_whiten_inner.sv rtl/mld_whiten_divider.sv rtl/mld_whiten_delay.sv rtl/mld_whiten.sv
+
+define whiten_proof_copy
+	rm -rf $(MUTANT_PROOF)/$(1)
+	mkdir -p $(MUTANT_PROOF)/$(1)/gold $(MUTANT_PROOF)/$(1)/mutant $(MUTANT_PROOF)/$(1)/patched/rtl
+	cp $(WHITEN_FILES) $(MUTANT_PROOF)/$(1)/gold/
+	cp rtl/mld_whiten_delay.sv rtl/mld_whiten.sv $(MUTANT_PROOF)/$(1)/patched/rtl/
+	patch --fuzz=0 -s -d $(MUTANT_PROOF)/$(1)/patched -p1 < $(MUTANT_CASE)/$(1).patch
+	for file in mld_whiten_delay mld_whiten; do sed -f $(MUTANT_CASE)/rename.sed $(MUTANT_PROOF)/$(1)/patched/rtl/$$file.sv > $(MUTANT_PROOF)/$(1)/mutant/$$file.sv; done
+	cp $(MUTANT_CASE)/whiten.sby $(MUTANT_CASE)/whiten_miter.sv $(MUTANT_PROOF)/$(1)/
+endef
+
 .PHONY: mutant-proof
 mutant-proof:
 	$(call mutant_proof_copy,mutant_12)
@@ -327,6 +343,16 @@ mutant-proof:
 	ls $(MUTANT_PROOF)/unguarded_load/combiner_proof/engine_*/trace.vcd
 	cd $(MUTANT_PROOF)/unguarded_load && timeout 900 sby -f combiner.sby ports > sby_ports.log 2>&1; test $$? -eq 2 || { tail -5 sby_ports.log; exit 1; }
 	grep -E 'failed assertion|DONE \(FAIL, rc=2\)' $(MUTANT_PROOF)/unguarded_load/sby_ports.log
+	$(call whiten_proof_copy,mutant_20)
+	$(call whiten_proof_copy,late_place)
+	cd $(MUTANT_PROOF)/mutant_20 && timeout 900 sby -f whiten.sby proof > sby.log 2>&1 || { tail -5 sby.log; exit 1; }
+	grep 'DONE (PASS, rc=0)' $(MUTANT_PROOF)/mutant_20/sby.log
+	echo "bad input: late_place"
+	cd $(MUTANT_PROOF)/late_place && timeout 900 sby -f whiten.sby proof > sby.log 2>&1; test $$? -eq 2 || { tail -5 sby.log; exit 1; }
+	grep -E 'failed assertion|DONE \(FAIL, rc=2\)' $(MUTANT_PROOF)/late_place/sby.log
+	ls $(MUTANT_PROOF)/late_place/whiten_proof/engine_*/trace.vcd
+	cd $(MUTANT_PROOF)/late_place && timeout 900 sby -f whiten.sby ports > sby_ports.log 2>&1; test $$? -eq 2 || { tail -5 sby_ports.log; exit 1; }
+	grep -E 'failed assertion whiten_miter\.tone_(bank|addr)_equal' $(MUTANT_PROOF)/late_place/sby_ports.log
 
 # PICTURES
 # The layout picture is drawn from the final DEF, the IR map from a sign-off run's ir folder. Both captions name the

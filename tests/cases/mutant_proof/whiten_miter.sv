@@ -45,11 +45,19 @@ module whiten_miter (
 
     // STATE OF BOTH COPIES
     // Stages 2 to 5 of u_place are left out of same_state, since they may differ while no RE will read them.
-    `define SAME(path) same_state &= u_gold.path == u_mutant.path;
-
     logic same_state;
     logic same_place;
     logic [5:2] place_read;
+    logic [8:1] same_stage;
+
+    for (genvar s = 1; s <= 8; s++) begin : g_divider_stage
+        assign same_stage[s] = u_gold.u_divider[0].u_unit.g_stage[s].held_word == u_mutant.u_divider[0].u_unit.g_stage[s].held_word
+                            && u_gold.u_divider[0].u_unit.g_stage[s].held_remainder == u_mutant.u_divider[0].u_unit.g_stage[s].held_remainder
+                            && u_gold.u_divider[0].u_unit.g_stage[s].held_flags == u_mutant.u_divider[0].u_unit.g_stage[s].held_flags
+                            && u_gold.u_divider[0].u_unit.g_stage[s].g_root.held_root == u_mutant.u_divider[0].u_unit.g_stage[s].g_root.held_root;
+    end
+
+    `define SAME(path) same_state &= u_gold.path == u_mutant.path;
 
     always_comb begin
         same_state = 1'b1;
@@ -100,41 +108,10 @@ module whiten_miter (
         `SAME(u_divider[0].u_unit.saturate)
         `SAME(u_divider[0].u_unit.zero)
         `SAME(u_divider[0].u_unit.g_root_input.held_root)
-        `SAME(u_divider[0].u_unit.g_stage[1].held_word)
-        `SAME(u_divider[0].u_unit.g_stage[1].held_remainder)
-        `SAME(u_divider[0].u_unit.g_stage[1].held_flags)
-        `SAME(u_divider[0].u_unit.g_stage[1].g_root.held_root)
-        `SAME(u_divider[0].u_unit.g_stage[2].held_word)
-        `SAME(u_divider[0].u_unit.g_stage[2].held_remainder)
-        `SAME(u_divider[0].u_unit.g_stage[2].held_flags)
-        `SAME(u_divider[0].u_unit.g_stage[2].g_root.held_root)
-        `SAME(u_divider[0].u_unit.g_stage[3].held_word)
-        `SAME(u_divider[0].u_unit.g_stage[3].held_remainder)
-        `SAME(u_divider[0].u_unit.g_stage[3].held_flags)
-        `SAME(u_divider[0].u_unit.g_stage[3].g_root.held_root)
-        `SAME(u_divider[0].u_unit.g_stage[4].held_word)
-        `SAME(u_divider[0].u_unit.g_stage[4].held_remainder)
-        `SAME(u_divider[0].u_unit.g_stage[4].held_flags)
-        `SAME(u_divider[0].u_unit.g_stage[4].g_root.held_root)
-        `SAME(u_divider[0].u_unit.g_stage[5].held_word)
-        `SAME(u_divider[0].u_unit.g_stage[5].held_remainder)
-        `SAME(u_divider[0].u_unit.g_stage[5].held_flags)
-        `SAME(u_divider[0].u_unit.g_stage[5].g_root.held_root)
-        `SAME(u_divider[0].u_unit.g_stage[6].held_word)
-        `SAME(u_divider[0].u_unit.g_stage[6].held_remainder)
-        `SAME(u_divider[0].u_unit.g_stage[6].held_flags)
-        `SAME(u_divider[0].u_unit.g_stage[6].g_root.held_root)
-        `SAME(u_divider[0].u_unit.g_stage[7].held_word)
-        `SAME(u_divider[0].u_unit.g_stage[7].held_remainder)
-        `SAME(u_divider[0].u_unit.g_stage[7].held_flags)
-        `SAME(u_divider[0].u_unit.g_stage[7].g_root.held_root)
-        `SAME(u_divider[0].u_unit.g_stage[8].held_word)
-        `SAME(u_divider[0].u_unit.g_stage[8].held_remainder)
-        `SAME(u_divider[0].u_unit.g_stage[8].held_flags)
-        `SAME(u_divider[0].u_unit.g_stage[8].g_root.held_root)
+        same_state &= &same_stage;
 
-        // An RE of age a holds its place in stage (a - 1) / 9, so stage s is still to be read
-        // while any RE is older than 9 s.
+        // Stage s loads at age 9 s. Once an RE is older than that, the stage has been loaded since the
+        // last reset and holds the same value in both copies.
         same_place = 1'b1;
         for (int s = 2; s <= 5; s++) begin
             place_read[s] = |(u_gold.live >> (9 * s));
@@ -174,11 +151,16 @@ module whiten_miter (
             for (int s = 2; s <= 5; s++) begin
                 assume (u_gold.u_place.out_data[s] == u_mutant.u_place.out_data[s]);
             end
+`ifdef PORTS_ONLY
+            // The searches begin with a reset, so that they find only traces the block can run.
+            assume (rst);
+`endif
         end
     end
 
     // EQUAL OUTPUTS
-    // The block reads tone_bank and tone_addr only together with tone_ce, so they are compared only then.
+    // The top level reads tone_bank and tone_addr only through an AND with tone_ce, so they are compared
+    // only while it is high.
     always_comb begin
         ready_equal: assert (gold_ready == mutant_ready);
         busy_equal: assert (gold_busy == mutant_busy);
@@ -200,6 +182,18 @@ module whiten_miter (
     always_comb begin
         state_equal: assert (same_state);
         place_equal: assert (same_place);
+    end
+`else
+    // The searches over the outputs alone start from all zeros, hold the data inputs at zero and take the
+    // registers outside u_place as equal in every cycle. This spares the solver from proving the two
+    // datapaths equal at each step. They also keep to the sequencer's side of the interface, so that
+    // any trace they find is one the block can meet in operation.
+    always_comb begin
+        assume (re_data == '0);
+        assume (wm_data == '0);
+        assume (same_state);
+        assume (!scan_en);
+        assume (!re_take || gold_ready);
     end
 `endif
 
