@@ -122,7 +122,7 @@ module whiten_miter (
     `undef SAME
 
     // DATAPATH CUT
-    // The script replaces the products of both copies by free values, which are tied together here
+    // The proof's script replaces the products of both copies by free values, which are tied together here
     // whenever their operands agree, so the solver is spared from showing two copies of a multiplier equal.
     always_comb begin
         if (u_gold.u_product3[0].u_operands.out_data == u_mutant.u_product3[0].u_operands.out_data) begin
