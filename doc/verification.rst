@@ -740,7 +740,7 @@ never set) is caught by the faulty-macro bench alone:
      - caught by the new run
    * - 21
      - ``mld_whiten_delay.sv:41``, ``rst`` left out of the gate enable of stage 2 of ``u_place``
-     - equivalent, argued below, not proved
+     - equivalent, proved by ``make mutant-proof`` below
      - survived
    * - 94
      - ``mld_combiner.sv:201``, ``term_last`` reset to 1
@@ -760,6 +760,17 @@ SRAM uses only while ``tone_ce`` is high, at age 54. Stage 2 loads at age 18
 and stage 3 reads it at age 27, so an RE taken after reset always finds its
 own value there. Only the gate's opening during reset is lost, and the stage
 has no reset value to take.
+
+The whitening's own ports do change. A reset of six cycles with a non-zero
+``re_index`` moves the index down every stage of the RTL's ``u_place`` but
+stops it at stage 2 of the mutant's, so ``tone_addr`` differs while
+``tone_ce`` is low. The top level reads ``tone_bank`` and ``tone_addr`` only
+together with ``tone_ce``: the tone macros' ``ce`` and ``addr`` are formed
+with ``tone_write`` in ``diorite_mld.sv``, and the sequencer counts a landed
+RE only on ``tone_write_ce``. The tone macros' pins and the ports of
+``diorite_mld`` therefore see no difference. We checked this by reading the
+top level, not by a proof. ``make mutant-proof`` proves the rest, as set out
+after mutant 94.
 
 Mutant 94 changes no output. ``term_last`` moves down ``pair_last``,
 ``total_last`` and ``raw_last`` on the same ``move`` as the valid bits of
@@ -840,6 +851,75 @@ The proof covers ``LANES`` = 6 alone, and the unit bench's builds at 4 and 8
 lanes were not proven. At 8 lanes the combiner has one phase per RE and no
 ``term_last``.
 
+Mutant 21, which release 1.2 numbers 20, is proven equivalent at the
+whitening's ports by a third miter. It holds two copies of ``mld_whiten``
+(``LANES`` = 6 as in the block, with its delay lines, product units and
+divider), one of them built with ``mutant_20.patch``. The patch leaves ``rst``
+out of the gate enable of stage 2 of ``u_place`` alone, as the sign-off's
+flat mutant build does, and not of the other delay lines that share the
+module. The miter asserts that ``ready``, ``busy``, ``tone_ce`` and
+``tone_wdata`` are equal in every cycle, and ``tone_bank`` and ``tone_addr``
+in every cycle in which ``tone_ce`` is high. The setup is that of the
+combiner's proof, with these differences:
+
+* Both copies start in the same state, any state, and ``rst`` is free from
+  the first cycle on. Starts with an RE at any age, or with REs closer
+  together than a frame, are included.
+* Only k-induction with Yices at depth 2 runs (``smtbmc``). In our first run
+  PDR had not finished when k-induction did, after 3 minutes.
+* The script cuts the products of the three-product and four-product units,
+  and the miter ties the two copies' products together whenever their
+  operands agree.
+
+The helper invariants are:
+
+* Every register holds the same value in both copies, the data registers of
+  the delay lines and the divider included, except stages 2 to 5 of
+  ``u_place``.
+* Stage *s* of ``u_place`` (*s* = 2 to 5) holds the same value in both copies
+  while the schedule holds an RE older than 9 *s*. The stage loads at age
+  9 *s*, so such an RE has had it loaded since the last reset.
+
+The bad input, ``late_place.patch``, is the mutant with stage 2 of
+``u_place`` loading one cycle late, at age 19. That gives the right place
+unless a second RE is taken one frame behind, whose place has reached stage 1
+by then. The proof must fail, and k-induction's base case breaks the second
+invariant one cycle after the start. A bounded search over the outputs alone
+must fail too. It starts from a reset of an all-zero state, keeps ``scan_en``
+low, takes REs only while ``ready`` is high, holds the data inputs at zero and
+assumes the first invariant instead of proving it. Counting the reset cycle
+as 0, no RE taken after the reset reaches ``tone_ce`` before cycle 55, so the
+search checks cycles 54 to 56 only. In its trace REs are taken in cycles 1
+and 10, and in cycle 55 the RTL writes the first RE's tone word to bank 0
+while the bad input writes it to bank 1, the second RE's bank.
+
+A last run, not part of the target, compares ``tone_bank`` and ``tone_addr``
+in every cycle, with the search's setup (``sby -f whiten.sby raw`` in the
+target's ``mutant_20`` folder). It fails on the mutant itself, which shows
+that the comparison under ``tone_ce`` is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - proof of mutant 20
+     - pass, k-induction at depth 2
+     - 3 min 10 s alone, 4 min 59 s in the target
+   * - proof on ``late_place``
+     - fail after one cycle, stage 2 of ``u_place`` apart
+     - 8 to 13 s
+   * - outputs alone on ``late_place``
+     - fail in cycle 55, ``tone_bank`` apart
+     - 2 min 4 s to 2 min 10 s
+   * - every cycle on mutant 20
+     - fail in cycle 6, ``tone_addr`` apart while ``tone_ce`` is low
+     - 26 s
+
+The whole target took 11 min 17 s with its processes held to two cores. The
+proof covers ``LANES`` = 6 alone.
+
 In the full sign-off of run 13, with the strong case in, the same draw
 caught 30 of 30 and 19 of 20. That run proved mutant 12 equivalent by its own
 means and set mutant 21 aside by its rule for changes of a RAM's idle pins,
@@ -885,16 +965,16 @@ release. The draw is release 1.1's apart from its numbering:
      - caught by the rate bench alone
    * - 20
      - ``mld_whiten_delay.sv:41``, ``rst`` left out of the gate enable of stage 2 of ``u_place`` (release 1.1's 21)
-     - equivalent, argued above, not proved
+     - equivalent, proved by ``make mutant-proof``
      - survived
    * - 94
      - ``mld_combiner.sv:201``, ``term_last`` reset to 1
      - equivalent, proved by ``make mutant-proof``
      - survived
 
-The sign-off's own proofs did not settle mutants 13 and 94 within their
-minute, so it counts them as survivors although our proofs show them
-equivalent.
+The sign-off counts mutants 13, 20 and 94 as survivors, although our proofs
+show them equivalent. Its own proofs did not settle 13 and 94 within their
+minute.
 
 Not checked
 -----------
