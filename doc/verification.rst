@@ -893,10 +893,11 @@ search checks cycles 54 to 56 only. In its trace REs are taken in cycles 1
 and 10, and in cycle 55 the RTL writes the first RE's tone word to bank 0
 while the bad input writes it to bank 1, the second RE's bank.
 
-A last run, not part of the target, compares ``tone_bank`` and ``tone_addr``
-in every cycle, with the search's setup (``sby -f whiten.sby raw`` in the
-target's ``mutant_20`` folder). It fails on the mutant itself, which shows
-that the comparison under ``tone_ce`` is needed.
+Two more runs were made by hand in the target's ``mutant_20`` folder. The
+same search on mutant 20 itself passes (``sby -f whiten.sby ports``). A run
+with the search's setup that compares ``tone_bank`` and ``tone_addr`` in
+every cycle (``sby -f whiten.sby raw``) fails on the mutant, which shows that
+the comparison under ``tone_ce`` is needed.
 
 .. list-table::
    :header-rows: 1
@@ -906,19 +907,22 @@ that the comparison under ``tone_ce`` is needed.
      - time
    * - proof of mutant 20
      - pass, k-induction at depth 2
-     - 3 min 10 s alone, 4 min 59 s in the target
+     - 3 min 10 s alone, 4 min 59 s and 5 min 10 s in the target
    * - proof on ``late_place``
      - fail after one cycle, stage 2 of ``u_place`` apart
      - 8 to 13 s
    * - outputs alone on ``late_place``
      - fail in cycle 55, ``tone_bank`` apart
      - 2 min 4 s to 2 min 10 s
-   * - every cycle on mutant 20
+   * - outputs alone on mutant 20, by hand
+     - pass, cycles 54 to 56
+     - 2 min 55 s
+   * - every cycle on mutant 20, by hand
      - fail in cycle 6, ``tone_addr`` apart while ``tone_ce`` is low
      - 26 s
 
-The whole target took 11 min 17 s with its processes held to two cores. The
-proof covers ``LANES`` = 6 alone.
+The whole target took 11 min 17 s and 11 min 25 s in two runs, with its
+processes held to two cores. The proof covers ``LANES`` = 6 alone.
 
 In the full sign-off of run 13, with the strong case in, the same draw
 caught 30 of 30 and 19 of 20. That run proved mutant 12 equivalent by its own
