@@ -9,7 +9,9 @@ rebuild of run 9. Runs named
 five rows. The review of release 1.1 (area and power recovery at six lanes)
 gave the next three, whose results come from release 1.1's runs. The review
 of release 1.2 (test registers at the SRAMs and test-mode views) gave the
-last six, whose results come from release 1.2's runs.
+next six, whose results come from release 1.2's runs. The review of release
+1.3 (at-speed transition-delay test) gave the last seven, whose results come
+from release 1.3's runs.
 
 .. list-table::
    :header-rows: 1
