@@ -1,0 +1,411 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import math
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from bist_power import enable_time  # noqa: E402
+from power_ratios import MeasureError, measured_run  # noqa: E402
+
+COLUMNS = ("pattern", "domain", "capture_wsa", "shift_wsa", "capture_wsa_random", "shift_wsa_random")
+CYCLE_NS = 1.25                         # the launch-to-capture limit is stated at the core period
+PERIODS_NS = {"core_clk": 1.25, "reg_clk": 5.0}
+CAPTURE_LEAD_PS = 10
+FILLS = ("low", "random")
+PHASES = ("capture", "shift")
+LEAST_POINTS = 4
+LEAST_R2 = 0.9
+ESTIMATE = ("activity from zero-delay netlist runs, which count no glitches, so every power figure here is an "
+            "estimate")
+
+
+# PATTERN ACTIVITY
+def read_activity(path):
+    rows = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header is None or tuple(header) != COLUMNS:
+            raise MeasureError(f"{path}: header {header}, expected {','.join(COLUMNS)}")
+        for number, fields in enumerate(reader, 2):
+            try:
+                if len(fields) != len(COLUMNS) or fields[1] not in PERIODS_NS:
+                    raise ValueError
+                pattern = int(fields[0])
+                values = [float(field) for field in fields[2:]]
+                if any(not math.isfinite(value) or value < 0 for value in values):
+                    raise ValueError
+            except ValueError:
+                raise MeasureError(f"{path}:{number}: unread line '{','.join(fields)}'") from None
+            if pattern in rows:
+                raise MeasureError(f"{path}:{number}: pattern {pattern} given twice")
+            rows[pattern] = dict(zip(COLUMNS[2:], values), domain=fields[1])
+    if not rows:
+        raise MeasureError(f"{path}: no patterns")
+    return rows
+
+
+def wsa(row, phase, fill):
+    return row[f"{phase}_wsa" + ("_random" if fill == "random" else "")]
+
+
+# CHOICE OF PATTERNS
+# The worst patterns by launch-to-capture activity come first, then the worst by shift activity among the rest. The
+# random-fill points take the worst of each list in turn, so that both fits reach above the chosen fill.
+def pick(activity, capture_count, shift_count, random_count):
+    by_capture = sorted(activity, key=lambda pattern: (-activity[pattern]["capture_wsa"], pattern))
+    chosen_capture = by_capture[:capture_count]
+    rest = [pattern for pattern in activity if pattern not in chosen_capture]
+    chosen_shift = sorted(rest, key=lambda pattern: (-activity[pattern]["shift_wsa"], pattern))[:shift_count]
+    points = [(pattern, "low") for pattern in chosen_capture + chosen_shift]
+    turns = [pattern for pair in zip(chosen_capture, chosen_shift + chosen_capture[len(chosen_shift):])
+             for pattern in pair]
+    for pattern in dict.fromkeys(turns + chosen_capture):
+        if len([point for point in points if point[1] == "random"]) == random_count:
+            break
+        points.append((pattern, "random"))
+    return points
+
+
+def read_points(path):
+    points = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 2 or not fields[0].isdigit() or fields[1] not in FILLS:
+            raise MeasureError(f"{path}:{number}: unread line '{line}'")
+        points.append((int(fields[0]), fields[1]))
+    if not points:
+        raise MeasureError(f"{path}: no points")
+    return points
+
+
+def point_name(pattern, fill, phase=None):
+    return f"p{pattern}_{fill}" + (f"_{phase}" if phase else "")
+
+
+# WINDOWS
+# The bench prints the shift that loads a pattern (and unloads the one before) and its two pulses. The capture window
+# runs from just before the launch edge to just before the capture edge.
+WINDOW_LINE = re.compile(r"^STIL WINDOW pattern (\d+): shift ([0-9.]+) to ([0-9.]+) ns, launch ([0-9.]+) ns, "
+                         r"capture ([0-9.]+) ns$")
+
+
+def windows(log_path, pattern):
+    text = Path(log_path).read_text()
+    if not re.search(r"^STIL TEST PASS", text, re.M):
+        raise MeasureError(f"{log_path}: the bench did not pass the patterns of the run")
+    found = [match for match in map(WINDOW_LINE.match, text.splitlines()) if match and int(match.group(1)) == pattern]
+    if len(found) != 1:
+        raise MeasureError(f"{log_path}: {len(found)} window lines for pattern {pattern}")
+    shift_start, shift_end, launch, capture = (round(float(value) * 1000) for value in found[0].groups()[1:])
+    period = capture - launch
+    domains = [domain for domain, ns in PERIODS_NS.items() if round(ns * 1000) == period]
+    if len(domains) != 1 or not shift_start < shift_end < launch:
+        raise MeasureError(f"{log_path}: pattern {pattern} has shift {shift_start} to {shift_end} ps and pulses at "
+                           f"{launch} and {capture} ps")
+    start = launch - CAPTURE_LEAD_PS
+    return [f"shift {shift_start} {shift_end}", f"capture {start} {start + period}", f"domain {domains[0]}"]
+
+
+def read_windows(path):
+    result = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 3 and fields[0] in PHASES:
+            result[fields[0]] = (int(fields[1]), int(fields[2]))
+        elif len(fields) == 2 and fields[0] == "domain":
+            result["domain"] = fields[1]
+        else:
+            raise MeasureError(f"{path}: unread line '{line}'")
+    if set(result) != set(PHASES) | {"domain"}:
+        raise MeasureError(f"{path}: no shift, capture and domain lines")
+    return result
+
+
+# MEASURED POINTS
+def cell_leakage_mw(power):
+    groups = power["groups"]
+    return (groups["Total"]["leakage"] - groups["Macro"]["leakage"] - groups["Pad"]["leakage"]) * 1e3
+
+
+def sram_accesses(saif_path):
+    """Every macro must keep its chip enable low and known through the window."""
+    accesses = 0
+    for macro, (high, unknown) in sorted(enable_time(saif_path).items()):
+        if unknown:
+            raise MeasureError(f"{saif_path}: ce_in of {macro} unknown for {unknown} ps")
+        if high:
+            raise MeasureError(f"{saif_path}: ce_in of {macro} high for {high} ps under the memory test select")
+    return accesses
+
+
+def measure(folder, activity, pattern, fill):
+    folder = Path(folder)
+    name = point_name(pattern, fill)
+    if pattern not in activity:
+        raise MeasureError(f"pattern {pattern} is not in the activity table")
+    row = activity[pattern]
+    spans = read_windows(folder / "gate" / f"{name}.windows")
+    if spans["domain"] != row["domain"]:
+        raise MeasureError(f"{name}: the bench pulsed {spans['domain']}, the table gives {row['domain']}")
+    point = {"pattern": pattern, "fill": fill, "domain": row["domain"], "notes": []}
+    for phase in PHASES:
+        start, end = spans[phase]
+        run = measured_run(folder, f"{name}_{phase}", start, end)
+        cells = run["cells_mw"]
+        if phase == "capture":
+            # A reg_clk cycle's energy is taken over the core period, so one threshold holds both domains.
+            leakage = cell_leakage_mw(run["power"])
+            point["window_ns"] = (end - start) / 1000
+            point["energy_pj"] = (cells - leakage) * point["window_ns"] + leakage * CYCLE_NS
+            cells = leakage + (cells - leakage) * point["window_ns"] / CYCLE_NS
+        point[f"{phase}_mw"] = cells
+        point[f"{phase}_wsa"] = wsa(row, phase, fill)
+        point[f"{phase}_accesses"] = sram_accesses(folder / "gate" / f"{name}_{phase}.saif")
+        point["notes"].extend(run["notes"])
+    return point
+
+
+def full_load_mw(path):
+    """The full-load total on the BIST basis, from the same build's BIST power report."""
+    text = Path(path).read_text()
+    if not re.search(r"^BIST_POWER PASS$", text, re.M):
+        raise MeasureError(f"{path}: no passing BIST power result")
+    match = re.search(r"^full load\s+([0-9.]+)\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*$", text, re.M)
+    if not match:
+        raise MeasureError(f"{path}: no full load row")
+    return float(match.group(5))
+
+
+# FIT
+def fit(points, phase, limit):
+    pairs = [(point[f"{phase}_wsa"], point[f"{phase}_mw"]) for point in points]
+    count = len(pairs)
+    if count < LEAST_POINTS or len({wsa_value for wsa_value, _ in pairs}) < 3:
+        raise MeasureError(f"{phase} fit: {count} points, at least {LEAST_POINTS} with three activities needed")
+    mean_x = sum(x for x, _ in pairs) / count
+    mean_y = sum(y for _, y in pairs) / count
+    spread = sum((x - mean_x) ** 2 for x, _ in pairs)
+    slope = sum((x - mean_x) * (y - mean_y) for x, y in pairs) / spread
+    offset = mean_y - slope * mean_x
+    residuals = [y - (offset + slope * x) for x, y in pairs]
+    total = sum((y - mean_y) ** 2 for _, y in pairs)
+    r2 = 1 - sum(value ** 2 for value in residuals) / total if total else 0.0
+    if slope <= 0:
+        raise MeasureError(f"{phase} fit: slope {slope:.4g} mW per WSA is not positive")
+    if r2 < LEAST_R2:
+        raise MeasureError(f"{phase} fit: R2 {r2:.3f} is below {LEAST_R2}")
+    # The threshold is where the fit, raised by its largest positive residual, reaches the limit.
+    margin = max(0.0, max(residuals))
+    threshold = (limit - offset - margin) / slope
+    if threshold <= 0:
+        raise MeasureError(f"{phase} fit: the limit is reached at no positive activity")
+    return {"offset": offset, "slope": slope, "r2": r2, "residuals": residuals, "margin": margin,
+            "threshold": threshold, "count": count, "span": (min(x for x, _ in pairs), max(x for x, _ in pairs))}
+
+
+def write_fit(path, fits):
+    with open(path, "w") as out:
+        for phase in PHASES:
+            found = fits[phase]
+            out.write(f"{phase} {found['offset']:.6e} {found['slope']:.6e} {found['margin']:.6e} "
+                      f"{found['threshold']:.6e}\n")
+
+
+def read_fit(path):
+    result = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        try:
+            if len(fields) != 5 or fields[0] not in PHASES:
+                raise ValueError
+            offset, slope, margin, threshold = (float(field) for field in fields[1:])
+        except ValueError:
+            raise MeasureError(f"{path}: unread line '{line}'") from None
+        result[fields[0]] = {"offset": offset, "slope": slope, "margin": margin, "threshold": threshold}
+    if set(result) != set(PHASES):
+        raise MeasureError(f"{path}: no shift and capture fits")
+    return result
+
+
+def read_threshold(path):
+    result = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        try:
+            if len(fields) != 2 or fields[0] not in PHASES:
+                raise ValueError
+            result[fields[0]] = float(fields[1])
+        except ValueError:
+            raise MeasureError(f"{path}: unread line '{line}'") from None
+    if set(result) != set(PHASES):
+        raise MeasureError(f"{path}: no capture and shift lines")
+    return result
+
+
+# REPORTS
+def print_points(points, limit):
+    print(f"{'pattern':>8} {'fill':6} {'domain':8} {'capture WSA':>12} {'capture mW':>11} {'shift WSA':>12} "
+          f"{'shift mW':>9} {'SRAM':>5}")
+    for point in points:
+        over = [phase for phase in PHASES if point[f"{phase}_mw"] > limit]
+        print(f"{point['pattern']:8d} {point['fill']:6} {point['domain']:8} {point['capture_wsa']:12.1f} "
+              f"{point['capture_mw']:11.3f} {point['shift_wsa']:12.1f} {point['shift_mw']:9.3f} "
+              f"{point['capture_accesses'] + point['shift_accesses']:5d}"
+              + (f"  over the limit in {' and '.join(over)}" if over else ""))
+    for point in points:
+        if point["domain"] == "reg_clk":
+            print(f"note: pattern {point['pattern']} pulses reg_clk; its {point['window_ns']:g} ns cycle "
+                  f"({point['energy_pj']:.2f} pJ) is taken over {CYCLE_NS} ns")
+    for note in sorted({note for point in points for note in point["notes"]}):
+        print(f"note: {note}")
+
+
+def print_fit(phase, found):
+    residuals = " ".join(f"{value:+.3f}" for value in found["residuals"])
+    print(f"fit {phase}: power = {found['offset']:.3f} mW + {found['slope']:.4e} mW x WSA over {found['count']} "
+          f"points, WSA {found['span'][0]:.1f} to {found['span'][1]:.1f}, R2 {found['r2']:.4f}")
+    print(f"fit {phase}: residuals (mW) {residuals}")
+
+
+def calibrate(folder, points_path, activity_path, bist_path, threshold_path, fit_path):
+    limit = full_load_mw(bist_path)
+    activity = read_activity(activity_path)
+    points = [measure(folder, activity, pattern, fill) for pattern, fill in read_points(points_path)]
+    print(f"note: {ESTIMATE}")
+    print(f"limit: full load {limit:.3f} mW on the BIST basis ({bist_path}); SRAM accesses counted from each "
+          "window's activity")
+    print_points(points, limit)
+    fits = {phase: fit(points, phase, limit) for phase in PHASES}
+    for phase in PHASES:
+        found = fits[phase]
+        print_fit(phase, found)
+        print(f"threshold {phase}: {found['threshold']:.1f} WSA, where the fit raised by {found['margin']:.3f} mW "
+              f"reaches {limit:.3f} mW")
+        if found["threshold"] > 2 * found["span"][1]:
+            print(f"note: the {phase} threshold lies beyond twice the largest measured activity, so it is an "
+                  "extrapolation")
+    Path(threshold_path).write_text("".join(f"{phase} {fits[phase]['threshold']:.1f}\n"
+                                            for phase in ("capture", "shift")))
+    write_fit(fit_path, fits)
+    print(f"wrote {threshold_path}")
+    print("TEST_POWER_CALIBRATE PASS")
+    return 0
+
+
+def estimate(found, value):
+    return found["offset"] + found["slope"] * value
+
+
+def report(folder, points_path, activity_path, calibration, bist_path, threshold_path, fit_path, worst_path):
+    limit = full_load_mw(bist_path)
+    activity = read_activity(activity_path)
+    thresholds = read_threshold(threshold_path)
+    fits = read_fit(fit_path)
+    points = [measure(folder, activity, pattern, fill) for pattern, fill in read_points(points_path)]
+    if any(fill != "low" for _, fill in read_points(points_path)):
+        raise MeasureError(f"{points_path}: the final set is measured with its own fill only")
+    calibration_folder, calibration_points, calibration_activity = calibration
+    calibration_activity = read_activity(calibration_activity)
+    reference = [measure(calibration_folder, calibration_activity, pattern, fill)
+                 for pattern, fill in read_points(calibration_points)]
+
+    print(f"note: {ESTIMATE}")
+    print(f"limit: full load {limit:.3f} mW on the BIST basis ({bist_path})")
+    print(f"calibration points ({calibration_folder})")
+    print_points(reference, limit)
+    for phase in PHASES:
+        found = fits[phase]
+        print(f"fit {phase}: power = {found['offset']:.3f} mW + {found['slope']:.4e} mW x WSA, threshold "
+              f"{thresholds[phase]:.1f} WSA")
+
+    # Chosen fill against random fill of the same care bits, over the whole set
+    print(f"final set: {len(activity)} patterns ({activity_path})")
+    print(f"{'figure':28} {'chosen fill':>14} {'random fill':>14}")
+    for phase in PHASES:
+        for label, pick_value in (("mean", lambda values: sum(values) / len(values)), ("worst", max)):
+            chosen = pick_value([wsa(row, phase, "low") for row in activity.values()])
+            random_fill = pick_value([wsa(row, phase, "random") for row in activity.values()])
+            print(f"{phase + ' WSA, ' + label:28} {chosen:14.1f} {random_fill:14.1f}")
+            print(f"{phase + ' power by the fit, ' + label:28} {estimate(fits[phase], chosen):12.3f}mW "
+                  f"{estimate(fits[phase], random_fill):12.3f}mW")
+    faults = []
+    for phase in PHASES:
+        worst = max(activity, key=lambda pattern: (wsa(activity[pattern], phase, "low"), -pattern))
+        value = wsa(activity[worst], phase, "low")
+        print(f"worst {phase}: pattern {worst}, {value:.1f} WSA against the threshold {thresholds[phase]:.1f}, "
+              f"{estimate(fits[phase], value) + fits[phase]['margin']:.3f} mW by the fit with its margin")
+        if value > thresholds[phase]:
+            faults.append(f"pattern {worst} has {phase} activity {value:.1f}, above the threshold "
+                          f"{thresholds[phase]:.1f}")
+
+    print("measured patterns of the final set")
+    print_points(points, limit)
+    for point in points:
+        for phase in PHASES:
+            if point[f"{phase}_mw"] > limit:
+                faults.append(f"pattern {point['pattern']} draws {point[f'{phase}_mw']:.3f} mW in {phase}, above "
+                              f"full load {limit:.3f} mW")
+    worst = max(points, key=lambda point: (point["capture_mw"], -point["pattern"]))
+    Path(worst_path).write_text(f"{point_name(worst['pattern'], worst['fill'])} {worst['pattern']} "
+                                f"{worst['window_ns'] / CYCLE_NS:g} {worst['capture_mw']:.6f}\n")
+    print(f"worst launch-to-capture cycle measured: pattern {worst['pattern']}, {worst['capture_mw']:.3f} mW, "
+          f"{100 * worst['capture_mw'] / limit:.1f}% of full load")
+    for fault in faults:
+        print(f"TEST_POWER FAIL: {fault}")
+    if not faults:
+        print("TEST_POWER PASS")
+    return 1 if faults else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    choose = commands.add_parser("pick")
+    choose.add_argument("activity", type=Path)
+    choose.add_argument("--capture", type=int, default=4)
+    choose.add_argument("--shift", type=int, default=2)
+    choose.add_argument("--random", type=int, default=2)
+    spans = commands.add_parser("windows")
+    spans.add_argument("log", type=Path)
+    spans.add_argument("pattern", type=int)
+    fitting = commands.add_parser("calibrate")
+    fitting.add_argument("folder", type=Path)
+    fitting.add_argument("points", type=Path)
+    fitting.add_argument("activity", type=Path)
+    fitting.add_argument("bist_power", type=Path)
+    fitting.add_argument("--threshold", type=Path, required=True)
+    fitting.add_argument("--fit", type=Path, required=True)
+    final = commands.add_parser("report")
+    final.add_argument("folder", type=Path)
+    final.add_argument("points", type=Path)
+    final.add_argument("activity", type=Path)
+    final.add_argument("bist_power", type=Path)
+    final.add_argument("--calibration", type=Path, nargs=3, required=True, metavar=("FOLDER", "POINTS", "ACTIVITY"))
+    final.add_argument("--threshold", type=Path, required=True)
+    final.add_argument("--fit", type=Path, required=True)
+    final.add_argument("--worst", type=Path, required=True)
+    args = parser.parse_args()
+    tag = {"calibrate": "TEST_POWER_CALIBRATE", "report": "TEST_POWER"}.get(args.command, "TEST_POWER")
+    try:
+        if args.command == "pick":
+            for pattern, fill in pick(read_activity(args.activity), args.capture, args.shift, args.random):
+                print(pattern, fill)
+            return 0
+        if args.command == "windows":
+            print("\n".join(windows(args.log, args.pattern)))
+            return 0
+        if args.command == "calibrate":
+            return calibrate(args.folder, args.points, args.activity, args.bist_power, args.threshold, args.fit)
+        return report(args.folder, args.points, args.activity, args.calibration, args.bist_power, args.threshold,
+                      args.fit, args.worst)
+    except (MeasureError, OSError, ValueError, KeyError, ZeroDivisionError) as error:
+        print(f"{tag} FAIL: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
