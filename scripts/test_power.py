@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import itertools
 import math
 import re
 import sys
@@ -60,14 +61,10 @@ def pick(activity, capture_count, shift_count, random_count):
     chosen_capture = by_capture[:capture_count]
     rest = [pattern for pattern in activity if pattern not in chosen_capture]
     chosen_shift = sorted(rest, key=lambda pattern: (-activity[pattern]["shift_wsa"], pattern))[:shift_count]
-    points = [(pattern, "low") for pattern in chosen_capture + chosen_shift]
-    turns = [pattern for pair in zip(chosen_capture, chosen_shift + chosen_capture[len(chosen_shift):])
-             for pattern in pair]
-    for pattern in dict.fromkeys(turns + chosen_capture):
-        if len([point for point in points if point[1] == "random"]) == random_count:
-            break
-        points.append((pattern, "random"))
-    return points
+    turns = [pattern for pair in itertools.zip_longest(chosen_capture, chosen_shift) for pattern in pair
+             if pattern is not None]
+    return [(pattern, "low") for pattern in chosen_capture + chosen_shift] + \
+        [(pattern, "random") for pattern in turns[:random_count]]
 
 
 def read_points(path):
