@@ -156,3 +156,188 @@ measure-cases: $(MEASURE_DB)
 	  fi; \
 	done; \
 	exit $$status
+
+# TEST POWER
+# Each point is a transition pattern with its own fill or with random fill of the same care bits. The bench runs the
+# pattern and the one before it from the STIL file and prints the windows, then one run records the shift that loads
+# the pattern and another the cycle from its launch to its capture edge. The second top ends each run at the end of
+# its window, and the power script reads the activity as for the full load.
+TEST_POWER := $(MEASURE)/test_power
+TEST_POWER_RAW ?= $(ATPG_DIR)/transition/raw
+TEST_POWER_SET ?= $(ATPG_DIR)/transition
+TEST_POWER_LIMIT ?= $(TEST_POWER)/wsa_limit.txt
+TEST_POWER_CAPTURE ?= 4
+TEST_POWER_SHIFT ?= 2
+TEST_POWER_RANDOM ?= 2
+STIL_WRITE ?= scripts/stil_write.py
+STIL_READ ?= scripts/stil_read.py
+STIL_BENCH ?= tb/netlist/stil_test_tb.sv
+TEST_POWER_SIM = $(SIM_TOOL) sim -nospecify $(GATE_START) --threads $(MEASURE_THREADS) --top stil_test_tb \
+  --top window_end $(STIL_BENCH) tb/netlist/window_end.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(MEASURE_NETLIST)
+
+# Arguments: folder, with points.txt and one STIL file for each fill (low.stil, random.stil)
+define test_power_measure
+mkdir -p $(1)/data $(1)/gate $(1)/power
+while read -r pattern fill; do \
+  name=p$${pattern}_$${fill}; \
+  python3 $(STIL_READ) $(1)/$$fill.stil --netlist $(MEASURE_NETLIST) --out $(1)/data/$$name \
+    --patterns $$(( pattern > 0 ? pattern - 1 : 0 )),$$pattern > $(1)/data/$$name.log 2>&1 || \
+    { tail -5 $(1)/data/$$name.log; exit 1; }; \
+  $(TEST_POWER_SIM) +incdir+$(1)/data/$$name +windows > $(1)/gate/$$name.log 2>&1 || \
+    { tail -5 $(1)/gate/$$name.log; exit 1; }; \
+  python3 scripts/test_power.py windows $(1)/gate/$$name.log $$pattern > $(1)/gate/$$name.windows || \
+    { cat $(1)/gate/$$name.windows; exit 1; }; \
+  for phase in shift capture; do \
+    run=$${name}_$$phase; \
+    read -r from to <<< "$$(sed -n "s/^$$phase //p" $(1)/gate/$$name.windows)"; \
+    $(TEST_POWER_SIM) +incdir+$(1)/data/$$name +window_end_ps=$$to --activity $(1)/gate/$$run.saif \
+      --activity-scope stil_test_tb.dut --activity-from $$from > $(1)/gate/$$run.log 2>&1 || \
+      { tail -5 $(1)/gate/$$run.log; exit 1; }; \
+    python3 scripts/power_ratios.py pins $(MEASURE_NETLIST) $(1)/gate/$$run.saif $(1)/gate/$$run.pins.saif || exit 1; \
+    MEASURE_DB=$(MEASURE_DB) ACTIVITY=$(1)/gate/$$run.pins.saif ACTIVITY_SCOPE=stil_test_tb/dut \
+      REPORT=$(1)/power/$$run.txt $(PNR_CMD) scripts/power_ratios.tcl > $(1)/power/$$run.log 2>&1 || \
+      { tail -5 $(1)/power/$$run.log; exit 1; }; \
+  done; \
+  echo "test power: pattern $$pattern, $$fill fill, measured"; \
+done < $(1)/points.txt
+endef
+
+.PHONY: test-power-calibrate test-power test-drop test-drop-reference test-power-cases
+
+# CALIBRATION
+# The worst patterns of the unscreened set by each activity, and some of them with random fill, set the threshold
+# of the ATPG's power screen. The full-load limit comes from this build's BIST power report.
+test-power-calibrate: $(TEST_POWER_LIMIT)
+
+$(TEST_POWER_LIMIT): $(TEST_POWER_RAW)/diorite_mld_transition.pat $(TEST_POWER_RAW)/diorite_mld_transition_random.pat \
+  $(TEST_POWER_RAW)/activity.csv $(MEASURE)/power/workload.txt $(NETSIM_CELLS) $(MEASURE_NETLIST) \
+  scripts/test_power.py tb/netlist/window_end.sv | bist-power
+	rm -rf $(TEST_POWER)/calibrate && mkdir -p $(TEST_POWER)/calibrate
+	python3 $(STIL_WRITE) $(TEST_POWER_RAW)/diorite_mld_transition.pat --scan $(ATPG_DIR)/diorite_mld.scan \
+	  -o $(TEST_POWER)/calibrate/low.stil
+	python3 $(STIL_WRITE) $(TEST_POWER_RAW)/diorite_mld_transition_random.pat --scan $(ATPG_DIR)/diorite_mld.scan \
+	  -o $(TEST_POWER)/calibrate/random.stil
+	python3 scripts/test_power.py pick $(TEST_POWER_RAW)/activity.csv --capture $(TEST_POWER_CAPTURE) \
+	  --shift $(TEST_POWER_SHIFT) --random $(TEST_POWER_RANDOM) > $(TEST_POWER)/calibrate/points.txt
+	$(call test_power_measure,$(TEST_POWER)/calibrate)
+	python3 scripts/test_power.py calibrate $(TEST_POWER)/calibrate $(TEST_POWER)/calibrate/points.txt \
+	  $(TEST_POWER_RAW)/activity.csv $(MEASURE)/bist_power.txt --threshold $@.new --fit $(TEST_POWER)/fit.txt \
+	  | tee $(TEST_POWER)/calibration.txt
+	mv $@.new $@
+
+# FINAL SET
+# The worst patterns of the screened set are measured from the STIL file written for it, and the report sets them,
+# the calibration points and the whole set's activity against the full-load limit.
+test-power: $(TEST_POWER_LIMIT) $(TEST_POWER_SET)/diorite_mld_transition.pat $(TEST_POWER_SET)/activity.csv \
+  $(NETSIM_CELLS) $(MEASURE_NETLIST) | bist-power
+	rm -rf $(TEST_POWER)/final && mkdir -p $(TEST_POWER)/final
+	python3 $(STIL_WRITE) $(TEST_POWER_SET)/diorite_mld_transition.pat --scan $(ATPG_DIR)/diorite_mld.scan \
+	  -o $(TEST_POWER)/final/low.stil
+	python3 scripts/test_power.py pick $(TEST_POWER_SET)/activity.csv --capture $(TEST_POWER_CAPTURE) \
+	  --shift $(TEST_POWER_SHIFT) --random 0 > $(TEST_POWER)/final/points.txt
+	$(call test_power_measure,$(TEST_POWER)/final)
+	python3 scripts/test_power.py report $(TEST_POWER)/final $(TEST_POWER)/final/points.txt \
+	  $(TEST_POWER_SET)/activity.csv $(MEASURE)/bist_power.txt \
+	  --calibration $(TEST_POWER)/calibrate $(TEST_POWER)/calibrate/points.txt $(TEST_POWER_RAW)/activity.csv \
+	  --threshold $(TEST_POWER_LIMIT) --fit $(TEST_POWER)/fit.txt --worst $(TEST_POWER)/worst_capture.txt \
+	  > $(TEST_POWER)/report.txt; status=$$?; cat $(TEST_POWER)/report.txt; exit $$status
+
+# STATIC DROP OF THE TEST CYCLE
+# The worst measured launch-to-capture cycle of the final set is read again per instance. The grid is solved per
+# rail at 1.25 times its power against 3 %, at its own power against 2.4 %, and at the full load of the BIST basis,
+# all from the feed points of the sign-off configuration.
+TEST_DROP := $(TEST_POWER)/drop
+TEST_DROP_SUPPLY ?= 0.70
+TEST_DROP_PICTURE ?= $(PICTURES_DIR)/ir_drop_test_cycle.png
+
+# Arguments: case folder, power scale
+define test_drop_solve
+python3 scripts/test_drop.py sources $(SIGNOFF_CONFIG) $(1) --supply $(TEST_DROP_SUPPLY)
+for net in VDD VSS; do \
+  MEASURE_DB=$(MEASURE_DB) DROP_NET=$$net DROP_SUPPLY=$(TEST_DROP_SUPPLY) POWER_SCALE=$(2) DROP_DIR=$(1) \
+    $(PNR_CMD) scripts/test_drop.tcl > $(1)/$$net.log 2>&1 || { tail -5 $(1)/$$net.log; exit 1; }; \
+done
+endef
+
+test-drop: $(TEST_POWER)/worst_capture.txt $(MEASURE)/power/workload.cells.txt scripts/test_drop.py \
+  scripts/test_drop.tcl
+	rm -rf $(TEST_DROP) && mkdir -p $(TEST_DROP)
+	read -r name pattern stretch mw < $(TEST_POWER)/worst_capture.txt && \
+	  MEASURE_DB=$(MEASURE_DB) ACTIVITY=$(TEST_POWER)/final/gate/$${name}_capture.pins.saif \
+	    ACTIVITY_SCOPE=stil_test_tb/dut REPORT=$(TEST_DROP)/cycle.power INSTANCE_REPORT=$(TEST_DROP)/cycle.cells.txt \
+	    $(PNR_CMD) scripts/power_ratios.tcl > $(TEST_DROP)/cycle.log 2>&1 && \
+	  for scale in 125 100; do \
+	    python3 scripts/test_drop.py powers $(TEST_DROP)/cycle_$$scale --report $(TEST_DROP)/cycle.cells.txt \
+	      --stretch $$stretch || exit 1; \
+	  done
+	$(call test_drop_solve,$(TEST_DROP)/cycle_125,1.25)
+	$(call test_drop_solve,$(TEST_DROP)/cycle_100,1.0)
+	python3 scripts/test_drop.py powers $(TEST_DROP)/full --report $(MEASURE)/power/workload.cells.txt
+	$(call test_drop_solve,$(TEST_DROP)/full,1.0)
+	read -r name pattern stretch mw < $(TEST_POWER)/worst_capture.txt; status=0; \
+	{ python3 scripts/test_drop.py check $(TEST_DROP)/cycle_125 --label "pattern $$pattern at 1.25 times" \
+	    --limit 3.0 --supply $(TEST_DROP_SUPPLY) || status=1; \
+	  python3 scripts/test_drop.py check $(TEST_DROP)/cycle_100 --label "pattern $$pattern" \
+	    --limit 2.4 --supply $(TEST_DROP_SUPPLY) || status=1; \
+	  python3 scripts/test_drop.py check $(TEST_DROP)/full --label "full load" \
+	    --limit 2.4 --supply $(TEST_DROP_SUPPLY) || status=1; } > $(TEST_DROP)/report.txt; \
+	cat $(TEST_DROP)/report.txt; \
+	$(PYTHON_EXE) scripts/ir_map.py $(TEST_DROP)/cycle_125 $(BUILD)/final/$(DESIGN).def $(TEST_DROP_PICTURE) \
+	  "pattern $$pattern launch to capture at 1.25 times its power (estimate) of $(PICTURES_RUN)" $(MACRO_LEFS) \
+	  || status=1; \
+	exit $$status
+
+# The sign-off's own per-instance power, with its macro estimates, solved by the same script as the test cycle,
+# beside the drop that the last full sign-off gave.
+test-drop-reference: scripts/test_drop.py scripts/test_drop.tcl
+	rm -rf $(TEST_POWER)/drop_reference
+	python3 scripts/test_drop.py powers $(TEST_POWER)/drop_reference --table $(IR_DIR)/../power/instances.tsv \
+	  --limits signoff/$(DESIGN).limits.toml
+	$(call test_drop_solve,$(TEST_POWER)/drop_reference,1.0)
+	python3 scripts/test_drop.py check $(TEST_POWER)/drop_reference --label "sign-off power" --limit 2.4 \
+	  --supply $(TEST_DROP_SUPPLY) --reference $(IR_DIR) | tee $(TEST_POWER)/drop_reference.txt
+
+# BAD INPUTS OF THE TEST POWER SCRIPTS
+# The generator writes a consistent base of each kind and a spoiled copy for each case: the base must pass and every
+# case must fail. The last case solves the real grid with the power of a hundred instances left out.
+TEST_POWER_CASES := $(TEST_POWER)/cases
+test-power-cases: $(MEASURE)/power/workload.cells.txt
+	python3 tests/cases/test_power/make_cases.py $(TEST_POWER_CASES)
+	base=$(TEST_POWER_CASES)/calibrate/base; status=0; \
+	for group in calibrate report windows drop; do \
+	  for folder in $(TEST_POWER_CASES)/$$group/*; do \
+	    case $$group in \
+	      calibrate) command="scripts/test_power.py calibrate $$folder $$folder/points.txt $$folder/activity.csv \
+	        $$folder/bist_power.txt --threshold $$folder/limit.txt --fit $$folder/fit.txt";; \
+	      report) command="scripts/test_power.py report $$folder $$folder/points.txt $$folder/activity.csv \
+	        $$folder/bist_power.txt --calibration $$base $$base/points.txt $$base/activity.csv \
+	        --threshold $$base/limit.txt --fit $$base/fit.txt --worst $$folder/worst.txt";; \
+	      windows) command="scripts/test_power.py windows $$folder/bench.log 6";; \
+	      drop) command="scripts/test_drop.py check $$folder --label case --limit 3.0 --supply 0.70";; \
+	    esac; \
+	    python3 $$command > $$folder.log 2>&1; result=$$?; \
+	    echo "CASE $$group/$$(basename $$folder): $$(cat $$folder/reason.txt)"; \
+	    tail -1 $$folder.log; \
+	    if [ $$(basename $$folder) = base ]; then \
+	      [ $$result -eq 0 ] || { echo "the $$group base case fails"; status=1; }; \
+	    elif [ $$result -eq 0 ]; then \
+	      echo "$$group passed the bad case $$folder"; status=1; \
+	    elif ! tail -1 $$folder.log | grep -q '^TEST_\(POWER\|POWER_CALIBRATE\|DROP\) FAIL'; then \
+	      echo "$$group crashed on $$folder"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	folder=$(TEST_POWER_CASES)/drop_lost_power; \
+	python3 scripts/test_drop.py powers $$folder --report $(MEASURE)/power/workload.cells.txt > /dev/null && \
+	  sed -i '1,100d' $$folder/instances.power && \
+	  python3 scripts/test_drop.py sources $(SIGNOFF_CONFIG) $$folder --supply $(TEST_DROP_SUPPLY) > /dev/null && \
+	  MEASURE_DB=$(MEASURE_DB) DROP_NET=VDD DROP_SUPPLY=$(TEST_DROP_SUPPLY) POWER_SCALE=1.0 DROP_DIR=$$folder \
+	    $(PNR_CMD) scripts/test_drop.tcl > $$folder/VDD.log 2>&1 && \
+	  cp $$folder/VDD.log $$folder/VSS.log || { echo "the grid case did not run"; status=1; }; \
+	echo "CASE drop_lost_power: the power file of the full load without its first hundred instances"; \
+	if python3 scripts/test_drop.py check $$folder --label case --limit 2.4 --supply $(TEST_DROP_SUPPLY) \
+	    > $$folder.log 2>&1; then \
+	  echo "test_drop.py passed the bad case $$folder"; status=1; \
+	fi; \
+	tail -1 $$folder.log; \
+	exit $$status
