@@ -54,17 +54,25 @@ def wsa(row, phase, fill):
 
 
 # CHOICE OF PATTERNS
-# The worst patterns by launch-to-capture activity come first, then the worst by shift activity among the rest. The
-# random-fill points take the worst of each list in turn, so that both fits reach above the chosen fill.
-def pick(activity, capture_count, shift_count, random_count):
+# The worst patterns by launch-to-capture activity come first, then the worst by shift activity among the rest, then
+# a few spread down the capture activity, which give the fits their span. Random-fill points come from a run of the
+# ATPG with random fill, whose own table gives their activity, worst capture and worst shift in turn.
+def pick(activity, capture_count, shift_count, spread_count, random_activity, random_count):
     by_capture = sorted(activity, key=lambda pattern: (-activity[pattern]["capture_wsa"], pattern))
-    chosen_capture = by_capture[:capture_count]
-    rest = [pattern for pattern in activity if pattern not in chosen_capture]
-    chosen_shift = sorted(rest, key=lambda pattern: (-activity[pattern]["shift_wsa"], pattern))[:shift_count]
-    turns = [pattern for pair in itertools.zip_longest(chosen_capture, chosen_shift) for pattern in pair
-             if pattern is not None]
-    return [(pattern, "low") for pattern in chosen_capture + chosen_shift] + \
-        [(pattern, "random") for pattern in turns[:random_count]]
+    chosen = by_capture[:capture_count]
+    rest = [pattern for pattern in activity if pattern not in chosen]
+    chosen += sorted(rest, key=lambda pattern: (-activity[pattern]["shift_wsa"], pattern))[:shift_count]
+    rest = [pattern for pattern in by_capture if pattern not in chosen]
+    for step in range(1, spread_count + 1):
+        if rest:
+            chosen.append(rest[min(len(rest) - 1, round(step * (len(rest) - 1) / spread_count))])
+    points = [(pattern, "low") for pattern in dict.fromkeys(chosen)]
+    if random_activity and random_count:
+        by_phase = [sorted(random_activity, key=lambda pattern: (-random_activity[pattern][f"{phase}_wsa"], pattern))
+                    for phase in PHASES]
+        turns = [pattern for pair in itertools.zip_longest(*by_phase) for pattern in pair if pattern is not None]
+        points += [(pattern, "random") for pattern in list(dict.fromkeys(turns))[:random_count]]
+    return points
 
 
 def read_points(path):
@@ -139,11 +147,14 @@ def sram_accesses(saif_path):
     return accesses
 
 
+# A random-fill point is a pattern of the random-fill run, so its activity is that run's own.
 def measure(folder, activity, pattern, fill):
     folder = Path(folder)
     name = point_name(pattern, fill)
+    if activity is None:
+        raise MeasureError(f"{name}: no activity table of the {fill}-fill run")
     if pattern not in activity:
-        raise MeasureError(f"pattern {pattern} is not in the activity table")
+        raise MeasureError(f"pattern {pattern} is not in the activity table of the {fill}-fill run")
     row = activity[pattern]
     spans = read_windows(folder / "gate" / f"{name}.windows")
     if spans["domain"] != row["domain"]:
@@ -152,6 +163,9 @@ def measure(folder, activity, pattern, fill):
     for phase in PHASES:
         start, end = spans[phase]
         run = measured_run(folder, f"{name}_{phase}", start, end)
+        ended = re.findall(r"^WINDOW END at ([0-9.]+) ns$", (folder / "gate" / f"{name}_{phase}.log").read_text(), re.M)
+        if [round(float(value) * 1000) for value in ended] != [end]:
+            raise MeasureError(f"{name}_{phase}: the run did not end at its window's end, {end} ps")
         cells = run["cells_mw"]
         if phase == "capture":
             # A reg_clk cycle's energy is taken over the core period, so one threshold holds both domains.
@@ -160,7 +174,7 @@ def measure(folder, activity, pattern, fill):
             point["energy_pj"] = (cells - leakage) * point["window_ns"] + leakage * CYCLE_NS
             cells = leakage + (cells - leakage) * point["window_ns"] / CYCLE_NS
         point[f"{phase}_mw"] = cells
-        point[f"{phase}_wsa"] = wsa(row, phase, fill)
+        point[f"{phase}_wsa"] = row[f"{phase}_wsa"]
         point[f"{phase}_accesses"] = sram_accesses(folder / "gate" / f"{name}_{phase}.saif")
         point["notes"].extend(run["notes"])
     return point
@@ -268,13 +282,21 @@ def print_fit(phase, found):
     print(f"fit {phase}: residuals (mW) {residuals}")
 
 
-def calibrate(folder, points_path, activity_path, bist_path, threshold_path, fit_path):
+def measure_points(folder, points_path, activity, random_activity):
+    tables = {"low": activity, "random": random_activity}
+    return [measure(folder, tables[fill], pattern, fill) for pattern, fill in read_points(points_path)]
+
+
+def calibrate(folder, points_path, activity_path, random_path, bist_path, threshold_path, fit_path):
     limit = full_load_mw(bist_path)
     activity = read_activity(activity_path)
-    points = [measure(folder, activity, pattern, fill) for pattern, fill in read_points(points_path)]
+    random_activity = read_activity(random_path) if random_path else None
+    points = measure_points(folder, points_path, activity, random_activity)
     print(f"note: {ESTIMATE}")
     print(f"limit: full load {limit:.3f} mW on the BIST basis ({bist_path}); SRAM accesses counted from each "
           "window's activity")
+    if not random_activity:
+        print("note: no random-fill run was given, so every point has the chosen fill")
     print_points(points, limit)
     fits = {phase: fit(points, phase, limit) for phase in PHASES}
     for phase in PHASES:
@@ -282,9 +304,9 @@ def calibrate(folder, points_path, activity_path, bist_path, threshold_path, fit
         print_fit(phase, found)
         print(f"threshold {phase}: {found['threshold']:.1f} WSA, where the fit raised by {found['margin']:.3f} mW "
               f"reaches {limit:.3f} mW")
-        if found["threshold"] > 2 * found["span"][1]:
-            print(f"note: the {phase} threshold lies beyond twice the largest measured activity, so it is an "
-                  "extrapolation")
+        if found["threshold"] > found["span"][1]:
+            print(f"note: the {phase} threshold lies above the largest measured activity "
+                  f"({found['span'][1]:.1f} WSA), so it is an extrapolation of the fit")
     Path(threshold_path).write_text("".join(f"{phase} {fits[phase]['threshold']:.1f}\n"
                                             for phase in ("capture", "shift")))
     write_fit(fit_path, fits)
@@ -297,18 +319,21 @@ def estimate(found, value):
     return found["offset"] + found["slope"] * value
 
 
+def share(value, limit):
+    return f"{value:7.3f} mW {100 * value / limit:5.1f}%"
+
+
 def report(folder, points_path, activity_path, calibration, bist_path, threshold_path, fit_path, worst_path):
     limit = full_load_mw(bist_path)
     activity = read_activity(activity_path)
     thresholds = read_threshold(threshold_path)
     fits = read_fit(fit_path)
-    points = [measure(folder, activity, pattern, fill) for pattern, fill in read_points(points_path)]
     if any(fill != "low" for _, fill in read_points(points_path)):
         raise MeasureError(f"{points_path}: the final set is measured with its own fill only")
-    calibration_folder, calibration_points, calibration_activity = calibration
-    calibration_activity = read_activity(calibration_activity)
-    reference = [measure(calibration_folder, calibration_activity, pattern, fill)
-                 for pattern, fill in read_points(calibration_points)]
+    points = measure_points(folder, points_path, activity, None)
+    calibration_folder, calibration_points, calibration_activity, calibration_random = calibration
+    reference = measure_points(calibration_folder, calibration_points, read_activity(calibration_activity),
+                               read_activity(calibration_random) if calibration_random else None)
 
     print(f"note: {ESTIMATE}")
     print(f"limit: full load {limit:.3f} mW on the BIST basis ({bist_path})")
@@ -319,28 +344,38 @@ def report(folder, points_path, activity_path, calibration, bist_path, threshold
         print(f"fit {phase}: power = {found['offset']:.3f} mW + {found['slope']:.4e} mW x WSA, threshold "
               f"{thresholds[phase]:.1f} WSA")
 
+    print(f"measured patterns of the final set ({len(points)} of {len(activity)})")
+    print_points(points, limit)
+
     # Chosen fill against random fill of the same care bits, over the whole set
-    print(f"final set: {len(activity)} patterns ({activity_path})")
-    print(f"{'figure':28} {'chosen fill':>14} {'random fill':>14}")
-    for phase in PHASES:
-        for label, pick_value in (("mean", lambda values: sum(values) / len(values)), ("worst", max)):
-            chosen = pick_value([wsa(row, phase, "low") for row in activity.values()])
-            random_fill = pick_value([wsa(row, phase, "random") for row in activity.values()])
-            print(f"{phase + ' WSA, ' + label:28} {chosen:14.1f} {random_fill:14.1f}")
-            print(f"{phase + ' power by the fit, ' + label:28} {estimate(fits[phase], chosen):12.3f}mW "
-                  f"{estimate(fits[phase], random_fill):12.3f}mW")
     faults = []
+    print(f"final set: {len(activity)} patterns ({activity_path})")
+    print(f"{'figure':34} {'chosen fill':>20} {'random fill':>20}")
     for phase in PHASES:
+        values = {fill: [wsa(row, phase, fill) for row in activity.values()] for fill in FILLS}
+        for label, pick_value in (("mean", lambda numbers: sum(numbers) / len(numbers)), ("worst", max)):
+            chosen, random_fill = (pick_value(values[fill]) for fill in FILLS)
+            print(f"{phase + ' WSA, ' + label:34} {chosen:20.1f} {random_fill:20.1f}")
+            print(f"{phase + ' power by the fit, ' + label:34} {share(estimate(fits[phase], chosen), limit):>20} "
+                  f"{share(estimate(fits[phase], random_fill), limit):>20}")
         worst = max(activity, key=lambda pattern: (wsa(activity[pattern], phase, "low"), -pattern))
         value = wsa(activity[worst], phase, "low")
-        print(f"worst {phase}: pattern {worst}, {value:.1f} WSA against the threshold {thresholds[phase]:.1f}, "
-              f"{estimate(fits[phase], value) + fits[phase]['margin']:.3f} mW by the fit with its margin")
         if value > thresholds[phase]:
             faults.append(f"pattern {worst} has {phase} activity {value:.1f}, above the threshold "
                           f"{thresholds[phase]:.1f}")
+        measured = max(points, key=lambda point: (point[f"{phase}_mw"], -point["pattern"]))
+        print(f"worst {phase} measured: pattern {measured['pattern']}, {share(measured[f'{phase}_mw'], limit)} of "
+              f"full load; worst {phase} activity: pattern {worst}, {value:.1f} WSA against the threshold "
+              f"{thresholds[phase]:.1f}")
+    randoms = [point for point in reference if point["fill"] == "random"]
+    for phase in PHASES:
+        if randoms:
+            measured = max(randoms, key=lambda point: (point[f"{phase}_mw"], -point["pattern"]))
+            print(f"worst {phase} measured with random fill: pattern {measured['pattern']} of the random-fill run, "
+                  f"{share(measured[f'{phase}_mw'], limit)} of full load")
+    if not randoms:
+        print("note: no random-fill pattern was measured; the random-fill figures are the fit's")
 
-    print("measured patterns of the final set")
-    print_points(points, limit)
     for point in points:
         for phase in PHASES:
             if point[f"{phase}_mw"] > limit:
@@ -349,8 +384,6 @@ def report(folder, points_path, activity_path, calibration, bist_path, threshold
     worst = max(points, key=lambda point: (point["capture_mw"], -point["pattern"]))
     Path(worst_path).write_text(f"{point_name(worst['pattern'], worst['fill'])} {worst['pattern']} "
                                 f"{worst['window_ns'] / CYCLE_NS:g} {worst['capture_mw']:.6f}\n")
-    print(f"worst launch-to-capture cycle measured: pattern {worst['pattern']}, {worst['capture_mw']:.3f} mW, "
-          f"{100 * worst['capture_mw'] / limit:.1f}% of full load")
     for fault in faults:
         print(f"TEST_POWER FAIL: {fault}")
     if not faults:
@@ -365,6 +398,8 @@ def main():
     choose.add_argument("activity", type=Path)
     choose.add_argument("--capture", type=int, default=4)
     choose.add_argument("--shift", type=int, default=2)
+    choose.add_argument("--spread", type=int, default=2)
+    choose.add_argument("--random-activity", type=Path)
     choose.add_argument("--random", type=int, default=2)
     spans = commands.add_parser("windows")
     spans.add_argument("log", type=Path)
@@ -374,6 +409,7 @@ def main():
     fitting.add_argument("points", type=Path)
     fitting.add_argument("activity", type=Path)
     fitting.add_argument("bist_power", type=Path)
+    fitting.add_argument("--random-activity", type=Path)
     fitting.add_argument("--threshold", type=Path, required=True)
     fitting.add_argument("--fit", type=Path, required=True)
     final = commands.add_parser("report")
@@ -382,6 +418,7 @@ def main():
     final.add_argument("activity", type=Path)
     final.add_argument("bist_power", type=Path)
     final.add_argument("--calibration", type=Path, nargs=3, required=True, metavar=("FOLDER", "POINTS", "ACTIVITY"))
+    final.add_argument("--calibration-random", type=Path)
     final.add_argument("--threshold", type=Path, required=True)
     final.add_argument("--fit", type=Path, required=True)
     final.add_argument("--worst", type=Path, required=True)
@@ -389,16 +426,19 @@ def main():
     tag = {"calibrate": "TEST_POWER_CALIBRATE", "report": "TEST_POWER"}.get(args.command, "TEST_POWER")
     try:
         if args.command == "pick":
-            for pattern, fill in pick(read_activity(args.activity), args.capture, args.shift, args.random):
+            random_activity = read_activity(args.random_activity) if args.random_activity else None
+            for pattern, fill in pick(read_activity(args.activity), args.capture, args.shift, args.spread,
+                                      random_activity, args.random):
                 print(pattern, fill)
             return 0
         if args.command == "windows":
             print("\n".join(windows(args.log, args.pattern)))
             return 0
         if args.command == "calibrate":
-            return calibrate(args.folder, args.points, args.activity, args.bist_power, args.threshold, args.fit)
-        return report(args.folder, args.points, args.activity, args.calibration, args.bist_power, args.threshold,
-                      args.fit, args.worst)
+            return calibrate(args.folder, args.points, args.activity, args.random_activity, args.bist_power,
+                             args.threshold, args.fit)
+        return report(args.folder, args.points, args.activity, [*args.calibration, args.calibration_random],
+                      args.bist_power, args.threshold, args.fit, args.worst)
     except (MeasureError, OSError, ValueError, KeyError, ZeroDivisionError) as error:
         print(f"{tag} FAIL: {error}")
         return 1

@@ -27,6 +27,8 @@ CASES = {
         "negative_slope": "capture power falls as the activity rises",
         "sram_access": "a macro chip enable is high for two shift cycles of one window",
         "short_window": "one activity record is shorter than its window",
+        "ended_early": "one window run ended 100 ps before the end of its window",
+        "no_random_table": "random-fill points without the table of the random-fill run",
         "no_bist_result": "the BIST power report has no passing result",
     },
     "report": {
@@ -124,13 +126,16 @@ def calibration(folder, case):
         if case == "negative_slope":
             capture_mw = 40.0 - 1.2e-3 * capture_wsa + offset
         write_point(folder, pattern, fill, capture_mw, shift_power(shift_wsa) - offset)
-    chosen = {(pattern, fill): (capture, shift) for pattern, fill, capture, shift in CALIBRATION}
-    lines = ["pattern,domain,capture_wsa,shift_wsa,capture_wsa_random,shift_wsa_random"]
-    for pattern in sorted({point[0] for point in CALIBRATION} | set(range(0, 32, 3))):
-        capture, shift = chosen.get((pattern, "low"), (1500.0 + 10 * pattern, 1200.0 + 10 * pattern))
-        capture_random, shift_random = chosen.get((pattern, "random"), (4 * capture, 6 * shift))
-        lines.append(f"{pattern},core_clk,{capture:.1f},{shift:.1f},{capture_random:.1f},{shift_random:.1f}")
-    (folder / "activity.csv").write_text("\n".join(lines) + "\n")
+    # The random-fill run's own table gives its random-fill points their activity.
+    chosen = {pattern: (capture, shift) for pattern, fill, capture, shift in CALIBRATION if fill == "low"}
+    write_activity(folder / "activity.csv",
+                   [(pattern, *chosen.get(pattern, (1500.0 + 10 * pattern, 1200.0 + 10 * pattern)))
+                    for pattern in sorted(set(chosen) | set(range(0, 32, 3)))])
+    randoms = {pattern: (capture, shift) for pattern, fill, capture, shift in CALIBRATION if fill == "random"}
+    if case != "no_random_table":
+        write_activity(folder / "random_activity.csv",
+                       [(pattern, *randoms.get(pattern, (15000.0 + 10 * pattern, 14000.0 + 10 * pattern)))
+                        for pattern in sorted(set(randoms) | set(range(0, 32, 4)))])
     (folder / "points.txt").write_text("".join(f"{pattern} {fill}\n" for pattern, fill, _, _ in points))
     write_bist(folder / "bist_power.txt", passed=case != "no_bist_result")
     name = "p4_low_capture"
@@ -141,6 +146,8 @@ def calibration(folder, case):
         write_saif(folder / "gate" / "p19_low_shift.saif", SHIFT_PS[1] - SHIFT_PS[0], enable_high=20_000)
     elif case == "short_window":
         write_saif(folder / "gate" / f"{name}.saif", CAPTURE_PS[1] - CAPTURE_PS[0] - 30)
+    elif case == "ended_early":
+        (folder / "gate" / "p30_low_shift.log").write_text(f"WINDOW END at {(SHIFT_PS[1] - 100) / 1000:.3f} ns\n")
 
 
 def final_set(folder, case):
