@@ -158,29 +158,35 @@ measure-cases: $(MEASURE_DB)
 	exit $$status
 
 # TEST POWER
-# Each point is a transition pattern with its own fill or with random fill of the same care bits. The bench runs the
-# pattern and the one before it from the STIL file and prints the windows, then one run records the shift that loads
-# the pattern and another the cycle from its launch to its capture edge. The second top ends each run at the end of
-# its window, and the power script reads the activity as for the full load.
+# Each point is a transition pattern measured with its own fill. The bench runs the pattern and the one before it
+# from the STIL file and prints the windows, then one run records the shift that loads the pattern and another the
+# cycle from its launch to its capture edge. The second top ends each run at the end of its window, and the power
+# script reads the activity as for the full load.
 TEST_POWER := $(MEASURE)/test_power
 TEST_POWER_RAW ?= $(ATPG_DIR)/transition/raw
 TEST_POWER_SET ?= $(ATPG_DIR)/transition
+TEST_POWER_RANDOM_RUN ?= $(ATPG_DIR)/transition/random_fill
 TEST_POWER_LIMIT ?= $(TEST_POWER)/wsa_limit.txt
 TEST_POWER_CAPTURE ?= 4
 TEST_POWER_SHIFT ?= 2
+TEST_POWER_SPREAD ?= 2
 TEST_POWER_RANDOM ?= 2
-STIL_WRITE ?= scripts/stil_write.py
-STIL_READ ?= scripts/stil_read.py
-STIL_BENCH ?= tb/netlist/stil_test_tb.sv
+TEST_POWER_WRITER := scripts/stil_write.py
+TEST_POWER_READER := scripts/stil_read.py
+TEST_POWER_BENCH := tb/netlist/stil_test_tb.sv
 TEST_POWER_SIM = $(SIM_TOOL) sim -nospecify $(GATE_START) --threads $(MEASURE_THREADS) --top stil_test_tb \
-  --top window_end $(STIL_BENCH) tb/netlist/window_end.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(MEASURE_NETLIST)
+  --top window_end $(TEST_POWER_BENCH) tb/netlist/window_end.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(MEASURE_NETLIST)
+
+# A random-fill run of the ATPG, where there is one, adds its worst patterns to the calibration.
+TEST_POWER_RANDOM_PAT := $(wildcard $(TEST_POWER_RANDOM_RUN)/diorite_mld_transition.pat)
+TEST_POWER_RANDOM_TABLE := $(if $(TEST_POWER_RANDOM_PAT),$(TEST_POWER_RANDOM_RUN)/activity.csv)
 
 # Arguments: folder, with points.txt and one STIL file for each fill (low.stil, random.stil)
 define test_power_measure
 mkdir -p $(1)/data $(1)/gate $(1)/power
 while read -r pattern fill; do \
   name=p$${pattern}_$${fill}; \
-  python3 $(STIL_READ) $(1)/$$fill.stil --netlist $(MEASURE_NETLIST) --out $(1)/data/$$name \
+  python3 $(TEST_POWER_READER) $(1)/$$fill.stil --netlist $(MEASURE_NETLIST) --out $(1)/data/$$name \
     --patterns $$(( pattern > 0 ? pattern - 1 : 0 )),$$pattern > $(1)/data/$$name.log 2>&1 || \
     { tail -5 $(1)/data/$$name.log; exit 1; }; \
   $(TEST_POWER_SIM) +incdir+$(1)/data/$$name +windows > $(1)/gate/$$name.log 2>&1 || \
@@ -205,40 +211,45 @@ endef
 .PHONY: test-power-calibrate test-power test-drop test-drop-reference test-power-cases
 
 # CALIBRATION
-# The worst patterns of the unscreened set by each activity, and some of them with random fill, set the threshold
-# of the ATPG's power screen. The full-load limit comes from this build's BIST power report.
+# The worst patterns of the unscreened set by each activity, a few spread below them, and the worst of a
+# random-fill run set the threshold of the ATPG's power screen. The full-load limit comes from this build's BIST
+# power report.
 test-power-calibrate: $(TEST_POWER_LIMIT)
 
-$(TEST_POWER_LIMIT): $(TEST_POWER_RAW)/diorite_mld_transition.pat $(TEST_POWER_RAW)/diorite_mld_transition_random.pat \
-  $(TEST_POWER_RAW)/activity.csv $(MEASURE)/power/workload.txt $(NETSIM_CELLS) $(MEASURE_NETLIST) \
-  scripts/test_power.py tb/netlist/window_end.sv | bist-power
+$(TEST_POWER_LIMIT): $(TEST_POWER_RAW)/diorite_mld_transition.pat $(TEST_POWER_RAW)/activity.csv \
+  $(TEST_POWER_RANDOM_PAT) $(TEST_POWER_RANDOM_TABLE) $(MEASURE)/power/workload.txt $(NETSIM_CELLS) \
+  $(MEASURE_NETLIST) scripts/test_power.py tb/netlist/window_end.sv | bist-power
 	rm -rf $(TEST_POWER)/calibrate && mkdir -p $(TEST_POWER)/calibrate
-	python3 $(STIL_WRITE) $(TEST_POWER_RAW)/diorite_mld_transition.pat --scan $(ATPG_DIR)/diorite_mld.scan \
+	python3 $(TEST_POWER_WRITER) $(TEST_POWER_RAW)/diorite_mld_transition.pat --scan $(ATPG_DIR)/diorite_mld.scan \
 	  -o $(TEST_POWER)/calibrate/low.stil
-	python3 $(STIL_WRITE) $(TEST_POWER_RAW)/diorite_mld_transition_random.pat --scan $(ATPG_DIR)/diorite_mld.scan \
-	  -o $(TEST_POWER)/calibrate/random.stil
+	$(if $(TEST_POWER_RANDOM_PAT),python3 $(TEST_POWER_WRITER) $(TEST_POWER_RANDOM_PAT) \
+	  --scan $(ATPG_DIR)/diorite_mld.scan -o $(TEST_POWER)/calibrate/random.stil)
 	python3 scripts/test_power.py pick $(TEST_POWER_RAW)/activity.csv --capture $(TEST_POWER_CAPTURE) \
-	  --shift $(TEST_POWER_SHIFT) --random $(TEST_POWER_RANDOM) > $(TEST_POWER)/calibrate/points.txt
+	  --shift $(TEST_POWER_SHIFT) --spread $(TEST_POWER_SPREAD) --random $(TEST_POWER_RANDOM) \
+	  $(if $(TEST_POWER_RANDOM_TABLE),--random-activity $(TEST_POWER_RANDOM_TABLE)) > $(TEST_POWER)/calibrate/points.txt
 	$(call test_power_measure,$(TEST_POWER)/calibrate)
 	python3 scripts/test_power.py calibrate $(TEST_POWER)/calibrate $(TEST_POWER)/calibrate/points.txt \
-	  $(TEST_POWER_RAW)/activity.csv $(MEASURE)/bist_power.txt --threshold $@.new --fit $(TEST_POWER)/fit.txt \
-	  | tee $(TEST_POWER)/calibration.txt
+	  $(TEST_POWER_RAW)/activity.csv $(MEASURE)/bist_power.txt \
+	  $(if $(TEST_POWER_RANDOM_TABLE),--random-activity $(TEST_POWER_RANDOM_TABLE)) \
+	  --threshold $@.new --fit $(TEST_POWER)/fit.txt > $(TEST_POWER)/calibration.txt; \
+	  status=$$?; cat $(TEST_POWER)/calibration.txt; exit $$status
 	mv $@.new $@
 
 # FINAL SET
-# The worst patterns of the screened set are measured from the STIL file written for it, and the report sets them,
-# the calibration points and the whole set's activity against the full-load limit.
+# The worst patterns of the screened set are measured from a STIL file written for it as for the hand-off, and the
+# report sets them, the calibration points and the whole set's activity against the full-load limit.
 test-power: $(TEST_POWER_LIMIT) $(TEST_POWER_SET)/diorite_mld_transition.pat $(TEST_POWER_SET)/activity.csv \
   $(NETSIM_CELLS) $(MEASURE_NETLIST) | bist-power
 	rm -rf $(TEST_POWER)/final && mkdir -p $(TEST_POWER)/final
-	python3 $(STIL_WRITE) $(TEST_POWER_SET)/diorite_mld_transition.pat --scan $(ATPG_DIR)/diorite_mld.scan \
+	python3 $(TEST_POWER_WRITER) $(TEST_POWER_SET)/diorite_mld_transition.pat --scan $(ATPG_DIR)/diorite_mld.scan \
 	  -o $(TEST_POWER)/final/low.stil
 	python3 scripts/test_power.py pick $(TEST_POWER_SET)/activity.csv --capture $(TEST_POWER_CAPTURE) \
-	  --shift $(TEST_POWER_SHIFT) --random 0 > $(TEST_POWER)/final/points.txt
+	  --shift $(TEST_POWER_SHIFT) --spread 0 --random 0 > $(TEST_POWER)/final/points.txt
 	$(call test_power_measure,$(TEST_POWER)/final)
 	python3 scripts/test_power.py report $(TEST_POWER)/final $(TEST_POWER)/final/points.txt \
 	  $(TEST_POWER_SET)/activity.csv $(MEASURE)/bist_power.txt \
 	  --calibration $(TEST_POWER)/calibrate $(TEST_POWER)/calibrate/points.txt $(TEST_POWER_RAW)/activity.csv \
+	  $(if $(TEST_POWER_RANDOM_TABLE),--calibration-random $(TEST_POWER_RANDOM_TABLE)) \
 	  --threshold $(TEST_POWER_LIMIT) --fit $(TEST_POWER)/fit.txt --worst $(TEST_POWER)/worst_capture.txt \
 	  > $(TEST_POWER)/report.txt; status=$$?; cat $(TEST_POWER)/report.txt; exit $$status
 
@@ -248,7 +259,7 @@ test-power: $(TEST_POWER_LIMIT) $(TEST_POWER_SET)/diorite_mld_transition.pat $(T
 # all from the feed points of the sign-off configuration.
 TEST_DROP := $(TEST_POWER)/drop
 TEST_DROP_SUPPLY ?= 0.70
-TEST_DROP_PICTURE ?= $(PICTURES_DIR)/ir_drop_test_cycle.png
+TEST_DROP_PICTURE ?= $(PICTURES_DIR)/test_drop.png
 
 # Arguments: case folder, power scale
 define test_drop_solve
@@ -308,10 +319,12 @@ test-power-cases: $(MEASURE)/power/workload.cells.txt
 	  for folder in $(TEST_POWER_CASES)/$$group/*; do \
 	    case $$group in \
 	      calibrate) command="scripts/test_power.py calibrate $$folder $$folder/points.txt $$folder/activity.csv \
-	        $$folder/bist_power.txt --threshold $$folder/limit.txt --fit $$folder/fit.txt";; \
+	        $$folder/bist_power.txt --random-activity $$folder/random_activity.csv --threshold $$folder/limit.txt \
+	        --fit $$folder/fit.txt";; \
 	      report) command="scripts/test_power.py report $$folder $$folder/points.txt $$folder/activity.csv \
 	        $$folder/bist_power.txt --calibration $$base $$base/points.txt $$base/activity.csv \
-	        --threshold $$base/limit.txt --fit $$base/fit.txt --worst $$folder/worst.txt";; \
+	        --calibration-random $$base/random_activity.csv --threshold $$base/limit.txt --fit $$base/fit.txt \
+	        --worst $$folder/worst.txt";; \
 	      windows) command="scripts/test_power.py windows $$folder/bench.log 6";; \
 	      drop) command="scripts/test_drop.py check $$folder --label case --limit 3.0 --supply 0.70";; \
 	    esac; \
