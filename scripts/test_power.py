@@ -92,10 +92,11 @@ def point_name(pattern, fill, phase=None):
 
 
 # WINDOWS
-# The bench prints the shift that loads a pattern (and unloads the one before) and its two pulses. The capture window
-# runs from just before the launch edge to just before the capture edge.
-WINDOW_LINE = re.compile(r"^STIL WINDOW pattern (\d+): shift ([0-9.]+) to ([0-9.]+) ns, launch ([0-9.]+) ns, "
-                         r"capture ([0-9.]+) ns$")
+# The bench prints the shift that loads a pattern (and unloads the one before) and its pulses. The capture window
+# runs from just before the launch edge to just before the capture edge. A stuck-at pattern has one pulse, and its
+# window is one core period from just before it.
+WINDOW_LINE = re.compile(r"^STIL WINDOW pattern (\d+): shift ([0-9.]+) to ([0-9.]+) ns, "
+                         r"(?:launch ([0-9.]+) ns, )?capture ([0-9.]+) ns$")
 
 
 def windows(log_path, pattern):
@@ -105,14 +106,19 @@ def windows(log_path, pattern):
     found = [match for match in map(WINDOW_LINE.match, text.splitlines()) if match and int(match.group(1)) == pattern]
     if len(found) != 1:
         raise MeasureError(f"{log_path}: {len(found)} window lines for pattern {pattern}")
-    shift_start, shift_end, launch, capture = (round(float(value) * 1000) for value in found[0].groups()[1:])
-    period = capture - launch
-    domains = [domain for domain, ns in PERIODS_NS.items() if round(ns * 1000) == period]
-    if len(domains) != 1 or not shift_start < shift_end < launch:
+    shift_start, shift_end, launch, capture = (None if value is None else round(float(value) * 1000)
+                                               for value in found[0].groups()[1:])
+    if launch is None:
+        domain, launch, period = "single", capture, round(CYCLE_NS * 1000)
+    else:
+        period = capture - launch
+        domains = [domain for domain, ns in PERIODS_NS.items() if round(ns * 1000) == period]
+        domain = domains[0] if len(domains) == 1 else None
+    if domain is None or not shift_start < shift_end < launch:
         raise MeasureError(f"{log_path}: pattern {pattern} has shift {shift_start} to {shift_end} ps and pulses at "
                            f"{launch} and {capture} ps")
     start = launch - CAPTURE_LEAD_PS
-    return [f"shift {shift_start} {shift_end}", f"capture {start} {start + period}", f"domain {domains[0]}"]
+    return [f"shift {shift_start} {shift_end}", f"capture {start} {start + period}", f"domain {domain}"]
 
 
 def read_windows(path):
@@ -157,9 +163,9 @@ def measure(folder, activity, pattern, fill):
         raise MeasureError(f"pattern {pattern} is not in the activity table of the {fill}-fill run")
     row = activity[pattern]
     spans = read_windows(folder / "gate" / f"{name}.windows")
-    if spans["domain"] != row["domain"]:
+    if spans["domain"] not in (row["domain"], "single"):
         raise MeasureError(f"{name}: the bench pulsed {spans['domain']}, the table gives {row['domain']}")
-    point = {"pattern": pattern, "fill": fill, "domain": row["domain"], "notes": []}
+    point = {"pattern": pattern, "fill": fill, "domain": spans["domain"], "notes": []}
     for phase in PHASES:
         start, end = spans[phase]
         run = measured_run(folder, f"{name}_{phase}", start, end)

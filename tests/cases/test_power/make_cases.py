@@ -40,6 +40,7 @@ CASES = {
         "base": "a bench log that passed, with the pattern's window line",
         "failed": "the bench reported mismatches",
         "no_window": "the window line of the pattern is missing",
+        "slow_pulses": "launch and capture 2.5 ns apart, the period of neither domain",
     },
     "drop": {
         "base": "a small grid result inside the limit",
@@ -172,8 +173,9 @@ def final_set(folder, case):
 def windows(folder, case):
     folder.mkdir(parents=True)
     lines = ["stil test: 2 patterns, 728 shift cycles, 290 inputs, 0 outputs"]
+    capture = "14602.500" if case == "slow_pulses" else "14601.250"
     if case != "no_window":
-        lines.append("STIL WINDOW pattern 6: shift 7300.000 to 14580.000 ns, launch 14600.000 ns, capture 14601.250 ns")
+        lines.append(f"STIL WINDOW pattern 6: shift 7300.000 to 14580.000 ns, launch 14600.000 ns, capture {capture} ns")
     lines.append("STIL TEST FAIL: 3 mismatches in 23292 compared bits, 1 patterns failing" if case == "failed"
                  else "STIL TEST PASS: 2 patterns, 23292 bits compared")
     (folder / "bench.log").write_text("\n".join(lines) + "\n")
