@@ -19,6 +19,7 @@ FILLS = ("low", "random")
 PHASES = ("capture", "shift")
 LEAST_POINTS = 4
 LEAST_R2 = 0.9
+FLAT_SHARE = 0.05                       # power span, as a share of full load, below which no line is fitted
 ESTIMATE = ("activity from zero-delay netlist runs, which count no glitches, so every power figure here is an "
             "estimate")
 
@@ -54,18 +55,20 @@ def wsa(row, phase, fill):
 
 
 # CHOICE OF PATTERNS
-# The worst patterns by launch-to-capture activity come first, then the worst by shift activity among the rest, then
-# a few spread down the capture activity, which give the fits their span. Random-fill points come from a run of the
-# ATPG with random fill, whose own table gives their activity, worst capture and worst shift in turn.
+# The worst patterns by launch-to-capture activity come first, then the worst by shift activity among the rest. The
+# spread points, taken in turn from the capture and the shift order at even steps down to the lowest, give both fits
+# their span. Random-fill points come from a run of the ATPG with random fill, whose own table gives their
+# activity, worst capture and worst shift in turn.
 def pick(activity, capture_count, shift_count, spread_count, random_activity, random_count):
-    by_capture = sorted(activity, key=lambda pattern: (-activity[pattern]["capture_wsa"], pattern))
-    chosen = by_capture[:capture_count]
-    rest = [pattern for pattern in activity if pattern not in chosen]
-    chosen += sorted(rest, key=lambda pattern: (-activity[pattern]["shift_wsa"], pattern))[:shift_count]
-    rest = [pattern for pattern in by_capture if pattern not in chosen]
-    for step in range(1, spread_count + 1):
-        if rest:
-            chosen.append(rest[min(len(rest) - 1, round(step * (len(rest) - 1) / spread_count))])
+    orders = [sorted(activity, key=lambda pattern: (-activity[pattern][f"{phase}_wsa"], pattern)) for phase in PHASES]
+    chosen = orders[0][:capture_count]
+    chosen += [pattern for pattern in orders[1] if pattern not in chosen][:shift_count]
+    for index, order in enumerate(orders):
+        steps = len(range(index, spread_count, 2))
+        rest = [pattern for pattern in order if pattern not in chosen]
+        for step in range(1, steps + 1):
+            if rest:
+                chosen.append(rest[round(step * (len(rest) - 1) / steps)])
     points = [(pattern, "low") for pattern in dict.fromkeys(chosen)]
     if random_activity and random_count:
         by_phase = [sorted(random_activity, key=lambda pattern: (-random_activity[pattern][f"{phase}_wsa"], pattern))
@@ -211,17 +214,34 @@ def fit(points, phase, limit):
     residuals = [y - (offset + slope * x) for x, y in pairs]
     total = sum((y - mean_y) ** 2 for _, y in pairs)
     r2 = 1 - sum(value ** 2 for value in residuals) / total if total else 0.0
+    span = (min(x for x, _ in pairs), max(x for x, _ in pairs))
+    power_span = max(y for _, y in pairs) - min(y for _, y in pairs)
+    found = {"slope": slope, "offset": offset, "line": (offset, slope), "r2": r2, "residuals": residuals, "count": count, "span": span,
+             "method": "line"}
+
+    # Where the power barely moves over the points, no line can be told from the scatter. The threshold is then the
+    # bound through the origin, from the point of highest power per WSA below the limit: power never falls as WSA
+    # grows and is never negative at zero WSA, so that ratio taken up to full load stays at or under it.
+    if r2 < LEAST_R2 and power_span <= FLAT_SHARE * limit:
+        below = [(x, y) for x, y in pairs if 0 < y <= limit and x > 0]
+        if not below:
+            raise MeasureError(f"{phase} fit: no point below the limit for a bound through the origin")
+        threshold = min(x * limit / y for x, y in below)
+        found.update(method="bound", offset=0.0, slope=limit / threshold, margin=0.0, threshold=threshold)
+        return found
     if slope <= 0:
         raise MeasureError(f"{phase} fit: slope {slope:.4g} mW per WSA is not positive")
     if r2 < LEAST_R2:
-        raise MeasureError(f"{phase} fit: R2 {r2:.3f} is below {LEAST_R2}")
+        raise MeasureError(f"{phase} fit: R2 {r2:.3f} is below {LEAST_R2}, with the power spanning "
+                           f"{power_span:.3f} mW")
+
     # The threshold is where the fit, raised by its largest positive residual, reaches the limit.
     margin = max(0.0, max(residuals))
     threshold = (limit - offset - margin) / slope
     if threshold <= 0:
         raise MeasureError(f"{phase} fit: the limit is reached at no positive activity")
-    return {"offset": offset, "slope": slope, "r2": r2, "residuals": residuals, "margin": margin,
-            "threshold": threshold, "count": count, "span": (min(x for x, _ in pairs), max(x for x, _ in pairs))}
+    found.update(margin=margin, threshold=threshold)
+    return found
 
 
 def write_fit(path, fits):
@@ -283,9 +303,13 @@ def print_points(points, limit):
 
 def print_fit(phase, found):
     residuals = " ".join(f"{value:+.3f}" for value in found["residuals"])
-    print(f"fit {phase}: power = {found['offset']:.3f} mW + {found['slope']:.4e} mW x WSA over {found['count']} "
-          f"points, WSA {found['span'][0]:.1f} to {found['span'][1]:.1f}, R2 {found['r2']:.4f}")
+    offset, slope = found["line"]
+    print(f"fit {phase}: power = {offset:.3f} mW + {slope:.4e} mW x WSA over {found['count']} points, WSA "
+          f"{found['span'][0]:.1f} to {found['span'][1]:.1f}, R2 {found['r2']:.4f}")
     print(f"fit {phase}: residuals (mW) {residuals}")
+    if found["method"] == "bound":
+        print(f"fit {phase}: the power spans less than {100 * FLAT_SHARE:g}% of full load and follows no line, so "
+              f"the threshold is the bound through the origin, {found['slope']:.4e} mW x WSA")
 
 
 def measure_points(folder, points_path, activity, random_activity):
@@ -308,11 +332,14 @@ def calibrate(folder, points_path, activity_path, random_path, bist_path, thresh
     for phase in PHASES:
         found = fits[phase]
         print_fit(phase, found)
-        print(f"threshold {phase}: {found['threshold']:.1f} WSA, where the fit raised by {found['margin']:.3f} mW "
-              f"reaches {limit:.3f} mW")
+        if found["method"] == "line":
+            print(f"threshold {phase}: {found['threshold']:.1f} WSA, where the fit raised by {found['margin']:.3f} "
+                  f"mW reaches {limit:.3f} mW")
+        else:
+            print(f"threshold {phase}: {found['threshold']:.1f} WSA, where the bound reaches {limit:.3f} mW")
         if found["threshold"] > found["span"][1]:
             print(f"note: the {phase} threshold lies above the largest measured activity "
-                  f"({found['span'][1]:.1f} WSA), so it is an extrapolation of the fit")
+                  f"({found['span'][1]:.1f} WSA), so it is an extrapolation")
     Path(threshold_path).write_text("".join(f"{phase} {fits[phase]['threshold']:.1f}\n"
                                             for phase in ("capture", "shift")))
     write_fit(fit_path, fits)

@@ -25,6 +25,7 @@ CASES = {
         "cut_report": "the power report of one point ends before its power section closes",
         "few_points": "three points only",
         "negative_slope": "capture power falls as the activity rises",
+        "scattered": "capture power spans 8 mW with no relation to the activity",
         "sram_access": "a macro chip enable is high for two shift cycles of one window",
         "short_window": "one activity record is shorter than its window",
         "ended_early": "one window run ended 100 ps before the end of its window",
@@ -126,6 +127,8 @@ def calibration(folder, case):
         capture_mw = capture_power(capture_wsa) + offset
         if case == "negative_slope":
             capture_mw = 40.0 - 1.2e-3 * capture_wsa + offset
+        elif case == "scattered":
+            capture_mw = 12.0 + 8.0 * ((pattern * 7) % 5) / 4
         write_point(folder, pattern, fill, capture_mw, shift_power(shift_wsa) - offset)
     # The random-fill run's own table gives its random-fill points their activity.
     chosen = {pattern: (capture, shift) for pattern, fill, capture, shift in CALIBRATION if fill == "low"}
