@@ -174,7 +174,9 @@ TEST_POWER_RANDOM ?= 2
 TEST_POWER_WRITER := scripts/stil_write.py
 TEST_POWER_READER := scripts/stil_read.py
 TEST_POWER_BENCH := tb/netlist/stil_test_tb.sv
-TEST_POWER_SIM = $(SIM_TOOL) sim -nospecify $(GATE_START) --threads $(MEASURE_THREADS) --top stil_test_tb \
+# An activity run takes about two minutes on one thread or two, against seconds without the record, so the shift
+# and capture runs of a point go side by side on one thread each.
+TEST_POWER_SIM = $(SIM_TOOL) sim -nospecify $(GATE_START) --threads 1 --top stil_test_tb \
   --top window_end $(TEST_POWER_BENCH) tb/netlist/window_end.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(MEASURE_NETLIST)
 
 # A random-fill run of the ATPG, where there is one, adds its worst patterns to the calibration.
@@ -197,8 +199,11 @@ while read -r pattern fill; do \
     run=$${name}_$$phase; \
     read -r from to <<< "$$(sed -n "s/^$$phase //p" $(1)/gate/$$name.windows)"; \
     $(TEST_POWER_SIM) +incdir+$(1)/data/$$name +window_end_ps=$$to --activity $(1)/gate/$$run.saif \
-      --activity-scope stil_test_tb.dut --activity-from $$from > $(1)/gate/$$run.log 2>&1 || \
-      { tail -5 $(1)/gate/$$run.log; exit 1; }; \
+      --activity-scope stil_test_tb.dut --activity-from $$from < /dev/null > $(1)/gate/$$run.log 2>&1 & \
+  done; \
+  wait -n && wait -n || { tail -5 $(1)/gate/$${name}_*.log; wait; exit 1; }; \
+  for phase in shift capture; do \
+    run=$${name}_$$phase; \
     python3 scripts/power_ratios.py pins $(MEASURE_NETLIST) $(1)/gate/$$run.saif $(1)/gate/$$run.pins.saif || exit 1; \
     MEASURE_DB=$(MEASURE_DB) ACTIVITY=$(1)/gate/$$run.pins.saif ACTIVITY_SCOPE=stil_test_tb/dut \
       REPORT=$(1)/power/$$run.txt $(PNR_CMD) scripts/power_ratios.tcl > $(1)/power/$$run.log 2>&1 || \
