@@ -265,6 +265,7 @@ test-power: $(TEST_POWER_LIMIT) $(TEST_POWER_SET)/diorite_mld_transition.pat $(T
 TEST_DROP := $(TEST_POWER)/drop
 TEST_DROP_SUPPLY ?= 0.70
 TEST_DROP_PICTURE ?= $(PICTURES_DIR)/test_drop.png
+TEST_DROP_SET ?= transition
 
 # Arguments: case folder, power scale
 define test_drop_solve
@@ -299,7 +300,7 @@ test-drop: $(TEST_POWER)/worst_capture.txt $(MEASURE)/power/workload.cells.txt s
 	    --limit 2.4 --supply $(TEST_DROP_SUPPLY) || status=1; } > $(TEST_DROP)/report.txt; \
 	cat $(TEST_DROP)/report.txt; \
 	$(PYTHON_EXE) scripts/ir_map.py $(TEST_DROP)/cycle_125 $(BUILD)/final/$(DESIGN).def $(TEST_DROP_PICTURE) \
-	  "pattern $$pattern launch to capture at 1.25 times its power (estimate) of $(PICTURES_RUN)" $(MACRO_LEFS) \
+	  "$(TEST_DROP_SET) pattern $$pattern, worst cycle at 1.25 times (estimate)" $(MACRO_LEFS) \
 	  || status=1; \
 	exit $$status
 
