@@ -1,14 +1,15 @@
 Measurements
 ============
 
-Diorite-MLD has five targets that the sign-off command does not judge: the clock insertion
+Diorite-MLD has six targets that the sign-off command does not judge: the clock insertion
 delay and skew, the standard-cell power of idle and partial load against full load, the
-power of each memory BIST session against full load, the outline of the final layout, and
-the shares of SLVT cells and of gated flops in the final netlist. We measure each with a
-script of our own on the final layout in the build folder, so a rebuilt layout is measured
-by running the make target again. Every figure below is release 1.2's and comes from the
-final layout of layout run 19, the working build of ``make signoff``, which runs every target
-in the table but ``make measure-cases``.
+power of each memory BIST session and of the test patterns against full load, the outline
+of the final layout, and the shares of SLVT cells and of gated flops in the final netlist.
+We measure each with a script of our own on the final layout in the build folder, so a
+rebuilt layout is measured by running the make target again. Every figure below but those
+of the test patterns is release 1.2's and comes from the final layout of layout run 19,
+the working build of ``make signoff``, which runs every target in the table but ``make
+measure-cases`` and the test power targets.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +30,12 @@ in the table but ``make measure-cases``.
      - every script above on the bad inputs in ``tests/cases/measure``
    * - ``make netlist-targets``
      - ``scripts/netlist_targets.py``, with its own bad input
+   * - ``make test-power-calibrate``, ``make test-power``
+     - ``scripts/test_power.py``, with the STIL files, the netlist bench and the BIST report
+   * - ``make test-drop``
+     - ``scripts/test_drop.py`` and ``scripts/test_drop.tcl``, picture by ``scripts/ir_map.py``
+   * - ``make test-power-cases``
+     - the test power and drop scripts on the bad inputs of ``tests/cases/test_power``
 
 ``make measure-cases`` was run separately in run 19's build folder, and again in run 20's
 with the power-by-part cases added, and every spoiled input failed as it must. The log of run 19 gives no runtimes, so the targets were not timed in
@@ -336,6 +343,95 @@ from it at the next edge, one edge after the window closes. That gives 1 + 2,564
 edges from the fall of ``re_ready`` to done, which the testbench's ``bist`` run checks to
 the cycle.
 
+Test power
+----------
+
+The specification holds the transition patterns to full-load power on the basis of the
+BIST check, in two phases: the shift, averaged over one load and unload at 100 MHz, and the
+launch-to-capture cycle at 1.25 ns. Full load is the total that ``make bist-power`` gives in
+the same build, standard cells plus counted SRAM accesses (28.63 mW on layout run 19). Under
+the memory test select the macros take no access, so a pattern's figure is its standard-cell
+power alone, and every recorded window is checked for a ``ce_in`` that rises or is unknown.
+
+The ATPG gives every pattern its weighted switching activity (WSA), toggles times net load,
+for the launch-to-capture cycle and for the shift, from its own zero-delay simulation. We
+measure a few patterns in full and fit power against WSA, and the ATPG drops every pattern
+whose WSA lies above the threshold that the fit gives.
+
+* ``make test-power-calibrate`` takes the unscreened set: the four worst patterns by
+  capture WSA, the two worst by shift WSA among the rest, and the lowest pattern by each,
+  which give the fits their span. Where a run of the ATPG with random fill exists, its
+  worst capture and worst shift patterns are added with that run's own WSA.
+* Each pattern is written to STIL as for the hand-off, and the netlist bench runs it with
+  the pattern before it, so the shift that loads it also unloads a real response. A first
+  run prints the windows and must pass. Two more runs record the activity of the shift
+  window and of the cycle from 10 ps before the launch edge to 10 ps before the capture
+  edge, and each ends at the end of its window.
+* The power of each window is read as for the full load, with the typical Liberty and the
+  extracted parasitics. A reg_clk cycle's energy is taken over 1.25 ns, so one threshold in
+  WSA holds for both domains. A stuck-at pattern has one pulse, and its cycle is the core
+  period from just before it.
+* The fit is a straight line over at least four points, with a positive slope and an R2 of
+  at least 0.9. The threshold of each phase is the WSA at which the line, raised by its
+  largest positive residual, reaches full load. It is written as the lines ``capture X``
+  and ``shift Y`` for the ATPG's power screen.
+* Where a phase's power spans less than 5% of full load over the points, no line can be
+  told from the scatter. The threshold is then the bound through the origin: the highest
+  ratio of power to WSA among the points, taken up to full load. Power never falls as WSA
+  grows and is never negative at zero WSA, so the bound stays at or under full load. A
+  line that falls, or scatters over a wider span, fails the calibration.
+* ``make test-power`` measures the four worst capture and two worst shift patterns of the
+  screened set in the same way. It fails if any of them draws more than full load, if any
+  pattern's WSA lies above the threshold, or if anything cannot be read. The whole set's
+  mean and worst WSA, with the chosen fill and with random fill of the same care bits, are
+  given in power through the fit.
+* ``make test-drop`` reads the worst measured cycle again per instance and solves the
+  static drop of each rail from the feed points of the sign-off configuration, at 1.25
+  times that power against 3% and at its own power against 2.4%. The full load is solved
+  beside it for comparison. The picture of the 1.25 times case is ``doc/test_drop.png``.
+
+Every figure here comes from zero-delay activity, which counts no glitches, so all of them
+are estimates.
+
+The transition set has not been measured yet. To try the chain on the final layout of this
+release's rebuild we ran it on the stuck-at set, with a table of our own in place of the
+ATPG's WSA (flops whose captured value differs from their load for the capture, and chain
+transitions weighted by the distance shifted for the shift). Full load came out at 28.63 mW
+again. The stuck-at patterns have random fill and one capture pulse, so they show what an
+unfilled pattern draws, not what the transition set will draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stuck-at pattern
+     - Cycle after the capture pulse (mW)
+     - Shift, load and unload (mW)
+   * - 3429 (highest cycle power)
+     - 46.04 (161% of full load)
+     - 8.40
+   * - 1998 (most flops changed, 5,588)
+     - 45.53 (159%)
+     - 8.49
+   * - 5161 (2,359 flops changed)
+     - 24.26 (85%)
+     - 8.40
+   * - 10 (one flop changed)
+     - 1.39 (5%)
+     - 8.24
+
+Over eight patterns the cycle power followed the changed flops closely (R2 0.996). The
+shift power stayed between 8.19 and 8.49 mW (29% to 30% of full load) whatever the chain
+transitions, so the shift threshold came from the bound through the origin. ``make
+test-power`` failed on this set as it must, with two patterns above full load in the cycle.
+The static drop of pattern 1998's cycle at 1.25 times its power (58.65 mW) was 9.65 mV on
+VDD and 10.04 mV on VSS (1.38% and 1.43%, against 3%), and at its own power 7.72 and
+8.03 mV (1.10% and 1.15%, against 2.4%). The full load read 6.88 and 7.39 mV with the
+same feed points. ``doc/test_drop.png`` shows the 1.25 times case.
+
+Each point takes about three minutes: the shift and capture activity runs take two minutes
+each, side by side, whatever their thread count, and the power reports half a minute each.
+The calibration of eight points ran in 38 minutes before the two runs went side by side.
+
 Outline
 -------
 
@@ -392,6 +488,16 @@ net time unknown, a session above full load, and a session whose macros are idle
 of its span. A DEF 1.5 times wider than high fails the outline check. ``make netlist-targets``
 must fail on ``tests/cases/netlist_targets/ungated.v`` and pass on ``gated.v``, and in run 19
 it did both.
+
+``make test-power-cases`` writes a consistent set of small reports for the calibration, the
+report, the bench windows and the drop, which must pass, and 17 spoiled copies, which must
+fail: a power report cut short, a window run ended early, three points, a falling or
+scattered line, no passing BIST result, random-fill points without their table, a short
+activity record, a chip enable high under the test select, a pattern above full load or
+above the threshold, a failed bench, a missing window line, pulses 2.5 ns apart, a drop
+above the limit, a cut voltage table, and power set on too few instances. A last case
+solves the real grid with the first hundred instances' power left out. All of them failed
+as they must in this release's rebuild.
 
 Not covered
 -----------
