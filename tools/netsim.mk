@@ -96,31 +96,110 @@ netsim-cases: $(NETSIM_CELLS) $(NETSIM)/rtl.f $(NETSIM_NETLIST) | $(NETSIM)/case
 	$(call netsim_fail,$(NETSIM)/logs/case_unreset_head_valid.log,XCHECK FAIL: [1-9],--top xcheck_tb tb/netlist/xcheck_tb.sv \
 	  tb/cells/icg_model.sv $(NETSIM_SRAMS) -f $(NETSIM)/cases/unreset.f)
 
-# SCAN TEST PATTERNS
-# Every SCAN_TEST_EVERY-th pattern of the ATPG, from the first, runs through load, capture and unload. The default
-# runs them all: the 9,123 of release 1.2 (layout run 19) took about 9 minutes on 4 threads beside other runs. A chain description with
-# two flops traded and a netlist with a planted stuck-at fault must both fail on a mismatch. They run every
-# SCAN_TEST_CASE_EVERY-th pattern, and the planted fault is one that those detect.
+# STIL HAND-OFF
+# Each pattern set goes to the tester as a STIL file written from the ATPG's pattern file and chain description.
+# The reader parses the whole file, holds its ports and chains to the netlist and its procedures to the test
+# procedure, and writes the bench data of the chosen patterns. With the top-up stuck-at set, the production file
+# holds the transition set and the top-up in one burst.
 ATPG_DIR ?= $(BUILD)/atpg
+STIL_DIR ?= $(ATPG_DIR)/stil
+TRANSITION_DIR ?= $(ATPG_DIR)/transition
+TOPUP_PAT ?= $(ATPG_DIR)/topup/diorite_mld_topup.pat
+STIL_WRITE = python3 scripts/stil_write.py --scan $(ATPG_DIR)/diorite_mld.scan
+STIL_READ = python3 scripts/stil_read.py --netlist $(NETSIM_NETLIST)
+STIL_BENCH = --top stil_test_tb +incdir+$(1) tb/netlist/stil_test_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS)
+STIL_FILES := $(STIL_DIR)/diorite_mld_stuck_at.stil $(STIL_DIR)/diorite_mld_transition.stil \
+  $(if $(wildcard $(TOPUP_PAT)),$(STIL_DIR)/diorite_mld_production.stil)
+
+.PHONY: stil
+stil: $(STIL_FILES)
+	@$(if $(wildcard $(TOPUP_PAT)),,echo "stil: no top-up set at $(TOPUP_PAT), so no production file")
+
+$(STIL_DIR)/diorite_mld_stuck_at.stil: $(ATPG_DIR)/diorite_mld.pat $(ATPG_DIR)/diorite_mld.scan scripts/stil_write.py
+	mkdir -p $(@D)
+	$(STIL_WRITE) $< -o $@ --title "stuck-at patterns"
+
+$(STIL_DIR)/diorite_mld_transition.stil: $(TRANSITION_DIR)/diorite_mld_transition.pat $(ATPG_DIR)/diorite_mld.scan \
+  scripts/stil_write.py
+	mkdir -p $(@D)
+	$(STIL_WRITE) $< -o $@ --title "transition patterns, launch on capture"
+
+$(STIL_DIR)/diorite_mld_production.stil: $(TRANSITION_DIR)/diorite_mld_transition.pat $(TOPUP_PAT) \
+  $(ATPG_DIR)/diorite_mld.scan scripts/stil_write.py
+	mkdir -p $(@D)
+	$(STIL_WRITE) $(TRANSITION_DIR)/diorite_mld_transition.pat $(TOPUP_PAT) -o $@ \
+	  --title "production patterns, transition and top-up stuck-at"
+
+# SCAN TEST PATTERNS
+# Every SCAN_TEST_EVERY-th stuck-at pattern of the STIL file, from the first, runs through load, capture and
+# unload. The default runs them all. Two bad inputs must fail: the reader must refuse a file written from a chain
+# description with two flops traded, and the bench must fail on the pattern that first detects a stuck-at fault
+# planted in a copy of the netlist, which runs alone.
 SCAN_TEST := $(NETSIM)/scan_test
 SCAN_TEST_EVERY ?= 1
-SCAN_TEST_CASE_EVERY ?= 20
-SCAN_TEST_BENCH = --top scan_test_tb +incdir+$(1) tb/netlist/scan_test_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS)
 
 .PHONY: scan-test
-scan-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(ATPG_DIR)/diorite_mld.pat | $(NETSIM)/logs $(NETSIM)/cases
-	python3 scripts/atpg/scan_data.py $(ATPG_DIR)/diorite_mld.pat $(ATPG_DIR)/diorite_mld.scan --out $(SCAN_TEST) \
-	  --every $(SCAN_TEST_EVERY)
-	$(call netsim_run,$(NETSIM)/logs/scan_test.log,SCAN TEST PASS,$(call SCAN_TEST_BENCH,$(SCAN_TEST)) \
-	  $(NETSIM_NETLIST))
-	python3 scripts/atpg/scan_data.py $(ATPG_DIR)/diorite_mld.pat $(ATPG_DIR)/diorite_mld.scan \
-	  --out $(NETSIM)/cases/scan_sparse --every $(SCAN_TEST_CASE_EVERY) \
-	  --faults $(ATPG_DIR)/faults.txt --plant $(NETSIM)/cases/planted.txt
+scan-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(STIL_DIR)/diorite_mld_stuck_at.stil | $(NETSIM)/logs $(NETSIM)/cases
+	$(STIL_READ) $(STIL_DIR)/diorite_mld_stuck_at.stil --every $(SCAN_TEST_EVERY) --out $(SCAN_TEST)
+	$(call netsim_run,$(NETSIM)/logs/scan_test.log,STIL TEST PASS,$(call STIL_BENCH,$(SCAN_TEST)) $(NETSIM_NETLIST))
 	python3 tests/cases/scan_test/swap_flops.py $(ATPG_DIR)/diorite_mld.scan -o $(NETSIM)/cases/swapped.scan
-	python3 scripts/atpg/scan_data.py $(ATPG_DIR)/diorite_mld.pat $(NETSIM)/cases/swapped.scan \
-	  --out $(NETSIM)/cases/scan_swapped --every $(SCAN_TEST_CASE_EVERY)
-	$(call netsim_fail,$(NETSIM)/logs/scan_test_swapped.log,SCAN TEST FAIL: [1-9][0-9]* mismatches,\
-	  $(call SCAN_TEST_BENCH,$(NETSIM)/cases/scan_swapped) $(NETSIM_NETLIST))
+	python3 scripts/stil_write.py $(ATPG_DIR)/diorite_mld.pat --scan $(NETSIM)/cases/swapped.scan \
+	  -o $(NETSIM)/cases/swapped.stil
+	if $(STIL_READ) $(NETSIM)/cases/swapped.stil > $(NETSIM)/logs/stil_swapped.log 2>&1; then \
+	  echo "stil_read passed a file with two flops traded"; exit 1; fi
+	grep '^stil_read: chain_5: cell [0-9]* is .*, the netlist' $(NETSIM)/logs/stil_swapped.log
+	python3 tests/cases/stil_test/pick_fault.py $(ATPG_DIR)/faults.txt $(STIL_DIR)/diorite_mld_stuck_at.stil \
+	  --kind stuck_at -o $(NETSIM)/cases/planted.txt
+	$(STIL_READ) $(STIL_DIR)/diorite_mld_stuck_at.stil --patterns $$(cut -d' ' -f4 $(NETSIM)/cases/planted.txt) \
+	  --out $(NETSIM)/cases/scan_planted
 	python3 tests/cases/scan_test/plant_fault.py $(NETSIM_NETLIST) $(NETSIM)/cases/planted.txt -o $(NETSIM)/cases/planted.v
-	$(call netsim_fail,$(NETSIM)/logs/scan_test_planted.log,SCAN TEST FAIL: [1-9][0-9]* mismatches,\
-	  $(call SCAN_TEST_BENCH,$(NETSIM)/cases/scan_sparse) $(NETSIM)/cases/planted.v)
+	$(call netsim_fail,$(NETSIM)/logs/scan_test_planted.log,STIL TEST FAIL: [1-9][0-9]* mismatches,\
+	  $(call STIL_BENCH,$(NETSIM)/cases/scan_planted) $(NETSIM)/cases/planted.v)
+	grep "^failing pattern $$(cut -d' ' -f4 $(NETSIM)/cases/planted.txt):" $(NETSIM)/logs/scan_test_planted.log
+
+# TRANSITION TEST PATTERNS
+# Every TRANSITION_TEST_EVERY-th transition pattern of the STIL file, from the first, is loaded, launched and
+# captured at its domain's functional period, and unloaded. The bad inputs must fail, each for its own reason: the
+# reader must refuse a file cut short and one whose core_clk launch and capture are 2.5 ns apart; one expected bit
+# flipped in pattern TRANSITION_CASE_PATTERN must give exactly that mismatch; and a netlist copy in which one net
+# rises one core_clk period late must fail on the pattern that the fault list names as its first detection, which
+# runs alone and passes when the same copy rises on time.
+TRANSITION_TEST := $(NETSIM)/transition_test
+TRANSITION_TEST_EVERY ?= 1
+TRANSITION_CASE_PATTERN ?= 1
+TRANSITION_STIL := $(STIL_DIR)/diorite_mld_transition.stil
+SLOW_TO_RISE := tests/cases/stil_test/slow_to_rise.sv
+
+.PHONY: transition-test
+transition-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(TRANSITION_STIL) $(TRANSITION_DIR)/faults.txt \
+  | $(NETSIM)/logs $(NETSIM)/cases
+	$(STIL_READ) $(TRANSITION_STIL) --every $(TRANSITION_TEST_EVERY) --out $(TRANSITION_TEST)
+	$(call netsim_run,$(NETSIM)/logs/transition_test.log,STIL TEST PASS,$(call STIL_BENCH,$(TRANSITION_TEST)) \
+	  $(NETSIM_NETLIST))
+	head -c $$(( $$(stat -c %s $(TRANSITION_STIL)) / 2 )) $(TRANSITION_STIL) > $(NETSIM)/cases/cut.stil
+	if $(STIL_READ) $(NETSIM)/cases/cut.stil > $(NETSIM)/logs/stil_cut.log 2>&1; then \
+	  echo "stil_read passed a file cut short"; exit 1; fi
+	grep 'stil_read: FAIL .*the file ends inside' $(NETSIM)/logs/stil_cut.log
+	sed "s/Period '1.25ns'/Period '2.5ns'/" $(TRANSITION_STIL) > $(NETSIM)/cases/slow_launch.stil
+	! cmp -s $(TRANSITION_STIL) $(NETSIM)/cases/slow_launch.stil
+	if $(STIL_READ) $(NETSIM)/cases/slow_launch.stil > $(NETSIM)/logs/stil_slow_launch.log 2>&1; then \
+	  echo "stil_read passed a launch and capture at twice the period"; exit 1; fi
+	grep '^stil_read: launch_capture_core_clk: launch and capture 2.500 ns apart' $(NETSIM)/logs/stil_slow_launch.log
+	python3 tests/cases/stil_test/flip_bit.py $(TRANSITION_STIL) --pattern $(TRANSITION_CASE_PATTERN) \
+	  -o $(NETSIM)/cases/flipped.stil --expect $(NETSIM)/cases/flipped.expect
+	$(STIL_READ) $(NETSIM)/cases/flipped.stil --patterns $(TRANSITION_CASE_PATTERN) --out $(NETSIM)/cases/flipped
+	$(call netsim_fail,$(NETSIM)/logs/transition_flipped.log,STIL TEST FAIL: 1 mismatches,\
+	  $(call STIL_BENCH,$(NETSIM)/cases/flipped) $(NETSIM_NETLIST))
+	grep -x -F -f $(NETSIM)/cases/flipped.expect $(NETSIM)/logs/transition_flipped.log
+	python3 tests/cases/stil_test/pick_fault.py $(TRANSITION_DIR)/faults.txt $(TRANSITION_STIL) --kind transition \
+	  -o $(NETSIM)/cases/slow_to_rise.txt
+	python3 tests/cases/stil_test/plant_slow_rise.py $(NETSIM_NETLIST) $(NETSIM)/cases/slow_to_rise.txt \
+	  -o $(NETSIM)/cases/slow_to_rise.v
+	python3 scripts/stil_read.py $(TRANSITION_STIL) --netlist $(NETSIM)/cases/slow_to_rise.v \
+	  --patterns $$(cut -d' ' -f4 $(NETSIM)/cases/slow_to_rise.txt) --out $(NETSIM)/cases/slow_to_rise
+	$(call netsim_run,$(NETSIM)/logs/transition_on_time.log,STIL TEST PASS,+define+SLOW_TO_RISE_ON_TIME \
+	  $(call STIL_BENCH,$(NETSIM)/cases/slow_to_rise) $(SLOW_TO_RISE) $(NETSIM)/cases/slow_to_rise.v)
+	$(call netsim_fail,$(NETSIM)/logs/transition_slow_to_rise.log,STIL TEST FAIL: [1-9][0-9]* mismatches,\
+	  $(call STIL_BENCH,$(NETSIM)/cases/slow_to_rise) $(SLOW_TO_RISE) $(NETSIM)/cases/slow_to_rise.v)
+	grep "^failing pattern $$(cut -d' ' -f4 $(NETSIM)/cases/slow_to_rise.txt):" \
+	  $(NETSIM)/logs/transition_slow_to_rise.log
