@@ -102,9 +102,11 @@ VIEW_MODES := func shift capture
 VIEW_CORNERS := ss ff
 VIEW_NAMES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_LIBS := $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(DESIGN)_$(name).lib)
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _capture.sdc _bist.sdc .scan) $(VIEW_LIBS)
+VIEW_STIL := $(addprefix $(VIEWS)/$(DESIGN)_,stuck_at.stil transition.stil)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _capture.sdc _bist.sdc .scan) $(VIEW_LIBS) \
+  $(VIEW_STIL)
 
-views: $(VIEW_LIBS) $(VIEWS)/$(DESIGN).scan
+views: $(VIEW_LIBS) $(VIEWS)/$(DESIGN).scan $(VIEW_STIL)
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/views.sha | $(LOGS)
 	VIEW_CORNER=layout $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS)/views_layout.log
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
@@ -116,6 +118,13 @@ $(VIEWS)/$(DESIGN).scan: $(BUILD)/final/$(DESIGN).gds scripts/scan_chains.py | $
 	mkdir -p $(VIEWS)
 	python3 scripts/scan_chains.py $(BUILD)/final/$(DESIGN).v --scan $@ > $(LOGS)/views_scan.log || \
 	  { cat $(LOGS)/views_scan.log; exit 1; }
+
+# The tester's pattern files are the STIL files that the netlist simulation reads.
+ATPG_DIR ?= $(BUILD)/atpg
+STIL_DIR ?= $(ATPG_DIR)/stil
+$(VIEWS)/$(DESIGN)_%.stil: $(STIL_DIR)/$(DESIGN)_%.stil
+	mkdir -p $(VIEWS)
+	cp $< $@
 
 # The check must also fail, each time for its own reason, on a fast view that holds the slow delays, on an abstract
 # that lost a pin and on a shift view named as a functional one.
