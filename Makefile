@@ -38,7 +38,7 @@ LOGS := $(BUILD)/logs
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOW_LIB := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts route eco final views check-views parent-timing ci-flow check-floorplan check-floorplan-cases equiv early clean-flow
+.PHONY: all synth floorplan place cts route eco final views layout-views stil-views check-views parent-timing ci-flow check-floorplan check-floorplan-cases equiv early clean-flow
 
 all: views
 
@@ -102,11 +102,14 @@ VIEW_MODES := func shift capture
 VIEW_CORNERS := ss ff
 VIEW_NAMES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_LIBS := $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(DESIGN)_$(name).lib)
-VIEW_STIL := $(addprefix $(VIEWS)/$(DESIGN)_,stuck_at.stil transition.stil)
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _capture.sdc _bist.sdc .scan) $(VIEW_LIBS) \
-  $(VIEW_STIL)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _capture.sdc _bist.sdc .scan) $(VIEW_LIBS)
+VIEW_STIL := $(addprefix $(VIEWS)/$(DESIGN)_,stuck_at.stil transition.stil production.stil)
 
-views: $(VIEW_LIBS) $(VIEWS)/$(DESIGN).scan $(VIEW_STIL)
+# The hand-off is the layout's views and the tester's pattern files. The layout's views are a target of their own,
+# so that the checks that read them need not wait for the pattern generation.
+views: layout-views stil-views
+layout-views: $(VIEW_LIBS) $(VIEWS)/$(DESIGN).scan
+stil-views: $(VIEW_STIL)
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/views.sha | $(LOGS)
 	VIEW_CORNER=layout $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS)/views_layout.log
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
@@ -137,7 +140,7 @@ BAD_VIEW = if $(call CHECK_VIEWS,$(1),$(2)) > $(BAD_VIEWS)/$(3).log; then echo "
   grep '^FAIL' $(BAD_VIEWS)/$(3).log; \
   grep -q '$(4)' $(BAD_VIEWS)/$(3).log || { echo "check_views failed $(3) for another reason"; exit 1; }
 
-check-views: views scripts/check_views.py
+check-views: layout-views scripts/check_views.py
 	ls $(VIEW_FILES) > /dev/null
 	$(call CHECK_VIEWS,$(VIEWS)/$(DESIGN).lef,$(VIEW_ARGS))
 	mkdir -p $(BAD_VIEWS)
@@ -162,7 +165,7 @@ BAD_PARENT = echo "bad input: $(1)"; \
   grep -m 3 '^FAIL' $(PARENT)/$(1).check; \
   grep -q '$(3)' $(PARENT)/$(1).check || { echo "parent_timing failed $(1) for another reason"; exit 1; }
 
-parent-timing: views scripts/parent_wrapper.py scripts/parent_timing.tcl scripts/parent_timing.py
+parent-timing: layout-views scripts/parent_wrapper.py scripts/parent_timing.tcl scripts/parent_timing.py
 	mkdir -p $(PARENT)
 	python3 scripts/parent_wrapper.py $(DESIGN) $(VIEWS)/$(DESIGN).v $(PARENT)/parent.v
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \

@@ -756,6 +756,7 @@ class Collector:
         self.blocks = []
         self.count = 0
         self.procedures = []
+        self.block_names = []
         self.kept = {}
         self.closing = None
         self.programs = None
@@ -834,10 +835,11 @@ class Collector:
                 raise StilError(f"{where}: the call labelled {self.label!r} is pattern {number} of the burst")
             procedure = self.captures.index(target)
             inputs, outputs = self.capture_data(target, parameters)
-            if self.keep(number, procedure, procedure in self.procedures):
+            if self.keep(number, procedure, procedure in self.procedures, self.block["name"]):
                 self.kept[number] = {"load": self.load, "inputs": inputs, "outputs": outputs,
                                      "procedure": procedure, "block": len(self.blocks) - 1}
             self.procedures.append(procedure)
+            self.block_names.append(self.block["name"])
             self.pending = number
             self.count += 1
             self.block_count += 1
@@ -1104,14 +1106,17 @@ def pattern_list(text):
     return numbers
 
 
-def choose(count, procedures, every, listed):
+def choose(count, procedures, block_names, every, listed, whole):
     if listed is not None:
         outside = sorted(n for n in listed if n >= count)
         if outside:
             raise StilError(f"patterns {outside[:3]} are not in the file of {count}")
         return sorted(listed)
+    missing = sorted(set(whole) - set(block_names))
+    if missing:
+        raise StilError(f"no Pattern block {missing[0]}")
     # Every n-th pattern from the first, with the first pattern of each capture procedure that the stride misses
-    chosen = set(range(0, count, every))
+    chosen = set(range(0, count, every)) | {n for n, name in enumerate(block_names) if name in whole}
     for procedure in sorted(set(procedures) - {procedures[n] for n in chosen}):
         chosen.add(procedures.index(procedure))
     return sorted(chosen)
@@ -1126,6 +1131,7 @@ def main():
     selection = parser.add_mutually_exclusive_group()
     selection.add_argument("--every", type=int, default=1, help="run every n-th pattern, from the first")
     selection.add_argument("--patterns", help="pattern numbers to run, such as 4,5 or 100-120")
+    parser.add_argument("--whole", action="append", default=[], help="Pattern block to run whole beside the stride")
     parser.add_argument("--shift-period", type=float, default=10.0, help="ns")
     parser.add_argument("--period", action="append", default=["core_clk=1.25", "reg_clk=5"],
                         help="functional period of a clock in ns, as CLOCK=NS")
@@ -1137,11 +1143,14 @@ def main():
         if args.every < 1:
             raise StilError("--every must be 1 or more")
         if listed is not None:
-            def keep(number, procedure, seen):
+            if args.whole:
+                raise StilError("--whole goes with --every, not --patterns")
+
+            def keep(number, procedure, seen, block):
                 return number in listed
         else:
-            def keep(number, procedure, seen):
-                return number % args.every == 0 or not seen
+            def keep(number, procedure, seen, block):
+                return number % args.every == 0 or not seen or block in args.whole
         stil = Stil(args.stil)
         collector = Collector(stil, keep)
         stil.parse(collector)
@@ -1152,7 +1161,7 @@ def main():
             for problem in problems[:20]:
                 print(f"stil_read: {problem}")
             raise StilError(f"{len(problems)} problems in {args.stil}")
-        numbers = choose(collector.count, collector.procedures, args.every, listed)
+        numbers = choose(collector.count, collector.procedures, collector.block_names, args.every, listed, args.whole)
         if not numbers:
             raise StilError("no patterns chosen")
         if args.out:
@@ -1163,6 +1172,8 @@ def main():
                       if k in collector.procedures)
     stride = f"patterns {args.patterns}" if args.patterns else \
         ("every pattern" if args.every == 1 else f"every {args.every}th")
+    if args.whole:
+        stride += f" and the whole of {', '.join(args.whole)}"
     print(f"stil_read: {args.stil}: {collector.count} patterns ({kinds}) in {len(stil.patterns)} blocks, "
           f"{len(stil.chains)} chains matching the netlist, {collector.shift} shift cycles; "
           f"{len(numbers)} chosen ({stride}, {numbers[0]} to {numbers[-1]})")

@@ -283,8 +283,9 @@ def main():
         return [assign(c, "P" if c in pulsed else 0) for c in clocks]
 
     write("Procedures {\n")
+    # The resets are deasserted for every shift, whatever a stuck-at capture applied to them.
     write("    \"load_unload\" {\n        W \"shift\";\n")
-    settle = test_pins + [assign("scan_en", 1)] + clocks_to(()) + [assign("po", repeat(len(outputs), "X"))]
+    settle = test_pins + resets + [assign("scan_en", 1)] + clocks_to(()) + [assign("po", repeat(len(outputs), "X"))]
     write(f"        {vector(settle)}\n")
     shift_vector = [assign("si", repeat(len(scan_in), "#")), assign("so", repeat(len(scan_out), "#"))] + \
         clocks_to(clocks)

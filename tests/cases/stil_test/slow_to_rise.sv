@@ -2,8 +2,8 @@
 
 // Passes a net with its rising edge one core_clk period late, for the planted slow-to-rise fault.
 module slow_to_rise (
-    input  logic A,
-    output logic Y
+    input  wire  A,
+    output wire  Y
 );
 
     // The rise lands 1.25 ns after the launch edge's 20 ps flop delay, so just after the capture edge. The net
