@@ -99,36 +99,35 @@ netsim-cases: $(NETSIM_CELLS) $(NETSIM)/rtl.f $(NETSIM_NETLIST) | $(NETSIM)/case
 # STIL HAND-OFF
 # Each pattern set goes to the tester as a STIL file written from the ATPG's pattern file and chain description.
 # The reader parses the whole file, holds its ports and chains to the netlist and its procedures to the test
-# procedure, and writes the bench data of the chosen patterns. With the top-up stuck-at set, the production file
-# holds the transition set and the top-up in one burst.
+# procedure, and writes the bench data of the chosen patterns. The production file holds the transition set and
+# the top-up stuck-at set in one burst.
 ATPG_DIR ?= $(BUILD)/atpg
 STIL_DIR ?= $(ATPG_DIR)/stil
-TRANSITION_DIR ?= $(ATPG_DIR)/transition
+SCAN_DESCRIPTION ?= $(ATPG_DIR)/diorite_mld.scan
+STUCK_AT_PAT ?= $(ATPG_DIR)/diorite_mld.pat
+STUCK_AT_FAULTS ?= $(ATPG_DIR)/faults.txt
+TRANSITION_PAT ?= $(ATPG_DIR)/transition/diorite_mld_transition.pat
+TRANSITION_FAULTS ?= $(ATPG_DIR)/transition/faults.txt
 TOPUP_PAT ?= $(ATPG_DIR)/topup/diorite_mld_topup.pat
-STIL_WRITE = python3 scripts/stil_write.py --scan $(ATPG_DIR)/diorite_mld.scan
+STIL_WRITE = python3 scripts/stil_write.py --scan $(SCAN_DESCRIPTION)
 STIL_READ = python3 scripts/stil_read.py --netlist $(NETSIM_NETLIST)
 STIL_BENCH = --top stil_test_tb +incdir+$(1) tb/netlist/stil_test_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS)
-STIL_FILES := $(STIL_DIR)/diorite_mld_stuck_at.stil $(STIL_DIR)/diorite_mld_transition.stil \
-  $(if $(wildcard $(TOPUP_PAT)),$(STIL_DIR)/diorite_mld_production.stil)
+STIL_FILES := $(addprefix $(STIL_DIR)/diorite_mld_,stuck_at.stil transition.stil production.stil)
 
 .PHONY: stil
 stil: $(STIL_FILES)
-	@$(if $(wildcard $(TOPUP_PAT)),,echo "stil: no top-up set at $(TOPUP_PAT), so no production file")
 
-$(STIL_DIR)/diorite_mld_stuck_at.stil: $(ATPG_DIR)/diorite_mld.pat $(ATPG_DIR)/diorite_mld.scan scripts/stil_write.py
+$(STIL_DIR)/diorite_mld_stuck_at.stil: $(STUCK_AT_PAT) $(SCAN_DESCRIPTION) scripts/stil_write.py
 	mkdir -p $(@D)
 	$(STIL_WRITE) $< -o $@ --title "stuck-at patterns"
 
-$(STIL_DIR)/diorite_mld_transition.stil: $(TRANSITION_DIR)/diorite_mld_transition.pat $(ATPG_DIR)/diorite_mld.scan \
-  scripts/stil_write.py
+$(STIL_DIR)/diorite_mld_transition.stil: $(TRANSITION_PAT) $(SCAN_DESCRIPTION) scripts/stil_write.py
 	mkdir -p $(@D)
 	$(STIL_WRITE) $< -o $@ --title "transition patterns, launch on capture"
 
-$(STIL_DIR)/diorite_mld_production.stil: $(TRANSITION_DIR)/diorite_mld_transition.pat $(TOPUP_PAT) \
-  $(ATPG_DIR)/diorite_mld.scan scripts/stil_write.py
+$(STIL_DIR)/diorite_mld_production.stil: $(TRANSITION_PAT) $(TOPUP_PAT) $(SCAN_DESCRIPTION) scripts/stil_write.py
 	mkdir -p $(@D)
-	$(STIL_WRITE) $(TRANSITION_DIR)/diorite_mld_transition.pat $(TOPUP_PAT) -o $@ \
-	  --title "production patterns, transition and top-up stuck-at"
+	$(STIL_WRITE) $(TRANSITION_PAT) $(TOPUP_PAT) -o $@ --title "production patterns, transition and top-up stuck-at"
 
 # SCAN TEST PATTERNS
 # Every SCAN_TEST_EVERY-th stuck-at pattern of the STIL file, from the first, runs through load, capture and
@@ -137,20 +136,20 @@ $(STIL_DIR)/diorite_mld_production.stil: $(TRANSITION_DIR)/diorite_mld_transitio
 # planted in a copy of the netlist, which runs alone.
 SCAN_TEST := $(NETSIM)/scan_test
 SCAN_TEST_EVERY ?= 1
+STUCK_AT_STIL := $(STIL_DIR)/diorite_mld_stuck_at.stil
 
 .PHONY: scan-test
-scan-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(STIL_DIR)/diorite_mld_stuck_at.stil | $(NETSIM)/logs $(NETSIM)/cases
-	$(STIL_READ) $(STIL_DIR)/diorite_mld_stuck_at.stil --every $(SCAN_TEST_EVERY) --out $(SCAN_TEST)
+scan-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(STUCK_AT_STIL) | $(NETSIM)/logs $(NETSIM)/cases
+	$(STIL_READ) $(STUCK_AT_STIL) --every $(SCAN_TEST_EVERY) --out $(SCAN_TEST)
 	$(call netsim_run,$(NETSIM)/logs/scan_test.log,STIL TEST PASS,$(call STIL_BENCH,$(SCAN_TEST)) $(NETSIM_NETLIST))
-	python3 tests/cases/scan_test/swap_flops.py $(ATPG_DIR)/diorite_mld.scan -o $(NETSIM)/cases/swapped.scan
-	python3 scripts/stil_write.py $(ATPG_DIR)/diorite_mld.pat --scan $(NETSIM)/cases/swapped.scan \
-	  -o $(NETSIM)/cases/swapped.stil
+	python3 tests/cases/scan_test/swap_flops.py $(SCAN_DESCRIPTION) -o $(NETSIM)/cases/swapped.scan
+	python3 scripts/stil_write.py $(STUCK_AT_PAT) --scan $(NETSIM)/cases/swapped.scan -o $(NETSIM)/cases/swapped.stil
 	if $(STIL_READ) $(NETSIM)/cases/swapped.stil > $(NETSIM)/logs/stil_swapped.log 2>&1; then \
 	  echo "stil_read passed a file with two flops traded"; exit 1; fi
 	grep '^stil_read: chain_5: cell [0-9]* is .*, the netlist' $(NETSIM)/logs/stil_swapped.log
-	python3 tests/cases/stil_test/pick_fault.py $(ATPG_DIR)/faults.txt $(STIL_DIR)/diorite_mld_stuck_at.stil \
-	  --kind stuck_at -o $(NETSIM)/cases/planted.txt
-	$(STIL_READ) $(STIL_DIR)/diorite_mld_stuck_at.stil --patterns $$(cut -d' ' -f4 $(NETSIM)/cases/planted.txt) \
+	python3 tests/cases/stil_test/pick_fault.py $(STUCK_AT_FAULTS) $(STUCK_AT_STIL) --kind stuck_at \
+	  -o $(NETSIM)/cases/planted.txt
+	$(STIL_READ) $(STUCK_AT_STIL) --patterns $$(cut -d' ' -f4 $(NETSIM)/cases/planted.txt) \
 	  --out $(NETSIM)/cases/scan_planted
 	python3 tests/cases/scan_test/plant_fault.py $(NETSIM_NETLIST) $(NETSIM)/cases/planted.txt -o $(NETSIM)/cases/planted.v
 	$(call netsim_fail,$(NETSIM)/logs/scan_test_planted.log,STIL TEST FAIL: [1-9][0-9]* mismatches,\
@@ -158,22 +157,22 @@ scan-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(STIL_DIR)/diorite_mld_stuck_at.st
 	grep "^failing pattern $$(cut -d' ' -f4 $(NETSIM)/cases/planted.txt):" $(NETSIM)/logs/scan_test_planted.log
 
 # TRANSITION TEST PATTERNS
-# Every TRANSITION_TEST_EVERY-th transition pattern of the STIL file, from the first, is loaded, launched and
-# captured at its domain's functional period, and unloaded. The bad inputs must fail, each for its own reason: the
-# reader must refuse a file cut short and one whose core_clk launch and capture are 2.5 ns apart; one expected bit
+# Every TRANSITION_EVERY-th transition pattern of the STIL file, from the first, is loaded, launched and captured
+# at its domain's functional period, and unloaded. The bad inputs must fail, each for its own reason: the reader
+# must refuse a file cut short and one whose core_clk launch and capture are 2.5 ns apart; one expected bit
 # flipped in pattern TRANSITION_CASE_PATTERN must give exactly that mismatch; and a netlist copy in which one net
 # rises one core_clk period late must fail on the pattern that the fault list names as its first detection, which
 # runs alone and passes when the same copy rises on time.
 TRANSITION_TEST := $(NETSIM)/transition_test
-TRANSITION_TEST_EVERY ?= 1
+TRANSITION_EVERY ?= 1
 TRANSITION_CASE_PATTERN ?= 1
 TRANSITION_STIL := $(STIL_DIR)/diorite_mld_transition.stil
 SLOW_TO_RISE := tests/cases/stil_test/slow_to_rise.sv
 
 .PHONY: transition-test
-transition-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(TRANSITION_STIL) $(TRANSITION_DIR)/faults.txt \
+transition-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(TRANSITION_STIL) $(TRANSITION_FAULTS) \
   | $(NETSIM)/logs $(NETSIM)/cases
-	$(STIL_READ) $(TRANSITION_STIL) --every $(TRANSITION_TEST_EVERY) --out $(TRANSITION_TEST)
+	$(STIL_READ) $(TRANSITION_STIL) --every $(TRANSITION_EVERY) --out $(TRANSITION_TEST)
 	$(call netsim_run,$(NETSIM)/logs/transition_test.log,STIL TEST PASS,$(call STIL_BENCH,$(TRANSITION_TEST)) \
 	  $(NETSIM_NETLIST))
 	head -c $$(( $$(stat -c %s $(TRANSITION_STIL)) / 2 )) $(TRANSITION_STIL) > $(NETSIM)/cases/cut.stil
@@ -191,7 +190,7 @@ transition-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(TRANSITION_STIL) $(TRANSITI
 	$(call netsim_fail,$(NETSIM)/logs/transition_flipped.log,STIL TEST FAIL: 1 mismatches,\
 	  $(call STIL_BENCH,$(NETSIM)/cases/flipped) $(NETSIM_NETLIST))
 	grep -x -F -f $(NETSIM)/cases/flipped.expect $(NETSIM)/logs/transition_flipped.log
-	python3 tests/cases/stil_test/pick_fault.py $(TRANSITION_DIR)/faults.txt $(TRANSITION_STIL) --kind transition \
+	python3 tests/cases/stil_test/pick_fault.py $(TRANSITION_FAULTS) $(TRANSITION_STIL) --kind transition \
 	  -o $(NETSIM)/cases/slow_to_rise.txt
 	python3 tests/cases/stil_test/plant_slow_rise.py $(NETSIM_NETLIST) $(NETSIM)/cases/slow_to_rise.txt \
 	  -o $(NETSIM)/cases/slow_to_rise.v
@@ -203,3 +202,33 @@ transition-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(TRANSITION_STIL) $(TRANSITI
 	  $(call STIL_BENCH,$(NETSIM)/cases/slow_to_rise) $(SLOW_TO_RISE) $(NETSIM)/cases/slow_to_rise.v)
 	grep "^failing pattern $$(cut -d' ' -f4 $(NETSIM)/cases/slow_to_rise.txt):" \
 	  $(NETSIM)/logs/transition_slow_to_rise.log
+
+# PRODUCTION PATTERNS
+# The production file's top-up block runs whole, and its transition block every PRODUCTION_EVERY-th pattern,
+# since transition-test runs those from their own file. The switch between the blocks is simulated as written.
+PRODUCTION_TEST := $(NETSIM)/production_test
+PRODUCTION_EVERY ?= 100
+PRODUCTION_STIL := $(STIL_DIR)/diorite_mld_production.stil
+
+.PHONY: production-test
+production-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(PRODUCTION_STIL) | $(NETSIM)/logs
+	$(STIL_READ) $(PRODUCTION_STIL) --every $(PRODUCTION_EVERY) --whole $(basename $(notdir $(TOPUP_PAT))) \
+	  --out $(PRODUCTION_TEST)
+	$(call netsim_run,$(NETSIM)/logs/production_test.log,STIL TEST PASS,$(call STIL_BENCH,$(PRODUCTION_TEST)) \
+	  $(NETSIM_NETLIST))
+
+# SMALL DESIGN
+# A netlist of the block's ports around 49 scan flops, with pattern sets and fault lists whose responses its
+# generator computes, goes through the same STIL targets, bad inputs included. It needs no layout, so CI runs it.
+STIL_SMALL ?= build/stil_small
+
+.PHONY: stil-small
+stil-small:
+	rm -rf $(STIL_SMALL)
+	python3 tests/cases/stil_test/small_design.py --out $(STIL_SMALL)
+	$(MAKE) --no-print-directory stil scan-test transition-test production-test NETSIM=$(STIL_SMALL)/netsim \
+	  NETSIM_NETLIST=$(STIL_SMALL)/netlist/diorite_mld.v ATPG_DIR=$(STIL_SMALL)/atpg \
+	  STUCK_AT_PAT=$(STIL_SMALL)/patterns/stuck_at.pat STUCK_AT_FAULTS=$(STIL_SMALL)/patterns/stuck_at_faults.txt \
+	  TRANSITION_PAT=$(STIL_SMALL)/patterns/transition.pat \
+	  TRANSITION_FAULTS=$(STIL_SMALL)/patterns/transition_faults.txt TOPUP_PAT=$(STIL_SMALL)/patterns/topup.pat \
+	  PRODUCTION_EVERY=4
