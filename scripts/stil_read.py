@@ -1171,7 +1171,7 @@ def main():
     kinds = ", ".join(f"{collector.procedures.count(k)} {name}" for k, name in enumerate(collector.captures)
                       if k in collector.procedures)
     stride = f"patterns {args.patterns}" if args.patterns else \
-        ("every pattern" if args.every == 1 else f"every {args.every}th")
+        ("every pattern" if args.every == 1 else f"one in {args.every}")
     if args.whole:
         stride += f" and the whole of {', '.join(args.whole)}"
     print(f"stil_read: {args.stil}: {collector.count} patterns ({kinds}) in {len(stil.patterns)} blocks, "
