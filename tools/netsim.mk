@@ -131,11 +131,13 @@ $(STIL_DIR)/diorite_mld_production.stil: $(TRANSITION_PAT) $(TOPUP_PAT) $(SCAN_D
 
 # SCAN TEST PATTERNS
 # Every SCAN_TEST_EVERY-th stuck-at pattern of the STIL file, from the first, runs through load, capture and
-# unload. The default runs them all. Two bad inputs must fail: the reader must refuse a file written from a chain
-# description with two flops traded, and the bench must fail on the pattern that first detects a stuck-at fault
-# planted in a copy of the netlist, which runs alone.
+# unload. The default runs them all. The bad inputs must fail: the reader must refuse a file written from a chain
+# description with two flops traded, the bench must fail on every SCAN_TEST_CASE_EVERY-th pattern of that file
+# with the true chains put back, and on the pattern that first detects a stuck-at fault planted in a copy of the
+# netlist, which runs alone.
 SCAN_TEST := $(NETSIM)/scan_test
 SCAN_TEST_EVERY ?= 1
+SCAN_TEST_CASE_EVERY ?= 20
 STUCK_AT_STIL := $(STIL_DIR)/diorite_mld_stuck_at.stil
 
 .PHONY: scan-test
@@ -147,6 +149,11 @@ scan-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(STUCK_AT_STIL) | $(NETSIM)/logs $
 	if $(STIL_READ) $(NETSIM)/cases/swapped.stil > $(NETSIM)/logs/stil_swapped.log 2>&1; then \
 	  echo "stil_read passed a file with two flops traded"; exit 1; fi
 	grep '^stil_read: chain_5: cell [0-9]* is .*, the netlist' $(NETSIM)/logs/stil_swapped.log
+	python3 tests/cases/stil_test/restore_chains.py $(STUCK_AT_STIL) $(NETSIM)/cases/swapped.stil \
+	  -o $(NETSIM)/cases/swapped_data.stil
+	$(STIL_READ) $(NETSIM)/cases/swapped_data.stil --every $(SCAN_TEST_CASE_EVERY) --out $(NETSIM)/cases/scan_swapped
+	$(call netsim_fail,$(NETSIM)/logs/scan_test_swapped.log,STIL TEST FAIL: [1-9][0-9]* mismatches,\
+	  $(call STIL_BENCH,$(NETSIM)/cases/scan_swapped) $(NETSIM_NETLIST))
 	python3 tests/cases/stil_test/pick_fault.py $(STUCK_AT_FAULTS) $(STUCK_AT_STIL) --kind stuck_at \
 	  -o $(NETSIM)/cases/planted.txt
 	$(STIL_READ) $(STUCK_AT_STIL) --patterns $$(cut -d' ' -f4 $(NETSIM)/cases/planted.txt) \
@@ -231,4 +238,4 @@ stil-small:
 	  STUCK_AT_PAT=$(STIL_SMALL)/patterns/stuck_at.pat STUCK_AT_FAULTS=$(STIL_SMALL)/patterns/stuck_at_faults.txt \
 	  TRANSITION_PAT=$(STIL_SMALL)/patterns/transition.pat \
 	  TRANSITION_FAULTS=$(STIL_SMALL)/patterns/transition_faults.txt TOPUP_PAT=$(STIL_SMALL)/patterns/topup.pat \
-	  PRODUCTION_EVERY=4
+	  PRODUCTION_EVERY=4 SCAN_TEST_CASE_EVERY=2
