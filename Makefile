@@ -377,7 +377,7 @@ pictures-cases:
 
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := model-check unit test-register-cases bench mutant-proof pictures-cases ci-flow check-floorplan-cases
+CI_STEPS := model-check unit test-register-cases bench mutant-proof pictures-cases ci-flow check-floorplan-cases stil-small
 
 .PHONY: ci
 ci:
