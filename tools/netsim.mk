@@ -166,10 +166,10 @@ scan-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(STUCK_AT_STIL) | $(NETSIM)/logs $
 # TRANSITION TEST PATTERNS
 # Every TRANSITION_EVERY-th transition pattern of the STIL file, from the first, is loaded, launched and captured
 # at its domain's functional period, and unloaded. The bad inputs must fail, each for its own reason: the reader
-# must refuse a file cut short and one whose core_clk launch and capture are 2.5 ns apart; one expected bit
-# flipped in pattern TRANSITION_CASE_PATTERN must give exactly that mismatch; and a netlist copy in which one net
-# rises one core_clk period late must fail on the pattern that the fault list names as its first detection, which
-# runs alone and passes when the same copy rises on time.
+# must refuse a file cut short, one whose core_clk launch and capture are 2.5 ns apart and one that asserts the
+# core reset through them; one expected bit flipped in pattern TRANSITION_CASE_PATTERN must give exactly that
+# mismatch; and a netlist copy in which one net rises one core_clk period late must fail on the pattern that the
+# fault list names as its first detection, which runs alone and passes when the same copy rises on time.
 TRANSITION_TEST := $(NETSIM)/transition_test
 TRANSITION_EVERY ?= 1
 TRANSITION_CASE_PATTERN ?= 1
@@ -191,6 +191,12 @@ transition-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(TRANSITION_STIL) $(TRANSITI
 	if $(STIL_READ) $(NETSIM)/cases/slow_launch.stil > $(NETSIM)/logs/stil_slow_launch.log 2>&1; then \
 	  echo "stil_read passed a launch and capture at twice the period"; exit 1; fi
 	grep '^stil_read: launch_capture_core_clk: launch and capture 2.500 ns apart' $(NETSIM)/logs/stil_slow_launch.log
+	sed '/^    "launch_capture_core_clk" {/,/^    }$$/ s/"core_rst_n" = 1;/"core_rst_n" = 0;/' $(TRANSITION_STIL) \
+	  > $(NETSIM)/cases/reset_low.stil
+	! cmp -s $(TRANSITION_STIL) $(NETSIM)/cases/reset_low.stil
+	if $(STIL_READ) $(NETSIM)/cases/reset_low.stil > $(NETSIM)/logs/stil_reset_low.log 2>&1; then \
+	  echo "stil_read passed a launch and capture with the core reset asserted"; exit 1; fi
+	grep '^stil_read: launch_capture_core_clk: core_rst_n is not held at 1' $(NETSIM)/logs/stil_reset_low.log
 	python3 tests/cases/stil_test/flip_bit.py $(TRANSITION_STIL) --pattern $(TRANSITION_CASE_PATTERN) \
 	  -o $(NETSIM)/cases/flipped.stil --expect $(NETSIM)/cases/flipped.expect
 	$(STIL_READ) $(NETSIM)/cases/flipped.stil --patterns $(TRANSITION_CASE_PATTERN) --out $(NETSIM)/cases/flipped
