@@ -1132,6 +1132,7 @@ def main():
     selection.add_argument("--every", type=int, default=1, help="run every n-th pattern, from the first")
     selection.add_argument("--patterns", help="pattern numbers to run, such as 4,5 or 100-120")
     parser.add_argument("--whole", action="append", default=[], help="Pattern block to run whole beside the stride")
+    parser.add_argument("--shards", type=int, default=1, help="split the chosen patterns into this many benches")
     parser.add_argument("--shift-period", type=float, default=10.0, help="ns")
     parser.add_argument("--period", action="append", default=["core_clk=1.25", "reg_clk=5"],
                         help="functional period of a clock in ns, as CLOCK=NS")
@@ -1140,8 +1141,8 @@ def main():
 
     try:
         listed = pattern_list(args.patterns) if args.patterns else None
-        if args.every < 1:
-            raise StilError("--every must be 1 or more")
+        if args.every < 1 or args.shards < 1:
+            raise StilError("--every and --shards must be 1 or more")
         if listed is not None:
             if args.whole:
                 raise StilError("--whole goes with --every, not --patterns")
@@ -1164,8 +1165,17 @@ def main():
         numbers = choose(collector.count, collector.procedures, collector.block_names, args.every, listed, args.whole)
         if not numbers:
             raise StilError("no patterns chosen")
-        if args.out:
+        if args.out and args.shards == 1:
             write_bench_data(args.out, collector, numbers, args.stil)
+        elif args.out:
+            # Contiguous runs of the chosen patterns, one bench each. A shard opens with its first pattern's block
+            # and compares no unload before its first load, as the tester's run of the whole file does.
+            if args.shards > len(numbers):
+                raise StilError(f"{args.shards} shards for {len(numbers)} patterns")
+            bounds = [len(numbers) * k // args.shards for k in range(args.shards + 1)]
+            for shard in range(args.shards):
+                write_bench_data(args.out / f"shard_{shard}", collector, numbers[bounds[shard]:bounds[shard + 1]],
+                                 args.stil)
     except (StilError, OSError, ValueError) as error:
         sys.exit(f"stil_read: FAIL {error}")
     kinds = ", ".join(f"{collector.procedures.count(k)} {name}" for k, name in enumerate(collector.captures)
@@ -1176,7 +1186,8 @@ def main():
         stride += f" and the whole of {', '.join(args.whole)}"
     print(f"stil_read: {args.stil}: {collector.count} patterns ({kinds}) in {len(stil.patterns)} blocks, "
           f"{len(stil.chains)} chains matching the netlist, {collector.shift} shift cycles; "
-          f"{len(numbers)} chosen ({stride}, {numbers[0]} to {numbers[-1]})")
+          f"{len(numbers)} chosen ({stride}, {numbers[0]} to {numbers[-1]})"
+          f"{f' in {args.shards} shards' if args.shards > 1 and args.out else ''}")
 
 
 if __name__ == "__main__":
