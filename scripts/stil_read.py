@@ -53,6 +53,9 @@ class Lexer:
                     if closing and self.text.find(closing, self.pos + 1) < 0:
                         self.fail("the file ends inside a string or annotation")
                     self.fail(f"unparsed text {self.text[self.pos:self.pos + 30]!r}")
+                if match.end() == len(self.text) and match.lastgroup in ("word", "number"):
+                    # A file always ends with a closing brace, so a name or number at its very end was cut.
+                    self.fail("the file ends inside a name or number")
                 self.ahead = (match.lastgroup, match.group(), match.end())
         return self.ahead
 
