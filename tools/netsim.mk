@@ -182,12 +182,13 @@ scan-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(STUCK_AT_STIL) | $(NETSIM)/logs $
 	grep "^failing pattern $$(cut -d' ' -f4 $(NETSIM)/cases/planted.txt):" $(NETSIM)/logs/scan_test_planted.log
 
 # TRANSITION TEST PATTERNS
-# Every TRANSITION_EVERY-th transition pattern of the STIL file, from the first, is loaded, launched and captured
-# at its domain's functional period, and unloaded. The bad inputs must fail, each for its own reason: the reader
-# must refuse a file cut short, one whose core_clk launch and capture are 2.5 ns apart and one that asserts the
-# core reset through them; one expected bit flipped in pattern TRANSITION_CASE_PATTERN must give exactly that
-# mismatch, alone and in one shard of patterns 0 to 7; and a netlist copy in which one net rises one core_clk period late must fail on the pattern that the
-# fault list names as its first detection, which runs alone and passes when the same copy rises on time.
+# Every TRANSITION_EVERY-th transition pattern of the STIL file, from the first, is loaded, launched and captured at
+# its domain's functional period, and unloaded. The bad inputs must fail, each for its own reason: the reader must
+# refuse a file cut at a third, a half and two thirds of its length, one whose core_clk launch and capture are 2.5
+# ns apart and one that asserts the core reset through them; one expected bit flipped in pattern
+# TRANSITION_CASE_PATTERN must give exactly that mismatch, alone and in one shard of patterns 0 to 7; and a netlist
+# copy in which one net rises one core_clk period late must fail on the pattern that the fault list names as its
+# first detection, which runs alone and passes when the same copy rises on time.
 TRANSITION_TEST := $(NETSIM)/transition_test
 TRANSITION_EVERY ?= 1
 TRANSITION_CASE_PATTERN ?= 1
@@ -199,10 +200,13 @@ transition-test: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(TRANSITION_STIL) $(TRANSITI
   | $(NETSIM)/logs $(NETSIM)/cases
 	$(STIL_READ) $(TRANSITION_STIL) --every $(TRANSITION_EVERY) --shards $(NETSIM_SHARDS) --out $(TRANSITION_TEST)
 	$(call netsim_shards,$(NETSIM)/logs/transition_test,$(TRANSITION_TEST),$(NETSIM_NETLIST))
-	head -c $$(( $$(stat -c %s $(TRANSITION_STIL)) / 2 )) $(TRANSITION_STIL) > $(NETSIM)/cases/cut.stil
-	if $(STIL_READ) $(NETSIM)/cases/cut.stil > $(NETSIM)/logs/stil_cut.log 2>&1; then \
-	  echo "stil_read passed a file cut short"; exit 1; fi
-	grep 'stil_read: FAIL .*the file ends inside' $(NETSIM)/logs/stil_cut.log
+	for share in 3 2 1.5; do \
+	  head -c $$(awk "BEGIN { print int($$(stat -c %s $(TRANSITION_STIL)) / $$share) }") $(TRANSITION_STIL) \
+	    > $(NETSIM)/cases/cut.stil; \
+	  if $(STIL_READ) $(NETSIM)/cases/cut.stil > $(NETSIM)/logs/stil_cut.log 2>&1; then \
+	    echo "stil_read passed a file cut short"; exit 1; fi; \
+	  grep 'stil_read: FAIL .*the file ends inside' $(NETSIM)/logs/stil_cut.log || exit 1; \
+	done
 	sed "s/Period '1.25ns'/Period '2.5ns'/" $(TRANSITION_STIL) > $(NETSIM)/cases/slow_launch.stil
 	! cmp -s $(TRANSITION_STIL) $(NETSIM)/cases/slow_launch.stil
 	if $(STIL_READ) $(NETSIM)/cases/slow_launch.stil > $(NETSIM)/logs/stil_slow_launch.log 2>&1; then \
