@@ -330,7 +330,8 @@ mutant-proof:
 
 # PICTURES
 # The layout picture is drawn from the final DEF, the IR map from a sign-off run's ir folder. Both captions name the
-# run through PICTURES_RUN. The cases must pass on the small inputs and fail on the cut-off ones.
+# run through PICTURES_RUN. The cases must pass on the small inputs and fail on the cut-off ones, and the IR map must
+# refuse a caption with a word wider than the picture, which it cannot wrap.
 PYTHON_EXE ?= python3
 PICTURES_DIR ?= doc
 PICTURES_RUN ?= $(BUILD)
@@ -361,6 +362,12 @@ pictures-cases:
 	    echo "$$script crashed on a cut-off input"; tail -3 $(BUILD)/pictures/$$script.log; status=1; \
 	  fi; \
 	done; \
+	if $(PYTHON_EXE) scripts/ir_map.py $(PICTURE_CASES)/ir_small $(PICTURE_CASES)/small.def $(BUILD)/pictures/wide_ir.png \
+	    "sign-off of /var/cache/diorite-mld/signoff/diorite_mld/ir" $(MACRO_LEFS) > $(BUILD)/pictures/wide_ir.log 2>&1; then \
+	  echo "ir_map drew a caption wider than the picture"; status=1; \
+	elif ! tail -1 $(BUILD)/pictures/wide_ir.log | grep "^ir_map: cannot fit"; then \
+	  echo "ir_map crashed on a wide caption"; tail -3 $(BUILD)/pictures/wide_ir.log; status=1; \
+	fi; \
 	exit $$status
 
 # CI

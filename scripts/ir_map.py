@@ -1,12 +1,14 @@
 import os
+import re
 import sys
 
 import numpy
 
-from layout_image import fill, frame, put_text, write_png
+from layout_image import fill, frame, put_text, text_mask, write_png
 
 TILE_UM = 2.0
 TILE_PX = 4
+LINE_PX = 22
 RAILS = (("VDD", "VDD drop"), ("VSS", "VSS rise"))
 
 
@@ -142,14 +144,40 @@ def colour(values):
 
 
 # PICTURE
+# Titles and note are broken between sentences where they can be, else between words, so that each is drawn whole
+# at any width. A word wider than the picture stops the run rather than being cut.
+def wrap(text, limit):
+    lines = []
+    for sentence in re.split(r"(?<=\.) ", text):
+        fits = text_mask(sentence, 2).shape[1] <= limit
+        for piece in [sentence] if fits else sentence.split():
+            joined = f"{lines[-1]} {piece}" if lines else piece
+            if lines and text_mask(joined, 2).shape[1] <= limit:
+                lines[-1] = joined
+            elif text_mask(piece, 2).shape[1] <= limit:
+                lines.append(piece)
+            else:
+                fail(f"cannot fit {piece[:40]!r} into the picture's width of {limit} pixels")
+    return lines
+
+
 INK = (30, 30, 30)
-LEFT, TOP, GAP = 20, 80, 40
+LEFT, GAP = 20, 40
 panel_width, panel_height = width * TILE_PX, height * TILE_PX
 bar_x = LEFT + 2 * panel_width + GAP + 30
-canvas = numpy.full((TOP + panel_height + 90, bar_x + 110, 3), 255, dtype=numpy.uint8)
-put_text(canvas, f"diorite_mld static IR drop, {caption}, supply {nominal:.2f} V", LEFT, 14, INK)
-for index, (net, title) in enumerate(RAILS):
-    x0 = LEFT + index * (panel_width + GAP)
+canvas_width = bar_x + 110
+title_lines = wrap(f"diorite_mld static IR drop, {caption}, supply {nominal:.2f} V", canvas_width - 2 * LEFT)
+note_lines = wrap(f"Worst cell pin per {TILE_UM:g} um tile, grey where a tile holds none. "
+                  "Each SRAM macro (white outline) shows its one supply point.", canvas_width - 2 * LEFT)
+panel_titles = [wrap(f"{title}, worst {worst[net] * 1000:.1f} mV ({100 * worst[net] / nominal:.2f}%)",
+                     panel_width + GAP - 10) for net, title in RAILS]
+TOP = 80 + LINE_PX * (len(title_lines) + max(map(len, panel_titles)) - 2)
+canvas_height = TOP + panel_height + 90 + LINE_PX * (len(note_lines) - 1)
+canvas = numpy.full((canvas_height, canvas_width, 3), 255, dtype=numpy.uint8)
+for number, line in enumerate(title_lines):
+    put_text(canvas, line, LEFT, 14 + LINE_PX * number, INK)
+for side, (net, _) in enumerate(RAILS):
+    x0 = LEFT + side * (panel_width + GAP)
     rgb = colour(grids[net])
     rgb[grids[net] < 0] = (150, 150, 150)
     rgb = numpy.repeat(numpy.repeat(rgb[::-1], TILE_PX, axis=0), TILE_PX, axis=1)
@@ -162,8 +190,8 @@ for index, (net, title) in enumerate(RAILS):
         value = macro_drop[net][index]
         fill(canvas, left, top_edge, right, bottom, (150, 150, 150) if value is None else colour(value).round())
         frame(canvas, left, top_edge, right, bottom, (255, 255, 255))
-    put_text(canvas, f"{title}, worst {worst[net] * 1000:.1f} mV ({100 * worst[net] / nominal:.2f}%)",
-             x0, TOP - 26, INK)
+    for number, line in enumerate(panel_titles[side]):
+        put_text(canvas, line, x0, TOP - 26 - LINE_PX * (len(panel_titles[side]) - 1 - number), INK)
 
 # Colour bar in mV
 bar_levels = numpy.linspace(scale_top, 0, panel_height)[:, None]
@@ -179,8 +207,7 @@ for tick in numpy.arange(0, scale_top * 1000 + step / 2, step):
 bar_um = 50
 fill(canvas, LEFT, TOP + panel_height + 24, LEFT + bar_um / TILE_UM * TILE_PX, TOP + panel_height + 28, INK)
 put_text(canvas, f"{bar_um} um", LEFT + bar_um / TILE_UM * TILE_PX + 10, TOP + panel_height + 19, INK)
-note = (f"Worst cell pin per {TILE_UM:g} um tile, grey where a tile holds none. "
-        "Each SRAM macro (white outline) shows its one supply point.")
-put_text(canvas, note, LEFT, TOP + panel_height + 48, (100, 100, 100))
+for number, line in enumerate(note_lines):
+    put_text(canvas, line, LEFT, TOP + panel_height + 48 + LINE_PX * number, (100, 100, 100))
 write_png(image, canvas, "scripts/ir_map.py")
 print(f"ir_map: wrote {image}, {canvas.shape[1]} x {canvas.shape[0]}, {os.path.getsize(image)} bytes")
