@@ -1,9 +1,4 @@
 // 256 x 128 SRAM with its own clock gate, BIST access, comparator and scan test register.
-//
-// The test register makes the logic around the macro testable by scan. While the memory test select is high
-// (test_mode high with trst_n low, the scan test setup), the macro is disabled, the read data comes from the
-// register, and the register captures the macro's write data with the address, write enable and requested chip
-// enable each folded by XOR into a bit of its own. With the select low the read data is the macro's.
 module mld_sram_256x128 (
     input  logic         clk,
     input  logic         rst,
