@@ -6,7 +6,8 @@ six-lane count (15 cycles per RE) and gained the frozen die area as a goal.
 Run 11 is the layout with the fixes below, built by ``make signoff`` from a
 clean checkout of commit ea3dc78. Its layout was first built and signed off
 check by check in the working build, and the clean run repeated it exactly
-(same DEF and netlist). The sign-off lines are in ``runs/signoff_report.rst``.
+(same DEF and netlist). The sign-off lines are in ``runs/signoff_report.rst``
+at commit 9f43b82.
 
 .. list-table::
    :header-rows: 1

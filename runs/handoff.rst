@@ -74,7 +74,7 @@ Figures
      - OPEN (goals), 28 passed
      - OPEN (goals), 28 passed
 
-The sign-off report of run 10 is ``runs/signoff_report.rst``.
+The sign-off report of run 10 is ``runs/signoff_report.rst`` at commit 8030b72.
 
 Hand-off views
 --------------
@@ -101,9 +101,9 @@ on a machine set up anew and an empty build folder. It took 84 minutes from
 the start of synthesis to the pictures, 71 of them in the sign-off command.
 Every stage's report equals run 9's (ECO stage: setup +0.026 ns, hold
 +0.021 ns, 26,499 um2, no cell changed), the sign-off figures equal those
-recorded in ``runs/signoff.csv``, every own script gave run 9's figures, and
-the layout and IR pictures are the same files. ``make ci`` from a clean
-checkout of the same commit passed its five steps.
+recorded in ``runs/signoff.csv`` at commit d4362a2, every own script gave
+run 9's figures, and the layout and IR pictures are the same files.
+``make ci`` from a clean checkout of the same commit passed its five steps.
 
 Reading the views into a parent
 -------------------------------

@@ -51,8 +51,9 @@ Figures
      - 0
      - 0
 
-The sign-off results of run 7 are in ``runs/signoff_report.rst``, and the own
-measurements of run 6 in the measurement note.
+The sign-off results of run 7 are in ``runs/signoff_report.rst`` at commit
+0924c1e, and the own measurements of run 6 in ``doc/measurements.rst`` at
+commit dcf8565.
 
 Not checked
 -----------
