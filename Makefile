@@ -194,18 +194,27 @@ early: $(BUILD)/placed.odb
 ci-flow: place check-floorplan equiv early
 
 # MODEL
-# The vectors under tests/cases and the whitening schedule are committed; model-check regenerates them and fails on
-# any difference.
+# The vectors under tests/cases and the whitening schedule are committed. model-check regenerates them in a copy of
+# the model and the tree under the build folder, and fails on any difference from the committed files, so that the
+# steps which read them never see a file half rewritten.
 GENERATORS := gen_vectors.py gen_bench_cases.py gen_unit_lanes.py gen_unit_whiten.py gen_unit_posterior.py gen_rate_cases.py \
   gen_whiten_schedule.py
+MODEL_CHECK := $(BUILD)/model_check
 
 .PHONY: model model-check
 model:
 	cd model && for generator in $(GENERATORS); do python3 $$generator || exit 1; done
 
-model-check: model
-	git diff --exit-code --stat -- tests/cases rtl/mld_whiten_schedule.sv
+model-check:
 	test -z "$$(git status --porcelain -- tests/cases rtl/mld_whiten_schedule.sv)"
+	rm -rf $(MODEL_CHECK)
+	mkdir -p $(MODEL_CHECK)/tests $(MODEL_CHECK)/rtl
+	cp -r model $(MODEL_CHECK)/
+	cp -r tests/cases $(MODEL_CHECK)/tests/
+	cp rtl/mld_whiten_schedule.sv $(MODEL_CHECK)/rtl/
+	cd $(MODEL_CHECK)/model && for generator in $(GENERATORS); do python3 $$generator || exit 1; done
+	diff -r -q -x __pycache__ tests/cases $(MODEL_CHECK)/tests/cases
+	diff -q rtl/mld_whiten_schedule.sv $(MODEL_CHECK)/rtl/mld_whiten_schedule.sv
 
 # TEST
 include tools/sim.mk tools/netsim.mk tools/measure.mk
