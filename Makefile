@@ -188,8 +188,9 @@ check-floorplan-cases: $(BUILD)/placed.odb
 equiv: $(BUILD)/placed.odb
 	$(EQUIV_CMD) 2>&1 | tee $(LOGS)/equiv.log
 
+EARLY_JOBS ?= 4
 early: $(BUILD)/placed.odb
-	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/placed.def 2>&1 | tee $(LOGS)/early.log
+	signoff run signoff/$(DESIGN).toml -j $(EARLY_JOBS) --early $(BUILD)/placed.def 2>&1 | tee $(LOGS)/early.log
 
 ci-flow: place check-floorplan equiv early
 
@@ -226,11 +227,24 @@ netlist-targets: $(BUILD)/final/$(DESIGN).gds
 	python3 scripts/netlist_targets.py tests/cases/netlist_targets/gated.v
 
 # BENCH
+# The function checks of the sign-off run as three runs side by side, each into a folder of its own, because one run
+# builds its benches one after another and the main bench's build alone takes about eight minutes.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+BENCH_JOBS ?= 4
+COVERAGE_JOBS ?= 4
+MUTANTS_JOBS ?= 4
 
-.PHONY: bench mutants signoff
-bench:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
+.PHONY: bench bench-runs bench-coverage bench-mutants signoff
+bench: bench-runs bench-coverage bench-mutants
+
+bench-runs:
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench --out build/signoff/bench
+
+bench-coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(COVERAGE_JOBS) --only coverage --out build/signoff/coverage
+
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(MUTANTS_JOBS) --only mutants --out build/signoff/mutants
 
 # The stuck-at patterns are generated and simulated beside the sign-off run, since neither reads the other's output
 # and the ATPG's work limits make its result independent of the machine's load. SIGNOFF_FLAGS=--release makes the
