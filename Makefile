@@ -394,15 +394,48 @@ pictures-cases:
 	exit $$status
 
 # CI
-# Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := model-check unit test-register-cases bench mutant-proof pictures-cases ci-flow check-floorplan-cases
+# Each step runs in a make of its own, up to CI_JOBS side by side, and writes a log and its result. The logs are
+# printed in the order of CI_STEPS once every step has ended, and a step that failed or left no result fails the run
+# by name. The long steps start first.
+CI_STEPS := model-check unit test-register-cases bench-runs bench-coverage bench-mutants mutant-proof pictures-cases \
+  ci-flow check-floorplan-cases
+CI_FIRST := ci-flow bench-mutants bench-coverage bench-runs
+CI_JOBS ?= 4
+CI_FLAGS ?= THREADS=3 EARLY_JOBS=3 BENCH_JOBS=1 COVERAGE_JOBS=1 MUTANTS_JOBS=2
+CI_LOGS := $(BUILD)/ci
+CI_RUNS := $(addprefix ci-step-,$(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_STEPS)))
 
-.PHONY: ci
+# The steps in flight hold about six threads. A bench build takes all the jobs of its run but uses one core, so the
+# three bench runs and the flow fit at the start, and mutant-proof waits for bench-mutants, whose two jobs it takes.
+.PHONY: ci $(CI_RUNS)
+ci-step-check-floorplan-cases: ci-step-ci-flow
+ci-step-mutant-proof: ci-step-bench-mutants
+
+# A step's make runs its own targets one at a time, outside the jobserver of the steps.
+$(CI_RUNS): ci-step-%:
+	@start=$$(date +%s); \
+	if MAKEFLAGS="$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))" $(MAKE) --no-print-directory $(CI_FLAGS) $* \
+	    > $(CI_LOGS)/$*.log 2>&1; then result=passed; else result=failed; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(CI_LOGS)/$*.result; \
+	echo "ci: $* $$result in $$seconds s"
+
 ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_RUNS); \
+	echo "ci: all steps ended in $$(( $$(date +%s) - start )) s"
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  cat $(CI_LOGS)/$$step.log; \
+	  if [ "$$(cut -d' ' -f1 $(CI_LOGS)/$$step.result 2> /dev/null)" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "== step times"; \
+	for step in $(CI_STEPS); do \
+	  printf '%-22s %s\n' $$step "$$(cat $(CI_LOGS)/$$step.result 2> /dev/null || echo 'no result')"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
