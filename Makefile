@@ -399,14 +399,14 @@ pictures-cases:
 # by name. The long steps start first.
 CI_STEPS := model-check unit test-register-cases bench-runs bench-coverage bench-mutants mutant-proof pictures-cases \
   ci-flow check-floorplan-cases
-CI_FIRST := ci-flow bench-mutants bench-coverage bench-runs
-CI_JOBS ?= 4
+CI_FIRST := ci-flow bench-mutants bench-runs bench-coverage
+CI_JOBS ?= 3
 CI_FLAGS ?= THREADS=3 EARLY_JOBS=3 BENCH_JOBS=1 COVERAGE_JOBS=1 MUTANTS_JOBS=2
 CI_LOGS := $(BUILD)/ci
 CI_RUNS := $(addprefix ci-step-,$(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_STEPS)))
 
-# The steps in flight hold about six threads. A bench build takes all the jobs of its run but uses one core, so the
-# three bench runs and the flow fit at the start, and mutant-proof waits for bench-mutants, whose two jobs it takes.
+# Only ci-flow and check-floorplan-cases (three threads) and bench-mutants and mutant-proof (two) use more than one
+# thread. Each pair runs one after the other, so three steps at a time hold six threads at most.
 .PHONY: ci $(CI_RUNS)
 ci-step-check-floorplan-cases: ci-step-ci-flow
 ci-step-mutant-proof: ci-step-bench-mutants
