@@ -1,0 +1,176 @@
+CI step times
+=============
+
+``.ci/run`` (``make ci``) passed from clean checkouts of release 1.2 in 31 and
+35 minutes, against an aim of 20. Its steps ran one after the other. We timed
+each step of that run, and then ran the steps side by side. Every run below
+started from a clean clone with an empty HOME and no other environment (``env
+-i PATH=... HOME=$(mktemp -d) PYTHON_EXE=... bash .ci/run``, with
+``THREADS=6`` added for the sequential run), on the shared 15-core machine,
+whose load average stood between 11 and 29 through these runs. The times are
+therefore those of a loaded machine. The same sequential run took 56 minutes
+here, with the layout steps at 6 threads instead of 8, where it had taken 31
+to 35 before.
+
+Where the time went
+-------------------
+
+The sequential run of commit 26627eb, with the layout steps at 6 threads,
+took 3,369 s. Two steps held 86% of it.
+
+* The sign-off's function run (lock, design, bench, coverage and mutants)
+  took 2,057 s. Most of it went to C++ builds of the main bench, which the
+  sign-off runs one after another because each build claims all the jobs of
+  the run: 8 minutes for the plain bench, 9.5 for the one with coverage and 7
+  for the one with the mutants, each on a single core.
+* The flow step took 846 s: synthesis 35, floorplan 21, global placement
+  250, floorplan check 8, equivalence 74 and the sign-off's early run 458.
+* model-check took 198 s, most of it in the whitening schedule's generator.
+  It rewrote the vectors and the schedule in place, so no step that reads
+  them could start before it ended.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 1635 s
+   PASS  coverage     3 of 3 items passed, 1658 s
+   PASS  mutants      4 of 4 items passed, 2055 s
+   PASS  sdc          44 of 44 items passed, 458 s
+
+What changed
+------------
+
+* model-check regenerates the vectors and the schedule in a copy under the
+  build folder and compares the copy with the committed files, so the tree is
+  never rewritten and no step waits for it. It still fails on any difference.
+  A committed ``framing/llr.hex`` with one digit changed failed it
+  (``Files tests/cases/framing/llr.hex and
+  build/flow/model_check/tests/cases/framing/llr.hex differ``).
+* The function checks run as three sign-off runs with their own output
+  folders (``make bench-runs``, ``bench-coverage`` and ``bench-mutants``,
+  which ``make bench`` starts together), so that the three large builds
+  proceed at once.
+* ``make ci`` starts each step in a make of its own, three at a time, with
+  the threads and jobs of ``CI_FLAGS``: 3 threads for the flow and its
+  early run, 2 jobs for the mutant run and 1 for the other two sign-off
+  runs. The flow and the floorplan cases run in turn, as do the mutant run and
+  the mutant proofs, so the steps in flight hold six threads at most. Each
+  step's log goes to ``build/flow/ci``. The logs are printed in a fixed
+  order after every step has ended, then each step's result and time, and
+  each failed step is named.
+
+No check was dropped or shortened. The sign-off's runs keep their checks and
+items, and every step runs even when another fails.
+
+Step times
+----------
+
+A first side-by-side run (commit 3a6840f) started four steps at a time. It
+passed in 2,098 s, but when the mutant proofs, the early run, the coverage run
+and model-check overlapped its steps held seven threads, and one 10 s sample
+of its processes showed 7.0 cores busy. The committed order (commit b60433b)
+runs three at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - One after another (s)
+     - Four at a time (s)
+     - Three at a time (s)
+   * - model-check
+     - 198
+     - 260
+     - 223
+   * - unit
+     - 7
+     - 7
+     - 12
+   * - test-register-cases
+     - 2
+     - 2
+     - 3
+   * - bench (one run)
+     - 2,057
+     -
+     -
+   * - bench-runs
+     -
+     - 758
+     - 710
+   * - bench-coverage
+     -
+     - 1,206
+     - 1,104
+   * - bench-mutants
+     -
+     - 1,706
+     - 1,664
+   * - mutant-proof
+     - 217
+     - 385
+     - 294
+   * - pictures-cases
+     - 3
+     - 3
+     - 3
+   * - ci-flow
+     - 846
+     - 2,003
+     - 1,910
+   * - check-floorplan-cases
+     - 37
+     - 51
+     - 43
+   * - whole run
+     - 3,369
+     - 2,098
+     - 2,129
+
+Each step takes longer side by side than alone, because it shares the cores
+and runs at fewer threads. In the committed order the flow step took 1,910 s:
+synthesis 49, floorplan 40, global placement 470, floorplan check 16,
+equivalence 113 and the early run 1,219. The early run's four SS timing runs
+took 9.5 to 15 minutes each and started one after another as its three jobs
+came free. The processes of this run, sampled every 10 s, kept 3.3 cores busy
+on average and 6.0 at most.
+
+.. code-block:: text
+
+   ci: bench-runs passed in 710 s
+   ci: bench-mutants passed in 1664 s
+   ci: bench-coverage passed in 1104 s
+   ci: ci-flow passed in 1910 s
+   ci: mutant-proof passed in 294 s
+   ci: all steps ended in 2123 s
+   ci: 10 passed, 0 failed
+
+A failing step
+--------------
+
+A clone of commit b60433b with one more commit, in which the cut-off DEF case
+of the pictures was replaced by the whole one, ran the same way. Every other
+step passed, and the run failed by that step's name with exit status 2, in
+1,926 s:
+
+.. code-block:: text
+
+   ci: pictures-cases failed in 4 s
+   ci: all steps ended in 1921 s
+   == pictures-cases
+   layout_image passed a cut-off input
+   FAILED: pictures-cases
+   ci: 9 passed, 1 failed
+
+What is open
+------------
+
+* The 20-minute aim was not reached on this machine under its load. The
+  whole run went from 56 to 35.5 minutes here.
+* mutant-proof waited 165 s for a free slot after bench-mutants ended, while
+  model-check and the unit benches ran, and it ended the run. Starting it
+  ahead of the short steps would save up to that much.
+* The early run is the longest part of the flow step. It would end sooner
+  with a job for each of its four SS runs, which the six-thread share does not
+  leave while the mutant runs and a bench build go on.
+* The lock check reads N/A in CI, as before, because no copy of the locked
+  files lies beside the clone.
