@@ -200,24 +200,34 @@ check-floorplan-cases: $(BUILD)/placed.odb
 equiv: $(BUILD)/placed.odb
 	$(EQUIV_CMD) 2>&1 | tee $(LOGS)/equiv.log
 
+EARLY_JOBS ?= 4
 early: $(BUILD)/placed.odb
-	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/placed.def 2>&1 | tee $(LOGS)/early.log
+	signoff run signoff/$(DESIGN).toml -j $(EARLY_JOBS) --early $(BUILD)/placed.def 2>&1 | tee $(LOGS)/early.log
 
 ci-flow: place check-floorplan equiv early
 
 # MODEL
-# The vectors under tests/cases and the whitening schedule are committed; model-check regenerates them and fails on
-# any difference.
+# The vectors under tests/cases and the whitening schedule are committed. model-check regenerates them in a copy of
+# the model and the tree under the build folder, and fails on any difference from the committed files, so that the
+# steps which read them never see a file half rewritten.
 GENERATORS := gen_vectors.py gen_bench_cases.py gen_unit_lanes.py gen_unit_whiten.py gen_unit_posterior.py gen_rate_cases.py \
   gen_whiten_schedule.py
+MODEL_CHECK := $(BUILD)/model_check
 
 .PHONY: model model-check
 model:
 	cd model && for generator in $(GENERATORS); do python3 $$generator || exit 1; done
 
-model-check: model
-	git diff --exit-code --stat -- tests/cases rtl/mld_whiten_schedule.sv
+model-check:
 	test -z "$$(git status --porcelain -- tests/cases rtl/mld_whiten_schedule.sv)"
+	rm -rf $(MODEL_CHECK)
+	mkdir -p $(MODEL_CHECK)/tests $(MODEL_CHECK)/rtl
+	cp -r model $(MODEL_CHECK)/
+	cp -r tests/cases $(MODEL_CHECK)/tests/
+	cp rtl/mld_whiten_schedule.sv $(MODEL_CHECK)/rtl/
+	cd $(MODEL_CHECK)/model && for generator in $(GENERATORS); do python3 $$generator || exit 1; done
+	diff -r -q -x __pycache__ tests/cases $(MODEL_CHECK)/tests/cases
+	diff -q rtl/mld_whiten_schedule.sv $(MODEL_CHECK)/rtl/mld_whiten_schedule.sv
 
 # TEST
 include tools/sim.mk tools/netsim.mk tools/measure.mk
@@ -229,11 +239,24 @@ netlist-targets: $(BUILD)/final/$(DESIGN).gds
 	python3 scripts/netlist_targets.py tests/cases/netlist_targets/gated.v
 
 # BENCH
+# The function checks of the sign-off run as three runs side by side, each into a folder of its own, because one run
+# builds its benches one after another and the main bench's build alone takes about eight minutes.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+BENCH_JOBS ?= 4
+COVERAGE_JOBS ?= 4
+MUTANTS_JOBS ?= 4
 
-.PHONY: bench mutants signoff
-bench:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
+.PHONY: bench bench-runs bench-coverage bench-mutants signoff
+bench: bench-runs bench-coverage bench-mutants
+
+bench-runs:
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench --out build/signoff/bench
+
+bench-coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(COVERAGE_JOBS) --only coverage --out build/signoff/coverage
+
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(MUTANTS_JOBS) --only mutants --out build/signoff/mutants
 
 # The stuck-at patterns are generated and simulated beside the sign-off run, since neither reads the other's output
 # and the ATPG's work limits make its result independent of the machine's load. SIGNOFF_FLAGS=--release makes the
@@ -368,7 +391,8 @@ mutant-proof:
 
 # PICTURES
 # The layout picture is drawn from the final DEF, the IR map from a sign-off run's ir folder. Both captions name the
-# run through PICTURES_RUN. The cases must pass on the small inputs and fail on the cut-off ones.
+# run through PICTURES_RUN. The cases must pass on the small inputs and fail on the cut-off ones, and the IR map must
+# refuse a caption with a word wider than the picture, which it cannot wrap.
 PYTHON_EXE ?= python3
 PICTURES_DIR ?= doc
 PICTURES_RUN ?= $(BUILD)
@@ -399,18 +423,57 @@ pictures-cases:
 	    echo "$$script crashed on a cut-off input"; tail -3 $(BUILD)/pictures/$$script.log; status=1; \
 	  fi; \
 	done; \
+	if $(PYTHON_EXE) scripts/ir_map.py $(PICTURE_CASES)/ir_small $(PICTURE_CASES)/small.def $(BUILD)/pictures/wide_ir.png \
+	    "sign-off of /var/cache/diorite-mld/signoff/diorite_mld/ir" $(MACRO_LEFS) > $(BUILD)/pictures/wide_ir.log 2>&1; then \
+	  echo "ir_map drew a caption wider than the picture"; status=1; \
+	elif ! tail -1 $(BUILD)/pictures/wide_ir.log | grep "^ir_map: cannot fit"; then \
+	  echo "ir_map crashed on a wide caption"; tail -3 $(BUILD)/pictures/wide_ir.log; status=1; \
+	fi; \
 	exit $$status
 
 # CI
-# Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := model-check unit test-register-cases bench mutant-proof pictures-cases ci-flow check-floorplan-cases stil-small
+# Each step runs in a make of its own, up to CI_JOBS side by side, and writes a log and its result. The logs are
+# printed in the order of CI_STEPS once every step has ended, and a step that failed or left no result fails the run
+# by name. The long steps start first.
+CI_STEPS := model-check unit test-register-cases bench-runs bench-coverage bench-mutants mutant-proof pictures-cases \
+  ci-flow check-floorplan-cases stil-small
+CI_FIRST := ci-flow bench-mutants bench-runs bench-coverage
+CI_JOBS ?= 3
+CI_FLAGS ?= THREADS=3 EARLY_JOBS=3 BENCH_JOBS=1 COVERAGE_JOBS=1 MUTANTS_JOBS=2
+CI_LOGS := $(BUILD)/ci
+CI_RUNS := $(addprefix ci-step-,$(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_STEPS)))
 
-.PHONY: ci
+# Only ci-flow and check-floorplan-cases (three threads) and bench-mutants and mutant-proof (two) use more than one
+# thread. Each pair runs one after the other, so three steps at a time hold six threads at most.
+.PHONY: ci $(CI_RUNS)
+ci-step-check-floorplan-cases: ci-step-ci-flow
+ci-step-mutant-proof: ci-step-bench-mutants
+
+# A step's make runs its own targets one at a time, outside the jobserver of the steps.
+$(CI_RUNS): ci-step-%:
+	@start=$$(date +%s); \
+	if MAKEFLAGS="$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))" $(MAKE) --no-print-directory $(CI_FLAGS) $* \
+	    > $(CI_LOGS)/$*.log 2>&1; then result=passed; else result=failed; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(CI_LOGS)/$*.result; \
+	echo "ci: $* $$result in $$seconds s"
+
 ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_RUNS); \
+	echo "ci: all steps ended in $$(( $$(date +%s) - start )) s"
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  cat $(CI_LOGS)/$$step.log; \
+	  if [ "$$(cut -d' ' -f1 $(CI_LOGS)/$$step.result 2> /dev/null)" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "== step times"; \
+	for step in $(CI_STEPS); do \
+	  printf '%-22s %s\n' $$step "$$(cat $(CI_LOGS)/$$step.result 2> /dev/null || echo 'no result')"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
