@@ -394,6 +394,13 @@ ATPG_CONFLICTS ?= 300 1000 20000
 ATPG_REPEAT_DIR ?= $(ATPG_DIR)/repeat
 ATPG_REPEAT_SEED ?= $(ATPG_SEED)
 ATPG_REPEAT_THREADS ?= $(ATPG_THREADS)
+TRANSITION_DIR ?= $(ATPG_DIR)/transition
+TRANSITION_RAW := $(TRANSITION_DIR)/raw
+TRANSITION_CONFLICTS ?= 300 20000
+TRANSITION_FILL ?= low-power
+TOPUP_DIR ?= $(ATPG_DIR)/topup
+ATPG_WSA_LIMIT ?=
+TRANSITION_SCRIPTS := scripts/atpg/transition.py scripts/atpg/frames.py scripts/atpg/atpg.py scripts/atpg/netmodel.py
 
 # Arguments: output folder, seed, threads
 define atpg_run
@@ -421,15 +428,60 @@ $(ATPG_DIR)/diorite_mld.pat: $(ATPG_DIR)/faultsim $(ATPG_DIR)/diorite_mld.scan s
 	$(call atpg_run,$(ATPG_DIR),$(ATPG_SEED),$(ATPG_THREADS))
 
 # A second run into its own folder must give the same patterns, fault classes and coverage. The times line of
-# the coverage report is left out of the comparison.
-atpg-repeat: $(ATPG_DIR)/diorite_mld.pat
-	$(call atpg_run,$(ATPG_REPEAT_DIR),$(ATPG_REPEAT_SEED),$(ATPG_REPEAT_THREADS))
+# the coverage report is left out of the comparison. ATPG_REPEAT_SETS picks the stuck-at run, the unscreened
+# transition run or both.
+ATPG_REPEAT_SETS ?= stuck_at transition
+
+# Arguments: first folder, second folder, files compared byte for byte
+define repeat_compare
+for file in $(3); do \
+  cmp -s $(1)/$$file $(2)/$$file || { echo "atpg-repeat: $(2)/$$file differs"; status=1; }; \
+done; \
+grep -v '^times' $(1)/coverage.txt > $(2)/coverage_first.txt; \
+grep -v '^times' $(2)/coverage.txt > $(2)/coverage_second.txt; \
+diff $(2)/coverage_first.txt $(2)/coverage_second.txt || status=1;
+endef
+
+atpg-repeat: $(ATPG_DIR)/diorite_mld.pat $(if $(filter transition,$(ATPG_REPEAT_SETS)),$(TRANSITION_RAW)/diorite_mld_transition.pat)
+	$(if $(filter stuck_at,$(ATPG_REPEAT_SETS)),$(call atpg_run,$(ATPG_REPEAT_DIR),$(ATPG_REPEAT_SEED),$(ATPG_REPEAT_THREADS)))
+	$(if $(filter transition,$(ATPG_REPEAT_SETS)),$(call transition_run,$(ATPG_REPEAT_DIR)/transition,$(ATPG_REPEAT_SEED),$(ATPG_REPEAT_THREADS)))
 	status=0; \
-	for file in diorite_mld.pat faults.txt untestable.csv redundant.txt; do \
-	  cmp -s $(ATPG_DIR)/$$file $(ATPG_REPEAT_DIR)/$$file || { echo "atpg-repeat: $$file differs"; status=1; }; \
-	done; \
-	grep -v '^times' $(ATPG_DIR)/coverage.txt > $(ATPG_REPEAT_DIR)/coverage_first.txt; \
-	grep -v '^times' $(ATPG_REPEAT_DIR)/coverage.txt > $(ATPG_REPEAT_DIR)/coverage_second.txt; \
-	diff $(ATPG_REPEAT_DIR)/coverage_first.txt $(ATPG_REPEAT_DIR)/coverage_second.txt || status=1; \
+	$(if $(filter stuck_at,$(ATPG_REPEAT_SETS)),$(call repeat_compare,$(ATPG_DIR),$(ATPG_REPEAT_DIR),diorite_mld.pat faults.txt untestable.csv redundant.txt)) \
+	$(if $(filter transition,$(ATPG_REPEAT_SETS)),$(call repeat_compare,$(TRANSITION_RAW),$(ATPG_REPEAT_DIR)/transition,diorite_mld_transition.pat faults.txt cubes.txt activity.csv)) \
 	if [ $$status -ne 0 ]; then echo "atpg-repeat: FAIL the two runs differ"; exit 1; fi; \
-	echo "atpg-repeat: PASS the two runs are identical"
+	echo "atpg-repeat: PASS the two runs are identical ($(ATPG_REPEAT_SETS))"
+
+# TRANSITION PATTERNS
+# Launch on capture from the same netlist and chains, with the stuck-at run's classes for the shift class and the
+# redundant faults. The unscreened set goes to transition/raw. atpg-screen drops every pattern above the switching
+# limits of ATPG_WSA_LIMIT (lines "capture WSA" and "shift WSA", from make test-power-calibrate), targets the faults
+# lost with new screened patterns and writes the final set to transition/. atpg-production grades the stuck-at
+# faults on the final set and keeps the stuck-at patterns that the rest need in topup/.
+
+# Arguments: output folder, seed, threads, further options
+define transition_run
+mkdir -p $(1)
+python3 scripts/atpg/transition.py $(NETSIM_NETLIST) --scan $(ATPG_DIR)/diorite_mld.scan --liberty $(LIBS_SS) $(MACRO_LIBS) \
+  --faultsim $(ATPG_DIR)/faultsim --stuck-faults $(ATPG_DIR)/faults.txt --out $(1) --threads $(3) --seed $(2) \
+  --conflicts $(TRANSITION_CONFLICTS) --fill $(TRANSITION_FILL) $(4) 2>&1 | tee $(1)/transition.log
+grep -q '^transition: at-speed coverage' $(1)/transition.log
+endef
+
+.PHONY: atpg-transition atpg-screen atpg-production
+atpg-transition: $(TRANSITION_RAW)/diorite_mld_transition.pat
+
+$(TRANSITION_RAW)/diorite_mld_transition.pat: $(ATPG_DIR)/diorite_mld.pat $(TRANSITION_SCRIPTS)
+	$(call transition_run,$(TRANSITION_RAW),$(ATPG_SEED),$(ATPG_THREADS))
+
+atpg-screen: $(TRANSITION_RAW)/diorite_mld_transition.pat
+	@test -n "$(ATPG_WSA_LIMIT)" || { echo "atpg-screen: FAIL no limit file, give ATPG_WSA_LIMIT=FILE"; exit 1; }
+	$(call transition_run,$(TRANSITION_DIR),$(ATPG_SEED),$(ATPG_THREADS),--screen $(ATPG_WSA_LIMIT) --raw $(TRANSITION_RAW))
+
+atpg-production: $(ATPG_DIR)/diorite_mld.pat scripts/atpg/production.py
+	@test -f $(TRANSITION_DIR)/diorite_mld_transition.pat || \
+	  { echo "atpg-production: FAIL no screened transition set, run make atpg-screen first"; exit 1; }
+	mkdir -p $(TOPUP_DIR)
+	python3 scripts/atpg/production.py $(NETSIM_NETLIST) --scan $(ATPG_DIR)/diorite_mld.scan --liberty $(LIBS_SS) \
+	  $(MACRO_LIBS) --faultsim $(ATPG_DIR)/faultsim --stuck $(ATPG_DIR) \
+	  --transition $(TRANSITION_DIR)/diorite_mld_transition.pat --out $(TOPUP_DIR) --threads $(ATPG_THREADS) \
+	  2>&1 | tee $(TOPUP_DIR)/production.log

@@ -764,7 +764,8 @@ class Run:
 
 
 # RESULTS
-def write_results(run, out, patterns, cubes, first, verdict, reasons, sat_counts, started, heading, limit=None):
+def write_results(run, out, patterns, cubes, first, verdict, reasons, sat_counts, started, heading, limit=None,
+                  notes=()):
     args = run.args
     builder, tf = run.builder, run.tf
     classes, first_pattern = run.final_classes(first, verdict, reasons)
@@ -789,7 +790,7 @@ def write_results(run, out, patterns, cubes, first, verdict, reasons, sat_counts
             handle.write(f"{number},{domain},{capture:.3f},{shift:.3f},{capture_random:.3f},{shift_random:.3f}\n")
     write_faults(out / "faults.txt", run, classes, first_pattern)
     summary = write_report(out / "coverage.txt", run, classes, patterns, domains, chosen, randomized, sat_counts,
-                           time.time() - started, heading, limit)
+                           time.time() - started, heading, limit, notes)
     print(summary, flush=True)
     return classes
 
@@ -848,7 +849,8 @@ def distribution(values):
             f"99% {pick(0.99):.0f}, max {ordered[-1]:.0f}, total {sum(ordered):.0f}")
 
 
-def write_report(path, run, classes, patterns, domains, chosen, randomized, sat_counts, total_time, heading, limit):
+def write_report(path, run, classes, patterns, domains, chosen, randomized, sat_counts, total_time, heading, limit,
+                 notes):
     args = run.args
     by_kind = [Counter(classes[0::2]), Counter(classes[1::2])]
     counts = by_kind[0] + by_kind[1]
@@ -884,6 +886,7 @@ def write_report(path, run, classes, patterns, domains, chosen, randomized, sat_
               f"{domains.count('reg_clk')} reg_clk)"]
     if limit:
         lines.append(f"WSA limit       capture {limit[0]:.3f}, shift {limit[1]:.3f}")
+    lines += list(notes)
     lines += ["",
               "weighted switching activity, fF toggled (zero-delay good-circuit simulation, an estimate)",
               f"capture, low-power fill  {distribution([c for c, _ in chosen])}",
@@ -937,7 +940,11 @@ def main():
     out = args.out
     out.mkdir(parents=True, exist_ok=True)
     (out / "faultsim.log").write_text("")
+    if args.screen is not None or args.raw is not None:
+        read_limits(args.screen)
     run = Run(args, out)
+    if args.screen is not None:
+        return screen(run, args, started)
 
     # RANDOM PATTERNS
     status = out / "status_random.txt"
@@ -968,6 +975,137 @@ def main():
     run.times["compaction"] = time.time() - compact_started
     write_results(run, out, patterns, cubes, first, verdict, reasons, sat_counts, started,
                   "Transition-delay coverage (launch on capture)")
+
+
+# POWER SCREEN
+def read_limits(path):
+    if path is None or not path.is_file():
+        sys.exit(f"transition: FAIL no limit file {path or '(none given)'}")
+    limits = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("#")[0].split()
+        if not fields:
+            continue
+        try:
+            if len(fields) != 2 or fields[0] not in ("capture", "shift") or fields[0] in limits:
+                raise ValueError
+            limits[fields[0]] = float(fields[1])
+        except ValueError:
+            sys.exit(f"transition: FAIL unparsed line of {path}: {line.strip()[:80]}")
+    if set(limits) != {"capture", "shift"} or min(limits.values()) <= 0:
+        sys.exit(f"transition: FAIL {path} must give a positive capture and shift limit")
+    return limits["capture"], limits["shift"]
+
+
+def read_raw(run, raw):
+    # Filled patterns, cubes and classes of the unscreened run, checked against its pattern file
+    patterns = read_lines(raw / "final_patterns.txt")
+    cubes = read_lines(raw / "cubes.txt")
+    count = sum(1 for line in (raw / "diorite_mld_transition.pat").read_text().splitlines()
+                if line.startswith("pattern "))
+    width = len(run.tf.inputs)
+    if not (len(patterns) == len(cubes) == count) or any(len(p) != width for p in patterns + cubes):
+        sys.exit(f"transition: FAIL {raw} holds {len(patterns)} patterns, {len(cubes)} cubes and {count} "
+                 f"patterns in its pattern file, or a pattern of another width")
+    lines = [line.split() for line in (raw / "faults.txt").read_text().splitlines() if not line.startswith("#")]
+    if len(lines) != len(run.faults):
+        sys.exit(f"transition: FAIL {raw / 'faults.txt'} lists {len(lines)} faults for {len(run.faults)}")
+    site_index = {key: k for k, key in enumerate(run.sites)}
+    classes = [None] * (2 * len(run.sites))
+    for fields, (name, label, value, site) in zip(lines, run.faults):
+        key = ("node", site[1]) if site[0] == "node" else ("pin", name, label)
+        if fields[:3] != [name or ".", label, KINDS[value]]:
+            sys.exit(f"transition: FAIL {raw / 'faults.txt'} does not match the fault list at {' '.join(fields[:3])}")
+        classes[2 * site_index[key] + value] = fields[3]
+    return patterns, cubes, classes
+
+
+def within(run, patterns, limit, previous=None):
+    # Drops every pattern above a limit until none is left above. The shift of a pattern depends on the
+    # response of the pattern before it, so a drop can change its follower.
+    kept = list(range(len(patterns)))
+    while kept:
+        trial = ([previous] if previous else []) + [patterns[i] for i in kept]
+        rows = run.activity(trial, "screen")[1 if previous else 0:]
+        keep = [i for i, (capture, shift) in zip(kept, rows) if capture <= limit[0] and shift <= limit[1]]
+        if len(keep) == len(kept):
+            break
+        kept = keep
+    return kept, len(patterns) - len(kept)
+
+
+def screen(run, args, started):
+    out = run.out
+    limit = read_limits(args.screen)
+    if args.raw is None:
+        sys.exit("transition: FAIL --screen needs --raw, the folder of the unscreened run")
+    patterns, cubes, raw_classes = read_raw(run, args.raw)
+    raw_count = len(patterns)
+
+    # DROP
+    screen_started = time.time()
+    kept, dropped = within(run, patterns, limit)
+    patterns = [patterns[i] for i in kept]
+    cubes = [cubes[i] for i in kept]
+    first, _ = run.grade(patterns, None, 0, "kept")
+    position_of = {k: i for i, k in enumerate(run.targets)}
+    verdict, reasons = {}, {}
+    lost = []
+    for k in run.targets + run.sorting:
+        cls = raw_classes[k]
+        if cls == "detected":
+            if first[position_of[k]] < 0:
+                lost.append(k)
+        elif cls in ("aborted", "power"):
+            verdict[k] = cls
+        elif cls == "undetected":
+            verdict[k] = "sat"
+        else:
+            verdict[k] = "unsat"
+            reasons[k] = cls
+    print(f"transition: screen dropped {dropped} of {raw_count} patterns above capture {limit[0]:.3f} or shift "
+          f"{limit[1]:.3f}, {len(lost)} faults lost", flush=True)
+    run.times["drop"] = time.time() - screen_started
+
+    # TARGET AGAIN
+    # Each lost fault gets a pattern of its own with the low-power fill. A new pattern above a limit is dropped,
+    # and a fault whose every test was dropped is counted as aborted for power.
+    sat_started = time.time()
+    rejected = [0]
+
+    def accept(block, block_cubes):
+        keep, count = within(run, block, limit, patterns[-1] if patterns else None)
+        rejected[0] += count
+        return [block[i] for i in keep], [block_cubes[i] for i in keep]
+
+    sat_counts = Counter()
+    if lost:
+        pool = run.start_pool()
+        first, sat_counts = run.sat_passes(pool, lost, first, patterns, cubes, verdict, reasons,
+                                           [args.conflicts[-1]], merge=False, accept=accept)
+        pool.close()
+        pool.join()
+    run.times["sat"] = time.time() - sat_started
+
+    # COMPACTION
+    # Compaction drops patterns, which changes the shift of their followers, so the set is screened once more.
+    compact_started = time.time()
+    patterns, cubes, first = run.compact(patterns, cubes)
+    keep, count = within(run, patterns, limit)
+    if count:
+        patterns = [patterns[i] for i in keep]
+        cubes = [cubes[i] for i in keep]
+        first, _ = run.grade(patterns, None, 0, "final")
+    rejected[0] += count
+    for k in run.targets:
+        if raw_classes[k] == "detected" and first[position_of[k]] < 0 and verdict.get(k) in ("sat", None):
+            verdict[k] = "power"
+    run.times["compaction"] = time.time() - compact_started
+    recovered = sum(1 for k in lost if first[position_of[k]] >= 0)
+    notes = [f"screen          {raw_count} unscreened patterns, {dropped} dropped above a limit, {len(lost)} faults "
+             f"lost and targeted again, {recovered} of them detected, {rejected[0]} new patterns dropped"]
+    write_results(run, out, patterns, cubes, first, verdict, reasons, sat_counts, started,
+                  "Transition-delay coverage (launch on capture, screened for switching activity)", limit, notes)
 
 
 if __name__ == "__main__":
