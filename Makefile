@@ -485,3 +485,39 @@ atpg-production: $(ATPG_DIR)/diorite_mld.pat scripts/atpg/production.py
 	  $(MACRO_LIBS) --faultsim $(ATPG_DIR)/faultsim --stuck $(ATPG_DIR) \
 	  --transition $(TRANSITION_DIR)/diorite_mld_transition.pat --out $(TOPUP_DIR) --threads $(ATPG_THREADS) \
 	  2>&1 | tee $(TOPUP_DIR)/production.log
+
+# The transition flow on the small netlist of tests/cases/atpg, in a build folder of its own: each step must
+# pass there, the patterns must match a cell-level simulation apart from the ATPG's model with every detected fault
+# seen by its pattern, and each bad input must fail.
+ATPG_CASES := $(BUILD)/atpg_cases
+ATPG_CASES_MAKE := $(MAKE) --no-print-directory BUILD=$(ATPG_CASES) NETSIM_NETLIST=tests/cases/atpg/small.v ATPG_THREADS=2
+ATPG_CASES_RAW := $(ATPG_CASES)/atpg/transition/raw
+
+.PHONY: atpg-cases
+atpg-cases:
+	rm -rf $(ATPG_CASES)
+	$(ATPG_CASES_MAKE) atpg atpg-transition
+	$(ATPG_CASES_MAKE) atpg-screen ATPG_WSA_LIMIT=tests/cases/atpg/small_limit.txt
+	$(ATPG_CASES_MAKE) atpg-production
+	$(ATPG_CASES_MAKE) atpg-repeat ATPG_REPEAT_THREADS=1
+	python3 tests/cases/atpg/simulate_small.py tests/cases/atpg/small.v $(ATPG_CASES_RAW)/diorite_mld_transition.pat \
+	  --liberty $(LIBS_SS) --faults $(ATPG_CASES_RAW)/faults.txt
+	python3 tests/cases/atpg/simulate_small.py tests/cases/atpg/small.v \
+	  $(ATPG_CASES)/atpg/transition/diorite_mld_transition.pat --liberty $(LIBS_SS) \
+	  --faults $(ATPG_CASES)/atpg/transition/faults.txt
+	@echo "== bad inputs"
+	! $(ATPG_CASES_MAKE) atpg-screen
+	! $(ATPG_CASES_MAKE) atpg-screen ATPG_WSA_LIMIT=tests/cases/atpg/missing_limit.txt
+	! $(ATPG_CASES_MAKE) atpg-screen ATPG_WSA_LIMIT=tests/cases/atpg/bad_limit.txt
+	! $(ATPG_CASES_MAKE) atpg-repeat ATPG_REPEAT_SETS=transition ATPG_REPEAT_SEED=2 ATPG_REPEAT_DIR=$(ATPG_CASES)/atpg/seed2
+	python3 tests/cases/atpg/flip_unload.py $(ATPG_CASES_RAW)/diorite_mld_transition.pat $(ATPG_CASES)/flipped.pat
+	! python3 tests/cases/atpg/simulate_small.py tests/cases/atpg/small.v $(ATPG_CASES)/flipped.pat --liberty $(LIBS_SS)
+	sed 's/ core_rst_n 1 / core_rst_n 0 /' $(ATPG_CASES)/atpg/transition/diorite_mld_transition.pat > $(ATPG_CASES)/reset.pat
+	! cmp -s $(ATPG_CASES)/reset.pat $(ATPG_CASES)/atpg/transition/diorite_mld_transition.pat
+	mkdir -p $(ATPG_CASES)/reset && cp $(ATPG_CASES)/reset.pat $(ATPG_CASES)/reset/diorite_mld_transition.pat
+	! $(ATPG_CASES_MAKE) atpg-production TRANSITION_DIR=$(ATPG_CASES)/reset TOPUP_DIR=$(ATPG_CASES)/reset/topup
+	! python3 scripts/atpg/production.py tests/cases/atpg/small.v --scan $(ATPG_CASES)/atpg/diorite_mld.scan \
+	  --liberty $(LIBS_SS) --faultsim $(ATPG_CASES)/atpg/faultsim --stuck $(ATPG_CASES)/atpg \
+	  --transition $(ATPG_CASES)/atpg/transition/diorite_mld_transition.pat --out $(ATPG_CASES)/short_topup \
+	  --threads 2 --topup-limit 0
+	@echo "atpg-cases: PASS"
