@@ -467,11 +467,18 @@ python3 scripts/atpg/transition.py $(NETSIM_NETLIST) --scan $(ATPG_DIR)/diorite_
 grep -q '^transition: at-speed coverage' $(1)/transition.log
 endef
 
-.PHONY: atpg-transition atpg-screen atpg-production
+.PHONY: atpg-transition atpg-transition-random atpg-screen atpg-production
 atpg-transition: $(TRANSITION_RAW)/diorite_mld_transition.pat
 
 $(TRANSITION_RAW)/diorite_mld_transition.pat: $(ATPG_DIR)/diorite_mld.pat $(TRANSITION_SCRIPTS)
 	$(call transition_run,$(TRANSITION_RAW),$(ATPG_SEED),$(ATPG_THREADS))
+
+# The same run with random fill of the don't-care bits, for the record of its pattern count, coverage and switching
+# activity against the low-power fill's
+atpg-transition-random: $(TRANSITION_DIR)/random_fill/diorite_mld_transition.pat
+
+$(TRANSITION_DIR)/random_fill/diorite_mld_transition.pat: $(ATPG_DIR)/diorite_mld.pat $(TRANSITION_SCRIPTS)
+	$(call transition_run,$(TRANSITION_DIR)/random_fill,$(ATPG_SEED),$(ATPG_THREADS),--fill random)
 
 atpg-screen: $(TRANSITION_RAW)/diorite_mld_transition.pat
 	@test -n "$(ATPG_WSA_LIMIT)" || { echo "atpg-screen: FAIL no limit file, give ATPG_WSA_LIMIT=FILE"; exit 1; }

@@ -147,9 +147,10 @@ class TwoFrames:
 PASS = re.compile(r"^(BUF|HB|CKINV|INV)\w*$")
 
 
-def clock_tree(builder):
+def clock_tree(builder, wire=0.0):
     # Each clock net belongs to its root port or to the gate that drives it through buffers and inverters.
-    # Returns {owner: load in fF} and {gate: (root, gates from the root down to it)}.
+    # Returns {owner: load in fF} and {gate: (root, gates from the root down to it)}. Every load pin adds the
+    # given wire capacitance.
     caps = builder.capacitance
     owner_load = defaultdict(float)
     gates = {}
@@ -162,7 +163,7 @@ def clock_tree(builder):
         seen.add(net)
         for name, pin in builder.loads.get(net, []):
             cell = builder.instances[name][0]
-            owner_load[owner] += caps.get(cell, {}).get(pin, 0.0)
+            owner_load[owner] += caps.get(cell, {}).get(pin, 0.0) + wire
             kind = builder.kinds.get(name)
             pins = builder.instances[name][1]
             if kind == "icg" and pin == "CLK":
@@ -176,21 +177,21 @@ def clock_tree(builder):
 
 
 # NET LOADS
-def net_loads(builder):
-    # (driver node, load in fF) of every net with a model driver
+def net_loads(builder, wire=0.0):
+    # (driver node, load in fF) of every net with a model driver, pin capacitance and wire per load pin
     caps = builder.capacitance
     result = []
     for net, loads in sorted(builder.loads.items()):
         node = builder.driver.get(net)
         if node is None:
             continue
-        load = sum(caps.get(builder.instances[name][0], {}).get(pin, 0.0) for name, pin in loads)
+        load = sum(caps.get(builder.instances[name][0], {}).get(pin, 0.0) + wire for name, pin in loads)
         if load > 0:
             result.append((node, load))
     return result
 
 
-def flop_output_load(builder, name):
+def flop_output_load(builder, name, wire=0.0):
     cell, pins = builder.instances[name]
     info = builder.library[cell]
     caps = builder.capacitance
@@ -200,5 +201,5 @@ def flop_output_load(builder, name):
             continue
         for bit in pins.get(pin) or []:
             net = builder.net(bit)
-            total += sum(caps.get(builder.instances[n][0], {}).get(p, 0.0) for n, p in builder.loads.get(net, []))
+            total += sum(caps.get(builder.instances[n][0], {}).get(p, 0.0) + wire for n, p in builder.loads.get(net, []))
     return total

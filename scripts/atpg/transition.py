@@ -121,12 +121,16 @@ def classify_sites(builder, tf, sites, pins, stuck, reach):
             if polarity:
                 result.append((polarity, 0))
                 continue
-            floor = 0
-            for c in classes:
-                if c in STUCK_LADDER:
-                    floor = max(floor, STUCK_LADDER.index(c) + 1)
+            # A stuck-at fault that needs a relaxation of the capture model gives its transition faults the same
+            # reason, and so does a site that the test pins and the held resets keep constant.
+            ladder = [c for c in classes if c in STUCK_LADDER]
+            if ladder:
+                result.append((max(ladder, key=STUCK_LADDER.index), 0))
+                continue
             if held_values[node] is not None:
-                floor = max(floor, LADDER.index("held") + 1)
+                result.append(("held", 0))
+                continue
+            floor = 0
             bits = reach[tf.map2[node]]
             if not bits & 1:
                 floor = max(floor, 2 if bits & 4 else 3 if bits & 8 else LADDER.index("output") + 1 if bits & 2
@@ -283,9 +287,9 @@ def chain_elements(builder, index):
     return chains
 
 
-def write_activity_spec(path, builder, tf, index):
-    loads = frames.net_loads(builder)
-    owner_load, gate_paths = frames.clock_tree(builder)
+def write_activity_spec(path, builder, tf, index, wire):
+    loads = frames.net_loads(builder, wire)
+    owner_load, gate_paths = frames.clock_tree(builder, wire)
     clocks = []
     for owner, load in sorted(owner_load.items()):
         if owner in netmodel.CLOCKS:
@@ -304,7 +308,7 @@ def write_activity_spec(path, builder, tf, index):
             out.write(f"chain {len(chain)}\n")
             for input_index, inverted, name in chain:
                 out.write(f"{input_index} {observe_index[name]} {inverted} "
-                          f"{frames.flop_output_load(builder, name):.4f}\n")
+                          f"{frames.flop_output_load(builder, name, wire):.4f}\n")
     return sum(load for _, load in loads), owner_load
 
 
@@ -605,7 +609,8 @@ class Run:
               f"{len(self.targets)} to target, {len(self.sorting)} to sort", flush=True)
 
         self.activity_spec = out / "activity_spec.txt"
-        self.net_load, self.clock_load = write_activity_spec(self.activity_spec, builder, tf, self.index)
+        self.net_load, self.clock_load = write_activity_spec(self.activity_spec, builder, tf, self.index,
+                                                                 args.wire_per_pin)
         self.fill_spec = out / "fill_spec.txt"
         gates, no_close, no_open = write_fill_spec(self.fill_spec, builder, tf, self.index)
         print(f"transition: {gates} clock gates, {no_close} without a closing and {no_open} without an opening "
@@ -926,6 +931,8 @@ def arguments():
     parser.add_argument("--reason-conflicts", type=int, default=1000,
                         help="conflict limit of each call that sorts an untestable fault")
     parser.add_argument("--batch", type=int, default=512, help="faults solved between two gradings")
+    parser.add_argument("--wire-per-pin", type=float, default=0.35,
+                        help="wire capacitance in fF added to a net for each load pin")
     parser.add_argument("--screen", type=Path, help="limit file: lines 'capture WSA' and 'shift WSA'")
     parser.add_argument("--raw", type=Path, help="folder of the unscreened run, for --screen")
     return parser.parse_args()
