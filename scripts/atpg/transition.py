@@ -73,11 +73,12 @@ def transition_sites(faults):
     return list(sites), pins
 
 
-def reach_bits(tf, fanouts):
-    # Bit 0 a scan flop after the capture pulse, 1 an output, 2 an SRAM input, 3 a flop off the chains
+def reach_bits(tf, fanouts, builder):
+    # Observed in frame 2: bit 0 a core_clk scan flop, 1 an output, 2 an SRAM input, 3 a flop off the chains,
+    # 4 a reg_clk scan flop
     reach = bytearray(len(tf.types))
-    for node in tf.s2:
-        reach[node] |= 1
+    for name, node in zip(builder.flop_names, tf.s2):
+        reach[node] |= 1 if builder.scan_flops[name][2] == "core_clk" else 16
     for node in tf.outputs2:
         reach[node] |= 2
     for node, label in tf.sinks2.items():
@@ -90,9 +91,59 @@ def reach_bits(tf, fanouts):
     return reach
 
 
-def classify_sites(builder, tf, sites, pins, stuck, reach):
-    # Returns per fault (2 per site, rise then fall) a class, or None with the first ladder level that can admit
-    # a test (the floor)
+def source_bits(builder, tf):
+    # Sources in the frame-1 fan-in: bit 0 a core_clk scan flop, 1 a reg_clk scan flop, 2 a primary input, 3 an
+    # SRAM output, 4 a flop off the chains, 5 a held port
+    domain = {builder.flop_state[name]: 1 if builder.scan_flops[name][2] == "core_clk" else 2
+              for name in builder.flop_names}
+    held = tf.held_nodes
+    sources = builder.sources
+    bits = bytearray(tf.frame1_size)
+    for node in range(tf.frame1_size):
+        kind = tf.types[node]
+        if node in domain:
+            bits[node] = domain[node]
+        elif node in held:
+            bits[node] = 32
+        elif kind == FREE:
+            bits[node] = 4 if sources.get(node) == "input" else 0
+        elif kind == XSOURCE:
+            bits[node] = {"sram": 8, "nonscan": 16}.get(sources.get(node), 0)
+        else:
+            value = 0
+            for f in tf.fanins[node]:
+                value |= bits[f]
+            bits[node] = value
+    return bits
+
+
+LEVEL = {label: k + 1 for k, label in enumerate(LADDER)}
+
+
+def structural_level(source, reach):
+    # First relaxation that the structure does not rule out. The launch pulse can change the site only through a
+    # scan flop of the pulsed domain in its frame-1 fan-in, and the capture pulse observes it only at a scan flop
+    # of that domain, so a site without both in one domain needs a relaxation that frees another source or
+    # observes another point.
+    launches = [(domain, 0) for bit, domain in ((1, "core"), (2, "reg")) if source & bit]
+    launches += [(None, LEVEL[label]) for bit, label in ((8, "sram_out"), (16, "offchain"), (32, "held"),
+                                                          (4, "input")) if source & bit]
+    observes = [(domain, 0) for bit, domain in ((1, "core"), (16, "reg")) if reach & bit]
+    observes += [(None, LEVEL[label]) for bit, label in ((4, "sram_in"), (8, "offchain"), (2, "output"))
+                 if reach & bit]
+    best = LEVEL["launch"]
+    for launch, launch_level in launches:
+        for observe, observe_level in observes:
+            if launch and observe and launch != observe:
+                best = min(best, LEVEL["crossing"])
+            else:
+                best = min(best, max(launch_level, observe_level))
+    return best
+
+
+def classify_sites(builder, tf, sites, pins, stuck, reach, source):
+    # Returns per fault (2 per site, rise then fall) a class, or None for a SAT target, with the ladder level at
+    # which its sorting starts
     size = tf.frame1_size
     one = SimpleNamespace(types=tf.types[:size], fanins=tf.fanins[:size])
     sources = dict(builder.sources)
@@ -130,12 +181,8 @@ def classify_sites(builder, tf, sites, pins, stuck, reach):
             if held_values[node] is not None:
                 result.append(("held", 0))
                 continue
-            floor = 0
-            bits = reach[tf.map2[node]]
-            if not bits & 1:
-                floor = max(floor, 2 if bits & 4 else 3 if bits & 8 else LADDER.index("output") + 1 if bits & 2
-                            else len(LADDER))
-            result.append((None, floor))
+            level = structural_level(source[node], reach[tf.map2[node]])
+            result.append((LADDER[level - 1], 0) if level else (None, 0))
     return result
 
 
@@ -593,8 +640,8 @@ class Run:
         self.index = {node: k for k, node in enumerate(tf.inputs)}
         self.fanouts = tf.fanouts()
         self.sites, self.pins = transition_sites(self.faults)
-        reach = reach_bits(tf, self.fanouts)
-        self.classes = classify_sites(builder, tf, self.sites, self.pins, self.stuck, reach)
+        reach = reach_bits(tf, self.fanouts, builder)
+        self.classes = classify_sites(builder, tf, self.sites, self.pins, self.stuck, reach, source_bits(builder, tf))
         del reach
         self.records = []
         for position, key in enumerate(self.sites):
