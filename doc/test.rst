@@ -700,6 +700,224 @@ arithmetic narrows, such as low bits of sums of squares and bits next to an
 logic was removed for it. Release 1.1 gives 21,207 and 891 (groups of at
 most 105).
 
+Transition patterns
+-------------------
+
+Release 1.3 adds launch-on-capture transition patterns to the stuck-at set.
+The procedure is the one of the specification's test section: a load at
+100 MHz, ``scan_en`` low, two pulses of one clock at its functional period
+(``core_clk`` 1.25 ns apart or ``reg_clk`` 5 ns apart) and an unload with
+the next load. ``test_mode`` is 1, ``trst_n``, ``tck`` and ``scan_en`` 0,
+``tms`` 1 and ``tdi`` 0, and ``core_rst_n`` and ``reg_rst_n`` are held at 1
+in every pattern. The primary inputs hold their values from the end of the
+load through the capture pulse, and the outputs are not compared.
+
+``scripts/atpg/transition.py`` generates the set. It shares the netlist
+reader, the cell functions, the chain description, the fault list and the
+fault simulator with the stuck-at ATPG, and reads the stuck-at run's
+``faults.txt`` for the shift class and the redundant faults.
+
+Two-frame model
+~~~~~~~~~~~~~~~
+
+``scripts/atpg/frames.py`` joins two copies of the capture model of the
+stuck-at ATPG. Frame 1 runs from the loaded state to the launch pulse, and
+frame 2 from the launched state to the capture pulse. Each copy keeps the
+clock-gate condition of the stuck-at model: a flop of the pulsed domain
+takes its D input only where every gate on its clock path is enabled. The
+enable of a gate is latched while the clock is low, so the launch pulse
+uses the enables computed from the loaded state and the capture pulse those
+computed from the launched state. The flops of the other domain hold their
+loaded values through both pulses. Frame 2 takes the primary inputs and the
+pulsed domain of frame 1. The SRAM outputs and the flops off the chains are
+unknown (X) in both frames, as in the stuck-at model, and the test registers
+are scan flops like any other. The scan flops after the capture pulse are
+the only observed points.
+
+A slow-to-rise fault at a site is detected by a pattern when the site is 0
+in frame 1, 1 in frame 2, and a stuck-at-0 fault at the site in frame 2
+changes a known unload bit. A slow-to-fall fault is the same with the values
+swapped and a stuck-at-1 fault. The fault simulator handles both with a
+frame-1 condition on each fault.
+
+Fault classes
+~~~~~~~~~~~~~
+
+Every node of the stuck-at fault list is a site with a slow-to-rise and a
+slow-to-fall fault. Pins that share a node share its site, and each pin
+fault is listed in ``faults.txt`` with the class of its site. The classes
+come first from the stuck-at run, then from the structure, and the rest
+from SAT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - faults in it
+   * - ``shift``
+     - sites where either stuck-at fault is in the stuck-at run's shift class
+       (scan-in links and the buffers that feed only them, the lockup latch,
+       clock pins and the clock tree, the scan-enable tree)
+   * - ``constant``
+     - sites that the tie cells hold, and faults whose stuck-at fault is
+       constant
+   * - ``redundant``
+     - slow-to-rise where the stuck-at-0 fault at the site is redundant in
+       the stuck-at run, slow-to-fall where the stuck-at-1 fault is
+   * - ``unused``
+     - faults whose stuck-at fault is unused
+   * - ``sram_out``, ``sram_in``, ``offchain``, ``held``
+     - faults whose stuck-at fault is in that class, sites that the test
+       pins and the held resets keep constant (``held``), and faults that SAT
+       sorts there. Freeing the test pins also lets ``scan_en`` differ
+       between the frames, so ``held`` takes the faults that only a shift
+       could launch as well.
+   * - ``input``
+     - a test exists once the primary inputs may change between the frames
+   * - ``output``
+     - a test exists once, in addition, the outputs are observed
+   * - ``crossing``
+     - a test exists once, in addition, the capture pulse may come from the
+       other clock than the launch pulse
+   * - ``launch``
+     - a test exists only once, in addition, the launched state is free, so
+       the transition cannot be launched from a loaded state in two frames
+   * - ``aborted``
+     - targeting or sorting reached its conflict limit
+   * - ``power``
+     - every test that the power screen tried for the fault was above a
+       switching limit
+
+The relaxations are taken in the order of the table (``sram_out``,
+``sram_in``, ``offchain``, ``held``, ``input``, ``output``, ``crossing``,
+``launch``). The launch pulse can change a site only through a scan flop of
+the pulsed domain in its frame-1 fan-in, and the capture pulse observes it
+only at a scan flop of that domain. A site without both in one domain is
+classed by the first relaxation that its fan-in and fan-out do not rule out
+(a macro output, flop off the chains, held port or primary input in the
+fan-in, a macro input, flop off the chains or output port in the fan-out, or
+a flop of the other domain on either side for ``crossing``), without a SAT
+call. Every other fault is targeted. When SAT proves it untestable, the same
+CNF is solved again with the relaxations switched on one after another, and
+the first that admits a test names the class. The class of a structural
+fault is therefore a lower bound of the relaxations it needs, where SAT gives
+the exact first one. Both count against coverage alike.
+
+We give two figures. At-speed coverage counts the faults detected by the
+launch and capture pulses over all faults less the constant, redundant,
+unused and shift classes. Test coverage follows the usual convention of the
+stuck-at run, with the shift class counted as detected by the chain test:
+
+* at-speed coverage = detected / (all faults - constant - redundant - unused - shift)
+* test coverage = (detected + shift) / (all faults - constant - redundant - unused)
+* fault coverage = (detected + shift) / all faults
+
+Generation
+~~~~~~~~~~
+
+Random transition patterns come first. Each pulses ``core_clk`` with
+probability 7/8, opens each clock gate of its domain (with the gates above
+it) with probability 1/10 and gives one flop in five a random care bit. The
+rest is filled for low power as below. Blocks of 64 are drawn until three
+blocks in a row detect fewer than 50 new faults or 16,384 patterns have been
+drawn.
+
+The faults left are targeted with SAT on a dual-rail CNF of the site's
+frame-2 fan-out cone and the fan-in of both frames, with the frame-1
+condition as an assumption. A rail pair may be left unknown, and the solver
+prefers that, so a cube holds few care bits. The passes allow 300 and then
+20,000 conflicts a fault (``TRANSITION_CONFLICTS``), the second taking the
+faults that the first aborted. Each sorting call is limited to 1,000
+conflicts or the pass's limit where that is higher. As in the stuck-at run,
+each pass takes its faults in a fixed order in batches of 512, merges the
+cubes in fault order, fills them and fault-simulates the block before the
+next batch. The set is compacted by reverse-order fault simulation. Every
+limit is a count, so a run depends on the netlist, the chain description,
+the stuck-at fault list and the seed only, at any thread count.
+
+Low-power fill
+~~~~~~~~~~~~~~
+
+For every clock gate, a small assignment of the scan flops and inputs that
+closes its enable is found once (SAT, then each bit dropped that three-valued
+simulation shows is not needed). A cube is filled in three steps:
+
+* Every gate of the pulsed domain whose enable the cube leaves unknown gets
+  its closing bits where the cube leaves them free. The flops behind it then
+  hold through both pulses.
+* Every other free flop repeats the previous care bit along its chain, in
+  shift order from ``scan_in`` and in the values that the chain carries, so
+  the load shifts in few toggles. Flops ahead of the first care bit take its
+  value.
+* Free primary inputs are 0.
+
+Random patterns get the same fill. ``make atpg-transition-random`` runs the
+same flow with every free bit drawn at random instead
+(``transition/random_fill``), for the record below.
+
+Switching activity
+~~~~~~~~~~~~~~~~~~
+
+The ATPG computes the weighted switching activity (WSA, toggles times net
+load in fF) of every pattern in its own zero-delay good-circuit simulation,
+so the figures are estimates that count no glitch.
+
+* Capture: each net whose value differs between frame 1 and frame 2 counts
+  its load once, and each clock net that the launch pulse reaches counts
+  twice (rise and fall). An unknown on either side counts half.
+* Shift: each scan flop's output load times the toggles it sees while the
+  pattern shifts in and the previous pattern's response shifts out. The
+  first pattern shifts in behind zeros.
+
+A net's load is the sum of the Liberty input capacitances of its load pins
+(SS corner) and a wire estimate of 0.35 fF a load pin. The estimate is release
+1.2's routed wire length (503,152 um) over the netlist's load pins, at the
+kit's signal wire capacitance of 0.173 fF/um. The load is the same for every
+pattern. ``activity.csv`` holds both figures for every pattern, and beside
+them the same two for a random fill of the same care bits.
+
+Power screen
+~~~~~~~~~~~~
+
+``make test-power-calibrate`` turns the full power analysis of the worst
+patterns into two thresholds, which ``make atpg-screen`` reads from
+``ATPG_WSA_LIMIT`` (lines ``capture WSA`` and ``shift WSA``). The screen
+fails without that file, or with a line it cannot parse. It drops every
+pattern of ``transition/raw`` above either threshold. A drop changes the shift
+of the pattern after it, so it drops again until no pattern is above. Each
+fault that the dropped patterns alone detected is targeted again with a
+pattern of its own (no merging) at the second pass's limit, filled the same
+way, and a new pattern above a threshold is dropped as well. A fault whose
+every new pattern was dropped is classed ``power``. The set is compacted,
+screened once more and written to ``transition/``.
+
+Production set
+~~~~~~~~~~~~~~
+
+``scripts/atpg/production.py`` grades release 1.2's stuck-at fault list on
+the final transition set. A stuck-at fault is credited to a transition
+pattern when the fault, present in both frames from the loaded state through
+the launch and the capture pulse, changes a known unload bit after the
+capture pulse. Outputs are not compared. The faults that the stuck-at run
+detected or aborted and that the transition set leaves are then graded on
+the stuck-at patterns in their order. The patterns that detect one of them
+are kept, and a reverse-order pass over those drops the ones that later
+kept patterns make redundant. The kept patterns, unchanged, form the top-up
+set ``topup/diorite_mld_topup.pat``.
+The production set's stuck-at coverage uses the stuck-at run's convention,
+and the script fails when it falls below the stuck-at run's own figure.
+
+Tester time at the 100 MHz shift follows the STIL procedures. Each pattern's
+load takes one settling cycle and one cycle per flop of the longest chain
+(728), with the unload of the pattern before overlapped, and one more load
+unloads the last pattern. A stuck-at capture takes one cycle, and a
+transition capture two cycles and two pulses at its functional period::
+
+  time = (P + 1) x (L + 1) x 10 ns + S x 10 ns + sum over T of (20 ns + 2 x period)
+
+with P patterns in all, L the longest chain, S stuck-at patterns and T the
+transition patterns.
+
 Pattern simulation
 ------------------
 

@@ -772,7 +772,9 @@ class Run:
                 batches += 1
                 if batches % 20 == 0 and position < len(keys):
                     print(f"transition: SAT pass of {budget} conflicts at fault {position} of {len(keys)}, "
-                          f"{len(patterns)} patterns, {time.time() - started:.0f} s", flush=True)
+                          f"{counts['sat']} found, {counts['unsat']} untestable, {counts['aborted']} aborted, "
+                          f"{counts['dropped']} dropped, {len(patterns)} patterns, {time.time() - started:.0f} s",
+                          flush=True)
             left = sum(v < 0 for v in first)
             print(f"transition: SAT pass of {budget} conflicts, {len(keys)} faults, {counts['sat']} found, "
                   f"{counts['unsat']} untestable ({counts['unsorted']} not sorted), {counts['aborted']} aborted, "

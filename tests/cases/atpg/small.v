@@ -18,7 +18,7 @@ module diorite_mld (core_clk, core_rst_n, reg_clk, reg_rst_n, test_mode, scan_en
   output [1:0] scan_out;
   wire cclk, gclk_a, gclk_b, rst_n_test, core_rst, en, en_open, en_qn, en_b, en_b_qn, en_b_open;
   wire a0_qn, a1_qn, b_qn, c_qn, a0, a1, a0_d, a1_d, b_d, b0_qn, b0, b0_d;
-  wire r0_qn, r1_qn, r0, r1, r1_d, lock_q, tap_qn, c_d, and_out;
+  wire r0_qn, r1_qn, r0, r1, r1_d, lock_q, tap_qn, c_d, and_out, h_qn, h_d, hb;
 
   // CORE CLOCK TREE
   BUFx2_ASAP7_75t_R clk_buf (.A(core_clk), .Y(cclk));
@@ -54,9 +54,12 @@ module diorite_mld (core_clk, core_rst_n, reg_clk, reg_rst_n, test_mode, scan_en
   SDFHx1_ASAP7_75t_R r0_reg (.CLK(reg_clk), .D(b_qn), .SE(scan_en), .SI(scan_in[1]), .QN(r0_qn));
   SDFHx1_ASAP7_75t_R r1_reg (.CLK(reg_clk), .D(r1_d), .SE(scan_en), .SI(r0_qn), .QN(r1_qn));
   DLLx1_ASAP7_75t_R lockup (.CLK(reg_clk), .D(r1_qn), .Q(lock_q));
-  AND2x2_ASAP7_75t_R c_next (.A(b0), .B(reg_rst_n), .Y(c_d));
+  AND2x2_ASAP7_75t_R h_and (.A(h_qn), .B(b0), .Y(hb));
+  AND2x2_ASAP7_75t_R c_next (.A(hb), .B(reg_rst_n), .Y(c_d));
   SDFHx1_ASAP7_75t_R c_reg (.CLK(cclk), .D(c_d), .SE(scan_en), .SI(lock_q), .QN(c_qn));
-  BUFx2_ASAP7_75t_R out1 (.A(c_qn), .Y(scan_out[1]));
+  INVx1_ASAP7_75t_R h_hold (.A(h_qn), .Y(h_d));
+  SDFHx1_ASAP7_75t_R h_reg (.CLK(cclk), .D(h_d), .SE(scan_en), .SI(c_qn), .QN(h_qn));
+  BUFx2_ASAP7_75t_R out1 (.A(h_qn), .Y(scan_out[1]));
 
   // OUTPUTS AND TAP
   AND2x2_ASAP7_75t_R out_and (.A(a1), .B(r0), .Y(and_out));
