@@ -3,7 +3,7 @@ import re
 from collections import defaultdict
 
 import netmodel
-from netmodel import AND, BUF, CONST0, CONST1, FREE, MUX, NOT, OR, XSOURCE
+from netmodel import BUF, CONST0, CONST1, FREE, XSOURCE
 
 # Resets held deasserted in every launch-on-capture pattern, beside the test pins
 RESETS = {"core_rst_n": 1, "reg_rst_n": 1}

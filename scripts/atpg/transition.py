@@ -3,8 +3,6 @@ import argparse
 import gc
 import multiprocessing
 import os
-import random
-import shutil
 import subprocess
 import sys
 import time
@@ -16,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import atpg  # noqa: E402
 import frames  # noqa: E402
 import netmodel  # noqa: E402
-from netmodel import AND, BUF, CONST0, CONST1, FREE, MUX, NOT, OR, XSOURCE  # noqa: E402
+from netmodel import AND, BUF, CONST0, CONST1, FREE, NOT, OR, XSOURCE  # noqa: E402
 
 # Transition fault classes, in report order: (key, untestable, excluded from both coverages, description)
 CLASSES = [
@@ -1015,13 +1013,16 @@ def main():
           f"{len(run.targets)}, {run.times['random']:.0f} s", flush=True)
 
     # SAT TOP-OFF
+    # A conflict limit of 0 leaves the top-off out, and the faults that random patterns miss count as aborted.
     sat_started = time.time()
-    pool = run.start_pool()
     verdict, reasons = {}, {}
-    first, sat_counts = run.sat_passes(pool, run.targets + run.sorting, first, patterns, cubes, verdict, reasons,
-                                       args.conflicts)
-    pool.close()
-    pool.join()
+    sat_counts = Counter()
+    if args.conflicts != [0]:
+        pool = run.start_pool()
+        first, sat_counts = run.sat_passes(pool, run.targets + run.sorting, first, patterns, cubes, verdict,
+                                           reasons, args.conflicts)
+        pool.close()
+        pool.join()
     sat_counts["untestable"] = sum(1 for r in reasons.values() if r == "untestable")
     run.times["sat"] = time.time() - sat_started
 
