@@ -918,6 +918,50 @@ transition capture two cycles and two pulses at its functional period::
 with P patterns in all, L the longest chain, S stuck-at patterns and T the
 transition patterns.
 
+Transition results
+~~~~~~~~~~~~~~~~~~
+
+``make atpg-cases`` passes on the small netlist of ``tests/cases/atpg``
+(two chains, two clock gates, a lockup latch, a crossing each way, a TAP
+flop and a flop that holds its value). ``simulate_small.py`` simulates each
+pattern cell by cell from the Liberty functions, with every clock gate's
+enable latched before each pulse, apart from the ATPG's model. All unload
+bits of both sets matched, and each fault that the fault list calls detected,
+planted as a net or pin that keeps its value through the capture pulse,
+changed a known unload bit of the pattern that the list names.
+
+On the final netlist of release 1.2 (the working build) the two-frame model
+has 1,439,080 nodes, 297,869 sites and 595,738 faults, of which 464,309 are
+targets. The run at 4 threads, beside other work on the machine, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - model, classes and fill assignments (405 gates, 10 without a closing
+       assignment)
+     - 464,309 targets
+     - 5 min
+   * - random patterns, low-power fill
+     - 6,920 kept, 363,751 targets detected (78.3%)
+     - 143 s
+   * - SAT pass of 300 conflicts
+     - 100,558 faults: 6,143 tests found, 10,936 untestable, 67,229 aborted,
+       16,250 dropped as detected by earlier SAT patterns
+     - 67 min
+
+That run was stopped before the pass of 20,000 conflicts, which at that rate
+would have taken many hours for the 67,229 aborted faults, so it wrote no
+pattern file. 392,707 targets were detected at that point. Two-frame CNFs
+abort far more often at 300 conflicts than the stuck-at run's (2,076 of
+52,119), and the top-off as it stands does not fit the sign-off's time. The
+at-speed coverage target of 85% is therefore not shown. The set in
+``transition/raw`` of the working build is the random phase alone
+(``TRANSITION_CONFLICTS=0``), which leaves the SAT top-off out and counts the
+faults it would have targeted as aborted.
+
 Pattern simulation
 ------------------
 
@@ -1043,6 +1087,22 @@ follow a rebuild.
    * - faulty SRAM model
      - bit 77 of word 90 of ``metric_64qam_bank1`` stuck at 0
      - BIST, mismatch bit of that macro only
+   * - ``atpg-screen`` without ``ATPG_WSA_LIMIT``, with a missing file and
+       with ``tests/cases/atpg/bad_limit.txt``
+     - no limit file, or a line without its figure
+     - the screen refuses to run
+   * - ``atpg-repeat ATPG_REPEAT_SETS=transition ATPG_REPEAT_SEED=2``
+     - another seed for the transition run
+     - the pattern files, fault lists and reports differ
+   * - ``tests/cases/atpg/flip_unload.py``
+     - the first known unload bit of pattern 1 inverted
+     - ``simulate_small.py``, one mismatch
+   * - transition set with ``core_rst_n 0`` on its held line
+     - a reset asserted in every pattern
+     - ``atpg-production`` refuses the set
+   * - ``production.py --topup-limit 0``
+     - no top-up patterns
+     - production coverage below the stuck-at run's
 
 Running
 -------
@@ -1068,6 +1128,11 @@ Running
    * - ``netsim-cases``
      - the spoiled netlists and RTL above, which must fail
      - 80 s
+   * - ``atpg-cases``
+     - the stuck-at, transition, screen, production and repeat targets on
+       ``tests/cases/atpg/small.v``, ``simulate_small.py`` on both
+       transition sets, and the ATPG's bad inputs above
+     - 270 s
 
 The targets are defined in ``tools/netsim.mk``, and logs go to
 ``netsim/logs`` in the build folder. A missing netlist, an unparsed netlist statement or a
