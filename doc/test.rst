@@ -943,7 +943,7 @@ targets. The run at 4 threads, beside other work on the machine, gave:
    * - model, classes and fill assignments (405 gates, 10 without a closing
        assignment)
      - 464,309 targets
-     - 5 min
+     - 84 s
    * - random patterns, low-power fill
      - 6,920 kept, 363,751 targets detected (78.3%)
      - 143 s
@@ -960,7 +960,67 @@ abort far more often at 300 conflicts than the stuck-at run's (2,076 of
 at-speed coverage target of 85% is therefore not shown. The set in
 ``transition/raw`` of the working build is the random phase alone
 (``TRANSITION_CONFLICTS=0``), which leaves the SAT top-off out and counts the
-faults it would have targeted as aborted.
+faults it would have targeted as aborted. It took 324 s at 4 threads.
+
+.. list-table:: Transition faults by class, random phase alone
+   :header-rows: 1
+
+   * - class
+     - slow-to-rise
+     - slow-to-fall
+   * - detected
+     - 185,857
+     - 177,894
+   * - shift
+     - 44,019
+     - 44,019
+   * - ``sram_out`` / ``sram_in``
+     - 13 / 1,365
+     - 218 / 1,405
+   * - ``offchain``
+     - 1,084
+     - 1,106
+   * - ``held``
+     - 6,058
+     - 3,583
+   * - ``input`` / ``output`` / ``crossing``
+     - 1,678 / 251 / 85
+     - 1,660 / 251 / 85
+   * - constant / redundant / unused
+     - 25 / 5,797 / 405
+     - 25 / 17,892 / 405
+   * - aborted (not targeted)
+     - 51,232
+     - 49,326
+   * - total
+     - 297,869
+     - 297,869
+
+The redundant counts follow the stuck-at run, which has 5,800 redundant
+stuck-at-0 and 17,846 stuck-at-1 faults after collapsing (the transition
+counts are by site). At-speed coverage is 363,751 / 483,151 = 75.29%, test
+coverage 79.10% and fault coverage 75.84%, with 5,056 patterns (5,010
+``core_clk``, 46 ``reg_clk``). The first SAT pass above would have raised
+at-speed coverage to 392,707 / 483,151 = 81.3% before its second pass.
+
+.. list-table:: Weighted switching activity of the 5,056 patterns (fF, estimates from zero-delay activity)
+   :header-rows: 1
+
+   * - figure
+     - low-power fill
+     - random fill of the same care bits
+   * - capture, mean
+     - 66,703
+     - 86,543
+   * - capture, largest
+     - 92,254
+     - 110,494
+   * - shift, mean
+     - 7,558,520
+     - 14,452,362
+   * - shift, largest
+     - 9,086,086
+     - 15,356,099
 
 Pattern simulation
 ------------------
