@@ -1022,6 +1022,18 @@ at-speed coverage to 392,707 / 483,151 = 81.3% before its second pass.
      - 9,086,086
      - 15,356,099
 
+``production.py`` on that set (147 s at 4 threads) credited 366,476 of the
+394,881 stuck-at faults that the stuck-at run detects to the transition
+patterns, and kept 5,641 of the 9,123 stuck-at patterns as the top-up for
+the other 28,405. The production set of 10,697 patterns reaches 97.68%
+stuck-at test coverage, the stuck-at run's figure, and takes 78.159 ms on
+the tester against 66.6 ms for the stuck-at set alone. The power screen was
+started on the same set with hand-written limits at the 99.5th percentile of
+each figure and stopped unfinished, so it has not run on the full design.
+``make atpg-repeat`` over the transition set ran only on the small netlist
+(1 and 2 threads identical, seed 2 different), and the random-fill run
+(``make atpg-transition-random``) has not been run on the full design.
+
 Pattern simulation
 ------------------
 
