@@ -361,35 +361,17 @@ def write_activity_spec(path, builder, tf, index, wire):
 MODEL = {}
 
 
-def sat_transition(task):
-    # Returns (k, result, cube, reason). The CNF of the site's frame-2 fan-out cone and the fan-in of both frames
-    # holds one switch per relaxation. The target is solved with every switch off, and an untestable fault is
-    # sorted by switching them on cumulatively from its floor.
-    k, budget, reason_budget = task
-    node1, value, floor = MODEL["faults"][k]
+def sat_group(task):
+    # Returns (k, result, cube, reason) for each fault of a group of neighbouring faults. One solver holds the
+    # group: the good circuit of both frames is encoded once, as far as the faults need it, and each fault adds
+    # its frame-2 faulty cone and a detection literal of its own. The target is solved with every relaxation
+    # switch off, and an untestable fault is sorted by switching them on cumulatively from its floor.
+    keys, budget, reason_budget = task
     types, fanins, fanouts = MODEL["types"], MODEL["fanins"], MODEL["fanouts"]
     tag, sources = MODEL["tag"], MODEL["sources"]
     observe, sinks, outputs = MODEL["observe"], MODEL["sinks"], MODEL["outputs"]
     held, selects = MODEL["held"], MODEL["selects"]
-    site = MODEL["map2"][node1]
     from pysat.solvers import Solver
-
-    cone = set()
-    stack = [site]
-    capped = False
-    while stack:
-        current = stack.pop()
-        if current in cone:
-            continue
-        cone.add(current)
-        if len(cone) > 60000:
-            capped = True
-            break
-        stack.extend(fanouts[current])
-    cone = sorted(cone)
-    points = [n for n in cone if n in observe or n in sinks or n in outputs]
-    if not points:
-        return (k, "aborted" if capped else "unsat", None, None if capped else "unused")
 
     counter = [1]
     true = 1
@@ -399,12 +381,10 @@ def sat_transition(task):
         return counter[0]
 
     switch = {label: new() for label in LADDER}
-    detect_on = new()
     clauses = [[true]]
     good = {}
     free = {}
     binary = {}
-    unknown = []
 
     def conjoin(literals):
         if -true in literals:
@@ -439,10 +419,9 @@ def sat_transition(task):
                 disjoin([conjoin([on, relaxed[1]]), conjoin([-on, normal[1]])]))
 
     def three_valued():
-        # Both rails false is an unknown, which the solver prefers, so that the cube stays small
+        # Both rails false is an unknown
         high, low = new(), new()
         clauses.append([-high, -low])
-        unknown.extend((-high, -low))
         return high, low
 
     def encode(current, inputs):
@@ -526,76 +505,121 @@ def sat_transition(task):
             return switch["output"]
         return switch["sram_in" if sinks[n] == "sram" else "offchain"]
 
-    faulty = {site: (true, -true) if value else (-true, true)}
-    for current in cone:
-        if current == site:
-            continue
-        inputs = [faulty[f] if f in faulty else rail(f) for f in fanins[current]]
-        faulty[current] = encode(current, inputs)
-    launch_high, launch_low = rail(node1)
-    launched = launch_high if value else launch_low
-    site_high, site_low = rail(site)
-    excite = site_low if value else site_high
-    detect = []
-    for point in points:
-        gh, gl = rail(point)
-        fh, fl = faulty[point]
-        extra = [guard(point)] if guard(point) else []
-        detect.append(conjoin([gh, fl] + extra))
-        detect.append(conjoin([gl, fh] + extra))
-    detect = [d for d in detect if d != -true]
-    clauses.append([-detect_on] + detect)
-    if not capped:
-        path = {n: new() for n in cone}
-        clauses.append([-detect_on, path[site]])
-        for current in cone:
-            gh, gl = rail(current)
-            fh, fl = faulty[current]
-            clauses.append([-path[current], disjoin([conjoin([gh, fl]), conjoin([gl, fh])])])
-            if current in observe:
+    def support(nodes):
+        # Free inputs in the good fan-in of the nodes, the only ones a cube of this fault may hold
+        seen = set()
+        stack = list(nodes)
+        while stack:
+            current = stack.pop()
+            if current not in seen:
+                seen.add(current)
+                stack.extend(fanins[current])
+        return [n for n in seen if n in free]
+
+    results = []
+    added = 0
+    paired = False
+    with Solver(name="cadical153") as solver:
+        for k in keys:
+            node1, value, floor = MODEL["faults"][k]
+            site = MODEL["map2"][node1]
+            cone = set()
+            stack = [site]
+            capped = False
+            while stack:
+                current = stack.pop()
+                if current in cone:
+                    continue
+                cone.add(current)
+                if len(cone) > 60000:
+                    capped = True
+                    break
+                stack.extend(fanouts[current])
+            cone = sorted(cone)
+            points = [n for n in cone if n in observe or n in sinks or n in outputs]
+            if not points:
+                results.append((k, "aborted" if capped else "unsat", None, None if capped else "unused"))
                 continue
-            onward = [path[f] for f in fanouts[current] if f in path]
-            if current in sinks or current in outputs:
-                onward.append(guard(current))
-            clauses.append([-path[current]] + onward)
-    for pair in (selects, MODEL["selects2"]):
-        if all(s in binary for s in pair):
-            a, b = (binary[s] for s in pair)
-            clauses.append([a, b])
-            clauses.append([-a, -b])
 
-    with Solver(name="cadical153", bootstrap_with=clauses) as solver:
-        if MODEL.get("phases", True):
-            solver.set_phases(unknown)
+            # Faulty cone and detection of this fault
+            detect_on = new()
+            faulty = {site: (true, -true) if value else (-true, true)}
+            for current in cone:
+                if current == site:
+                    continue
+                inputs = [faulty[f] if f in faulty else rail(f) for f in fanins[current]]
+                faulty[current] = encode(current, inputs)
+            launch_high, launch_low = rail(node1)
+            launched = launch_high if value else launch_low
+            site_high, site_low = rail(site)
+            excite = site_low if value else site_high
+            detect = []
+            for point in points:
+                gh, gl = rail(point)
+                fh, fl = faulty[point]
+                extra = [guard(point)] if guard(point) else []
+                detect.append(conjoin([gh, fl] + extra))
+                detect.append(conjoin([gl, fh] + extra))
+            detect = [d for d in detect if d != -true]
+            clauses.append([-detect_on] + detect)
+            if not capped:
+                path = {n: new() for n in cone}
+                clauses.append([-detect_on, path[site]])
+                for current in cone:
+                    gh, gl = rail(current)
+                    fh, fl = faulty[current]
+                    clauses.append([-path[current], disjoin([conjoin([gh, fl]), conjoin([gl, fh])])])
+                    if current in observe:
+                        continue
+                    onward = [path[f] for f in fanouts[current] if f in path]
+                    if current in sinks or current in outputs:
+                        onward.append(guard(current))
+                    clauses.append([-path[current]] + onward)
+            if not paired:
+                for pair in (selects, MODEL["selects2"]):
+                    if all(s in binary for s in pair):
+                        a, b = (binary[s] for s in pair)
+                        clauses.append([a, b])
+                        clauses.append([-a, -b])
+                paired = all(s in binary for s in selects) and all(s in binary for s in MODEL["selects2"])
+            solver.append_formula(clauses[added:])
+            added = len(clauses)
 
-        def solve(depth, limit):
-            assumptions = [launched, excite, detect_on]
-            assumptions += [switch[label] if i < depth else -switch[label] for i, label in enumerate(LADDER)]
-            solver.conf_budget(limit)
-            return solver.solve_limited(assumptions=assumptions)
+            def solve(depth, limit):
+                assumptions = [launched, excite, detect_on]
+                assumptions += [switch[label] if i < depth else -switch[label] for i, label in enumerate(LADDER)]
+                solver.conf_budget(limit)
+                return solver.solve_limited(assumptions=assumptions)
 
-        if floor == 0:
-            result = solve(0, budget)
-            if result is None:
-                return (k, "aborted", None, None)
-            if result:
-                literals = set(l for l in solver.get_model() if l > 0)
-                cube = {}
-                for n, (high, low) in free.items():
-                    if high in literals:
-                        cube[n] = 1
-                    elif n in selects or low in literals:
-                        cube[n] = 0
-                return (k, "sat", cube, None)
-            if capped:
-                return (k, "aborted", None, None)
-        for depth in range(max(floor, 1), len(LADDER) + 1):
-            result = solve(depth, reason_budget)
-            if result is None:
-                return (k, "unsat", None, None)
-            if result:
-                return (k, "unsat", None, LADDER[depth - 1])
-        return (k, "unsat", None, "untestable")
+            results.append(classify_fault(k, floor, capped, solve, solver, budget, reason_budget, free, selects,
+                                          support([node1, site] + points)))
+    return results
+
+
+def classify_fault(k, floor, capped, solve, solver, budget, reason_budget, free, selects, inputs):
+    if floor == 0:
+        result = solve(0, budget)
+        if result is None:
+            return (k, "aborted", None, None)
+        if result:
+            literals = set(l for l in solver.get_model() if l > 0)
+            cube = {}
+            for n in sorted(inputs):
+                high, low = free[n]
+                if high in literals:
+                    cube[n] = 1
+                elif n in selects or low in literals:
+                    cube[n] = 0
+            return (k, "sat", cube, None)
+        if capped:
+            return (k, "aborted", None, None)
+    for depth in range(max(floor, 1), len(LADDER) + 1):
+        result = solve(depth, reason_budget)
+        if result is None:
+            return (k, "unsat", None, None)
+        if result:
+            return (k, "unsat", None, LADDER[depth - 1])
+    return (k, "unsat", None, "untestable")
 
 
 # FLOW
@@ -748,8 +772,10 @@ class Run:
                         batch.append(k)
                     position += 1
                 found = []
-                for k, result, cube, reason in pool.map(sat_transition, [(k, budget, reason_budget) for k in batch],
-                                                        chunksize=1):
+                size = self.args.group
+                groups = [(batch[i:i + size], budget, reason_budget) for i in range(0, len(batch), size)]
+                solved = [r for group in pool.map(sat_group, groups, chunksize=1) for r in group]
+                for k, result, cube, reason in solved:
                     counts[result] += 1
                     verdict[k] = result
                     if result == "sat":
@@ -978,6 +1004,7 @@ def arguments():
     parser.add_argument("--reason-conflicts", type=int, default=1000,
                         help="conflict limit of each call that sorts an untestable fault")
     parser.add_argument("--batch", type=int, default=512, help="faults solved between two gradings")
+    parser.add_argument("--group", type=int, default=64, help="neighbouring faults that share one solver")
     parser.add_argument("--wire-per-pin", type=float, default=0.35,
                         help="wire capacitance in fF added to a net for each load pin")
     parser.add_argument("--screen", type=Path, help="limit file: lines 'capture WSA' and 'shift WSA'")
