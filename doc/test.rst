@@ -824,14 +824,20 @@ drawn.
 
 The faults left are targeted with SAT on a dual-rail CNF of the site's
 frame-2 fan-out cone and the fan-in of both frames, with the frame-1
-condition as an assumption. A rail pair may be left unknown, and the solver
-prefers that, so a cube holds few care bits. The passes allow 300 and then
-20,000 conflicts a fault (``TRANSITION_CONFLICTS``), the second taking the
-faults that the first aborted. Each sorting call is limited to 1,000
+condition as an assumption. A rail pair may be left unknown. The faults of a
+batch are solved in groups of 64 neighbours in fault order, one solver to a
+group. The good circuit of both frames is encoded once in that solver, as
+far as the group's faults need it, and each fault adds its frame-2 faulty
+cone and a detection literal of its own. The group's faults are solved one
+after another, so the clauses learned on one fault help the next. A cube
+holds the inputs of its fault's own fan-in only. The passes allow 1,000 and
+then 10,000 conflicts a fault (``TRANSITION_CONFLICTS``), the second taking
+the faults that the first aborted. Each sorting call is limited to 1,000
 conflicts or the pass's limit where that is higher. As in the stuck-at run,
 each pass takes its faults in a fixed order in batches of 512, merges the
 cubes in fault order, fills them and fault-simulates the block before the
-next batch. The set is compacted by reverse-order fault simulation. Every
+next batch. A group's result depends on its faults alone, never on the
+worker that solves it. The set is compacted by reverse-order fault simulation. Every
 limit is a count, so a run depends on the netlist, the chain description,
 the stuck-at fault list and the seed only, at any thread count.
 
@@ -952,15 +958,182 @@ targets. The run at 4 threads, beside other work on the machine, gave:
        16,250 dropped as detected by earlier SAT patterns
      - 67 min
 
-That run was stopped before the pass of 20,000 conflicts, which at that rate
-would have taken many hours for the 67,229 aborted faults, so it wrote no
-pattern file. 392,707 targets were detected at that point. Two-frame CNFs
-abort far more often at 300 conflicts than the stuck-at run's (2,076 of
-52,119), and the top-off as it stands does not fit the sign-off's time. The
-at-speed coverage target of 85% is therefore not shown. The set in
-``transition/raw`` of the working build is the random phase alone
-(``TRANSITION_CONFLICTS=0``), which leaves the SAT top-off out and counts the
-faults it would have targeted as aborted. It took 324 s at 4 threads.
+That run was stopped before the pass of 20,000 conflicts. We measured
+where its time went on a sample of every 250th of the 100,558 faults that
+the random phase left (403 faults, 300 conflicts, one fault to a CNF as in
+that run):
+
+.. list-table:: SAT calls of the sample, one CNF per fault
+   :header-rows: 1
+
+   * - result
+     - faults
+     - clauses, median
+     - cone nodes, median
+     - observed points, median
+     - time per fault
+   * - test found
+     - 54
+     - 11,241
+     - 23
+     - 1
+     - 0.12 s
+   * - untestable
+     - 43
+     - 7,721
+     - 13
+     - 1
+     - 0.14 s
+   * - aborted
+     - 306
+     - 31,491
+     - 322
+     - 14
+     - 0.39 s
+
+A profile of 30 aborted faults put 62% of the time into the encoding of
+the CNF, 25% into loading it into the solver and 7% into the search. The
+aborted faults lie in the datapaths: 155 in ``u_tree``, 96 in the six
+lanes and 18 in ``u_combiner``. Their frame-2 cones are the 14-bit
+log-add stages, whose operands after the launch pulse come from the
+same arithmetic in frame 1. With 5,000 conflicts a fault, 120 of them
+gave:
+
+.. list-table:: 120 faults aborted at 300 conflicts, solved again at 5,000
+   :header-rows: 1
+
+   * - condition solved
+     - test found
+     - untestable
+     - aborted
+     - time per fault
+   * - frame-1 value at the site alone
+     - 120
+     - 0
+     - 0
+     - 0.38 s
+   * - frame-2 value at the site alone
+     - 120
+     - 0
+     - 0
+     - 0.34 s
+   * - frame-2 stuck-at test from the launched state, no frame-1 value
+     - 114
+     - 0
+     - 6
+     - 0.69 s
+   * - full transition test, unknown inputs preferred
+     - 98
+     - 7
+     - 15
+     - 0.76 s
+   * - full transition test, no phase preference
+     - 110
+     - 8
+     - 2
+     - 0.61 s
+
+Justification in either frame alone is easy. The hard part is the frame-2
+propagation through the arithmetic, with its side inputs justified
+through frame 1, and nearly every aborted fault has a test. The
+preference for unknown inputs, which was meant to keep cubes small, slowed
+the search: at 2,000 conflicts it found 53 tests for another 120 aborted
+faults, and 79 without it. The cubes were about as large either way (a
+median of 187 and 234 care bits for the faults solved at 300 conflicts).
+A random phase that opens three or five gates in ten instead of one
+detected fewer faults (355,245 and 345,428 against 363,751), so it was
+left as it was.
+
+Neighbouring faults share most of their good circuit, so a batch is now
+solved in groups of 64 faults, one solver to a group (see Generation). On
+two batches of 512 consecutive faults that the random phase left, at 4
+threads on the loaded machine:
+
+.. list-table:: Two batches of 512 faults
+   :header-rows: 1
+
+   * - batch
+     - one CNF a fault, 300 conflicts
+     - groups of 64, 2,000 conflicts
+   * - from fault 30,000
+     - 1 found, 3 untestable, 508 aborted, 35 s
+     - 440 found, 18 untestable, 54 aborted, 46 s
+   * - from fault 70,000
+     - 512 aborted, 27 s
+     - 494 found, 18 aborted, 35 s
+
+A full run with the groups (``make atpg-transition``, passes of 1,000 and
+10,000 conflicts, 4 threads, the machine loaded by other work) was stopped
+after 55 minutes, before the end of its first pass, so it wrote no pattern
+file and no class counts. Its progress, from the run's log and the status
+file that it rewrites after each batch:
+
+.. list-table:: Targets detected during the first SAT pass of 1,000 conflicts, groups of 64
+   :header-rows: 1
+
+   * - minutes from the start
+     - targets detected
+     - at-speed coverage
+   * - 4 (random phase)
+     - 363,751
+     - 75.29%
+   * - 17
+     - 403,392
+     - 83.49%
+   * - 27
+     - 411,177
+     - 85.10%
+   * - 33
+     - 420,828
+     - 87.10%
+   * - 41
+     - 438,356
+     - 90.73%
+   * - 53
+     - 449,800
+     - 93.10%
+
+.. list-table:: Progress lines of the first pass
+   :header-rows: 1
+
+   * - minutes from the start
+     - faults passed, of 100,558
+     - found
+     - untestable
+     - aborted
+     - dropped
+   * - 18
+     - 14,698
+     - 3,046
+     - 5,884
+     - 1,310
+     - 4,458
+   * - 30
+     - 43,891
+     - 9,661
+     - 8,032
+     - 2,787
+     - 23,411
+   * - 38
+     - 63,041
+     - 16,274
+     - 11,471
+     - 2,975
+     - 32,321
+
+At the last point the test coverage was (449,800 + 88,038) / 571,189 =
+94.16% and the fault coverage 90.28%, before compaction and before the
+second pass. The 85% target was reached 27 minutes after the start. The
+first pass did not end within 55 minutes, because its last batches took up
+to four minutes each, so the whole run still does not fit 45 minutes at 4
+threads. The second pass, the compaction, the class counts and ``make
+atpg-repeat`` on the full design have not been run with the groups.
+``make atpg-cases`` passed with them, including its repeat at 1 and 2
+threads.
+
+The last complete set is the random phase alone (``TRANSITION_CONFLICTS=0``),
+which leaves the SAT top-off out and counts the faults it would have
+targeted as aborted. It took 324 s at 4 threads.
 
 .. list-table:: Transition faults by class, random phase alone
    :header-rows: 1
