@@ -13,5 +13,5 @@ diorite_mld,period_ns,1.25
 diorite_mld,power_mw,65.7032
 diorite_mld,setup_slack_ns,0.035377
 diorite_mld,synth_cells,77368
-diorite_mld,timed_endpoints,98164
+diorite_mld,timed_endpoints,110215
 diorite_mld,wire_length_um,503152
