@@ -40,7 +40,7 @@ FLOW_LIB := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS)
 
 .PHONY: all synth floorplan place cts route eco final views layout-views stil-views check-views parent-timing ci-flow check-floorplan check-floorplan-cases equiv early clean-flow
 
-all: views
+all: layout-views
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds the
@@ -258,15 +258,15 @@ bench-coverage:
 bench-mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(MUTANTS_JOBS) --only mutants --out build/signoff/mutants
 
-# The stuck-at patterns are generated and simulated beside the sign-off run, since neither reads the other's output
-# and the ATPG's work limits make its result independent of the machine's load. SIGNOFF_FLAGS=--release makes the
+# The test patterns are generated, screened, simulated and measured beside the sign-off run, since neither reads the
+# other's output and the ATPG's work limits make its result independent of the machine's load. SIGNOFF_FLAGS=--release makes the
 # sign-off a release run.
 signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power bist-power-cells outline-check netlist-targets
-	$(MAKE) --no-print-directory atpg scan-test > $(LOGS)/atpg_scan_test.log 2>&1 & patterns=$$!; \
+	$(MAKE) --no-print-directory test-patterns > $(LOGS)/test_patterns.log 2>&1 & patterns=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$patterns || { echo "atpg or scan-test failed, see $(LOGS)/atpg_scan_test.log"; status=1; }; \
-	grep -E '^atpg: (test|fault) coverage|^SCAN TEST' $(LOGS)/atpg_scan_test.log; \
+	wait $$patterns || { echo "test-patterns failed, see $(LOGS)/test_patterns.log"; status=1; }; \
+	grep -E '^(atpg|transition): .*coverage|^production|STIL TEST|^TEST_POWER|^TEST_DROP' $(LOGS)/test_patterns.log; \
 	exit $$status
 	$(MAKE) --no-print-directory worst-paths pictures
 
@@ -436,18 +436,19 @@ pictures-cases:
 # printed in the order of CI_STEPS once every step has ended, and a step that failed or left no result fails the run
 # by name. The long steps start first.
 CI_STEPS := model-check unit test-register-cases bench-runs bench-coverage bench-mutants mutant-proof pictures-cases \
-  ci-flow check-floorplan-cases stil-small
+  ci-flow check-floorplan-cases stil-small atpg-cases
 CI_FIRST := ci-flow bench-mutants bench-runs bench-coverage
 CI_JOBS ?= 3
 CI_FLAGS ?= THREADS=3 EARLY_JOBS=3 BENCH_JOBS=1 COVERAGE_JOBS=1 MUTANTS_JOBS=2
 CI_LOGS := $(BUILD)/ci
 CI_RUNS := $(addprefix ci-step-,$(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_STEPS)))
 
-# Only ci-flow and check-floorplan-cases (three threads) and bench-mutants and mutant-proof (two) use more than one
-# thread. Each pair runs one after the other, so three steps at a time hold six threads at most.
+# Only ci-flow and check-floorplan-cases (three threads) and bench-mutants, mutant-proof and atpg-cases (two) use
+# more than one thread. Each group runs one after the other, so three steps at a time hold six threads at most.
 .PHONY: ci $(CI_RUNS)
 ci-step-check-floorplan-cases: ci-step-ci-flow
 ci-step-mutant-proof: ci-step-bench-mutants
+ci-step-atpg-cases: ci-step-mutant-proof
 
 # A step's make runs its own targets one at a time, outside the jobserver of the steps.
 $(CI_RUNS): ci-step-%:
@@ -593,6 +594,27 @@ atpg-production: $(ATPG_DIR)/diorite_mld.pat scripts/atpg/production.py
 	  $(MACRO_LIBS) --faultsim $(ATPG_DIR)/faultsim --stuck $(ATPG_DIR) \
 	  --transition $(TRANSITION_DIR)/diorite_mld_transition.pat --out $(TOPUP_DIR) --threads $(ATPG_THREADS) \
 	  2>&1 | tee $(TOPUP_DIR)/production.log
+
+# TEST PATTERNS
+# The screened transition set and the top-up set are files that the STIL files and the views name. The screen's
+# switching limits come from the power calibration of the unscreened set.
+$(TRANSITION_DIR)/diorite_mld_transition.pat: $(TRANSITION_RAW)/diorite_mld_transition.pat $(TEST_POWER_LIMIT)
+	$(MAKE) --no-print-directory atpg-screen ATPG_WSA_LIMIT=$(TEST_POWER_LIMIT)
+
+$(TRANSITION_DIR)/faults.txt: $(TRANSITION_DIR)/diorite_mld_transition.pat ;
+$(TRANSITION_RAW)/activity.csv: $(TRANSITION_RAW)/diorite_mld_transition.pat ;
+
+$(TOPUP_DIR)/diorite_mld_topup.pat: $(TRANSITION_DIR)/diorite_mld_transition.pat $(ATPG_DIR)/diorite_mld.pat \
+  scripts/atpg/production.py
+	$(MAKE) --no-print-directory atpg-production
+
+# Each step reads the one before, so they run one at a time: the patterns and their STIL files, the simulation of
+# every pattern, and the test power and test-cycle drop of the screened set.
+TEST_PATTERN_STEPS := stil-views scan-test transition-test production-test test-power test-drop
+
+.PHONY: test-patterns
+test-patterns:
+	$(MAKE) --no-print-directory -j 1 $(TEST_PATTERN_STEPS)
 
 # The transition flow on the small netlist of tests/cases/atpg, in a build folder of its own: each step must
 # pass there, the patterns must match a cell-level simulation apart from the ATPG's model with every detected fault
