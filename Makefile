@@ -443,12 +443,12 @@ CI_FLAGS ?= THREADS=3 EARLY_JOBS=3 BENCH_JOBS=1 COVERAGE_JOBS=1 MUTANTS_JOBS=2
 CI_LOGS := $(BUILD)/ci
 CI_RUNS := $(addprefix ci-step-,$(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_STEPS)))
 
-# Only ci-flow and check-floorplan-cases (three threads) and bench-mutants, mutant-proof and atpg-cases (two) use
+# Only ci-flow and check-floorplan-cases (three threads), atpg-cases and bench-mutants and mutant-proof (two) use
 # more than one thread. Each group runs one after the other, so three steps at a time hold six threads at most.
 .PHONY: ci $(CI_RUNS)
 ci-step-check-floorplan-cases: ci-step-ci-flow
 ci-step-mutant-proof: ci-step-bench-mutants
-ci-step-atpg-cases: ci-step-mutant-proof
+ci-step-atpg-cases: ci-step-check-floorplan-cases
 
 # A step's make runs its own targets one at a time, outside the jobserver of the steps.
 $(CI_RUNS): ci-step-%:
