@@ -6,8 +6,8 @@ CI step times
 each step of that run, and then ran the steps side by side. Every run below
 started from a clean clone with an empty HOME and no other environment (``env
 -i PATH=... HOME=$(mktemp -d) PYTHON_EXE=... bash .ci/run``, with
-``THREADS=6`` added for the sequential run), on the shared 15-core machine,
-whose load average stood between 11 and 29 through these runs. The times are
+``THREADS=6`` added for the sequential run), on the 15-core machine, whose
+load average stood between 11 and 29 through these runs from other work. The times are
 therefore those of a loaded machine. The same sequential run took 56 minutes
 here, with the layout steps at 6 threads instead of 8, where it had taken 31
 to 35 before.
