@@ -378,6 +378,91 @@ session 3                 16.7        12.0
 
 After a BIST run the streams stay held until the next ``core_rst_n``.
 
+At-speed test
+-------------
+
+The transition patterns test the block at its functional periods by launch on
+capture. Each pattern takes these steps on the tester:
+
+#. Load the chains at 100 MHz with ``test_mode`` high, ``trst_n`` low, ``tck``
+   low, ``scan_en`` high, and ``core_clk`` and ``reg_clk`` pulsed together.
+#. Drop ``scan_en`` and hold the primary inputs, with ``core_rst_n`` and
+   ``reg_rst_n`` high, for at least one shift period (10 ns).
+#. Give two pulses of one domain's clock at its functional period, ``core_clk``
+   1.25 ns apart or ``reg_clk`` 5 ns apart, with the other clocks held low. The
+   first pulse launches the transition and the second captures it. Outputs are
+   not strobed.
+#. Wait at least one shift period, raise ``scan_en`` and unload the chains
+   while the next pattern loads.
+
+The pulse pair must come from the modem top's clock controller, since a tester
+cannot drive 800 MHz pulses through the top's pads. The controller must:
+
+* give exactly two pulses of ``core_clk`` 1.25 ns apart, or of ``reg_clk`` 5 ns
+  apart, from the functional clock source, with the block seeing them as
+  ordinary pulses on its clock port (full width, no runt at either end)
+* hold the other clock and ``tck`` low from the end of the load until the
+  unload starts
+* leave at least one shift period between a change of ``scan_en`` and the next
+  pulse of either clock, and hand the clocks back to the tester's 100 MHz shift
+  clock only after that
+* hold ``core_rst_n`` and ``reg_rst_n`` high and the primary inputs at the
+  pattern's values from the end of the load through the capture pulse
+
+The timing of the pulse pair rests on the capture-mode sign-off at SS and FF,
+which times every launch-to-capture path at 1.25 ns and 5 ns with the test pins
+held and no multicycle or false path inside a clock. Paths between
+``core_clk`` and ``reg_clk`` are synchronizers and are not tested at speed.
+
+Both pattern sets go to the tester as STIL files (IEEE 1450), which ``make
+views`` copies into ``views/`` beside the layout's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``diorite_mld_stuck_at.stil``
+     - the stuck-at set
+   * - ``diorite_mld_transition.stil``
+     - the launch-on-capture transition set
+   * - ``diorite_mld_production.stil``
+     - the transition set, then the top-up stuck-at set
+
+Each file holds the signals and groups, the test pin settings (``test_mode`` 1,
+``trst_n`` 0, ``tck`` 0, ``tms`` 1, ``tdi`` 0), the 16 chains traced from the
+final netlist with the inversion of every cell, a 10 ns shift table and one
+table per domain at its functional period. Inputs change at the start of a
+period, outputs are strobed at 40% of it and clocks rise at 50%. The
+procedures are ``load_unload``, one capture procedure per domain for the
+stuck-at patterns and one launch-and-capture procedure per domain for the
+transition patterns. Every procedure holds the test pins, and the shift and
+transition procedures hold ``core_rst_n`` and ``reg_rst_n`` high. Our netlist
+simulation reads these same files (``doc/test.rst``). It runs without delays
+and checks the logic of the patterns. No timing-annotated simulation was run.
+
+Test power is limited to full-load power on the basis of the BIST sessions
+(28.6 mW, standard cells from netlist activity and the SRAM accesses, none of
+which happen under the test select). These figures come from zero-delay
+activity of run 23, which counts no glitches, so they are estimates:
+
+==========================================  ==============  ===========
+Phase                                       Power (mW)      Full load
+==========================================  ==============  ===========
+shift, averaged over a load and unload      6.5 to 7.0      23 to 25%
+launch-to-capture cycle at 1.25 ns          4.8 to 40.0     17 to 140%
+==========================================  ==============  ===========
+
+Eight patterns were measured. By the fit of their cycle power against the
+ATPG's switching activity, 3,658 of the 5,056 patterns exceed full load in
+the launch-to-capture cycle (median 30.7 mW).
+
+The power screen has not produced a set that keeps to full load (``signoff/pending``). The transition set of this build is
+therefore not released for the tester, and the parent should plan for the
+launch-to-capture cycle at up to 1.4 times full-load power until a screened
+set replaces it. The static drop of the worst cycle is given in
+``doc/test.rst``.
+
 Scan timing at the parent
 -------------------------
 
