@@ -167,3 +167,38 @@ from release 1.3's runs.
      - A new top-level bench file as an extra bench, and a wrapper unit bench.
      - The sign-off's coverage and mutants with the extra bench, ``make unit``, and ``make test-register-cases``.
      - ``make unit`` runs the wrapper bench at 128 and 64 bits (12,450 and 11,559 checks), and ``make test-register-cases`` sees all seven spoiled copies fail at both widths. The sign-off's coverage with the extra bench passes on run 19's RTL. Its mutant build is flat, which the test-register bench cannot read by name, so the wrappers are simulated as written there and none of their mutants is drawn.
+   * - At-speed coverage credited the shift class. Release 1.2 counts 63,257 stuck-at faults (scan-in pins, lockup latch, clock pins and tree, scan-enable tree) as detected by the shift, while in a launch-on-capture pattern ``scan_en`` is low from a shift period before the launch through the capture, so no scan-in pin feeds a flop and no scan-enable pin switches. An 85% target over the whole denominator was reachable only through that credit.
+     - serious
+     - The shift class is a class of its own and never counts as detected at speed. The target is at least 85% at-speed coverage over the denominator less the shift class, and the test coverage by the usual convention, with the shift class counted by the chain test, stands beside it on a line of its own.
+     - The transition ATPG's class table and both figures (``make atpg-transition``).
+     - Run 23, random phase (``TRANSITION_CONFLICTS=0``): 363,751 faults detected by the launch and capture pulses over 483,151 outside the constant, redundant, unused and shift classes, 75.29% at-speed coverage. The shift class (88,038 faults) is counted only in the usual-convention figures, 79.10% test and 75.84% fault coverage, on lines of their own. The 85% target is missed and stands in ``signoff/pending``.
+   * - A transition pattern with a core reset asserted would defeat the low-power fill. In test mode the core reset comes from the pin and holds every block and lane clock gate open, so the launch pulse would reach every ``core_clk`` flop whatever the gate-enable flops held.
+     - serious
+     - ``core_rst_n`` and ``reg_rst_n`` are held deasserted in every transition pattern, and random transition patterns get the low-power fill. The reset logic stays covered by the stuck-at set.
+     - The transition pattern file and its STIL file, and the power screen.
+     - Run 23: the transition pattern file holds ``core_rst_n`` and ``reg_rst_n`` at 1 for all 5,056 patterns, the STIL writer holds both high in ``load_unload`` and in each launch-and-capture procedure, and the reader refuses a file whose ``core_clk`` launch and capture assert ``core_rst_n`` (``make transition-test``). The random patterns get the low-power fill. The capture cycle still exceeds full load (next row).
+   * - The power screen could miss half the patterns, because the worst cycles were to be found in the netlist simulation, which covers every second pattern when the whole set does not fit in 30 minutes.
+     - serious
+     - The ATPG computes every pattern's weighted switching activity in its own good-circuit simulation. The worst few get full power analysis from their netlist activity, which sets a threshold, and a pattern above it is dropped and its faults are targeted again.
+     - ``make test-power-calibrate``, ``make atpg-screen`` and ``make test-power`` over the whole set.
+     - Run 23: eight patterns measured from their own netlist activity set the capture threshold at 58,884 fF of switching (fit 4.70 mW + 3.84e-4 mW/fF, R2 0.9975). The screen drops 5,051 of the 5,056 unscreened patterns, whose cycles draw up to 40.0 mW against 28.6 mW (estimates), and its re-targeting of 357,209 faults does not finish, so no screened set exists. The test power limit is missed and stands in ``signoff/pending``.
+   * - The test cycle's static drop was to be compared on the wrong basis. The limit of 3% holds at 1.25 times full-load power, so a test cycle at 2.7% of its own power would have passed.
+     - minor
+     - The cycle's per-instance power is taken 1.25 times and compared with 3% (2.4% at its own power).
+     - ``make test-drop`` and its picture.
+     - Run 23: the worst measured cycle (transition pattern 638, 41.40 mW per instance) taken 1.25 times drops 9.43 mV on VDD and 10.14 mV on VSS (1.35% and 1.45% against 3%), and at its own power 1.08% and 1.16% against 2.4% (``make test-drop``, ``doc/test_drop.png``, estimates).
+   * - The redundant class of transition faults was ambiguous, since "same polarity" could pair slow-to-rise with stuck-at-1.
+     - minor
+     - Slow-to-rise is redundant only where stuck-at-0 at its site is redundant, and slow-to-fall only where stuck-at-1 is.
+     - The class table, with the redundant counts of both fault types beside the stuck-at counts.
+     - Run 23: 5,797 slow-to-rise and 17,892 slow-to-fall sites are redundant, against 5,800 redundant stuck-at-0 and 17,846 stuck-at-1 faults of the stuck-at run, which counts collapsed faults where the transition run counts sites.
+   * - A ``scan_en`` repair would have changed the frozen layout without a plan, and with it the fault list, the reference figures and the views.
+     - minor
+     - None was expected. A violation in shift mode is repaired in the existing ECO stage and recorded, and both pattern sets and the views come from the repaired netlist.
+     - The sign-off's shift-mode timing with ``scan_en`` free.
+     - Run 23: the sign-off times 12,051 ``SE`` pins from ``scan_en`` in shift (11,646 scan flops, 405 clock gates), worst setup +5.466 ns at SS and hold +0.046 ns at FF. No ECO was needed, and the layout equals release 1.2's (25,132 um2, run 20).
+   * - Test-cycle power rests on zero-delay activity, which counts none of the glitches that a scan-loaded launch drives through the lanes, the tree and the whitening arithmetic.
+     - minor
+     - Every test power figure is marked as an estimate, with that reason.
+     - The test power report.
+     - The test power report, the calibration and every figure above are marked as estimates from zero-delay activity, which counts no glitches (``runs/release_1_3.rst``).

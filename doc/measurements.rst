@@ -393,9 +393,54 @@ whose WSA lies above the threshold that the fit gives.
 Every figure here comes from zero-delay activity, which counts no glitches, so all of them
 are estimates.
 
-The transition set has not been measured yet. To try the chain on the final layout of this
-release's rebuild we ran it on the stuck-at set, with a table of our own in place of the
-ATPG's WSA (flops whose captured value differs from their load for the capture, and chain
+On layout run 23 the calibration measured eight patterns of the unscreened transition set
+(5,056 patterns from the random phase, low-power fill). Full load came out at 28.63 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transition pattern
+     - Capture WSA (fF)
+     - Launch-to-capture cycle (mW)
+     - Shift, load and unload (mW)
+   * - 638 (highest cycle power)
+     - 91,070
+     - 40.02 (140% of full load)
+     - 6.57
+   * - 790 (highest capture WSA)
+     - 92,254
+     - 39.53 (138%)
+     - 6.48
+   * - 4979
+     - 61,138
+     - 28.30 (99%)
+     - 6.99
+   * - 2395 (highest shift WSA)
+     - 51,409
+     - 24.07 (84%)
+     - 7.01
+   * - 154 (reg_clk)
+     - 1,041
+     - 4.84 (17%)
+     - 6.59
+
+The cycle power follows the ATPG's capture WSA closely (4.703 mW + 3.838e-4 mW per fF,
+R2 0.9975), which puts the capture threshold at 58,884 fF. By that fit the set's mean cycle
+draws 30.3 mW (106% of full load) with the low-power fill and would draw 37.9 mW (132%)
+with random fill of the same care bits, and its worst 40.1 and 47.1 mW. The shift draws 6.5
+to 7.0 mW (23% to 25%) whatever its WSA (R2 0.03), so its threshold is the bound through the
+origin. Pattern 0 sets that bound, since it shifts in behind zeros and has the least shift
+WSA for the same power, and the bound of 5.84 million fF lies below 5,009 of the patterns.
+The report's shift power through that bound (mean 37.1 mW) is a bound, not an estimate of
+the shift power. ``make test-power`` on the unscreened set failed, as it must, with four
+patterns above full load in the cycle. The per-instance power of pattern 638's cycle (41.40 mW in that report), taken
+1.25 times, gives a static drop of 9.43 mV on VDD and 10.14 mV on VSS (1.35% and 1.45%,
+against 3%), and at its own power 7.54 and 8.11 mV (1.08% and 1.16%, against 2.4%), with
+the feed points of the sign-off configuration. The full load read 6.88 and 7.39 mV.
+``doc/test_drop.png`` shows the 1.25 times case.
+
+Before the transition set existed, we tried the chain on the stuck-at set, with a table of
+our own in place of the ATPG's WSA (flops whose captured value differs from their load for the capture, and chain
 transitions weighted by the distance shifted for the shift). Full load came out at 28.63 mW
 again. The stuck-at patterns have random fill and one capture pulse, so they show what an
 unfilled pattern draws, not what the transition set will draw.
@@ -426,7 +471,7 @@ test-power`` failed on this set as it must, with two patterns above full load in
 The static drop of pattern 1998's cycle at 1.25 times its power (58.65 mW) was 9.65 mV on
 VDD and 10.04 mV on VSS (1.38% and 1.43%, against 3%), and at its own power 7.72 and
 8.03 mV (1.10% and 1.15%, against 2.4%). The full load read 6.88 and 7.39 mV with the
-same feed points. ``doc/test_drop.png`` shows the 1.25 times case.
+same feed points.
 
 Each point takes about three minutes: the shift and capture activity runs take two minutes
 each, side by side, whatever their thread count, and the power reports half a minute each.
