@@ -936,7 +936,7 @@ bits of both sets matched, and each fault that the fault list calls detected,
 planted as a net or pin that keeps its value through the capture pulse,
 changed a known unload bit of the pattern that the list names.
 
-On the final netlist of release 1.2 (the working build) the two-frame model
+On the final netlist of layout run 23, whose layout is release 1.2's, the two-frame model
 has 1,439,080 nodes, 297,869 sites and 595,738 faults, of which 464,309 are
 targets. The run at 4 threads, beside other work on the machine, gave:
 
@@ -1200,49 +1200,125 @@ at-speed coverage to 392,707 / 483,151 = 81.3% before its second pass.
 patterns, and kept 5,641 of the 9,123 stuck-at patterns as the top-up for
 the other 28,405. The production set of 10,697 patterns reaches 97.68%
 stuck-at test coverage, the stuck-at run's figure, and takes 78.159 ms on
-the tester against 66.6 ms for the stuck-at set alone. The power screen was
-started on the same set with hand-written limits at the 99.5th percentile of
-each figure and stopped unfinished, so it has not run on the full design.
+the tester against 66.6 ms for the stuck-at set alone. The same figures came
+from ``make atpg-production`` on that set in run 23's build.
+
+``make test-power-calibrate`` measured eight patterns of that set from their
+own netlist activity (``doc/measurements.rst``) and set the capture
+threshold at 58,884 fF and the shift threshold at 5.84 million fF. The
+capture power follows the ATPG's activity closely (4.70 mW + 3.84e-4 mW/fF,
+R2 0.9975), and by that fit 3,658 of the 5,056 patterns draw more than full
+load (28.63 mW) in the launch-to-capture cycle, up to 40 mW. The shift power
+(6.5 to 7.0 mW) follows no line, so the threshold is the bound through the
+origin at pattern 0, which shifts in behind zeros, and it lies below most
+patterns although no shift comes near the limit. ``make atpg-screen`` then
+dropped 5,051 of the 5,056 patterns and began to target 357,209 faults again
+one pattern each, which does not finish in the sign-off's time, so it was
+stopped and no screened set exists. The transition STIL file, its
+simulation and the production set of run 23 are therefore those of the
+unscreened set. These power figures are estimates from zero-delay activity,
+which counts no glitches.
 ``make atpg-repeat`` over the transition set ran only on the small netlist
-(1 and 2 threads identical, seed 2 different), and the random-fill run
-(``make atpg-transition-random``) has not been run on the full design.
+(1 and 2 threads identical, seed 2 different). Run 23's ``make
+atpg-transition`` at 6 threads gave the same counts as the earlier run at 4
+(75.29%, 5,056 patterns), but its files were not compared byte for byte.
+
+``make atpg-transition-random`` (random phase alone, as above) fills every
+free bit at random instead. It reaches 78.99% at-speed coverage (381,637
+detected), 82.23% test and 78.84% fault coverage, with 4,426 patterns
+(4,385 ``core_clk``, 41 ``reg_clk``), in 261 s. The low-power fill thus costs
+3.7 points of at-speed coverage and 630 patterns (14%) in the random phase,
+for a mean capture activity 23% lower (66,703 against 86,543 fF).
 
 Pattern simulation
 ------------------
 
-``tb/netlist/scan_test_tb.sv`` runs every ``SCAN_TEST_EVERY``-th pattern of
-the set, from the first, on the netlist. The default of 1 runs them all.
-With a larger stride the first pattern of a capture clock that the stride
-misses is added. ``scripts/atpg/scan_data.py`` turns them into
-``$readmemh`` files through the chain description. Each pattern is loaded
-into all chains at once with both clocks pulsed, the inputs are applied with
-``scan_en`` low, the outputs are compared, one capture clock is pulsed, and
-the unload is compared bit by bit while the next pattern loads. Bits that
-the ATPG gives as unknown are not compared. The two bad inputs run every
-20th pattern (``SCAN_TEST_CASE_EVERY``), and the planted fault is a detected
-input-pin fault whose first detecting pattern is among them.
+The netlist simulation reads the STIL files that go to the tester, so the
+files handed off are the files simulated. ``scripts/stil_write.py`` writes a
+STIL file (IEEE 1450) from one or more pattern files and the chain
+description: signals and groups, the test pin settings, the 16 chains with
+the inversion of every cell, a 10 ns shift table and one table per domain at
+its functional period (``core_clk`` 1.25 ns, ``reg_clk`` 5 ns), the
+procedures ``load_unload``, one capture procedure per domain for stuck-at
+patterns and one launch-and-capture procedure per domain for transition
+patterns, and then the patterns. ``make stil`` writes the stuck-at, the
+transition and the production file, and ``make views`` copies them into
+``views/``.
 
-.. list-table:: ``make scan-test``, patterns of the runs above
+``scripts/stil_read.py`` parses the whole file and fails on any construct it
+does not handle and on a file cut short. It holds the ports and chains to the
+final netlist, and the procedures to the test procedure: the pulse spacing of
+each domain, ``scan_en`` at least one shift period from each pulse, and the
+resets held high through every shift and every launch and capture. It writes
+the bench data of every ``N``-th pattern (``SCAN_TEST_EVERY``,
+``TRANSITION_EVERY``, 1 by default), split into ``NETSIM_SHARDS`` (4) runs of
+one thread each. ``tb/netlist/stil_test_tb.sv`` runs the file's own
+procedures on the netlist: each pattern loads all chains at once, the inputs
+are applied, the capture or the two pulses are given, and the unload is
+compared bit by bit while the next pattern loads. Outputs are compared only
+in stuck-at patterns, and bits that the ATPG gives as unknown are not
+compared. The simulation runs at zero delay and checks the logic of the
+patterns. No timing-annotated simulation was run, so the timing of the pulse
+pairs rests on the capture-mode sign-off at SS and FF.
+
+Each bad input must fail for its own reason:
+
+* a file written from a chain description with two flops of chain 5 traded
+  is refused, and with its true chains put back it fails in simulation
+* a stuck-at fault planted in a copy of the netlist fails the pattern that
+  first detects it
+* a transition file cut short, one with the launch and capture 2.5 ns apart,
+  and one whose launch and capture assert ``core_rst_n`` are refused
+* one flipped expected bit of a transition pattern gives exactly that
+  mismatch
+* a copy of the netlist in which one net that a transition pattern claims
+  rises one ``core_clk`` period late (a planted slow-to-rise) fails that
+  pattern
+
+``make stil-small`` runs the same targets and bad inputs on a small netlist
+with the block's ports and 49 scan flops, whose sets its generator computes,
+in about 10 s, and CI runs it.
+
+.. list-table:: Pattern simulation on run 23's final netlist, 4 shards of one thread
    :header-rows: 1
 
-   * - run
-     - release 1.1
-     - release 1.2 (run 19)
-   * - every pattern
-     - pass, 7,739 patterns, 79,659,179 bits compared
-     - pass, 9,123 patterns, 107,250,075 bits compared
-   * - every 20th pattern, chain description with two core_clk flops of chain 5 traded
-     - fail, 310 mismatches
-     - fail, 214 mismatches
-   * - every 20th pattern, netlist with one detected fault planted
-     - fail, 51 mismatches
-     - fail, 1,254 mismatches
+   * - target and file
+     - patterns
+     - result
+   * - ``make scan-test``, stuck-at STIL file
+     - 9,123 (9,101 ``core_clk``, 22 ``reg_clk``)
+     - pass, 107,250,075 bits compared, about 8 minutes of simulation
+   * - ``make transition-test``, unscreened transition set
+     - 5,056 (5,010 ``core_clk``, 46 ``reg_clk``), each with its two pulses
+     - pass, 58,804,672 bits compared, about 4 minutes
+   * - ``make production-test``, production file
+     - the whole top-up set (5,641) and every 100th transition pattern
+     - pass, 66,920,487 bits compared
+   * - traded chains, every 20th pattern
+     - 457
+     - refused by the reader; with the true chains put back, fail, 214
+       mismatches in 115 patterns
+   * - planted stuck-at fault
+     - its first detecting pattern, 19
+     - fail, 7 mismatches
+   * - transition file cut at a third, a half and two thirds
+     - 
+     - refused, the file ends inside the pattern block
+   * - launch and capture 2.5 ns apart, ``core_rst_n`` asserted in the
+       launch and capture
+     - 
+     - refused
+   * - one flipped expected bit in patterns 0 to 7
+     - 8, in 4 shards
+     - fail, exactly one mismatch, in exactly one shard
+   * - planted slow-to-rise on a net that pattern 39 claims
+     - 39
+     - fail, 7 mismatches; pass with the net on time
 
-Every pattern of the set takes 8 to 9 minutes of simulation on 4 threads,
-so ``make signoff`` runs them all after the ATPG and beside the sign-off.
-The 9,017 patterns of release 1.2 with the wrappers merged (run 15) and the
-9,330 of run 17 passed as well. The primary inputs stay applied during the
-next load, which the ATPG's model assumes does no harm.
+The transition set simulated here is the unscreened set of the random phase
+(``TRANSITION_CONFLICTS=0``), and the production file holds it with its
+top-up, since no screened set exists (above). Every transition pattern fits
+well inside 30 minutes, so ``TRANSITION_EVERY`` stays at 1.
 
 Memory BIST
 -----------
