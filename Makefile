@@ -424,7 +424,7 @@ pictures-cases:
 	  fi; \
 	done; \
 	if $(PYTHON_EXE) scripts/ir_map.py $(PICTURE_CASES)/ir_small $(PICTURE_CASES)/small.def $(BUILD)/pictures/wide_ir.png \
-	    "sign-off of /var/cache/diorite-mld/signoff/diorite_mld/ir" $(MACRO_LEFS) > $(BUILD)/pictures/wide_ir.log 2>&1; then \
+	    "sign-off of build/signoff/diorite_mld/ir/VDD/tiles/of/the/worst/cell/pins" $(MACRO_LEFS) > $(BUILD)/pictures/wide_ir.log 2>&1; then \
 	  echo "ir_map drew a caption wider than the picture"; status=1; \
 	elif ! tail -1 $(BUILD)/pictures/wide_ir.log | grep "^ir_map: cannot fit"; then \
 	  echo "ir_map crashed on a wide caption"; tail -3 $(BUILD)/pictures/wide_ir.log; status=1; \
