@@ -498,7 +498,12 @@ ATPG_REPEAT_SEED ?= $(ATPG_SEED)
 ATPG_REPEAT_THREADS ?= $(ATPG_THREADS)
 TRANSITION_DIR ?= $(ATPG_DIR)/transition
 TRANSITION_RAW := $(TRANSITION_DIR)/raw
-TRANSITION_CONFLICTS ?= 1000 10000
+TRANSITION_CONFLICTS ?= 1000 3000
+TRANSITION_RAW_CONFLICTS ?= 0
+TRANSITION_THREADS ?= 8
+# Under the capture limit a random pattern that opens one clock gate in twenty, rather than one in ten, passes the
+# limit more often: on the release 1.2 netlist its random phase detected 354,767 targets against 328,497.
+TRANSITION_LIMITED_OPTIONS ?= --random-open 0.05
 TRANSITION_FILL ?= low-power
 TOPUP_DIR ?= $(ATPG_DIR)/topup
 ATPG_WSA_LIMIT ?=
@@ -530,8 +535,8 @@ $(ATPG_DIR)/diorite_mld.pat: $(ATPG_DIR)/faultsim $(ATPG_DIR)/diorite_mld.scan s
 	$(call atpg_run,$(ATPG_DIR),$(ATPG_SEED),$(ATPG_THREADS))
 
 # A second run into its own folder must give the same patterns, fault classes and coverage. The times line of
-# the coverage report is left out of the comparison. ATPG_REPEAT_SETS picks the stuck-at run, the unscreened
-# transition run or both.
+# the coverage report is left out of the comparison. ATPG_REPEAT_SETS picks the stuck-at run, the unlimited
+# transition run (transition) and the transition run within the switching limits (limited).
 ATPG_REPEAT_SETS ?= stuck_at transition
 
 # Arguments: first folder, second folder, files compared byte for byte
@@ -545,27 +550,33 @@ diff $(2)/coverage_first.txt $(2)/coverage_second.txt || status=1;
 endef
 
 atpg-repeat: $(ATPG_DIR)/diorite_mld.pat $(if $(filter transition,$(ATPG_REPEAT_SETS)),$(TRANSITION_RAW)/diorite_mld_transition.pat)
+	$(if $(filter limited,$(ATPG_REPEAT_SETS)),@test -f $(TRANSITION_DIR)/diorite_mld_transition.pat -a -n "$(ATPG_WSA_LIMIT)" || \
+	  { echo "atpg-repeat: FAIL the limited set needs $(TRANSITION_DIR)/diorite_mld_transition.pat and ATPG_WSA_LIMIT"; exit 1; })
 	$(if $(filter stuck_at,$(ATPG_REPEAT_SETS)),$(call atpg_run,$(ATPG_REPEAT_DIR),$(ATPG_REPEAT_SEED),$(ATPG_REPEAT_THREADS)))
-	$(if $(filter transition,$(ATPG_REPEAT_SETS)),$(call transition_run,$(ATPG_REPEAT_DIR)/transition,$(ATPG_REPEAT_SEED),$(ATPG_REPEAT_THREADS)))
+	$(if $(filter transition,$(ATPG_REPEAT_SETS)),$(call transition_run,$(ATPG_REPEAT_DIR)/transition,$(ATPG_REPEAT_SEED),$(ATPG_REPEAT_THREADS),$(TRANSITION_RAW_CONFLICTS)))
+	$(if $(filter limited,$(ATPG_REPEAT_SETS)),$(call transition_run,$(ATPG_REPEAT_DIR)/limited,$(ATPG_REPEAT_SEED),$(ATPG_REPEAT_THREADS),$(TRANSITION_CONFLICTS),--limit $(ATPG_WSA_LIMIT) $(TRANSITION_LIMITED_OPTIONS)))
 	status=0; \
 	$(if $(filter stuck_at,$(ATPG_REPEAT_SETS)),$(call repeat_compare,$(ATPG_DIR),$(ATPG_REPEAT_DIR),diorite_mld.pat faults.txt untestable.csv redundant.txt)) \
 	$(if $(filter transition,$(ATPG_REPEAT_SETS)),$(call repeat_compare,$(TRANSITION_RAW),$(ATPG_REPEAT_DIR)/transition,diorite_mld_transition.pat faults.txt cubes.txt activity.csv)) \
+	$(if $(filter limited,$(ATPG_REPEAT_SETS)),$(call repeat_compare,$(TRANSITION_DIR),$(ATPG_REPEAT_DIR)/limited,diorite_mld_transition.pat faults.txt cubes.txt activity.csv)) \
 	if [ $$status -ne 0 ]; then echo "atpg-repeat: FAIL the two runs differ"; exit 1; fi; \
 	echo "atpg-repeat: PASS the two runs are identical ($(ATPG_REPEAT_SETS))"
 
 # TRANSITION PATTERNS
 # Launch on capture from the same netlist and chains, with the stuck-at run's classes for the shift class and the
-# redundant faults. The unscreened set goes to transition/raw. atpg-screen drops every pattern above the switching
-# limits of ATPG_WSA_LIMIT (lines "capture WSA" and "shift WSA", from make test-power-calibrate), targets the faults
-# lost with new screened patterns and writes the final set to transition/. atpg-production grades the stuck-at
-# faults on the final set and keeps the stuck-at patterns that the rest need in topup/.
+# redundant faults. The unlimited set in transition/raw (by default the random phase alone, TRANSITION_RAW_CONFLICTS
+# = 0) and a random-fill run of it are the calibration sets of the test power. atpg-screen generates the final set
+# in transition/ within the switching limits of ATPG_WSA_LIMIT (lines "capture WSA" and "shift WSA", from make
+# test-power-calibrate): random patterns above the capture limit are discarded, merged SAT cubes above it are split,
+# and the compacted set is checked against both limits. atpg-production grades the stuck-at faults on the final set
+# and keeps the stuck-at patterns that the rest need in topup/.
 
-# Arguments: output folder, seed, threads, further options
+# Arguments: output folder, seed, threads, conflict limits, further options
 define transition_run
 mkdir -p $(1)
 python3 scripts/atpg/transition.py $(NETSIM_NETLIST) --scan $(ATPG_DIR)/diorite_mld.scan --liberty $(LIBS_SS) $(MACRO_LIBS) \
   --faultsim $(ATPG_DIR)/faultsim --stuck-faults $(ATPG_DIR)/faults.txt --out $(1) --threads $(3) --seed $(2) \
-  --conflicts $(TRANSITION_CONFLICTS) --fill $(TRANSITION_FILL) $(4) 2>&1 | tee $(1)/transition.log
+  --conflicts $(4) --fill $(TRANSITION_FILL) $(5) 2>&1 | tee $(1)/transition.log
 grep -q '^transition: at-speed coverage' $(1)/transition.log
 endef
 
@@ -573,22 +584,22 @@ endef
 atpg-transition: $(TRANSITION_RAW)/diorite_mld_transition.pat
 
 $(TRANSITION_RAW)/diorite_mld_transition.pat: $(ATPG_DIR)/diorite_mld.pat $(TRANSITION_SCRIPTS)
-	$(call transition_run,$(TRANSITION_RAW),$(ATPG_SEED),$(ATPG_THREADS))
+	$(call transition_run,$(TRANSITION_RAW),$(ATPG_SEED),$(ATPG_THREADS),$(TRANSITION_RAW_CONFLICTS))
 
 # The same run with random fill of the don't-care bits, for the record of its pattern count, coverage and switching
 # activity against the low-power fill's
 atpg-transition-random: $(TRANSITION_DIR)/random_fill/diorite_mld_transition.pat
 
 $(TRANSITION_DIR)/random_fill/diorite_mld_transition.pat: $(ATPG_DIR)/diorite_mld.pat $(TRANSITION_SCRIPTS)
-	$(call transition_run,$(TRANSITION_DIR)/random_fill,$(ATPG_SEED),$(ATPG_THREADS),--fill random)
+	$(call transition_run,$(TRANSITION_DIR)/random_fill,$(ATPG_SEED),$(ATPG_THREADS),$(TRANSITION_RAW_CONFLICTS),--fill random)
 
 atpg-screen: $(TRANSITION_RAW)/diorite_mld_transition.pat
 	@test -n "$(ATPG_WSA_LIMIT)" || { echo "atpg-screen: FAIL no limit file, give ATPG_WSA_LIMIT=FILE"; exit 1; }
-	$(call transition_run,$(TRANSITION_DIR),$(ATPG_SEED),$(ATPG_THREADS),--screen $(ATPG_WSA_LIMIT) --raw $(TRANSITION_RAW))
+	$(call transition_run,$(TRANSITION_DIR),$(ATPG_SEED),$(TRANSITION_THREADS),$(TRANSITION_CONFLICTS),--limit $(ATPG_WSA_LIMIT) $(TRANSITION_LIMITED_OPTIONS))
 
 atpg-production: $(ATPG_DIR)/diorite_mld.pat scripts/atpg/production.py
 	@test -f $(TRANSITION_DIR)/diorite_mld_transition.pat || \
-	  { echo "atpg-production: FAIL no screened transition set, run make atpg-screen first"; exit 1; }
+	  { echo "atpg-production: FAIL no transition set within the limits, run make atpg-screen first"; exit 1; }
 	mkdir -p $(TOPUP_DIR)
 	python3 scripts/atpg/production.py $(NETSIM_NETLIST) --scan $(ATPG_DIR)/diorite_mld.scan --liberty $(LIBS_SS) \
 	  $(MACRO_LIBS) --faultsim $(ATPG_DIR)/faultsim --stuck $(ATPG_DIR) \
@@ -596,13 +607,14 @@ atpg-production: $(ATPG_DIR)/diorite_mld.pat scripts/atpg/production.py
 	  2>&1 | tee $(TOPUP_DIR)/production.log
 
 # TEST PATTERNS
-# The screened transition set and the top-up set are files that the STIL files and the views name. The screen's
-# switching limits come from the power calibration of the unscreened set.
+# The transition set within the limits and the top-up set are files that the STIL files and the views name. The
+# switching limits come from the power calibration of the unlimited set and its random-fill run.
 $(TRANSITION_DIR)/diorite_mld_transition.pat: $(TRANSITION_RAW)/diorite_mld_transition.pat $(TEST_POWER_LIMIT)
 	$(MAKE) --no-print-directory atpg-screen ATPG_WSA_LIMIT=$(TEST_POWER_LIMIT)
 
 $(TRANSITION_DIR)/faults.txt: $(TRANSITION_DIR)/diorite_mld_transition.pat ;
 $(TRANSITION_RAW)/activity.csv: $(TRANSITION_RAW)/diorite_mld_transition.pat ;
+$(TRANSITION_DIR)/random_fill/activity.csv: $(TRANSITION_DIR)/random_fill/diorite_mld_transition.pat ;
 
 $(TOPUP_DIR)/diorite_mld_topup.pat: $(TRANSITION_DIR)/diorite_mld_transition.pat $(ATPG_DIR)/diorite_mld.pat \
   scripts/atpg/production.py
@@ -620,7 +632,8 @@ test-patterns:
 # pass there, the patterns must match a cell-level simulation apart from the ATPG's model with every detected fault
 # seen by its pattern, and each bad input must fail.
 ATPG_CASES := $(BUILD)/atpg_cases
-ATPG_CASES_MAKE := $(MAKE) --no-print-directory BUILD=$(ATPG_CASES) NETSIM_NETLIST=tests/cases/atpg/small.v ATPG_THREADS=2
+ATPG_CASES_MAKE := $(MAKE) --no-print-directory BUILD=$(ATPG_CASES) NETSIM_NETLIST=tests/cases/atpg/small.v ATPG_THREADS=2 \
+  TRANSITION_THREADS=2
 ATPG_CASES_RAW := $(ATPG_CASES)/atpg/transition/raw
 
 .PHONY: atpg-cases
@@ -629,7 +642,8 @@ atpg-cases:
 	$(ATPG_CASES_MAKE) atpg atpg-transition
 	$(ATPG_CASES_MAKE) atpg-screen ATPG_WSA_LIMIT=tests/cases/atpg/small_limit.txt
 	$(ATPG_CASES_MAKE) atpg-production
-	$(ATPG_CASES_MAKE) atpg-repeat ATPG_REPEAT_THREADS=1
+	$(ATPG_CASES_MAKE) atpg-repeat ATPG_REPEAT_THREADS=1 ATPG_REPEAT_SETS="stuck_at transition limited" \
+	  ATPG_WSA_LIMIT=tests/cases/atpg/small_limit.txt
 	python3 tests/cases/atpg/simulate_small.py tests/cases/atpg/small.v $(ATPG_CASES_RAW)/diorite_mld_transition.pat \
 	  --liberty $(LIBS_SS) --faults $(ATPG_CASES_RAW)/faults.txt
 	python3 tests/cases/atpg/simulate_small.py tests/cases/atpg/small.v \

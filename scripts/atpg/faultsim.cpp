@@ -632,6 +632,27 @@ static inline int value_of(const Values &v, int node, size_t bit) {
 
 static inline double toggle(int a, int b) { return (a == 2 || b == 2) ? 0.5 : (a != b ? 1.0 : 0.0); }
 
+// Launch-to-capture WSA of the 64 patterns of one good simulation: nets that differ between the frames, and the
+// clock trees that the capture pulse reaches
+static std::vector<double> capture_activity(const ActivitySpec &spec, const Values &good, Word valid) {
+    std::vector<double> capture(64, 0.0);
+    for (size_t i = 0; i < spec.net_first.size(); i++) {
+        int a = spec.net_first[i], b = spec.net_second[i];
+        Word known = (good.high[a] | good.low[a]) & (good.high[b] | good.low[b]);
+        Word differ = ((good.high[a] & good.low[b]) | (good.low[a] & good.high[b])) & valid;
+        Word unknown = ~known & valid;
+        for (Word w = differ; w; w &= w - 1) capture[__builtin_ctzll(w)] += spec.net_load[i];
+        for (Word w = unknown; w; w &= w - 1) capture[__builtin_ctzll(w)] += 0.5 * spec.net_load[i];
+    }
+    for (size_t i = 0; i < spec.clock_node.size(); i++) {
+        int node = spec.clock_node[i];
+        for (Word w = good.high[node] & valid; w; w &= w - 1) capture[__builtin_ctzll(w)] += 2 * spec.clock_load[i];
+        for (Word w = ~(good.high[node] | good.low[node]) & valid; w; w &= w - 1)
+            capture[__builtin_ctzll(w)] += spec.clock_load[i];
+    }
+    return capture;
+}
+
 static void activity(const Model &m, const ActivitySpec &spec, const Patterns &patterns, std::ostream &out) {
     Values good;
     good.resize(m.size());
@@ -643,21 +664,7 @@ static void activity(const Model &m, const ActivitySpec &spec, const Patterns &p
     for (size_t first = 0; first < patterns.size(); first += 64) {
         Word valid;
         good_simulation(m, patterns, first, good, valid);
-        std::vector<double> capture(64, 0.0);
-        for (size_t i = 0; i < spec.net_first.size(); i++) {
-            int a = spec.net_first[i], b = spec.net_second[i];
-            Word known = (good.high[a] | good.low[a]) & (good.high[b] | good.low[b]);
-            Word differ = ((good.high[a] & good.low[b]) | (good.low[a] & good.high[b])) & valid;
-            Word unknown = ~known & valid;
-            for (Word w = differ; w; w &= w - 1) capture[__builtin_ctzll(w)] += spec.net_load[i];
-            for (Word w = unknown; w; w &= w - 1) capture[__builtin_ctzll(w)] += 0.5 * spec.net_load[i];
-        }
-        for (size_t i = 0; i < spec.clock_node.size(); i++) {
-            int node = spec.clock_node[i];
-            for (Word w = good.high[node] & valid; w; w &= w - 1) capture[__builtin_ctzll(w)] += 2 * spec.clock_load[i];
-            for (Word w = ~(good.high[node] | good.low[node]) & valid; w; w &= w - 1)
-                capture[__builtin_ctzll(w)] += spec.clock_load[i];
-        }
+        std::vector<double> capture = capture_activity(spec, good, valid);
         for (size_t bit = 0; bit < 64 && first + bit < patterns.size(); bit++) {
             const std::string &pattern = patterns[first + bit];
             double shift = 0.0;
@@ -776,9 +783,11 @@ int main(int argc, char **argv) {
                      counts.gates_closed, counts.gates_left);
         return 0;
     }
-    if (command == "trandom" && argc == 15) {
+    if (command == "trandom" && (argc == 15 || argc == 17)) {
         // trandom MODEL FILL_SPEC STATUS_IN STATUS_OUT PATTERNS_OUT CUBES_OUT SEED MAX_PATTERNS MIN_YIELD
-        //         CORE_PROBABILITY OPEN DENSITY FILL
+        //         CORE_PROBABILITY OPEN DENSITY FILL [ACTIVITY_SPEC CAPTURE_LIMIT]
+        // With an activity specification, a filled pattern whose launch-to-capture WSA exceeds the limit is
+        // discarded before grading.
         Model m = read_model(argv[2]);
         FillSpec spec = read_fill(argv[3], m);
         Status status = read_status(argv[4], m.fault_node.size());
@@ -790,6 +799,17 @@ int main(int argc, char **argv) {
         std::vector<char> value(m.size(), 'X');
         FillCounts counts;
         Patterns kept, kept_cubes;
+        bool limited = argc == 17;
+        ActivitySpec power;
+        double capture_limit = 0.0;
+        if (limited) {
+            power = read_activity(argv[15], m);
+            capture_limit = std::atof(argv[16]);
+            if (!(capture_limit > 0.0)) fail("trandom: the capture limit must be positive");
+        }
+        Values good;
+        if (limited) good.resize(m.size());
+        size_t over = 0;
         int quiet = 0;
         size_t tried = 0;
         while (tried < limit && quiet < 3) {
@@ -799,6 +819,26 @@ int main(int argc, char **argv) {
                 block.push_back(fill_cube(m, spec, cubes.back(), low_power, rng, value, counts));
             }
             tried += 64;
+            if (limited) {
+                Word valid;
+                good_simulation(m, block, 0, good, valid);
+                std::vector<double> capture = capture_activity(power, good, valid);
+                Patterns within, within_cubes;
+                for (size_t k = 0; k < block.size(); k++) {
+                    if (capture[k] <= capture_limit) {
+                        within.push_back(block[k]);
+                        within_cubes.push_back(cubes[k]);
+                    } else {
+                        over++;
+                    }
+                }
+                block.swap(within);
+                cubes.swap(within_cubes);
+                if (block.empty()) {
+                    quiet++;
+                    continue;
+                }
+            }
             int offset = (int)kept.size();
             std::vector<int> firsts = grade(m, block, status, threads, offset);
             std::vector<int> index(block.size(), -1);
@@ -814,7 +854,8 @@ int main(int argc, char **argv) {
             for (auto &value : status.first)
                 if (value >= offset && value < offset + 64) value = index[value - offset];
             quiet = found < min_yield ? quiet + 1 : 0;
-            std::fprintf(stderr, "trandom: %zu tried, %zu kept, %d new detections\n", tried, kept.size(), found);
+            std::fprintf(stderr, "trandom: %zu tried, %zu over the capture limit, %zu kept, %d new detections\n", tried,
+                         over, kept.size(), found);
         }
         write_status(argv[5], status);
         write_patterns(argv[6], kept);

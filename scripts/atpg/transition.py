@@ -613,13 +613,28 @@ def classify_fault(k, floor, capped, solve, solver, budget, reason_budget, free,
             return (k, "sat", cube, None)
         if capped:
             return (k, "aborted", None, None)
-    for depth in range(max(floor, 1), len(LADDER) + 1):
-        result = solve(depth, reason_budget)
+    # The relaxations are cumulative, so a test found at one depth stands at every deeper one, and the shallowest
+    # depth with a test is found by bisection: at most four calls for the eight depths, where stepping down the
+    # ladder took up to eight.
+    low, high = max(floor, 1), len(LADDER)
+    found = set()
+    while low < high:
+        middle = (low + high) // 2
+        result = solve(middle, reason_budget)
         if result is None:
             return (k, "unsat", None, None)
         if result:
-            return (k, "unsat", None, LADDER[depth - 1])
-    return (k, "unsat", None, "untestable")
+            found.add(middle)
+            high = middle
+        else:
+            low = middle + 1
+    if low not in found:
+        result = solve(low, reason_budget)
+        if result is None:
+            return (k, "unsat", None, None)
+        if not result:
+            return (k, "unsat", None, "untestable")
+    return (k, "unsat", None, LADDER[low - 1])
 
 
 # FLOW
@@ -684,6 +699,7 @@ class Run:
         gates, no_close, no_open = write_fill_spec(self.fill_spec, builder, tf, self.index)
         print(f"transition: {gates} clock gates, {no_close} without a closing and {no_open} without an opening "
               f"assignment", flush=True)
+        self.limit = read_limits(args.limit) if args.limit is not None else None
         self.model_path = out / "model.txt"
         tf.write(self.model_path, [(tf.map2[self.records[k][0]], self.records[k][1]) for k in self.targets],
                  initial=[self.records[k][0] for k in self.targets])
@@ -748,8 +764,7 @@ class Run:
     # undetected. A batch is solved by the workers, its cubes are merged in fault order, filled and graded,
     # and the next batch skips what they detect. The untestable faults that sorting left open are sorted again
     # at the next pass's limit.
-    def sat_passes(self, pool, keys_all, first, patterns, cubes, verdict, reasons, conflicts, merge=True,
-                   accept=None):
+    def sat_passes(self, pool, keys_all, first, patterns, cubes, verdict, reasons, conflicts):
         position_of = {k: i for i, k in enumerate(self.targets)}
         counts_total = Counter()
         for budget in conflicts:
@@ -771,7 +786,7 @@ class Run:
                     else:
                         batch.append(k)
                     position += 1
-                found = []
+                found, found_keys = [], []
                 size = self.args.group
                 groups = [(batch[i:i + size], budget, reason_budget) for i in range(0, len(batch), size)]
                 solved = [r for group in pool.map(sat_group, groups, chunksize=1) for r in group]
@@ -780,15 +795,20 @@ class Run:
                     verdict[k] = result
                     if result == "sat":
                         found.append(cube)
+                        found_keys.append(k)
                     elif result == "unsat":
                         reasons[k] = reason
                         counts["unsorted"] += reason is None
                 if found:
-                    merged = atpg.merge_cubes(found) if merge else found
-                    block_cubes = [self.cube_string(c) for c in merged]
-                    block = self.fill(block_cubes, self.args.fill, self.args.seed + len(patterns))
-                    if accept:
-                        block, block_cubes = accept(block, block_cubes)
+                    seed = self.args.seed + len(patterns)
+                    if self.limit:
+                        block, block_cubes, over = self.merge_within(found, seed)
+                        for i in over:
+                            verdict[found_keys[i]] = "power"
+                            counts["power"] += 1
+                    else:
+                        block_cubes = [self.cube_string(c) for c in atpg.merge_cubes(found)]
+                        block = self.fill(block_cubes, self.args.fill, seed)
                     if block:
                         first, _ = self.grade(block, first, len(patterns))
                         patterns += block
@@ -802,9 +822,49 @@ class Run:
             left = sum(v < 0 for v in first)
             print(f"transition: SAT pass of {budget} conflicts, {len(keys)} faults, {counts['sat']} found, "
                   f"{counts['unsat']} untestable ({counts['unsorted']} not sorted), {counts['aborted']} aborted, "
-                  f"{counts['dropped']} dropped, {left} targets left, {time.time() - started:.0f} s", flush=True)
+                  f"{counts['power']} over the capture limit alone, {counts['dropped']} dropped, {left} targets left, "
+                  f"{time.time() - started:.0f} s", flush=True)
             counts_total.update(counts)
         return first, counts_total
+
+    # Power-aware merging: the cubes of a batch are merged as without a limit, each merged pattern is filled and
+    # its launch-to-capture WSA computed, and a pattern above the capture limit is split into two halves of its
+    # cubes, merged and measured again, down to single cubes. A single cube above the limit is a fault whose own
+    # test exceeds it. Returns the patterns, their cubes and the indices of the cubes left over.
+    def merge_within(self, found, seed):
+        groups = []
+        for i in sorted(range(len(found)), key=lambda i: len(found[i]), reverse=True):
+            cube = found[i]
+            for target in groups[-32:]:
+                if all(target[0].get(n, v) == v for n, v in cube.items()):
+                    target[0].update(cube)
+                    target[1].append(i)
+                    break
+            else:
+                groups.append([dict(cube), [i]])
+        pending = [((position,), members) for position, (_, members) in enumerate(groups)]
+        accepted, over = [], []
+        while pending:
+            merged = []
+            for _, members in pending:
+                cube = {}
+                for i in members:
+                    cube.update(found[i])
+                merged.append(self.cube_string(cube))
+            filled = self.fill(merged, self.args.fill, seed)
+            rows = self.activity(filled, "limit")
+            following = []
+            for (key, members), cube, pattern, (capture, _) in zip(pending, merged, filled, rows):
+                if capture <= self.limit[0]:
+                    accepted.append((key, pattern, cube))
+                elif len(members) == 1:
+                    over.append(members[0])
+                else:
+                    half = len(members) // 2
+                    following += [(key + (0,), members[:half]), (key + (1,), members[half:])]
+            pending = following
+        accepted.sort(key=lambda item: item[0])
+        return [p for _, p, _ in accepted], [c for _, _, c in accepted], sorted(over)
 
     def compact(self, patterns, cubes, base=None):
         # Reverse-order fault simulation keeps the patterns that detect a fault no later pattern detects
@@ -1007,8 +1067,8 @@ def arguments():
     parser.add_argument("--group", type=int, default=64, help="neighbouring faults that share one solver")
     parser.add_argument("--wire-per-pin", type=float, default=0.35,
                         help="wire capacitance in fF added to a net for each load pin")
-    parser.add_argument("--screen", type=Path, help="limit file: lines 'capture WSA' and 'shift WSA'")
-    parser.add_argument("--raw", type=Path, help="folder of the unscreened run, for --screen")
+    parser.add_argument("--limit", type=Path,
+                        help="limit file, lines 'capture WSA' and 'shift WSA': every pattern generated within them")
     return parser.parse_args()
 
 
@@ -1021,18 +1081,19 @@ def main():
     out = args.out
     out.mkdir(parents=True, exist_ok=True)
     (out / "faultsim.log").write_text("")
-    if args.screen is not None or args.raw is not None:
-        read_limits(args.screen)
+    if args.limit is not None:
+        read_limits(args.limit)
     run = Run(args, out)
-    if args.screen is not None:
-        return screen(run, args, started)
+    limit = run.limit
 
     # RANDOM PATTERNS
+    # Under a limit, a random pattern above the capture limit is discarded before grading.
     status = out / "status_random.txt"
+    power = [run.activity_spec, f"{limit[0]:.3f}"] if limit else []
     run.times["random"] = run.faultsim(
         "trandom", run.model_path, run.fill_spec, "-", status, out / "random_patterns.txt", out / "random_cubes.txt",
         args.seed, args.random_limit, args.random_yield, args.random_core, args.random_open, args.random_density,
-        args.fill)
+        args.fill, *power)
     first = read_numbers(status)
     patterns = read_lines(out / "random_patterns.txt")
     cubes = read_lines(out / "random_cubes.txt")
@@ -1054,14 +1115,33 @@ def main():
     run.times["sat"] = time.time() - sat_started
 
     # COMPACTION
+    # Compaction drops patterns, which changes the shift of their followers, so under a limit the set is checked
+    # once more, and a fault that only a dropped pattern detected is counted as aborted for power.
     compact_started = time.time()
     patterns, cubes, first = run.compact(patterns, cubes)
+    notes = []
+    if limit:
+        detected = [v >= 0 for v in first]
+        keep, count = within(run, patterns, limit)
+        if count:
+            patterns = [patterns[i] for i in keep]
+            cubes = [cubes[i] for i in keep]
+            first, _ = run.grade(patterns, None, 0, "final")
+        position_of = {k: i for i, k in enumerate(run.targets)}
+        lost = 0
+        for k in run.targets:
+            if detected[position_of[k]] and first[position_of[k]] < 0:
+                verdict[k] = "power"
+                lost += 1
+        notes.append(f"limit check    {count} patterns above a limit after compaction dropped, {lost} faults lost; "
+                     f"{sat_counts.get('power', 0)} faults whose own test exceeds the capture limit")
     run.times["compaction"] = time.time() - compact_started
     write_results(run, out, patterns, cubes, first, verdict, reasons, sat_counts, started,
-                  "Transition-delay coverage (launch on capture)")
+                  "Transition-delay coverage (launch on capture" + (", within the switching limits)" if limit else ")"),
+                  limit, notes)
 
 
-# POWER SCREEN
+# SWITCHING LIMITS
 def read_limits(path):
     if path is None or not path.is_file():
         sys.exit(f"transition: FAIL no limit file {path or '(none given)'}")
@@ -1081,29 +1161,6 @@ def read_limits(path):
     return limits["capture"], limits["shift"]
 
 
-def read_raw(run, raw):
-    # Filled patterns, cubes and classes of the unscreened run, checked against its pattern file
-    patterns = read_lines(raw / "final_patterns.txt")
-    cubes = read_lines(raw / "cubes.txt")
-    count = sum(1 for line in (raw / "diorite_mld_transition.pat").read_text().splitlines()
-                if line.startswith("pattern "))
-    width = len(run.tf.inputs)
-    if not (len(patterns) == len(cubes) == count) or any(len(p) != width for p in patterns + cubes):
-        sys.exit(f"transition: FAIL {raw} holds {len(patterns)} patterns, {len(cubes)} cubes and {count} "
-                 f"patterns in its pattern file, or a pattern of another width")
-    lines = [line.split() for line in (raw / "faults.txt").read_text().splitlines() if not line.startswith("#")]
-    if len(lines) != len(run.faults):
-        sys.exit(f"transition: FAIL {raw / 'faults.txt'} lists {len(lines)} faults for {len(run.faults)}")
-    site_index = {key: k for k, key in enumerate(run.sites)}
-    classes = [None] * (2 * len(run.sites))
-    for fields, (name, label, value, site) in zip(lines, run.faults):
-        key = ("node", site[1]) if site[0] == "node" else ("pin", name, label)
-        if fields[:3] != [name or ".", label, KINDS[value]]:
-            sys.exit(f"transition: FAIL {raw / 'faults.txt'} does not match the fault list at {' '.join(fields[:3])}")
-        classes[2 * site_index[key] + value] = fields[3]
-    return patterns, cubes, classes
-
-
 def within(run, patterns, limit, previous=None):
     # Drops every pattern above a limit until none is left above. The shift of a pattern depends on the
     # response of the pattern before it, so a drop can change its follower.
@@ -1116,80 +1173,6 @@ def within(run, patterns, limit, previous=None):
             break
         kept = keep
     return kept, len(patterns) - len(kept)
-
-
-def screen(run, args, started):
-    out = run.out
-    limit = read_limits(args.screen)
-    if args.raw is None:
-        sys.exit("transition: FAIL --screen needs --raw, the folder of the unscreened run")
-    patterns, cubes, raw_classes = read_raw(run, args.raw)
-    raw_count = len(patterns)
-
-    # DROP
-    screen_started = time.time()
-    kept, dropped = within(run, patterns, limit)
-    patterns = [patterns[i] for i in kept]
-    cubes = [cubes[i] for i in kept]
-    first, _ = run.grade(patterns, None, 0, "kept")
-    position_of = {k: i for i, k in enumerate(run.targets)}
-    verdict, reasons = {}, {}
-    lost = []
-    for k in run.targets + run.sorting:
-        cls = raw_classes[k]
-        if cls == "detected":
-            if first[position_of[k]] < 0:
-                lost.append(k)
-        elif cls in ("aborted", "power"):
-            verdict[k] = cls
-        elif cls == "undetected":
-            verdict[k] = "sat"
-        else:
-            verdict[k] = "unsat"
-            reasons[k] = cls
-    print(f"transition: screen dropped {dropped} of {raw_count} patterns above capture {limit[0]:.3f} or shift "
-          f"{limit[1]:.3f}, {len(lost)} faults lost", flush=True)
-    run.times["drop"] = time.time() - screen_started
-
-    # TARGET AGAIN
-    # Each lost fault gets a pattern of its own with the low-power fill. A new pattern above a limit is dropped,
-    # and a fault whose every test was dropped is counted as aborted for power.
-    sat_started = time.time()
-    rejected = [0]
-
-    def accept(block, block_cubes):
-        keep, count = within(run, block, limit, patterns[-1] if patterns else None)
-        rejected[0] += count
-        return [block[i] for i in keep], [block_cubes[i] for i in keep]
-
-    sat_counts = Counter()
-    if lost:
-        pool = run.start_pool()
-        first, sat_counts = run.sat_passes(pool, lost, first, patterns, cubes, verdict, reasons,
-                                           [args.conflicts[-1]], merge=False, accept=accept)
-        pool.close()
-        pool.join()
-    run.times["sat"] = time.time() - sat_started
-
-    # COMPACTION
-    # Compaction drops patterns, which changes the shift of their followers, so the set is screened once more.
-    compact_started = time.time()
-    patterns, cubes, first = run.compact(patterns, cubes)
-    keep, count = within(run, patterns, limit)
-    if count:
-        patterns = [patterns[i] for i in keep]
-        cubes = [cubes[i] for i in keep]
-        first, _ = run.grade(patterns, None, 0, "final")
-    rejected[0] += count
-    for k in run.targets:
-        if raw_classes[k] == "detected" and first[position_of[k]] < 0 and verdict.get(k) in ("sat", None):
-            verdict[k] = "power"
-    run.times["compaction"] = time.time() - compact_started
-    recovered = sum(1 for k in lost if first[position_of[k]] >= 0)
-    notes = [f"screen          {raw_count} unscreened patterns, {dropped} dropped above a limit, {len(lost)} faults "
-             f"lost and targeted again, {recovered} of them detected, {rejected[0]} new patterns dropped"]
-    write_results(run, out, patterns, cubes, first, verdict, reasons, sat_counts, started,
-                  "Transition-delay coverage (launch on capture, screened for switching activity)", limit, notes)
 
 
 if __name__ == "__main__":
