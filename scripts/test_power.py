@@ -219,15 +219,18 @@ def fit(points, phase, limit):
     found = {"slope": slope, "offset": offset, "line": (offset, slope), "r2": r2, "residuals": residuals, "count": count, "span": span,
              "method": "line"}
 
-    # Where the power barely moves over the points, no line can be told from the scatter. The threshold is then the
-    # bound through the origin, from the point of highest power per WSA below the limit: power never falls as WSA
-    # grows and is never negative at zero WSA, so that ratio taken up to full load stays at or under it.
+    # Where the power barely moves over the points, no line can be told from the scatter, and no power is inferred
+    # past them. The threshold is then the largest measured activity, provided that every point, raised by the
+    # whole spread of power over the points, stays under the limit: a pattern up to that activity then draws no more
+    # than the points do. (A bound through the origin, the earlier rule, charged the fixed part of the power, mostly
+    # the clock tree, to the activity and set the threshold below most of the measured points.)
     if r2 < LEAST_R2 and power_span <= FLAT_SHARE * limit:
-        below = [(x, y) for x, y in pairs if 0 < y <= limit and x > 0]
-        if not below:
-            raise MeasureError(f"{phase} fit: no point below the limit for a bound through the origin")
-        threshold = min(x * limit / y for x, y in below)
-        found.update(method="bound", offset=0.0, slope=limit / threshold, margin=0.0, threshold=threshold)
+        highest = max(y for _, y in pairs)
+        if highest + power_span > limit:
+            raise MeasureError(f"{phase} fit: the flat power, {highest:.3f} mW raised by its spread "
+                               f"{power_span:.3f} mW, reaches the limit {limit:.3f} mW")
+        margin = max(0.0, max(residuals))
+        found.update(method="span", margin=margin, threshold=span[1])
         return found
     if slope <= 0:
         raise MeasureError(f"{phase} fit: slope {slope:.4g} mW per WSA is not positive")
@@ -307,9 +310,9 @@ def print_fit(phase, found):
     print(f"fit {phase}: power = {offset:.3f} mW + {slope:.4e} mW x WSA over {found['count']} points, WSA "
           f"{found['span'][0]:.1f} to {found['span'][1]:.1f}, R2 {found['r2']:.4f}")
     print(f"fit {phase}: residuals (mW) {residuals}")
-    if found["method"] == "bound":
+    if found["method"] == "span":
         print(f"fit {phase}: the power spans less than {100 * FLAT_SHARE:g}% of full load and follows no line, so "
-              f"the threshold is the bound through the origin, {found['slope']:.4e} mW x WSA")
+              f"the threshold is the largest measured activity")
 
 
 def measure_points(folder, points_path, activity, random_activity):
@@ -336,7 +339,9 @@ def calibrate(folder, points_path, activity_path, random_path, bist_path, thresh
             print(f"threshold {phase}: {found['threshold']:.1f} WSA, where the fit raised by {found['margin']:.3f} "
                   f"mW reaches {limit:.3f} mW")
         else:
-            print(f"threshold {phase}: {found['threshold']:.1f} WSA, where the bound reaches {limit:.3f} mW")
+            highest = max(point[f"{phase}_mw"] for point in points)
+            print(f"threshold {phase}: {found['threshold']:.1f} WSA, the largest measured; the points draw at most "
+                  f"{highest:.3f} mW against {limit:.3f} mW")
         if found["threshold"] > found["span"][1]:
             print(f"note: the {phase} threshold lies above the largest measured activity "
                   f"({found['span'][1]:.1f} WSA), so it is an extrapolation")

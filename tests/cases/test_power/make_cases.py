@@ -26,6 +26,7 @@ CASES = {
         "few_points": "three points only",
         "negative_slope": "capture power falls as the activity rises",
         "scattered": "capture power spans 8 mW with no relation to the activity",
+        "flat_near_limit": "shift power flat at 28.2 to 28.5 mW, so that its spread reaches full load",
         "sram_access": "a macro chip enable is high for two shift cycles of one window",
         "short_window": "one activity record is shorter than its window",
         "ended_early": "one window run ended 100 ps before the end of its window",
@@ -129,7 +130,10 @@ def calibration(folder, case):
             capture_mw = 40.0 - 1.2e-3 * capture_wsa + offset
         elif case == "scattered":
             capture_mw = 12.0 + 8.0 * ((pattern * 7) % 5) / 4
-        write_point(folder, pattern, fill, capture_mw, shift_power(shift_wsa) - offset)
+        shift_mw = shift_power(shift_wsa) - offset
+        if case == "flat_near_limit":
+            shift_mw = 28.2 + 0.3 * ((pattern * 7) % 5) / 4
+        write_point(folder, pattern, fill, capture_mw, shift_mw)
     # The random-fill run's own table gives its random-fill points their activity.
     chosen = {pattern: (capture, shift) for pattern, fill, capture, shift in CALIBRATION if fill == "low"}
     write_activity(folder / "activity.csv",
