@@ -171,6 +171,7 @@ TEST_POWER_CAPTURE ?= 4
 TEST_POWER_SHIFT ?= 2
 TEST_POWER_SPREAD ?= 2
 TEST_POWER_RANDOM ?= 2
+TEST_POWER_JOBS ?= 4
 TEST_POWER_WRITER := scripts/stil_write.py
 TEST_POWER_READER := scripts/stil_read.py
 TEST_POWER_BENCH := tb/netlist/stil_test_tb.sv
@@ -179,38 +180,47 @@ TEST_POWER_BENCH := tb/netlist/stil_test_tb.sv
 TEST_POWER_SIM = $(SIM_TOOL) sim -nospecify $(GATE_START) --threads 1 --top stil_test_tb \
   --top window_end $(TEST_POWER_BENCH) tb/netlist/window_end.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(MEASURE_NETLIST)
 
-# A random-fill run of the ATPG, where there is one, adds its worst patterns to the calibration.
-TEST_POWER_RANDOM_PAT := $(wildcard $(TEST_POWER_RANDOM_RUN)/diorite_mld_transition.pat)
-TEST_POWER_RANDOM_TABLE := $(if $(TEST_POWER_RANDOM_PAT),$(TEST_POWER_RANDOM_RUN)/activity.csv)
+# The random-fill run of the ATPG adds its worst patterns to the calibration, which then spans the activity of both
+# fills.
+TEST_POWER_RANDOM_PAT := $(TEST_POWER_RANDOM_RUN)/diorite_mld_transition.pat
+TEST_POWER_RANDOM_TABLE := $(TEST_POWER_RANDOM_RUN)/activity.csv
 
-# Arguments: folder, with points.txt and one STIL file for each fill (low.stil, random.stil)
+# Arguments: folder, with points.txt and one STIL file for each fill (low.stil, random.stil). The points run
+# TEST_POWER_JOBS at a time, each in a subshell of its own.
 define test_power_measure
 mkdir -p $(1)/data $(1)/gate $(1)/power
+running=0; failed=0; \
 while read -r pattern fill; do \
-  name=p$${pattern}_$${fill}; \
-  python3 $(TEST_POWER_READER) $(1)/$$fill.stil --netlist $(MEASURE_NETLIST) --out $(1)/data/$$name \
-    --patterns $$(( pattern > 0 ? pattern - 1 : 0 )),$$pattern > $(1)/data/$$name.log 2>&1 || \
-    { tail -5 $(1)/data/$$name.log; exit 1; }; \
-  $(TEST_POWER_SIM) +incdir+$(1)/data/$$name +windows > $(1)/gate/$$name.log 2>&1 || \
-    { tail -5 $(1)/gate/$$name.log; exit 1; }; \
-  python3 scripts/test_power.py windows $(1)/gate/$$name.log $$pattern > $(1)/gate/$$name.windows || \
-    { cat $(1)/gate/$$name.windows; exit 1; }; \
-  for phase in shift capture; do \
-    run=$${name}_$$phase; \
-    read -r from to <<< "$$(sed -n "s/^$$phase //p" $(1)/gate/$$name.windows)"; \
-    $(TEST_POWER_SIM) +incdir+$(1)/data/$$name +window_end_ps=$$to --activity $(1)/gate/$$run.saif \
-      --activity-scope stil_test_tb.dut --activity-from $$from < /dev/null > $(1)/gate/$$run.log 2>&1 & \
-  done; \
-  wait -n && wait -n || { tail -5 $(1)/gate/$${name}_*.log; wait; exit 1; }; \
-  for phase in shift capture; do \
-    run=$${name}_$$phase; \
-    python3 scripts/power_ratios.py pins $(MEASURE_NETLIST) $(1)/gate/$$run.saif $(1)/gate/$$run.pins.saif || exit 1; \
-    MEASURE_DB=$(MEASURE_DB) ACTIVITY=$(1)/gate/$$run.pins.saif ACTIVITY_SCOPE=stil_test_tb/dut \
-      REPORT=$(1)/power/$$run.txt $(PNR_CMD) scripts/power_ratios.tcl > $(1)/power/$$run.log 2>&1 || \
-      { tail -5 $(1)/power/$$run.log; exit 1; }; \
-  done; \
-  echo "test power: pattern $$pattern, $$fill fill, measured"; \
-done < $(1)/points.txt
+  ( \
+    name=p$${pattern}_$${fill}; \
+    python3 $(TEST_POWER_READER) $(1)/$$fill.stil --netlist $(MEASURE_NETLIST) --out $(1)/data/$$name \
+      --patterns $$(( pattern > 0 ? pattern - 1 : 0 )),$$pattern > $(1)/data/$$name.log 2>&1 || \
+      { tail -5 $(1)/data/$$name.log; exit 1; }; \
+    $(TEST_POWER_SIM) +incdir+$(1)/data/$$name +windows > $(1)/gate/$$name.log 2>&1 || \
+      { tail -5 $(1)/gate/$$name.log; exit 1; }; \
+    python3 scripts/test_power.py windows $(1)/gate/$$name.log $$pattern > $(1)/gate/$$name.windows || \
+      { cat $(1)/gate/$$name.windows; exit 1; }; \
+    for phase in shift capture; do \
+      run=$${name}_$$phase; \
+      read -r from to <<< "$$(sed -n "s/^$$phase //p" $(1)/gate/$$name.windows)"; \
+      $(TEST_POWER_SIM) +incdir+$(1)/data/$$name +window_end_ps=$$to --activity $(1)/gate/$$run.saif \
+        --activity-scope stil_test_tb.dut --activity-from $$from < /dev/null > $(1)/gate/$$run.log 2>&1 & \
+    done; \
+    wait -n && wait -n || { tail -5 $(1)/gate/$${name}_*.log; wait; exit 1; }; \
+    for phase in shift capture; do \
+      run=$${name}_$$phase; \
+      python3 scripts/power_ratios.py pins $(MEASURE_NETLIST) $(1)/gate/$$run.saif $(1)/gate/$$run.pins.saif || exit 1; \
+      MEASURE_DB=$(MEASURE_DB) ACTIVITY=$(1)/gate/$$run.pins.saif ACTIVITY_SCOPE=stil_test_tb/dut \
+        REPORT=$(1)/power/$$run.txt $(PNR_CMD) scripts/power_ratios.tcl > $(1)/power/$$run.log 2>&1 || \
+        { tail -5 $(1)/power/$$run.log; exit 1; }; \
+    done; \
+    echo "test power: pattern $$pattern, $$fill fill, measured"; \
+  ) < /dev/null & \
+  running=$$((running + 1)); \
+  if [ $$running -ge $(TEST_POWER_JOBS) ]; then wait -n || failed=1; running=$$((running - 1)); fi; \
+done < $(1)/points.txt; \
+while [ $$running -gt 0 ]; do wait -n || failed=1; running=$$((running - 1)); done; \
+[ $$failed -eq 0 ]
 endef
 
 .PHONY: test-power-calibrate test-power test-drop test-drop-reference test-power-cases
