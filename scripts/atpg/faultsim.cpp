@@ -657,7 +657,9 @@ static void activity(const Model &m, const ActivitySpec &spec, const Patterns &p
     Values good;
     good.resize(m.size());
     std::vector<std::vector<int>> previous;
-    for (auto &chain : spec.chains) previous.emplace_back(chain.size(), 0);
+    // The chains hold their power-up state before the first load, which the model does not know, so the first
+    // unload counts as unknown (half a toggle a bit).
+    for (auto &chain : spec.chains) previous.emplace_back(chain.size(), 2);
     std::vector<int> stream;
     std::vector<double> prefix;
     char line[64];
