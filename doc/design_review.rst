@@ -74,7 +74,7 @@ from release 1.3's runs.
      - Shift mode: setup +0.176 ns at SS, hold +0.021 ns at FF. All 16 chains of 761 and 762 flops flushed on the final netlist (run 9).
    * - The register port could not meet 2.0 ns under the 1.25 ns crossing bound.
      - serious
-     - Every reg_ port ends in a reg_clk flop, and data crosses flop to flop.
+     - Every ``reg_`` port ends in a ``reg_clk`` flop, and data crosses flop to flop.
      - Sign-off timing in every mode.
      - Setup +0.032 ns at SS and hold +0.021 ns at FF in every mode; register-port skew 0.5 ps (sign-off of run 9).
    * - Three gate levels did not fit in 350 ps of insertion.
