@@ -437,17 +437,18 @@ pictures-cases:
 # by name. The long steps start first.
 CI_STEPS := model-check unit test-register-cases bench-runs bench-coverage bench-mutants mutant-proof pictures-cases \
   ci-flow check-floorplan-cases stil-small atpg-cases
-CI_FIRST := ci-flow bench-mutants bench-runs bench-coverage
-CI_JOBS ?= 3
+CI_FIRST := ci-flow bench-mutants mutant-proof bench-coverage
+CI_JOBS ?= 4
 CI_FLAGS ?= THREADS=3 EARLY_JOBS=3 BENCH_JOBS=1 COVERAGE_JOBS=1 MUTANTS_JOBS=2
 CI_LOGS := $(BUILD)/ci
 CI_RUNS := $(addprefix ci-step-,$(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_STEPS)))
 
 # Only ci-flow and check-floorplan-cases (three threads), atpg-cases and bench-mutants and mutant-proof (two) use
-# more than one thread. Each group runs one after the other, so three steps at a time hold six threads at most.
+# more than one thread. ci-flow, check-floorplan-cases and atpg-cases run one after the other, so four steps at a
+# time hold eight threads at most. The longest chains are bench-mutants (about 16 minutes) and ci-flow with its
+# two followers (about 18), so the run takes about as long as ci-flow's chain where 8 threads are free.
 .PHONY: ci $(CI_RUNS)
 ci-step-check-floorplan-cases: ci-step-ci-flow
-ci-step-mutant-proof: ci-step-bench-mutants
 ci-step-atpg-cases: ci-step-check-floorplan-cases
 
 # A step's make runs its own targets one at a time, outside the jobserver of the steps.
