@@ -355,18 +355,21 @@ power alone, and every recorded window is checked for a ``ce_in`` that rises or 
 
 The ATPG gives every pattern its weighted switching activity (WSA), toggles times net load,
 for the launch-to-capture cycle and for the shift, from its own zero-delay simulation. We
-measure a few patterns in full and fit power against WSA, and the ATPG drops every pattern
-whose WSA lies above the threshold that the fit gives.
+measure a few patterns in full and fit power against WSA, and the ATPG generates the final
+set within the thresholds that the fit gives (doc/test.rst, Generation within the switching
+limits).
 
-* ``make test-power-calibrate`` takes the unscreened set: the four worst patterns by
-  capture WSA, the two worst by shift WSA among the rest, and the lowest pattern by each,
-  which give the fits their span. Where a run of the ATPG with random fill exists, its
-  worst capture and worst shift patterns are added with that run's own WSA.
+* ``make test-power-calibrate`` takes the unlimited set (the random phase with the
+  low-power fill): the four worst patterns by capture WSA, the two worst by shift WSA among
+  the rest, and the lowest pattern by each, which give the fits their span. The random-fill
+  run of the same phase adds its worst capture and worst shift patterns with its own WSA,
+  so the points span the activity of both fills.
 * Each pattern is written to STIL as for the hand-off, and the netlist bench runs it with
   the pattern before it, so the shift that loads it also unloads a real response. A first
   run prints the windows and must pass. Two more runs record the activity of the shift
   window and of the cycle from 10 ps before the launch edge to 10 ps before the capture
-  edge, and each ends at the end of its window.
+  edge, and each ends at the end of its window. The points run four at a time
+  (``TEST_POWER_JOBS``).
 * The power of each window is read as for the full load, with the typical Liberty and the
   extracted parasitics. A reg_clk cycle's energy is taken over 1.25 ns, so one threshold in
   WSA holds for both domains. A stuck-at pattern has one pulse, and its cycle is the core
@@ -374,14 +377,16 @@ whose WSA lies above the threshold that the fit gives.
 * The fit is a straight line over at least four points, with a positive slope and an R2 of
   at least 0.9. The threshold of each phase is the WSA at which the line, raised by its
   largest positive residual, reaches full load. It is written as the lines ``capture X``
-  and ``shift Y`` for the ATPG's power screen.
-* Where a phase's power spans less than 5% of full load over the points, no line can be
-  told from the scatter. The threshold is then the bound through the origin: the highest
-  ratio of power to WSA among the points, taken up to full load. Power never falls as WSA
-  grows and is never negative at zero WSA, so the bound stays at or under full load. A
-  line that falls, or scatters over a wider span, fails the calibration.
+  and ``shift Y`` for the ATPG.
+* Where a phase's power spans less than 5% of full load over the points and follows no
+  line, the threshold is the largest measured WSA, provided that every point raised by the
+  whole spread of power stays under full load; no power is inferred past the points.
+  Otherwise, and for a line that falls or scatters over a wider span, the calibration
+  fails. (The first version took the bound through the origin there, which charged the
+  clock tree's fixed power to the activity and set the shift threshold below most
+  patterns.)
 * ``make test-power`` measures the four worst capture and two worst shift patterns of the
-  screened set in the same way. It fails if any of them draws more than full load, if any
+  final set in the same way. It fails if any of them draws more than full load, if any
   pattern's WSA lies above the threshold, or if anything cannot be read. The whole set's
   mean and worst WSA, with the chosen fill and with random fill of the same care bits, are
   given in power through the fit.

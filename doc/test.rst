@@ -785,8 +785,9 @@ from SAT:
    * - ``aborted``
      - targeting or sorting reached its conflict limit
    * - ``power``
-     - every test that the power screen tried for the fault was above a
-       switching limit
+     - in the run within the switching limits, the fault's own single cube,
+       filled, was above the capture limit, or only a pattern dropped
+       after compaction detected it
 
 The relaxations are taken in the order of the table (``sram_out``,
 ``sram_in``, ``offchain``, ``held``, ``input``, ``output``, ``crossing``,
@@ -817,10 +818,10 @@ Generation
 
 Random transition patterns come first. Each pulses ``core_clk`` with
 probability 7/8, opens each clock gate of its domain (with the gates above
-it) with probability 1/10 and gives one flop in five a random care bit. The
-rest is filled for low power as below. Blocks of 64 are drawn until three
-blocks in a row detect fewer than 50 new faults or 16,384 patterns have been
-drawn.
+it) with probability 1/10 (1/20 in the run within the switching limits, see
+below) and gives one flop in five a random care bit. The rest is filled for
+low power as below. Blocks of 64 are drawn until three blocks in a row detect
+fewer than 50 new faults or 16,384 patterns have been drawn.
 
 The faults left are targeted with SAT on a dual-rail CNF of the site's
 frame-2 fan-out cone and the fan-in of both frames, with the frame-1
@@ -831,12 +832,15 @@ far as the group's faults need it, and each fault adds its frame-2 faulty
 cone and a detection literal of its own. The group's faults are solved one
 after another, so the clauses learned on one fault help the next. A cube
 holds the inputs of its fault's own fan-in only. The passes allow 1,000 and
-then 10,000 conflicts a fault (``TRANSITION_CONFLICTS``), the second taking
-the faults that the first aborted. Each sorting call is limited to 1,000
-conflicts or the pass's limit where that is higher. As in the stuck-at run,
-each pass takes its faults in a fixed order in batches of 512, merges the
-cubes in fault order, fills them and fault-simulates the block before the
-next batch. A group's result depends on its faults alone, never on the
+then 3,000 conflicts a fault (``TRANSITION_CONFLICTS``), the second taking
+the faults that the first aborted. An untestable fault is sorted into its
+class by bisection over the eight cumulative relaxations: a test found at one
+depth stands at every deeper one, so at most four calls find the shallowest
+depth with a test, where stepping down the ladder took up to eight. Each
+sorting call is limited to 1,000 conflicts or the pass's limit where that is
+higher. As in the stuck-at run, each pass takes its faults in a fixed order
+in batches of 512, merges the cubes in fault order, fills them and
+fault-simulates the block before the next batch. A group's result depends on its faults alone, never on the
 worker that solves it. The set is compacted by reverse-order fault simulation. Every
 limit is a count, so a run depends on the netlist, the chain description,
 the stuck-at fault list and the seed only, at any thread count.
@@ -873,7 +877,8 @@ so the figures are estimates that count no glitch.
   twice (rise and fall). An unknown on either side counts half.
 * Shift: each scan flop's output load times the toggles it sees while the
   pattern shifts in and the previous pattern's response shifts out. The
-  first pattern shifts in behind zeros.
+  first pattern unloads the power-up state, which the ATPG does not know, so
+  its unload counts half a toggle a bit.
 
 A net's load is the sum of the Liberty input capacitances of its load pins
 (SS corner) and a wire estimate of 0.35 fF a load pin. The estimate is release
@@ -882,20 +887,35 @@ kit's signal wire capacitance of 0.173 fF/um. The load is the same for every
 pattern. ``activity.csv`` holds both figures for every pattern, and beside
 them the same two for a random fill of the same care bits.
 
-Power screen
-~~~~~~~~~~~~
+Generation within the switching limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make test-power-calibrate`` turns the full power analysis of the worst
-patterns into two thresholds, which ``make atpg-screen`` reads from
-``ATPG_WSA_LIMIT`` (lines ``capture WSA`` and ``shift WSA``). The screen
-fails without that file, or with a line it cannot parse. It drops every
-pattern of ``transition/raw`` above either threshold. A drop changes the shift
-of the pattern after it, so it drops again until no pattern is above. Each
-fault that the dropped patterns alone detected is targeted again with a
-pattern of its own (no merging) at the second pass's limit, filled the same
-way, and a new pattern above a threshold is dropped as well. A fault whose
-every new pattern was dropped is classed ``power``. The set is compacted,
-screened once more and written to ``transition/``.
+The final set is generated within two thresholds, which ``make
+test-power-calibrate`` derives from the full power analysis of the worst
+patterns (see doc/measurements.rst, Test power) and ``make atpg-screen``
+reads from ``ATPG_WSA_LIMIT`` (lines ``capture WSA`` and ``shift WSA``). The
+run fails without that file, or with a line it cannot parse. The calibration
+sets are the unlimited run in ``transition/raw`` and its random-fill twin in
+``transition/random_fill``, both the random phase alone
+(``TRANSITION_RAW_CONFLICTS`` = 0), which span the activity of both fills in
+five minutes each. Within the limits:
+
+* A random pattern whose launch-to-capture WSA exceeds the capture threshold
+  is discarded before it is graded. Such a pattern opens one gate in twenty
+  rather than one in ten, which passes the threshold more often.
+* The cubes of a SAT batch are merged as without a limit, and each merged
+  pattern is filled and its capture WSA computed. A pattern above the
+  threshold is split into two halves of its cubes, each merged, filled and
+  measured again, down to single cubes. A fault whose own single cube is
+  above the threshold is classed ``power`` and is not targeted again.
+* The compacted set is checked against both thresholds, since compaction
+  changes the shift of the patterns after a dropped one. A pattern above a
+  threshold is dropped until none is left, and a fault that only a dropped
+  pattern detected is classed ``power``.
+
+An earlier version screened the unlimited set after the fact and targeted
+the faults it lost again. At the calibrated thresholds it dropped 5,051 of
+5,056 patterns and its re-targeting did not finish, so no set came of it.
 
 Production set
 ~~~~~~~~~~~~~~
