@@ -610,6 +610,13 @@ def classify_fault(k, floor, capped, solve, solver, budget, reason_budget, free,
                     cube[n] = 1
                 elif n in selects or low in literals:
                     cube[n] = 0
+            # A pattern pulses one domain. Where one select alone lies in the fault's fan-in, the other is its
+            # complement; left out, a core_clk cube and a reg_clk cube could merge into a pattern that pulses both.
+            core, reg = selects
+            if core in cube and reg not in cube:
+                cube[reg] = 1 - cube[core]
+            elif reg in cube and core not in cube:
+                cube[core] = 1 - cube[reg]
             return (k, "sat", cube, None)
         if capped:
             return (k, "aborted", None, None)
