@@ -84,13 +84,14 @@ names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdat
 reason = "registers are word-addressed, and no register has a field in these write-data bits"
 
 # CROSSINGS
-# In capture mode the reset synchronizers pass their pins, so the tester drives the core and register resets directly.
-# trst_n is held low there by case analysis, since it selects the SRAM test registers.
+# In test mode (shift and capture) the reset synchronizers pass their pins, so the tester drives the core and
+# register resets directly. With scan_en free in shift, the functional D paths from the reset pins are timed there
+# as well. trst_n is held low in both modes by case analysis, since it selects the SRAM test registers.
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["capture", "shift"]
 from = ["core_rst_n", "reg_rst_n"]
-reason = "test_mode bypasses the reset synchronizers, so the tester holds each reset static through a capture cycle"
+reason = "test_mode bypasses the reset synchronizers, so the tester holds each reset static through every shift and through each capture cycle"
 
 [[crossing]]
 scheme = "reset"
