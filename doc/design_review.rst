@@ -171,32 +171,32 @@ from release 1.3's runs.
      - serious
      - The shift class is a class of its own and never counts as detected at speed. The target is at least 85% at-speed coverage over the denominator less the shift class, and the test coverage by the usual convention, with the shift class counted by the chain test, stands beside it on a line of its own.
      - The transition ATPG's class table and both figures (``make atpg-transition``).
-     - Run 23, random phase (``TRANSITION_CONFLICTS=0``): 363,751 faults detected by the launch and capture pulses over 483,151 outside the constant, redundant, unused and shift classes, 75.29% at-speed coverage. The shift class (88,038 faults) is counted only in the usual-convention figures, 79.10% test and 75.84% fault coverage, on lines of their own. The 85% target is missed and stands in ``signoff/pending``.
+     - Run 24 (release 1.3), within the switching limits: 450,949 faults detected by the launch and capture pulses over 483,151 outside the constant, redundant, unused and shift classes, 93.34% at-speed coverage with 19,502 patterns. The shift class (88,038 faults) is counted only in the usual-convention figures, 94.36% test and 90.47% fault coverage, on lines of their own. The 85% target is met.
    * - A transition pattern with a core reset asserted would defeat the low-power fill. In test mode the core reset comes from the pin and holds every block and lane clock gate open, so the launch pulse would reach every ``core_clk`` flop whatever the gate-enable flops held.
      - serious
      - ``core_rst_n`` and ``reg_rst_n`` are held deasserted in every transition pattern, and random transition patterns get the low-power fill. The reset logic stays covered by the stuck-at set.
-     - The transition pattern file and its STIL file, and the power screen.
-     - Run 23: the transition pattern file holds ``core_rst_n`` and ``reg_rst_n`` at 1 for all 5,056 patterns, the STIL writer holds both high in ``load_unload`` and in each launch-and-capture procedure, and the reader refuses a file whose ``core_clk`` launch and capture assert ``core_rst_n`` (``make transition-test``). The random patterns get the low-power fill. The capture cycle still exceeds full load (next row).
+     - The transition pattern file and its STIL file, and the test power measurement.
+     - Run 24: the transition pattern file holds ``core_rst_n`` and ``reg_rst_n`` at 1 for all 19,502 patterns, the STIL writer holds both high in ``load_unload`` and in each launch-and-capture procedure, and the reader refuses a file whose ``core_clk`` launch and capture assert ``core_rst_n`` (``make transition-test``). The random patterns get the low-power fill, and the worst measured cycle draws 28.03 mW against 28.63 mW (next row).
    * - The power screen could miss half the patterns, because the worst cycles were to be found in the netlist simulation, which covers every second pattern when the whole set does not fit in 30 minutes.
      - serious
      - The ATPG computes every pattern's weighted switching activity in its own good-circuit simulation. The worst few get full power analysis from their netlist activity, which sets a threshold, and a pattern above it is dropped and its faults are targeted again.
      - ``make test-power-calibrate``, ``make atpg-screen`` and ``make test-power`` over the whole set.
-     - Run 23: eight patterns measured from their own netlist activity set the capture threshold at 58,884 fF of switching (fit 4.70 mW + 3.84e-4 mW/fF, R2 0.9975). The screen drops 5,051 of the 5,056 unscreened patterns, whose cycles draw up to 40.0 mW against 28.6 mW (estimates), and its re-targeting of 357,209 faults does not finish, so no screened set exists. The test power limit is missed and stands in ``signoff/pending``.
+     - Run 24: ten patterns of the low-power and random-fill calibration sets, measured from their own netlist activity, set the capture threshold at 57,479 fF of switching (fit 4.182 mW + 3.942e-4 mW/fF, R2 0.9973). Dropping after the fact removed nearly every pattern, so the final set is generated within the threshold instead: no pattern of the 19,502 lies above it, and the worst measured cycle draws 28.03 mW (98% of full load) and the worst shift 6.84 mW (24%), estimates. ``make test-power`` passes.
    * - The test cycle's static drop was to be compared on the wrong basis. The limit of 3% holds at 1.25 times full-load power, so a test cycle at 2.7% of its own power would have passed.
      - minor
      - The cycle's per-instance power is taken 1.25 times and compared with 3% (2.4% at its own power).
      - ``make test-drop`` and its picture.
-     - Run 23: the worst measured cycle (transition pattern 638, 41.40 mW per instance) taken 1.25 times drops 9.43 mV on VDD and 10.14 mV on VSS (1.35% and 1.45% against 3%), and at its own power 1.08% and 1.16% against 2.4% (``make test-drop``, ``doc/test_drop.png``, estimates).
+     - Run 24: the worst measured cycle of the final set (transition pattern 2331, 29.34 mW per instance) taken 1.25 times drops 7.71 mV on VDD and 7.98 mV on VSS (1.10% and 1.14% against 3%), and at its own power 0.88% and 0.91% against 2.4% (``make test-drop``, ``doc/test_drop.png``, estimates).
    * - The redundant class of transition faults was ambiguous, since "same polarity" could pair slow-to-rise with stuck-at-1.
      - minor
      - Slow-to-rise is redundant only where stuck-at-0 at its site is redundant, and slow-to-fall only where stuck-at-1 is.
      - The class table, with the redundant counts of both fault types beside the stuck-at counts.
-     - Run 23: 5,797 slow-to-rise and 17,892 slow-to-fall sites are redundant, against 5,800 redundant stuck-at-0 and 17,846 stuck-at-1 faults of the stuck-at run, which counts collapsed faults where the transition run counts sites.
+     - Runs 23 and 24: 5,797 slow-to-rise and 17,892 slow-to-fall sites are redundant, against 5,800 redundant stuck-at-0 and 17,846 stuck-at-1 faults of the stuck-at run, which counts collapsed faults where the transition run counts sites.
    * - A ``scan_en`` repair would have changed the frozen layout without a plan, and with it the fault list, the reference figures and the views.
      - minor
      - None was expected. A violation in shift mode is repaired in the existing ECO stage and recorded, and both pattern sets and the views come from the repaired netlist.
      - The sign-off's shift-mode timing with ``scan_en`` free.
-     - Run 23: the sign-off times 12,051 ``SE`` pins from ``scan_en`` in shift (11,646 scan flops, 405 clock gates), worst setup +5.466 ns at SS and hold +0.046 ns at FF. No ECO was needed, and the layout equals release 1.2's (25,132 um2, run 20).
+     - Run 23: the sign-off times 12,051 ``SE`` pins from ``scan_en`` in shift (11,646 scan flops, 405 clock gates), worst setup +5.466 ns at SS and hold +0.046 ns at FF. No ECO was needed, and the layout equals release 1.2's (25,132 um2, run 20). Run 24, the release run, gives the same layout and shift-mode slacks (+0.321 ns setup at SS, +0.021 ns hold at FF) and passes the sign-off.
    * - Test-cycle power rests on zero-delay activity, which counts none of the glitches that a scan-loaded launch drives through the lanes, the tree and the whitening arithmetic.
      - minor
      - Every test power figure is marked as an estimate, with that reason.

@@ -443,25 +443,31 @@ and checks the logic of the patterns. No timing-annotated simulation was run.
 
 Test power is limited to full-load power on the basis of the BIST sessions
 (28.6 mW, standard cells from netlist activity and the SRAM accesses, none of
-which happen under the test select). These figures come from zero-delay
-activity of run 23, which counts no glitches, so they are estimates:
+which happen under the test select). The transition set is generated within
+a threshold of switching activity calibrated against full power analysis, so
+that no pattern's launch-to-capture cycle exceeds full load. These figures
+come from zero-delay activity of the release run (layout run 24), which
+counts no glitches, so they are estimates:
 
 ==========================================  ==============  ===========
-Phase                                       Power (mW)      Full load
+Phase, final transition set                 Power (mW)      Full load
 ==========================================  ==============  ===========
-shift, averaged over a load and unload      6.5 to 7.0      23 to 25%
-launch-to-capture cycle at 1.25 ns          4.8 to 40.0     17 to 140%
+shift, averaged over a load and unload      6.84 worst      24%
+launch-to-capture cycle at 1.25 ns          28.03 worst     98%
+launch-to-capture cycle, mean by the fit    12.08           42%
 ==========================================  ==============  ===========
 
-Eight patterns were measured. By the fit of their cycle power against the
-ATPG's switching activity, 3,658 of the 5,056 patterns exceed full load in
-the launch-to-capture cycle (median 30.7 mW).
-
-The power screen has not produced a set that keeps to full load (``signoff/pending``). The transition set of this build is
-therefore not released for the tester, and the parent should plan for the
-launch-to-capture cycle at up to 1.4 times full-load power until a screened
-set replaces it. The static drop of the worst cycle is given in
-``doc/test.rst``.
+With random fill of the same care bits the cycle would average 29.0 mW and
+reach 45.5 mW (159%), so the chosen fill, which loads the gate-enable flops
+of unused blocks closed and repeats the previous care bit along each chain,
+is part of the set and must not be refilled. The stuck-at patterns of the
+production file keep random fill and one capture pulse after the 100 MHz
+shift. An earlier measurement of the stuck-at set put the cycle after that
+pulse at up to 46 mW (``doc/measurements.rst``); no limit of this release
+covers it, and the stuck-at set was not generated within a threshold. The
+static drop of the worst transition cycle at 1.25 times its
+power is 1.10% on VDD and 1.14% on VSS against 3% (``doc/test.rst``,
+``doc/test_drop.png``).
 
 Scan timing at the parent
 -------------------------

@@ -398,8 +398,76 @@ limits).
 Every figure here comes from zero-delay activity, which counts no glitches, so all of them
 are estimates.
 
-On layout run 23 the calibration measured eight patterns of the unscreened transition set
-(5,056 patterns from the random phase, low-power fill). Full load came out at 28.63 mW.
+In the release run (layout run 24) the calibration measured ten points: the eight of the
+low-power-filled random phase (5,056 patterns) and the two worst of its random-fill twin
+(4,426 patterns). Full load came out at 28.63 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Calibration point
+     - Capture WSA (fF)
+     - Launch-to-capture cycle (mW)
+     - Shift WSA (fF)
+     - Shift, load and unload (mW)
+   * - 2700, random fill (highest cycle power)
+     - 109,551
+     - 49.16 (172% of full load)
+     - 14,730,241
+     - 8.56
+   * - 3173, random fill (highest shift WSA)
+     - 99,897
+     - 44.14 (154%)
+     - 15,296,138
+     - 8.67
+   * - 638, low-power fill
+     - 91,070
+     - 40.02 (140%)
+     - 7,524,181
+     - 6.57
+   * - 2395, low-power fill
+     - 51,409
+     - 24.07 (84%)
+     - 9,086,086
+     - 7.01
+   * - 109, low-power fill (reg_clk, lowest shift WSA)
+     - 1,127
+     - 4.94 (17%)
+     - 2,604,523
+     - 5.04
+
+Cycle power follows capture WSA (4.182 mW + 3.9420e-4 mW per fF, R2 0.9973), and with the
+largest residual (+1.791 mW, pattern 2700) as margin the capture threshold is 57,479.4 fF.
+With the first pattern's unload counted as unknown, shift power follows shift WSA too
+(4.445 mW + 2.8061e-7 mW per fF, R2 0.9964); its threshold of 85.9 million fF lies far
+above the largest measured point (15.3 million fF), so it is an extrapolation, and it does
+not bind: every shift measured draws at most 30% of full load.
+
+The final set of 19,502 patterns, generated within those thresholds, was measured in its
+four worst patterns by capture WSA and its two worst by shift WSA:
+
+.. code-block:: text
+
+    pattern fill   domain    capture WSA  capture mW    shift WSA  shift mW
+       2261 low    core_clk      57470.9      25.522    6576082.8     6.372
+       2331 low    core_clk      57469.3      28.031    6385855.8     6.296
+       1355 low    core_clk      57460.9      26.570    7009003.9     6.460
+       1176 low    core_clk      57454.1      25.474    6485184.2     6.348
+      19391 low    core_clk      51116.6      24.474    8686368.3     6.680
+        290 low    core_clk      55130.8      25.100    8478208.7     6.836
+
+The worst cycle draws 28.03 mW (97.9% of full load) and the worst shift 6.84 mW (23.9%), and
+``make test-power`` passes. Through the fits, the set's mean cycle draws 12.08 mW with the
+low-power fill and would draw 28.96 mW with random fill of the same care bits, its worst
+26.84 and 45.51 mW; the mean shift 5.20 and 8.41 mW. The per-instance power of pattern
+2331's cycle (29.34 mW in that report), taken 1.25 times, gives a static drop of 7.71 mV on
+VDD and 7.98 mV on VSS (1.10% and 1.14%, against 3%), and at its own power 6.16 and 6.39 mV
+(0.88% and 0.91%, against 2.4%). The full load reads 6.88 and 7.39 mV.
+``doc/test_drop.png`` shows the 1.25 times case. These figures are from run 24 and are
+estimates.
+
+The first version of the calibration, on layout run 23, measured eight patterns of the
+same random phase (5,056 patterns, low-power fill) and screened that set after the fact.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +548,8 @@ same feed points.
 
 Each point takes about three minutes: the shift and capture activity runs take two minutes
 each, side by side, whatever their thread count, and the power reports half a minute each.
-The calibration of eight points ran in 38 minutes before the two runs went side by side.
+The calibration of eight points ran in 38 minutes before the two runs went side by side;
+with four points at a time, the ten points of run 24 took 5 minutes.
 
 Outline
 -------

@@ -1250,6 +1250,110 @@ detected), 82.23% test and 78.84% fault coverage, with 4,426 patterns
 3.7 points of at-speed coverage and 630 patterns (14%) in the random phase,
 for a mean capture activity 23% lower (66,703 against 86,543 fF).
 
+Final set within the switching limits (run 24)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run (layout run 24, the same layout as runs 20 and 23) generated
+the final set with ``make atpg-screen`` at the calibrated thresholds
+(capture 57,479.4 fF, shift 85,896,491.9 fF; doc/measurements.rst, Test
+power), with passes of 1,000 and 3,000 conflicts at 8 threads, in 2,177 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - random patterns, one gate in twenty, those above the capture
+       threshold discarded
+     - 5,907 kept, 352,820 targets detected
+     - 92 s
+   * - SAT pass of 1,000 conflicts
+     - 111,489 faults: 24,580 tests found, 12,543 untestable (192 not
+       sorted), 5,183 aborted, none over the capture limit alone, 69,183
+       dropped as detected by earlier patterns
+     - 1,500 s
+   * - SAT pass of 3,000 conflicts
+     - 2,001 faults: 894 found, 307 untestable (57 not sorted), 780
+       aborted, one over the capture limit alone, 20 dropped
+     - 424 s
+   * - compaction and limit check
+     - 19,502 patterns (19,452 ``core_clk``, 50 ``reg_clk``), none above a
+       threshold
+     - 52 s
+
+.. list-table:: Transition faults by class, final set of run 24
+   :header-rows: 1
+
+   * - class
+     - slow-to-rise
+     - slow-to-fall
+   * - detected
+     - 231,001
+     - 219,948
+   * - shift
+     - 44,019
+     - 44,019
+   * - ``sram_out`` / ``sram_in``
+     - 13 / 1,365
+     - 218 / 1,405
+   * - ``offchain``
+     - 1,488
+     - 1,513
+   * - ``held``
+     - 11,246
+     - 10,027
+   * - ``input`` / ``output`` / ``crossing``
+     - 1,678 / 251 / 87
+     - 1,660 / 251 / 86
+   * - ``launch``
+     - 108
+     - 47
+   * - constant / redundant / unused
+     - 25 / 5,797 / 405
+     - 25 / 17,892 / 405
+   * - aborted
+     - 386
+     - 373
+   * - ``power``
+     - 0
+     - 0
+   * - total
+     - 297,869
+     - 297,869
+
+At-speed coverage is 450,949 / 483,151 = 93.34%, against the target of 85%.
+Test coverage is 94.36% and fault coverage 90.47%, with the shift class
+(88,038) counted by the chain test on those lines only. The fault whose own
+cube exceeded the capture limit was detected by a later pattern, so the
+``power`` class is empty. Three faults have no test under every relaxation
+but a testable stuck-at fault, and count as ``launch``.
+
+The same generation without a limit, both passes included, on run 23's
+netlist at 8 threads, gave 18,593 patterns at 93.34% at-speed coverage with
+762 aborted faults, its capture activity up to 92,072 fF. The limit thus
+costs 909 patterns (4.9%) and no coverage. That run's files were not kept.
+
+Through the power fits, the final set's launch-to-capture cycle averages
+12.08 mW with the low-power fill and would average 28.96 mW with random fill
+of the same care bits (20,034 against 62,864 fF of mean capture activity),
+and its shift 5.20 against 8.41 mW (estimates). ``production.py`` credited
+the transition patterns with all but the stuck-at faults of a top-up of
+1,045 stuck-at patterns: the production set of 20,547 patterns reaches
+97.68% stuck-at test coverage and takes 150.245 ms on the tester at 100 MHz.
+
+The first run of this generation merged a SAT cube that held the
+``core_clk`` select alone with one that held the ``reg_clk`` select alone,
+and two of its 19,501 patterns pulsed both domains in the ATPG's own
+simulation, while their STIL procedure pulses ``core_clk`` only; the
+netlist simulation failed them with 17 ``reg_clk`` flops each. A cube now
+carries the other select as the complement. In run 24 no pattern changes a
+flop of the domain it does not pulse (counted from the pattern file), and
+every pattern passes on the netlist.
+
+``make atpg-repeat`` with ``ATPG_REPEAT_SETS="stuck_at transition limited"``
+at 4 threads on run 24's build: see the repeat paragraph below.
+
 Pattern simulation
 ------------------
 
@@ -1299,7 +1403,7 @@ Each bad input must fail for its own reason:
 with the block's ports and 49 scan flops, whose sets its generator computes,
 in about 10 s, and CI runs it.
 
-.. list-table:: Pattern simulation on run 23's final netlist, 4 shards of one thread
+.. list-table:: Pattern simulation on run 24's final netlist, 4 shards of one thread
    :header-rows: 1
 
    * - target and file
@@ -1308,12 +1412,14 @@ in about 10 s, and CI runs it.
    * - ``make scan-test``, stuck-at STIL file
      - 9,123 (9,101 ``core_clk``, 22 ``reg_clk``)
      - pass, 107,250,075 bits compared, about 8 minutes of simulation
-   * - ``make transition-test``, unscreened transition set
-     - 5,056 (5,010 ``core_clk``, 46 ``reg_clk``), each with its two pulses
-     - pass, 58,804,672 bits compared, about 4 minutes
+   * - ``make transition-test``, final transition set
+     - 19,502 (19,452 ``core_clk``, 50 ``reg_clk``), each with its two
+       pulses
+     - pass, 226,920,145 bits compared, 11 minutes
    * - ``make production-test``, production file
-     - the whole top-up set (5,641) and every 100th transition pattern
-     - pass, 66,920,487 bits compared
+     - the whole top-up set (1,045) and every 100th transition pattern,
+       1,241 in all
+     - pass, 14,565,599 bits compared
    * - traded chains, every 20th pattern
      - 457
      - refused by the reader; with the true chains put back, fail, 214
@@ -1331,14 +1437,16 @@ in about 10 s, and CI runs it.
    * - one flipped expected bit in patterns 0 to 7
      - 8, in 4 shards
      - fail, exactly one mismatch, in exactly one shard
-   * - planted slow-to-rise on a net that pattern 39 claims
-     - 39
-     - fail, 7 mismatches; pass with the net on time
+   * - planted slow-to-rise on net ``_6116_``, which pattern 13 claims
+     - 13
+     - fail, 5 mismatches; pass with the net on time
 
-The transition set simulated here is the unscreened set of the random phase
-(``TRANSITION_CONFLICTS=0``), and the production file holds it with its
-top-up, since no screened set exists (above). Every transition pattern fits
-well inside 30 minutes, so ``TRANSITION_EVERY`` stays at 1.
+The table is run 24's, the release run, on the final set within the
+switching limits; the stuck-at rows and the bad inputs of the stuck-at file
+gave the same figures on run 23. (Run 23 simulated the random phase's 5,056
+patterns, 58,804,672 bits, and planted its slow-to-rise on a net of pattern
+39.) Every transition pattern fits well inside 30 minutes, so
+``TRANSITION_EVERY`` stays at 1.
 
 Memory BIST
 -----------

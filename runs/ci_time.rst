@@ -161,14 +161,36 @@ step passed, and the run failed by that step's name with exit status 2, in
    FAILED: pictures-cases
    ci: 9 passed, 1 failed
 
+Four steps side by side
+-----------------------
+
+The longest chain was bench-mutants followed by mutant-proof (972 and 528 s,
+1,500 s in all, measured from a clean checkout of commit 04de53c beside a
+sign-off run), although mutant-proof reads nothing that bench-mutants writes.
+Commit 9ea2ec3 lets the two run side by side, four steps at a time (eight
+threads at most), with mutant-proof among the first. From a clean checkout
+of commit 6d444f2 with an empty HOME, beside the simulations of a release
+run for its first 20 minutes, ``.ci/run`` took 19.3 minutes (1,156 s for the
+steps): the longest chain is now ci-flow (944 s), check-floorplan-cases (45 s)
+and atpg-cases (167 s), and bench-mutants alone takes 1,080 s.
+
+.. code-block:: text
+
+   ci: mutant-proof passed in 453 s
+   ci: bench-coverage passed in 624 s
+   ci: ci-flow passed in 944 s
+   ci: bench-mutants passed in 1080 s
+   ci: atpg-cases passed in 167 s
+   ci: all steps ended in 1156 s
+   ci: 12 passed, 0 failed
+
 What is open
 ------------
 
-* The 20-minute aim was not reached on this machine under its load. The
-  whole run went from 56 to 35.5 minutes here.
-* mutant-proof waited 165 s for a free slot after bench-mutants ended, while
-  model-check and the unit benches ran, and it ended the run. Starting it
-  ahead of the short steps would save up to that much.
+* The 20-minute aim is met by 0.7 minutes on this machine, with part of a
+  release run beside it. A busier machine, or fewer than eight free threads,
+  would take it over again. Earlier orders went from 56 to 35.5 and 25
+  minutes here.
 * The early run is the longest part of the flow step. It would end sooner
   with a job for each of its four SS runs, which the six-thread share does not
   leave while the mutant runs and a bench build go on.

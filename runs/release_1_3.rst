@@ -1,11 +1,16 @@
-Release 1.3: at-speed transition-delay test (runs 22 and 23)
-============================================================
+Release 1.3: at-speed transition-delay test (runs 22 to 24)
+===========================================================
 
 Release 1.2 tested the block for stuck-at faults only. Release 1.3 adds
 launch-on-capture transition-delay patterns at the functional periods, holds
 their power to full load, times ``scan_en`` in the shift-mode sign-off, and
 hands both pattern sets to the tester in STIL. RTL, floorplan and layout are
 those of release 1.2, and the locked testbench passes unchanged.
+
+Runs 22 and 23 were the working builds, and the sections up to "Grouped SAT
+top-off" record what they gave in the order it was found. Run 24 is the
+release run from a clean checkout (section "Release run"), and its figures
+are those of release 1.3.
 
 Runs
 ----
@@ -82,6 +87,13 @@ the model check moved into the build folder and three steps side by side
 0 failed``). ``runs/ci_time.rst`` gives the step times. The 20-minute aim is
 missed: the flow step's early run takes 20 minutes at three jobs, and the
 mutant run and its proofs another 38 minutes one after the other.
+
+From a clean checkout of commit 04de53c, beside a release run, ``.ci/run``
+took 25 minutes, its longest chain the mutant run and then the mutant proofs.
+With four steps side by side and the proofs no longer waiting for the mutant
+run (commit 9ea2ec3), it took 19.3 minutes from a clean checkout of commit
+6d444f2 with an empty HOME (``ci: 12 passed, 0 failed``), which meets the
+aim (``runs/ci_time.rst``).
 
 Test power
 ----------
@@ -169,44 +181,263 @@ untestable faults are the next work, with a screen that keeps the
 launch-to-capture cycle at full load (fewer open clock gates a pattern, and
 a shift bound with an offset).
 
-Release 1.2 against the working build of 1.3
---------------------------------------------
+Generation within the switching limits
+--------------------------------------
+
+The screen after the fact could not work: at the calibrated threshold it
+dropped nearly the whole set. The final set is now generated within the
+limits (commit be3fce0, ``doc/test.rst``, Generation within the switching
+limits): random patterns above the capture threshold are discarded before
+grading and open one clock gate in twenty, merged SAT cubes above it are
+split in halves down to single cubes, and the compacted set is checked
+against both thresholds. The calibration sets are the random phase alone,
+with the low-power fill (``transition/raw``) and with random fill
+(``transition/random_fill``), so that the points span both fills.
+
+Two faults of the calibration were mended on run 23 before the release run:
+
+* The first pattern's unload was counted as zeros, while the chains hold
+  their power-up state. Pattern 0 read 1.38 million fF of shift activity
+  against 7 to 9 million for the rest at the same measured power, and with
+  the random-fill points beside it the shift fit fell to R2 0.706. It now
+  counts half a toggle a bit (commit 10a06b7), and the shift fit reaches R2
+  0.9964.
+* Where the shift power is flat, the bound through the origin charged the
+  clock tree's fixed power to the activity. That rule is gone: a flat phase
+  takes the largest measured activity as its threshold, provided the points
+  raised by their spread stay under full load (commit 856ebe2), and a bad
+  case near full load fails.
+
+A run of the same generation without a limit, both SAT passes included, on
+run 23's netlist at 8 threads (2,457 s) gave 93.34% at-speed coverage with
+18,593 patterns (18,544 ``core_clk``, 49 ``reg_clk``) and 762 aborted faults.
+Its capture activity reached 92,072 fF (median 16,535 fF), far over the
+threshold. Its files were not kept. The limit thus costs 909 patterns (4.9%)
+and no coverage (release run below).
+
+Release run
+-----------
+
+Run 24 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 6d444f2 into an empty build folder, with the locked files beside the
+checkout, at 8 threads. It took 108 minutes, 76 of them in the sign-off
+command, which ran beside ``make test-patterns``. The layout equals run 20's
+and run 23's at every stage (final 25,132 um2, setup +0.026 ns and hold
++0.021 ns in the flow, no ECO cell).
+
+.. code-block:: text
+
+   SIGNOFF PASS diorite_mld: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   atpg: test coverage 97.68 %, fault coverage 92.84 %, 9123 patterns, 105 aborted, 959 s
+   transition: at-speed coverage 75.29 %, test coverage 79.10 %, fault coverage 75.84 %, 5056 patterns, 100558 aborted, 207 s
+   transition: at-speed coverage 78.99 %, test coverage 82.23 %, fault coverage 78.84 %, 4426 patterns, 82672 aborted, 163 s
+   TEST_POWER_CALIBRATE PASS
+   transition: at-speed coverage 93.34 %, test coverage 94.36 %, fault coverage 90.47 %, 19502 patterns, 759 aborted, 2177 s
+   production: stuck-at test coverage 97.68 % (stuck-at run 97.68 %), 20547 patterns (19502 transition, 1045 top-up), tester time 150.245 ms, 96 s
+   TEST_POWER PASS
+   TEST_DROP PASS pattern 2331 at 1.25 times
+
+The three ``transition:`` lines are the calibration set with the low-power
+fill, the same with random fill, and the final set within the limits. The
+sign-off's report gives ``release: true``.
+
+An attempt before it, from commit 04de53c, failed in two places, and both
+were mended before run 24:
+
+* The sign-off's crossing check failed in shift mode with 1,503 crossings
+  from ``core_rst_n`` and ``reg_rst_n`` that no entry listed. With
+  ``scan_en`` free in shift, the functional D paths from the reset pins,
+  which bypass the synchronizers in test mode, are seen there as well as in
+  capture. The entry that covered capture now covers shift too, since the
+  tester holds both resets high through every shift (commit 6d444f2). Run
+  23's timing-only sign-off had not run the crossing check.
+* Two transition patterns (11585 and 11588 of 19,501) failed in the netlist
+  simulation, with 17 ``reg_clk`` flops each. A SAT cube whose fan-in held
+  the ``core_clk`` select alone and one that held the ``reg_clk`` select
+  alone had merged into a pattern that, in the ATPG's own simulation, pulsed
+  both domains, while the STIL file pulses ``core_clk`` only. A cube now
+  carries the other select as the complement (commit c2d18ed). In run 24 no
+  pattern changes a flop of the domain it does not pulse, and every pattern
+  passes in simulation.
+
+Transition set of release 1.3
+-----------------------------
+
+.. list-table:: Transition faults by class, run 24, within the switching limits
+   :header-rows: 1
+
+   * - class
+     - slow-to-rise
+     - slow-to-fall
+   * - detected at speed
+     - 231,001
+     - 219,948
+   * - shift (chain test, never at speed)
+     - 44,019
+     - 44,019
+   * - ``sram_out`` / ``sram_in``
+     - 13 / 1,365
+     - 218 / 1,405
+   * - ``offchain``
+     - 1,488
+     - 1,513
+   * - ``held``
+     - 11,246
+     - 10,027
+   * - ``input`` / ``output`` / ``crossing``
+     - 1,678 / 251 / 87
+     - 1,660 / 251 / 86
+   * - ``launch``
+     - 108
+     - 47
+   * - constant / redundant / unused
+     - 25 / 5,797 / 405
+     - 25 / 17,892 / 405
+   * - aborted
+     - 386
+     - 373
+   * - ``power``
+     - 0
+     - 0
+   * - total
+     - 297,869
+     - 297,869
+
+At-speed coverage is 450,949 / 483,151 = 93.34%. Test coverage by the usual
+convention, with the shift class counted by the chain test, is 94.36%, and
+fault coverage 90.47%. One fault's own cube was above the capture limit, and
+a later pattern detected it, so the ``power`` class is empty. The 19,502
+patterns pulse ``core_clk`` in 19,452 and ``reg_clk`` in 50. The run took
+2,177 s at 8 threads: 92 s of random patterns (5,907 kept, 352,820 targets
+detected), a first SAT pass of 1,000 conflicts over 111,489 faults in 1,500
+s (24,580 tests found, 12,543 untestable, 5,183 aborted, 69,183 dropped as
+detected by earlier patterns), a second of 3,000 conflicts over 2,001 faults
+in 424 s (894 found, 780 aborted) and the compaction.
+
+The production set is the 19,502 transition patterns and a top-up of 1,045
+stuck-at patterns, 20,547 in all, at 97.68% stuck-at test coverage, the
+stuck-at run's figure. It takes 150.245 ms on the tester at 100 MHz,
+against 66.6 ms for the stuck-at set alone.
+
+Test power of release 1.3
+-------------------------
+
+The calibration of run 24 measured ten points, eight of the low-power-filled
+set and two of the random-fill set, each from its own netlist activity on
+the BIST check's basis. Full load is 28.63 mW. Every figure rests on
+zero-delay activity, which counts no glitches, and is an estimate.
+
+.. code-block:: text
+
+   fit capture: power = 4.182 mW + 3.9420e-04 mW x WSA over 10 points, WSA 1041.1 to 109550.8, R2 0.9973
+   threshold capture: 57479.4 WSA, where the fit raised by 1.791 mW reaches 28.631 mW
+   fit shift: power = 4.445 mW + 2.8061e-07 mW x WSA over 10 points, WSA 2604523.0 to 15296137.9, R2 0.9964
+   threshold shift: 85896491.9 WSA, where the fit raised by 0.083 mW reaches 28.631 mW
+   note: the shift threshold lies above the largest measured activity (15296137.9 WSA), so it is an extrapolation
+
+   measured patterns of the final set (6 of 19502)
+    pattern fill   domain    capture WSA  capture mW    shift WSA  shift mW
+       2261 low    core_clk      57470.9      25.522    6576082.8     6.372
+       2331 low    core_clk      57469.3      28.031    6385855.8     6.296
+       1355 low    core_clk      57460.9      26.570    7009003.9     6.460
+       1176 low    core_clk      57454.1      25.474    6485184.2     6.348
+      19391 low    core_clk      51116.6      24.474    8686368.3     6.680
+        290 low    core_clk      55130.8      25.100    8478208.7     6.836
+
+The worst measured launch-to-capture cycle of the final set draws 28.03 mW
+at 1.25 ns, 97.9% of full load, and the worst shift 6.84 mW, 23.9%. No
+pattern lies above either threshold, and ``make test-power`` passes. The
+shift threshold lies far above every shift, so only the capture threshold
+binds. Over the whole set, through the fits:
+
+.. list-table:: Final set, chosen fill against random fill of the same care bits (estimates)
+   :header-rows: 1
+
+   * - figure
+     - low-power fill
+     - random fill
+   * - launch-to-capture cycle, mean
+     - 12.08 mW (42% of full load)
+     - 28.96 mW (101%)
+   * - launch-to-capture cycle, worst
+     - 26.84 mW (94%)
+     - 45.51 mW (159%)
+   * - shift, mean
+     - 5.20 mW (18%)
+     - 8.41 mW (29%)
+   * - shift, worst
+     - 6.88 mW (24%)
+     - 9.19 mW (32%)
+
+The worst pattern measured with random fill (pattern 2700 of the random-fill
+calibration set) draws 49.16 mW in its cycle, 172% of full load. In the
+random phase alone, random fill gives 4,426 patterns and 78.99% at-speed
+coverage against 5,056 patterns and 75.29% with the low-power fill, so the
+fill costs 630 patterns (14%) there. No random-fill run of the whole
+generation within the limits was made, so its cost in the final set was not
+measured.
+
+The per-instance power of pattern 2331's cycle, taken 1.25 times (36.68 mW),
+gives a static drop of 7.71 mV on VDD and 7.98 mV on VSS (1.10% and 1.14%,
+against 3%), and at its own power 6.16 and 6.39 mV (0.88% and 0.91%, against
+2.4%). The full load reads 6.88 and 7.39 mV. ``doc/test_drop.png`` shows the
+1.25 times case beside the IR map.
+
+Simulation of the release set
+-----------------------------
+
+``make stil scan-test transition-test production-test`` on run 24's final
+netlist, four shards of one thread, each set read from its STIL file:
+
+* all 9,123 stuck-at patterns passed, 107,250,075 bits compared
+* all 19,502 transition patterns passed with their two pulses, 226,920,145
+  bits compared, in 11 minutes beside the sign-off
+* the production file's 1,045 top-up patterns and every 100th transition
+  pattern (1,241 in all) passed, 14,565,599 bits compared
+
+Every bad input failed for its own reason: the traded chains with 214
+mismatches in 115 patterns, the planted stuck-at fault in pattern 19 (7
+mismatches), one flipped expected bit (exactly one mismatch, in one shard),
+and a slow-to-rise planted on net ``_6116_``, which pattern 13 claims (5
+mismatches; the same netlist with the net on time passes). The cut-short
+files and the bad launch timing were refused by the reader. No
+timing-annotated simulation was run; the timing of the pulse pairs rests on
+the capture-mode sign-off at SS and FF.
+
+Release 1.2 against release 1.3
+-------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2 (run 20)
-     - working build of 1.3 (run 23)
-   * - shift mode, worst setup and hold (SS, FF)
-     - +0.321 ns setup, ``scan_en`` held high (hold +0.021 ns at FF over
-       all modes, not listed by mode)
-     - +0.321 ns, +0.021 ns, ``scan_en`` free (+5.466 ns and +0.046 ns
-       from it)
+     - release 1.3 (run 24)
+   * - shift mode, worst setup (SS) and hold (FF)
+     - +0.321 ns and +0.021 ns, ``scan_en`` held high
+     - +0.321 ns and +0.021 ns with ``scan_en`` free; from ``scan_en``
+       +5.466 ns and +0.046 ns (run 23's timing, same layout)
    * - stuck-at patterns
      - 9,123, 97.68% test, 92.84% fault coverage
      - 9,123, 97.68% test, 92.84% fault coverage
-   * - transition patterns (random phase, unscreened)
+   * - transition patterns
      - none
-     - 5,056, 75.29% at speed, 79.10% test, 75.84% fault coverage
+     - 19,502, 93.34% at speed, 94.36% test, 90.47% fault coverage
    * - production set
-     - none
-     - 10,697 (5,056 transition, 5,641 top-up), 97.68% stuck-at test
-       coverage, 78.159 ms at 100 MHz (stuck-at set alone 66.6 ms)
+     - none (stuck-at set alone, 66.6 ms at 100 MHz)
+     - 20,547 (19,502 transition, 1,045 top-up), 97.68% stuck-at test
+       coverage, 150.245 ms at 100 MHz
    * - shift power, load and unload at 100 MHz
      - not measured
-     - 6.5 to 7.0 mW against 28.63 mW (estimates)
+     - worst measured 6.84 mW (24% of full load); by the fit mean 5.20 mW,
+       9.19 mW worst with random fill (estimates)
    * - launch-to-capture cycle at 1.25 ns
      - none
-     - mean 30.3 mW by the fit (low-power fill), 37.9 mW (random fill),
-       worst measured 40.0 mW, against 28.63 mW (estimates)
-   * - random fill instead of low-power fill
-     - none
-     - 4,426 patterns and 78.99% at speed, against 5,056 and 75.29%
+     - worst measured 28.03 mW (98% of 28.63 mW); by the fit mean 12.08 mW,
+       random fill 28.96 mW mean and 45.51 mW worst (estimates)
    * - test-cycle drop at 1.25 times, VDD and VSS
      - none
-     - 1.35% and 1.45% against 3% (estimates)
-
-No ``make signoff`` of release 1.3 from a clean checkout has been run, so
-release 1.3 is not signed off.
-
+     - 1.10% and 1.14% against 3% (estimates)
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks, ``--release``

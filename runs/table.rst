@@ -252,3 +252,13 @@ count at its last iteration.
      - 0
      - 25,132
      - :doc:`release_1_3`
+   * - 24
+     - release 1.3 (commit 6d444f2), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout into an empty build folder; layout as runs 20 and 23
+     - final, views, sign-off, ATPG, test patterns
+     - 0.026
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,132
+     - :doc:`release_1_3`
