@@ -239,7 +239,8 @@ and run 23's at every stage (final 25,132 um2, setup +0.026 ns and hold
 
 The three ``transition:`` lines are the calibration set with the low-power
 fill, the same with random fill, and the final set within the limits. The
-sign-off's report gives ``release: true``.
+sign-off's report gives ``release: true``; its check lines are in
+``runs/signoff_report_1_3.rst``.
 
 An attempt before it, from commit 04de53c, failed in two places, and both
 were mended before run 24:

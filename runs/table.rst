@@ -261,4 +261,4 @@ count at its last iteration.
      - 0
      - 0
      - 25,132
-     - :doc:`release_1_3`
+     - :doc:`release_1_3`, :doc:`signoff_report_1_3`
