@@ -1351,8 +1351,14 @@ carries the other select as the complement. In run 24 no pattern changes a
 flop of the domain it does not pulse (counted from the pattern file), and
 every pattern passes on the netlist.
 
-``make atpg-repeat`` with ``ATPG_REPEAT_SETS="stuck_at transition limited"``
-at 4 threads on run 24's build: see the repeat paragraph below.
+``make atpg-repeat`` on run 24's build at 4 threads, against the release
+run's 4 threads for the stuck-at and calibration sets and 8 for the final
+set, passed for all three sets (``ATPG_REPEAT_SETS`` ``stuck_at
+transition`` in one run, ``limited`` in another beside it, with the same
+limit file): the pattern files, fault lists, cubes and activity tables are
+byte-identical, and the coverage reports equal but for their times line.
+The repeat of the final set took 2,243 s at 4 threads. A run with another
+seed was shown to differ on the small netlist only (``make atpg-cases``).
 
 Pattern simulation
 ------------------

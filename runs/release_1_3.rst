@@ -315,6 +315,12 @@ s (24,580 tests found, 12,543 untestable, 5,183 aborted, 69,183 dropped as
 detected by earlier patterns), a second of 3,000 conflicts over 2,001 faults
 in 424 s (894 found, 780 aborted) and the compaction.
 
+``make atpg-repeat`` on run 24's build at 4 threads gave byte-identical
+pattern files, fault lists, cubes and activity tables for the stuck-at set,
+the low-power calibration set and the final set within the limits, which
+the release run had generated at 8 threads (2,243 s for the final set's
+repeat).
+
 The production set is the 19,502 transition patterns and a top-up of 1,045
 stuck-at patterns, 20,547 in all, at 97.68% stuck-at test coverage, the
 stuck-at run's figure. It takes 150.245 ms on the tester at 100 MHz,
