@@ -69,9 +69,10 @@ threads, on a machine loaded with other work, gave:
   20,000 conflicts over 67,229 aborted faults would have taken many hours, so
   the run was stopped and wrote no pattern file.
 
-The target of 85% at-speed coverage is therefore missed, and stands in
-``signoff/pending`` with the random phase's figure, which is the set that
-``make signoff`` can produce in its time. The cause lies in the two-frame
+The target of 85% at-speed coverage was therefore missed in these runs, and
+stood in ``signoff/pending`` with the random phase's figure, which was the
+set that ``make signoff`` could produce in its time (met in the release run,
+below). The cause lies in the two-frame
 CNF, which joins the frame-2 propagation to the frame-1 launch through the
 clock-gate enables. Where its conflicts go was not measured in these runs.
 
@@ -130,7 +131,7 @@ the fit's offset of 4.7 mW is drawn at any activity. The
 screen with these thresholds drops 5,051 of the 5,056 patterns and must
 target 357,209 faults again with a pattern each, which does not finish in
 the sign-off's time. It was stopped, so no screened set exists, and the
-test power limit stands in ``signoff/pending``.
+test power limit stood in ``signoff/pending`` until the release run.
 
 The shift draws 6.5 to 7.0 mW averaged over a load and unload at 100 MHz,
 23 to 25% of full load, and hardly follows the shift activity (R2 0.03). The
@@ -175,8 +176,8 @@ inputs, with passes of 1,000 and 10,000 conflicts (commit ca9ebe5). A full
 run at 4 threads reached 85.10% at-speed coverage after 27 minutes and
 93.10% after 53, but its first pass had not ended after 55 minutes, so it was
 stopped and wrote no pattern file. The target is met in coverage but not yet
-in a complete, compacted set within the sign-off's time, and it stays in
-``signoff/pending``. Its slow last batches and the SAT sorting of the
+in a complete, compacted set within the sign-off's time, and it stayed in
+``signoff/pending`` until the release run. Its slow last batches and the SAT sorting of the
 untestable faults are the next work, with a screen that keeps the
 launch-to-capture cycle at full load (fewer open clock gates a pattern, and
 a shift bound with an offset).
