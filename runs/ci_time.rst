@@ -188,7 +188,9 @@ What is open
 ------------
 
 * The 20-minute aim is met by 0.7 minutes on this machine, with part of a
-  release run beside it. A busier machine, or fewer than eight free threads,
+  release run beside it, and by 3.5 minutes alone (a clean checkout of commit
+  875a406: 988 s for the steps, 16.5 minutes in all, ``ci: 12 passed, 0
+  failed``). A busier machine, or fewer than eight free threads,
   would take it over again. Earlier orders went from 56 to 35.5 and 25
   minutes here.
 * The early run is the longest part of the flow step. It would end sooner
