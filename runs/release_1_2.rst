@@ -1,5 +1,5 @@
 Release 1.2: test registers at the SRAMs and test-mode views (runs 14 to 20)
-===========================================================================
+============================================================================
 
 Release 1.1's stuck-at run stood at 94.35% test coverage by the usual
 convention, under the 95% usual for a block of this kind, because the logic
@@ -73,6 +73,57 @@ a sign-off), on the RTL of its row in ``runs/table.rst``.
    run 17  fail unlisted/func: 1346 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_wm_buffer.spare_valid (core_clk)
    run 19  PASS  crossings    15 of 15 items passed
    run 20  SIGNOFF PASS diorite_mld: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release run
+-----------
+
+Release 1.2 is commit f896348, whose design files equal those of commit
+f076601. From a clean checkout of it into an empty build folder, with the
+locked files beside the checkout, ``make signoff SIGNOFF_FLAGS=--release``
+(which builds the layout and the views, runs the own scripts, ``make atpg
+scan-test`` beside the sign-off, and the sign-off command with ``--release``)
+gave (layout run 20):
+
+.. code-block:: text
+
+   SIGNOFF PASS diorite_mld: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   atpg: test coverage 97.68 %, fault coverage 92.84 %, 9123 patterns, 105 aborted, 804 s
+   SCAN TEST PASS: 9123 patterns, 107250075 bits compared
+
+The whole run took 78 minutes, 65 of them in the sign-off command. Its
+report gives ``release: true``. ``.ci/run`` passed from a clean checkout of
+commit f896348 with an empty HOME and no other environment (``ci: 8 passed,
+0 failed``, 31 minutes), and again from commit 1449cca (35 minutes). The same
+``make signoff SIGNOFF_FLAGS=--release`` on commit 1449cca (layout run 21)
+gave SIGNOFF PASS with 29 checks passed and a final DEF, netlist, views and
+measurement reports byte-identical to run 20's.
+
+Run 20's figures equal those of the working build, run 19. The sign-off's
+record check compared its 18 recorded figures with run 19's
+(``runs/signoff.csv``), and the own measurements and stuck-at figures printed
+the same values. Later commits changed documents, records and pictures, and
+added the power-by-part measurement (``make bist-power-cells``), which was
+run on run 20's build.
+
+RTL freeze and outline
+----------------------
+
+The RTL of release 1.2 is frozen at commit d7b63b4, and its outline at
+commit c8ab402. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size
+     - ratio
+   * - core
+     - 248.238 x 186.300 um (46,247 um2)
+     - 1.332
+   * - die
+     - 252.558 x 190.620 um (48,143 um2)
+     - 1.325
 
 Synthesis by unit
 -----------------

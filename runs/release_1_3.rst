@@ -93,8 +93,10 @@ From a clean checkout of commit 04de53c, beside a release run, ``.ci/run``
 took 25 minutes, its longest chain the mutant run and then the mutant proofs.
 With four steps side by side and the proofs no longer waiting for the mutant
 run (commit 9ea2ec3), it took 19.3 minutes from a clean checkout of commit
-6d444f2 with an empty HOME (``ci: 12 passed, 0 failed``), which meets the
-aim (``runs/ci_time.rst``).
+6d444f2 with an empty HOME (``ci: 12 passed, 0 failed``), with part of the
+release run beside it, which meets the aim (``runs/ci_time.rst``). From a
+clean checkout of commit 875a406 it took 16.5 minutes on an otherwise idle
+machine.
 
 Test power
 ----------
@@ -449,3 +451,56 @@ Release 1.2 against release 1.3
    * - sign-off
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 29 checks, ``--release``
+
+Not done or open
+----------------
+
+* The sign-off's mutation check builds a flat design, which the test-register
+  bench cannot read by hierarchical name, so the two SRAM wrappers are kept
+  out of its draw (``[[mutants.keep]]``). Their test logic is held by the
+  wrapper bench and seven spoiled copies (``make test-register-cases``), not
+  by drawn mutants.
+* Mutants 13, 20 and 94 survive as equivalent, proved by ``make
+  mutant-proof``. At a release, where the extra benches do not count,
+  mutant 15, which only the rate bench's strong case catches, survives as
+  well.
+* About 5,000 stuck-at faults stay untested by scan: the macro side of each
+  read select, which the select holds (2,430), and the macros' own pins
+  (2,514). The memory BIST exercises them but is not graded as a stuck-at
+  test. 1,818 faults are off the chains and 105 aborted. The faults detected
+  by the shift are counted from the chain structure, not simulated.
+* The test registers cost 4,282 cells in the wrappers and top level, against
+  about 2,400 in the plan.
+* The BIST sessions' standard-cell power rose from 3.4 to 4.7 mW with the
+  test registers (``make bist-power-cells``, ``doc/measurements.rst``). Every
+  wrapper's write-data select follows the BIST engine in every session, the
+  kept wrapper borders doubled those selects, and the test-register flops'
+  data inputs follow them. Holding the write data of wrappers outside the
+  session would save most of the 1.2 mW. It is an RTL change after the
+  freeze and was not made.
+* The whitening is 12,147 cells against the plan's estimate of about 9,000,
+  mostly the 2,128 flops that hold values across its 54-cycle schedule.
+* 1,367 redundant stuck-at faults in the logic were not traced to RTL value
+  ranges, so no unreachable logic was removed.
+* Behind a full automatic pair, a pair of fewer than 141 REs with 64QAM fixed,
+  104 in automatic mode, or any QPSK or 16QAM pair makes the lanes wait for the
+  whitening to refill a tone bank (1,547 cycles at F = 9). Release 1.0 lost no
+  rate there.
+* The views were read into a parent netlist for timing only, not placed in a
+  parent floorplan. The parent must bound the resets and ``scan_in[12]``
+  itself (``doc/integration.rst``). The shift views carry ``scan_en``'s arcs.
+* The static drop was judged with the feed at each strap's via stack under
+  the bump landing. No dynamic drop or electromigration figure was taken.
+* Test power rests on zero-delay activity, which counts no glitches, and the
+  worst transition cycle measured 97.9% of full load, so glitches could take
+  it over. The shift threshold (85.9 million fF) is an extrapolation far
+  above every measured shift, and binds no pattern.
+* The stuck-at patterns keep random fill. An earlier measurement put the
+  cycle after their capture pulse at up to 46 mW (``doc/measurements.rst``),
+  over full load. The limit of this release covers the transition set's
+  launch-to-capture cycle and the shift, not that cycle, so it was left.
+* The transition ATPG within the limits takes 36 minutes at 8 threads, and
+  the whole release run 108 minutes.
+* CI took 19.3 minutes against its 20-minute aim with part of a release run
+  beside it, and 16.5 minutes alone. A busier machine would take it over the
+  aim again.
