@@ -91,8 +91,25 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(STAMPS)/eco.sha | $(LOGS)
 	$(PNR_CMD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 final: $(BUILD)/final/$(DESIGN).gds
+ifeq ($(ECO_STAGE),)
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/eco.odb $(STAMPS)/final.sha | $(LOGS)
 	$(PNR_CMD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+else
+# FUNCTIONAL ECO
+# In the ECO's build the final stage is the functional ECO on the final database of ECO_START. The edits come from
+# the netlist of the patched RTL, synthesized with the same settings.
+ECO_START ?= build/flow
+STAMP_functional_eco := $(FLOW_LIB) flow/functional_eco.tcl scripts/functional_eco.py
+
+$(BUILD)/eco/edits.tcl: $(NETLIST) $(ECO_START)/final/$(DESIGN).gds scripts/functional_eco.py | $(LOGS)
+	mkdir -p $(BUILD)/eco
+	python3 scripts/functional_eco.py $(ECO_START)/final/$(DESIGN).v $(NETLIST) --liberty $(LIBS_SS) $(MACRO_LIBS) \
+	  --edits $@ --record $(BUILD)/eco/netlist.txt 2>&1 | tee $(LOGS)/functional_eco_netlist.log
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/eco/edits.tcl $(STAMPS)/functional_eco.sha | $(LOGS)
+	ECO_START=$(ECO_START) ECO_EDITS=$(BUILD)/eco/edits.tcl $(PNR_CMD) flow/functional_eco.tcl 2>&1 | \
+	  tee $(LOGS)/functional_eco.log
+endif
 
 # HAND-OFF VIEWS
 # The layout session writes parasitics, abstract, netlist and the constraints of each mode. Each Liberty view then
@@ -228,6 +245,45 @@ model-check:
 	cd $(MODEL_CHECK)/model && for generator in $(GENERATORS); do python3 $$generator || exit 1; done
 	diff -r -q -x __pycache__ tests/cases $(MODEL_CHECK)/tests/cases
 	diff -q rtl/mld_whiten_schedule.sv $(MODEL_CHECK)/rtl/mld_whiten_schedule.sv
+
+# RELEASE 1.4 SOURCES
+# The LLR order and IDCODE change of release 1.4 stands as patches in eco/, applied to a copy of rtl/, model/, tb/ and
+# tests/cases under the ECO's build folder. The vectors are generated again there from the patched model, and the
+# copy's design.json names the copied files. The copy is made again when the content of its inputs changes.
+ECO_BUILD := build/eco1
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_SOURCE_INPUTS = design.json $(ECO_PATCHES) $(sort $(shell find rtl model tb tests/cases -type f -not -path '*/__pycache__/*'))
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_BUILD)/source.sha: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@sha256sum $(ECO_SOURCE_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.sha
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new/tests
+	cp -r rtl model tb $(ECO_SOURCE).new/
+	cp -r tests/cases $(ECO_SOURCE).new/tests/
+	rm -rf $(ECO_SOURCE).new/model/__pycache__
+	for patch in $(ECO_PATCHES); do patch --fuzz=0 -s -d $(ECO_SOURCE).new -p1 < $$patch || exit 1; done
+	cd $(ECO_SOURCE).new/model && for generator in $(GENERATORS); do python3 $$generator > /dev/null || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); prefix = sys.argv[1] + "/"; \
+	  d["files"] = [prefix + f for f in d["files"]]; d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
+	  d["bench"]["data"] = [prefix + f for f in d["bench"]["data"]]; d["model"] = prefix + d["model"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2); print()' $(ECO_SOURCE) $(ECO_SOURCE).new/design.json
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+
+# Targets of the ECO's build: make eco1-TARGET runs TARGET there, on the patched copy, after release 1.3's layout.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCE)/design.json ECO_STAGE=1 \
+  TB_DIR=$(ECO_SOURCE)/tb CASES_DIR=$(ECO_SOURCE)/tests/cases SIGNOFF_NAME=$(DESIGN)_eco1
+
+eco1-%: eco-source
+	$(MAKE) --no-print-directory final
+	$(ECO_MAKE) $*
 
 # TEST
 include tools/sim.mk tools/netsim.mk tools/measure.mk
