@@ -6,7 +6,8 @@ MEASURE_THREADS ?= 2
 export LIBS_TT = $(call cell_libs,TT)
 
 BENCH_TOP := diorite_mld_tb
-BENCH_FILE := tb/diorite_mld_tb.sv
+TB_DIR ?= tb
+BENCH_FILE := $(TB_DIR)/diorite_mld_tb.sv
 SRAM_MODELS := tb/cells/fakeram_256x128.sv tb/cells/fakeram_256x64.sv
 CELL_MODELS := $(KIT_DIR)/verilog/stdcell
 RTL_SIM = $(SIM_TOOL) sim -f $(RTL_LIST) $(SRAM_MODELS) tb/cells/icg_model.sv $(BENCH_FILE) \
@@ -174,11 +175,11 @@ TEST_POWER_RANDOM ?= 2
 TEST_POWER_JOBS ?= 4
 TEST_POWER_WRITER := scripts/stil_write.py
 TEST_POWER_READER := scripts/stil_read.py
-TEST_POWER_BENCH := tb/netlist/stil_test_tb.sv
+TEST_POWER_BENCH := $(TB_DIR)/netlist/stil_test_tb.sv
 # An activity run takes about two minutes on one thread or two, against seconds without the record, so the shift
 # and capture runs of a point go side by side on one thread each.
 TEST_POWER_SIM = $(SIM_TOOL) sim -nospecify $(GATE_START) --threads 1 --top stil_test_tb \
-  --top window_end $(TEST_POWER_BENCH) tb/netlist/window_end.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(MEASURE_NETLIST)
+  --top window_end $(TEST_POWER_BENCH) $(TB_DIR)/netlist/window_end.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(MEASURE_NETLIST)
 
 # The random-fill run of the ATPG adds its worst patterns to the calibration, which then spans the activity of both
 # fills.
@@ -233,7 +234,7 @@ test-power-calibrate: $(TEST_POWER_LIMIT)
 
 $(TEST_POWER_LIMIT): $(TEST_POWER_RAW)/diorite_mld_transition.pat $(TEST_POWER_RAW)/activity.csv \
   $(TEST_POWER_RANDOM_PAT) $(TEST_POWER_RANDOM_TABLE) $(MEASURE)/power/workload.txt $(NETSIM_CELLS) \
-  $(MEASURE_NETLIST) scripts/test_power.py tb/netlist/window_end.sv | bist-power
+  $(MEASURE_NETLIST) scripts/test_power.py $(TB_DIR)/netlist/window_end.sv | bist-power
 	rm -rf $(TEST_POWER)/calibrate && mkdir -p $(TEST_POWER)/calibrate
 	python3 $(TEST_POWER_WRITER) $(TEST_POWER_RAW)/diorite_mld_transition.pat --scan $(ATPG_DIR)/diorite_mld.scan \
 	  -o $(TEST_POWER)/calibrate/low.stil

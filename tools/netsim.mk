@@ -10,6 +10,7 @@ NETSIM ?= $(BUILD)/netsim
 NETSIM_THREADS ?= 4
 NETSIM_CMD = $(SIM_TOOL) sim -nospecify --threads $(NETSIM_THREADS)
 NETSIM_CELLS := $(NETSIM)/cells.v
+TB_DIR ?= tb
 NETSIM_SRAMS := tb/cells/fakeram_256x128.sv tb/cells/fakeram_256x64.sv
 FAULTY_MACRO ?= metric_64qam_bank1
 SCAN_TRACE_CASES := cut_chain crossed_domains
@@ -62,12 +63,12 @@ scan-flush: $(NETSIM_CELLS) $(NETSIM_NETLIST) | $(NETSIM)/logs
 	  > $(NETSIM)/logs/scan_chains.log || { cat $(NETSIM)/logs/scan_chains.log; exit 1; }
 	cat $(NETSIM)/logs/scan_chains.log
 	$(call netsim_run,$(NETSIM)/logs/scan_flush.log,SCAN FLUSH PASS,--top scan_flush_tb +incdir+$(NETSIM) \
-	  tb/netlist/scan_flush_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(NETSIM_NETLIST))
+	  $(TB_DIR)/netlist/scan_flush_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(NETSIM_NETLIST))
 
 # MEMORY BIST
 bist-netlist: $(NETSIM_CELLS) $(NETSIM_NETLIST) | $(NETSIM)/logs
 	$(call netsim_run,$(NETSIM)/logs/bist_netlist.log,BIST PASS,--top bist_netlist_tb \
-	  tb/netlist/bist_netlist_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(NETSIM_NETLIST))
+	  $(TB_DIR)/netlist/bist_netlist_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(NETSIM_NETLIST))
 
 # One 256x128 macro takes the model with a stuck bit, and the run must name that macro alone.
 bist-netlist-faulty: $(NETSIM_CELLS) $(NETSIM_NETLIST) | $(NETSIM)/cases
@@ -75,7 +76,7 @@ bist-netlist-faulty: $(NETSIM_CELLS) $(NETSIM_NETLIST) | $(NETSIM)/cases
 	  > $(NETSIM)/cases/bist_faulty.v
 	test "$$(grep -c '^ *fakeram_256x128_faulty ' $(NETSIM)/cases/bist_faulty.v)" -eq 1
 	$(call netsim_fail,$(NETSIM)/logs/bist_faulty.log,^BIST MISMATCH: $(FAULTY_MACRO)$$,--top bist_netlist_tb \
-	  tb/netlist/bist_netlist_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) tb/cells/fakeram_256x128_faulty.sv \
+	  $(TB_DIR)/netlist/bist_netlist_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) tb/cells/fakeram_256x128_faulty.sv \
 	  $(NETSIM)/cases/bist_faulty.v)
 	grep -q 'done 1 pass 0' $(NETSIM)/logs/bist_faulty.log
 
@@ -83,11 +84,11 @@ bist-netlist-faulty: $(NETSIM_CELLS) $(NETSIM_NETLIST) | $(NETSIM)/cases
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl: $(NETSIM)/rtl.f | $(NETSIM)/logs
-	$(call netsim_run,$(NETSIM)/logs/xcheck_rtl.log,XCHECK PASS,--top xcheck_tb tb/netlist/xcheck_tb.sv \
+	$(call netsim_run,$(NETSIM)/logs/xcheck_rtl.log,XCHECK PASS,--top xcheck_tb $(TB_DIR)/netlist/xcheck_tb.sv \
 	  tb/cells/icg_model.sv $(NETSIM_SRAMS) -f $(NETSIM)/rtl.f)
 
 xcheck-netlist: $(NETSIM_CELLS) $(NETSIM_NETLIST) | $(NETSIM)/logs
-	$(call netsim_run,$(NETSIM)/logs/xcheck_netlist.log,XCHECK PASS,--top xcheck_tb tb/netlist/xcheck_tb.sv \
+	$(call netsim_run,$(NETSIM)/logs/xcheck_netlist.log,XCHECK PASS,--top xcheck_tb $(TB_DIR)/netlist/xcheck_tb.sv \
 	  $(NETSIM_CELLS) $(NETSIM_SRAMS) $(NETSIM_NETLIST))
 
 # BAD INPUTS
@@ -105,13 +106,13 @@ netsim-cases: $(NETSIM_CELLS) $(NETSIM)/rtl.f $(NETSIM_NETLIST) | $(NETSIM)/case
 	  python3 tests/cases/netsim/spoil_netlist.py $(NETSIM_NETLIST) $$case -o $(NETSIM)/cases/$$case.v || exit 1; \
 	  python3 scripts/scan_chains.py $(NETSIM)/cases/$$case.v --include $(NETSIM)/cases/$$case/scan_chains.svh > /dev/null || exit 1; \
 	  $(call netsim_fail,$(NETSIM)/logs/case_$$case.log,SCAN FLUSH FAIL,--top scan_flush_tb +incdir+$(NETSIM)/cases/$$case \
-	    tb/netlist/scan_flush_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(NETSIM)/cases/$$case.v); \
+	    $(TB_DIR)/netlist/scan_flush_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS) $(NETSIM)/cases/$$case.v); \
 	done
 	sed -f tests/cases/netsim/unreset_head_valid.sed rtl/mld_skid.sv > $(NETSIM)/cases/mld_skid.sv
 	! cmp -s rtl/mld_skid.sv $(NETSIM)/cases/mld_skid.sv
 	sed 's#^rtl/mld_skid.sv$$#$(NETSIM)/cases/mld_skid.sv#' $(NETSIM)/rtl.f > $(NETSIM)/cases/unreset.f
 	grep -qx '$(NETSIM)/cases/mld_skid.sv' $(NETSIM)/cases/unreset.f
-	$(call netsim_fail,$(NETSIM)/logs/case_unreset_head_valid.log,XCHECK FAIL: [1-9],--top xcheck_tb tb/netlist/xcheck_tb.sv \
+	$(call netsim_fail,$(NETSIM)/logs/case_unreset_head_valid.log,XCHECK FAIL: [1-9],--top xcheck_tb $(TB_DIR)/netlist/xcheck_tb.sv \
 	  tb/cells/icg_model.sv $(NETSIM_SRAMS) -f $(NETSIM)/cases/unreset.f)
 
 # STIL HAND-OFF
@@ -129,7 +130,7 @@ TRANSITION_FAULTS ?= $(ATPG_DIR)/transition/faults.txt
 TOPUP_PAT ?= $(ATPG_DIR)/topup/diorite_mld_topup.pat
 STIL_WRITE = python3 scripts/stil_write.py --scan $(SCAN_DESCRIPTION)
 STIL_READ = python3 scripts/stil_read.py --netlist $(NETSIM_NETLIST)
-STIL_BENCH = --top stil_test_tb +incdir+$(1) tb/netlist/stil_test_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS)
+STIL_BENCH = --top stil_test_tb +incdir+$(1) $(TB_DIR)/netlist/stil_test_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAMS)
 STIL_FILES := $(addprefix $(STIL_DIR)/diorite_mld_,stuck_at.stil transition.stil production.stil)
 
 .PHONY: stil

@@ -1,6 +1,7 @@
 # UNIT BENCHES
 # A run passes when the simulator exits 0, the log holds no FAIL, and its last line says PASS.
 UNIT_BUILD ?= build/unit
+UNIT_PREFIX ?=
 UNIT_RUNS := \
   lanes:lanes_tb:-G,LANES=6 lanes:lanes_tb:-G,LANES=8 lanes:lanes_tb:-G,LANES=12,+gaps=20 \
   whiten:whiten_tb:-G,LANES=6,+gaps=0 whiten:whiten_tb:-G,LANES=6,+gaps=1,+seed=2 \
@@ -17,7 +18,8 @@ unit:
 	for run in $(UNIT_RUNS); do \
 	  list=$${run%%:*}; rest=$${run#*:}; top=$${rest%%:*}; args=$$(echo $${rest#*:} | tr ',' ' '); \
 	  log=$(UNIT_BUILD)/$$(echo $$run | tr ':+=/,' '_____').log; \
-	  if $(SIM_TOOL) sim -f tb/unit/$$list.f --top $$top --seed 1 $$args > $$log 2>&1 \
+	  sed 's#^#$(UNIT_PREFIX)#' $(UNIT_PREFIX)tb/unit/$$list.f > $(UNIT_BUILD)/$$list.f; \
+	  if $(SIM_TOOL) sim -f $(UNIT_BUILD)/$$list.f --top $$top --seed 1 $$args > $$log 2>&1 \
 	    && ! grep -q FAIL $$log && grep -v '^ *$$' $$log | tail -1 | grep -q PASS; then \
 	    passed=$$((passed + 1)); echo "pass $$top $$args"; \
 	  else \
