@@ -279,7 +279,8 @@ $(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.sha
 
 # Targets of the ECO's build: make eco1-TARGET runs TARGET there, on the patched copy, after release 1.3's layout.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCE)/design.json ECO_STAGE=1 \
-  TB_DIR=$(ECO_SOURCE)/tb CASES_DIR=$(ECO_SOURCE)/tests/cases SIGNOFF_NAME=$(DESIGN)_eco1
+  TB_DIR=$(ECO_SOURCE)/tb UNIT_PREFIX=$(ECO_SOURCE)/ UNIT_BUILD=$(ECO_BUILD)/unit SIGNOFF_NAME=$(DESIGN)_eco1 \
+  SIGNOFF_OUT=build/signoff/eco1
 
 eco1-%: eco-source
 	$(MAKE) --no-print-directory final
@@ -297,7 +298,9 @@ netlist-targets: $(BUILD)/final/$(DESIGN).gds
 # BENCH
 # The function checks of the sign-off run as three runs side by side, each into a folder of its own, because one run
 # builds its benches one after another and the main bench's build alone takes about eight minutes.
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_NAME ?= $(DESIGN)
+SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT ?= build/signoff
 BENCH_JOBS ?= 4
 COVERAGE_JOBS ?= 4
 MUTANTS_JOBS ?= 4
@@ -306,18 +309,23 @@ MUTANTS_JOBS ?= 4
 bench: bench-runs bench-coverage bench-mutants
 
 bench-runs:
-	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 bench-coverage:
-	signoff run $(SIGNOFF_CONFIG) -j $(COVERAGE_JOBS) --only coverage --out build/signoff/coverage
+	signoff run $(SIGNOFF_CONFIG) -j $(COVERAGE_JOBS) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) -j $(MUTANTS_JOBS) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(MUTANTS_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 # The test patterns are generated, screened, simulated and measured beside the sign-off run, since neither reads the
 # other's output and the ATPG's work limits make its result independent of the machine's load. SIGNOFF_FLAGS=--release makes the
-# sign-off a release run.
-signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power bist-power-cells outline-check netlist-targets
+# sign-off a release run. make signoff signs off release 1.3's layout and then the ECO of release 1.4, one at a time.
+.PHONY: signoff-design
+signoff:
+	$(MAKE) --no-print-directory signoff-design
+	$(MAKE) --no-print-directory eco1-signoff-design
+
+signoff-design: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty xcheck clock-insertion power-ratios bist-power bist-power-cells outline-check netlist-targets
 	$(MAKE) --no-print-directory test-patterns > $(LOGS)/test_patterns.log 2>&1 & patterns=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
@@ -329,7 +337,7 @@ signoff: check-views parent-timing scan-flush bist-netlist bist-netlist-faulty x
 # WORST PATHS
 # One session a section, since a mode's constraints can't be unloaded. The parasitics are the sign-off extraction's,
 # so that the slacks agree with its timing report. Each entry is corner, mode, check, path count and scope.
-WORST_SPEF ?= build/signoff/$(DESIGN)/parasitics
+WORST_SPEF ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 WORST_RUNS := ss,func,setup,5,all ss,bist,setup,1,all ss,capture,setup,1,all \
   ff,func,hold,1,all ff,shift,hold,1,all ff,capture,hold,1,all ff,bist,hold,1,all \
   ss,func,setup,1,from_macros ss,func,setup,1,to_macros ss,func,setup,1,unit:u_tree \
@@ -452,7 +460,7 @@ mutant-proof:
 PYTHON_EXE ?= python3
 PICTURES_DIR ?= doc
 PICTURES_RUN ?= $(BUILD)
-IR_DIR ?= build/signoff/$(DESIGN)/ir
+IR_DIR ?= build/signoff/$(SIGNOFF_NAME)/ir
 PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 PICTURE_CASES := tests/cases/pictures
 

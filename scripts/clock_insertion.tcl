@@ -44,10 +44,17 @@ if {[info exists ::env(MEASURE_CASE)] && $::env(MEASURE_CASE) ne ""} {
 }
 
 # SINKS
+# Spare flip-flops (spare_*) have their clock pin tied low and join no tree, so they are passed over by name.
+set spare_pattern spare_*
 set expected 0
+set spares 0
 set counted {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[string match $spare_pattern [$inst getName]]} {
+        incr spares
+        continue
+    }
     set name [$master getName]
     if {![dict exists $counted $name]} {
         set lib_cell [get_lib_cells -quiet */$name]
@@ -59,7 +66,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     incr expected [dict get $counted $name]
 }
-set sinks [get_pins -hierarchical -filter "is_register_clock==1" *]
+set sinks {}
+set spare_sinks 0
+foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
+    if {[string match $spare_pattern [get_name [get_cells -of_objects $pin]]]} {
+        incr spare_sinks
+    } else {
+        lappend sinks $pin
+    }
+}
 
 set faults {}
 if {[llength $sinks] != $expected} {
@@ -102,6 +117,7 @@ if {[llength $unclocked]} {
 set out [open $report w]
 puts $out "corner $corner mode $mode database $database"
 puts $out "sinks [llength $sinks] registers and macros $expected unclocked [llength $unclocked]"
+puts $out "spare cells passed over $spares, spare clock pins $spare_sinks"
 foreach name $unclocked {
     puts $out "unclocked $name"
 }

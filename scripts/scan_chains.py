@@ -11,6 +11,9 @@ TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXz
 PASS_CELLS = [(re.compile(r"^(BUF|HB)\w*$"), "Y", 0), (re.compile(r"^(CK)?INV\w*$"), "Y", 1)]
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*$")
 LOCKUP = re.compile(r"^DLL\w*$")
+FLOP = re.compile(r"^S?DFF?\w*$")
+# Spare cells for metal-only changes are on no chain, whatever their type
+SPARE = re.compile(r"^spare_")
 CLOCK_CELLS = PASS_CELLS + [(re.compile(r"^ICG\w*$"), "GCLK", 0)]
 
 
@@ -333,9 +336,11 @@ def main():
         chains, placed = trace(netlist, count, "scan_in", "scan_out")
         for chain, (elements, _) in enumerate(chains):
             check_domains(chain, elements)
-        loose = sorted(name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell) and name not in placed)
+        loose = sorted(name for name, (cell, _) in instances.items()
+                       if SCAN_FLOP.match(cell) and name not in placed and not SPARE.match(name))
         if loose:
             raise ChainError(f"{len(loose)} scan flops on no chain, first {loose[0]}")
+        spares = sum(1 for name, (cell, _) in instances.items() if SPARE.match(name) and FLOP.match(cell))
         parities = link_parities(netlist, chains) if args.scan else None
     except (ChainError, StopIteration, OSError) as error:
         sys.exit(f"scan_chains: FAIL {str(error) or 'the netlist ends early'}")
@@ -349,7 +354,8 @@ def main():
                 roots.append(root)
         latches = sum(kind == "latch" for kind, *_ in elements)
         print(f"chain {chain:2d} length {lengths[chain]:5d} inverting {inversion} lockup {latches} clocks {' '.join(roots)}")
-    print(f"scan_chains: {len(placed)} elements on {count} chains, lengths {min(lengths)} to {max(lengths)}")
+    print(f"scan_chains: {len(placed)} elements on {count} chains, lengths {min(lengths)} to {max(lengths)}; "
+          f"{spares} spare flops passed over")
 
     if args.include:
         # Packed vectors with chain 0 in the low bits, since some simulators take no unpacked array parameters

@@ -25,11 +25,15 @@ CLASSES = [
     ("constant", False, True, True, "constant in capture, tied or never excited"),
     ("redundant", False, True, True, "redundant, no test even with every source free"),
     ("unused", False, True, True, "unused, the fan-out reaches no flop, port or macro"),
+    ("spare", False, True, True, "spare cells for metal-only changes, inputs tied and outputs open"),
     ("aborted", False, False, False, "aborted at the conflict limit, in targeting or in sorting"),
     ("undetected", False, False, False, "test found but not detected after fill"),
 ]
 REASONS = [key for key, _, untestable, _, _ in CLASSES if untestable]
 EXCLUDED = [key for key, _, _, excluded, _ in CLASSES if excluded]
+
+# Spare cells for later metal-only changes, by name
+SPARE_PREFIX = "spare_"
 
 # Structural classes and the reason each one stands for
 STRUCTURAL = {"tap": "offchain", "sync": "offchain", "tie": "constant", "scan_en": "held"}
@@ -259,6 +263,8 @@ def classify(builder, analysis, faults, union):
 def structural_class(builder, analysis, name, label, site, clock_cells):
     # The order follows the relaxations of the SAT sorting, so that both give a fault the same class. A case
     # that the structure cannot settle is left to SAT.
+    if name and name.startswith(SPARE_PREFIX):
+        return "spare"
     if site[0] == "pin":
         kind = builder.kinds.get(name)
         if kind == "macro":

@@ -31,6 +31,7 @@ CLASSES = [
     ("constant", True, True, "constant, the site never switches"),
     ("redundant", True, True, "redundant, the stuck-at fault of the same polarity is redundant"),
     ("unused", True, True, "unused, the fan-out reaches no flop, port or macro"),
+    ("spare", True, True, "spare cells for metal-only changes, inputs tied and outputs open"),
     ("aborted", False, False, "aborted at the conflict limit, in targeting or in sorting"),
     ("power", False, False, "aborted for power, every new test exceeded the switching limit"),
     ("undetected", False, False, "test found but not detected after fill"),
@@ -156,7 +157,7 @@ def classify_sites(builder, tf, sites, pins, stuck, reach, source):
         shift = any(c == "shift" for classes in stuck_of for c in classes)
         for value in (0, 1):
             classes = stuck_of[value]
-            polarity = next((c for c in classes if c in ("constant", "redundant", "unused")), None)
+            polarity = next((c for c in classes if c in ("spare", "constant", "redundant", "unused")), None)
             if shift:
                 result.append(("shift", 0))
                 continue
