@@ -188,6 +188,137 @@ def register_key(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
+# PROOF
+# A net of the routed netlist is taken for a net of the patched one only when SAT proves the two equal over their
+# cones, down to the shared register states, ports and macro outputs. Random vectors alone miss differences that
+# need a long carry, such as bit 13 of a - b against bit 13 of not (b - a).
+class Prover:
+    def __init__(self, old, new, limit, budget):
+        self.netlists = {"old": old, "new": new}
+        self.limit = limit
+        self.budget = budget
+        self.count = 0
+        self.keys = {}
+        self.true = self.fresh()
+        self.proved = 0
+        self.refuted = 0
+        self.undecided = 0
+
+    def fresh(self):
+        self.count += 1
+        return self.count
+
+    def source(self, key):
+        if key not in self.keys:
+            self.keys[key] = self.fresh()
+        return self.keys[key]
+
+    def cone(self, side, net, clauses):
+        # Literal of a net, with the clauses of its cone; None when the cone exceeds the limit
+        netlist = self.netlists[side]
+        literals = {}
+        stack = [net]
+        gates = 0
+        while stack:
+            current = stack[-1]
+            if current in literals:
+                stack.pop()
+                continue
+            constant = re.fullmatch(r"1'b([01])", current)
+            if constant:
+                literals[current] = self.true if constant.group(1) == "1" else -self.true
+                stack.pop()
+                continue
+            if current not in netlist.driver:
+                if netlist.directions.get(current) == "input":
+                    held = HELD.get(current)
+                    literals[current] = self.source(("port", current)) if held is None else \
+                        (self.true if held else -self.true)
+                else:
+                    literals[current] = -self.true
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            cell = netlist.instances[name][0]
+            info = netlist.library[cell]
+            kind = cell_kind(info)
+            if kind in ("ff", "latch"):
+                group = info["ff"] or info["latch"]
+                state = self.source(("state", netlist.state_names.get(name, name)))
+                function = info["functions"].get(pin, "").strip()
+                literals[current] = state if function == group["vars"][0] else -state
+                stack.pop()
+                continue
+            if kind in ("macro", "icg"):
+                literals[current] = self.source(("pin", name, pin))
+                stack.pop()
+                continue
+            tree = parse_expression(info["functions"][pin])
+            inputs = {}
+            missing = []
+            for variable in variables(tree):
+                input_net = netlist.pin_net(name, variable)
+                if input_net is None:
+                    inputs[variable] = -self.true
+                elif input_net in literals:
+                    inputs[variable] = literals[input_net]
+                else:
+                    missing.append(input_net)
+            if missing:
+                stack.extend(missing)
+                continue
+            gates += 1
+            if gates > self.limit:
+                return None
+            literals[current] = self.encode(tree, inputs, clauses)
+            stack.pop()
+        return literals[net]
+
+    def encode(self, tree, inputs, clauses):
+        kind = tree[0]
+        if kind == "var":
+            return inputs[tree[1]]
+        if kind == "const":
+            return self.true if tree[1] else -self.true
+        if kind == "not":
+            return -self.encode(tree[1], inputs, clauses)
+        terms = [self.encode(term, inputs, clauses) for term in tree[1]]
+        result = terms[0]
+        for term in terms[1:]:
+            output = self.fresh()
+            if kind == "and":
+                clauses += [[-output, result], [-output, term], [output, -result, -term]]
+            elif kind == "or":
+                clauses += [[output, -result], [output, -term], [-output, result, term]]
+            else:
+                clauses += [[-output, result, term], [-output, -result, -term], [output, -result, term],
+                            [output, result, -term]]
+            result = output
+        return result
+
+    def equal(self, new_net, old_net):
+        from pysat.solvers import Solver
+        clauses = [[self.true]]
+        first = self.cone("new", new_net, clauses)
+        second = self.cone("old", old_net, clauses)
+        if first is None or second is None:
+            self.undecided += 1
+            return False
+        differ = self.fresh()
+        clauses += [[-differ, first, second], [-differ, -first, -second], [differ]]
+        with Solver(name="cadical153", bootstrap_with=clauses) as solver:
+            solver.conf_budget(self.budget)
+            answer = solver.solve_limited()
+        if answer is False:
+            self.proved += 1
+            return True
+        if answer is None:
+            self.undecided += 1
+        else:
+            self.refuted += 1
+        return False
+
+
 def seeded(seed):
     cache = {}
 
@@ -219,6 +350,8 @@ def main():
     parser.add_argument("--edits", required=True, help="Tcl script of database edits")
     parser.add_argument("--record", required=True, help="record of the change")
     parser.add_argument("--max-cells", type=int, default=1000, help="fail when the patch would add more cells")
+    parser.add_argument("--cone-limit", type=int, default=20000, help="largest cone, in gates, that a proof takes")
+    parser.add_argument("--conflicts", type=int, default=200000, help="conflict budget of one proof")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -273,13 +406,18 @@ def main():
         name, pin = netlist.driver[net]
         return (name, pin) if netlist.kind(name) == "ff" else None
 
-    def existing(signature, prefer=None):
-        candidates = by_signature.get(signature, [])
-        if not candidates:
-            return None
-        if prefer is not None and prefer in candidates:
-            return prefer
-        return min(candidates, key=lambda n: (register_output(old, n) is None, len(old.loads[n]), n))
+    prover = Prover(old, new, arguments.cone_limit, arguments.conflicts)
+
+    def existing(new_net, signature, prefer=None):
+        # The first candidate of the same signature that the proof holds equal, the preferred one first
+        candidates = sorted(by_signature.get(signature, []),
+                            key=lambda n: (register_output(old, n) is None, len(old.loads[n]), n))
+        if prefer is not None:
+            candidates = [prefer] + [n for n in candidates if n != prefer]
+        for candidate in candidates[:3]:
+            if prover.equal(new_net, candidate):
+                return candidate
+        return None
 
     # NEW CONNECTIONS
     reconnect = []
@@ -301,7 +439,7 @@ def main():
                 return net
             raise EcoError(f"undriven net {net} in the patched netlist")
         signature = new.value(net)
-        found = existing(signature)
+        found = existing(net, signature)
         if found:
             return found
         name, pin = new.driver[net]
@@ -339,8 +477,9 @@ def main():
             if other != name and old.value(old_d_nets[other]) == signature:
                 preferred = old_d_nets[other]
                 break
-        # The D net of a register whose old next state this is stands even where the function is nearly constant
-        found = preferred if preferred is not None else existing(signature) if rich(signature) else None
+        # The D net of a register whose old next state this is is tried first, even where the function is nearly
+        # constant
+        found = existing(new_net, signature, preferred) if preferred is not None or rich(signature) else None
         if found is None:
             found = copy_net(new_net)
             how = "copied cone"
@@ -403,6 +542,7 @@ def main():
         lines.append(f"eco_remove_cell {tcl(name)}")
     Path(arguments.edits).write_text("\n".join(lines) + "\n")
 
+    record.append(f"net matches proved {prover.proved}, refuted {prover.refuted}, undecided {prover.undecided}")
     record.append(f"cells added {len(added)}")
     record.append(f"cells removed {len(removed)}")
     record.append("")

@@ -168,21 +168,73 @@ start = "build/flow/final/diorite_mld.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 # The removed cells are the ECO record's dead gates (build/eco1/eco/netlist.txt), which drove only the old raw
-# differences and IDCODE bits 28 and 29. The spare flip-flops are sinks with a tied clock that joins no tree.
+# differences and the old IDCODE bits 28 and 29 (70 cells). The spare flip-flops are sinks with a tied clock that joins no tree.
 except = [
+    "u_combiner._4365_",
+    "u_combiner._4366_",
+    "u_combiner._4367_",
+    "u_combiner._4483_",
     "u_combiner._4484_",
+    "u_combiner._4485_",
+    "u_combiner._4486_",
     "u_combiner._4487_",
+    "u_combiner._4532_",
+    "u_combiner._4533_",
+    "u_combiner._4660_",
+    "u_combiner._4668_",
+    "u_combiner._4669_",
+    "u_combiner._4670_",
+    "u_combiner._4671_",
+    "u_combiner._4672_",
+    "u_combiner._4673_",
+    "u_combiner._4674_",
+    "u_combiner._4817_",
+    "u_combiner._4826_",
+    "u_combiner._4827_",
+    "u_combiner._4828_",
+    "u_combiner._4829_",
+    "u_combiner._4830_",
+    "u_combiner._4831_",
+    "u_combiner._4832_",
+    "u_combiner._4833_",
+    "u_combiner._4834_",
+    "u_combiner._4835_",
+    "u_combiner._4962_",
     "u_combiner._4963_",
+    "u_combiner._4967_",
+    "u_combiner._4997_",
+    "u_combiner._5409_",
+    "u_combiner._5410_",
     "u_combiner._5411_",
+    "u_combiner._5412_",
+    "u_combiner._5413_",
     "u_combiner._5414_",
+    "u_combiner._5415_",
+    "u_combiner._5416_",
     "u_combiner._5417_",
+    "u_combiner._5418_",
+    "u_combiner._5419_",
     "u_combiner._5420_",
+    "u_combiner._5421_",
+    "u_combiner._5422_",
     "u_combiner._5423_",
+    "u_combiner._5432_",
+    "u_combiner._5766_",
     "u_combiner._5767_",
+    "u_combiner._5768_",
+    "u_combiner._6239_",
     "u_combiner._6240_",
+    "u_combiner._6775_",
+    "u_combiner._6776_",
     "u_combiner._6777_",
+    "u_combiner._6778_",
+    "u_combiner._6779_",
     "u_combiner._6780_",
+    "u_combiner._6781_",
+    "u_combiner._6782_",
     "u_combiner._6783_",
+    "u_combiner._6784_",
+    "u_combiner._7029_",
     "u_combiner._7030_",
     "u_tap._353_",
     "u_tap._408_",
