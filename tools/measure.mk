@@ -169,6 +169,11 @@ TEST_POWER_SET ?= $(ATPG_DIR)/transition
 TEST_POWER_RANDOM_RUN ?= $(ATPG_DIR)/transition/random_fill
 TEST_POWER_LIMIT ?= $(TEST_POWER)/wsa_limit.txt
 TEST_POWER_CAPTURE ?= 4
+# The final set is measured at its 32 highest capture activities, its 2 highest shift activities and 16 patterns
+# drawn from the rest.
+TEST_POWER_FINAL_CAPTURE ?= 32
+TEST_POWER_FINAL_DRAW ?= 16
+TEST_POWER_SEED ?= 1
 TEST_POWER_SHIFT ?= 2
 TEST_POWER_SPREAD ?= 2
 TEST_POWER_RANDOM ?= 2
@@ -259,8 +264,9 @@ test-power: $(TEST_POWER_LIMIT) $(TEST_POWER_SET)/diorite_mld_transition.pat $(T
 	rm -rf $(TEST_POWER)/final && mkdir -p $(TEST_POWER)/final
 	python3 $(TEST_POWER_WRITER) $(TEST_POWER_SET)/diorite_mld_transition.pat --scan $(ATPG_DIR)/diorite_mld.scan \
 	  -o $(TEST_POWER)/final/low.stil
-	python3 scripts/test_power.py pick $(TEST_POWER_SET)/activity.csv --capture $(TEST_POWER_CAPTURE) \
-	  --shift $(TEST_POWER_SHIFT) --spread 0 --random 0 > $(TEST_POWER)/final/points.txt
+	python3 scripts/test_power.py pick $(TEST_POWER_SET)/activity.csv --capture $(TEST_POWER_FINAL_CAPTURE) \
+	  --shift $(TEST_POWER_SHIFT) --spread 0 --random 0 --draw $(TEST_POWER_FINAL_DRAW) --seed $(TEST_POWER_SEED) \
+	  > $(TEST_POWER)/final/points.txt
 	$(call test_power_measure,$(TEST_POWER)/final)
 	python3 scripts/test_power.py report $(TEST_POWER)/final $(TEST_POWER)/final/points.txt \
 	  $(TEST_POWER_SET)/activity.csv $(MEASURE)/bist_power.txt \
