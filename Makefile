@@ -286,6 +286,13 @@ eco1-%: eco-source
 	$(MAKE) --no-print-directory final
 	$(ECO_MAKE) $*
 
+# The ECO's function checks need only the patched copy: its design and benches with the directed order bench, which
+# must also fail on release 1.3's RTL.
+.PHONY: eco1-function
+eco1-function: eco-source
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(BENCH_JOBS) --only lock,design,bench --out build/signoff/eco1/bench
+	$(MAKE) --no-print-directory order-bad-input
+
 # TEST
 include tools/sim.mk tools/netsim.mk tools/measure.mk
 
@@ -500,17 +507,18 @@ pictures-cases:
 # printed in the order of CI_STEPS once every step has ended, and a step that failed or left no result fails the run
 # by name. The long steps start first.
 CI_STEPS := model-check unit test-register-cases bench-runs bench-coverage bench-mutants mutant-proof pictures-cases \
-  ci-flow check-floorplan-cases stil-small atpg-cases
-CI_FIRST := ci-flow bench-mutants mutant-proof bench-coverage
-CI_JOBS ?= 4
+  ci-flow check-floorplan-cases stil-small atpg-cases eco1-function
+CI_FIRST := ci-flow bench-mutants mutant-proof bench-coverage eco1-function
+CI_JOBS ?= 5
 CI_FLAGS ?= THREADS=3 EARLY_JOBS=3 BENCH_JOBS=1 COVERAGE_JOBS=1 MUTANTS_JOBS=2
 CI_LOGS := $(BUILD)/ci
 CI_RUNS := $(addprefix ci-step-,$(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_STEPS)))
 
 # Only ci-flow and check-floorplan-cases (three threads), atpg-cases and bench-mutants and mutant-proof (two) use
-# more than one thread. ci-flow, check-floorplan-cases and atpg-cases run one after the other, so four steps at a
-# time hold eight threads at most. The longest chains are bench-mutants (about 16 minutes) and ci-flow with its
-# two followers (about 18), so the run takes about as long as ci-flow's chain where 8 threads are free.
+# more than one thread. ci-flow, check-floorplan-cases and atpg-cases run one after the other, so five steps at a
+# time hold nine threads at most. The longest chains are bench-mutants (about 16 minutes) and ci-flow with its
+# two followers (about 18), so the run takes about as long as ci-flow's chain where 9 threads are free. The ECO's
+# function checks (eco1-function) build the patched copy and the main bench again, beside them.
 .PHONY: ci $(CI_RUNS)
 ci-step-check-floorplan-cases: ci-step-ci-flow
 ci-step-atpg-cases: ci-step-check-floorplan-cases

@@ -147,13 +147,49 @@ block never makes ``llr_valid`` depend on ``llr_ready``, and ``re_ready``,
 ``[15:0]``, w22 in ``[31:16]``, and w21 as I in ``[47:32]`` and Q in
 ``[63:48]``.
 
-``llr_data`` holds LLR b of the RE in ``[8b+7:8b]`` (two's complement, -127 to
-127, positive when the bit is more likely 0), the carrier in ``[49:48]``, a
-flag in bit 50 on the last RE of each resource block and one in bit 51 on the
-last RE of the PRB pair. Bits 63 to 52 are 0. LLR bits 0 to 2 come from the
-in-phase level of the serving 64QAM symbol and bits 3 to 5 from the
-quadrature level. Level index i (symbol value 2i - 7) carries the Gray label
-i XOR (i >> 1), and LLR bit k of a dimension is bit k of that label.
+``llr_data`` holds the six LLRs of the RE in bytes 0 to 5 (two's complement,
+-127 to 127, positive when the bit is more likely 0), the carrier in
+``[49:48]``, a flag in bit 50 on the last RE of each resource block and one in
+bit 51 on the last RE of the PRB pair. Bits 63 to 52 are 0. Byte k
+(``[8k+7:8k]``) is the LLR of bit b\ :sub:`k` of the serving 64QAM symbol,
+labelled as in the 64QAM mapping of 3GPP TS 36.211, section 7.1.4, so that the
+top reads the word in codeword bit order with b0 first. b0 and b1 give the
+signs of I and Q (0 for positive). b2 and b3 are 1 where the magnitude of I or
+Q is 5 or 7, and b4 and b5 are 1 where it is 1 or 7. In units of 1/sqrt(42)::
+
+    I = (1 - 2 b0) (4 - (1 - 2 b2) (2 - (1 - 2 b4)))
+    Q = (1 - 2 b1) (4 - (1 - 2 b3) (2 - (1 - 2 b5)))
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - byte k of ``llr_data``
+     - IDCODE
+   * - 1.4
+     - b\ :sub:`k` of the TS 36.211 64QAM mapping
+     - 0x2D10D001
+   * - 1.3 and earlier
+     - bit k of the in-phase Gray label (k = 0 to 2) or bit k - 3 of the
+       quadrature one (k = 3 to 5)
+     - 0x1D10D001
+
+In release 1.3 the level index i (symbol value 2i - 7) of each dimension
+carries the Gray label i XOR (i >> 1), whose bits we call I0 to I2 and Q0 to
+Q2, and bytes 0 to 5 hold I0, I1, I2, Q0, Q1 and Q2. Each 3GPP bit is the
+complement of one of them: b0 = not I2, b1 = not Q2, b2 = not I1,
+b3 = not Q1, b4 = not I0 and b5 = not Q0. The LLR keeps its formula on the new
+labels (the value-1 sum minus the value-0 sum, scaled, shifted right by 6 and
+saturated), so new byte k is old byte p(k) with its two sums swapped, where
+p = (2, 5, 1, 4, 0, 3). Because the shift rounds toward minus infinity, the
+new value is exactly minus the old one where the scaled difference is a
+multiple of 64 or either value saturates, and one lower than that elsewhere.
+A raw difference of 201 at scale 100, for example, scales to 314.06 and gives
+127 in release 1.3 and -127 in release 1.4, while one of 10 at scale 100
+(15.63) gives 15 and -16.
 
 PRB pairs and framing
 ---------------------
@@ -287,7 +323,7 @@ the Shift-DR and Shift-IR states. Registers shift least significant bit first.
      - data register
    * - ``IDCODE``
      - 0001, after reset
-     - 32 bits, 0x1D10D001 (no manufacturer code is assigned)
+     - 32 bits, 0x2D10D001: version 2 in bits 31 to 28 (0x1D10D001 up to release 1.3; no manufacturer code is assigned)
    * - ``MBIST_START``
      - 1000
      - 2 bits: session 0 runs sessions 1, 2 and 3 in order, 1 to 3 run that session alone; Update-DR requests a run

@@ -236,7 +236,8 @@ Each dimension of u is sliced to the nearest of the eight levels
 ``r11s (2i - 7)``: i is the count of j in 1 to 7 with
 ``u >= r11s (2j - 8)``. Its distance is the dimension's best. For each of the
 three label bits, the level with the other bit value nearest in index to i
-gives the second distance. That level is unique for the Gray labels used. Each
+gives the second distance. That level is unique for the Gray labels used, and
+so for the TS 36.211 labels, which split the levels in the same way. Each
 of the 12 bit metrics is ``64 + m2`` plus the dimension's distance for that
 bit value plus the other dimension's best, and the best metric is
 ``64 + m2`` plus both bests, each capped at ``INF``. The bias of 64 keeps
@@ -269,7 +270,12 @@ Combiner. For each RE the class weights are ``W_c = A_c + L_c``. For each bit
 and value the sum ``lse(lse(W_0 + D_0, W_1 + D_1), W_2 + D_2)`` is formed with
 the stored offsets D, where a class whose weight is ``INF`` contributes
 ``INF``. The LLR is the value-1 sum minus the value-0 sum, times the pair's
-scale, shifted right by 6 and saturated to -127 to 127.
+scale, shifted right by 6 and saturated to -127 to 127. The bits are those of
+the 64QAM mapping of TS 36.211, and each is the complement of one label bit
+above (b0 to b5 are label bits 2, 5, 1, 4, 0 and 3, where 3 to 5 are the
+quadrature dimension's), so the value-1 sum of b\ :sub:`k` is formed from the
+offsets of its label bit's value 0. Output byte k holds b\ :sub:`k`
+(interface specification, ``llr_data``).
 
 Clocks and modes
 ----------------

@@ -26,6 +26,7 @@ UNITS = [
     ("stream buffers", "u_re/wm/llr_buffer", r"u_(re|wm|llr)_buffer", (170, 170, 20)),
     ("SRAM test registers", "u_*_bank*.test_word", r"(?!)", (255, 200, 0)),
     ("top-level glue", "SRAM wrappers, gates", r"_\d+_|u_\w+_bank\d|u_cg_\w+|tone_select\S*", (23, 190, 207)),
+    ("spare cells", "spare_*, tied inputs", r"spare_\w+", (0, 0, 0)),
     ("tool-inserted", "clock, repair, hold, tie, scan",
      r"(hold|rebuffer|remap|input|output|load_slew|split|wire|max_length|repeater|ANTENNA)\d+|clkbuf_\w+|clkload\d+"
      r"|scan_out_gate_\d+|scan_lockup_\d+", (150, 150, 150)),
@@ -36,6 +37,8 @@ TIE = re.compile(r"TIE(HI|LO)")
 TOOL = len(UNITS) - 1
 TEST_REGISTER = next(index for index, unit in enumerate(UNITS) if unit[0] == "SRAM test registers")
 TEST_WORD = re.compile(r"u_\w+_bank\d\.test_word\[")
+SPARE = re.compile(r"spare_")
+SPARE_UNIT = next(index for index, unit in enumerate(UNITS) if unit[0] == "spare cells")
 
 PINS = [
     ("re_*", "input samples", r"re_", (0, 90, 200)),
@@ -272,7 +275,9 @@ def main():
             continue
         top = re.split(r"[./]", name.replace("\\", ""), maxsplit=1)[0]
         top = re.sub(r"\[\d+\]$", "", top)
-        if TIE.match(master):
+        if SPARE.match(name):
+            unit = SPARE_UNIT
+        elif TIE.match(master):
             unit = TOOL
         elif TEST_WORD.match(name.replace("\\", "")):
             unit = TEST_REGISTER

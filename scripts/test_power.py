@@ -3,6 +3,7 @@ import argparse
 import csv
 import itertools
 import math
+import random
 import re
 import sys
 from pathlib import Path
@@ -59,7 +60,7 @@ def wsa(row, phase, fill):
 # spread points, taken in turn from the capture and the shift order at even steps down to the lowest, give both fits
 # their span. Random-fill points come from a run of the ATPG with random fill, whose own table gives their
 # activity, worst capture and worst shift in turn.
-def pick(activity, capture_count, shift_count, spread_count, random_activity, random_count):
+def pick(activity, capture_count, shift_count, spread_count, random_activity, random_count, draw_count=0, seed=1):
     orders = [sorted(activity, key=lambda pattern: (-activity[pattern][f"{phase}_wsa"], pattern)) for phase in PHASES]
     chosen = orders[0][:capture_count]
     chosen += [pattern for pattern in orders[1] if pattern not in chosen][:shift_count]
@@ -69,6 +70,9 @@ def pick(activity, capture_count, shift_count, spread_count, random_activity, ra
         for step in range(1, steps + 1):
             if rest:
                 chosen.append(rest[round(step * (len(rest) - 1) / steps)])
+    # Patterns drawn at random from the rest show how far a pattern below the worst lies from the fit.
+    rest = sorted(pattern for pattern in activity if pattern not in chosen)
+    chosen += sorted(random.Random(seed).sample(rest, min(draw_count, len(rest))))
     points = [(pattern, "low") for pattern in dict.fromkeys(chosen)]
     if random_activity and random_count:
         by_phase = [sorted(random_activity, key=lambda pattern: (-random_activity[pattern][f"{phase}_wsa"], pattern))
@@ -384,6 +388,17 @@ def report(folder, points_path, activity_path, calibration, bist_path, threshold
 
     print(f"measured patterns of the final set ({len(points)} of {len(activity)})")
     print_points(points, limit)
+    print(f"{'pattern':>8} {'capture residual mW':>20} {'shift residual mW':>18}  (measured less the fit)")
+    residuals = {phase: [] for phase in PHASES}
+    for point in points:
+        values = {phase: point[f"{phase}_mw"] - estimate(fits[phase], point[f"{phase}_wsa"]) for phase in PHASES}
+        for phase in PHASES:
+            residuals[phase].append(values[phase])
+        print(f"{point['pattern']:8d} {values['capture']:+20.3f} {values['shift']:+18.3f}")
+    for phase in PHASES:
+        found = residuals[phase]
+        print(f"residual {phase}: {len(found)} patterns, largest {max(found):+.3f} mW, smallest {min(found):+.3f} mW, "
+              f"calibration margin {fits[phase]['margin']:.3f} mW")
 
     # Chosen fill against random fill of the same care bits, over the whole set
     faults = []
@@ -439,6 +454,8 @@ def main():
     choose.add_argument("--spread", type=int, default=2)
     choose.add_argument("--random-activity", type=Path)
     choose.add_argument("--random", type=int, default=2)
+    choose.add_argument("--draw", type=int, default=0, help="patterns drawn at random from the rest")
+    choose.add_argument("--seed", type=int, default=1)
     spans = commands.add_parser("windows")
     spans.add_argument("log", type=Path)
     spans.add_argument("pattern", type=int)
@@ -466,7 +483,7 @@ def main():
         if args.command == "pick":
             random_activity = read_activity(args.random_activity) if args.random_activity else None
             for pattern, fill in pick(read_activity(args.activity), args.capture, args.shift, args.spread,
-                                      random_activity, args.random):
+                                      random_activity, args.random, args.draw, args.seed):
                 print(pattern, fill)
             return 0
         if args.command == "windows":
