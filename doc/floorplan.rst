@@ -315,3 +315,35 @@ lockup latch on ``reg_clk`` and then that chain's ``core_clk`` flops. ASAP7's sc
 have an inverted output, so each stage inverts the shifted data. ``scan_en`` reaches
 every scan flop and every clock gate's test enable through a buffer tree that placement
 repair builds.
+
+Spare cells
+-----------
+
+Release 1.4 adds spare cells, so that a later revision can change the logic in metal
+alone. They go in with the functional ECO on release 1.3's final layout, after the dead
+gates of the change are removed, so that no sweep takes them. A cluster stands at the
+centre of each 25 um square of the core that lies more than 4 um from a macro, which
+leaves 38 of the 70 squares, all under the macro row and beside the LLR buffer.
+
+=============================  =====  =================================================
+Cell (RVT)                     Count  Use
+=============================  =====  =================================================
+NAND2x1, NOR2x1                3 + 3  general logic
+INVx1, INVx2                   3 + 1  inversion and a stronger driver
+BUFx2                          3      buffering, delay
+AOI21x1, OAI21x1               2 + 2  and-or logic
+AOI22x1, OAI22x1               1 + 1  and-or logic
+AO22x1, OA22x2                 1 + 1  a 2:1 multiplexer, since the kit has no MUX2
+XOR2x1                         1      parity, comparison
+DFFHQNx1                       1      a plain flop, on no scan chain
+TIELOx1                        1      ties every input of the cluster
+=============================  =====  =================================================
+
+Each cluster thus holds 23 spare cells and one tie cell, 912 cells in all, or 1.0% of
+release 1.3's 89,009 cells (fill, decap and tap cells aside). Every input, the flop's clock and data among them, is tied low
+and every output is open. The cells are ``dont_touch`` and named
+``spare_COLUMN_ROW_KIND_INDEX``, the flop ``spare_COLUMN_ROW_ff_22``. The flop has a clock
+pin but joins no tree, so the insertion-delay script and the scan chain tracer pass over
+``spare_`` cells by name, and the ATPG counts their faults in a class of their own that
+leaves the coverage denominator. The layout picture (``doc/layout.png``) draws the
+clusters in black.
