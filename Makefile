@@ -337,7 +337,7 @@ signoff-design: check-views parent-timing scan-flush bist-netlist bist-netlist-f
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$patterns || { echo "test-patterns failed, see $(LOGS)/test_patterns.log"; status=1; }; \
-	grep -E '^(atpg|transition): .*coverage|^production|STIL TEST|^TEST_POWER|^TEST_DROP' $(LOGS)/test_patterns.log; \
+	grep -E '^(atpg|transition): .*coverage|^production|STIL TEST|^TEST_POWER|^TEST_DROP|^TEST_GLITCH|^glitch share' $(LOGS)/test_patterns.log; \
 	exit $$status
 	$(MAKE) --no-print-directory worst-paths pictures
 
@@ -695,7 +695,7 @@ $(TOPUP_DIR)/diorite_mld_topup.pat: $(TRANSITION_DIR)/diorite_mld_transition.pat
 
 # Each step reads the one before, so they run one at a time: the patterns and their STIL files, the simulation of
 # every pattern, and the test power and test-cycle drop of the screened set.
-TEST_PATTERN_STEPS := stil-views scan-test transition-test production-test test-power test-drop
+TEST_PATTERN_STEPS := stil-views scan-test transition-test production-test test-power test-drop test-glitch
 
 .PHONY: test-patterns
 test-patterns:

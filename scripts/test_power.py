@@ -444,6 +444,35 @@ def report(folder, points_path, activity_path, calibration, bist_path, threshold
     return 1 if faults else 0
 
 
+# GLITCH SHARE
+# The worst launch-to-capture cycle, simulated once without delays and once with the SS delays of the final layout,
+# as standard-cell power over the same window. The full-load limit is a zero-delay figure too.
+def glitch(zero, delayed, window, bist_path):
+    limit = full_load_mw(bist_path)
+    runs = [measured_run(folder, name, *window) for folder, name in (zero, delayed)]
+    without, with_delays = (run["cells_mw"] for run in runs)
+    if with_delays < without * 0.999:
+        raise MeasureError(f"{with_delays:.3f} mW with delays, below {without:.3f} mW without")
+    share = (with_delays - without) / with_delays
+    print(f"note: delays are the SS corner's, from the flow's extraction of the final layout; power on the TT "
+          f"Liberty as for every test power figure")
+    print(f"cycle {zero[1]}, window {window[0] / 1000:.3f} to {window[1] / 1000:.3f} ns")
+    print(f"without delays  {share_text(without, limit)}")
+    print(f"with delays     {share_text(with_delays, limit)}")
+    print(f"glitch share    {100 * share:.1f}% of the cycle's standard-cell power with delays")
+    for run in runs:
+        for note in run["notes"]:
+            print(f"note: {note}")
+    print(f"note: full load ({limit:.3f} mW, {bist_path}) is a zero-delay figure, whose own glitch share was not "
+          f"measured")
+    print("TEST_GLITCH PASS")
+    return 0
+
+
+def share_text(value, limit):
+    return f"{value:7.3f} mW, {100 * value / limit:5.1f}% of full load"
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -477,8 +506,15 @@ def main():
     final.add_argument("--threshold", type=Path, required=True)
     final.add_argument("--fit", type=Path, required=True)
     final.add_argument("--worst", type=Path, required=True)
+    delayed = commands.add_parser("glitch")
+    delayed.add_argument("zero", type=Path, help="folder of the zero-delay run")
+    delayed.add_argument("delayed", type=Path, help="folder of the run with delays")
+    delayed.add_argument("name")
+    delayed.add_argument("window", type=int, nargs=2, metavar=("FROM_PS", "TO_PS"))
+    delayed.add_argument("bist_power", type=Path)
     args = parser.parse_args()
-    tag = {"calibrate": "TEST_POWER_CALIBRATE", "report": "TEST_POWER"}.get(args.command, "TEST_POWER")
+    tag = {"calibrate": "TEST_POWER_CALIBRATE", "report": "TEST_POWER", "glitch": "TEST_GLITCH"}.get(args.command,
+                                                                                                   "TEST_POWER")
     try:
         if args.command == "pick":
             random_activity = read_activity(args.random_activity) if args.random_activity else None
@@ -489,6 +525,8 @@ def main():
         if args.command == "windows":
             print("\n".join(windows(args.log, args.pattern)))
             return 0
+        if args.command == "glitch":
+            return glitch((args.zero, args.name), (args.delayed, args.name), args.window, args.bist_power)
         if args.command == "calibrate":
             return calibrate(args.folder, args.points, args.activity, args.random_activity, args.bist_power,
                              args.threshold, args.fit)
