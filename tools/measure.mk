@@ -275,6 +275,37 @@ test-power: $(TEST_POWER_LIMIT) $(TEST_POWER_SET)/diorite_mld_transition.pat $(T
 	  --threshold $(TEST_POWER_LIMIT) --fit $(TEST_POWER)/fit.txt --worst $(TEST_POWER)/worst_capture.txt \
 	  > $(TEST_POWER)/report.txt; status=$$?; cat $(TEST_POWER)/report.txt; exit $$status
 
+# GLITCH SHARE
+# The worst measured launch-to-capture cycle runs again with the SS delays of the final layout (SDF from the flow's
+# extraction), through the kit's cell models with their specify blocks at a 1 ps precision. Zero-delay activity
+# counts no glitches, and the two runs of the window give their share.
+TEST_GLITCH := $(TEST_POWER)/glitch
+
+.PHONY: test-glitch
+test-glitch: $(TEST_POWER)/worst_capture.txt $(MEASURE)/cells/physical.v scripts/write_sdf.tcl scripts/test_power.py \
+  | bist-power
+	rm -rf $(TEST_GLITCH) && mkdir -p $(TEST_GLITCH)/cells $(TEST_GLITCH)/gate $(TEST_GLITCH)/power
+	for model in $(MEASURE)/cells/*.v; do \
+	  sed 's#^`timescale 1ns/10ps#`timescale 1ns/1ps#' $$model > $(TEST_GLITCH)/cells/$$(basename $$model); \
+	done
+	MEASURE_DB=$(MEASURE_DB) SDF=$(TEST_GLITCH)/ss.sdf $(PNR_CMD) scripts/write_sdf.tcl > $(TEST_GLITCH)/sdf.log 2>&1 || \
+	  { tail -5 $(TEST_GLITCH)/sdf.log; exit 1; }
+	read -r name pattern stretch mw < $(TEST_POWER)/worst_capture.txt && \
+	read -r from to <<< "$$(sed -n 's/^capture //p' $(TEST_POWER)/final/gate/$$name.windows)" && \
+	run=$${name}_capture && \
+	{ $(SIM_TOOL) sim $(GATE_START) --threads 1 -sdf max:stil_test_tb.dut=$(TEST_GLITCH)/ss.sdf --top stil_test_tb \
+	    --top window_end +incdir+$(TEST_POWER)/final/data/$$name $(TEST_POWER_BENCH) $(TB_DIR)/netlist/window_end.sv \
+	    $(TEST_GLITCH)/cells/*.v $(NETSIM_SRAMS) $(MEASURE_NETLIST) +window_end_ps=$$to \
+	    --activity $(TEST_GLITCH)/gate/$$run.saif --activity-scope stil_test_tb.dut --activity-from $$from \
+	    < /dev/null > $(TEST_GLITCH)/gate/$$run.log 2>&1 || { tail -5 $(TEST_GLITCH)/gate/$$run.log; exit 1; }; } && \
+	python3 scripts/power_ratios.py pins $(MEASURE_NETLIST) $(TEST_GLITCH)/gate/$$run.saif \
+	  $(TEST_GLITCH)/gate/$$run.pins.saif && \
+	{ MEASURE_DB=$(MEASURE_DB) ACTIVITY=$(TEST_GLITCH)/gate/$$run.pins.saif ACTIVITY_SCOPE=stil_test_tb/dut \
+	    REPORT=$(TEST_GLITCH)/power/$$run.txt $(PNR_CMD) scripts/power_ratios.tcl > $(TEST_GLITCH)/power/$$run.log 2>&1 || \
+	    { tail -5 $(TEST_GLITCH)/power/$$run.log; exit 1; }; } && \
+	python3 scripts/test_power.py glitch $(TEST_POWER)/final $(TEST_GLITCH) $$run $$from $$to $(MEASURE)/bist_power.txt \
+	  | tee $(TEST_GLITCH)/report.txt; exit $${PIPESTATUS[0]}
+
 # STATIC DROP OF THE TEST CYCLE
 # The worst measured launch-to-capture cycle of the final set is read again per instance. The grid is solved per
 # rail at 1.25 times its power against 3 %, at its own power against 2.4 %, and at the full load of the BIST basis,
