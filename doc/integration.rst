@@ -13,6 +13,30 @@ clean checkout of the release commit into an empty build folder, gave SIGNOFF PA
 under the release bars with the same recorded figures, measurements and views'
 checks (``runs/signoff_report.rst``).
 
+Revisions
+---------
+
+Release 1.4 is a functional ECO on release 1.3's final layout. Pins, outline,
+placement of every start cell, clock tree and the M8 and M9 grid are kept, so
+the top needs no floorplan, routing or power change.
+
+=========  ====================================================  ============
+Release    Change at the ports                                   IDCODE
+=========  ====================================================  ============
+1.4        LLR byte k is bit b\ :sub:`k` of the TS 36.211 64QAM
+           mapping (``doc/interface.rst``, ``llr_data``)          0x2D10D001
+1.3        LLR bytes in the block's own Gray label order          0x1D10D001
+=========  ====================================================  ============
+
+The top replaces the netlist, the six Liberty views, the SPEF, the GDS, the
+four SDC files and the three STIL files with release 1.4's. The SDC files are
+written from the same constraints, and differ from release 1.3's only by the D
+pins of the 38 spare flops in the list of register inputs that the reset
+pins' maximum delay reaches. The abstract LEF is release 1.3's byte for byte,
+and the chain description differs only in its first line, which names the
+netlist it was traced from. The top's own LLR buffer and rate de-matching no
+longer reorder or negate the LLRs.
+
 Views
 -----
 
