@@ -11,7 +11,9 @@ gave the next three, whose results come from release 1.1's runs. The review
 of release 1.2 (test registers at the SRAMs and test-mode views) gave the
 next six, whose results come from release 1.2's runs. The review of release
 1.3 (at-speed transition-delay test) gave the last seven, whose results come
-from release 1.3's runs.
+from release 1.3's runs. The review of release 1.4 (the LLR order by a functional
+ECO, with spare cells) gave the last eight, whose results come from release 1.4's
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +204,43 @@ from release 1.3's runs.
      - Every test power figure is marked as an estimate, with that reason.
      - The test power report.
      - The test power report, the calibration and every figure above are marked as estimates from zero-delay activity, which counts no glitches (``runs/release_1_3.rst``).
+   * - Spare flip-flops with tied clocks failed three checks. A spare flop such as ``spare_ff_3_2`` still has a clock pin, so the frozen table's clock tree sees an added cell, the insertion-delay script finds a register clock pin without an arrival and exits 1, and a spare scan flop stops the chain tracer; a plain one sends its faults to the off-chain class, which counts against coverage.
+     - serious
+     - Spare flops are plain flops named ``spare_``, listed under the frozen table's except with the reason, passed over by name in the insertion-delay script and the chain tracer, and their faults (all unobservable) given a class of their own that leaves the denominator.
+     - The ECO's sign-off (frozen, with its except list), ``make clock-insertion`` on the ECO, the chain tracer, and the stuck-at class table.
+     - Run 25: the frozen check passes with 70 placement and 38 clock-tree changes allowed by its except list, and ``make clock-insertion`` passes at SS and FF, passing over the 912 spare cells and their 38 tied clock pins. The chain tracer passes over the 38 spare flops and finds release 1.3's 16 chains. The stuck-at class table gives the spare class 3,952 faults outside the denominator, and test coverage is 97.67% (97.68% in release 1.3). In the transition table only the spare cells' 76 pin faults take the spare class, while the 3,876 faults on their tie nets fall into the constant class, which also leaves the denominator.
+   * - The IDCODE change broke locked netlist benches that the plan left unpatched. The memory BIST netlist bench and the four-state bench compare the captured IDCODE with 0x1D10D001, as do the test-register bench and the TAP unit bench.
+     - serious
+     - Every file that holds a changed value gets a patch in ``eco/``, and memory BIST, its faulty-macro case, the scan flush and the four-state check run from the patched copies on the ECO netlist.
+     - Those benches on the ECO netlist.
+     - Run 25: from the patched copies on the ECO netlist, memory BIST passes, its faulty-macro case names ``metric_64qam_bank1`` alone, the scan flush passes on all 16 chains in 792 cycles, and the four-state check passes on the patched RTL and the ECO netlist.
+   * - The rounding claim was false where a value saturates. A raw difference of 201 at scale 100 scales to 314.06, which gives 127 and then -127, exactly minus the old value and not one lower.
+     - minor
+     - The plan says exactly minus where the scaled difference is a multiple of 64 or either value saturates, and one lower elsewhere.
+     - The patched bench, bit-exact against the patched model, with saturating cases.
+     - The patched bench is bit-exact against the patched model on the RTL and on the synthesized and final netlists (the ECO's bench and gatesim checks). 15,866 of the 126,606 LLR bytes of its vectors (12.5%) saturate.
+   * - The spare list named a MUX2, which ASAP7 lacks.
+     - minor
+     - AO22 and OA22 stand in its place.
+     - The ECO stage's spare report.
+     - Run 25: each of the 38 clusters holds one AO22x1 and one OA22x2 among its 23 spare cells, and no multiplexer.
+   * - Copying the output word's cones would copy the scale multipliers. New bytes 1 and 3 take the last phase's saturated LLRs, whose fan-in is the multiplier and the saturation, so each copy would add about 250 cells while the old multipliers still fed the held registers.
+     - minor
+     - Where a changed register's new next state is an existing net (the whole output word), its D pin is reconnected to that net, and only new cones are copied.
+     - The ECO record's cells added and removed.
+     - Run 25: the 48 output-word bits take existing nets (the D nets of the old bytes p(k), each proved equal by SAT), and only 30 registers take copied cones (28 raw-difference bits and IDCODE bits 28 and 29). The patch adds 77 cells and removes 70 dead gates, against about 100 to 200 planned.
+   * - The directed order case could not be a new run of the main bench, which already has the twelve runs that the sign-off allows.
+     - minor
+     - The case is an extra bench of its own (``tb/diorite_mld_order_tb.sv``).
+     - The ECO's design and bench checks.
+     - The ECO's design and bench checks pass with the order bench as an extra bench (17 of 17 bench items).
+   * - A bad-input run that fails anyhow proved nothing. The patched bench fails on release 1.3's RTL at the IDCODE read and at the first bit-exact word, whatever the directed case does.
+     - minor
+     - The order bench prints ``ORDER FAIL`` lines of its own, and the bad-input run must fail with them.
+     - The bad-input run on release 1.3's RTL (``make order-bad-input``).
+     - ``make order-bad-input``: release 1.3's RTL ends in BENCH FAIL with 192 ``ORDER FAIL`` lines, 32 on each byte, while the patched RTL passes.
+   * - The dead-gate sweep would remove the spares, whose outputs are open.
+     - minor
+     - The sweep runs before the spares are placed, and the spares are ``dont_touch``.
+     - The ECO stage's spare report against the planned count.
+     - Run 25: the 70 dead gates are removed before the spares go in, and the final layout holds all 912 planned spare cells (38 clusters of 23 and a tie cell each).
