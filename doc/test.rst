@@ -1511,6 +1511,83 @@ of its chain, which holds data without a reset. The stitch script now ends
 every chain in an AND gate with ``test_mode``, so ``scan_out`` is 0 outside
 test mode, and the flush follows the gate.
 
+Release 1.4 on the ECO netlist (run 25)
+---------------------------------------
+
+Every pattern set was generated again on the netlist of release 1.4's
+functional ECO, with the same scripts, seeds and work limits as release 1.3
+(``make eco1-test-patterns``), and every pattern was simulated from its STIL
+file on that netlist. The 912 spare cells have tied inputs and open outputs, so
+their faults are unobservable. The stuck-at ATPG gives them a class of their
+own (``spare``) that leaves the denominator like the unused class.
+
+.. list-table:: Coverage by class, release 1.3 (run 24) against release 1.4 (run 25)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - stuck-at patterns, test coverage
+     - 9,123, 97.68%
+     - 9,316, 97.67%
+   * - stuck-at detected (capture, shift)
+     - 394,881, 63,257
+     - 394,883, 63,257
+   * - stuck-at ``offchain``, ``redundant``
+     - 1,818, 23,584
+     - 1,827, 23,585
+   * - stuck-at ``spare``
+     - none
+     - 3,952
+   * - transition patterns (``core_clk``, ``reg_clk``)
+     - 19,502 (19,452, 50)
+     - 19,684 (19,634, 50)
+   * - at-speed, test, fault coverage
+     - 93.34%, 94.36%, 90.47%
+     - 93.33%, 94.36%, 89.87%
+   * - transition detected, aborted
+     - 450,949, 759
+     - 450,935, 799
+   * - transition ``offchain``, ``held``
+     - 3,001, 21,273
+     - 3,017, 21,256
+   * - transition ``constant``, ``spare``
+     - 50, none
+     - 3,926, 76
+   * - production set, stuck-at test coverage
+     - 20,547 (1,045 top-up), 97.68%
+     - 20,724 (1,040 top-up), 97.67%
+   * - tester time at 100 MHz
+     - 150.245 ms
+     - 151.539 ms
+
+The changes by class follow from the patch. The nine new ``offchain``
+stuck-at faults and the sixteen transition faults are those of the new IDCODE
+cone in the TAP, whose flops are off the chains. The raw-difference cone of
+the combiner was rebuilt, which moves the detected and redundant counts by a
+few faults. The 3,952 stuck-at faults of the spare cells leave the
+denominator, so test coverage moves by 0.01 point while fault coverage, whose
+denominator keeps them, falls from 92.84% to 92.10% (stuck-at) and from 90.47%
+to 89.87% (transition). In the transition table the spare cells' 76 pin
+faults take the spare class, and the 3,876 faults on their tie nets the
+constant class, because the classification settles a site held by a tie
+before it reads the stuck-at class. Both leave the denominator. The at-speed
+target (85%) is met, and the production set's stuck-at test coverage lies
+0.01 point below release 1.3's, within the 0.05 allowed.
+
+* The stuck-at run took 854 s at 4 threads, the transition run within the
+  limits 1,985 s at 8 threads (5,913 random patterns, passes of 1,000 and
+  3,000 conflicts).
+* Simulation from the STIL files passed for all 9,316 stuck-at patterns
+  (109,518,946 bits), all 19,684 transition patterns with their two pulses
+  (229,037,700 bits) and the 1,237 production patterns of the top-up set and
+  every 100th transition pattern. Each bad input failed as in release 1.3:
+  swapped chains (310 mismatches in 152 patterns), a planted stuck-at fault
+  (6 mismatches in pattern 8), a flipped bit in each format and a planted
+  slow-to-rise fault (5 mismatches in pattern 15).
+* Memory BIST with its faulty-macro case, the scan flush and the four-state
+  check pass on the ECO netlist from the patched copies of their benches.
+
 Bad inputs
 ----------
 
