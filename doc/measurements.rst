@@ -594,6 +594,71 @@ from a clock gate through buffers alone.
 
 The other 715 take their clock straight from a clock port.
 
+Release 1.4 (run 25)
+--------------------
+
+Every target above was measured again on the final layout of release 1.4's
+functional ECO (``make eco1-signoff-design``), with the patched testbench for
+the workloads. The clock tree is release 1.3's, and its insertion delays and
+skews read as in the table above (198 to 263 ps and 31.2 ps at SS, 129 to
+176 ps and 24.8 ps at FF on ``core_clk``), with the 912 spare cells and their
+38 tied clock pins passed over by name. Power of the three workloads is
+release 1.3's to the microwatt (25.908, 7.824 and 1.384 mW), and the BIST
+sessions draw 17.64, 16.67 and 16.66 mW against 28.63 mW. SLVT cells are
+12.1% of 89,918, and 11,051 of 11,804 flops (93.6%) are behind a clock gate;
+the 38 spare flops count as ungated. The outline check passes at 54.5%.
+
+Test power
+~~~~~~~~~~
+
+The calibration of the ECO's unscreened set gives the capture fit
+4.147 mW + 3.9456e-4 mW/fF (R2 0.9974, largest residual +1.787 mW) and the
+threshold 57,532.0 fF, against 57,479.4 in release 1.3, with full load at
+28.634 mW. The final set of 19,684 patterns was then measured at 50 patterns
+from their own netlist activity: the 32 highest by capture activity, the 2
+highest by shift activity and 16 drawn from the rest with seed 1 (``make
+test-power``). All figures are estimates from zero-delay activity.
+
+=================================  =================  ==================
+Measured patterns of the final     capture residual   shift residual
+set, against the fit
+=================================  =================  ==================
+32 highest capture activities      -2.41 to +1.25 mW  -0.01 to +0.12 mW
+2 highest shift activities         -0.77, -0.12 mW    +0.01, +0.07 mW
+16 drawn at random                 -3.76 to +0.21 mW  -0.53 to +0.09 mW
+=================================  =================  ==================
+
+The worst measured cycle is pattern 2591's launch to capture, 28.07 mW (98.0%
+of full load), and the worst shift pattern 268's, 6.83 mW (23.9%).
+
+No measured pattern exceeds full load, and the largest capture residual
+(+1.25 mW) stays under the calibration's margin (+1.79 mW), so the limit
+stands and the set was not generated again. Thirteen of the drawn patterns,
+from the later part of the set where activity is low, lie 2.5 to 3.8 mW under
+the fit, so the line overstates the power of quiet patterns. The largest shift residual
+(+0.12 mW) exceeds the shift fit's margin (+0.08 mW), which binds no pattern:
+the worst shift draws 24% of full load. The static drop of pattern 2591's
+cycle at 1.25 times its power is 8.91 mV on VDD and 8.27 mV on VSS (1.27% and
+1.18% against 3%), and 1.02% and 0.95% at its own power (``make test-drop``,
+``doc/test_drop.png``).
+
+Glitch share
+~~~~~~~~~~~~
+
+``make test-glitch`` simulates the worst measured cycle again with the SS
+delays of the final layout, written as SDF from the flow's extraction and
+annotated on the kit's cell models, and reads its power as for every test
+power figure. In release 1.4 pattern 2591's cycle draws 31.23 mW with delays
+against 28.07 mW without, so glitches carry 10.1% of its standard-cell power.
+On release 1.3's pattern 2331 the same target gives 32.38 mW against 28.03 mW
+(13.4%). With delays the worst cycle therefore reads 109% of full load (113%
+in release 1.3). Full load (28.63 mW) is a zero-delay figure as well, and its
+own glitch share was not measured: the workload run with delays reported
+unknown handshakes after the resets, which was not traced, so the test cycle
+with delays is set against a full load without them. The test power limit is
+met on the zero-delay basis alone, and the margin with glitches on both sides
+is not known.
+
 Bad inputs
 ----------
 
