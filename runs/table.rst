@@ -262,3 +262,13 @@ count at its last iteration.
      - 0
      - 25,132
      - :doc:`release_1_3`, :doc:`signoff_report_1_3`
+   * - 25
+     - release 1.4: functional ECO on run 24's final database (LLR order of TS 36.211, IDCODE 0x2D10D001, 77 cells added, 70 removed, 912 spare cells), ``make eco1-signoff-design`` and the sign-off with ``--record``
+     - ECO, views, sign-off, ATPG, test patterns
+     - 0.026
+     - 0.00
+     - 0.019
+     - 0
+     - 0
+     - 25,227
+     - :doc:`release_1_4`, :doc:`signoff_report_1_4`
