@@ -712,6 +712,31 @@ Not checked by these benches:
   the netlist benches and the stuck-at patterns.
 * The comparator with the select high, which the specification leaves open.
 
+LLR order bench (release 1.4)
+-----------------------------
+
+Release 1.4's patches in ``eco/`` change the expected values of the main,
+rate, test-register, TAP and combiner benches and of the memory BIST and
+four-state netlist benches, whose patched copies run under ``build/eco1/src``
+against vectors generated again from the patched model. A model and RTL that
+shared an error in the new bit order would still agree, so
+``tb/diorite_mld_order_tb.sv`` checks the order apart from the model. It
+configures carrier 2 for fixed 64QAM at scale 16, sends two identity whitening
+matrices and one pair of 64 REs, one for each serving point, with the serving
+channel 195 (3 + 4j), the sample 30 (3 + 4j) times the point and both
+interferer channels zero. The triangular form then puts every point exactly on
+a slicer level. For each word the bench finds the point's TS 36.211 label from
+the mapping formula typed into it and requires every byte's sign to match its
+bit, with no zero byte, and checks the carrier, the two last flags, the count
+of words and the error and count registers.
+
+The bench runs as an extra bench of ``signoff/diorite_mld_eco1.toml`` and passes
+on the patched RTL and netlists. ``make order-bad-input`` runs it on release
+1.3's RTL, where it must end in BENCH FAIL with ``ORDER FAIL`` lines of its
+own; it prints 192, 32 on each byte, since each release 1.3 byte is a
+complemented label bit of another position and agrees with its 3GPP bit on
+half the points.
+
 Mutants of release 1.1
 ----------------------
 
