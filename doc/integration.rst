@@ -35,7 +35,10 @@ pins of the 38 spare flops in the list of register inputs that the reset
 pins' maximum delay reaches. The abstract LEF is release 1.3's byte for byte,
 and the chain description differs only in its first line, which names the
 netlist it was traced from. The top's own LLR buffer and rate de-matching no
-longer reorder or negate the LLRs.
+longer reorder or negate the LLRs. Run 25, release 1.4's build, measured the
+same clock insertion and skew, workload power and port slacks through the
+views as the figures below (``doc/measurements.rst``, Release 1.4), with hold
+at FF 1 ps lower on one scan link in the combiner (+0.019 ns).
 
 Views
 -----
