@@ -184,10 +184,32 @@ and atpg-cases (167 s), and bench-mutants alone takes 1,080 s.
    ci: all steps ended in 1156 s
    ci: 12 passed, 0 failed
 
+Release 1.4
+-----------
+
+Release 1.4 adds a fifth step, ``eco1-function``: the sign-off's lock, design
+and bench checks of the ECO's configuration on the patched copy, with the
+order bench, and the order bench's bad-input run on release 1.3's RTL. Five
+steps now run side by side (nine threads at most). Both runs below started
+from a clean clone with an empty HOME on the 15-core machine.
+
+=========  ==============================================  =========  =========  ================
+Commit     Beside it                                       Steps (s)  Total      eco1-function
+=========  ==============================================  =========  =========  ================
+48a99eb    the ECO's sign-off and its test patterns         1,131      18.9 min   406 s
+8463c63    release 1.3's sign-off                           869        14.5 min   395 s
+=========  ==============================================  =========  =========  ================
+
+``ci: 13 passed, 0 failed`` both times. The longest chain stays the flow step
+and its followers (``ci-flow`` 993 s and 725 s), so the new step costs no
+time where nine threads are free.
+
 What is open
 ------------
 
-* The 20-minute aim is met by 0.7 minutes on this machine, with part of a
+* The 20-minute aim is met with release 1.4's five steps by 1.1 minutes with
+  the ECO's sign-off beside the run and by 5.5 minutes with release 1.3's.
+  With release 1.3's four steps it was met by 0.7 minutes with part of a
   release run beside it, and by 3.5 minutes alone (a clean checkout of commit
   875a406: 988 s for the steps, 16.5 minutes in all, ``ci: 12 passed, 0
   failed``). A busier machine, or fewer than eight free threads,

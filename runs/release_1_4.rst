@@ -201,9 +201,11 @@ CI
 
 ``.ci/run`` passed from a clean clone of commit 48a99eb with an empty HOME in
 18.9 minutes (``ci: 13 passed, 0 failed``), with the ECO's sign-off and test
-patterns running beside it. The new step ``eco1-function`` took 406 s, and the
-longest chain was still the flow step with its followers (993 s for
-``ci-flow``). Five steps now run side by side, where four did.
+patterns running beside it, and from a clean clone of commit 8463c63 in 14.5
+minutes with release 1.3's sign-off beside it. The new step ``eco1-function``
+took 406 and 395 s, and the longest chain was still the flow step with its
+followers (``ci-flow`` 993 and 725 s). Five steps now run side by side, where
+four did (``runs/ci_time.rst``).
 
 Not done or open
 ----------------
