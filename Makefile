@@ -286,6 +286,16 @@ eco1-%: eco-source
 	$(MAKE) --no-print-directory final
 	$(ECO_MAKE) $*
 
+# The ECO keeps pins and outline, so its abstract must equal release 1.3's byte for byte, and its chain description
+# may differ only in the first line, which names the netlist it was traced from.
+.PHONY: eco1-compare
+eco1-compare:
+	cmp build/flow/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
+	cmp <(tail -n +2 build/flow/views/$(DESIGN).scan) <(tail -n +2 $(ECO_BUILD)/views/$(DESIGN).scan)
+	echo "bad input: an abstract that lost a pin"
+	! cmp -s build/flow/views/$(DESIGN).lef $(ECO_BUILD)/bad_views/lost_pin.lef
+	echo "eco1-compare: abstract and chain description equal release 1.3's"
+
 # The ECO's record (registers, cells added and removed, touched nets) is committed as runs/release_1_4_eco.txt.
 .PHONY: eco1-record
 eco1-record:
