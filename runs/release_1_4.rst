@@ -225,5 +225,8 @@ Not done or open
 * The ECO's net matching rests on signatures from 1,024 random vectors and a
   SAT proof of each candidate. A true match that three candidates of the same
   signature hide is copied instead, which costs cells but no function.
-* Release 1.3's sign-off was run again on its unchanged build; its test
-  patterns were not generated again in this session (they are run 24's).
+* Release 1.3's sign-off (``signoff/diorite_mld.toml``) was run again on its
+  unchanged build (run 24's layout) and gave SIGNOFF PASS with 29 checks
+  passed, the record check among them. Its test patterns and own scripts were
+  not run again (they are run 24's), and ``make signoff`` as one command, which
+  runs both layouts one after the other, was run in its two parts.
