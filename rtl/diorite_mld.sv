@@ -64,7 +64,9 @@ module diorite_mld #(
 
     // RESETS
     logic core_rst;
+    logic core_rst_sync;
     logic reg_rst;
+    logic reg_rst_sync;
     logic reg_rst_core;
     logic trst_core;
 
@@ -132,6 +134,7 @@ module diorite_mld #(
     logic         re_taken;
     logic         pair_done;
     logic         sequencer_empty;
+    logic         sequencer_idle;
 
     // WHITENING
     logic         whiten_ready;
@@ -203,6 +206,8 @@ module diorite_mld #(
     logic         bist_active;
     logic         bist_clock_enable;
     logic         bist_hold;
+    logic         bist_stream_hold;
+    logic         streams_idle;
     logic [9:0]   bist_ce;
     logic         bist_we;
     logic [7:0]   bist_addr;
@@ -239,28 +244,32 @@ module diorite_mld #(
         .clk       (core_clk),
         .rst_n_in  (core_rst_n),
         .test_mode (test_mode),
-        .rst_out   (core_rst)
+        .rst_out   (core_rst),
+        .rst_sync  (core_rst_sync)
     );
 
     mld_reset_sync u_reg_reset (
         .clk       (reg_clk),
         .rst_n_in  (reg_rst_n),
         .test_mode (test_mode),
-        .rst_out   (reg_rst)
+        .rst_out   (reg_rst),
+        .rst_sync  (reg_rst_sync)
     );
 
     mld_reset_sync u_reg_reset_core (
         .clk       (core_clk),
         .rst_n_in  (reg_rst_n),
         .test_mode (test_mode),
-        .rst_out   (reg_rst_core)
+        .rst_out   (reg_rst_core),
+        .rst_sync  ()
     );
 
     mld_reset_sync u_trst_core (
         .clk       (core_clk),
         .rst_n_in  (trst_n),
         .test_mode (test_mode),
-        .rst_out   (trst_core)
+        .rst_out   (trst_core),
+        .rst_sync  ()
     );
 
     // BLOCK-LEVEL CLOCK GATES
@@ -307,7 +316,7 @@ module diorite_mld #(
         .clk       (core_clk),
         .rst       (core_rst),
         .scan_en   (scan_en),
-        .hold      (bist_hold),
+        .hold      (bist_stream_hold),
         .in_valid  (re_valid),
         .in_ready  (re_buffer_ready),
         .in_data   ({re_pair, re_slot, re_last, re_data}),
@@ -322,7 +331,7 @@ module diorite_mld #(
         .clk       (core_clk),
         .rst       (core_rst),
         .scan_en   (scan_en),
-        .hold      (bist_hold),
+        .hold      (bist_stream_hold),
         .in_valid  (wm_valid),
         .in_ready  (wm_buffer_ready),
         .in_data   ({wm_pair, wm_slot, wm_carrier, wm_data}),
@@ -337,7 +346,7 @@ module diorite_mld #(
         .clk       (core_clk),
         .rst       (core_rst),
         .scan_en   (scan_en),
-        .hold      (bist_hold),
+        .hold      (bist_stream_hold),
         .in_valid  (llr_in_valid),
         .in_ready  (llr_in_ready),
         .in_data   (llr_in_data),
@@ -346,9 +355,17 @@ module diorite_mld #(
         .out_data  (llr_data)
     );
 
-    assign re_ready = re_buffer_ready;
-    assign wm_ready = wm_buffer_ready;
-    assign llr_valid = llr_buffer_valid;
+    // PORT HANDSHAKES
+    // The synchronized core reset rises one edge before it clears the buffers, and it blocks the handshakes at
+    // once, so that the third core_clk edge of a reset already samples them low. In test mode the pin clears the
+    // buffers directly.
+    assign re_ready = re_buffer_ready & ~core_rst_sync;
+    assign wm_ready = wm_buffer_ready & ~core_rst_sync;
+    assign llr_valid = llr_buffer_valid & ~core_rst_sync;
+
+    // A BIST request is taken only with nothing in the buffers, the framing or the banks, and with no transfer at
+    // the deciding edge itself.
+    assign streams_idle = sequencer_idle & ~(re_valid & re_ready) & ~(wm_valid & wm_ready);
 
     // SEQUENCER
     mld_sequencer #(
@@ -411,7 +428,7 @@ module diorite_mld #(
         .comb_done          (comb_done),
         .comb_busy          (comb_busy),
         .llr_buffer_valid   (llr_buffer_valid),
-        .llr_last_accept    (llr_buffer_valid & llr_ready & llr_data[51]),
+        .llr_last_accept    (llr_valid & llr_ready & llr_data[51]),
         .whiten_clock_en    (whiten_clock_en),
         .lanes_clock_en     (lanes_clock_en),
         .posterior_clock_en (posterior_clock_en),
@@ -419,7 +436,8 @@ module diorite_mld #(
         .error_set          (error_set),
         .re_taken           (re_taken),
         .pair_done          (pair_done),
-        .empty              (sequencer_empty)
+        .empty              (sequencer_empty),
+        .idle               (sequencer_idle)
     );
 
     // WHITENING
@@ -849,10 +867,11 @@ module diorite_mld #(
         .request_toggle   (mbist_request_toggle),
         .session          (mbist_session),
         .trst_core        (trst_core),
-        .sequencer_empty  (sequencer_empty),
+        .streams_idle     (streams_idle),
         .bist_active      (bist_active),
         .clock_enable     (bist_clock_enable),
         .hold             (bist_hold),
+        .stream_hold      (bist_stream_hold),
         .bist_ce          (bist_ce),
         .bist_we          (bist_we),
         .bist_addr        (bist_addr),
@@ -868,6 +887,7 @@ module diorite_mld #(
     mld_regs u_regs (
         .reg_clk      (reg_clk),
         .reg_rst      (reg_rst),
+        .reg_rst_sync (reg_rst_sync),
         .core_clk     (core_clk),
         .core_rst     (core_rst),
         .reg_rst_core (reg_rst_core),

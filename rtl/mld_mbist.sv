@@ -6,11 +6,12 @@ module mld_mbist (
     input  logic        request_toggle,   // tck
     input  logic [1:0]  session,          // tck, stable before the toggle
     input  logic        trst_core,
-    input  logic        sequencer_empty,
+    input  logic        streams_idle,
 
     output logic        bist_active,
     output logic        clock_enable,
     output logic        hold,
+    output logic        stream_hold,      // hold, and the accepting cycle
     output logic [9:0]  bist_ce,
     output logic        bist_we,
     output logic [7:0]  bist_addr,
@@ -39,7 +40,6 @@ module mld_mbist (
     logic [1:0] session_taken;
     logic       refuse;
     logic       accept;
-    logic       start;
     logic       running;
     logic       done;
     logic       pass;
@@ -101,12 +101,14 @@ module mld_mbist (
     end
 
     // RUN CONTROL AND STATUS
-    assign refuse = trst_core || !sequencer_empty || running;
+    // The decision reads the present cycle, transfers at its own edge included, and the accepting edge already
+    // closes the stream buffers and starts the engine, so that nothing of a pair is taken into a run.
+    assign refuse = trst_core || !streams_idle || running;
     assign accept = request_delay[1] && !refuse;
+    assign stream_hold = hold | accept;
 
     always_ff @(posedge free_clk) begin
         if (rst) begin
-            start <= 1'b0;
             running <= 1'b0;
             hold <= 1'b0;
             done <= 1'b0;
@@ -115,8 +117,6 @@ module mld_mbist (
             mismatch <= '0;
             status_session <= '0;
         end else begin
-            start <= accept;
-
             if (accept) begin
                 running <= 1'b1;
                 hold <= 1'b1;
@@ -143,7 +143,7 @@ module mld_mbist (
 
     assign status = {status_session, mismatch, refused, pass, done, running};
     assign bist_active = running;
-    assign clock_enable = running;
+    assign clock_enable = running | accept;
 
     // MARCH ELEMENTS
     // Elements 0 to 5 are {w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}, and the down
@@ -194,7 +194,7 @@ module mld_mbist (
             finished <= 1'b0;
 
             if (!active) begin
-                if (start) begin
+                if (accept) begin
                     active <= 1'b1;
                     element <= '0;
                     second <= 1'b0;

@@ -2,6 +2,7 @@
 module mld_regs (
     input  logic        reg_clk,
     input  logic        reg_rst,
+    input  logic        reg_rst_sync,
     input  logic        core_clk,
     input  logic        core_rst,
     input  logic        reg_rst_core,
@@ -31,6 +32,7 @@ module mld_regs (
     mld_regs_port u_port (
         .reg_clk       (reg_clk),
         .reg_rst       (reg_rst),
+        .reg_rst_sync  (reg_rst_sync),
         .reg_req       (reg_req),
         .reg_write     (reg_write),
         .reg_addr      (reg_addr),

@@ -2,6 +2,7 @@
 module mld_regs_port (
     input  logic        reg_clk,
     input  logic        reg_rst,
+    input  logic        reg_rst_sync,  // reg_rst without the test-mode bypass
     input  logic        reg_req,
     input  logic        reg_write,
     input  logic [15:0] reg_addr,
@@ -24,10 +25,12 @@ module mld_regs_port (
         ACK
     } state_t;
 
-    state_t state;
-    logic   req_in;
-    logic   armed;
-    logic   complete_sync;
+    state_t      state;
+    logic        ack_q;
+    logic [31:0] rdata_q;
+    logic        req_in;
+    logic        armed;
+    logic        complete_sync;
 
     // PORT CAPTURE
     // req_in has no reset, so that a request held through reg_rst_n is seen as high when the reset ends.
@@ -71,8 +74,8 @@ module mld_regs_port (
         if (reg_rst) begin
             state <= IDLE;
             request <= 1'b0;
-            reg_ack <= 1'b0;
-            reg_rdata <= '0;
+            ack_q <= 1'b0;
+            rdata_q <= '0;
         end else begin
             case (state)
                 IDLE: begin
@@ -89,18 +92,24 @@ module mld_regs_port (
                 end
                 LOAD: begin
                     state <= ACK;
-                    reg_ack <= 1'b1;
-                    reg_rdata <= complete_rdata;
+                    ack_q <= 1'b1;
+                    rdata_q <= complete_rdata;
                 end
                 default: begin
                     if (!req_in) begin
                         state <= IDLE;
-                        reg_ack <= 1'b0;
-                        reg_rdata <= '0;
+                        ack_q <= 1'b0;
+                        rdata_q <= '0;
                     end
                 end
             endcase
         end
     end
+
+    // PORT OUTPUTS
+    // The synchronized reset rises one edge before it clears the flops, and it blocks the outputs at once, so that
+    // the third reg_clk edge of a reset already samples them low. In test mode the pin clears the flops directly.
+    assign reg_ack = ack_q & ~reg_rst_sync;
+    assign reg_rdata = rdata_q & {32{~reg_rst_sync}};
 
 endmodule

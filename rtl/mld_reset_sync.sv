@@ -3,7 +3,8 @@ module mld_reset_sync (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
-    output logic rst_out
+    output logic rst_out,
+    output logic rst_sync      // rst_out without the test-mode bypass
 );
 
     logic stage1;
@@ -23,5 +24,6 @@ module mld_reset_sync (
     assign pin_term = test_mode & ~rst_n_in;
     assign sync_term = ~test_mode & ~stage2;
     assign rst_out = pin_term | sync_term;
+    assign rst_sync = sync_term;
 
 endmodule

@@ -89,7 +89,8 @@ module mld_sequencer #(
     output logic [4:0]  error_set,
     output logic        re_taken,
     output logic        pair_done,
-    output logic        empty
+    output logic        empty,
+    output logic        idle           // nothing buffered, open or in a bank in this cycle
 );
 
     // TONE BANK STATES
@@ -442,6 +443,10 @@ module mld_sequencer #(
     assign combiner_clock_en = comb_busy | comb_start | comb_done;
 
     // STATUS
+    assign idle = ~re_head_valid & ~wm_head_valid & ~pair_open & ~llr_buffer_valid
+                  & (tone_state[0] == TONE_FREE) & (tone_state[1] == TONE_FREE)
+                  & (bank_state[0] == BANK_FREE) & (bank_state[1] == BANK_FREE);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             error_set <= 5'd0;

@@ -143,7 +143,7 @@ reason = "held in reg_clk flops while the request flag is high, and taken in cor
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_core.complete_rdata"]
-to = ["u_regs.u_port.reg_rdata"]
+to = ["u_regs.u_port.rdata_q"]
 reason = "held in core_clk flops while the completion flag is high, and loaded in reg_clk only after the synchronized completion is seen"
 
 [[crossing]]

@@ -33,9 +33,10 @@ module mbist_tb;
     logic        request_toggle = 1'b0;
     logic [1:0]  session = '0;
     logic        trst_core = 1'b0;
-    logic        sequencer_empty = 1'b1;
+    logic        streams_idle = 1'b1;
     logic        bist_active;
     logic        hold;
+    logic        stream_hold;
     logic [9:0]  bist_ce;
     logic        bist_we;
     logic [7:0]  bist_addr;
@@ -57,10 +58,11 @@ module mbist_tb;
         .request_toggle  (request_toggle),
         .session         (session),
         .trst_core       (trst_core),
-        .sequencer_empty (sequencer_empty),
+        .streams_idle    (streams_idle),
         .bist_active     (bist_active),
         .clock_enable    (clock_enable),
         .hold            (hold),
+        .stream_hold     (stream_hold),
         .bist_ce         (bist_ce),
         .bist_we         (bist_we),
         .bist_addr       (bist_addr),
@@ -203,6 +205,9 @@ module mbist_tb;
             end else begin
                 check(!bist_clear, "bist_clear without an access");
             end
+        end else begin
+            // A read cut by the reset is never compared.
+            compare_due = 1'b0;
         end
     end
 
@@ -271,7 +276,7 @@ module mbist_tb;
         end
         accesses_seen = 0;
         request(value);
-        check(status[0] && hold && bist_active, "run did not start");
+        check(status[0] && hold && stream_hold && bist_active, "run did not start");
         check(status[15:14] == value && status[3:1] == 3'b000, "status at start");
         wait_done(cycles);
         expected_status = {value, failing & tested, 1'b0, failing == 0, 1'b1, 1'b0};
@@ -307,9 +312,9 @@ module mbist_tb;
             for (int s = 1; s <= 3; s++) begin
                 run_session(2'(s), macros_of(s) & 10'(1 << stuck_macro));
             end
-            sequencer_empty = 1'b0;
-            expect_refused("sequencer busy after a failing run");
-            sequencer_empty = 1'b1;
+            streams_idle = 1'b0;
+            expect_refused("streams busy after a failing run");
+            streams_idle = 1'b1;
             core_reset();
         end
 
@@ -351,10 +356,10 @@ module mbist_tb;
         int cycles;
         $display("test: refusals");
         core_reset();
-        sequencer_empty = 1'b0;
-        expect_refused("sequencer busy");
+        streams_idle = 1'b0;
+        expect_refused("streams busy");
         check(!hold, "hold set by a refused request");
-        sequencer_empty = 1'b1;
+        streams_idle = 1'b1;
 
         core_reset();
         trst_core = 1'b1;

@@ -44,6 +44,7 @@ module regs_tb;
 
     logic core_rst;
     logic reg_rst;
+    logic reg_rst_sync;
     logic reg_rst_core;
 
     // DESIGN
@@ -51,26 +52,30 @@ module regs_tb;
         .clk      (core_clk),
         .rst_n_in (core_rst_n),
         .test_mode(test_mode),
-        .rst_out  (core_rst)
+        .rst_out  (core_rst),
+        .rst_sync ()
     );
 
     mld_reset_sync u_reg_reset (
         .clk      (reg_clk),
         .rst_n_in (reg_rst_n),
         .test_mode(test_mode),
-        .rst_out  (reg_rst)
+        .rst_out  (reg_rst),
+        .rst_sync (reg_rst_sync)
     );
 
     mld_reset_sync u_reg_reset_core (
         .clk      (core_clk),
         .rst_n_in (reg_rst_n),
         .test_mode(test_mode),
-        .rst_out  (reg_rst_core)
+        .rst_out  (reg_rst_core),
+        .rst_sync ()
     );
 
     mld_regs dut (
         .reg_clk     (reg_clk),
         .reg_rst     (reg_rst),
+        .reg_rst_sync(reg_rst_sync),
         .core_clk    (core_clk),
         .core_rst    (core_rst),
         .reg_rst_core(reg_rst_core),
@@ -147,13 +152,14 @@ module regs_tb;
         return last;
     endfunction
 
-    // reg_ack and reg_rdata must be 0 from the third reg_clk edge of a reg_rst_n until it ends.
+    // reg_ack and reg_rdata must be 0 from the third reg_clk edge of a reg_rst_n until it ends, as that edge
+    // samples them.
     int reg_reset_edges = 0;
 
     always @(posedge reg_clk) begin
         if (!reg_rst_n) begin
             reg_reset_edges++;
-            if (reg_reset_edges > 3) begin
+            if (reg_reset_edges >= 3) begin
                 check(!reg_ack && reg_rdata == '0, "reg_ack or reg_rdata not 0 during reg_rst_n");
             end
         end else begin

@@ -241,7 +241,8 @@ module sequencer_tb;
         .error_set          (error_set),
         .re_taken           (re_taken),
         .pair_done          (pair_done),
-        .empty              (empty)
+        .empty              (empty),
+        .idle               ()
     );
 
     task automatic fail(string message);
