@@ -95,3 +95,27 @@ order-bad-input:
 	grep -m 3 '^ORDER FAIL' $(ORDER_BUILD)/release_1_3.log || \
 	  { echo "order-bad-input: release 1.3 failed without an ORDER FAIL line"; exit 1; }
 	echo "order-bad-input: $$(grep -c '^ORDER FAIL' $(ORDER_BUILD)/release_1_3.log) ORDER FAIL lines on release 1.3"
+
+# BIST ACCEPTANCE BAD INPUT
+# The acceptance bench on the RTL from before the BIST decision was mended must end in BENCH FAIL with ACCEPT FAIL
+# lines, which shows that it catches a run accepted after part of a pair had been transferred.
+BIST_ACCEPT_BENCH := tb/diorite_mld_bist_accept_tb.sv
+BIST_ACCEPT_BUILD ?= build/bist_accept
+BIST_ACCEPT_COPY = $(BIST_ACCEPT_BUILD)/before_mend
+
+.PHONY: bist-accept-bad-input
+bist-accept-bad-input:
+	rm -rf $(BIST_ACCEPT_COPY)
+	mkdir -p $(BIST_ACCEPT_COPY)
+	cp -r rtl $(BIST_ACCEPT_COPY)/
+	patch --fuzz=0 -s -p1 -d $(BIST_ACCEPT_COPY) < tests/cases/bist_accept/before_mend.patch
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+	  | sed 's#^rtl/#$(BIST_ACCEPT_COPY)/rtl/#' > $(BIST_ACCEPT_BUILD)/before_mend.f
+	$(SIM_TOOL) sim -f $(BIST_ACCEPT_BUILD)/before_mend.f tb/cells/fakeram_256x128.sv tb/cells/fakeram_256x64.sv \
+	  tb/cells/icg_model.sv $(BIST_ACCEPT_BENCH) --top diorite_mld_bist_accept_tb --seed 1 --threads 1 +period_ns=1.25 \
+	  > $(BIST_ACCEPT_BUILD)/before_mend.log 2>&1 || true
+	grep -v '^ *$$' $(BIST_ACCEPT_BUILD)/before_mend.log | grep '^BENCH' | tail -1 | grep -q '^BENCH FAIL' || \
+	  { tail -5 $(BIST_ACCEPT_BUILD)/before_mend.log; echo "bist-accept-bad-input: the bench did not fail before the mend"; exit 1; }
+	grep -m 3 '^ACCEPT FAIL' $(BIST_ACCEPT_BUILD)/before_mend.log || \
+	  { echo "bist-accept-bad-input: the bench failed before the mend without an ACCEPT FAIL line"; exit 1; }
+	echo "bist-accept-bad-input: $$(grep -c '^ACCEPT FAIL' $(BIST_ACCEPT_BUILD)/before_mend.log) ACCEPT FAIL lines before the mend"
