@@ -103,6 +103,7 @@ STAMP_functional_eco := $(FLOW_LIB) flow/functional_eco.tcl scripts/functional_e
 
 $(BUILD)/eco/edits.tcl: $(NETLIST) $(ECO_START)/final/$(DESIGN).gds scripts/functional_eco.py | $(LOGS)
 	mkdir -p $(BUILD)/eco
+	python3 -c 'import pysat' 2> /dev/null || python3 -m pip install python-sat
 	python3 scripts/functional_eco.py $(ECO_START)/final/$(DESIGN).v $(NETLIST) --liberty $(LIBS_SS) $(MACRO_LIBS) \
 	  --edits $@ --record $(BUILD)/eco/netlist.txt 2>&1 | tee $(LOGS)/functional_eco_netlist.log
 
@@ -524,7 +525,7 @@ pictures-cases:
 # printed in the order of CI_STEPS once every step has ended, and a step that failed or left no result fails the run
 # by name. The long steps start first.
 CI_STEPS := model-check unit test-register-cases bench-runs bench-coverage bench-mutants mutant-proof pictures-cases \
-  ci-flow check-floorplan-cases stil-small atpg-cases eco1-function
+  ci-flow check-floorplan-cases stil-small atpg-cases eco1-function bist-accept-bad-input
 CI_FIRST := ci-flow bench-mutants mutant-proof bench-coverage eco1-function
 CI_JOBS ?= 5
 CI_FLAGS ?= THREADS=3 EARLY_JOBS=3 BENCH_JOBS=1 COVERAGE_JOBS=1 MUTANTS_JOBS=2

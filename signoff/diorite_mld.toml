@@ -28,6 +28,13 @@ top = "diorite_mld_rates_tb"
 files = ["tb/diorite_mld_rates_tb.sv"]
 plusargs = ["+test=fixed_qpsk", "+test=fixed_16qam", "+test=fixed_64qam", "+test=couple_fixed144", "+test=couple_fixed100", "+test=couple_auto144", "+test=couple_auto100", "+test=llr_hold", "+test=strong"]
 
+# A pair offered at each core_clk offset around a BIST request's decision: refused with the pair output whole, or
+# accepted with nothing of it transferred.
+[[extra_bench]]
+top = "diorite_mld_bist_accept_tb"
+files = ["tb/diorite_mld_bist_accept_tb.sv"]
+plusargs = ["+seed=1"]
+
 # The RTL has no scan chains, so the test-register bench reads each SRAM wrapper's test register and macro pins by
 # name, which the flat netlist does not keep.
 [[extra_bench]]

@@ -37,6 +37,13 @@ top = "diorite_mld_order_tb"
 files = ["tb/diorite_mld_order_tb.sv"]
 plusargs = ["+case=order"]
 
+# A pair offered at each core_clk offset around a BIST request's decision: refused with the pair output whole, or
+# accepted with nothing of it transferred.
+[[extra_bench]]
+top = "diorite_mld_bist_accept_tb"
+files = ["tb/diorite_mld_bist_accept_tb.sv"]
+plusargs = ["+seed=1"]
+
 # The RTL has no scan chains, so the test-register bench reads each SRAM wrapper's test register and macro pins by
 # name, which the flat netlist does not keep.
 [[extra_bench]]
@@ -168,78 +175,83 @@ start = "build/flow/final/diorite_mld.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 # The removed cells are the ECO record's dead gates (build/eco1/eco/netlist.txt), which drove only the old raw
-# differences and the old IDCODE bits 28 and 29 (70 cells). The spare flip-flops are sinks with a tied clock that joins no tree.
+# differences and the old IDCODE bits 28 and 29 (75 cells). The spare flip-flops are sinks with a tied clock that joins no tree.
 except = [
-    "u_combiner._4365_",
-    "u_combiner._4366_",
-    "u_combiner._4367_",
-    "u_combiner._4483_",
-    "u_combiner._4484_",
-    "u_combiner._4485_",
-    "u_combiner._4486_",
-    "u_combiner._4487_",
-    "u_combiner._4532_",
-    "u_combiner._4533_",
-    "u_combiner._4660_",
-    "u_combiner._4668_",
-    "u_combiner._4669_",
-    "u_combiner._4670_",
-    "u_combiner._4671_",
-    "u_combiner._4672_",
-    "u_combiner._4673_",
-    "u_combiner._4674_",
-    "u_combiner._4817_",
-    "u_combiner._4826_",
-    "u_combiner._4827_",
-    "u_combiner._4828_",
-    "u_combiner._4829_",
-    "u_combiner._4830_",
-    "u_combiner._4831_",
-    "u_combiner._4832_",
-    "u_combiner._4833_",
-    "u_combiner._4834_",
-    "u_combiner._4835_",
-    "u_combiner._4962_",
-    "u_combiner._4963_",
-    "u_combiner._4967_",
-    "u_combiner._4997_",
-    "u_combiner._5409_",
-    "u_combiner._5410_",
-    "u_combiner._5411_",
-    "u_combiner._5412_",
-    "u_combiner._5413_",
-    "u_combiner._5414_",
-    "u_combiner._5415_",
-    "u_combiner._5416_",
-    "u_combiner._5417_",
-    "u_combiner._5418_",
-    "u_combiner._5419_",
-    "u_combiner._5420_",
-    "u_combiner._5421_",
-    "u_combiner._5422_",
-    "u_combiner._5423_",
-    "u_combiner._5432_",
-    "u_combiner._5766_",
-    "u_combiner._5767_",
-    "u_combiner._5768_",
-    "u_combiner._6239_",
-    "u_combiner._6240_",
-    "u_combiner._6775_",
-    "u_combiner._6776_",
-    "u_combiner._6777_",
-    "u_combiner._6778_",
-    "u_combiner._6779_",
-    "u_combiner._6780_",
-    "u_combiner._6781_",
-    "u_combiner._6782_",
-    "u_combiner._6783_",
-    "u_combiner._6784_",
-    "u_combiner._7029_",
-    "u_combiner._7030_",
-    "u_tap._353_",
-    "u_tap._408_",
-    "u_tap._409_",
-    "u_tap._417_",
+    "rebuffer1132",
+    "rebuffer1133",
+    "rebuffer1194",
+    "rebuffer1195",
+    "rebuffer1235",
+    "rebuffer1236",
+    "rebuffer1270",
+    "rebuffer1271",
+    "u_combiner._4351_",
+    "u_combiner._4352_",
+    "u_combiner._4353_",
+    "u_combiner._4354_",
+    "u_combiner._4355_",
+    "u_combiner._4356_",
+    "u_combiner._4357_",
+    "u_combiner._4358_",
+    "u_combiner._4359_",
+    "u_combiner._4360_",
+    "u_combiner._4361_",
+    "u_combiner._4362_",
+    "u_combiner._4363_",
+    "u_combiner._4540_",
+    "u_combiner._4541_",
+    "u_combiner._4542_",
+    "u_combiner._4543_",
+    "u_combiner._4544_",
+    "u_combiner._4545_",
+    "u_combiner._4546_",
+    "u_combiner._4547_",
+    "u_combiner._4548_",
+    "u_combiner._4549_",
+    "u_combiner._4550_",
+    "u_combiner._4551_",
+    "u_combiner._4552_",
+    "u_combiner._4553_",
+    "u_combiner._4554_",
+    "u_combiner._4555_",
+    "u_combiner._4556_",
+    "u_combiner._4557_",
+    "u_combiner._4558_",
+    "u_combiner._4559_",
+    "u_combiner._5202_",
+    "u_combiner._5203_",
+    "u_combiner._5204_",
+    "u_combiner._5205_",
+    "u_combiner._5206_",
+    "u_combiner._5207_",
+    "u_combiner._5268_",
+    "u_combiner._5269_",
+    "u_combiner._5270_",
+    "u_combiner._5271_",
+    "u_combiner._5272_",
+    "u_combiner._5273_",
+    "u_combiner._5274_",
+    "u_combiner._5275_",
+    "u_combiner._5276_",
+    "u_combiner._5431_",
+    "u_combiner._5434_",
+    "u_combiner._5435_",
+    "u_combiner._5437_",
+    "u_combiner._5948_",
+    "u_combiner._5949_",
+    "u_combiner._5950_",
+    "u_combiner._5951_",
+    "u_combiner._5952_",
+    "u_combiner._5953_",
+    "u_combiner._5954_",
+    "u_combiner._5955_",
+    "u_combiner._5956_",
+    "u_combiner._5957_",
+    "u_combiner._5958_",
+    "u_tap._358_",
+    "u_tap._446_",
+    "u_tap._447_",
+    "u_tap._455_",
     "spare_*_ff_*",
 ]
 reason = "the ECO removes gates that drive nothing once the raw differences and the IDCODE capture are patched, and adds spare flip-flops whose clock and data are tied low"
