@@ -249,9 +249,11 @@ sees only the lower rate: a backlog at the front end, and LLR words at no more t
 Resets
 ------
 
-Each reset is asserted asynchronously at its pin and released through a two-stage
-synchronizer of its own domain, which also takes two edges to assert. The resets may
-be asserted together and in any order.
+``core_rst_n`` and ``reg_rst_n`` are asynchronous at their pins, and both edges of
+each pass a two-stage synchronizer of its own domain. The synchronized reset rises
+after the second clock edge of the reset, holds the port handshakes of its domain low
+from then on, and clears the logic at the third edge. ``trst_n`` resets the TAP
+asynchronously. The resets may be asserted together and in any order.
 
 ==============  ======================  ==========================================
 Reset           Minimum length          Notes for the top
@@ -263,8 +265,9 @@ Reset           Minimum length          Notes for the top
 ``reg_rst_n``   8 reg_clk cycles        An access is served only if ``reg_req``
                                         was low at the first reg_clk edge after
                                         release. Register contents are kept.
-``trst_n``      20 ns, tck not needed   TAP to Test-Logic-Reset. BIST requests
-                                        are dropped while it is low.
+``trst_n``      20 ns, tck not needed   TAP to Test-Logic-Reset and ``tdo`` to 0.
+                                        BIST requests are dropped while it is
+                                        low.
 ==============  ======================  ==========================================
 
 ``core_clk`` must run during ``core_rst_n`` and ``reg_clk`` during ``reg_rst_n``,

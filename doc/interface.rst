@@ -120,8 +120,9 @@ Streams
 
 All three streams transfer on a rising ``core_clk`` edge when valid and ready
 are both high. A source holds valid and its data until the transfer. The
-block never makes ``llr_valid`` depend on ``llr_ready``, and ``re_ready``,
-``wm_ready`` and ``llr_valid`` leave flops.
+block never makes ``llr_valid`` depend on ``llr_ready``. ``re_ready``,
+``wm_ready`` and ``llr_valid`` depend on no input: each is a flop of its
+stream buffer, gated by the synchronized core reset (Resets).
 
 ``re_data`` holds two's-complement fields, I before Q at each position:
 
@@ -207,10 +208,10 @@ the two transfer sequences and never on their relative timing:
      scale are copied into the pair's tag at this moment.
    * Slot 1 of the open pair, with the pair's carrier, opens its second
      resource block.
-   * Slot 1 with another carrier closes the open pair and is dropped
-     (``ERR_CARRIER``).
-   * Slot 1 of another pair, or slot 1 with no pair open, is dropped and
-     closes any open pair (``ERR_ORDER``).
+   * Slot 1 of the open pair with another carrier closes the open pair and is
+     dropped (``ERR_CARRIER``).
+   * Slot 1 of another pair, whatever its carrier, or slot 1 with no pair
+     open, is dropped and closes any open pair (``ERR_ORDER``).
    * Slot 0 while a pair waits for its slot 1 closes that pair and opens a new
      one (``ERR_ORDER``).
 
@@ -248,8 +249,9 @@ with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block raises
 ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and the block
 drops ``reg_ack``. The host may start the next access once ``reg_ack`` is low. ``reg_rdata`` is 0
 on a write and while ``reg_ack`` is low.
-The round trip crosses two synchronizers each way and takes at most 12
-``reg_clk`` cycles. Addresses are byte addresses of 32-bit registers, and
+The round trip crosses two synchronizers each way. ``reg_ack`` rises at most
+12 ``reg_clk`` cycles after ``reg_req`` rises and falls at most 12 after it
+falls, except across a core reset. Addresses are byte addresses of 32-bit registers, and
 ``reg_addr[1:0]`` is ignored. An unmapped address reads 0 and ignores writes,
 and is acknowledged like any other.
 
@@ -280,7 +282,7 @@ and is acknowledged like any other.
      - ``RE_COUNT``
      - RO
      - 0
-     - REs taken into pairs, modulo 2^32
+     - REs taken into pairs at the framing step, modulo 2^32
    * - 0x0010
      - ``PAIR_COUNT``
      - RO
@@ -297,11 +299,16 @@ and is acknowledged like any other.
      - 0x00004000
      - [1:0] class mode (0 automatic, 1 QPSK, 2 16QAM, 3 64QAM), [15:8] LLR scale (64 is 1.0)
 
+Other bits read 0 and ignore writes.
+
 Requests that meet on one register:
 
 * A write of ``CARRIER_CFG`` c reaches pairs of carrier c whose slot-0 matrix is
-  taken after ``reg_ack`` rises. Pairs opened before ``reg_req`` rises keep the
-  old value. A pair opened in between may take either, and every RE of a pair
+  taken after ``reg_ack`` rises. A matrix is taken at the framing step, which
+  can follow its transfer by any time under back-pressure. A write therefore
+  reaches every pair whose slot-0 matrix is transferred after ``reg_ack``
+  rises. A pair whose first RE ``RE_COUNT`` counted before ``reg_req`` rose
+  keeps the old value, and any other pair may take either. Every RE of a pair
   uses one value.
 * An error raised in the same cycle as a write of 1 to its ``ERRORS`` bit
   stays set.
@@ -326,7 +333,7 @@ the Shift-DR and Shift-IR states. Registers shift least significant bit first.
      - 32 bits, 0x2D10D001: version 2 in bits 31 to 28 (0x1D10D001 up to release 1.3; no manufacturer code is assigned)
    * - ``MBIST_START``
      - 1000
-     - 2 bits: session 0 runs sessions 1, 2 and 3 in order, 1 to 3 run that session alone; Update-DR requests a run
+     - 2 bits: session 0 runs sessions 1, 2 and 3 in order, 1 to 3 run that session alone; Update-DR requests a run; captures the session last requested, 00 after ``trst_n``
    * - ``MBIST_STATUS``
      - 1001
      - 16 bits, captured in Capture-DR
@@ -339,7 +346,7 @@ mismatch), [3] the last request was refused, [13:4] mismatch per macro (tone 0,
 tone 1, metric QPSK 0 and 1, 16QAM 0 and 1, 64QAM 0 and 1, likelihood 0 and 1),
 [15:14] the session field of the last accepted request. The mismatch bits are
 updated at the end of each session. A change of the status reaches the TAP
-five ``tck`` edges later, so the host clocks at least two cycles in
+five rising ``tck`` edges later, so the host clocks at least two cycles in
 Run-Test/Idle before it reads ``MBIST_STATUS``. A ``trst_n`` clears the
 request toggle, and that change is dropped in core_clk without setting the
 refused bit.
@@ -347,13 +354,20 @@ refused bit.
 Memory BIST
 -----------
 
-A request reaches core_clk through a synchronizer. While ``trst_n`` is low it
-is dropped with nothing changed. It is refused, and sets the refused bit with
-nothing else changed, if a pair is open or in flight or if a run is already
-going. Otherwise the run starts:
-``re_ready``, ``wm_ready`` and ``llr_valid`` go low and stay low until the next
-core reset (BIST hold), the mismatch bits clear, and each requested session
-runs March C- on its macros with solid backgrounds:
+A request flips a toggle at the rising ``tck`` edge that leaves Update-DR of
+``MBIST_START``. The toggle reaches core_clk through a synchronizer, and the
+request is decided at the fifth core_clk edge after that ``tck`` edge, or at
+the sixth where the toggle changes inside the first stage's setup window.
+Until the decision the streams run as usual. While ``trst_n`` is low the
+request is dropped with nothing changed. It is refused, and sets the refused
+bit with nothing else changed, if a pair is open or in flight, if a matrix or
+an RE is held in the block's input buffers or is transferred at the deciding
+edge itself, or if a run is already going. A refused request leaves every
+pair to be processed and output. Otherwise the run starts at the deciding
+edge, which takes no transfer: ``re_ready``, ``wm_ready`` and ``llr_valid``
+are low from the next edge on and stay low until the next core reset (BIST
+hold), the mismatch bits clear, and each requested session runs March C- on
+its macros with solid backgrounds:
 
 .. list-table::
    :header-rows: 1
@@ -375,10 +389,14 @@ traffic needs a core reset after a run, which the BIST hold enforces.
 Resets
 ------
 
-Every reset is asserted asynchronously at its pin and released inside the
-block through a synchronizer of its own domain. No port takes a transfer while
-the logic behind it is in reset, and an access in the first cycle after a
-reset ends is served normally.
+``core_rst_n`` and ``reg_rst_n`` are asynchronous at their pins, and both edges
+of each pass a two-stage synchronizer of its own domain. The synchronized reset
+rises after the second clock edge of the reset. From then on it holds the port
+handshakes of its domain low, and the third edge clears the logic behind them.
+``trst_n`` resets the TAP asynchronously, and reaches core_clk through a
+synchronizer of the same kind. No port takes a transfer while the logic behind
+it is in reset, and an access in the first cycle after a reset ends is served
+normally.
 
 .. list-table::
    :header-rows: 1
@@ -388,13 +406,13 @@ reset ends is served normally.
      - effect alone
    * - ``core_rst_n``
      - 16 core_clk cycles
-     - Clears the data path, every pair open or in flight (their LLRs are lost), the BIST controller and its hold, ``ERRORS``, the counters and ``CARRIER_CFG``. The synchronizer takes two core_clk edges to assert, so ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the third core_clk edge of the reset until after it, and a transfer in the first two cycles is lost with the rest of the pair. A pulse of a single core_clk cycle already clears the data path and every pair. A register access pending at the reset is completed after the reset ends.
+     - Clears the data path, every pair open or in flight (their LLRs are lost), the BIST controller and its hold, ``ERRORS``, the counters and ``CARRIER_CFG``. The synchronizer takes two core_clk edges to assert, so ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the third core_clk edge of the reset until after it, and a transfer in the first two cycles is lost with the rest of the pair. A pulse of a single core_clk cycle already clears the data path and every pair. A register access pending at the reset is completed after the reset ends. A BIST request that reaches core_clk during the reset is dropped.
    * - ``reg_rst_n``
      - 8 reg_clk cycles
      - Clears the register handshake on both sides. ``reg_ack`` and ``reg_rdata`` are 0 from the third reg_clk edge of the reset, since the synchronizer takes two edges to assert. An access cut by the reset is carried out at most once. The reset ends at the first reg_clk edge after ``reg_rst_n`` rises, and an access is served only if ``reg_req`` was low at that edge. A request held or raised during the reset is therefore not served until ``reg_req`` has been low, and the first access may be raised in the cycle after that edge. Register contents are kept.
    * - ``trst_n``
      - 20 ns, ``tck`` running or not
-     - Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and clears its BIST request, without a ``tck`` edge. While it is low, BIST requests are dropped in core_clk. A BIST run already going completes.
+     - Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and clears its BIST request, without a ``tck`` edge, and sets ``tdo`` to 0 at once. It ends as ``trst_n`` rises, and the TAP follows ``tms`` from the next rising ``tck`` edge. While it is low, BIST requests are dropped in core_clk. A BIST run already going completes.
 
 The synchronized core reset holds every block and leaf clock gate open, so
 that every register sees reset edges. The SRAM gates follow their ``ce`` and

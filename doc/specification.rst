@@ -261,7 +261,7 @@ starts at 0 and four iterations run over the pair. For each RE the weighted
 likelihood is ``T_c = A_c + L_c`` (``INF`` if either is ``INF``, else capped),
 the normalizer ``N = lse(lse(T_0, T_1), T_2)``, and the share
 ``t_c = min(max(T_c - N, 0) + 64, INF)`` (``INF`` stays ``INF``). Even and odd REs
-accumulate into separate log-sums per class, merged at the end of the
+(REs numbered over the pair, slot 0 first) accumulate into separate log-sums per class, merged at the end of the
 iteration into ``S_c``. The new prior is ``A_c = max(S_c - Z, 0)`` with
 ``Z = lse(lse(S_0, S_1), S_2)``, and ``INF`` where ``S_c`` is ``INF``. A fixed
 class c gets ``A_c = 0`` and ``INF`` for the other two, without EM.
@@ -269,7 +269,8 @@ class c gets ``A_c = 0`` and ``INF`` for the other two, without EM.
 Combiner. For each RE the class weights are ``W_c = A_c + L_c``. For each bit
 and value the sum ``lse(lse(W_0 + D_0, W_1 + D_1), W_2 + D_2)`` is formed with
 the stored offsets D, where a class whose weight is ``INF`` contributes
-``INF``. The LLR is the value-1 sum minus the value-0 sum, times the pair's
+``INF``. ``W_c`` and each ``W_c + D`` are capped at ``INF``, as ``T_c`` is.
+The LLR is the value-1 sum minus the value-0 sum, times the pair's
 scale, shifted right by 6 and saturated to -127 to 127. The bits are those of
 the 64QAM mapping of TS 36.211, and each is the complement of one label bit
 above (b0 to b5 are label bits 2, 5, 1, 4, 0 and 3, where 3 to 5 are the
@@ -353,8 +354,13 @@ of skew, at SS and FF.
 Start-up
 --------
 
-Both edges of every reset pass a two-stage synchronizer, so the logic behind
-it sees reset from the second clock edge after the pin falls. Before that,
+Both edges of ``core_rst_n`` and ``reg_rst_n``, and of ``trst_n`` on its way
+into core_clk, pass a two-stage synchronizer. The synchronized reset rises
+after the second clock edge after the pin falls, and the registers behind it
+clear at the third. The port handshakes of its domain (``re_ready``,
+``wm_ready`` and ``llr_valid``, or ``reg_ack`` and ``reg_rdata``) are gated by
+the synchronized reset itself, so they are already low when the third edge
+samples them. The TAP is reset by ``trst_n`` asynchronously. Before that,
 and at power-up, registers hold no defined value. In simulation the core
 reset itself is unknown at the first two core_clk edges, and the posterior's
 ``unique case`` on its state register (line 120 of ``mld_posterior``) then

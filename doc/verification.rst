@@ -123,11 +123,15 @@ Checks in every run
   transfer, outside a core reset.
 * ``re_ready``, ``wm_ready`` and ``llr_valid`` are never unknown after the
   first reset has acted, and ``llr_data`` is known while ``llr_valid`` is high.
-* ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the fourth
-  ``core_clk`` edge of a core reset on, which allows the two edges that the
-  synchronizer takes to assert, and all through a BIST hold.
-* ``reg_ack`` and ``reg_rdata`` are 0 from the fourth ``reg_clk`` edge of a
-  register reset. ``reg_rdata`` is 0 while ``reg_ack`` is low and on a write.
+* ``re_ready``, ``wm_ready`` and ``llr_valid`` are low at the third
+  ``core_clk`` edge of a core reset, as that edge samples them, and at every
+  later edge of the reset, which allows the two edges that the synchronizer
+  takes to assert. In test mode, where the pin bypasses the synchronizer, the
+  check starts at the second edge. They are also low all through a BIST hold.
+* ``reg_ack`` and ``reg_rdata`` are 0 at the third ``reg_clk`` edge of a
+  register reset, as that edge samples them, and at every later edge of it
+  (from the second in test mode). ``reg_rdata`` is 0 while ``reg_ack`` is low
+  and on a write.
   ``reg_ack`` never rises without a request. Each half of an access takes at
   most 12 ``reg_clk`` cycles, except when a core reset falls inside it.
 * A reference TAP state machine follows ``tms``. ``tdo`` is 0 outside Shift-DR
