@@ -92,10 +92,8 @@ def main():
             print(f"  {check}: views at most {gap:+.1f} ps against the block ({name}), "
                   f"at least {pessimism[check]:+.1f} ps")
     if faults:
-        for fault in faults[:20]:
+        for fault in faults:
             print(f"FAIL {fault}")
-        if len(faults) > 20:
-            print(f"FAIL and {len(faults) - 20} more")
         print("CHECK FAIL parent timing")
         sys.exit(1)
     print("CHECK PASS parent timing")
