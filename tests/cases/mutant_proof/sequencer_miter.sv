@@ -69,6 +69,7 @@ module sequencer_miter (
     logic gold_re_taken, mutant_re_taken;
     logic gold_pair_done, mutant_pair_done;
     logic gold_empty, mutant_empty;
+    logic gold_idle, mutant_idle;
 
     mld_sequencer #(
         .LANES (6)
@@ -110,7 +111,8 @@ module sequencer_miter (
         .error_set (gold_error_set),
         .re_taken (gold_re_taken),
         .pair_done (gold_pair_done),
-        .empty (gold_empty)
+        .empty (gold_empty),
+        .idle (gold_idle)
     );
 
     mld_sequencer_mutant #(
@@ -153,7 +155,8 @@ module sequencer_miter (
         .error_set (mutant_error_set),
         .re_taken (mutant_re_taken),
         .pair_done (mutant_pair_done),
-        .empty (mutant_empty)
+        .empty (mutant_empty),
+        .idle (mutant_idle)
     );
 
     // RESET ON THE FIRST CYCLE
@@ -205,6 +208,7 @@ module sequencer_miter (
             re_taken_equal: assert (gold_re_taken == mutant_re_taken);
             pair_done_equal: assert (gold_pair_done == mutant_pair_done);
             empty_equal: assert (gold_empty == mutant_empty);
+            idle_equal: assert (gold_idle == mutant_idle);
         end
     end
 
