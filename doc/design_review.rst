@@ -12,8 +12,9 @@ of release 1.2 (test registers at the SRAMs and test-mode views) gave the
 next six, whose results come from release 1.2's runs. The review of release
 1.3 (at-speed transition-delay test) gave the last seven, whose results come
 from release 1.3's runs. The review of release 1.4 (the LLR order by a functional
-ECO, with spare cells) gave the last eight, whose results come from release 1.4's
-runs.
+ECO, with spare cells) gave the next eight, whose results come from release 1.4's
+runs. Two faults at the ports of release 1.4, found by directed runs after its
+release, gave the last two rows, whose results come from release 1.5's runs.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +245,13 @@ runs.
      - The sweep runs before the spares are placed, and the spares are ``dont_touch``.
      - The ECO stage's spare report against the planned count.
      - Run 25: the 70 dead gates are removed before the spares go in, and the final layout holds all 912 planned spare cells (38 clusters of 23 and a tie cell each).
+   * - The port flops left reset one edge late. A reset that falls between two clock edges reaches the synchronized reset after the second edge, which clears the stream buffers and the register port at the third, so ``re_ready``, ``wm_ready``, ``llr_valid`` and ``reg_ack`` were still high when the third edge sampled them. An RE or matrix transferred there went into a buffer that the same edge cleared, and the source counted it as delivered.
+     - serious
+     - The synchronized reset (without the test-mode bypass) gates the five handshakes and ``reg_rdata`` as soon as it rises. The first stage of the synchronizer feeds nothing but the second, as the crossing rules ask.
+     - The top-level bench's reset checks on the value that the third edge samples (``framing``, ``reset_core``, ``reset_reg``, ``reset_trst``, ``resets``), the register unit bench, and the sign-off's crossings and port-register skew.
+     - Before the mend the bench failed in those five runs (handshakes high in a core reset, ``reg_ack`` high in a register reset, a cut case's first word taken as the old case's). After it, every run passes in the simulator and in the sign-off's bench and gatesim checks; crossings and clocks pass on run 26.
+   * - A memory BIST request was accepted after a pair's matrix and first RE had been taken. The decision read ``sequencer_empty``, a flop one cycle old that did not look at the input buffers, and the ready flops fell one edge after ``hold`` rose, so transfers at the two edges after the decision went into buffers that nobody read, and the pair was lost without a refusal.
+     - serious
+     - The decision reads the present cycle: the input buffers, the framing's open pair, the banks, the LLR buffer and any transfer at the deciding edge itself. The accepting edge clears the ready flops and starts the engine, which keeps done at the 2,565th cycle after ``re_ready`` falls.
+     - ``tb/diorite_mld_bist_accept_tb.sv``: a pair offered at each of 49 offsets from 16 core_clk edges before to 32 after the ``tck`` edge out of Update-DR, and ``make bist-accept-bad-input`` on the RTL from before the mend; the main bench's ``bist`` run for the 2,565 cycles.
+     - Refused up to offset 5 (the pair whole at the LLR port) and accepted from offset 6 with nothing transferred. Before the mend the bench gives 4 ``ACCEPT FAIL`` lines (offsets 3 to 6). The ``bist`` run passes, done half a cycle after the 2,565th cycle and not half a cycle before.

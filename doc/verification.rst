@@ -741,6 +741,43 @@ own; it prints 192, 32 on each byte, since each release 1.3 byte is a
 complemented label bit of another position and agrees with its 3GPP bit on
 half the points.
 
+BIST acceptance bench
+---------------------
+
+A BIST request must either be refused with every pair processed, or start a
+run that has taken nothing of a pair. ``tb/diorite_mld_bist_accept_tb.sv``
+checks this at each core_clk offset around the decision. Its ``tck`` runs at
+16 core periods and rises 0.32 of a core period after a core_clk edge. The
+reference is the rising ``tck`` edge that leaves Update-DR of
+``MBIST_START``, and offset n is the n-th core_clk edge after it. For each
+offset from -16 to +32 the bench configures carrier 1 (automatic mode, scale
+80), checks that ``STATUS`` and ``BIST_STATUS`` read 0, requests session 1
+and offers one pair (slot-0 matrix, two REs, slot-1 matrix, two REs, sources
+always valid) so that the slot-0 matrix can first be taken at that offset.
+Monitors count the transfers at every rising edge and the LLR words, whose
+carrier and last flags are checked but not their values, so the same bench
+runs on release 1.4's patched copy.
+
+* Refused (``BIST_STATUS`` 0x0008): the pair's four words come out with the
+  right flags, and ``STATUS``, ``RE_COUNT``, ``PAIR_COUNT`` and ``ERRORS``
+  read 0, 4, 1 and 0.
+* Accepted (running, session 1): no transfer of the pair at any edge, no
+  word, ``STATUS`` 0x3, ``RE_COUNT`` 0, and the handshakes last high at edge
+  5 or 6.
+* Anything else fails, as does a run whose first offset is not refused or
+  whose last is not accepted. A 20-cycle core reset ends each offset.
+
+The bench runs as an extra bench of both sign-off configurations. On the
+mended RTL the requests are refused up to offset 5, where the matrix is
+transferred at the deciding edge, and accepted from offset 6. ``make
+bist-accept-bad-input`` applies ``tests/cases/bist_accept/before_mend.patch``
+(the mend reversed) to a copy of the RTL, where the bench must end in BENCH
+FAIL with ``ACCEPT FAIL`` lines of its own. It prints 4, at offsets 3 to 6,
+where the run was accepted after up to two matrices and three REs had been
+transferred. The case of a toggle inside the first stage's setup window, which
+moves the decision to the sixth edge, cannot arise in a simulation without
+delays and is not run.
+
 Mutants of release 1.1
 ----------------------
 
@@ -1018,8 +1055,9 @@ Not checked
   a repeated write of one value leaves no trace.
 * A lower bound on ``RE_COUNT`` during traffic. The specification does not
   bound how many REs wait in the input buffers.
-* The bits of ``CARRIER_CFG`` outside its fields, which the specification
-  leaves open.
+* Writes of 1 to the bits of ``CARRIER_CFG`` outside its fields, which must
+  read 0 and be ignored. Every bit of the reset values is compared, but the
+  bench writes only field bits.
 * Scan shift, which the netlist benches cover. Test mode is used only for one
   core reset and one register reset, whose outputs must fall after one edge
   because the pins bypass the synchronizers.
