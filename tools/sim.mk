@@ -78,7 +78,7 @@ test-register-cases:
 	test $$failed -eq 0
 
 # LLR ORDER BAD INPUT
-# The directed order bench on release 1.3's RTL must end in BENCH FAIL with ORDER FAIL lines of its own, which shows
+# The directed order bench on the unpatched RTL, whose LLR order is release 1.3's, must end in BENCH FAIL with ORDER FAIL lines of its own, which shows
 # that it catches an order or sign error that the model and the RTL would share.
 ORDER_BENCH := tb/diorite_mld_order_tb.sv
 ORDER_BUILD ?= build/order
@@ -86,15 +86,15 @@ ORDER_BUILD ?= build/order
 .PHONY: order-bad-input
 order-bad-input:
 	mkdir -p $(ORDER_BUILD)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(ORDER_BUILD)/release_1_3.f
-	$(SIM_TOOL) sim -f $(ORDER_BUILD)/release_1_3.f tb/cells/fakeram_256x128.sv tb/cells/fakeram_256x64.sv \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(ORDER_BUILD)/unpatched.f
+	$(SIM_TOOL) sim -f $(ORDER_BUILD)/unpatched.f tb/cells/fakeram_256x128.sv tb/cells/fakeram_256x64.sv \
 	  tb/cells/icg_model.sv $(ORDER_BENCH) --top diorite_mld_order_tb --seed 1 --threads 1 +period_ns=1.25 \
-	  > $(ORDER_BUILD)/release_1_3.log 2>&1 || true
-	grep -v '^ *$$' $(ORDER_BUILD)/release_1_3.log | grep '^BENCH' | tail -1 | grep -q '^BENCH FAIL' || \
-	  { tail -5 $(ORDER_BUILD)/release_1_3.log; echo "order-bad-input: the bench did not fail on release 1.3"; exit 1; }
-	grep -m 3 '^ORDER FAIL' $(ORDER_BUILD)/release_1_3.log || \
-	  { echo "order-bad-input: release 1.3 failed without an ORDER FAIL line"; exit 1; }
-	echo "order-bad-input: $$(grep -c '^ORDER FAIL' $(ORDER_BUILD)/release_1_3.log) ORDER FAIL lines on release 1.3"
+	  > $(ORDER_BUILD)/unpatched.log 2>&1 || true
+	grep -v '^ *$$' $(ORDER_BUILD)/unpatched.log | grep '^BENCH' | tail -1 | grep -q '^BENCH FAIL' || \
+	  { tail -5 $(ORDER_BUILD)/unpatched.log; echo "order-bad-input: the bench did not fail on the unpatched RTL"; exit 1; }
+	grep -m 3 '^ORDER FAIL' $(ORDER_BUILD)/unpatched.log || \
+	  { echo "order-bad-input: the unpatched RTL failed without an ORDER FAIL line"; exit 1; }
+	echo "order-bad-input: $$(grep -c '^ORDER FAIL' $(ORDER_BUILD)/unpatched.log) ORDER FAIL lines on the unpatched RTL"
 
 # BIST ACCEPTANCE BAD INPUT
 # The acceptance bench on the RTL from before the BIST decision was mended must end in BENCH FAIL with ACCEPT FAIL
