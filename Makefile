@@ -278,7 +278,7 @@ $(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.sha
 	  json.dump(d, open(sys.argv[2], "w"), indent=2); print()' $(ECO_SOURCE) $(ECO_SOURCE).new/design.json
 	mv $(ECO_SOURCE).new $(ECO_SOURCE)
 
-# Targets of the ECO's build: make eco1-TARGET runs TARGET there, on the patched copy, after release 1.3's layout.
+# Targets of the ECO's build: make eco1-TARGET runs TARGET there, on the patched copy, after the base layout of rtl/.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCE)/design.json ECO_STAGE=1 \
   TB_DIR=$(ECO_SOURCE)/tb UNIT_PREFIX=$(ECO_SOURCE)/ UNIT_BUILD=$(ECO_BUILD)/unit SIGNOFF_NAME=$(DESIGN)_eco1 \
   SIGNOFF_OUT=build/signoff/eco1
@@ -287,7 +287,7 @@ eco1-%: eco-source
 	$(MAKE) --no-print-directory final
 	$(ECO_MAKE) $*
 
-# The ECO keeps pins and outline, so its abstract must equal release 1.3's byte for byte, and its chain description
+# The ECO keeps pins and outline, so its abstract must equal the base layout's byte for byte, and its chain description
 # may differ only in the first line, which names the netlist it was traced from.
 .PHONY: eco1-compare
 eco1-compare:
@@ -295,7 +295,7 @@ eco1-compare:
 	cmp <(tail -n +2 build/flow/views/$(DESIGN).scan) <(tail -n +2 $(ECO_BUILD)/views/$(DESIGN).scan)
 	echo "bad input: an abstract that lost a pin"
 	! cmp -s build/flow/views/$(DESIGN).lef $(ECO_BUILD)/bad_views/lost_pin.lef
-	echo "eco1-compare: abstract and chain description equal release 1.3's"
+	echo "eco1-compare: abstract and chain description equal the base layout's"
 
 # The ECO's record (registers, cells added and removed, touched nets) is committed as runs/release_1_4_eco.txt.
 .PHONY: eco1-record
@@ -305,7 +305,7 @@ eco1-record:
 	  echo; cat $(ECO_BUILD)/eco/netlist.txt; echo; cat $(ECO_BUILD)/eco/layout.txt; } > runs/release_1_4_eco.txt
 
 # The ECO's function checks need only the patched copy: its design and benches with the directed order bench, which
-# must also fail on release 1.3's RTL.
+# must also fail on the unpatched RTL, whose LLR order is release 1.3's.
 .PHONY: eco1-function
 eco1-function: eco-source
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(BENCH_JOBS) --only lock,design,bench --out build/signoff/eco1/bench
@@ -344,7 +344,7 @@ bench-mutants:
 
 # The test patterns are generated, screened, simulated and measured beside the sign-off run, since neither reads the
 # other's output and the ATPG's work limits make its result independent of the machine's load. SIGNOFF_FLAGS=--release makes the
-# sign-off a release run. make signoff signs off release 1.3's layout and then the ECO of release 1.4, one at a time.
+# sign-off a release run. make signoff signs off the base layout and then release 1.4's ECO on it, one at a time.
 .PHONY: signoff-design
 signoff:
 	$(MAKE) --no-print-directory signoff-design

@@ -272,3 +272,23 @@ count at its last iteration.
      - 0
      - 25,227
      - :doc:`release_1_4`, :doc:`signoff_report_1_4`
+   * - 26
+     - release 1.5: release 1.3's function with the reset-entry and BIST-acceptance mends, laid out again from synthesis (77,360 cells), ``make signoff-design`` and the sign-off with ``--record``
+     - final, views, sign-off, ATPG, test patterns
+     - 0.026
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,018
+     - :doc:`release_1_5`, :doc:`signoff_report_1_5`
+   * - 27
+     - release 1.5: release 1.4's functional ECO on run 26's final database (74 cells added, 75 removed, 912 spare cells), ``make eco1-signoff-design`` and the sign-off with ``--record``
+     - ECO, views, sign-off, ATPG, test patterns
+     - 0.026
+     - 0.00
+     - 0.018
+     - 0
+     - 0
+     - 25,112
+     - :doc:`release_1_5`, :doc:`signoff_report_1_5`
