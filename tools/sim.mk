@@ -119,3 +119,27 @@ bist-accept-bad-input:
 	grep -m 3 '^ACCEPT FAIL' $(BIST_ACCEPT_BUILD)/before_mend.log || \
 	  { echo "bist-accept-bad-input: the bench failed before the mend without an ACCEPT FAIL line"; exit 1; }
 	echo "bist-accept-bad-input: $$(grep -c '^ACCEPT FAIL' $(BIST_ACCEPT_BUILD)/before_mend.log) ACCEPT FAIL lines before the mend"
+
+# REGISTER RESET BAD INPUT
+# The register reset bench on a copy whose reg_rdata is not gated by the synchronized reset must end in BENCH FAIL
+# with RESET FAIL lines, which shows that it catches read data still on the port at the third edge of a reset.
+REG_RESET_BENCH := tb/diorite_mld_reg_reset_tb.sv
+REG_RESET_BUILD ?= build/reg_reset
+REG_RESET_COPY = $(REG_RESET_BUILD)/ungated
+
+.PHONY: reg-reset-bad-input
+reg-reset-bad-input:
+	rm -rf $(REG_RESET_COPY)
+	mkdir -p $(REG_RESET_COPY)
+	cp -r rtl $(REG_RESET_COPY)/
+	patch --fuzz=0 -s -p1 -d $(REG_RESET_COPY) < tests/cases/reg_reset/ungated_rdata.patch
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+	  | sed 's#^rtl/#$(REG_RESET_COPY)/rtl/#' > $(REG_RESET_BUILD)/ungated.f
+	$(SIM_TOOL) sim -f $(REG_RESET_BUILD)/ungated.f tb/cells/fakeram_256x128.sv tb/cells/fakeram_256x64.sv \
+	  tb/cells/icg_model.sv $(REG_RESET_BENCH) --top diorite_mld_reg_reset_tb --seed 1 --threads 1 +period_ns=1.25 \
+	  > $(REG_RESET_BUILD)/ungated.log 2>&1 || true
+	grep -v '^ *$$' $(REG_RESET_BUILD)/ungated.log | grep '^BENCH' | tail -1 | grep -q '^BENCH FAIL' || \
+	  { tail -5 $(REG_RESET_BUILD)/ungated.log; echo "reg-reset-bad-input: the bench did not fail on the ungated copy"; exit 1; }
+	grep -m 3 '^RESET FAIL' $(REG_RESET_BUILD)/ungated.log || \
+	  { echo "reg-reset-bad-input: the bench failed on the ungated copy without a RESET FAIL line"; exit 1; }
+	echo "reg-reset-bad-input: $$(grep -c '^RESET FAIL' $(REG_RESET_BUILD)/ungated.log) RESET FAIL lines on the ungated copy"
