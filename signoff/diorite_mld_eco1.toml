@@ -44,6 +44,13 @@ top = "diorite_mld_bist_accept_tb"
 files = ["tb/diorite_mld_bist_accept_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Register resets that fall at each reg_clk cycle of an ID read, early and late in the cycle: reg_ack and reg_rdata
+# must be 0 at the third edge and after it.
+[[extra_bench]]
+top = "diorite_mld_reg_reset_tb"
+files = ["tb/diorite_mld_reg_reset_tb.sv"]
+plusargs = ["+seed=1"]
+
 # The RTL has no scan chains, so the test-register bench reads each SRAM wrapper's test register and macro pins by
 # name, which the flat netlist does not keep.
 [[extra_bench]]
