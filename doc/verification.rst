@@ -778,6 +778,26 @@ transferred. The case of a toggle inside the first stage's setup window, which
 moves the decision to the sixth edge, cannot arise in a simulation without
 delays and is not run.
 
+Register reset bench
+--------------------
+
+``tb/diorite_mld_reg_reset_tb.sv`` cuts an ``ID`` read with a register reset
+at each of 31 reg_clk offsets, from the cycle before the request to well past
+the acknowledge, once with the pin falling a quarter and once three quarters
+of a period after a reg_clk edge. The host follows the four-phase handshake
+and holds ``reg_req`` through the reset. From the third reg_clk edge of the
+reset on, ``reg_ack`` and ``reg_rdata`` must be 0 as each edge samples them.
+After each reset an ``ID`` read must return 0x4D4C4431 within 12 cycles each
+way. The bench was written for survivor 2 of release 1.5's first sign-off,
+the reset gate of ``reg_rdata`` stuck open: the main bench's register resets
+cut writes, whose read data is 0. It runs as an extra bench of both sign-off
+configurations. ``make reg-reset-bad-input`` applies
+``tests/cases/reg_reset/ungated_rdata.patch``, that mutant as a patch, to a
+copy of the RTL, where the bench must end in BENCH FAIL with ``RESET FAIL``
+lines of its own. It gives one, at offset 5 with the late fall, the only case
+in which the register port loads the ``ID`` value at the first edge of the
+reset. A change of the read latency could move that case out of the sweep.
+
 Mutants of release 1.1
 ----------------------
 
