@@ -305,12 +305,12 @@ Scan
 
 After the floorplan every plain flop becomes an SDFH scan flop of the same size and
 threshold flavor, except the TAP flops (``tck``) and the first stage of each
-synchronizer, which stay plain. The 11,646 scan flops, the 1,152 of the SRAM test
+synchronizer, which stay plain. The 11,645 scan flops (11,646 up to release 1.4), the 1,152 of the SRAM test
 registers among them, are stitched into 16 chains of 727 or 728 flops after the first
 global placement. Chain i takes the i-th strip of
 ``core_clk`` flops from the west, runs north through its west half and south through its
 east half, and so starts and ends at the south edge. The 68 ``reg_clk`` flops lead the
-chain whose strip contains them (chain 12 in run 19), followed by a DLLx1
+chain whose strip contains them (chain 12 in run 19, chain 4 in run 27), followed by a DLLx1
 lockup latch on ``reg_clk`` and then that chain's ``core_clk`` flops. ASAP7's scan flops
 have an inverted output, so each stage inverts the shifted data. ``scan_en`` reaches
 every scan flop and every clock gate's test enable through a buffer tree that placement

@@ -6,39 +6,53 @@ Diorite-MLD is handed to the modem top as one hard block, ``diorite_mld``, of
 end on its west edge and gives LLRs to the decoder on its east edge. Register, test
 and clock pins enter from the south, and the supplies are M9 straps. The ports, the
 register map and the reset rules are in ``doc/interface.rst``, and the floorplan and
-power grid in ``doc/floorplan.rst``. Every figure here is release 1.2's and comes
-from layout run 19, the working build of ``make signoff``: its final DEF, its views,
-our own measurements on it and its sign-off report. Run 20, ``make signoff`` from a
-clean checkout of the release commit into an empty build folder, gave SIGNOFF PASS
-under the release bars with the same recorded figures, measurements and views'
-checks (``runs/signoff_report.rst``).
+power grid in ``doc/floorplan.rst``. Every figure here is release 1.5's and comes
+from layout run 27, the build that is handed off (``build/eco1``): its final DEF, its
+views, our own measurements on it and its sign-off report. That sign-off
+(``signoff/diorite_mld_eco1.toml``) gave SIGNOFF PASS with 29 checks passed. The
+test power figures of At-speed test are the one exception. They are the base
+layout's (run 26), since they were not measured on run 27.
 
 Revisions
 ---------
 
-Release 1.4 is a functional ECO on release 1.3's final layout. Pins, outline,
-placement of every start cell, clock tree and the M8 and M9 grid are kept, so
-the top needs no floorplan, routing or power change.
+Release 1.5 is a new layout. Release 1.3's function with the two mends at the
+ports below was synthesized and laid out again as run 26, with new placement,
+clock tree and routing. Release 1.4's functional ECO was then applied unchanged
+to run 26's final database, which gave run 27.
 
 =========  ====================================================  ============
 Release    Change at the ports                                   IDCODE
 =========  ====================================================  ============
+1.5        The handshakes ``re_ready``, ``wm_ready``,
+           ``llr_valid``, ``reg_ack`` and ``reg_rdata`` are low
+           when the third clock edge of their reset samples
+           them. A BIST request is refused if any part of a
+           pair is in the block or transferred at the deciding
+           edge (``doc/interface.rst``, Resets and Memory BIST)  0x2D10D001
 1.4        LLR byte k is bit b\ :sub:`k` of the TS 36.211 64QAM
            mapping (``doc/interface.rst``, ``llr_data``)          0x2D10D001
 1.3        LLR bytes in the block's own Gray label order          0x1D10D001
 =========  ====================================================  ============
 
-The top replaces the netlist, the six Liberty views, the SPEF, the GDS, the
-four SDC files and the three STIL files with release 1.4's. The SDC files are
-written from the same constraints, and differ from release 1.3's only by the D
-pins of the 38 spare flops in the list of register inputs that the reset
-pins' maximum delay reaches. The abstract LEF is release 1.3's byte for byte,
-and the chain description differs only in its first line, which names the
-netlist it was traced from. The top's own LLR buffer and rate de-matching no
-longer reorder or negate the LLRs. Run 25, release 1.4's build, measured the
-same clock insertion and skew, workload power and port slacks through the
-views as the figures below (``doc/measurements.rst``, Release 1.4), with hold
-at FF 1 ps lower on one scan link in the combiner (+0.019 ns).
+The outline, the M9 supply straps and the M8 grid below them are release 1.4's,
+so the top needs no floorplan or power change for the block. The signal pins
+were placed again with the new layout, however. Every signal group but the scan
+pins, ``core_clk`` and the unused register inputs has moved (table in Pins), and
+the register, TAP, reset and test pins now stand west of the middle of the south
+edge instead of east of it, so the top must route to the block's pins again. The
+abstract LEF of run 27 equals run 26's byte for byte.
+
+The top replaces every view with release 1.5's: the GDS, the abstract, the
+netlist, the SPEF, the four SDC files, the six Liberty views, the chain
+description and the three STIL files. The chain description is new as well.
+Chain 13 is one flop shorter than in release 1.4 and now inverts, and the reg_clk
+flops and their lockup latch start chain 4 instead of chain 12, so ``scan_in[4]``
+takes the place of ``scan_in[12]`` among the asynchronous inputs. The tester must
+take every element's position from the new file. A parent that balanced its clocks to
+release 1.4's insertion delays should check them against the new table in
+Clocks and port timing. Since release 1.4 the top's own LLR buffer and rate
+de-matching no longer reorder or negate the LLRs.
 
 Views
 -----
@@ -119,26 +133,26 @@ own reason, on three bad inputs:
 Pins
 ----
 
-The pin groups below are read off the abstract of run 19 (pin centres). A span runs
+The pin groups below are read off the abstract of run 27 (pin centres). A span runs
 along its edge, in y on the west and east edges and in x on the south edge, from the
 lower-left die corner.
 
 =========================================  =====  ======  =======  =================================
 Ports                                      Edge   Layers  Pins     Span (um)
 =========================================  =====  ======  =======  =================================
-``re_*``                                   west   M4, M6  167      40.57 to 79.84
-``wm_*``                                   west   M4, M6  72       82.26 to 103.38
-``llr_*``                                  east   M4, M6  66       95.00 to 103.38
+``re_*``                                   west   M4, M6  167      51.02 to 101.33
+``wm_*``                                   west   M4, M6  72       71.29 to 103.38
+``llr_*``                                  east   M4, M6  66       95.39 to 103.38
 ``core_clk``                               south  M5      1        126.30
-``scan_en``                                south  M5      1        66.78
+``scan_en``                                south  M5      1        121.50
 ``scan_in``, ``scan_out``                  south  M5      32       9.47 to 243.13
-``core_rst_n``, ``reg_rst_n``, ``trst_n``  south  M5, M7  3        196.00 to 200.66
-``test_mode``                              south  M7      1        198.35
-``reg_clk``                                south  M5      1        192.92
-``tck``, ``tms``, ``tdi``, ``tdo``         south  M5      4        194.17 to 199.07
-``reg_req``, ``reg_write``, ``reg_ack``    south  M5, M7  3        191.18 to 194.00
-``reg_addr[15:2]``, ``reg_wdata`` in use   south  M5, M7  27       187.16 to 192.08
-``reg_rdata``                              south  M5, M7  32       193.02 to 200.32
+``core_rst_n``, ``reg_rst_n``, ``trst_n``  south  M5, M7  3        70.14 to 74.58
+``test_mode``                              south  M7      1        74.70
+``reg_clk``                                south  M7      1        73.30
+``tck``, ``tms``, ``tdi``, ``tdo``         south  M5, M7  4        69.37 to 72.25
+``reg_req``, ``reg_write``, ``reg_ack``    south  M5, M7  3        72.64 to 75.22
+``reg_addr[15:2]``, ``reg_wdata`` in use   south  M5, M7  27       73.31 to 77.63
+``reg_rdata``                              south  M5, M7  32       71.00 to 75.09
 ``reg_addr[1:0]``, ``reg_wdata`` unused    south  M5, M7  21       5.05 to 5.71 and 245.44 to 247.45
 ``VDD``, ``VSS``                           top    M9      31 + 31  3.16 to 247.16 (x)
 =========================================  =====  ======  =======  =================================
@@ -169,29 +183,29 @@ plan must feed the straps at an M8 via stack as well, or redo the drop analysis.
 Power
 -----
 
-The figures are our own runs of the testbench's workloads on run 19's final netlist,
+The figures are our own runs of the testbench's workloads on run 27's final netlist,
 from a defined start state (one seed's random register values, SRAM read data at
 zero), with the typical Liberty and the extracted parasitics.
 
 =============================  ===================  =============  ===============
 Workload                       Standard cells (mW)  Share          Macros (mW)
 =============================  ===================  =============  ===============
-full load (four carriers)      25.91                100%           3.05
-partial load (one carrier)     7.82                 30.2%          1.57
-idle, clocks running           1.38                 5.3%           1.29
+full load (four carriers)      25.40                100%           3.05
+partial load (one carrier)     7.74                 30.5%          1.57
+idle, clocks running           1.47                 5.8%           1.29
 =============================  ===================  =============  ===============
 
 The macro column is the typical Liberty's SRAM power, which follows the clock only,
-so it is an estimate. Run 19's sign-off takes the full-load activity with the
-specification's SRAM estimate and gives 65.70 mW at TT for the block, 40.05 mW of it
+so it is an estimate. Run 27's sign-off takes the full-load activity with the
+specification's SRAM estimate and gives 65.20 mW at TT for the block, 40.05 mW of it
 in the macros, so this total is an estimate as well.
 
-At that power run 19's sign-off puts the block's own static drop at 9.20 mV on VDD (at
-the supply pin of ``u_llh_bank1.u_macro``) and 9.39 mV on VSS (at the core_clk tree
-buffer ``clkbuf_3_4__f_core_clk`` in the channel of the 16QAM metric pair). Against
-the typical corner's 0.70 V, which the sign-off takes as the supply, that is 1.31% and
-1.34%, within the limit of 2.4%. Against the slow corner's 0.63 V it is 1.46% and
-1.49%. Both rest on the SRAM estimate. ``make pictures`` drew the map
+At that power run 27's sign-off puts the block's own static drop at 8.99 mV on VDD (at
+the supply pin of ``u_llh_bank1.u_macro``) and 9.91 mV on VSS (at the core_clk tree
+buffer ``clkbuf_1_1__f_core_clk`` in the channel of the 16QAM metric pair). Against
+the typical corner's 0.70 V, which the sign-off takes as the supply, that is 1.28% and
+1.42%, within the limit of 2.4%. Against the slow corner's 0.63 V it is 1.43% and
+1.57%. Both rest on the SRAM estimate. ``make pictures`` drew the map
 (``doc/ir_drop.png``) from these voltages. The parent's drop from the supply to the
 bumps comes on top and must fit in what remains of the chip's budget.
 
@@ -207,27 +221,27 @@ layout in functional mode:
 ==========  =====  =================  =========  =================  =========
 Clock       Sinks  SS (ps)            SS skew    FF (ps)            FF skew
 ==========  =====  =================  =========  =================  =========
-core_clk    11593  198.0 to 263.4     31.2       129.4 to 175.5     24.8
-reg_clk     71     45.3 to 59.0       6.1        29.2 to 37.4       3.8
-tck         112    59.9 to 74.1       4.5        36.5 to 46.0       4.0
+core_clk    11592  201.2 to 265.0     28.9       133.6 to 180.2     25.8
+reg_clk     71     46.4 to 59.5       5.2        29.7 to 37.9       3.5
+tck         112    60.6 to 75.2       4.5        38.2 to 47.0       2.7
 ==========  =====  =================  =========  =================  =========
 
 The ``core_clk`` sinks include the ten SRAM clock pins and the 1,152 flops of the SRAM
 test registers. At SS the earliest are flops of the whitening's divider and the latest
-are in the whitening's ``u_z1_im`` stages. The port arcs below are read from the
+are in the whitening's ``u_matrix_held`` stages. The port arcs below are read from the
 Liberty views at the smallest input slew and output load of each table.
 
 =============================================  ========  ==============  ==============
 Ports                                          Clock     SS (ps)         FF (ps)
 =============================================  ========  ==============  ==============
-``llr_*``, ``re_ready``, ``wm_ready``, output  core_clk  342 to 415      206 to 239
-``reg_ack``, ``reg_rdata``, output             reg_clk   180 to 227      95 to 114
-``tdo``, output                                tck fall  190 to 210      99 to 103
-``re_*``, ``wm_*``, ``llr_ready``, hold        core_clk  104 at most     98 at most
-``re_*``, ``wm_*``, ``llr_ready``, setup       core_clk  272 at most     104 at most
+``llr_*``, ``re_ready``, ``wm_ready``, output  core_clk  356 to 543      209 to 317
+``reg_ack``, ``reg_rdata``, output             reg_clk   183 to 370      97 to 184
+``tdo``, output                                tck fall  183 to 199      96 to 101
+``re_*``, ``wm_*``, ``llr_ready``, hold        core_clk  127 at most     104 at most
+``re_*``, ``wm_*``, ``llr_ready``, setup       core_clk  270 at most     114 at most
 =============================================  ========  ==============  ==============
 
-The stream inputs need up to 104 ps of hold after ``core_clk`` reaches the block's
+The stream inputs need up to 127 ps of hold after ``core_clk`` reaches the block's
 pin, since their registers sit some 200 ps down the block's clock tree. A front end
 whose registers are clocked at a similar latency meets this without buffers.
 
@@ -276,12 +290,12 @@ since the synchronizers take the reset in on clock edges. Test mode bypasses the
 Asynchronous inputs
 -------------------
 
-``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[12]`` (whose chain starts on
+``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[4]`` (whose chain starts on
 a reg_clk flop) are bound inside the block only by a ``set_max_delay
 -ignore_clock_latency`` of 1.25 ns to the registers they reach (constraints of the
 block, ``constraints/diorite_mld.sdc``). A Liberty view cannot carry that bound.
 The views give these pins setup arcs against a clock, with the block's clock latency
-in them, and those arcs read 27 to 203 ps more slack than the block's own bound.
+in them, and those arcs read 27 to 204 ps more slack than the block's own bound.
 
 The parent must bound the delay from its source to each of these pins so that,
 added to the block's internal delay, the total stays within 1.25 ns. The block's
@@ -290,24 +304,24 @@ slack under its own bound at SS is the parent's share:
 ===============  ====================  ============================
 Pin              Functional mode (ps)  Shift and capture (ps)
 ===============  ====================  ============================
-``core_rst_n``   1,173.3               334.8
-``reg_rst_n``    1,195.3               404.5
-``trst_n``       1,155.3               held at 0
-``scan_in[12]``  692.6                 692.6 (capture only)
+``core_rst_n``   1,186.1               185.3
+``reg_rst_n``    1,186.8               467.4
+``trst_n``       1,152.4               held at 0
+``scan_in[4]``   690.6                 690.6 (capture only)
 ===============  ====================  ============================
 
 In shift and capture the resets pass the synchronizers' bypass and reach every
 register of their domain directly, which leaves the parent a smaller share.
 
-The block's bound on ``scan_in[12]`` already counts the 500 ps input budget of the
+The block's bound on ``scan_in[4]`` already counts the 500 ps input budget of the
 test pins, so its figure leaves that much margin. For an instance ``u_mld``::
 
-   set_max_delay 1173.3 -ignore_clock_latency -from [get_cells u_reset_ctrl/core_rst_n_reg] \
+   set_max_delay 1186.1 -ignore_clock_latency -from [get_cells u_reset_ctrl/core_rst_n_reg] \
        -to [get_pins u_mld/core_rst_n]
    set_false_path -hold -to [get_pins u_mld/core_rst_n]
 
 There is no hold requirement, since each pin's first register is a synchronizer's
-first stage (or, for ``scan_in[12]``, a reg_clk flop behind a crossing). With the
+first stage (or, for ``scan_in[4]``, a reg_clk flop behind a crossing). With the
 Liberty views the block pin ends the views' setup arc, whose setup value the timer
 takes off the bound, so a parent should either read the arrival at the pin against
 the share or time these pins flat as in the scan section below.
@@ -327,15 +341,15 @@ clock port. This runs for func, shift and capture at SS and FF. The check must a
 fail with the slow functional view read at FF and with the slow shift view read under
 the functional constraints.
 
-We ran it on the views of run 23, whose shift views time ``scan_en`` (its setup and
+We ran it on the views of run 27, whose shift views time ``scan_en`` (its setup and
 hold are two of the 806 shift slacks). No slack through the views was more than
-0.03 ps above the block's own. The table gives how far they read below it at most:
+0.21 ps above the block's own. The table gives how far they read below it at most:
 
 =======  ======  ========  ==================  =================
 Mode     Corner  Compared  Setup, below (ps)   Hold, below (ps)
 =======  ======  ========  ==================  =================
-func     SS      770       0.6                 0.1
-func     FF      770       0.2                 0.0
+func     SS      770       0.7                 0.2
+func     FF      770       0.4                 0.0
 shift    SS      806       0.6                 0.4
 shift    FF      806       0.3                 0.2
 capture  SS      802       0.6                 0.4
@@ -343,11 +357,11 @@ capture  FF      802       0.3                 0.2
 =======  ======  ========  ==================  =================
 
 The asynchronous inputs under a ``set_max_delay`` are listed and not compared. These
-are ``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[12]`` in func,
-``core_rst_n`` and ``reg_rst_n`` in shift, and the same two with ``scan_in[12]`` in
-capture. In shift ``scan_in[12]`` is a clocked path, since ``core_clk`` and ``reg_clk``
+are ``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[4]`` in func,
+``core_rst_n`` and ``reg_rst_n`` in shift, and the same two with ``scan_in[4]`` in
+capture. In shift ``scan_in[4]`` is a clocked path, since ``core_clk`` and ``reg_clk``
 are one clock there. With the slow view read at FF the outputs' hold read too high
-(``llr_data[0]`` 340.5 ps against 199.2 ps). With the shift view under the
+(``llr_data[0]`` 356.3 ps against 203.9 ps). With the shift view under the
 functional constraints every ``scan_out`` had setup and hold slack through the views
 and none in the block. Both runs failed as they should.
 
@@ -371,26 +385,27 @@ high, a low ``trst_n`` is the memory test select: it holds the ten macros disabl
 that shift and capture neither write nor read them, and it takes the SRAM read data
 from the test registers.
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, fourteen of 728 flops and
-two of 727, 11,646 flops in all, of which 1,152 form the SRAM test registers. Each
-SDFH flop inverts, so chains 14 and 15, with an odd number of flops, invert and the
-others do not. Chain 12 starts with the 68 reg_clk flops and crosses to core_clk
-through the lockup latch ``scan_lockup_12``. In shift, ``core_clk`` and ``reg_clk``
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, thirteen of 728 flops and
+three of 727, 11,645 flops in all, of which 1,152 form the SRAM test registers. Each
+SDFH flop inverts, so chains 13 to 15, with an odd number of flops, invert and the
+others do not. Chain 4 starts with the 68 reg_clk flops and crosses to core_clk
+through the lockup latch ``scan_lockup_4``. In shift, ``core_clk`` and ``reg_clk``
 are pulsed in phase as one 100 MHz tester clock (10 ns), and a load of the longest
-chain takes 728 cycles. The chain flush on run 19's netlist shifted all chains for
+chain takes 728 cycles. The chain flush on run 27's netlist shifted all chains for
 792 cycles without a mismatch. ``diorite_mld.scan`` gives the tester every element's
 position and polarity.
 
 ``make signoff`` runs ``make atpg`` and ``make scan-test`` beside the sign-off. On run
-19's final netlist the stuck-at patterns reach 97.68% test coverage by the usual
-convention (``doc/test.rst``) and 92.84% fault coverage with 9,123 patterns, and 105
+27's final netlist the stuck-at patterns reach 97.59% test coverage by the usual
+convention (``doc/test.rst``) and 91.89% fault coverage with 9,187 patterns, and 118
 faults were aborted at the conflict limit. ``make scan-test`` loads, captures and
 unloads every pattern (``SCAN_TEST_EVERY``, 1 by default) on the netlist through all 16
 chains, and compares every unloaded bit and output to which the patterns give a value
-(bits marked X are not compared). In run 19 all 9,123 patterns, 22 of them captured on
-reg_clk, passed with 107,250,075 bits compared. It must also fail with two flops
-swapped in the chain description and with a planted stuck-at fault, both run on every
-twentieth pattern. In run 19 these read 214 and 1,254 mismatches.
+(bits marked X are not compared). In run 27 all 9,187 patterns, 26 of them captured on
+reg_clk, passed with 107,993,262 bits compared. It must also fail with two flops
+swapped in the chain description, run on every twentieth pattern, and with a planted
+stuck-at fault, run on the pattern that first detects it. In run 27 the first read
+312 mismatches and the second one.
 
 Memory BIST runs three sessions of March C- (tone and likelihood macros, metric
 bank 0, metric bank 1), each of 2,565 core_clk cycles. Session power against full
@@ -400,10 +415,10 @@ load, with SRAM accesses at the specification's 5.0 pJ (256x128) and 3.1 pJ
 ========================  ==========  =================
 Run                       Total (mW)  Of which SRAM (mW)
 ========================  ==========  =================
-full load                 28.6        2.7
-session 1                 17.6        13.0
-session 2                 16.7        12.0
-session 3                 16.7        12.0
+full load                 28.1        2.7
+session 1                 17.8        13.0
+session 2                 16.8        12.0
+session 3                 16.8        12.0
 ========================  ==========  =================
 
 After a BIST run the streams stay held until the next ``core_rst_n``.
@@ -472,32 +487,36 @@ simulation reads these same files (``doc/test.rst``). It runs without delays
 and checks the logic of the patterns. No timing-annotated simulation was run.
 
 Test power is limited to full-load power on the basis of the BIST sessions
-(28.6 mW, standard cells from netlist activity and the SRAM accesses, none of
-which happen under the test select). The transition set is generated within
-a threshold of switching activity calibrated against full power analysis, so
-that no pattern's launch-to-capture cycle exceeds full load. These figures
-come from zero-delay activity of the release run (layout run 24), which
-counts no glitches, so they are estimates:
+(standard cells from netlist activity and the SRAM accesses, none of which
+happen under the test select), which is the full load of the BIST table above.
+The transition set is generated within a threshold of switching activity
+calibrated against full power analysis, so that no pattern's launch-to-capture
+cycle exceeds full load. Run 27's set was generated within its own calibration,
+but the power of its patterns was not measured. The figures below are those of
+the base layout (run 26, against its full load of 28.1 mW), whose placement and
+routing run 27 keeps, with its own set of 20,020 patterns. They come from
+zero-delay activity, which counts no glitches, so they are estimates:
 
 ==========================================  ==============  ===========
 Phase, final transition set                 Power (mW)      Full load
 ==========================================  ==============  ===========
-shift, averaged over a load and unload      6.84 worst      24%
-launch-to-capture cycle at 1.25 ns          28.03 worst     98%
-launch-to-capture cycle, mean by the fit    12.08           42%
+shift, averaged over a load and unload      6.95 worst      25%
+launch-to-capture cycle at 1.25 ns          27.80 worst     99%
+launch-to-capture cycle, mean by the fit    12.61           45%
 ==========================================  ==============  ===========
 
-With random fill of the same care bits the cycle would average 29.0 mW and
-reach 45.5 mW (159%), so the chosen fill, which loads the gate-enable flops
+With random fill of the same care bits the cycle would average 28.8 mW by the
+fit, and the worst measured one reaches 47.7 mW (170%), so the chosen fill, which loads the gate-enable flops
 of unused blocks closed and repeats the previous care bit along each chain,
 is part of the set and must not be refilled. The stuck-at patterns of the
 production file keep random fill and one capture pulse after the 100 MHz
 shift. An earlier measurement of the stuck-at set put the cycle after that
 pulse at up to 46 mW (``doc/measurements.rst``); no limit of this release
 covers it, and the stuck-at set was not generated within a threshold. The
-static drop of the worst transition cycle at 1.25 times its
-power is 1.10% on VDD and 1.14% on VSS against 3% (``doc/test.rst``,
-``doc/test_drop.png``).
+static drop of run 26's worst transition cycle at 1.25 times its power is
+1.41% on VDD and 1.59% on VSS against 3% (``doc/measurements.rst``,
+``doc/test_drop.png``). With SS delays that cycle draws 33.2 mW, 118% of the
+zero-delay full load.
 
 Scan timing at the parent
 -------------------------

@@ -659,6 +659,59 @@ with delays is set against a full load without them. The test power limit is
 met on the zero-delay basis alone, and the margin with glitches on both sides
 is not known.
 
+Release 1.5 (run 27)
+--------------------
+
+Every target above was measured again on run 27, release 1.4's ECO on the
+base layout of run 26, whose placement, clock tree and routing are new. The
+own scripts on run 26 gave the same power figures within 0.01 mW.
+
+==============================================  ======================  ======================
+Figure                                          release 1.4 (25)    release 1.5 (27)
+==============================================  ======================  ======================
+core_clk insertion at SS, skew                  198 to 263, 31.2    201 to 265, 28.9
+core_clk insertion at FF, skew                  129 to 176, 24.8    134 to 180, 25.8
+reg_clk insertion at SS, skew                   45 to 59, 6.1       46 to 60, 5.2
+full load, standard cells (mW)                  25.908              25.401
+partial load (mW, share)                        7.824, 30.2%        7.740, 30.5%
+idle (mW, share)                                1.384, 5.3%         1.468, 5.8%
+BIST sessions 1, 2, 3 against full load (mW)    17.64, 16.67, 16.66  17.79, 16.80, 16.80
+                                                against 28.63       against 28.13
+SLVT cells                                      12.1% of 89,918     13.7% of 89,061
+flops behind a clock gate                       93.6%               93.6% (11,051 of 11,803)
+utilization (outline check)                     54.5%               54.3%
+==============================================  ======================  ======================
+
+Insertion delays are in ps. Power figures are estimates, as above. Idle
+power rose from 5.3% to 5.8% of full load and partial load from 30.2% to
+30.5%, both within their limits, while full load fell by 2%. Test power is
+given below.
+
+Test power of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Test power was measured on the base layout (run 26) with its own pattern sets,
+as ``make test-patterns`` does, and not on run 27. On run 27 the measurement
+was cut short when the ECO's patched copy of the sources was written again
+under it, and it was not repeated. The base layout has the same placement,
+tree and routing as run 27 but for the ECO's 74 cells, the spare cells and the 259 rerouted nets,
+and its transition set has 20,020 patterns against run 27's 19,870. All
+figures are estimates from zero-delay activity unless delays are named.
+
+* Calibration: capture fit 4.491 mW + 3.9038e-4 mW per unit of switching
+  activity, threshold 57,512.6, full load 28.123 mW on the BIST basis.
+* The worst of the 50 measured cycles is pattern 1089's launch to capture,
+  27.80 mW (98.9% of full load), and the worst shift pattern 19906's, 6.95 mW
+  (24.7%). The largest capture residual (+0.87 mW) stays under the
+  calibration's margin (+1.18 mW), so the limit stands.
+* Static drop of pattern 1089's cycle at 1.25 times its power: 9.85 mV on VDD
+  and 11.12 mV on VSS (1.41% and 1.59% against 3%), and 7.88 mV on VDD at its
+  own power (``doc/test_drop.png``).
+* With the SS delays of the final layout the same cycle draws 33.17 mW, so
+  glitches carry 16.2% of its power, and the cycle reads 117.9% of the
+  zero-delay full load (109% in release 1.4). Full load's own glitch share was
+  not measured.
+
 Bad inputs
 ----------
 

@@ -58,21 +58,23 @@ where the chain inverts.
      - length
      - inverting
      - clocks
-   * - 0 to 11, 13
+   * - 0 to 3, 5 to 12
      - 728
      - no
      - core_clk
-   * - 14, 15
+   * - 13 to 15
      - 727
      - yes
      - core_clk
-   * - 12
+   * - 4
      - 728
      - no
-     - reg_clk flops, lockup latch ``scan_lockup_12``, then core_clk flops
+     - reg_clk flops, lockup latch ``scan_lockup_4``, then core_clk flops
 
-All 16 chains shifted without a mismatch (11,646 flops and one latch, 792
-tester cycles at 10 ns). The 1,152 flops of the SRAM test registers are on
+The table is run 27's. Release 1.4 (run 25) had chains 14 and 15 inverting
+and the reg_clk flops on chain 12 with 11,646 flops. All 16 chains of run 27
+shifted without a mismatch (11,645 flops and one latch, 792 tester cycles at
+10 ns). The 1,152 flops of the SRAM test registers are on
 the chains like any other, and the bench's TAP reset with ``test_mode`` high
 selects them, so the macros stay disabled through the shift. Release 1.1
 had 10,484 flops in chains of 655 and 656 (720 tester cycles), and release
@@ -1587,6 +1589,83 @@ target (85%) is met, and the production set's stuck-at test coverage lies
   slow-to-rise fault (5 mismatches in pattern 15).
 * Memory BIST with its faulty-macro case, the scan flush and the four-state
   check pass on the ECO netlist from the patched copies of their benches.
+
+Release 1.5 on the new layout (run 27)
+--------------------------------------
+
+Every pattern set was generated again, with the same scripts, seeds and work
+limits, on the netlist of run 27, release 1.4's ECO on the base layout of
+run 26 (``make eco1-test-patterns``), and every pattern was simulated from its
+STIL file on that netlist. The base layout's own sets (run 26) gave the same
+coverage to the hundredth (97.59%, 93.22% and 97.59%) with 9,165 stuck-at,
+20,020 transition and 20,960 production patterns.
+
+.. list-table:: Coverage by class, release 1.4 (run 25) against release 1.5 (run 27)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - stuck-at patterns, test coverage
+     - 9,316, 97.67%
+     - 9,187, 97.59%
+   * - stuck-at detected (capture, shift)
+     - 394,883, 63,257
+     - 392,339, 63,083
+   * - stuck-at ``offchain``, ``redundant``
+     - 1,827, 23,585
+     - 1,913, 24,065
+   * - stuck-at ``held``, ``sram_out``
+     - 6,286, 152 (release 1.3)
+     - 6,465, 224
+   * - stuck-at ``spare``
+     - 3,952
+     - 3,952
+   * - transition patterns (``core_clk``, ``reg_clk``)
+     - 19,684 (19,634, 50)
+     - 19,870 (19,822, 48)
+   * - at-speed, test, fault coverage
+     - 93.33%, 94.36%, 89.87%
+     - 93.22%, 94.27%, 89.68%
+   * - transition detected, aborted
+     - 450,935, 799
+     - 447,186, 786
+   * - transition ``offchain``, ``held``
+     - 3,017, 21,256
+     - 3,023, 21,633
+   * - production set, stuck-at test coverage
+     - 20,724 (1,040 top-up), 97.67%
+     - 20,780 (910 top-up), 97.59%
+   * - tester time at 100 MHz
+     - 151.539 ms
+     - 151.950 ms
+
+The new synthesis and layout change every class a little, and the mends add
+logic that scan cannot reach in the test setup. In capture ``trst_n`` is held
+low, so ``trst_core`` refuses every BIST request and the decision's idle terms
+(input buffers, open pair, banks and the transfers at the deciding edge)
+observe nothing, and ``test_mode`` holds the handshakes' reset gates open. The
+held class grows by 179 stuck-at faults against release 1.3, the off-chain
+class by 86 and the SRAM-output class by 72, while the detected count falls by
+2,716 in a denominator 2,357 smaller. Test coverage falls by 0.08 point, and
+the production set's 97.59% misses the 97.63% (release 1.3's 97.68% less
+0.05 point) that release 1.4 met. The miss stands in ``signoff/pending``. The
+logic in question is covered by the testbenches (``doc/verification.rst``),
+and no test point was added. The at-speed target (85%) is met.
+
+* The stuck-at run took 1,098 s at 3 threads, the transition run within the
+  limits 3,593 s at 4 threads, both on a machine shared with two sign-off
+  runs.
+* Simulation from the STIL files passed for all 9,187 stuck-at patterns
+  (107,993,262 bits), all 19,870 transition patterns with their two pulses
+  (231,175,467 bits) and the 1,110 production patterns of the top-up set and
+  every 100th transition pattern (13,023,905 bits). Each bad input failed:
+  swapped chains (312 mismatches in 143 patterns), a planted stuck-at fault
+  (1 mismatch in pattern 44), a flipped bit in each format and a planted
+  slow-to-rise fault.
+* Memory BIST with its faulty-macro case, the scan flush and the four-state
+  check pass on the netlist of run 27 from the patched copies of their
+  benches.
 
 Bad inputs
 ----------
