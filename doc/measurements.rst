@@ -666,21 +666,21 @@ Every target above was measured again on run 27, release 1.4's ECO on the
 base layout of run 26, whose placement, clock tree and routing are new. The
 own scripts on run 26 gave the same power figures within 0.01 mW.
 
-==============================================  ======================  ======================
-Figure                                          release 1.4 (25)    release 1.5 (27)
-==============================================  ======================  ======================
-core_clk insertion at SS, skew                  198 to 263, 31.2    201 to 265, 28.9
-core_clk insertion at FF, skew                  129 to 176, 24.8    134 to 180, 25.8
-reg_clk insertion at SS, skew                   45 to 59, 6.1       46 to 60, 5.2
-full load, standard cells (mW)                  25.908              25.401
-partial load (mW, share)                        7.824, 30.2%        7.740, 30.5%
-idle (mW, share)                                1.384, 5.3%         1.468, 5.8%
-BIST sessions 1, 2, 3 against full load (mW)    17.64, 16.67, 16.66  17.79, 16.80, 16.80
-                                                against 28.63       against 28.13
-SLVT cells                                      12.1% of 89,918     13.7% of 89,061
-flops behind a clock gate                       93.6%               93.6% (11,051 of 11,803)
-utilization (outline check)                     54.5%               54.3%
-==============================================  ======================  ======================
+============================================  ===================  ========================
+Figure                                        release 1.4 (25)     release 1.5 (27)
+============================================  ===================  ========================
+core_clk insertion at SS, skew                198 to 263, 31.2     201 to 265, 28.9
+core_clk insertion at FF, skew                129 to 176, 24.8     134 to 180, 25.8
+reg_clk insertion at SS, skew                 45 to 59, 6.1        46 to 60, 5.2
+full load, standard cells (mW)                25.908               25.401
+partial load (mW, share)                      7.824, 30.2%         7.740, 30.5%
+idle (mW, share)                              1.384, 5.3%          1.468, 5.8%
+BIST sessions 1, 2, 3 against full load (mW)  17.64, 16.67, 16.66  17.79, 16.80, 16.80
+                                              against 28.63        against 28.13
+SLVT cells                                    12.1% of 89,918      13.7% of 89,061
+flops behind a clock gate                     93.6%                93.6% (11,051 of 11,803)
+utilization (outline check)                   54.5%                54.3%
+============================================  ===================  ========================
 
 Insertion delays are in ps. Power figures are estimates, as above. Idle
 power rose from 5.3% to 5.8% of full load and partial load from 30.2% to

@@ -204,6 +204,20 @@ Commit     Beside it                                       Steps (s)  Total     
 and its followers (``ci-flow`` 993 s and 725 s), so the new step costs no
 time where nine threads are free.
 
+Release 1.5
+-----------
+
+Release 1.5 adds two steps, ``bist-accept-bad-input`` and
+``reg-reset-bad-input``, of a second or two each. From a clean clone of commit
+c9fe609 the run ended in 1,599 s with ``ci: 13 passed, 1
+failed``: ``mutant-proof`` stopped at once, because its sequencer miter did not
+connect the sequencer's new ``idle`` output. With the miter mended, a clean
+clone of commit 928115e ran in 1,108 s (18.5 minutes) with ``ci: 14 passed, 0
+failed``, beside the ECO's sign-off and test patterns, at a load of 20 to 38 on
+15 cores. Its longest steps were ``bench-mutants`` (1,096 s) and ``ci-flow``
+(925 s). ``reg-reset-bad-input`` came later and was run alone (``make
+reg-reset-bad-input``), not in a whole CI run.
+
 What is open
 ------------
 
