@@ -152,7 +152,7 @@ whose read data is 0, so no run could see it. The register reset bench
 (``tb/diorite_mld_reg_reset_tb.sv``) was written for it, and ``signoff run
 signoff/diorite_mld.toml --only bench,mutants`` on run 26 with that bench as an
 extra bench passed with 28 of 30 and 19 of 20 mutants killed, every bench
-counted, survivor 2 among the killed. The same run on run 27 (``signoff/diorite_mld_eco1.toml``) had not ended when this record was written.
+counted, survivor 2 among the killed. The same run on run 27 (``signoff/diorite_mld_eco1.toml``) was stopped with the test-power run by mistake, before its mutant check ended, and was started again late.
 
 Own scripts, each on run 27: ``make check-views parent-timing`` (770, 806
 and 802 slacks compared, each bad input failing for its own reason),
