@@ -152,7 +152,7 @@ whose read data is 0, so no run could see it. The register reset bench
 (``tb/diorite_mld_reg_reset_tb.sv``) was written for it, and ``signoff run
 signoff/diorite_mld.toml --only bench,mutants`` on run 26 with that bench as an
 extra bench passed with 28 of 30 and 19 of 20 mutants killed, every bench
-counted, survivor 2 among the killed. The same run on run 27 (``signoff/diorite_mld_eco1.toml``) was stopped with the test-power run by mistake, before its mutant check ended, and was started again late.
+counted, survivor 2 among the killed. The same run on run 27 (``signoff/diorite_mld_eco1.toml``, ``build/signoff/mutants27``), stopped once by mistake with the test-power run and started again, passed as well: 28 of 30 and 19 of 20, survivors 14, 20 and 94 left, which ``make mutant-proof`` proves equivalent.
 
 Own scripts, each on run 27: ``make check-views parent-timing`` (770, 806
 and 802 slacks compared, each bad input failing for its own reason),
@@ -196,7 +196,7 @@ production set, coverage, tester time   20,724, 97.67%, 151.5  20,780, 97.59%, 1
 worst test cycle against full load      28.07 mW, 98.0%        27.80 mW, 98.9% (26)
 test-cycle drop at 1.25 times           1.27%, 1.18%           1.41%, 1.59% (run 26)
 lines, branches                         99.6%, 99.0%           99.6%, 99.0%
-mutants, every bench counted            28 of 30, 19 of 20     27 (28) of 30, 19 of 20
+mutants, every bench counted            28 of 30, 19 of 20     27 (28 with the new bench) of 30, 19 of 20
 CI                                      14.5 to 18.9 min       18.5 min
 ======================================  =====================  =======================
 
