@@ -68,6 +68,7 @@ module diorite_mld #(
     logic reg_rst;
     logic reg_rst_sync;
     logic reg_rst_core;
+    logic trst_released;
     logic trst_core;
 
     // CLOCKS
@@ -264,13 +265,17 @@ module diorite_mld #(
         .rst_sync  ()
     );
 
-    mld_reset_sync u_trst_core (
-        .clk       (core_clk),
-        .rst_n_in  (trst_n),
-        .test_mode (test_mode),
-        .rst_out   (trst_core),
-        .rst_sync  ()
+    // trst_n only refuses BIST requests here, so it needs no test-mode bypass, and scan sets the synchronizer.
+    mld_sync #(
+        .WIDTH(1)
+    ) u_trst_core (
+        .clk(core_clk),
+        .rst(1'b0),
+        .d  (trst_n),
+        .q  (trst_released)
     );
+
+    assign trst_core = ~trst_released;
 
     // BLOCK-LEVEL CLOCK GATES
     // Each gate is held open by the core reset so that every register behind it sees reset edges.
@@ -358,7 +363,7 @@ module diorite_mld #(
     // PORT HANDSHAKES
     // The synchronized core reset rises one edge before it clears the buffers, and it blocks the handshakes at
     // once, so that the third core_clk edge of a reset already samples them low. In test mode the pin clears the
-    // buffers directly.
+    // buffers directly, and the handshakes open two edges after its release.
     assign re_ready = re_buffer_ready & ~core_rst_sync;
     assign wm_ready = wm_buffer_ready & ~core_rst_sync;
     assign llr_valid = llr_buffer_valid & ~core_rst_sync;

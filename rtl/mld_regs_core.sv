@@ -87,7 +87,6 @@ module mld_regs_core (
         if (reg_rst_core) begin
             pending <= 1'b0;
             complete <= 1'b0;
-            complete_rdata <= '0;
         end else begin
             if (start) begin
                 pending <= 1'b1;
@@ -100,10 +99,14 @@ module mld_regs_core (
             end else if (!request_sync) begin
                 complete <= 1'b0;
             end
+        end
+    end
 
-            if (access) begin
-                complete_rdata <= write ? '0 : read_value;
-            end
+    // The read data has no reset. The port can still see the completion for two reg_clk edges after reg_rst_n
+    // clears it here, and it must then load the value that was read.
+    always_ff @(posedge core_clk) begin
+        if (access) begin
+            complete_rdata <= write ? '0 : read_value;
         end
     end
 

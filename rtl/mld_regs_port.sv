@@ -2,7 +2,7 @@
 module mld_regs_port (
     input  logic        reg_clk,
     input  logic        reg_rst,
-    input  logic        reg_rst_sync,  // reg_rst without the test-mode bypass
+    input  logic        reg_rst_sync,  // synchronizer's second stage, also in test mode
     input  logic        reg_req,
     input  logic        reg_write,
     input  logic [15:0] reg_addr,
@@ -108,7 +108,8 @@ module mld_regs_port (
 
     // PORT OUTPUTS
     // The synchronized reset rises one edge before it clears the flops, and it blocks the outputs at once, so that
-    // the third reg_clk edge of a reset already samples them low. In test mode the pin clears the flops directly.
+    // the third reg_clk edge of a reset already samples them low. In test mode the pin clears the flops directly,
+    // and the outputs open two edges after its release.
     assign reg_ack = ack_q & ~reg_rst_sync;
     assign reg_rdata = rdata_q & {32{~reg_rst_sync}};
 

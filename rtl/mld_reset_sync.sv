@@ -4,7 +4,7 @@ module mld_reset_sync (
     input  logic rst_n_in,
     input  logic test_mode,
     output logic rst_out,
-    output logic rst_sync      // rst_out without the test-mode bypass
+    output logic rst_sync      // second stage alone, also in test mode
 );
 
     logic stage1;
@@ -24,6 +24,9 @@ module mld_reset_sync (
     assign pin_term = test_mode & ~rst_n_in;
     assign sync_term = ~test_mode & ~stage2;
     assign rst_out = pin_term | sync_term;
-    assign rst_sync = sync_term;
+
+    // The second stage alone drives the logic that only blocks handshakes and requests. It ignores test_mode, so
+    // that scan can set it and test that logic.
+    assign rst_sync = ~stage2;
 
 endmodule
