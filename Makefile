@@ -526,7 +526,7 @@ pictures-cases:
 # by name. The long steps start first.
 CI_STEPS := model-check unit test-register-cases bench-runs bench-coverage bench-mutants mutant-proof pictures-cases \
   ci-flow check-floorplan-cases stil-small atpg-cases eco1-function bist-accept-bad-input \
-  reg-reset-bad-input
+  reg-reset-bad-input reg-reset-rdata-bad-input
 CI_FIRST := ci-flow bench-mutants mutant-proof bench-coverage eco1-function
 CI_JOBS ?= 5
 CI_FLAGS ?= THREADS=3 EARLY_JOBS=3 BENCH_JOBS=1 COVERAGE_JOBS=1 MUTANTS_JOBS=2

@@ -14,6 +14,12 @@ module diorite_mld_reg_reset_tb;
   localparam int MARGIN_CYCLES = 2;              // offsets beyond the fall of reg_ack that the sweep must reach
   localparam int IDLE_CYCLES = 4;
   localparam int WAIT_LIMIT = 2000;
+  localparam int HELD_CYCLES = 2;                // cycles swept on each side of the load step
+  localparam int HELD_FALLS = 4;
+  // At the default period core_clk rises 0.505 ns and 1.755 ns after each reg_clk edge. The core side of the port
+  // is cleared at the third core_clk edge after the fall, so a fall up to 1.75 ns after a reg_clk edge clears it
+  // 4.255 ns after that edge at the latest, before edge 1 of the reset.
+  localparam real HELD_FALL_NS [HELD_FALLS] = '{0.1, 0.5, 0.9, 1.3};
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [31:0] ID_VALUE = 32'h4D4C_4431;
@@ -127,6 +133,13 @@ module diorite_mld_reg_reset_tb;
                                      input logic [31:0] rdata);
     $display("RESET FAIL offset %0d phase %0.2f edge %0d: reg_ack %b, reg_rdata %h, expected 0 and 00000000",
              offset, fall_phase, edge_number, ack, rdata);
+    reset_failures++;
+  endfunction
+
+  function automatic void held_fail(input int offset, input real fall_ns, input int edge_number,
+                                    input logic [31:0] rdata);
+    $display("RESET FAIL held read offset %0d fall %0.1f ns edge %0d: reg_ack 1, reg_rdata %h, expected %h",
+             offset, fall_ns, edge_number, rdata, ID_VALUE);
     reset_failures++;
   endfunction
 
@@ -294,8 +307,8 @@ module diorite_mld_reg_reset_tb;
     if (reset_edges != low_edges)
       fail($sformatf("offset %0d phase %0.2f: %0d reg_clk edges in the reset, expected %0d", offset, fall_phase,
                      reset_edges, low_edges));
-    // An acknowledge in the first two edges of the reset may carry data from a core side already in reset, so
-    // only one seen before the fall is checked.
+    // Acknowledges in the first two edges of the reset are checked by the held read sweep, so only one seen
+    // before the fall is checked here.
     if ((handshake_at_fall == ACKNOWLEDGED || handshake_at_fall == COMPLETED) && acked_rdata !== ID_VALUE)
       fail($sformatf("offset %0d phase %0.2f: the read was acknowledged with %h, expected %h", offset, fall_phase,
                      acked_rdata, ID_VALUE));
@@ -312,6 +325,78 @@ module diorite_mld_reg_reset_tb;
     repeat (IDLE_CYCLES) @(posedge reg_clk);
   endtask
 
+  // HELD READ
+  // The host raises a read of ID and holds reg_req high through a register reset that falls early in a reg_clk
+  // cycle, from two cycles before the load step to two after it. A fall early in the load step clears the core
+  // side before edge 1 of the reset, while the reg_clk half, whose completion synchronizer has no reset, still
+  // loads the read data at edge 1 and raises reg_ack. An acknowledge at edge 1 or 2 must carry the value read.
+  int held_acks = 0;
+
+  task automatic host_held_read();
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_wdata = 32'h0;
+    handshake = WAITING;
+    while (!released) begin
+      @(negedge reg_clk);
+      if (!released && handshake == WAITING && reg_ack === 1'b1)
+        handshake = ACKNOWLEDGED;
+    end
+    // reg_req must be low at the first edge after the release
+    reg_req = 1'b0;
+  endtask
+
+  task automatic run_held_read(input int offset, input real fall_ns);
+    handshake_t handshake_at_fall;
+    real fall_phase;
+    int low_edges;
+    int rise_cycles;
+    int fall_cycles;
+    int failures_before;
+    bit acked;
+
+    fall_phase = fall_ns / reg_period;
+    low_edges = int'($ceil(RESET_CYCLES + fall_phase - RELEASE_PHASE));
+    offset_now = offset;
+    phase_now = fall_phase;
+    failures_before = reset_failures;
+    handshake = NOT_RAISED;
+    released = 1'b0;
+
+    // held read and reset
+    @(posedge reg_clk);
+    fork
+      host_held_read();
+      register_reset(offset, fall_phase, low_edges, handshake_at_fall);
+    join
+    if (reset_edges != low_edges)
+      fail($sformatf("held read offset %0d fall %0.1f ns: %0d reg_clk edges in the reset, expected %0d", offset,
+                     fall_ns, reset_edges, low_edges));
+
+    // edges 1 and 2
+    acked = 1'b0;
+    for (int i = 0; i < FIRST_QUIET_EDGE - 1; i++) begin
+      if (early_ack[i] === 1'b1) begin
+        acked = 1'b1;
+        if (early_rdata[32 * i +: 32] !== ID_VALUE)
+          held_fail(offset, fall_ns, i + 1, early_rdata[32 * i +: 32]);
+      end
+    end
+    if (acked)
+      held_acks++;
+
+    // end of the reset
+    @(posedge reg_clk);
+    read_id($sformatf("read after held read offset %0d fall %0.1f ns", offset, fall_ns), rise_cycles, fall_cycles);
+
+    $display("held read offset %2d fall %0.1f ns: %s at the fall, edges 1 and 2 reg_ack %b %b reg_rdata %h %h, %0d violations, next ID read in %0d cycles",
+             offset, fall_ns, handshake_at_fall.name(), early_ack[0], early_ack[1], early_rdata[31:0],
+             early_rdata[63:32], reset_failures - failures_before, rise_cycles);
+    repeat (IDLE_CYCLES) @(posedge reg_clk);
+  endtask
+
   // WATCHDOG
   initial begin
     #200us;
@@ -323,6 +408,8 @@ module diorite_mld_reg_reset_tb;
   initial begin
     int rise_cycles;
     int fall_cycles;
+    int ack_offset;
+    int failures_before;
     power_on();
     $display("register reset sweep, reg_clk %0.3f ns, reset %0d reg_clk cycles or a little more, offsets %0d to %0d from the request edge, fall phases %0.2f and %0.2f",
              reg_period, RESET_CYCLES, FIRST_OFFSET, LAST_OFFSET, FALL_PHASES[0], FALL_PHASES[1]);
@@ -341,6 +428,19 @@ module diorite_mld_reg_reset_tb;
 
     $display("summary: %0d offsets at %0d fall phases, %0d violations", LAST_OFFSET - FIRST_OFFSET + 1, PHASES,
              reset_failures);
+
+    // held read sweep
+    // The host samples reg_ack at the falling edge after the edge that raises it, so at this offset the fall comes
+    // in the load step and edge 1 of the reset raises reg_ack.
+    ack_offset = rise_cycles - 1;
+    failures_before = reset_failures;
+    for (int offset = ack_offset - HELD_CYCLES; offset <= ack_offset + HELD_CYCLES; offset++)
+      for (int k = 0; k < HELD_FALLS; k++)
+        run_held_read(offset, HELD_FALL_NS[k]);
+    $display("held read summary: %0d offsets at %0d fall times, %0d resets with reg_ack in edges 1 and 2, %0d violations",
+             2 * HELD_CYCLES + 1, HELD_FALLS, held_acks, reset_failures - failures_before);
+    if (held_acks == 0)
+      fail("held read: no read was acknowledged in the first two edges of a reset");
     finish_run();
   end
 
