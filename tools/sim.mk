@@ -143,3 +143,25 @@ reg-reset-bad-input:
 	grep -m 3 '^RESET FAIL' $(REG_RESET_BUILD)/ungated.log || \
 	  { echo "reg-reset-bad-input: the bench failed on the ungated copy without a RESET FAIL line"; exit 1; }
 	echo "reg-reset-bad-input: $$(grep -c '^RESET FAIL' $(REG_RESET_BUILD)/ungated.log) RESET FAIL lines on the ungated copy"
+
+# REGISTER RESET READ DATA BAD INPUT
+# The register reset bench must fail on a copy whose core side clears the read data in the register reset, since
+# the port still loads it under its unreset completion synchronizer in the first two edges.
+REG_RESET_RDATA_COPY = $(REG_RESET_BUILD)/reset_rdata
+
+.PHONY: reg-reset-rdata-bad-input
+reg-reset-rdata-bad-input:
+	rm -rf $(REG_RESET_RDATA_COPY)
+	mkdir -p $(REG_RESET_RDATA_COPY)
+	cp -r rtl $(REG_RESET_RDATA_COPY)/
+	patch --fuzz=0 -s -p1 -d $(REG_RESET_RDATA_COPY) < tests/cases/reg_reset/reset_rdata.patch
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+	  | sed 's#^rtl/#$(REG_RESET_RDATA_COPY)/rtl/#' > $(REG_RESET_BUILD)/reset_rdata.f
+	$(SIM_TOOL) sim -f $(REG_RESET_BUILD)/reset_rdata.f tb/cells/fakeram_256x128.sv tb/cells/fakeram_256x64.sv \
+	  tb/cells/icg_model.sv $(REG_RESET_BENCH) --top diorite_mld_reg_reset_tb --seed 1 --threads 1 +period_ns=1.25 \
+	  > $(REG_RESET_BUILD)/reset_rdata.log 2>&1 || true
+	grep -v '^ *$$' $(REG_RESET_BUILD)/reset_rdata.log | grep '^BENCH' | tail -1 | grep -q '^BENCH FAIL' || \
+	  { tail -5 $(REG_RESET_BUILD)/reset_rdata.log; echo "reg-reset-rdata-bad-input: the bench did not fail on the reset_rdata copy"; exit 1; }
+	grep -m 3 '^RESET FAIL held read' $(REG_RESET_BUILD)/reset_rdata.log || \
+	  { echo "reg-reset-rdata-bad-input: the bench failed on the reset_rdata copy without a held read RESET FAIL line"; exit 1; }
+	echo "reg-reset-rdata-bad-input: $$(grep -c '^RESET FAIL held read' $(REG_RESET_BUILD)/reset_rdata.log) held read RESET FAIL lines on the reset_rdata copy"
