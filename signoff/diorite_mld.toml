@@ -149,7 +149,7 @@ reason = "held in reg_clk flops while the request flag is high, and taken in cor
 scheme = "qualified"
 from = ["u_regs.u_core.complete_rdata"]
 to = ["u_regs.u_port.rdata_q"]
-reason = "held in core_clk flops while the completion flag is high, and loaded in reg_clk only after the synchronized completion is seen"
+reason = "held in core_clk flops while the completion flag is high and through a register reset, and loaded in reg_clk only after the synchronized completion is seen"
 
 [[crossing]]
 scheme = "qualified"

@@ -158,7 +158,7 @@ reason = "held in reg_clk flops while the request flag is high, and taken in cor
 scheme = "qualified"
 from = ["u_regs.u_core.complete_rdata"]
 to = ["u_regs.u_port.rdata_q"]
-reason = "held in core_clk flops while the completion flag is high, and loaded in reg_clk only after the synchronized completion is seen"
+reason = "held in core_clk flops while the completion flag is high and through a register reset, and loaded in reg_clk only after the synchronized completion is seen"
 
 [[crossing]]
 scheme = "qualified"
@@ -182,83 +182,78 @@ start = "build/flow/final/diorite_mld.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 # The removed cells are the ECO record's dead gates (build/eco1/eco/netlist.txt), which drove only the old raw
-# differences and the old IDCODE bits 28 and 29 (75 cells). The spare flip-flops are sinks with a tied clock that joins no tree.
+# differences and the old IDCODE bits 28 and 29 (70 cells). The spare flip-flops are sinks with a tied clock that joins no tree.
 except = [
-    "rebuffer1132",
-    "rebuffer1133",
-    "rebuffer1194",
-    "rebuffer1195",
-    "rebuffer1235",
-    "rebuffer1236",
-    "rebuffer1270",
-    "rebuffer1271",
-    "u_combiner._4351_",
-    "u_combiner._4352_",
-    "u_combiner._4353_",
-    "u_combiner._4354_",
-    "u_combiner._4355_",
-    "u_combiner._4356_",
-    "u_combiner._4357_",
-    "u_combiner._4358_",
-    "u_combiner._4359_",
-    "u_combiner._4360_",
-    "u_combiner._4361_",
-    "u_combiner._4362_",
-    "u_combiner._4363_",
-    "u_combiner._4540_",
-    "u_combiner._4541_",
-    "u_combiner._4542_",
-    "u_combiner._4543_",
-    "u_combiner._4544_",
-    "u_combiner._4545_",
-    "u_combiner._4546_",
-    "u_combiner._4547_",
-    "u_combiner._4548_",
-    "u_combiner._4549_",
-    "u_combiner._4550_",
-    "u_combiner._4551_",
-    "u_combiner._4552_",
-    "u_combiner._4553_",
-    "u_combiner._4554_",
-    "u_combiner._4555_",
-    "u_combiner._4556_",
-    "u_combiner._4557_",
-    "u_combiner._4558_",
-    "u_combiner._4559_",
-    "u_combiner._5202_",
-    "u_combiner._5203_",
-    "u_combiner._5204_",
-    "u_combiner._5205_",
-    "u_combiner._5206_",
-    "u_combiner._5207_",
-    "u_combiner._5268_",
-    "u_combiner._5269_",
-    "u_combiner._5270_",
-    "u_combiner._5271_",
-    "u_combiner._5272_",
-    "u_combiner._5273_",
-    "u_combiner._5274_",
-    "u_combiner._5275_",
-    "u_combiner._5276_",
-    "u_combiner._5431_",
-    "u_combiner._5434_",
-    "u_combiner._5435_",
-    "u_combiner._5437_",
-    "u_combiner._5948_",
-    "u_combiner._5949_",
-    "u_combiner._5950_",
-    "u_combiner._5951_",
-    "u_combiner._5952_",
-    "u_combiner._5953_",
-    "u_combiner._5954_",
-    "u_combiner._5955_",
-    "u_combiner._5956_",
-    "u_combiner._5957_",
-    "u_combiner._5958_",
-    "u_tap._358_",
-    "u_tap._446_",
-    "u_tap._447_",
-    "u_tap._455_",
+    "u_combiner._4372_",
+    "u_combiner._4373_",
+    "u_combiner._4374_",
+    "u_combiner._4375_",
+    "u_combiner._4376_",
+    "u_combiner._4377_",
+    "u_combiner._4378_",
+    "u_combiner._4379_",
+    "u_combiner._4380_",
+    "u_combiner._4381_",
+    "u_combiner._4382_",
+    "u_combiner._4383_",
+    "u_combiner._4384_",
+    "u_combiner._4451_",
+    "u_combiner._4452_",
+    "u_combiner._4453_",
+    "u_combiner._4454_",
+    "u_combiner._4455_",
+    "u_combiner._4456_",
+    "u_combiner._4457_",
+    "u_combiner._4458_",
+    "u_combiner._4459_",
+    "u_combiner._4460_",
+    "u_combiner._4461_",
+    "u_combiner._4462_",
+    "u_combiner._4463_",
+    "u_combiner._4464_",
+    "u_combiner._4465_",
+    "u_combiner._4466_",
+    "u_combiner._4467_",
+    "u_combiner._4468_",
+    "u_combiner._4469_",
+    "u_combiner._4470_",
+    "u_combiner._4610_",
+    "u_combiner._4611_",
+    "u_combiner._4612_",
+    "u_combiner._4613_",
+    "u_combiner._4712_",
+    "u_combiner._4713_",
+    "u_combiner._4714_",
+    "u_combiner._4715_",
+    "u_combiner._4716_",
+    "u_combiner._4717_",
+    "u_combiner._4718_",
+    "u_combiner._4719_",
+    "u_combiner._4720_",
+    "u_combiner._4874_",
+    "u_combiner._4875_",
+    "u_combiner._4876_",
+    "u_combiner._4877_",
+    "u_combiner._4878_",
+    "u_combiner._4879_",
+    "u_combiner._4880_",
+    "u_combiner._4881_",
+    "u_combiner._4882_",
+    "u_combiner._4883_",
+    "u_combiner._4884_",
+    "u_combiner._4885_",
+    "u_combiner._5618_",
+    "u_combiner._5619_",
+    "u_combiner._5620_",
+    "u_combiner._5621_",
+    "u_combiner._5622_",
+    "u_combiner._5623_",
+    "u_combiner._6212_",
+    "u_combiner._6213_",
+    "u_tap._359_",
+    "u_tap._426_",
+    "u_tap._427_",
+    "u_tap._440_",
     "spare_*_ff_*",
 ]
 reason = "the ECO removes gates that drive nothing once the raw differences and the IDCODE capture are patched, and adds spare flip-flops whose clock and data are tied low"
