@@ -409,7 +409,7 @@ normally.
      - Clears the data path, every pair open or in flight (their LLRs are lost), the BIST controller and its hold, ``ERRORS``, the counters and ``CARRIER_CFG``. The synchronizer takes two core_clk edges to assert, so ``re_ready``, ``wm_ready`` and ``llr_valid`` are low from the third core_clk edge of the reset until after it, and a transfer in the first two cycles is lost with the rest of the pair. A pulse of a single core_clk cycle already clears the data path and every pair. A register access pending at the reset is completed after the reset ends. A BIST request that reaches core_clk during the reset is dropped.
    * - ``reg_rst_n``
      - 8 reg_clk cycles
-     - Clears the register handshake on both sides. ``reg_ack`` and ``reg_rdata`` are 0 from the third reg_clk edge of the reset, since the synchronizer takes two edges to assert. An access cut by the reset is carried out at most once. The reset ends at the first reg_clk edge after ``reg_rst_n`` rises, and an access is served only if ``reg_req`` was low at that edge. A request held or raised during the reset is therefore not served until ``reg_req`` has been low, and the first access may be raised in the cycle after that edge. Register contents are kept.
+     - Clears the register handshake on both sides. ``reg_ack`` and ``reg_rdata`` are 0 from the third reg_clk edge of the reset, since the synchronizer takes two edges to assert. An access cut by the reset is carried out at most once, and a read that is acknowledged in the first two edges returns the register's value. The reset ends at the first reg_clk edge after ``reg_rst_n`` rises, and an access is served only if ``reg_req`` was low at that edge. A request held or raised during the reset is therefore not served until ``reg_req`` has been low, and the first access may be raised in the cycle after that edge. Register contents are kept.
    * - ``trst_n``
      - 20 ns, ``tck`` running or not
      - Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and clears its BIST request, without a ``tck`` edge, and sets ``tdo`` to 0 at once. It ends as ``trst_n`` rises, and the TAP follows ``tms`` from the next rising ``tck`` edge. While it is low, BIST requests are dropped in core_clk. A BIST run already going completes.
@@ -422,7 +422,10 @@ Test modes
 ----------
 
 With ``test_mode`` high the reset synchronizers are bypassed by their pins and
-clock gates are opened by ``scan_en``. In shift mode (``scan_en`` high)
+clock gates are opened by ``scan_en``. The handshakes of each port are still
+held low by the synchronizer's second stage, so after a reset pin rises they
+open two edges later than the logic behind them. BIST requests are dropped
+while the synchronized ``trst_n`` is low, as in normal operation. In shift mode (``scan_en`` high)
 ``core_clk`` and ``reg_clk`` are one 100 MHz tester clock. Chains are stitched
 after placement, and their order, length and the inversion of each chain are
 given with the netlist.

@@ -380,6 +380,11 @@ Test
   location after the first global placement. A chain stays in one clock
   domain, or crosses from reg_clk to core_clk flops through a DLLx1 lockup
   latch. The TAP and the first stages of synchronizers stay off the chains.
+* In test mode each reset reaches its registers through the pin, but the
+  port handshake gates and the BIST refusal of ``trst_n`` take the
+  synchronizer's second stage alone, which is a scan flop. Scan therefore
+  sets them in every pattern, and the gates, the BIST decision and the idle
+  terms it reads are testable, although the tester holds ``trst_n`` low.
 * Each SRAM wrapper holds a test register as wide as its macro's word (eight
   of 128 bits and two of 64, 1,152 flops), on the chains like any other
   flop. The memory test select is ``test_mode`` high with ``trst_n`` low,

@@ -788,15 +788,33 @@ of a period after a reg_clk edge. The host follows the four-phase handshake
 and holds ``reg_req`` through the reset. From the third reg_clk edge of the
 reset on, ``reg_ack`` and ``reg_rdata`` must be 0 as each edge samples them.
 After each reset an ``ID`` read must return 0x4D4C4431 within 12 cycles each
-way. The bench was written for survivor 2 of release 1.5's first sign-off,
-the reset gate of ``reg_rdata`` stuck open: the main bench's register resets
-cut writes, whose read data is 0. It runs as an extra bench of both sign-off
-configurations. ``make reg-reset-bad-input`` applies
-``tests/cases/reg_reset/ungated_rdata.patch``, that mutant as a patch, to a
-copy of the RTL, where the bench must end in BENCH FAIL with ``RESET FAIL``
-lines of its own. It gives one, at offset 5 with the late fall, the only case
-in which the register port loads the ``ID`` value at the first edge of the
-reset. A change of the read latency could move that case out of the sweep.
+way.
+
+A second sweep holds an ``ID`` read through a reset that falls 0.1, 0.5, 0.9
+or 1.3 ns after one of the five reg_clk edges around the acknowledge, when the
+port has already seen the completion. Whenever ``reg_ack`` is high at the
+first or second edge of the reset, ``reg_rdata`` must be 0x4D4C4431, and at
+least one such acknowledge must occur in the sweep. On the RTL 12 of the 20
+resets see one.
+
+The bench runs as an extra bench of both sign-off configurations, and two
+bad inputs apply a patch to a copy of the RTL, where the bench must end in
+BENCH FAIL with ``RESET FAIL`` lines of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - patch
+     - result
+   * - ``make reg-reset-bad-input``
+     - ``tests/cases/reg_reset/ungated_rdata.patch``, the reset gate of ``reg_rdata`` removed
+     - 20 ``RESET FAIL`` lines at the third edge
+   * - ``make reg-reset-rdata-bad-input``
+     - ``tests/cases/reg_reset/reset_rdata.patch``, the core side's read data cleared by the register reset
+     - 4 ``RESET FAIL held read`` lines, each at offset 5 with ``reg_rdata`` 0 at the second edge
+
+A change of the read latency could move these cases out of the sweeps.
 
 Mutants of release 1.1
 ----------------------
