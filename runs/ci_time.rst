@@ -218,6 +218,15 @@ failed``, beside the ECO's sign-off and test patterns, at a load of 20 to 38 on
 (925 s). ``reg-reset-bad-input`` came later and was run alone (``make
 reg-reset-bad-input``), not in a whole CI run.
 
+Release 1.6
+-----------
+
+Release 1.6 adds ``reg-reset-rdata-bad-input``, under a second. A clean clone
+of commit 345aa51 ran in 1,228 s for the steps (20.5 minutes with the
+installs) with ``ci: 16 passed, 0 failed``, beside the ECO's release sign-off
+and its stuck-at and transition ATPG, at a load of 7 to 20 on 15 cores. The
+longest steps were ``bench-mutants`` (1,228 s) and ``ci-flow`` (1,070 s).
+
 What is open
 ------------
 

@@ -292,3 +292,23 @@ count at its last iteration.
      - 0
      - 25,112
      - :doc:`release_1_5`, :doc:`signoff_report_1_5`
+   * - 28
+     - release 1.6: the read data kept through a register reset and the synchronizers' second stages at the handshake gates and the BIST refusal, laid out again from synthesis (77,295 cells)
+     - final, views, sign-off with ``--release``
+     - 0.030
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,144
+     - :doc:`release_1_6`, :doc:`signoff_report_1_6`
+   * - 29
+     - release 1.6: release 1.4's functional ECO on run 28's final database (77 cells added, 70 removed, 912 spare cells), own scripts, test patterns and the sign-off with ``--release``
+     - ECO, views, sign-off, ATPG, test patterns
+     - 0.030
+     - 0.00
+     - 0.017
+     - 0
+     - 0
+     - 25,239
+     - :doc:`release_1_6`, :doc:`signoff_report_1_6`
