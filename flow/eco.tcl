@@ -34,6 +34,9 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 } else {
     repair_timing -setup -setup_margin $setup_margin_ps
     repair_eco_hold
+    # Timing-driven placement can leave a buffer on an input port, which buffer_ports then passes by and a later
+    # repair removes, so the port meets logic directly. Such a port gets its buffer here, after the repairs.
+    buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 }
 
 # Cells that stayed are locked, so that legalizing moves only new and resized ones.
