@@ -247,7 +247,7 @@ release, gave the last two rows, whose results come from release 1.5's runs.
      - Run 25: the 70 dead gates are removed before the spares go in, and the final layout holds all 912 planned spare cells (38 clusters of 23 and a tie cell each).
    * - The port flops left reset one edge late. A reset that falls between two clock edges reaches the synchronized reset after the second edge, which clears the stream buffers and the register port at the third, so ``re_ready``, ``wm_ready``, ``llr_valid`` and ``reg_ack`` were still high when the third edge sampled them. An RE or matrix transferred there went into a buffer that the same edge cleared, and the source counted it as delivered.
      - serious
-     - The synchronized reset (without the test-mode bypass) gates the five handshakes and ``reg_rdata`` as soon as it rises. The first stage of the synchronizer feeds nothing but the second, as the crossing rules ask.
+     - The synchronizer's second stage gates the five handshakes and ``reg_rdata`` as soon as the synchronized reset rises. The first stage of the synchronizer feeds nothing but the second, as the crossing rules ask.
      - The top-level bench's reset checks on the value that the third edge samples (``framing``, ``reset_core``, ``reset_reg``, ``reset_trst``, ``resets``), the register unit bench, and the sign-off's crossings and port-register skew.
      - Before the mend the bench failed in those five runs (handshakes high in a core reset, ``reg_ack`` high in a register reset, a cut case's first word taken as the old case's). After it, every run passes in the simulator and in the sign-off's bench and gatesim checks; crossings and clocks pass on run 26.
    * - A memory BIST request was accepted after a pair's matrix and first RE had been taken. The decision read ``sequencer_empty``, a flop one cycle old that did not look at the input buffers, and the ready flops fell one edge after ``hold`` rose, so transfers at the two edges after the decision went into buffers that nobody read, and the pair was lost without a refusal.
@@ -255,3 +255,13 @@ release, gave the last two rows, whose results come from release 1.5's runs.
      - The decision reads the present cycle: the input buffers, the framing's open pair, the banks, the LLR buffer and any transfer at the deciding edge itself. The accepting edge clears the ready flops and starts the engine, which keeps done at the 2,565th cycle after ``re_ready`` falls.
      - ``tb/diorite_mld_bist_accept_tb.sv``: a pair offered at each of 49 offsets from 16 core_clk edges before to 32 after the ``tck`` edge out of Update-DR, and ``make bist-accept-bad-input`` on the RTL from before the mend; the main bench's ``bist`` run for the 2,565 cycles.
      - Refused up to offset 5 (the pair whole at the LLR port) and accepted from offset 6 with nothing transferred. Before the mend the bench gives 4 ``ACCEPT FAIL`` lines (offsets 3 to 6). The ``bist`` run passes, done half a cycle after the 2,565th cycle and not half a cycle before.
+   * - A read cut by a register reset could be acknowledged with ``reg_rdata`` 0. The core side cleared the read data at the third core_clk edge of the reset, while the reg_clk side, whose completion synchronizer has no reset, still loaded it in the reset's first two reg_clk edges. The same holds for any data that one side of a crossing clears while the other side loads it under a synchronized flag, and no other crossing does so.
+     - serious
+     - The read data has no reset, so it keeps the value read until the next access.
+     - The register reset bench's held read sweep, and ``make reg-reset-rdata-bad-input`` with the reset restored.
+     - The sweep sees 12 acknowledges in the first two edges, each with 0x4D4C4431. With the reset restored it gives 4 ``RESET FAIL held read`` lines (``reg_rdata`` 0 at the second edge).
+   * - The reset and BIST mends cost stuck-at coverage. In capture ``trst_n`` is held low, which refused every BIST request and hid the decision's idle terms, and ``test_mode`` held the handshake gates open, so the production set fell to 97.59% against 97.63%.
+     - minor
+     - The handshake gates and the BIST refusal take the synchronizer's second stage alone, a scan flop, also in test mode. The logic in test mode is otherwise unchanged.
+     - The stuck-at ATPG and the production set on the hand-off's netlist.
+     - See ``doc/test.rst``, Release 1.6.

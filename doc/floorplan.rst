@@ -36,9 +36,9 @@ outline below was derived from release 1.2's netlist and frozen with its RTL.
    * - Die
      - 252.558 x 190.620 um (48,143 um2), with 2.16 um (eight rows) between core and die
    * - Utilization after placement
-     - 52.6% (cells, taps and macros over the core)
+     - 52.7% in run 28 and run 30 (cells, taps and macros over the core)
    * - Utilization after routing
-     - 54.3%
+     - 54.4% in run 30, and 54.6% (25,239 um2) in run 31 after the functional ECO
 
 Release 1.1's netlist of 73,248 cells had a core of 244.512 x 183.330 um and a die of
 46,693 um2. Release 1.0's netlist of 88,195 cells had a core of 255.312 x 191.430 um and a die of
@@ -310,7 +310,7 @@ registers among them, are stitched into 16 chains of 727 or 728 flops after the 
 global placement. Chain i takes the i-th strip of
 ``core_clk`` flops from the west, runs north through its west half and south through its
 east half, and so starts and ends at the south edge. The 68 ``reg_clk`` flops lead the
-chain whose strip contains them (chain 12 in run 19, chain 4 in run 27), followed by a DLLx1
+chain whose strip contains them (chain 12 in run 19, chain 4 in run 27 and chain 12 in run 31), followed by a DLLx1
 lockup latch on ``reg_clk`` and then that chain's ``core_clk`` flops. ASAP7's scan flops
 have an inverted output, so each stage inverts the shifted data. ``scan_en`` reaches
 every scan flop and every clock gate's test enable through a buffer tree that placement

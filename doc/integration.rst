@@ -6,24 +6,34 @@ Diorite-MLD is handed to the modem top as one hard block, ``diorite_mld``, of
 end on its west edge and gives LLRs to the decoder on its east edge. Register, test
 and clock pins enter from the south, and the supplies are M9 straps. The ports, the
 register map and the reset rules are in ``doc/interface.rst``, and the floorplan and
-power grid in ``doc/floorplan.rst``. Every figure here is release 1.5's and comes
-from layout run 27, the build that is handed off (``build/eco1``): its final DEF, its
-views, our own measurements on it and its sign-off report. That sign-off
-(``signoff/diorite_mld_eco1.toml``) gave SIGNOFF PASS with 29 checks passed. The
-test power figures of At-speed test are the one exception. They are the base
-layout's (run 26), since they were not measured on run 27.
+power grid in ``doc/floorplan.rst``. Every figure here is release 1.6's and comes
+from layout run 31, the build that is handed off (``build/eco1``): its final DEF, its
+views and our own measurements on it. Run 29's sign-off
+(``signoff/diorite_mld_eco1.toml``) and its test patterns were not finished when
+these figures were taken, so three groups of figures are still release 1.5's and
+name their run. The sign-off's power and drop in Power and the stuck-at and scan
+test figures in Test pins, scan and BIST are run 27's, whose sign-off gave SIGNOFF
+PASS with 29 checks passed. The test power figures of At-speed test are those of
+release 1.5's base layout (run 26).
 
 Revisions
 ---------
 
-Release 1.5 is a new layout. Release 1.3's function with the two mends at the
-ports below was synthesized and laid out again as run 26, with new placement,
-clock tree and routing. Release 1.4's functional ECO was then applied unchanged
-to run 26's final database, which gave run 27.
+Release 1.6 is a new layout again. Release 1.5's RTL with the mends at the ports
+below was synthesized and laid out again as run 28, with new placement, clock
+tree and routing, and the ECO stage gave ``core_rst_n`` back its port buffer (run
+30). Release 1.4's functional ECO was then applied unchanged to run 30's final
+database, which gave run 31.
 
 =========  ====================================================  ============
 Release    Change at the ports                                   IDCODE
 =========  ====================================================  ============
+1.6        A read acknowledged in the first two reg_clk edges
+           of a register reset returns the register's value
+           (it returned 0). In test mode the handshakes open
+           two edges after a reset pin rises, and BIST
+           requests follow the synchronized ``trst_n``
+           (``doc/interface.rst``, Resets and Test modes)        0x2D10D001
 1.5        The handshakes ``re_ready``, ``wm_ready``,
            ``llr_valid``, ``reg_ack`` and ``reg_rdata`` are low
            when the third clock edge of their reset samples
@@ -38,21 +48,22 @@ Release    Change at the ports                                   IDCODE
 The outline, the M9 supply straps and the M8 grid below them are release 1.4's,
 so the top needs no floorplan or power change for the block. The signal pins
 were placed again with the new layout, however. Every signal group but the scan
-pins, ``core_clk`` and the unused register inputs has moved (table in Pins), and
-the register, TAP, reset and test pins now stand west of the middle of the south
-edge instead of east of it, so the top must route to the block's pins again. The
-abstract LEF of run 27 equals run 26's byte for byte.
+pins, ``core_clk`` and the unused register inputs has moved (table in Pins). The
+register, TAP and reset pins and ``test_mode`` now stand east of the middle of the
+south edge, at about x = 188 to 200 um instead of 69 to 78 um in release 1.5, and
+``scan_en`` moved from 121.50 um on M5 to 173.52 um on M7, so the top must route
+to the block's pins again. The abstract LEF of run 31 equals run 30's byte for
+byte.
 
-The top replaces every view with release 1.5's: the GDS, the abstract, the
+The top replaces every view with release 1.6's: the GDS, the abstract, the
 netlist, the SPEF, the four SDC files, the six Liberty views, the chain
-description and the three STIL files. The chain description is new as well.
-Chain 13 is one flop shorter than in release 1.4 and now inverts, and the reg_clk
-flops and their lockup latch start chain 4 instead of chain 12, so ``scan_in[4]``
-takes the place of ``scan_in[12]`` among the asynchronous inputs. The tester must
-take every element's position from the new file. A parent that balanced its clocks to
-release 1.4's insertion delays should check them against the new table in
-Clocks and port timing. Since release 1.4 the top's own LLR buffer and rate
-de-matching no longer reorder or negate the LLRs.
+description and the three STIL files. The chain description is new as well. The
+reg_clk flops and their lockup latch start chain 12 again instead of chain 4, so
+``scan_in[12]`` takes the place of ``scan_in[4]`` among the asynchronous inputs.
+The tester must take every element's position from the new file. A parent that
+balanced its clocks to release 1.5's insertion delays should check them against
+the new table in Clocks and port timing. Since release 1.4 the top's own LLR
+buffer and rate de-matching no longer reorder or negate the LLRs.
 
 Views
 -----
@@ -133,26 +144,26 @@ own reason, on three bad inputs:
 Pins
 ----
 
-The pin groups below are read off the abstract of run 27 (pin centres). A span runs
+The pin groups below are read off the abstract of run 31 (pin centres). A span runs
 along its edge, in y on the west and east edges and in x on the south edge, from the
 lower-left die corner.
 
 =========================================  =====  ======  =======  =================================
 Ports                                      Edge   Layers  Pins     Span (um)
 =========================================  =====  ======  =======  =================================
-``re_*``                                   west   M4, M6  167      51.02 to 101.33
-``wm_*``                                   west   M4, M6  72       71.29 to 103.38
-``llr_*``                                  east   M4, M6  66       95.39 to 103.38
+``re_*``                                   west   M4, M6  167      44.89 to 96.85
+``wm_*``                                   west   M4, M6  72       89.82 to 103.38
+``llr_*``                                  east   M4, M6  66       95.18 to 103.38
 ``core_clk``                               south  M5      1        126.30
-``scan_en``                                south  M5      1        121.50
+``scan_en``                                south  M7      1        173.52
 ``scan_in``, ``scan_out``                  south  M5      32       9.47 to 243.13
-``core_rst_n``, ``reg_rst_n``, ``trst_n``  south  M5, M7  3        70.14 to 74.58
-``test_mode``                              south  M7      1        74.70
-``reg_clk``                                south  M7      1        73.30
-``tck``, ``tms``, ``tdi``, ``tdo``         south  M5, M7  4        69.37 to 72.25
-``reg_req``, ``reg_write``, ``reg_ack``    south  M5, M7  3        72.64 to 75.22
-``reg_addr[15:2]``, ``reg_wdata`` in use   south  M5, M7  27       73.31 to 77.63
-``reg_rdata``                              south  M5, M7  32       71.00 to 75.09
+``core_rst_n``, ``reg_rst_n``, ``trst_n``  south  M5, M7  3        195.28 to 199.64
+``test_mode``                              south  M5      1        197.05
+``reg_clk``                                south  M7      1        192.85
+``tck``, ``tms``, ``tdi``, ``tdo``         south  M5      4        194.17 to 198.97
+``reg_req``, ``reg_write``, ``reg_ack``    south  M5      3        192.06 to 194.36
+``reg_addr[15:2]``, ``reg_wdata`` in use   south  M5, M7  27       187.73 to 192.83
+``reg_rdata``                              south  M5, M7  32       194.00 to 199.45
 ``reg_addr[1:0]``, ``reg_wdata`` unused    south  M5, M7  21       5.05 to 5.71 and 245.44 to 247.45
 ``VDD``, ``VSS``                           top    M9      31 + 31  3.16 to 247.16 (x)
 =========================================  =====  ======  =======  =================================
@@ -183,16 +194,16 @@ plan must feed the straps at an M8 via stack as well, or redo the drop analysis.
 Power
 -----
 
-The figures are our own runs of the testbench's workloads on run 27's final netlist,
+The figures are our own runs of the testbench's workloads on run 31's final netlist,
 from a defined start state (one seed's random register values, SRAM read data at
 zero), with the typical Liberty and the extracted parasitics.
 
 =============================  ===================  =============  ===============
 Workload                       Standard cells (mW)  Share          Macros (mW)
 =============================  ===================  =============  ===============
-full load (four carriers)      25.40                100%           3.05
-partial load (one carrier)     7.74                 30.5%          1.57
-idle, clocks running           1.47                 5.8%           1.29
+full load (four carriers)      25.77                100%           3.05
+partial load (one carrier)     7.91                 30.7%          1.57
+idle, clocks running           1.51                 5.9%           1.29
 =============================  ===================  =============  ===============
 
 The macro column is the typical Liberty's SRAM power, which follows the clock only,
@@ -221,27 +232,27 @@ layout in functional mode:
 ==========  =====  =================  =========  =================  =========
 Clock       Sinks  SS (ps)            SS skew    FF (ps)            FF skew
 ==========  =====  =================  =========  =================  =========
-core_clk    11592  201.2 to 265.0     28.9       133.6 to 180.2     25.8
-reg_clk     71     46.4 to 59.5       5.2        29.7 to 37.9       3.5
-tck         112    60.6 to 75.2       4.5        38.2 to 47.0       2.7
+core_clk    11592  198.6 to 264.0     32.2       130.8 to 180.2     28.8
+reg_clk     71     43.4 to 55.8       4.8        28.3 to 35.8       3.0
+tck         112    73.3 to 91.4       6.9        45.5 to 56.6       4.6
 ==========  =====  =================  =========  =================  =========
 
 The ``core_clk`` sinks include the ten SRAM clock pins and the 1,152 flops of the SRAM
 test registers. At SS the earliest are flops of the whitening's divider and the latest
-are in the whitening's ``u_matrix_held`` stages. The port arcs below are read from the
+are in the whitening's ``u_place`` stages. The port arcs below are read from the
 Liberty views at the smallest input slew and output load of each table.
 
 =============================================  ========  ==============  ==============
 Ports                                          Clock     SS (ps)         FF (ps)
 =============================================  ========  ==============  ==============
-``llr_*``, ``re_ready``, ``wm_ready``, output  core_clk  356 to 543      209 to 317
-``reg_ack``, ``reg_rdata``, output             reg_clk   183 to 370      97 to 184
-``tdo``, output                                tck fall  183 to 199      96 to 101
-``re_*``, ``wm_*``, ``llr_ready``, hold        core_clk  127 at most     104 at most
-``re_*``, ``wm_*``, ``llr_ready``, setup       core_clk  270 at most     114 at most
+``llr_*``, ``re_ready``, ``wm_ready``, output  core_clk  349 to 539      206 to 327
+``reg_ack``, ``reg_rdata``, output             reg_clk   179 to 253      94 to 133
+``tdo``, output                                tck fall  210 to 227      109 to 114
+``re_*``, ``wm_*``, ``llr_ready``, hold        core_clk  119 at most     98 at most
+``re_*``, ``wm_*``, ``llr_ready``, setup       core_clk  271 at most     133 at most
 =============================================  ========  ==============  ==============
 
-The stream inputs need up to 127 ps of hold after ``core_clk`` reaches the block's
+The stream inputs need up to 119 ps of hold after ``core_clk`` reaches the block's
 pin, since their registers sit some 200 ps down the block's clock tree. A front end
 whose registers are clocked at a similar latency meets this without buffers.
 
@@ -285,17 +296,18 @@ Reset           Minimum length          Notes for the top
 ==============  ======================  ==========================================
 
 ``core_clk`` must run during ``core_rst_n`` and ``reg_clk`` during ``reg_rst_n``,
-since the synchronizers take the reset in on clock edges. Test mode bypasses them.
+since the synchronizers take the reset in on clock edges. Test mode bypasses them
+for the logic, but the handshakes still open two edges after a reset pin rises.
 
 Asynchronous inputs
 -------------------
 
-``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[4]`` (whose chain starts on
+``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[12]`` (whose chain starts on
 a reg_clk flop) are bound inside the block only by a ``set_max_delay
 -ignore_clock_latency`` of 1.25 ns to the registers they reach (constraints of the
 block, ``constraints/diorite_mld.sdc``). A Liberty view cannot carry that bound.
 The views give these pins setup arcs against a clock, with the block's clock latency
-in them, and those arcs read 27 to 204 ps more slack than the block's own bound.
+in them, and those arcs read 26 to 202 ps more slack than the block's own bound.
 
 The parent must bound the delay from its source to each of these pins so that,
 added to the block's internal delay, the total stays within 1.25 ns. The block's
@@ -304,24 +316,24 @@ slack under its own bound at SS is the parent's share:
 ===============  ====================  ============================
 Pin              Functional mode (ps)  Shift and capture (ps)
 ===============  ====================  ============================
-``core_rst_n``   1,186.1               185.3
-``reg_rst_n``    1,186.8               467.4
-``trst_n``       1,152.4               held at 0
-``scan_in[4]``   690.6                 690.6 (capture only)
+``core_rst_n``   1,167.4               229.5
+``reg_rst_n``    1,191.8               397.9
+``trst_n``       1,134.5               held at 0
+``scan_in[12]``  691.7                 691.7 (capture only)
 ===============  ====================  ============================
 
 In shift and capture the resets pass the synchronizers' bypass and reach every
 register of their domain directly, which leaves the parent a smaller share.
 
-The block's bound on ``scan_in[4]`` already counts the 500 ps input budget of the
+The block's bound on ``scan_in[12]`` already counts the 500 ps input budget of the
 test pins, so its figure leaves that much margin. For an instance ``u_mld``::
 
-   set_max_delay 1186.1 -ignore_clock_latency -from [get_cells u_reset_ctrl/core_rst_n_reg] \
+   set_max_delay 1167.4 -ignore_clock_latency -from [get_cells u_reset_ctrl/core_rst_n_reg] \
        -to [get_pins u_mld/core_rst_n]
    set_false_path -hold -to [get_pins u_mld/core_rst_n]
 
 There is no hold requirement, since each pin's first register is a synchronizer's
-first stage (or, for ``scan_in[4]``, a reg_clk flop behind a crossing). With the
+first stage (or, for ``scan_in[12]``, a reg_clk flop behind a crossing). With the
 Liberty views the block pin ends the views' setup arc, whose setup value the timer
 takes off the bound, so a parent should either read the arrival at the pin against
 the share or time these pins flat as in the scan section below.
@@ -341,27 +353,27 @@ clock port. This runs for func, shift and capture at SS and FF. The check must a
 fail with the slow functional view read at FF and with the slow shift view read under
 the functional constraints.
 
-We ran it on the views of run 27, whose shift views time ``scan_en`` (its setup and
+We ran it on the views of run 31, whose shift views time ``scan_en`` (its setup and
 hold are two of the 806 shift slacks). No slack through the views was more than
-0.21 ps above the block's own. The table gives how far they read below it at most:
+0.03 ps above the block's own. The table gives how far they read below it at most:
 
 =======  ======  ========  ==================  =================
 Mode     Corner  Compared  Setup, below (ps)   Hold, below (ps)
 =======  ======  ========  ==================  =================
-func     SS      770       0.7                 0.2
-func     FF      770       0.4                 0.0
-shift    SS      806       0.6                 0.4
-shift    FF      806       0.3                 0.2
-capture  SS      802       0.6                 0.4
-capture  FF      802       0.3                 0.2
+func     SS      770       0.7                 2.5
+func     FF      770       0.2                 0.6
+shift    SS      806       0.7                 2.5
+shift    FF      806       0.3                 0.6
+capture  SS      802       0.7                 2.5
+capture  FF      802       0.3                 0.6
 =======  ======  ========  ==================  =================
 
 The asynchronous inputs under a ``set_max_delay`` are listed and not compared. These
-are ``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[4]`` in func,
-``core_rst_n`` and ``reg_rst_n`` in shift, and the same two with ``scan_in[4]`` in
-capture. In shift ``scan_in[4]`` is a clocked path, since ``core_clk`` and ``reg_clk``
+are ``core_rst_n``, ``reg_rst_n``, ``trst_n`` and ``scan_in[12]`` in func,
+``core_rst_n`` and ``reg_rst_n`` in shift, and the same two with ``scan_in[12]`` in
+capture. In shift ``scan_in[12]`` is a clocked path, since ``core_clk`` and ``reg_clk``
 are one clock there. With the slow view read at FF the outputs' hold read too high
-(``llr_data[0]`` 356.3 ps against 203.9 ps). With the shift view under the
+(``llr_data[0]`` 348.8 ps against 200.6 ps). With the shift view under the
 functional constraints every ``scan_out`` had setup and hold slack through the views
 and none in the block. Both runs failed as they should.
 
@@ -388,10 +400,10 @@ from the test registers.
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, thirteen of 728 flops and
 three of 727, 11,645 flops in all, of which 1,152 form the SRAM test registers. Each
 SDFH flop inverts, so chains 13 to 15, with an odd number of flops, invert and the
-others do not. Chain 4 starts with the 68 reg_clk flops and crosses to core_clk
-through the lockup latch ``scan_lockup_4``. In shift, ``core_clk`` and ``reg_clk``
+others do not. Chain 12 starts with the 68 reg_clk flops and crosses to core_clk
+through the lockup latch ``scan_lockup_12``. In shift, ``core_clk`` and ``reg_clk``
 are pulsed in phase as one 100 MHz tester clock (10 ns), and a load of the longest
-chain takes 728 cycles. The chain flush on run 27's netlist shifted all chains for
+chain takes 728 cycles. The chain flush on run 31's netlist shifted all chains for
 792 cycles without a mismatch. ``diorite_mld.scan`` gives the tester every element's
 position and polarity.
 
@@ -415,10 +427,10 @@ load, with SRAM accesses at the specification's 5.0 pJ (256x128) and 3.1 pJ
 ========================  ==========  =================
 Run                       Total (mW)  Of which SRAM (mW)
 ========================  ==========  =================
-full load                 28.1        2.7
-session 1                 17.8        13.0
-session 2                 16.8        12.0
-session 3                 16.8        12.0
+full load                 28.5        2.7
+session 1                 17.7        13.0
+session 2                 16.7        12.0
+session 3                 16.7        12.0
 ========================  ==========  =================
 
 After a BIST run the streams stay held until the next ``core_rst_n``.
