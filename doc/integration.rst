@@ -207,16 +207,16 @@ idle, clocks running           1.51                 5.9%           1.29
 =============================  ===================  =============  ===============
 
 The macro column is the typical Liberty's SRAM power, which follows the clock only,
-so it is an estimate. Run 27's sign-off takes the full-load activity with the
-specification's SRAM estimate and gives 65.20 mW at TT for the block, 40.05 mW of it
+so it is an estimate. Run 31's sign-off takes the full-load activity with the
+specification's SRAM estimate and gives 65.57 mW at TT for the block, 40.05 mW of it
 in the macros, so this total is an estimate as well.
 
-At that power run 27's sign-off puts the block's own static drop at 8.99 mV on VDD (at
-the supply pin of ``u_llh_bank1.u_macro``) and 9.91 mV on VSS (at the core_clk tree
-buffer ``clkbuf_1_1__f_core_clk`` in the channel of the 16QAM metric pair). Against
-the typical corner's 0.70 V, which the sign-off takes as the supply, that is 1.28% and
-1.42%, within the limit of 2.4%. Against the slow corner's 0.63 V it is 1.43% and
-1.57%. Both rest on the SRAM estimate. ``make pictures`` drew the map
+At that power run 31's sign-off puts the block's own static drop at 9.28 mV on VDD (at
+the supply pin of ``u_llh_bank1.u_macro``) and 8.30 mV on VSS (at the root buffer
+``clkbuf_0_u_lane_3__u_unit__00487_`` of a gated clock in lane 3). Against
+the typical corner's 0.70 V, which the sign-off takes as the supply, that is 1.33% and
+1.19%, within the limit of 2.4%. Against the slow corner's 0.63 V it is 1.47% and
+1.32%. Both rest on the SRAM estimate. ``make pictures`` drew the map
 (``doc/ir_drop.png``) from these voltages. The parent's drop from the supply to the
 bumps comes on top and must fit in what remains of the chip's budget.
 

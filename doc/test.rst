@@ -1649,9 +1649,8 @@ held class grows by 179 stuck-at faults against release 1.3, the off-chain
 class by 86 and the SRAM-output class by 72, while the detected count falls by
 2,716 in a denominator 2,357 smaller. Test coverage falls by 0.08 point, and
 the production set's 97.59% misses the 97.63% (release 1.3's 97.68% less
-0.05 point) that release 1.4 met. The miss stands in ``signoff/pending``. The
-logic in question is covered by the testbenches (``doc/verification.rst``),
-and no test point was added. The at-speed target (85%) is met.
+0.05 point) that release 1.4 met, which release 1.6 mends. The at-speed
+target (85%) is met.
 
 * The stuck-at run took 1,098 s at 3 threads, the transition run within the
   limits 3,593 s at 4 threads, both on a machine shared with two sign-off
@@ -1665,6 +1664,75 @@ and no test point was added. The at-speed target (85%) is met.
   slow-to-rise fault.
 * Memory BIST with its faulty-macro case, the scan flush and the four-state
   check pass on the netlist of run 27 from the patched copies of their
+  benches.
+
+Release 1.6 on the new layout (run 31)
+--------------------------------------
+
+Release 1.6 lets scan set the logic that release 1.5's mends had put out of
+its reach. The handshake gates and the BIST refusal of ``trst_n`` take the
+second stage of their synchronizer alone, a scan flop, instead of a term that
+``test_mode`` held. With ``trst_n`` low in capture, ``trst_core`` no longer
+refuses every request, so the BIST decision and its idle terms (input
+buffers, open pair, banks, LLR buffer and the transfers at the deciding edge)
+reach the controller's flops. Every pattern set was generated again, with the
+same scripts, seeds and work limits, on the netlist of run 31, release 1.4's
+ECO on the base layout of run 30 (``make eco1-test-patterns``).
+
+.. list-table:: Coverage by class, release 1.5 (run 27) against release 1.6 (run 31)
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - stuck-at patterns, test coverage
+     - 9,187, 97.59%
+     - 9,423, 97.68%
+   * - stuck-at detected (capture, shift)
+     - 392,339, 63,083
+     - 395,607, 63,145
+   * - stuck-at ``offchain``, ``redundant``
+     - 1,913, 24,065
+     - 1,866, 23,835
+   * - stuck-at ``held``, ``sram_out``
+     - 6,465, 224
+     - 6,273, 138
+   * - stuck-at ``spare``, aborted
+     - 3,952, 118
+     - 3,952, 78
+   * - transition patterns (``core_clk``, ``reg_clk``)
+     - 19,870 (19,822, 48)
+     - 19,725 (19,678, 47)
+   * - at-speed, test, fault coverage
+     - 93.22%, 94.27%, 89.68%
+     - 93.71%, 94.66%, 90.12%
+   * - transition detected, aborted
+     - 447,186, 786
+     - 453,955, 733
+   * - production set, stuck-at test coverage
+     - 20,780 (910 top-up), 97.59%
+     - 20,693 (968 top-up), 97.68%
+   * - tester time at 100 MHz
+     - 151.950 ms
+     - 151.313 ms
+
+The held class falls by 192 faults, the SRAM-output class by 86 and the
+off-chain class by 47, and the detected count rises by 3,268. The production
+set's 97.68% meets release 1.3's 97.68% less 0.05 point (97.63%) again. The
+same ATPG on the placed netlists before routing gave 97.58% for run 26 and
+97.68% for the mended RTL.
+
+* The stuck-at run took 1,094 s at 4 threads and the transition run within
+  the limits 2,413 s at 8 threads, beside the ECO's release sign-off.
+* Simulation from the STIL files passed for all 9,423 stuck-at patterns
+  (110,767,236 bits), all 19,725 transition patterns with their two pulses
+  (229,491,205 bits) and the 1,166 production patterns of the top-up set and
+  every 100th transition pattern (13,682,527 bits). Each bad input failed:
+  swapped chains (509 mismatches in 270 patterns), a planted stuck-at fault
+  (1 mismatch in pattern 26), a flipped bit in each format and a planted
+  slow-to-rise fault.
+* Memory BIST with its faulty-macro case, the scan flush and the four-state
+  check pass on the netlist of run 31 from the patched copies of their
   benches.
 
 Bad inputs

@@ -294,7 +294,27 @@ count at its last iteration.
      - :doc:`release_1_5`, :doc:`signoff_report_1_5`
    * - 28
      - release 1.6: the read data kept through a register reset and the synchronizers' second stages at the handshake gates and the BIST refusal, laid out again from synthesis (77,295 cells)
-     - final, views, sign-off with ``--release``
+     - final, views
+     - 0.030
+     - 0.00
+     - 0.021
+     - 0
+     - 0
+     - 25,144
+     - :doc:`release_1_6`
+   * - 29
+     - release 1.6: release 1.4's functional ECO on run 28's final database (77 cells added, 70 removed, 912 spare cells), own scripts, test patterns and the sign-off with ``--release``, which failed ``electrical`` (``core_rst_n`` without a port buffer)
+     - ECO, views, sign-off, ATPG, test patterns
+     - 0.030
+     - 0.00
+     - 0.017
+     - 0
+     - 0
+     - 25,239
+     - :doc:`release_1_6`
+   * - 30
+     - release 1.6: run 28 with the ECO stage's port buffer on ``core_rst_n`` (1 cell, 2 nets routed again), the sign-off with ``--release``
+     - ECO, final, views, sign-off
      - 0.030
      - 0.00
      - 0.021
@@ -302,8 +322,8 @@ count at its last iteration.
      - 0
      - 25,144
      - :doc:`release_1_6`, :doc:`signoff_report_1_6`
-   * - 29
-     - release 1.6: release 1.4's functional ECO on run 28's final database (77 cells added, 70 removed, 912 spare cells), own scripts, test patterns and the sign-off with ``--release``
+   * - 31
+     - release 1.6: release 1.4's functional ECO on run 30's final database (77 cells added, 70 removed, 912 spare cells), own scripts, test patterns and the sign-off with ``--release``
      - ECO, views, sign-off, ATPG, test patterns
      - 0.030
      - 0.00
