@@ -8,13 +8,9 @@ and clock pins enter from the south, and the supplies are M9 straps. The ports, 
 register map and the reset rules are in ``doc/interface.rst``, and the floorplan and
 power grid in ``doc/floorplan.rst``. Every figure here is release 1.6's and comes
 from layout run 31, the build that is handed off (``build/eco1``): its final DEF, its
-views and our own measurements on it. Run 29's sign-off
-(``signoff/diorite_mld_eco1.toml``) and its test patterns were not finished when
-these figures were taken, so three groups of figures are still release 1.5's and
-name their run. The sign-off's power and drop in Power and the stuck-at and scan
-test figures in Test pins, scan and BIST are run 27's, whose sign-off gave SIGNOFF
-PASS with 29 checks passed. The test power figures of At-speed test are those of
-release 1.5's base layout (run 26).
+views, our own measurements on it and its sign-off report. That sign-off
+(``signoff/diorite_mld_eco1.toml``) gave SIGNOFF PASS under the release bars with 30
+checks passed.
 
 Revisions
 ---------
@@ -408,16 +404,16 @@ chain takes 728 cycles. The chain flush on run 31's netlist shifted all chains f
 position and polarity.
 
 ``make signoff`` runs ``make atpg`` and ``make scan-test`` beside the sign-off. On run
-27's final netlist the stuck-at patterns reach 97.59% test coverage by the usual
-convention (``doc/test.rst``) and 91.89% fault coverage with 9,187 patterns, and 118
+31's final netlist the stuck-at patterns reach 97.68% test coverage by the usual
+convention (``doc/test.rst``) and 92.06% fault coverage with 9,423 patterns, and 78
 faults were aborted at the conflict limit. ``make scan-test`` loads, captures and
 unloads every pattern (``SCAN_TEST_EVERY``, 1 by default) on the netlist through all 16
 chains, and compares every unloaded bit and output to which the patterns give a value
-(bits marked X are not compared). In run 27 all 9,187 patterns, 26 of them captured on
-reg_clk, passed with 107,993,262 bits compared. It must also fail with two flops
+(bits marked X are not compared). In run 31 all 9,423 patterns, 26 of them captured on
+reg_clk, passed with 110,767,236 bits compared. It must also fail with two flops
 swapped in the chain description, run on every twentieth pattern, and with a planted
-stuck-at fault, run on the pattern that first detects it. In run 27 the first read
-312 mismatches and the second one.
+stuck-at fault, run on the pattern that first detects it. In run 31 the first read
+509 mismatches and the second one.
 
 Memory BIST runs three sessions of March C- (tone and likelihood macros, metric
 bank 0, metric bank 1), each of 2,565 core_clk cycles. Session power against full
@@ -503,31 +499,29 @@ Test power is limited to full-load power on the basis of the BIST sessions
 happen under the test select), which is the full load of the BIST table above.
 The transition set is generated within a threshold of switching activity
 calibrated against full power analysis, so that no pattern's launch-to-capture
-cycle exceeds full load. Run 27's set was generated within its own calibration,
-but the power of its patterns was not measured. The figures below are those of
-the base layout (run 26, against its full load of 28.1 mW), whose placement and
-routing run 27 keeps, with its own set of 20,020 patterns. They come from
+cycle exceeds full load. The figures below are run 31's, against its full load
+of 28.5 mW, measured on its own set of 19,725 patterns. They come from
 zero-delay activity, which counts no glitches, so they are estimates:
 
 ==========================================  ==============  ===========
 Phase, final transition set                 Power (mW)      Full load
 ==========================================  ==============  ===========
-shift, averaged over a load and unload      6.95 worst      25%
-launch-to-capture cycle at 1.25 ns          27.80 worst     99%
-launch-to-capture cycle, mean by the fit    12.61           45%
+shift, averaged over a load and unload      6.76 worst      24%
+launch-to-capture cycle at 1.25 ns          26.89 worst     94%
+launch-to-capture cycle, mean by the fit    13.03           46%
 ==========================================  ==============  ===========
 
-With random fill of the same care bits the cycle would average 28.8 mW by the
-fit, and the worst measured one reaches 47.7 mW (170%), so the chosen fill, which loads the gate-enable flops
+With random fill of the same care bits the cycle would average 29.4 mW by the
+fit, and the worst measured one reaches 48.1 mW (169%), so the chosen fill, which loads the gate-enable flops
 of unused blocks closed and repeats the previous care bit along each chain,
 is part of the set and must not be refilled. The stuck-at patterns of the
 production file keep random fill and one capture pulse after the 100 MHz
 shift. An earlier measurement of the stuck-at set put the cycle after that
 pulse at up to 46 mW (``doc/measurements.rst``); no limit of this release
 covers it, and the stuck-at set was not generated within a threshold. The
-static drop of run 26's worst transition cycle at 1.25 times its power is
-1.41% on VDD and 1.59% on VSS against 3% (``doc/measurements.rst``,
-``doc/test_drop.png``). With SS delays that cycle draws 33.2 mW, 118% of the
+static drop of run 31's worst transition cycle at 1.25 times its power is
+1.22% on VDD and 1.19% on VSS against 3% (``doc/measurements.rst``,
+``doc/test_drop.png``). With SS delays that cycle draws 30.4 mW, 107% of the
 zero-delay full load.
 
 Scan timing at the parent

@@ -712,6 +712,54 @@ figures are estimates from zero-delay activity unless delays are named.
   zero-delay full load (109% in release 1.4). Full load's own glitch share was
   not measured.
 
+Release 1.6 (run 31)
+--------------------
+
+Every target above was measured again on run 31, release 1.4's ECO on the
+base layout of run 30, which was synthesized and laid out again with the
+mends of release 1.6.
+
+============================================  ===================  ========================
+Figure                                        release 1.5 (27)     release 1.6 (31)
+============================================  ===================  ========================
+core_clk insertion at SS, skew                201 to 265, 28.9     199 to 264, 32.2
+core_clk insertion at FF, skew                134 to 180, 25.8     131 to 180, 28.8
+reg_clk insertion at SS, skew                 46 to 60, 5.2        43 to 56, 4.8
+full load, standard cells (mW)                25.401               25.768
+partial load (mW, share)                      7.740, 30.5%         7.909, 30.7%
+idle (mW, share)                              1.468, 5.8%          1.512, 5.9%
+BIST sessions 1, 2, 3 against full load (mW)  17.79, 16.80, 16.80  17.72, 16.74, 16.73
+                                              against 28.13        against 28.49
+SLVT cells                                    13.7% of 89,061      13.3% of 89,791
+flops behind a clock gate                     93.6% (11,051 of     93.6% (11,051 of 11,803)
+                                              11,803)
+utilization (outline check)                   54.3%                54.6%
+============================================  ===================  ========================
+
+Insertion delays are in ps. Power figures are estimates, as above. Full load
+rose by 1.4% with the new placement, and every share stays within its limit.
+
+Test power of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Test power was measured on run 31 with its own pattern sets, as ``make
+eco1-test-patterns`` does. All figures are estimates from zero-delay
+activity unless delays are named.
+
+* Calibration: capture fit 4.743 mW + 3.9235e-4 mW per unit of switching
+  activity, threshold 56,225.5, full load 28.494 mW on the BIST basis.
+* The worst of the 50 measured cycles is pattern 132's launch to capture,
+  26.89 mW (94.4% of full load), and the worst shift pattern 19574's, 6.76 mW
+  (23.7%). The largest capture residual (+0.13 mW) stays under the
+  calibration's margin (+1.69 mW), so the limit stands. With random fill the
+  worst capture would draw 48.14 mW (168.9%).
+* Static drop of pattern 132's cycle at 1.25 times its power: 8.51 mV on VDD
+  and 8.33 mV on VSS (1.22% and 1.19% against 3%), and 6.81 mV on VDD at its
+  own power (``doc/test_drop.png``).
+* With the SS delays of the final layout the same cycle draws 30.43 mW, so
+  glitches carry 11.6% of its power, and the cycle reads 106.8% of the
+  zero-delay full load. Full load's own glitch share was not measured.
+
 Bad inputs
 ----------
 
